@@ -1,0 +1,58 @@
+// Simulation models of the kit's clock-path cells that the RTL instantiates.
+module ICGx2_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module INVx2_ASAP7_75t_SL (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x2_ASAP7_75t_SL (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
+
+module OR2x2_ASAP7_75t_SL (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
+
+endmodule
+
+module BUFx12f_ASAP7_75t_SL (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = A;
+
+endmodule
