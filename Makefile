@@ -1,0 +1,33 @@
+# Propus-SED build. Stage targets come from the included files; build/ may be a link.
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+TOP := propus_sed
+BUILD := build
+RTL_FILES := rtl/sed_pkg.sv $(filter-out rtl/sed_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODEL_FILES := $(sort $(wildcard rtl/models/*.sv))
+
+include tools/tools.mk
+include model/model.mk
+include tb/bench.mk
+include flow/flow.mk
+include tests/rate_switch/rate_switch.mk
+
+.PHONY: help test ci signoff signoff-design
+
+help:
+	@echo "make test      the landing's checks (what CI runs)"
+	@echo "make cases     regenerate tests/cases from the reference model"
+	@echo "make bench     every run of the testbench on the RTL"
+	@echo "make ci-flow   synthesis to global placement, equivalence and early sign-off"
+	@echo "make signoff   every stage to GDS, then the whole sign-off and the own checks"
+
+# CHECKS OF A LANDING
+test: ci
+
+ci:
+	bash scripts/ci.sh
+
+# WHOLE SIGN-OFF
+signoff: final own-checks
+	signoff run signoff/$(TOP).toml

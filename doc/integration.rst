@@ -1,0 +1,100 @@
+Propus-SED integration notes
+============================
+
+Propus-SED is one hard block, ``propus_sed``, placed once on the chip. It takes an
+elementary stream on the west edge and sends damage records to the concealment block on
+the east edge. These notes list what the chip needs to place, clock, reset and time it.
+Ports and registers are described in the interface specification.
+
+Views
+-----
+
+``make handoff`` writes the views that the chip integration takes, from the final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``build/handoff/propus_sed.gds``
+   * - abstract
+     - ``build/handoff/propus_sed.lef``
+   * - timing, func_hi and func_lo, each at SS, TT and FF
+     - ``build/handoff/propus_sed_<mode>_<corner>.lib``
+   * - netlist
+     - ``build/handoff/propus_sed.v``
+   * - parasitics
+     - ``build/handoff/propus_sed_<corner>.spef``
+   * - constraints
+     - ``constraints/func_hi.sdc``, ``func_lo.sdc``, ``shift.sdc``
+
+Each timing view is written in a session that holds one corner and one mode, and from
+constraints without the input driving cells, so that the chip's own drivers are timed.
+
+Placement and power
+-------------------
+
+The outline is a rectangle 1.4 times as wide as it is tall. The 30 x 30 um keep-out
+inside it holds the chip's process and voltage monitor. The block has no cells and no
+wiring below M4 there, and the chip may route over it on M4 and above.
+
+Signals use M1 to M7. M8 and M9 carry power only, and the block's supply pins are its M9
+straps, which the chip grid joins along their whole length. The block's own static drop
+is part of the 3% that the chip shares out between its levels, so the chip grid must
+leave room for it. The block's figure is in the runs table.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - stream input: ``es_*``, below the first bitstream bank
+   * - north
+     - ``ahb_*``, ``hclk``, ``ahb_hresetn``; ``pll_hi``, ``pll_lo``, ``core_rst_n``, ``scan_clk``, ``test_mode`` above the keep-out
+   * - east
+     - north to south: ``core_clk_out``, ``dmg_valid``, ``dmg_ready``, ``dmg_data[63]`` down to ``dmg_data[0]``, in the concealment block's order
+   * - south
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+
+Clocks
+------
+
+``pll_hi`` (810 MHz) and ``pll_lo`` (405 MHz, divided from the same PLL) must be
+edge-aligned at the block's pins. The block selects one of them inside, through a
+glitch-free mux, and the rate is changed only through the ``RATE`` register. ``es_clk``
+(250 MHz) and ``hclk`` (200 MHz) are asynchronous to the core and to each other.
+``scan_clk`` (100 MHz) is used for scan shift only.
+
+``core_clk_out`` is a buffered copy of the block's core clock after its scan mux, and it
+clocks the concealment block. The concealment block's tree must be balanced to the mean
+register arrival of our core tree in each mode, which the final timing run reports
+(runs table, column insertion). The damage record port is timed against that clock: the
+outputs leave within 45% and ``dmg_ready`` must arrive within 40% of the core period,
+counted from the mean register arrival.
+
+Resets
+------
+
+Each domain has its own reset, and any one may be asserted alone.
+
+- ``es_rst_n`` and ``ahb_hresetn`` must be asserted asynchronously and released
+  synchronously to their own clocks, as AXI4-Stream and AHB require. The first transfer
+  after release is accepted.
+- ``core_rst_n`` may be asserted and released at any time. The block synchronizes the
+  release.
+- Each reset must be held for at least 100 ns.
+- While the core is in reset, ``es_tready`` and ``dmg_valid`` are low and AHB accesses to
+  the core's registers end with an ERROR response.
+
+Test
+----
+
+``test_mode`` high selects ``scan_clk`` for every domain and bypasses the core reset
+synchronizer. ``scan_en`` shifts the 16 chains (14 in the core, one in the es domain and
+one in the AHB domain). ``scan_out`` is held low while ``test_mode`` is low.

@@ -1,0 +1,365 @@
+Propus-SED specification
+========================
+
+Propus-SED finds syntax errors in H.264 and HEVC elementary streams and tells the
+concealment block which 16x16 blocks of a picture are damaged. It parses every slice
+with CABAC as a decoder would, but reconstructs no pixels. After an error it drops the
+rest of the slice and resumes at the next slice header that parses cleanly.
+
+The block is one flat level, ``propus_sed``, in ASAP7 at 810 MHz (SS, 0.63 V, 100 C),
+with about 50,000 standard cells and nine SRAM macros. Ports, registers, the record
+format and the outcome of every request conflict are in the interface specification.
+The syntax that the engines and the header parser decode is in the syntax specification.
+
+Scope
+-----
+
+We parse H.264 Main and High profile CABAC slices of frame and field pictures in 4:2:0,
+and HEVC Main and Main 10 slice segments with wavefront parallel processing and
+dependent slice segments, in pictures of at most 3840x2160. The standard is chosen by
+``CTRL.standard``, because the NAL header alone does not tell the two apart.
+
+A stream outside this scope is never passed silently. CAVLC, MBAFF, tiles, 4:2:2 and
+4:4:4, parameter-set IDs beyond the stored ones, and the other features that the syntax
+specification lists as unsupported give a damage record of cause 4 (unsupported) for the
+slice. The slice is then treated as lost, so the tracker's gap record covers its blocks.
+
+Data flow
+---------
+
+The stream enters on the west edge, is scanned and buffered, parsed into slices,
+decoded by the engines, and leaves as damage records on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - stream ingress
+     - ``sed_es_ingress``
+     - es_clk, core
+     - AXI4-Stream slave and a 16-word asynchronous FIFO of 37-bit words
+   * - start-code scanner
+     - ``sed_scanner``
+     - core
+     - 4 bytes a cycle, start codes, emulation-prevention removal with a log of the removed bytes, NAL index, packing to 128-bit words
+   * - bitstream buffer
+     - ``sed_bsbuf``
+     - core
+     - two banks, circular over 512 words, read arbiter for the parser and the engines, free space
+   * - header parser
+     - ``sed_hdr_parser``
+     - core
+     - parameter sets and slice headers of both standards, header checks, entry points corrected for removed bytes, slice descriptors
+   * - dispatcher
+     - ``sed_dispatch``
+     - core
+     - slice queue, engine choice, stream order, wavefront waits, line ownership, squash and replay, retirement in stream order
+   * - CABAC engine (x4)
+     - ``sed_engine``
+     - core
+     - bin decoder, context store with forwarding, context initialization, syntax sequencer, bitstream window
+   * - range checker (x4)
+     - ``sed_range_check``
+     - core
+     - one lane beside each engine, tests each element, forms the engine's record
+   * - init table
+     - ``sed_ctx_init_table``
+     - core
+     - AHB-loaded (m, n) table, read arbiter, context state computation, broadcast bus
+   * - checkpoint and line store
+     - ``sed_ckpt_line``
+     - core
+     - context checkpoints and above-row neighbour state, arbiter
+   * - slice-address tracker
+     - ``sed_tracker``
+     - core
+     - stream order, gaps and overlaps, damage map, record output
+   * - AHB-Lite slave
+     - ``sed_ahb_regs``
+     - hclk, core
+     - registers, counters, init-table staging, handshakes to the core
+   * - clocks and resets
+     - ``sed_clk_rst``
+     - all
+     - glitch-free rate mux, scan clock muxes, reset synchronizers, rate controller
+
+Every unit boundary is registered, and no path runs through two units in one cycle.
+Buses that cross the keep-out are registered on both sides.
+
+Engines
+-------
+
+``NUM_ENGINES`` is 4. Each engine decodes one regular bin per cycle. The bin loop holds
+the range, the offset, the context states of the current element and the bitstream
+window in flip-flops. In one cycle it looks up rangeLPS, subtracts and compares,
+renormalizes by the leading zeros of the new range, shifts new bits from the window and
+updates the state. Nothing from an SRAM output enters this loop in the same cycle.
+
+The sequencer names the context words of the next element one or two cycles ahead. They
+are read from the engine's 128x64 register file into a two-word window of 18 contexts,
+which holds every context set that one element uses. H.264 coeff_abs_level_minus1 uses
+ten contexts, one more than a word. Back-to-back bins on one context use the updated
+state from the window, and a word still on its way to the write port is forwarded into
+the window when it is read again.
+
+A bypass or terminate bin that directly follows a regular bin is decoded in the same
+cycle (H.264 coefficient and mvd signs, end_of_slice_flag), and runs of bypass bins take
+up to four a cycle. The reference model counts cycles under exactly these rules for each
+syntax class. The sustained workload must reach 0.8 regular bins per engine per cycle,
+which is 4 x 0.8 x 810 MHz = 2.59 Gbin/s. The testbench reports it as
+``engine_bins_per_kcycle``, regular bins per engine per 1,000 core cycles from the first
+stream word to ``STATUS.idle``.
+
+Slices, rows and lines
+----------------------
+
+A slice is launched as soon as its header is parsed and an engine is free, before older
+slices have finished. The parser numbers slices in stream order (8 bits), and the
+dispatcher retires them in that order to the tracker. Contexts come from the init table,
+or from a checkpoint for a dependent slice segment or a wavefront row.
+
+HEVC wavefront rows of one slice run on consecutive engines. Row r+1 starts after row r
+has finished its second CTU and saved its checkpoint. It starts CTU c only after row r
+has finished CTU c+1, through a CTU counter per row in the dispatcher. Entry points count
+emulation-prevention bytes, so the parser subtracts the removed bytes that the scanner
+logged, up to 32 offsets per slice NAL. A slice NAL with more removed bytes starts each
+row at the end of the row above, without wavefront overlap.
+
+Context selection within a slice needs the above row's state (HEVC: CtDepth and
+cu_skip_flag; H.264: about 120 bits per macroblock, mostly mvd magnitudes). This state
+is kept in the checkpoint and line store. HEVC has two lines, one for each of two
+pictures in flight. H.264 has one. The following rules decide who writes a line.
+
+- Ownership is decided when a slice is launched. A slice that owns a line writes it from
+  its first macroblock or CTU. Wavefront rows of one slice share their slice's line.
+- A line is granted at launch only if no older slice that may still need it is in
+  flight without it. A squashed slice therefore finds the line free once it is the oldest,
+  and an older non-owner can never wait for a younger owner.
+- A slice without a line is squashed when it reaches its first macroblock or CTU whose
+  above neighbour lies in its own slice, even if it has become the oldest, and it is
+  replayed from its start as owner. Slices shorter than one picture row never need this.
+- When dependent_slice_segments_enabled_flag is set, an independent segment is launched
+  only as line owner, and it passes the line to its dependent segments until the slice
+  ends.
+- The bitstream buffer keeps every byte from the oldest in-flight slice's start on, and
+  a non-owner's bytes from its start until it finishes. If the buffer fills while the
+  oldest slice is a non-owner, that slice is squashed at once and replayed as owner, so a
+  long first row cannot hang the stream.
+
+After an error the engine stops, and decoding resumes at the next slice header that
+parses cleanly. A dependent segment whose independent segment failed is not decoded and
+gets an inherited record.
+
+Records and the damage map
+--------------------------
+
+Records have S = NUM_ENGINES + 2 = 6 sources that can fire in one cycle: the four lanes,
+the header parser and the tracker's gap and overlap check. The port sends one record a
+cycle, oldest failing element first, so a lane record must reach ``dmg_valid`` within
+8 - S = 2 core cycles after its failing element is registered. The lane forms the record
+in its output register and the tracker's output register sits beside the east pins, so
+the sixth record of one cycle leaves at +7. The damage map update is a read-modify-write
+on the map's own port and is off this path. The record rules and fields are in the
+interface specification, section Damage records.
+
+The damage map holds one bit per 16x16 block of a 3840x2160 frame (32,400 bits in 253
+words). A bit stays set until software clears the map. With two HEVC pictures in flight
+the map is the union of both, and the records carry the picture number.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_bsbuf.u_bank0``, ``u_bank1``
+     - fakeram_256x128
+     - stream buffer, 512 words, word address bit 0 selects the bank
+   * - ``u_init.u_ram``
+     - fakeram7_256x256
+     - four sets of 1,024 (m, n) pairs, 16 pairs a word
+   * - ``u_ckpt.u_ram``
+     - fakeram_256x128
+     - HEVC: two lines at 64 luma columns a word and four checkpoints; H.264: one line of one macroblock column a word (240 words)
+   * - ``u_tracker.u_map``
+     - fakeram_256x128
+     - damage map
+   * - ``u_engine[i].u_ctx``
+     - fakeregfile_128x64
+     - 128 words of 9 contexts of 7 bits (1,152 slots)
+
+The fakerams have no write mask, so every line-store entry has a word of its own and no
+word is shared by two writers. HEVC line words hold 64 luma columns at every CTU size, so
+two lines take 2 x 3840 / 64 = 120 words even with 16x16 or 32x32 CTUs. An engine
+collects the CTUs of one word before writing it, carries a partial word into a dependent
+segment, and a wavefront row waits for the whole word above. At one CTU column a word,
+32x32 CTUs at 3840 wide would take 2 x 120 + 36 = 276 words, more than the 256 there are.
+
+Every SRAM input comes from a register placed beside the macro, and read data is
+registered in the cycle it arrives, after at most a two-way mux. The fakeram Liberty
+views are typical only, so their timing is derated by 10%, and every figure that rests
+on them is an estimate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - reaches
+   * - pll_hi
+     - 1234.5 ps
+     - 37.1 ps
+     - core in func_hi
+   * - pll_lo
+     - 2469.1 ps
+     - 74.1 ps
+     - core in func_lo
+   * - es_clk
+     - 4 ns
+     - 120 ps
+     - stream ingress
+   * - hclk
+     - 5 ns
+     - 150 ps
+     - AHB slave
+   * - scan_clk
+     - 10 ns
+     - 300 ps
+     - every scan flip-flop in shift
+
+Hold uncertainty is 10 ps on every clock. pll_lo is edge-aligned with pll_hi, and paths
+between the two are timed. The two enter a glitch-free mux: each branch is a clock gate
+whose enable comes through a two-stage synchronizer on its own clock's falling edge. The
+synchronizer's input is that branch's select AND NOT the other branch's enable, so a
+branch starts only after the other has stopped. The gated clocks are ORed and feed the
+core scan mux (``test_mode`` selects ``scan_clk``). The es and AHB domains have scan muxes
+of their own. One tree is built from the core scan mux output, and ``core_clk_out`` is a
+buffered copy of that point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - core clock
+     - case analysis
+   * - func_hi
+     - pll_hi
+     - test_mode 0, scan_en 0, pll_lo branch held off
+   * - func_lo
+     - pll_lo
+     - test_mode 0, scan_en 0, pll_hi branch held off
+   * - shift
+     - scan_clk
+     - test_mode 1, scan_en 1
+
+A rate switch is requested through ``RATE``. The rate controller asks the scanner, the
+dispatcher and the engines to stop, and the tracker acknowledges once every record whose
+failing element is already registered has left. A record held by ``dmg_ready`` low keeps
+the switch waiting. The controller then flips the select, waits until the mux reports the
+new clock, releases the units and clears ``STATUS.rate_busy``. No core clock pulse may be
+shorter than 617 ps in either direction.
+
+Resets
+------
+
+Each domain has its own reset input.
+
+- ``es_rst_n`` and ``ahb_hresetn`` are asserted asynchronously and released
+  synchronously by their sources, as AXI4-Stream and AHB require. Their domains use them
+  directly as synchronous resets, so the first transfer after release is accepted.
+- ``core_rst_n`` is asynchronous and released through a two-stage synchronizer on the
+  core clock. ``test_mode`` bypasses the synchronizer.
+- A reset reaching a partner domain goes through a two-stage synchronizer in the partner
+  clock, on both edges. The partner's side of the FIFO or handshake is then cleared on one
+  of its own clock edges, never asynchronously, so running logic in the partner domain
+  sees no reset edge inside its setup window.
+
+What each reset alone does:
+
+- ``es_rst_n``: the FIFO's write side and ``es_tready`` clear at the next es_clk edge.
+  Two core clock edges later the read side and the scanner's view of the FIFO clear. The
+  NAL in progress ends at the last complete word, the other units are untouched, and the
+  scanner resumes at the next start code.
+- ``ahb_hresetn``: the AHB slave returns to idle. A request waiting for the core is
+  aborted and its toggle cleared on both sides, so the core performs no phantom write.
+- ``core_rst_n``: every core unit clears. ``dmg_valid`` is low, es words are no longer
+  accepted once the synchronized reset reaches the es domain (two es_clk edges, and words
+  taken in those edges are dropped with the FIFO), and AHB accesses to core resources end
+  with an ERROR response until the core is out of reset.
+
+Each reset must be held for at least 100 ns. This covers two edges of the slowest partner
+clock (hclk, 5 ns) through a two-stage synchronizer, the clearing pipelines behind it, and
+the core clock at either rate, with a wide margin.
+
+Registers take synchronous resets, because no ASAP7 scan flip-flop has a reset pin. The
+non-scan flip-flops are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flip-flops
+     - reason
+   * - core reset synchronizer
+     - asynchronous assertion of ``core_rst_n``
+   * - crossing synchronizers (``sed_sync``)
+     - a scan path through a synchronizer's first stage would make it a chain end on a metastable flop
+   * - rate mux enable synchronizers
+     - they run ahead of the scan mux, on the PLL clocks
+
+Floorplan
+---------
+
+The die is a rectangle 1.4 times as wide as it is tall, sized so that the standard
+cells (scan flip-flops included) and the macros fill 53% of the core less the keep-out.
+With about 6,000 um2 of cells and 9,535 um2 of macros the core area is
+(6,000 + 9,535) / 0.53 + 900 = 30,200 um2, which gives about 206 x 147 um. The 30 x 30 um
+keep-out is centred 35% of the width in from the west edge at mid height (about x 57 to
+87, y 58.5 to 88.5). It has a hard placement blockage and routing blockages on M1 to M3.
+The flow derives all of this from the synthesized area, and the floorplan notes give the
+final figures.
+
+Timing budget
+-------------
+
+At 1234.5 ps the core keeps, after 37 ps of uncertainty, about 30 ps of local skew,
+70 ps of clock-to-output, 25 ps of setup, 18 ps for the scan mux in front of each
+flip-flop and a 5% derate, about 1,000 ps of logic at SS. A path out of an SRAM keeps
+about 820 ps after the derated 240 ps access. A wire across the die costs about 150 ps
+with buffers.
+
+The clock budget from a PLL pin is about 15 ps of wire, 85 ps through the rate and scan
+muxes, 20 ps for a unit clock gate and 260 ps in the tree, 380 ps against the 420 ps
+limit. Every clock-path cell is SLVT. The tree is bounded to 60 ps of skew, under the
+80 ps limit, and our skew figure includes the macro clock pins.
+
+Damage records share the core clock with the concealment block. Their output delay is
+45% and the ready input delay 40% of the core period: 556 ps and 494 ps at 810 MHz,
+1,111 ps and 988 ps at 405 MHz.
+
+Power
+-----
+
+For IR analysis each 256x256 macro counts 2.0 mW, each 256x128 1.2 mW and each 128x64
+0.8 mW, at 810 MHz. The static drop must stay within 3% of the supply on each rail.
+
+Verification
+------------
+
+The reference model generates random but legal syntax of both standards, encodes it
+with CABAC, packs NAL units with emulation prevention, injects errors, and predicts every
+record, counter and map word. The self-checking testbench reads the cases it writes,
+loads the init table over AHB, drives the stream with random gaps and checks every
+record. Our own scripts cover what the sign-off command does not measure: skew and
+insertion delay in both functional modes, the SLVT share, a scan shift through every
+chain, a four-state reset simulation, the record latency, the rate switch's shortest
+pulse, and the floorplan and scan targets.
