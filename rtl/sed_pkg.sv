@@ -100,7 +100,8 @@ package sed_pkg;
     logic mvd_l1_zero;
     logic [3:0] bit_depth_luma;     // minus 8
     logic [3:0] bit_depth_chroma;
-    logic [7:0] spare;
+    logic dependent_enabled;        // dependent_slice_segments_enabled_flag
+    logic [6:0] spare;              // bit 0: more than 32 removed bytes, rows run one after another
   } slice_desc_t;
 
   typedef struct packed {
