@@ -1,0 +1,25 @@
+// Two-stage synchronizer on the falling clock edge with an asynchronous clear.
+module sed_sync_fall #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  // Rate mux enables change while their clock is low, so the branch gate passes only whole pulses.
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      stage1 <= d;
+      q <= stage1;
+    end
+  end
+
+endmodule
