@@ -371,6 +371,8 @@ module propus_sed
   logic [NUM_ENGINES-1:0][7:0] err_id;
   logic [NUM_ENGINES-1:0][15:0] err_addr;
   logic [NUM_ENGINES-1:0] lane_rec_valid;
+  logic [NUM_ENGINES-1:0] range_fail;
+  logic [NUM_ENGINES-1:0][15:0] range_fail_addr;
   record_t [NUM_ENGINES-1:0] lane_rec;
 
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_engine_id
@@ -419,6 +421,8 @@ module propus_sed
     .err_cause(err_cause),
     .err_id(err_id),
     .err_addr(err_addr),
+    .range_fail(range_fail),
+    .range_fail_addr(range_fail_addr),
     .quiesce_req(quiesce_req),
     .quiesce_ack(quiesce_ack_engine),
     .clk_req(clk_req_engine)
@@ -437,7 +441,9 @@ module propus_sed
     .err_id(err_id),
     .err_addr(err_addr),
     .rec_valid(lane_rec_valid),
-    .rec(lane_rec)
+    .rec(lane_rec),
+    .range_fail(range_fail),
+    .range_fail_addr(range_fail_addr)
   );
 
   // SLICE-ADDRESS TRACKER
