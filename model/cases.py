@@ -1,0 +1,392 @@
+import argparse
+import os
+
+from model import gen, h264, hevc, inittab, nal, predict
+from model.cabac import BitWriter
+
+
+# INJECTION HELPERS
+
+def flip_bit(payload, fraction, bit=3):
+    data = bytearray(payload)
+    index = max(4, int(len(data) * fraction))
+    data[index] ^= 1 << bit
+    return bytes(data)
+
+
+def truncate(payload, fraction):
+    return payload[:max(6, int(len(payload) * fraction))]
+
+
+def h264_b_slice(cfg):
+    w = BitWriter()
+    w.ue(0)
+    w.ue(6)
+    w.ue(cfg["pps_id"])
+    w.u(cfg["log2_max_frame_num"], 9)
+    if cfg["interlaced"]:
+        w.u(1, 0)
+    w.u(cfg["log2_max_poc_lsb"], 18)
+    w.u(1, 1)
+    w.u(7, 0x55)
+    w.trailing()
+    return gen.h264_header(1, 1) + w.tobytes()
+
+
+def h264_cavlc_pps(cfg):
+    return gen.h264_header(3, 8) + h264.write_pps(dict(cfg, pps_id=1, entropy_coding_mode=0))
+
+
+def hevc_bad_slice_type(cfg):
+    w = BitWriter()
+    w.u(1, 1)
+    w.ue(cfg["pps_id"])
+    w.ue(7)
+    w.u(16, 0xA5A5)
+    w.trailing()
+    return gen.hevc_header(1) + w.tobytes()
+
+
+# CASES
+
+def h264_clean(init):
+    rng = gen.rng_for(101)
+    cfg = gen.h264_config(10, 6, interlaced=True)
+    ch = gen.H264Chooser(rng)
+    out = gen.h264_parameter_sets(cfg)
+    out += gen.h264_picture(cfg, rng, ch, init, 0, [13, 29], "I", idr=True)
+    out += gen.h264_picture(cfg, rng, ch, init, 1, [7, 25, 40], "P")
+    out += gen.h264_picture(cfg, rng, ch, init, 2, [12, 20], "P", field=1, bottom=0)
+    out += gen.h264_picture(cfg, rng, ch, init, 2, [30], "P", field=1, bottom=1)
+    return 0, out
+
+
+def hevc_clean(init):
+    rng = gen.rng_for(102)
+    cfg = gen.hevc_config(224, 136, 5, wpp=True, dependent=True)
+    ch = gen.HevcChooser(rng)
+    out = gen.hevc_parameter_sets(cfg)
+    out += gen.hevc_picture(cfg, rng, ch, init, 0, [10, 9], "I", dependent_pattern=[0, 1],
+                            nal_type=19)
+    out += gen.hevc_picture(cfg, rng, ch, init, 1, [21, 7], "P", dependent_pattern=[0, 1, 1])
+    return 1, out
+
+
+def h264_errors(init):
+    rng = gen.rng_for(103)
+    cfg = gen.h264_config(8, 4)
+    out = gen.h264_parameter_sets(cfg) + [h264_cavlc_pps(cfg)]
+    clean = gen.H264Chooser(rng)
+
+    def picture(frame, sizes, chooser=clean, kind="P", idr=False):
+        return gen.h264_picture(cfg, rng, chooser, init, frame, sizes, kind, idr=idr)
+
+    # bit flip in slice data
+    slices = picture(0, [16, 16], kind="I", idr=True)
+    slices[0] = flip_bit(slices[0], 0.5)
+    out += slices
+    # truncated slice
+    slices = picture(1, [20, 12])
+    slices[0] = truncate(slices[0], 0.6)
+    out += slices
+    # lost slice
+    slices = picture(2, [10, 10, 12])
+    out += [slices[0], slices[2]]
+    # reference index, QP delta and mvd beyond the limits
+    inject = {("ref_idx", 5): 3, ("qp_delta", 21): 30, ("mvd", 26): 20000}
+    out += picture(3, [12, 12, 8], gen.H264Chooser(rng, {"skip": 0.0, "intra_p": 0.0},
+                                                   inject))
+    # I_PCM (unsupported in the engine) and a level beyond 16 bits
+    out += picture(4, [16, 16], gen.H264Chooser(rng, {"skip": 0.0, "intra_p": 0.0, "coeff": 1.0},
+                                                {("mb_type", 3): 30, ("level", 20): 40000}))
+    # slice past the end of the picture
+    sh = gen.h264_slice_header(0, 32, "P", 5, 10)
+    payload, _ = gen.h264_slice(cfg, sh, clean, init, last_address=32)
+    out.append(payload)
+    # B slice and CAVLC slice (unsupported), missing PPS and bad cabac_init_idc (header errors)
+    out.append(h264_b_slice(cfg))
+    w = BitWriter()
+    gen_sh = gen.h264_slice_header(0, 32, "P", 7, 14)
+    h264.write_slice_header(w, gen_sh, dict(cfg, pps_id=1))
+    out.append(gen.h264_header(1, 1) + w.tobytes() + b"\x80")
+    w = BitWriter()
+    h264.write_slice_header(w, gen_sh, dict(cfg, pps_id=2))
+    out.append(gen.h264_header(1, 1) + w.tobytes() + b"\x80")
+    w = BitWriter()
+    h264.write_slice_header(w, dict(gen_sh, cabac_init_idc=3), cfg)
+    out.append(gen.h264_header(1, 1) + w.tobytes() + b"\x80")
+    # duplicated slice (overlap)
+    slices = picture(8, [10, 10, 12])
+    out += [slices[0], slices[1], slices[1], slices[2]]
+    return 0, out
+
+
+def hevc_errors(init):
+    rng = gen.rng_for(104)
+    cfg = gen.hevc_config(128, 96, 5, wpp=True, dependent=True)
+    out = gen.hevc_parameter_sets(cfg)
+    sao_cfg = dict(cfg, sps_id=1, pps_id=1, sao=1)
+    out += [gen.hevc_header(33) + hevc.write_sps(sao_cfg),
+            gen.hevc_header(34) + hevc.write_pps(sao_cfg)]
+    clean = gen.HevcChooser(rng)
+
+    def picture(poc, sizes, chooser=clean, kind="P", pattern=None, nal_type=1):
+        return gen.hevc_picture(cfg, rng, chooser, init, poc, sizes, kind, pattern, nal_type)
+
+    # bit flip in a wavefront row, then two dependent segments that inherit the damage
+    segments = picture(0, [4, 4, 4], kind="I", pattern=[0, 1, 1], nal_type=19)
+    segments[0] = flip_bit(segments[0], 0.7)
+    out += segments
+    # truncation and a lost segment, in consecutive pictures (one map, two pictures)
+    segments = picture(1, [6, 6])
+    segments[1] = truncate(segments[1], 0.5)
+    out += segments
+    segments = picture(2, [4, 4, 4])
+    out += [segments[0], segments[2]]
+    # mvd, QP delta and level beyond the limits, one picture each
+    profile = {"skip": 0.0, "merge": 0.0, "intra_p": 0.0, "cbf": 1.0}
+    for poc, inject in ((3, {("mvd", 1): 40000}), (4, {("qp_delta", 5): 40}),
+                        (5, {("level", 9): 40000})):
+        out += picture(poc, [12], gen.HevcChooser(rng, profile, inject))
+    # segment past the end of the picture, through a PPS without wavefronts
+    flat_cfg = dict(cfg, pps_id=2, wpp=0)
+    out.append(gen.hevc_header(34) + hevc.write_pps(flat_cfg))
+    sh = gen.hevc_segment_header(0, 12, "P", 6)
+    sps, _ = gen.hevc_parsed(cfg)
+    payload, _ = gen.hevc_segment(flat_cfg, sh, clean, hevc.PictureState(sps), init,
+                                  last_address=12)
+    out.append(payload)
+    # SAO (unsupported) and a bad slice_type (header error)
+    sh = gen.hevc_segment_header(0, 12, "P", 7)
+    payload, _ = gen.hevc_segment(sao_cfg | {"sao": 0}, sh, clean, hevc.PictureState(sps), init)
+    out.append(payload)
+    out.append(hevc_bad_slice_type(cfg))
+    out += picture(8, [12])
+    return 1, out
+
+
+def r8_short_then_long(init):
+    rng = gen.rng_for(105)
+    cfg = gen.h264_config(12, 6)
+    ch = gen.H264Chooser(rng)
+    out = gen.h264_parameter_sets(cfg)
+    out += gen.h264_picture(cfg, rng, ch, init, 0, [5, 67], "I", idr=True)
+    out += gen.h264_picture(cfg, rng, ch, init, 1, [7, 65], "P")
+    return 0, out
+
+
+def wpp_with_removed_bytes(seed_base, rows_wanted, minimum, total_minimum):
+    """Finds a seed whose wavefront slice has removed bytes in the wanted substreams."""
+    cfg = gen.hevc_config(192, 160, 5, wpp=True)
+    for seed in range(seed_base, seed_base + 400):
+        rng = gen.rng_for(seed)
+        init = inittab.hevc_sets()
+        ch = gen.HevcChooser(rng, {"zero_run": 0.9, "skip": 0.0, "cbf": 0.0})
+        segments = gen.hevc_picture(cfg, rng, ch, init, 0, [cfg["pic_ctbs"]], "I", nal_type=19)
+        payload = segments[0]
+        escaped, where = nal.escape(payload)
+        _, removed = nal.unescape(escaped)
+        sh, data_pos = hevc.parse_slice_header(payload, 19, {0: gen.hevc_parsed(cfg)[0]},
+                                               {0: gen.hevc_parsed(cfg)[1]}, None)
+        bounds = [where[data_pos // 8 - 1] + 1]
+        for offset in sh["entry_points"]:
+            bounds.append(bounds[-1] + offset)
+        bounds.append(len(escaped))
+        per_row = [sum(1 for r in removed if bounds[k] <= r < bounds[k + 1])
+                   for k in range(len(bounds) - 1)]
+        if all(per_row[k] >= minimum for k in rows_wanted) and len(removed) >= total_minimum:
+            if total_minimum == 0 and len(removed) > 32:
+                continue
+            return cfg, seed, segments, per_row
+    raise RuntimeError("no seed gives the removed-byte pattern")
+
+
+def r9_ep_in_substreams(init):
+    cfg, seed, segments, per_row = wpp_with_removed_bytes(200, (0, 2), 1, 0)
+    return 1, gen.hevc_parameter_sets(cfg) + segments, {"seed": seed, "removed_per_row": per_row}
+
+
+def r9_ep_overflow(init):
+    cfg, seed, segments, per_row = wpp_with_removed_bytes(600, (), 0, 33)
+    return 1, gen.hevc_parameter_sets(cfg) + segments, {"seed": seed, "removed_per_row": per_row}
+
+
+def r11_wpp_pictures(init):
+    rng = gen.rng_for(106)
+    cfg = gen.hevc_config(1920, 1080, 6, wpp=True)
+    light = gen.HevcChooser(rng, {"split": 0.0, "cbf": 0.0})
+    skip = gen.HevcChooser(rng, {"skip": 1.0, "split": 0.0})
+    out = gen.hevc_parameter_sets(cfg)
+    out += gen.hevc_picture(cfg, rng, light, init, 0, [cfg["pic_ctbs"]], "I", nal_type=19)
+    for poc in (1, 2):
+        out += gen.hevc_picture(cfg, rng, skip, init, poc, [cfg["pic_ctbs"]], "P")
+    return 1, out
+
+
+def r12_dense_skip_rows(init):
+    rng = gen.rng_for(107)
+    cfg = gen.hevc_config(256, 128, 5, wpp=True)
+    out = gen.hevc_parameter_sets(cfg)
+    ch = gen.HevcChooser(rng, {"skip_rows": 1, "split": 0.7, "cbf": 1.0})
+    out += gen.hevc_picture(cfg, rng, ch, init, 0, [cfg["pic_ctbs"]], "P", nal_type=1)
+    return 1, out
+
+
+def review2_replay_wrap(init):
+    rng = gen.rng_for(108)
+    cfg = gen.h264_config(20, 8)
+    ch = gen.H264Chooser(rng, {"coeff": 0.7})
+    out = gen.h264_parameter_sets(cfg)
+    for frame in range(4):
+        out += gen.h264_picture(cfg, rng, ch, init, frame, [45, 70, 45],
+                                "I" if frame == 0 else "P", idr=frame == 0)
+    return 0, out
+
+
+def review2_line_order(init):
+    rng = gen.rng_for(113)
+    cfg = gen.h264_config(12, 6)
+    ch = gen.H264Chooser(rng, {"coeff": 0.3, "skip": 0.5})
+    out = gen.h264_parameter_sets(cfg)
+    for frame in range(3):
+        out += gen.h264_picture(cfg, rng, ch, init, frame, [30, 42],
+                                "I" if frame == 0 else "P", idr=frame == 0)
+    return 0, out
+
+
+def review2_map_pictures(init):
+    rng = gen.rng_for(114)
+    cfg = gen.hevc_config(128, 64, 5, wpp=True)
+    ch = gen.HevcChooser(rng, {"cbf": 0.4})
+    out = gen.hevc_parameter_sets(cfg)
+    for poc, fraction in ((0, 0.4), (1, 0.8)):
+        segments = gen.hevc_picture(cfg, rng, ch, init, poc, [4, 4], "I" if poc == 0 else "P",
+                                    nal_type=19 if poc == 0 else 1)
+        segments[poc] = flip_bit(segments[poc], fraction)
+        out += segments
+    return 1, out
+
+
+def review2_dependent_line(init):
+    rng = gen.rng_for(109)
+    cfg = gen.hevc_config(192, 128, 5, dependent=True)
+    ch = gen.HevcChooser(rng)
+    out = gen.hevc_parameter_sets(cfg)
+    out += gen.hevc_picture(cfg, rng, ch, init, 0, [3, 9, 8, 4], "I", dependent_pattern=[0, 1, 1, 1],
+                            nal_type=19)
+    out += gen.hevc_picture(cfg, rng, ch, init, 1, [10, 14], "P", dependent_pattern=[0, 1])
+    return 1, out
+
+
+def review2_ctu32_uhd(init):
+    rng = gen.rng_for(110)
+    cfg = gen.hevc_config(3840, 2160, 5, wpp=True)
+    ch = gen.HevcChooser(rng, {"skip": 1.0, "split": 0.0})
+    out = gen.hevc_parameter_sets(cfg)
+    out += gen.hevc_picture(cfg, rng, ch, init, 0, [cfg["pic_ctbs"]], "P")
+    return 1, out
+
+
+def workload(init):
+    rng = gen.rng_for(111)
+    cfg = gen.hevc_config(1024, 256, 5, wpp=True)
+    ch = gen.HevcChooser(rng, {"skip": 0.05, "split": 0.6, "cbf": 0.9, "intra_p": 0.3})
+    out = gen.hevc_parameter_sets(cfg)
+    out += gen.hevc_picture(cfg, rng, ch, init, 0, [64], "I", nal_type=19)
+    out += gen.hevc_picture(cfg, rng, ch, init, 1, [64], "P")
+    return 1, out
+
+
+def workload_h264(init):
+    rng = gen.rng_for(112)
+    cfg = gen.h264_config(16, 8)
+    ch = gen.H264Chooser(rng, {"skip": 0.05, "coeff": 0.95, "i16": 0.2})
+    out = gen.h264_parameter_sets(cfg)
+    for frame in range(3):
+        out += gen.h264_picture(cfg, rng, ch, init, frame, [14],
+                                "I" if frame == 0 else "P", idr=frame == 0)
+    return 0, out
+
+
+CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
+         r9_ep_in_substreams, r9_ep_overflow, r11_wpp_pictures, r12_dense_skip_rows,
+         review2_replay_wrap, review2_line_order, review2_dependent_line, review2_ctu32_uhd,
+         review2_map_pictures, workload, workload_h264]
+
+
+# OUTPUT
+
+def build(case):
+    sets = {0: inittab.h264_sets(), 1: inittab.hevc_sets()}
+    probe = case(sets[0])
+    standard = probe[0]
+    if standard == 1:
+        probe = case(sets[1])
+    payloads = probe[1]
+    notes = probe[2] if len(probe) > 2 else {}
+    stream = gen.pack(payloads)
+    result = predict.Prediction(standard, sets[standard]).run(stream)
+    return standard, stream, result, notes, sets[standard]
+
+
+def write_case(directory, name, standard, stream, result, init_sets):
+    words = nal.stream_words(stream)
+    with open(os.path.join(directory, name + ".stream.hex"), "w") as f:
+        for word in words:
+            f.write("%010x\n" % word)
+    with open(os.path.join(directory, name + ".init.hex"), "w") as f:
+        for word in inittab.table_words(init_sets):
+            f.write("%064x\n" % word)
+    records = [item[1] for item in result.records]
+    map_words = result.map_words()
+    with open(os.path.join(directory, name + ".expect"), "w") as f:
+        f.write("standard %d\n" % standard)
+        f.write("words %d\n" % len(words))
+        f.write("records %d\n" % len(records))
+        for value in records:
+            f.write("record %016x\n" % value)
+        f.write("nal_count %d\n" % result.nal_count)
+        f.write("slice_count %d\n" % len(result.retired))
+        f.write("bin_count %d\n" % result.bins)
+        f.write("map_words %d\n" % len(map_words))
+        for index, value in map_words.items():
+            f.write("map %d %032x\n" % (index, value))
+        f.write("cycles_predicted %d\n" % result.cycles)
+
+
+def describe(record):
+    return "cause %d src %d pic %d [%d..%d] elem %d seq %d" % (
+        record >> 60, (record >> 57) & 7, (record >> 48) & 0xFF, (record >> 32) & 0xFFFF,
+        (record >> 16) & 0xFFFF, (record >> 8) & 0xFF, record & 0xFF)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--verbose", action="store_true")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for case in CASES:
+        name = case.__name__
+        if args.only and name not in args.only:
+            continue
+        standard, stream, result, notes, init_sets = build(case)
+        write_case(args.out, name, standard, stream, result, init_sets)
+        print("%-24s std %d bytes %6d nal %3d slices %3d records %2d bins %7d cycles %7d "
+              "bins/kcycle %5.0f %s" % (name, standard, len(stream), result.nal_count,
+                                        len(result.retired), len(result.records), result.bins,
+                                        result.cycles, result.engine_bins_per_kcycle(),
+                                        notes if notes else ""))
+        if args.verbose:
+            for item in result.records:
+                print("    " + describe(item[1]))
+            for key in sorted(result.class_cycles):
+                bins = result.class_bins.get(key, 0)
+                cycles = result.class_cycles[key]
+                print("    class %-16s regular bins %8d cycles %8d bins/cycle %.3f"
+                      % (key, bins, cycles, bins / cycles))
+
+
+if __name__ == "__main__":
+    main()

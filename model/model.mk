@@ -1,0 +1,21 @@
+# Reference model: test cases and self-checks
+
+MODEL_PYTHON ?= python3
+MODEL_WORK ?= /var/cache/propus_sed/model
+
+.PHONY: cases model-check
+
+cases:
+	$(MODEL_PYTHON) -m model.cases --out tests/cases
+
+# Round trips must pass, the corrupted run must fail, and a second generation must match
+model-check:
+	$(MODEL_PYTHON) -m model.selfcheck --seeds 40
+	@if $(MODEL_PYTHON) -m model.selfcheck --seeds 3 --bad; then \
+	  echo "model-check: corrupted input was not detected"; exit 1; \
+	else \
+	  echo "model-check: corrupted input detected as expected"; fi
+	rm -rf $(MODEL_WORK)/cases_check
+	$(MODEL_PYTHON) -m model.cases --out $(MODEL_WORK)/cases_check > /dev/null
+	diff -r --exclude=README.rst tests/cases $(MODEL_WORK)/cases_check
+	@echo "model-check: cases regenerate byte-identical"
