@@ -56,6 +56,8 @@ module sed_hdr_parser
     logic [3:0] poc_bits_minus4;
     logic [7:0] width_units;          // H.264 macroblocks, HEVC CTBs
     logic [7:0] height_units;         // H.264 map units, HEVC CTBs
+    logic [9:0] width_min_cb;         // HEVC luma samples / 8
+    logic [9:0] height_min_cb;
     logic [15:0] pic_size;            // H.264 frame macroblocks, HEVC CTBs
     logic [3:0] frame_num_bits_minus4;
     logic [1:0] poc_type;
@@ -495,6 +497,7 @@ module sed_hdr_parser
   logic slot_taken;
   logic first_slice;
   logic independent_seen;
+  logic [15:0] independent_addr;
 
   // Previous slice, for the new-picture rule
   logic [15:0] previous_frame_num;
@@ -876,6 +879,7 @@ module sed_hdr_parser
       first_slice <= 1'b0;
       forbidden <= 1'b0;
       independent_seen <= 1'b0;
+      independent_addr <= '0;
       seq_count <= '0;
       pic_count <= '0;
       slice_seen <= 1'b0;
@@ -1409,6 +1413,8 @@ module sed_hdr_parser
             end else begin
               work.first_addr <= first_address;
               work.pic_width <= sps.width_units;
+              work.pic_width_min_cb <= {1'b0, sps.width_units, 1'b0};
+              work.pic_height_min_cb <= {1'b0, sps.height_units, 1'b0};
               work.pic_height <= (sps.frame_mbs_only || work.field_pic) ? sps.height_units : 8'(sps.height_units << 1);
               work.transform_8x8 <= 1'b0;
               work.direct_8x8_inference <= sps.direct_8x8;
@@ -1645,6 +1651,8 @@ module sed_hdr_parser
               fail(CAUSE_UNSUPPORTED);
             end else begin
               sps_table[sps_slot].width_units <= width_ctbs[7:0];
+              sps_table[sps_slot].width_min_cb <= luma_width[12:3];
+              sps_table[sps_slot].height_min_cb <= luma_height[12:3];
               sps_table[sps_slot].height_units <= height_ctbs[7:0];
               state <= V_SPS_COMMIT_SIZE;
             end
@@ -2067,6 +2075,8 @@ module sed_hdr_parser
               work.first_addr <= first_address;
               work.pic_width <= sps.width_units;
               work.pic_height <= sps.height_units;
+              work.pic_width_min_cb <= sps.width_min_cb;
+              work.pic_height_min_cb <= sps.height_min_cb;
               work.data_start <= bit_pos[22:3] + 20'd1;
               work.field_pic <= 1'b0;
               work.bottom_field <= 1'b0;
@@ -2110,6 +2120,10 @@ module sed_hdr_parser
               slice_desc <= work;
               slice_desc.seq <= seq_count;
               slice_desc.dependent_enabled <= cfg_standard && pps.dependent_enabled;
+              slice_desc.slice_addr <= (cfg_standard && work.dependent) ? independent_addr : work.first_addr;
+              if (!(cfg_standard && work.dependent)) begin
+                independent_addr <= work.first_addr;
+              end
               slice_desc.spare <= {6'd0, cfg_standard && work.wpp && (work.num_entry_points != 8'd0) && log_overflowed};
               if (work.new_pic && slice_seen) begin
                 slice_desc.pic_num <= pic_count + 8'd1;

@@ -70,6 +70,9 @@ package sed_pkg;
     logic [7:0] pic_width;          // in MBs or CTUs
     logic [7:0] pic_height;         // in MBs (per field) or CTUs
     bpos_t data_start;              // first byte of slice data
+    logic [15:0] slice_addr;        // address of the independent segment
+    logic [9:0] pic_width_min_cb;   // luma samples / 8
+    logic [9:0] pic_height_min_cb;
     logic [4:0] num_ref_l0;         // num_ref_idx_l0_active_minus1
     logic [4:0] num_ref_l1;
     // H.264
@@ -118,7 +121,8 @@ package sed_pkg;
     logic [7:0] row;                // wavefront row within the slice
     logic ctx_from_ckpt;            // contexts from a checkpoint, else from the init table
     logic [1:0] ckpt_load_slot;
-    logic ckpt_save;                // save a checkpoint (after the row's second CTU, or at segment end)
+    logic ckpt_save;                // save a checkpoint after the row's second CTU
+    logic ckpt_save_segment;        // save a checkpoint at the segment end, for a dependent segment
     logic [1:0] ckpt_save_slot;
     logic line_owner;
     logic line_id;
