@@ -1,0 +1,960 @@
+// Slice dispatcher: launch on free engines, wavefront and dependency waits, line ownership, squash, replay and retirement.
+module sed_dispatch
+  import sed_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic slice_valid,
+  output logic slice_ready,
+  input  slice_desc_t slice_desc,
+  input  logic entry_valid,
+  output logic entry_ready,
+  input  entry_t entry,
+  input  logic nal_end_valid,
+  input  nal_end_t nal_end,
+  input  logic [15:0] parse_wpos,
+  input  logic [15:0] bs_wr_wpos,
+  input  logic [NUM_ENGINES-1:0] rd_gnt,
+  input  logic [NUM_ENGINES-1:0][15:0] rd_wpos,
+  output logic [15:0] bs_release_wpos,
+
+  output logic [NUM_ENGINES-1:0] launch_valid,
+  input  logic [NUM_ENGINES-1:0] launch_ready,
+  output launch_t launch,
+  output logic [NUM_ENGINES-1:0] squash,
+  output logic [NUM_ENGINES-1:0][15:0] ctu_limit,
+  input  logic [NUM_ENGINES-1:0][15:0] progress,
+  input  logic [NUM_ENGINES-1:0] done_valid,
+  input  done_t [NUM_ENGINES-1:0] done,
+  input  logic [NUM_ENGINES-1:0] engine_busy,
+
+  output logic retire_valid,
+  input  logic retire_ready,
+  output retire_t retire,
+
+  input  logic quiesce_req,
+  output logic quiesce_ack,
+  output logic idle,
+  output logic clk_req
+);
+
+  localparam int SLOTS = 8;
+  localparam int SLOT_BITS = 3;
+  localparam int ENGINE_BITS = $clog2(NUM_ENGINES);
+  localparam int ENTRIES = 4;
+  localparam int ENTRY_BITS = 2;
+  localparam logic [15:0] BUFFER_WORDS = 16'd512;
+
+  typedef enum logic [1:0] {
+    ENGINE_FREE,
+    ENGINE_RUNNING,
+    ENGINE_SQUASHING
+  } engine_state_t;
+
+  function automatic logic [ENGINE_BITS-1:0] next_engine(input logic [ENGINE_BITS-1:0] e);
+    if (32'(e) == NUM_ENGINES - 1)
+      return '0;
+    return e + 1'b1;
+  endfunction
+
+  function automatic logic [ENGINE_BITS-1:0] previous_engine(input int e);
+    if (e == 0)
+      return ENGINE_BITS'(NUM_ENGINES - 1);
+    return ENGINE_BITS'(e - 1);
+  endfunction
+
+  // SLICE TABLE
+  // Slot = sequence number modulo SLOTS. Slices enter in stream order and
+  // leave in stream order, so the table is a ring from retire_seq to tail_seq.
+  logic [7:0] retire_seq;
+  logic [7:0] head_seq;
+  logic [7:0] tail_seq;
+  logic [SLOTS-1:0] slot_valid;
+  slice_desc_t slot_desc [SLOTS];
+  logic [SLOTS-1:0] slot_launched;       // every job launched or dropped
+  logic [SLOTS-1:0] slot_owner;          // holds its line
+  logic [SLOTS-1:0] slot_replay;         // waits to be launched again as owner
+  logic [SLOTS-1:0] slot_failed;
+  logic [SLOTS-1:0] slot_inherited;
+  logic [SLOTS-1:0][2:0] slot_running;   // jobs in flight
+  logic [SLOTS-1:0][15:0] slot_fail_addr;
+  logic [SLOTS-1:0][15:0] slot_last_addr;
+  logic [SLOTS-1:0][23:0] slot_bins;
+  logic [SLOTS-1:0] slot_end_known;
+  bpos_t slot_end_pos [SLOTS];
+  logic [SLOTS-1:0] slot_finished;
+  logic [SLOTS-1:0] slot_line;
+
+  logic [7:0] table_count;
+  logic [SLOT_BITS-1:0] head_slot;
+  logic [SLOT_BITS-1:0] retire_slot;
+  logic head_present;
+  slice_desc_t head_desc;
+
+  assign table_count = tail_seq - retire_seq;
+  assign head_slot = head_seq[SLOT_BITS-1:0];
+  assign retire_slot = retire_seq[SLOT_BITS-1:0];
+  assign head_present = head_seq != tail_seq;
+  assign head_desc = slot_desc[head_slot];
+  assign slice_ready = table_count < 8'(SLOTS);
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_finished[i] = slot_valid[i] & slot_launched[i] & ~slot_replay[i] & (slot_running[i] == 3'd0);
+      slot_line[i] = slot_desc[i].standard & slot_desc[i].pic_num[0];
+    end
+  end
+
+  // age of each slot counted from the oldest slice
+  logic [SLOTS-1:0][SLOT_BITS-1:0] slot_age;
+  logic [SLOT_BITS-1:0] head_age;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++)
+      slot_age[i] = SLOT_BITS'(i) - retire_slot;
+    head_age = head_slot - retire_slot;
+  end
+
+  // ENTRY POINTS
+  entry_t entries [ENTRIES];
+  logic [ENTRY_BITS-1:0] entry_head;
+  logic [ENTRY_BITS-1:0] entry_tail;
+  logic [ENTRY_BITS:0] entry_count;
+  logic entry_pop;
+  logic entry_stale;
+  entry_t entry_first;
+
+  assign entry_ready = entry_count < (ENTRY_BITS+1)'(ENTRIES);
+  assign entry_first = entries[entry_head];
+
+  // entries of slices already past the launch head are dropped
+  logic [7:0] entry_behind;
+
+  assign entry_behind = head_seq - entry_first.seq;
+  assign entry_stale = (entry_count != '0) & (entry_behind != 8'd0) & ~entry_behind[7];
+
+  // ENGINE STATE
+  engine_state_t eng_state [NUM_ENGINES];
+  logic [NUM_ENGINES-1:0][SLOT_BITS-1:0] eng_slot;
+  logic [NUM_ENGINES-1:0][7:0] eng_row;
+  logic [NUM_ENGINES-1:0][7:0] eng_x0;           // column of the job's first unit
+  logic [NUM_ENGINES-1:0][7:0] eng_width;
+  logic [NUM_ENGINES-1:0][1:0] eng_word_shift;   // log2 of units in a line word
+  logic [NUM_ENGINES-1:0] eng_above;             // row above still runs on the previous engine
+  logic [NUM_ENGINES-1:0] eng_hold;              // row above failed, limit frozen until the squash
+  logic [NUM_ENGINES-1:0] eng_owner;
+  logic [NUM_ENGINES-1:0] eng_line;
+  logic [NUM_ENGINES-1:0] eng_pair_use;
+  logic [NUM_ENGINES-1:0] eng_pair;
+  logic [NUM_ENGINES-1:0][15:0] eng_keep_wpos;   // oldest word the job may still read
+  logic [NUM_ENGINES-1:0] eng_free;
+  logic [NUM_ENGINES-1:0] done_hold;             // done waiting to be applied
+  done_t [NUM_ENGINES-1:0] done_held;
+  logic [NUM_ENGINES-1:0][SLOT_BITS-1:0] done_slot;
+  logic [NUM_ENGINES-1:0][7:0] done_row;
+  logic [NUM_ENGINES-1:0] eng_running;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      eng_free[e] = (eng_state[e] == ENGINE_FREE) & launch_ready[e] & ~launch_valid[e];
+      eng_running[e] = eng_state[e] == ENGINE_RUNNING;
+    end
+  end
+
+  // LINES AND CHECKPOINT PAIRS
+  // A context chain (a wavefront slice or a slice with dependent segments)
+  // owns one checkpoint pair, slots 2p and 2p+1, and its line, until a later
+  // independent segment reaches the launch head and its jobs have ended.
+  logic chain_open;
+  logic chain_failed;
+  logic chain_pair;
+  logic chain_line;
+  logic [1:0] chain_slot;          // slot that the next row or segment loads
+  logic chain_saved;               // chain_slot holds a saved state
+  logic [1:0] line_busy;
+  logic rows_phase;                // launch head is launching wavefront rows
+
+  always_comb begin
+    line_busy = '0;
+    if (chain_open)
+      line_busy[chain_line] = 1'b1;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (eng_running[e] && eng_owner[e])
+        line_busy[eng_line[e]] = 1'b1;
+    end
+  end
+
+  // older slices that may still need a line they do not hold
+  logic [SLOTS-1:0] slot_at_risk;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++)
+      slot_at_risk[i] = slot_valid[i] & ~slot_owner[i] & ~slot_inherited[i] & ~slot_finished[i];
+  end
+
+  function automatic logic line_grantable(
+    input logic line,
+    input logic [SLOT_BITS-1:0] age,
+    input logic [1:0] busy,
+    input logic [SLOTS-1:0] at_risk,
+    input logic [SLOTS-1:0] lines,
+    input logic [SLOTS-1:0][SLOT_BITS-1:0] ages
+  );
+    logic grant;
+    grant = ~busy[line];
+    for (int i = 0; i < SLOTS; i++) begin
+      if (at_risk[i] && lines[i] == line && ages[i] < age)
+        grant = 1'b0;
+    end
+    return grant;
+  endfunction
+
+  // HEAD GEOMETRY
+  // Wavefront rows need the column and row of the slice's first unit.
+  logic head_multi_row;
+  logic head_chain;
+  logic head_independent;
+  logic [1:0] head_word_shift;
+  logic head_divided;
+  logic [4:0] divide_step;
+  logic [7:0] divide_remainder;
+  logic [15:0] divide_quotient;
+  logic [15:0] head_row_addr;      // first unit of the next row
+  logic [7:0] head_next_row;
+  logic [ENGINE_BITS-1:0] head_prev_engine;
+  logic head_above_running;
+  logic [7:0] head_above_x0;
+  logic [15:0] rows_keep_wpos;     // start of the last row launched
+
+  assign head_multi_row = head_desc.standard & head_desc.wpp & (head_desc.num_entry_points != 8'd0);
+  assign head_independent = ~(head_desc.standard & head_desc.dependent);
+  assign head_chain = head_desc.standard & (head_multi_row | head_desc.dependent_enabled);
+  assign head_word_shift = (head_desc.ctb_log2 >= 3'd6) ? 2'd0 : (head_desc.ctb_log2 == 3'd5) ? 2'd1 : 2'd2;
+
+  // LAUNCH CHOICE
+  logic [NUM_ENGINES-1:0] engine_pick;
+  logic engine_found;
+
+  always_comb begin
+    engine_pick = '0;
+    engine_found = 1'b0;
+    for (int e = NUM_ENGINES - 1; e >= 0; e--) begin
+      if (eng_free[e]) begin
+        engine_pick = '0;
+        engine_pick[e] = 1'b1;
+        engine_found = 1'b1;
+      end
+    end
+  end
+
+  // oldest slice waiting for replay
+  logic replay_found;
+  logic [SLOT_BITS-1:0] replay_slot;
+
+  always_comb begin
+    replay_found = 1'b0;
+    replay_slot = '0;
+    for (int age = SLOTS - 1; age >= 0; age--) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_valid[i] && slot_replay[i] && slot_age[i] == SLOT_BITS'(age)) begin
+          replay_found = 1'b1;
+          replay_slot = SLOT_BITS'(i);
+        end
+      end
+    end
+  end
+
+  logic [1:0] line_busy_jobs;
+  logic [1:0] pair_busy_jobs;
+  logic replay_grant;
+  logic head_grant;
+  logic free_pair;
+  logic launch_blocked;
+  logic chain_jobs_running;
+
+  // The head's own test ignores an open chain, which closes as soon as an
+  // independent segment reaches the head.
+  always_comb begin
+    line_busy_jobs = '0;
+    pair_busy_jobs = '0;
+    chain_jobs_running = 1'b0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (eng_running[e] && eng_owner[e])
+        line_busy_jobs[eng_line[e]] = 1'b1;
+      if (eng_running[e] && eng_pair_use[e])
+        pair_busy_jobs[eng_pair[e]] = 1'b1;
+      if (eng_running[e] && eng_pair_use[e] && eng_pair[e] == chain_pair)
+        chain_jobs_running = 1'b1;
+    end
+    free_pair = pair_busy_jobs[0];
+  end
+
+  // Nothing is launched while the tracker holds back retires, which bounds
+  // the lane records that can arrive while damage records wait.
+  logic retire_blocked;
+
+  assign launch_blocked = (|launch_valid) | quiesce_req | retire_blocked;
+  assign replay_grant = line_grantable(slot_line[replay_slot], slot_age[replay_slot], line_busy, slot_at_risk, slot_line, slot_age);
+  assign head_grant = line_grantable(slot_line[head_slot], head_age, line_busy_jobs, slot_at_risk, slot_line, slot_age) & ~chain_open;
+
+  // progress of the row above the next wavefront row
+  logic [15:0] above_need;
+  logic above_ready;
+  logic [ENGINE_BITS-1:0] row_engine;
+
+  always_comb begin
+    above_need = (head_above_x0 >= 8'd2) ? 16'd0 : 16'(8'd2 - head_above_x0);
+    above_ready = ~head_above_running | (progress[head_prev_engine] >= above_need);
+    row_engine = next_engine(head_prev_engine);
+  end
+
+  // a failing row stops the launch of further rows before its done is applied
+  logic head_error_held;
+
+  always_comb begin
+    head_error_held = 1'b0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (done_hold[e] && done_held[e].status == DONE_ERROR && done_slot[e] == head_slot)
+        head_error_held = 1'b1;
+    end
+  end
+
+  // ACTION OF THIS CYCLE
+  typedef enum logic [2:0] {
+    ACTION_NONE,
+    ACTION_REPLAY,
+    ACTION_SLICE,
+    ACTION_ROW,
+    ACTION_INHERIT,
+    ACTION_END_ROWS
+  } action_t;
+
+  action_t action;
+  logic action_owner;
+  logic [NUM_ENGINES-1:0] action_engine;
+
+  always_comb begin
+    action = ACTION_NONE;
+    action_owner = 1'b0;
+    action_engine = engine_pick;
+    if (!launch_blocked) begin
+      if (replay_found && replay_grant && engine_found) begin
+        action = ACTION_REPLAY;
+        action_owner = 1'b1;
+      end else if (head_present && rows_phase) begin
+        if (slot_failed[head_slot] || head_error_held) begin
+          action = ACTION_END_ROWS;
+        end else if (eng_free[row_engine] && above_ready && !entry_stale && entry_count != '0 && entry_first.seq == head_seq) begin
+          action = ACTION_ROW;
+          action_owner = 1'b1;
+          action_engine = '0;
+          action_engine[row_engine] = 1'b1;
+        end
+      end else if (head_present && !head_independent) begin
+        // a dependent segment follows its predecessor once that has ended
+        if (!chain_open || chain_failed) begin
+          action = ACTION_INHERIT;
+        end else if (!chain_jobs_running && !(|done_hold) && engine_found && (!head_multi_row || head_divided)) begin
+          action = ACTION_SLICE;
+          action_owner = 1'b1;
+        end
+      end else if (head_present && head_chain) begin
+        if (engine_found && head_grant && !(&pair_busy_jobs) && (!head_multi_row || head_divided)) begin
+          action = ACTION_SLICE;
+          action_owner = 1'b1;
+        end
+      end else if (head_present && engine_found && !chain_open) begin
+        action = ACTION_SLICE;
+        action_owner = head_grant;
+      end
+    end
+  end
+
+  // JOB OF THIS ACTION
+  logic [SLOT_BITS-1:0] job_slot;
+  slice_desc_t job_desc;
+  launch_t job;
+  logic [7:0] job_x0;
+  logic job_saves;
+  logic [1:0] job_save_slot;
+  logic job_pair;
+
+  always_comb begin
+    job_slot = (action == ACTION_REPLAY) ? replay_slot : head_slot;
+    job_desc = slot_desc[job_slot];
+    job_pair = (action == ACTION_SLICE && head_independent) ? free_pair : chain_pair;
+    job_x0 = (action == ACTION_ROW) ? 8'd0 : (head_multi_row ? divide_remainder : 8'd0);
+    job_save_slot = chain_saved ? {job_pair, ~chain_slot[0]} : {job_pair, 1'b0};
+    job_saves = 1'b0;
+    if (action == ACTION_ROW || (action == ACTION_SLICE && job_desc.standard && job_desc.wpp)) begin
+      // a row saves the state after its second unit for the row below
+      if (job_x0 <= 8'd1 && job_desc.pic_width >= 8'd2)
+        job_saves = (action == ACTION_ROW) ? (head_next_row < job_desc.num_entry_points) | job_desc.dependent_enabled : head_multi_row | job_desc.dependent_enabled;
+    end else if (action == ACTION_SLICE && job_desc.standard) begin
+      job_saves = job_desc.dependent_enabled;
+    end
+
+    job = '0;
+    job.desc = job_desc;
+    job.start = job_desc.data_start;
+    job.start_addr = job_desc.first_addr;
+    job.row = 8'd0;
+    job.line_owner = action_owner;
+    job.line_id = slot_line[job_slot];
+    job.end_known = slot_end_known[job_slot];
+    job.end_pos = slot_end_pos[job_slot];
+    job.ckpt_save = job_saves;
+    job.ckpt_save_slot = job_save_slot;
+    if (action == ACTION_ROW) begin
+      job.start = entry_first.start;
+      job.start_addr = head_row_addr;
+      job.row = head_next_row;
+      job.ctx_from_ckpt = chain_saved;
+      job.ckpt_load_slot = chain_slot;
+    end else if (action == ACTION_SLICE && !head_independent) begin
+      job.ctx_from_ckpt = chain_saved;
+      job.ckpt_load_slot = chain_slot;
+    end
+  end
+
+  // DONE EVENTS
+  // A done frees its engine at once. Its effect on the slice is held per
+  // engine and applied one a cycle, which needs one adder for the bin count.
+  logic [NUM_ENGINES-1:0] done_take;
+  logic [NUM_ENGINES-1:0] done_accept;
+  logic [NUM_ENGINES-1:0] done_replay;
+  logic apply_valid;
+  logic [ENGINE_BITS-1:0] apply_engine;
+  done_t apply_done;
+  logic [SLOT_BITS-1:0] apply_slot;
+  logic [7:0] apply_row;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      done_accept[e] = done_valid[e] & eng_running[e];
+      done_replay[e] = done_accept[e] & ((done[e].status == DONE_NEEDS_LINE) | (done[e].status == DONE_SQUASHED));
+      done_take[e] = done_accept[e] & ~done_replay[e];
+    end
+    apply_valid = 1'b0;
+    apply_engine = '0;
+    for (int e = NUM_ENGINES - 1; e >= 0; e--) begin
+      if (done_hold[e]) begin
+        apply_valid = 1'b1;
+        apply_engine = ENGINE_BITS'(e);
+      end
+    end
+    apply_done = done_held[apply_engine];
+    apply_slot = done_slot[apply_engine];
+    apply_row = done_row[apply_engine];
+  end
+
+  // rows below a failing row stall at it and are squashed
+  logic [NUM_ENGINES-1:0] squash_rows;
+  logic [NUM_ENGINES-1:0] squash_full;
+  logic buffer_full;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      squash_rows[e] = apply_valid & (apply_done.status == DONE_ERROR) & eng_running[e] & ~done_valid[e] & (eng_slot[e] == apply_slot) & (eng_row[e] > apply_row);
+      // The oldest slice is squashed and replayed as owner when it holds the
+      // buffer full without owning its line, so its first row can never hang.
+      squash_full[e] = buffer_full & slot_valid[retire_slot] & ~slot_owner[retire_slot] & eng_running[e] & ~done_valid[e] & (eng_slot[e] == retire_slot) & ~squash_rows[e];
+    end
+  end
+
+  // CTU LIMITS
+  logic [NUM_ENGINES-1:0][15:0] limit_next;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      logic [15:0] finished_columns;
+      logic [15:0] whole_words;
+      finished_columns = 16'(eng_x0[previous_engine(e)]) + progress[previous_engine(e)];
+      whole_words = finished_columns & ~((16'd1 << eng_word_shift[e]) - 16'd1);
+      limit_next[e] = 16'hFFFF;
+      if (eng_hold[e])
+        limit_next[e] = ctu_limit[e];
+      else if (eng_running[e] && eng_above[e] && finished_columns < 16'(eng_width[e])) begin
+        if (finished_columns == 16'd0)
+          limit_next[e] = 16'd0;
+        else if (whole_words < finished_columns - 16'd1)
+          limit_next[e] = whole_words;
+        else
+          limit_next[e] = finished_columns - 16'd1;
+      end
+    end
+  end
+
+  // NAL ENDS
+  // The last two ends are kept, because a short NAL can end before its
+  // slice descriptor arrives.
+  nal_end_t [1:0] recent_end;
+  logic [1:0] recent_end_valid;
+
+  // RELEASE POSITION
+  // Positions are compared by their distance behind the write position, so
+  // the wrap of the 16-bit word counter does no harm.
+  localparam int KEEPS = NUM_ENGINES + 3;
+  logic [KEEPS-1:0] keep_valid;
+  logic [KEEPS-1:0][15:0] keep_wpos;
+  logic [15:0] stage_wpos [2];
+  logic [15:0] wr_seen;
+  logic [15:0] parse_seen;
+  logic [1:0] release_settle;
+
+  function automatic logic [15:0] older_wpos(input logic [15:0] reference, input logic [15:0] a, input logic [15:0] b);
+    if ((reference - a) >= (reference - b))
+      return a;
+    return b;
+  endfunction
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      keep_valid[e] = eng_state[e] != ENGINE_FREE;
+      keep_wpos[e] = eng_keep_wpos[e];
+    end
+    keep_valid[NUM_ENGINES] = replay_found;
+    keep_wpos[NUM_ENGINES] = slot_desc[replay_slot].data_start[19:4];
+    keep_valid[NUM_ENGINES+1] = head_present;
+    keep_wpos[NUM_ENGINES+1] = head_desc.data_start[19:4];
+    if (rows_phase) begin
+      if (entry_count != '0 && entry_first.seq == head_seq)
+        keep_wpos[NUM_ENGINES+1] = entry_first.start[19:4];
+      else
+        keep_wpos[NUM_ENGINES+1] = rows_keep_wpos;
+    end
+    keep_valid[NUM_ENGINES+2] = 1'b1;
+    keep_wpos[NUM_ENGINES+2] = parse_wpos;
+  end
+
+  logic [15:0] stage_next [2];
+
+  always_comb begin
+    stage_next[0] = parse_wpos;
+    stage_next[1] = parse_wpos;
+    for (int k = 0; k < KEEPS; k++) begin
+      if (keep_valid[k]) begin
+        if (k < KEEPS / 2)
+          stage_next[0] = older_wpos(bs_wr_wpos, stage_next[0], keep_wpos[k]);
+        else
+          stage_next[1] = older_wpos(bs_wr_wpos, stage_next[1], keep_wpos[k]);
+      end
+    end
+  end
+
+  // MAIN STATE
+  logic [NUM_ENGINES-1:0] launch_engine_now;
+  logic [NUM_ENGINES-1:0] ctu_limit_clear;
+
+  // a row launched in the cycle its row above ends badly starts frozen at zero
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++)
+      ctu_limit_clear[next_engine(ENGINE_BITS'(e))] = launch_engine_now[next_engine(ENGINE_BITS'(e))] & ((done_accept[e] & (done[e].status != DONE_OK)) | squash_rows[e] | squash_full[e]);
+  end
+
+  assign launch_engine_now = (action == ACTION_SLICE || action == ACTION_REPLAY || action == ACTION_ROW) ? action_engine : '0;
+  assign entry_pop = entry_stale | (action == ACTION_ROW);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_seq <= '0;
+      head_seq <= '0;
+      tail_seq <= '0;
+      slot_valid <= '0;
+      slot_launched <= '0;
+      slot_owner <= '0;
+      slot_replay <= '0;
+      slot_failed <= '0;
+      slot_inherited <= '0;
+      slot_running <= '0;
+      slot_fail_addr <= '0;
+      slot_last_addr <= '0;
+      slot_bins <= '0;
+      slot_end_known <= '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        slot_desc[i] <= '0;
+        slot_end_pos[i] <= '0;
+      end
+      entry_head <= '0;
+      entry_tail <= '0;
+      entry_count <= '0;
+      for (int k = 0; k < ENTRIES; k++)
+        entries[k] <= '0;
+      for (int e = 0; e < NUM_ENGINES; e++)
+        eng_state[e] <= ENGINE_FREE;
+      eng_slot <= '0;
+      eng_row <= '0;
+      eng_x0 <= '0;
+      eng_width <= '0;
+      eng_word_shift <= '0;
+      eng_above <= '0;
+      eng_hold <= '0;
+      eng_owner <= '0;
+      eng_line <= '0;
+      eng_pair_use <= '0;
+      eng_pair <= '0;
+      eng_keep_wpos <= '0;
+      chain_open <= 1'b0;
+      chain_failed <= 1'b0;
+      chain_pair <= 1'b0;
+      chain_line <= 1'b0;
+      chain_slot <= '0;
+      chain_saved <= 1'b0;
+      rows_phase <= 1'b0;
+      head_divided <= 1'b0;
+      divide_step <= '0;
+      divide_remainder <= '0;
+      divide_quotient <= '0;
+      head_row_addr <= '0;
+      head_next_row <= '0;
+      head_prev_engine <= '0;
+      head_above_running <= 1'b0;
+      head_above_x0 <= '0;
+      rows_keep_wpos <= '0;
+      launch_valid <= '0;
+      launch <= '0;
+      squash <= '0;
+      ctu_limit <= '1;
+      done_hold <= '0;
+      done_held <= '0;
+      done_slot <= '0;
+      done_row <= '0;
+      retire_valid <= 1'b0;
+      retire <= '0;
+      recent_end <= '0;
+      recent_end_valid <= '0;
+      stage_wpos[0] <= '0;
+      stage_wpos[1] <= '0;
+      bs_release_wpos <= '0;
+      buffer_full <= 1'b0;
+      wr_seen <= '0;
+      parse_seen <= '0;
+      release_settle <= '0;
+      quiesce_ack <= 1'b0;
+      retire_blocked <= 1'b0;
+    end else begin
+      // ACCEPT SLICES
+      if (slice_valid && slice_ready) begin
+        slot_valid[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b1;
+        slot_desc[slice_desc.seq[SLOT_BITS-1:0]] <= slice_desc;
+        slot_launched[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b0;
+        slot_owner[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b0;
+        slot_replay[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b0;
+        slot_failed[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b0;
+        slot_inherited[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b0;
+        slot_fail_addr[slice_desc.seq[SLOT_BITS-1:0]] <= 16'hFFFF;
+        slot_last_addr[slice_desc.seq[SLOT_BITS-1:0]] <= '0;
+        slot_bins[slice_desc.seq[SLOT_BITS-1:0]] <= '0;
+        slot_end_known[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b0;
+        for (int k = 0; k < 2; k++) begin
+          if (recent_end_valid[k] && recent_end[k].index == slice_desc.nal_index) begin
+            slot_end_known[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b1;
+            slot_end_pos[slice_desc.seq[SLOT_BITS-1:0]] <= recent_end[k].end_pos;
+          end
+        end
+        tail_seq <= slice_desc.seq + 8'd1;
+      end
+
+      if (nal_end_valid) begin
+        recent_end[1] <= recent_end[0];
+        recent_end_valid[1] <= recent_end_valid[0];
+        recent_end[0] <= nal_end;
+        recent_end_valid[0] <= 1'b1;
+        for (int i = 0; i < SLOTS; i++) begin
+          if (slot_valid[i] && slot_desc[i].nal_index == nal_end.index) begin
+            slot_end_known[i] <= 1'b1;
+            slot_end_pos[i] <= nal_end.end_pos;
+          end
+        end
+      end
+
+      // ENTRY QUEUE
+      if (entry_valid && entry_ready) begin
+        entries[entry_tail] <= entry;
+        entry_tail <= entry_tail + 1'b1;
+      end
+      if (entry_pop)
+        entry_head <= entry_head + 1'b1;
+      entry_count <= entry_count + (ENTRY_BITS+1)'(entry_valid && entry_ready) - (ENTRY_BITS+1)'(entry_pop);
+
+      // HEAD DIVISION
+      if (head_present && head_multi_row && !head_divided && !rows_phase) begin
+        if (divide_step == 5'd16) begin
+          head_divided <= 1'b1;
+        end else begin
+          if ({divide_remainder, divide_quotient[15]} >= 9'(head_desc.pic_width)) begin
+            divide_remainder <= 8'({divide_remainder, divide_quotient[15]} - 9'(head_desc.pic_width));
+            divide_quotient <= {divide_quotient[14:0], 1'b1};
+          end else begin
+            divide_remainder <= {divide_remainder[6:0], divide_quotient[15]};
+            divide_quotient <= {divide_quotient[14:0], 1'b0};
+          end
+          divide_step <= divide_step + 5'd1;
+        end
+      end else if (!head_divided) begin
+        divide_step <= '0;
+        divide_remainder <= '0;
+        divide_quotient <= head_desc.first_addr;
+      end
+
+      // CHAIN CLOSE
+      if (head_present && head_independent && !rows_phase)
+        chain_open <= 1'b0;
+
+      // LAUNCH
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (launch_valid[e] && launch_ready[e])
+          launch_valid[e] <= 1'b0;
+      end
+      if (launch_engine_now != '0) begin
+        launch_valid <= launch_engine_now;
+        launch <= job;
+        slot_running[job_slot] <= slot_running[job_slot] + 3'd1;
+        for (int e = 0; e < NUM_ENGINES; e++) begin
+          if (launch_engine_now[e]) begin
+            eng_state[e] <= ENGINE_RUNNING;
+            eng_slot[e] <= job_slot;
+            eng_row[e] <= job.row;
+            eng_x0[e] <= job_x0;
+            eng_width[e] <= job_desc.pic_width;
+            eng_word_shift[e] <= head_word_shift;
+            eng_above[e] <= (action == ACTION_ROW) & head_above_running;
+            eng_hold[e] <= 1'b0;
+            eng_owner[e] <= action_owner;
+            eng_line[e] <= slot_line[job_slot];
+            eng_pair_use[e] <= (action != ACTION_REPLAY) & head_chain_job(action, head_independent, head_chain);
+            eng_pair[e] <= job_pair;
+            eng_keep_wpos[e] <= job.start[19:4];
+          end
+        end
+        if (job_saves) begin
+          chain_slot <= job_save_slot;
+          chain_saved <= 1'b1;
+        end else if (action == ACTION_ROW || action == ACTION_SLICE) begin
+          chain_saved <= 1'b0;
+        end
+      end
+
+      case (action)
+        ACTION_REPLAY: begin
+          slot_replay[replay_slot] <= 1'b0;
+          slot_owner[replay_slot] <= 1'b1;
+          slot_failed[replay_slot] <= 1'b0;
+          slot_fail_addr[replay_slot] <= 16'hFFFF;
+          slot_last_addr[replay_slot] <= '0;
+          slot_bins[replay_slot] <= '0;
+        end
+
+        ACTION_SLICE: begin
+          slot_owner[head_slot] <= action_owner;
+          if (head_independent && head_chain) begin
+            chain_open <= 1'b1;
+            chain_failed <= 1'b0;
+            chain_pair <= free_pair;
+            chain_line <= slot_line[head_slot];
+          end
+          if (head_multi_row) begin
+            rows_phase <= 1'b1;
+            head_next_row <= 8'd1;
+            for (int e = 0; e < NUM_ENGINES; e++) begin
+              if (action_engine[e])
+                head_prev_engine <= ENGINE_BITS'(e);
+            end
+            head_above_running <= 1'b1;
+            head_above_x0 <= divide_remainder;
+            head_row_addr <= head_desc.first_addr - 16'(divide_remainder) + 16'(head_desc.pic_width);
+            rows_keep_wpos <= head_desc.data_start[19:4];
+          end else begin
+            slot_launched[head_slot] <= 1'b1;
+            head_seq <= head_seq + 8'd1;
+            head_divided <= 1'b0;
+          end
+        end
+
+        ACTION_ROW: begin
+          head_next_row <= head_next_row + 8'd1;
+          head_prev_engine <= row_engine;
+          head_above_running <= 1'b1;
+          head_above_x0 <= '0;
+          head_row_addr <= head_row_addr + 16'(head_desc.pic_width);
+          rows_keep_wpos <= entry_first.start[19:4];
+          if (head_next_row >= head_desc.num_entry_points) begin
+            rows_phase <= 1'b0;
+            slot_launched[head_slot] <= 1'b1;
+            head_seq <= head_seq + 8'd1;
+            head_divided <= 1'b0;
+          end
+        end
+
+        ACTION_END_ROWS: begin
+          rows_phase <= 1'b0;
+          slot_launched[head_slot] <= 1'b1;
+          head_seq <= head_seq + 8'd1;
+          head_divided <= 1'b0;
+        end
+
+        ACTION_INHERIT: begin
+          slot_inherited[head_slot] <= 1'b1;
+          slot_launched[head_slot] <= 1'b1;
+          head_seq <= head_seq + 8'd1;
+          head_divided <= 1'b0;
+        end
+
+        default: begin
+        end
+      endcase
+
+      // READ POSITIONS OF OWNER JOBS
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (rd_gnt[e] && eng_running[e] && eng_owner[e] && launch_engine_now[e] == 1'b0)
+          eng_keep_wpos[e] <= rd_wpos[e];
+      end
+
+      // DONE AND SQUASH
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (done_accept[e] || squash_rows[e] || squash_full[e]) begin
+          eng_state[e] <= (squash_rows[e] || squash_full[e]) ? ENGINE_SQUASHING : ENGINE_FREE;
+          // The row below keeps its limit when this row fails or is squashed,
+          // because it must stall at the failure until it is squashed too.
+          if (done_accept[e] && done[e].status == DONE_OK) begin
+            eng_above[next_engine(ENGINE_BITS'(e))] <= 1'b0;
+          end else if (eng_above[next_engine(ENGINE_BITS'(e))] || launch_engine_now[next_engine(ENGINE_BITS'(e))]) begin
+            eng_hold[next_engine(ENGINE_BITS'(e))] <= 1'b1;
+          end
+          if (rows_phase && head_prev_engine == ENGINE_BITS'(e) && action != ACTION_ROW)
+            head_above_running <= 1'b0;
+        end
+        if (eng_state[e] == ENGINE_SQUASHING && launch_ready[e] && !engine_busy[e] && !done_valid[e])
+          eng_state[e] <= ENGINE_FREE;
+        if (done_take[e]) begin
+          done_hold[e] <= 1'b1;
+          done_held[e] <= done[e];
+          done_slot[e] <= eng_slot[e];
+          done_row[e] <= eng_row[e];
+        end
+        if (done_replay[e] || squash_full[e])
+          slot_replay[eng_slot[e]] <= 1'b1;
+      end
+      if (apply_valid)
+        done_hold[apply_engine] <= 1'b0;
+      squash <= squash_rows | squash_full;
+
+      for (int i = 0; i < SLOTS; i++) begin
+        logic [2:0] ended;
+        ended = '0;
+        for (int e = 0; e < NUM_ENGINES; e++) begin
+          if ((done_replay[e] || squash_rows[e] || squash_full[e]) && eng_slot[e] == SLOT_BITS'(i))
+            ended = ended + 3'd1;
+        end
+        if (apply_valid && apply_slot == SLOT_BITS'(i))
+          ended = ended + 3'd1;
+        if (ended != 3'd0) begin
+          if (launch_engine_now != '0 && job_slot == SLOT_BITS'(i))
+            slot_running[i] <= slot_running[i] + 3'd1 - ended;
+          else
+            slot_running[i] <= slot_running[i] - ended;
+        end
+      end
+
+      if (apply_valid) begin
+        slot_bins[apply_slot] <= slot_bins[apply_slot] + apply_done.bin_count;
+        if (apply_done.status == DONE_ERROR) begin
+          slot_failed[apply_slot] <= 1'b1;
+          if (apply_done.last_addr + 16'd1 < slot_fail_addr[apply_slot])
+            slot_fail_addr[apply_slot] <= apply_done.last_addr + 16'd1;
+          if (slot_desc[apply_slot].standard && (slot_desc[apply_slot].dependent || slot_desc[apply_slot].dependent_enabled || slot_desc[apply_slot].wpp))
+            chain_failed <= 1'b1;
+        end else if (apply_done.last_addr > slot_last_addr[apply_slot]) begin
+          slot_last_addr[apply_slot] <= apply_done.last_addr;
+        end
+      end
+
+      // CTU LIMITS
+      for (int e = 0; e < NUM_ENGINES; e++)
+        ctu_limit[e] <= ctu_limit_clear[e] ? 16'd0 : limit_next[e];
+
+      // RETIRE IN STREAM ORDER
+      if (retire_valid && retire_ready)
+        retire_valid <= 1'b0;
+      if ((!retire_valid || retire_ready) && retire_seq != head_seq && (slot_finished[retire_slot] || slot_inherited[retire_slot]) && !(|(done_hold & slot_match(done_slot, retire_slot)))) begin
+        retire_valid <= 1'b1;
+        retire.seq <= slot_desc[retire_slot].seq;
+        retire.pic_num <= slot_desc[retire_slot].pic_num;
+        retire.standard <= slot_desc[retire_slot].standard;
+        retire.new_pic <= slot_desc[retire_slot].new_pic;
+        retire.first_addr <= slot_desc[retire_slot].first_addr;
+        retire.pic_width <= slot_desc[retire_slot].pic_width;
+        retire.pic_height <= slot_desc[retire_slot].pic_height;
+        retire.ctb_log2 <= slot_desc[retire_slot].ctb_log2;
+        retire.field_pic <= slot_desc[retire_slot].field_pic;
+        retire.bottom_field <= slot_desc[retire_slot].bottom_field;
+        retire.bin_count <= slot_bins[retire_slot];
+        if (slot_inherited[retire_slot]) begin
+          retire.status <= RETIRE_INHERITED;
+          retire.last_addr <= slot_desc[retire_slot].first_addr;
+          retire.bin_count <= '0;
+        end else if (slot_failed[retire_slot]) begin
+          retire.status <= RETIRE_ERROR;
+          retire.last_addr <= slot_fail_addr[retire_slot] - 16'd1;
+        end else begin
+          retire.status <= RETIRE_OK;
+          retire.last_addr <= slot_last_addr[retire_slot];
+        end
+        slot_valid[retire_slot] <= 1'b0;
+        retire_seq <= retire_seq + 8'd1;
+      end
+
+      // RELEASE
+      stage_wpos[0] <= stage_next[0];
+      stage_wpos[1] <= stage_next[1];
+      bs_release_wpos <= older_wpos(bs_wr_wpos, stage_wpos[0], stage_wpos[1]);
+      buffer_full <= (bs_wr_wpos - bs_release_wpos) >= BUFFER_WORDS;
+      wr_seen <= bs_wr_wpos;
+      parse_seen <= parse_wpos;
+      if (parse_wpos != parse_seen || bs_wr_wpos != wr_seen || launch_engine_now != '0 || (|rd_gnt))
+        release_settle <= 2'd3;
+      else if (release_settle != 2'd0)
+        release_settle <= release_settle - 2'd1;
+
+      // QUIESCE
+      quiesce_ack <= quiesce_req & ~(|launch_valid);
+      retire_blocked <= ~retire_ready;
+    end
+  end
+
+  function automatic logic head_chain_job(input action_t kind, input logic independent, input logic chain);
+    if (kind == ACTION_ROW)
+      return 1'b1;
+    if (kind == ACTION_SLICE && !independent)
+      return 1'b1;
+    return kind == ACTION_SLICE && chain;
+  endfunction
+
+  function automatic logic [NUM_ENGINES-1:0] slot_match(input logic [NUM_ENGINES-1:0][SLOT_BITS-1:0] slots, input logic [SLOT_BITS-1:0] slot);
+    logic [NUM_ENGINES-1:0] match;
+    for (int e = 0; e < NUM_ENGINES; e++)
+      match[e] = slots[e] == slot;
+    return match;
+  endfunction
+
+  // The engine may not finish a second job before the first done is applied.
+  no_done_overrun: assert property (@(posedge clk) disable iff (rst)
+    (done_take & done_hold & ~(apply_valid ? (NUM_ENGINES'(1) << apply_engine) : '0)) == '0);
+
+  // IDLE AND CLOCK REQUEST
+  logic engines_quiet;
+
+  always_comb begin
+    engines_quiet = 1'b1;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (eng_state[e] != ENGINE_FREE)
+        engines_quiet = 1'b0;
+    end
+  end
+
+  assign idle = (tail_seq == retire_seq) & ~retire_valid & ~(|launch_valid) & engines_quiet & (entry_count == '0) & ~(|done_hold);
+
+  assign clk_req = ~idle | slice_valid | entry_valid | (|done_valid) | nal_end_valid | (|rd_gnt) | (|squash) | (quiesce_req != quiesce_ack) | (release_settle != 2'd0) | (parse_wpos != parse_seen) | (bs_wr_wpos != wr_seen);
+
+endmodule

@@ -1,0 +1,716 @@
+// Slice-address tracker: record ordering and output, slice order checks and the damage map.
+module sed_tracker
+  import sed_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic [NUM_ENGINES-1:0] lane_rec_valid,
+  input  record_t [NUM_ENGINES-1:0] lane_rec,
+  input  logic hdr_rec_valid,
+  input  record_t hdr_rec,
+
+  input  logic retire_valid,
+  output logic retire_ready,
+  input  retire_t retire,
+
+  output logic dmg_valid,
+  input  logic dmg_ready,
+  output record_t dmg_data,
+
+  input  logic map_rd_req,
+  input  logic [7:0] map_rd_addr,
+  output logic map_rd_valid,
+  output logic [127:0] map_rd_data,
+  input  logic map_clear_req,
+  output logic map_clear_busy,
+
+  output logic record_sent,
+
+  input  logic quiesce_req,
+  output logic quiesce_ack,
+  output logic idle,
+  output logic clk_req
+);
+
+  localparam int SOURCES = NUM_ENGINES + 2;
+  // Retires stop while more than this many records wait. The dispatcher then
+  // launches nothing, so each lane can add at most one record per job in flight.
+  localparam int RETIRE_LIMIT = 1;
+  localparam int MAP_ITEMS = 4;
+
+  typedef struct packed {
+    logic [15:0] first_addr;
+    logic [15:0] last_addr;
+    logic standard;
+    logic [7:0] pic_width;
+    logic [2:0] ctb_log2;
+    logic field_pic;
+    logic bottom_field;
+  } map_item_t;
+
+  // RECORD SOURCES
+  // Priority among records registered in the same cycle: lanes in order, then
+  // the parser, then the tracker itself.
+  logic tracker_rec_valid;
+  record_t tracker_rec;
+  logic [SOURCES-1:0] source_valid;
+  record_t [SOURCES-1:0] source_rec;
+
+  always_comb begin
+    for (int s = 0; s < NUM_ENGINES; s++) begin
+      source_valid[s] = lane_rec_valid[s];
+      source_rec[s] = lane_rec[s];
+    end
+    source_valid[NUM_ENGINES] = hdr_rec_valid;
+    source_rec[NUM_ENGINES] = hdr_rec;
+    source_valid[NUM_ENGINES+1] = tracker_rec_valid;
+    source_rec[NUM_ENGINES+1] = tracker_rec;
+  end
+
+  // RECORD QUEUES
+  // Each source has its own queue, so no entry has more than one writer.
+  // Records carry the number of the cycle group they arrived in, and the
+  // oldest group leaves first, lanes before the parser before the tracker.
+  localparam int LANE_DEPTH = 4;
+  localparam int PARSER_DEPTH = 4;
+  localparam int TRACKER_DEPTH = 2;
+  localparam int STAMP_BITS = 5;
+
+  function automatic int depth_of(input int source);
+    if (source < NUM_ENGINES)
+      return LANE_DEPTH;
+    if (source == NUM_ENGINES)
+      return PARSER_DEPTH;
+    return TRACKER_DEPTH;
+  endfunction
+
+  logic [STAMP_BITS-1:0] group;
+  logic [SOURCES-1:0] queue_nonempty;
+  logic [SOURCES-1:0][2:0] queue_count;
+  record_t [SOURCES-1:0] queue_head_rec;
+  logic [SOURCES-1:0][STAMP_BITS-1:0] queue_head_age;
+  logic [SOURCES-1:0] pop_source;
+  logic output_free;
+  logic any_queued;
+  logic record_available;
+  logic [SOURCES-1:0] winner;
+  logic [5:0] queued_total;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      group <= '0;
+    else if (|source_valid)
+      group <= group + 1'b1;
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_queue
+    localparam int DEPTH = depth_of(s);
+    localparam int POINTER_BITS = $clog2(DEPTH);
+    record_t data [DEPTH];
+    logic [STAMP_BITS-1:0] stamp [DEPTH];
+    logic [POINTER_BITS-1:0] head;
+    logic [POINTER_BITS-1:0] tail;
+    logic [2:0] count;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head <= '0;
+        tail <= '0;
+        count <= '0;
+        for (int i = 0; i < DEPTH; i++) begin
+          data[i] <= '0;
+          stamp[i] <= '0;
+        end
+      end else begin
+        if (source_valid[s]) begin
+          data[tail] <= source_rec[s];
+          stamp[tail] <= group;
+          tail <= tail + 1'b1;
+        end
+        if (pop_source[s])
+          head <= head + 1'b1;
+        count <= count + 3'(source_valid[s]) - 3'(pop_source[s]);
+      end
+    end
+
+    assign queue_count[s] = count;
+    assign queue_nonempty[s] = count != 3'd0;
+    assign queue_head_rec[s] = data[head];
+    assign queue_head_age[s] = group - stamp[head];
+
+    // A record that finds its queue full is lost, which the sizing rules out.
+    no_queue_overflow: assert property (@(posedge clk) disable iff (rst)
+      32'(count) + 32'(source_valid[s]) - 32'(pop_source[s]) <= DEPTH);
+  end
+
+  // oldest queued record, ties to the lower source
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      winner[s] = queue_nonempty[s];
+      for (int t = 0; t < SOURCES; t++) begin
+        if (t != s && queue_nonempty[t]) begin
+          if (queue_head_age[t] > queue_head_age[s] || (queue_head_age[t] == queue_head_age[s] && t < s))
+            winner[s] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // first new record, used when nothing older waits
+  logic [SOURCES-1:0] first_new;
+
+  always_comb begin
+    first_new = '0;
+    for (int s = SOURCES - 1; s >= 0; s--) begin
+      if (source_valid[s]) begin
+        first_new = '0;
+        first_new[s] = 1'b1;
+      end
+    end
+  end
+
+  assign any_queued = |queue_nonempty;
+  assign output_free = ~dmg_valid | dmg_ready;
+  assign record_available = any_queued | (|source_valid);
+  assign pop_source = output_free ? (any_queued ? winner : first_new) : '0;
+
+  always_comb begin
+    queued_total = '0;
+    for (int s = 0; s < SOURCES; s++)
+      queued_total = queued_total + 6'(queue_count[s]);
+  end
+
+  // OUTPUT REGISTER
+  record_t next_record;
+
+  always_comb begin
+    next_record = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (any_queued ? winner[s] : first_new[s])
+        next_record = next_record | (any_queued ? queue_head_rec[s] : source_rec[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dmg_valid <= 1'b0;
+      dmg_data <= '0;
+      record_sent <= 1'b0;
+    end else begin
+      record_sent <= dmg_valid & dmg_ready;
+      if (output_free) begin
+        dmg_valid <= record_available;
+        dmg_data <= next_record;
+      end
+    end
+  end
+
+  // SLICE ORDER
+  typedef enum logic [2:0] {
+    ORDER_IDLE,
+    ORDER_PICTURE,
+    ORDER_RANGE,
+    ORDER_STATUS
+  } order_state_t;
+
+  order_state_t order_state;
+  retire_t slice;
+  logic [15:0] slice_size;
+  logic picture_valid;
+  logic [7:0] picture_num;
+  logic picture_standard;
+  logic [15:0] picture_size;
+  logic [15:0] next_expected;
+  map_item_t picture_geometry;
+  logic record_room;
+  logic quiesce_seen;
+  logic map_room;
+  logic [$clog2(MAP_ITEMS):0] map_count;
+  logic map_push;
+  map_item_t map_push_item;
+
+  // Keep space for one header record's map item, which has no back-pressure.
+  assign map_room = map_count < ($clog2(MAP_ITEMS)+1)'(MAP_ITEMS - 1);
+  assign record_room = (queue_count[SOURCES-1] == 3'd0) & ~tracker_rec_valid;
+  assign retire_ready = (order_state == ORDER_IDLE) & (queued_total <= 6'(RETIRE_LIMIT)) & ~quiesce_seen;
+
+  function automatic record_t tracker_record(
+    input logic [3:0] cause,
+    input logic standard,
+    input logic [7:0] pic_num,
+    input logic [15:0] first_addr,
+    input logic [15:0] last_addr,
+    input logic [7:0] seq
+  );
+    record_t rec;
+    rec.cause = cause;
+    rec.source = SOURCE_TRACKER;
+    rec.standard = standard;
+    rec.pic_num = pic_num;
+    rec.first_addr = first_addr;
+    rec.last_addr = last_addr;
+    rec.element = 8'd0;
+    rec.seq = seq;
+    return rec;
+  endfunction
+
+  function automatic map_item_t slice_item(
+    input retire_t source_slice,
+    input logic [15:0] first_addr,
+    input logic [15:0] last_addr
+  );
+    map_item_t item;
+    item.first_addr = first_addr;
+    item.last_addr = last_addr;
+    item.standard = source_slice.standard;
+    item.pic_width = source_slice.pic_width;
+    item.ctb_log2 = source_slice.ctb_log2;
+    item.field_pic = source_slice.field_pic;
+    item.bottom_field = source_slice.bottom_field;
+    return item;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_state <= ORDER_IDLE;
+      slice <= '0;
+      slice_size <= '0;
+      picture_valid <= 1'b0;
+      picture_num <= '0;
+      picture_standard <= 1'b0;
+      picture_size <= '0;
+      next_expected <= '0;
+      picture_geometry <= '0;
+      tracker_rec_valid <= 1'b0;
+      tracker_rec <= '0;
+      map_push <= 1'b0;
+      map_push_item <= '0;
+    end else begin
+      tracker_rec_valid <= 1'b0;
+      map_push <= 1'b0;
+      case (order_state)
+        ORDER_IDLE: begin
+          if (retire_valid && retire_ready) begin
+            slice <= retire;
+            slice_size <= 16'(retire.pic_width * retire.pic_height);
+            order_state <= ORDER_PICTURE;
+          end
+        end
+
+        // end of the previous picture
+        ORDER_PICTURE: begin
+          if (slice.new_pic || !picture_valid) begin
+            if (picture_valid && next_expected < picture_size) begin
+              if (record_room && map_room) begin
+                tracker_rec_valid <= 1'b1;
+                tracker_rec <= tracker_record(CAUSE_GAP, picture_standard, picture_num, next_expected, picture_size - 16'd1, slice.seq);
+                map_push <= 1'b1;
+                map_push_item <= picture_geometry;
+                map_push_item.first_addr <= next_expected;
+                map_push_item.last_addr <= picture_size - 16'd1;
+                picture_valid <= 1'b0;
+              end
+            end else begin
+              picture_valid <= 1'b1;
+              picture_num <= slice.pic_num;
+              picture_standard <= slice.standard;
+              picture_size <= slice_size;
+              picture_geometry <= slice_item(slice, 16'd0, 16'd0);
+              next_expected <= '0;
+              order_state <= ORDER_RANGE;
+            end
+          end else begin
+            order_state <= ORDER_RANGE;
+          end
+        end
+
+        // gap or overlap before the slice
+        ORDER_RANGE: begin
+          if (slice.first_addr == next_expected) begin
+            order_state <= ORDER_STATUS;
+          end else if (record_room && map_room) begin
+            tracker_rec_valid <= 1'b1;
+            map_push <= 1'b1;
+            if (slice.first_addr > next_expected) begin
+              tracker_rec <= tracker_record(CAUSE_GAP, slice.standard, slice.pic_num, next_expected, slice.first_addr - 16'd1, slice.seq);
+              map_push_item <= slice_item(slice, next_expected, slice.first_addr - 16'd1);
+            end else begin
+              tracker_rec <= tracker_record(CAUSE_OVERLAP, slice.standard, slice.pic_num, slice.first_addr, next_expected - 16'd1, slice.seq);
+              map_push_item <= slice_item(slice, slice.first_addr, next_expected - 16'd1);
+            end
+            order_state <= ORDER_STATUS;
+          end
+        end
+
+        // failed unit or inherited segment
+        ORDER_STATUS: begin
+          case (slice.status)
+            RETIRE_ERROR: begin
+              if (map_room) begin
+                map_push <= 1'b1;
+                map_push_item <= slice_item(slice, slice.last_addr + 16'd1, slice.last_addr + 16'd1);
+                next_expected <= slice.last_addr + 16'd2;
+                order_state <= ORDER_IDLE;
+              end
+            end
+            RETIRE_INHERITED: begin
+              if (record_room && map_room) begin
+                tracker_rec_valid <= 1'b1;
+                tracker_rec <= tracker_record(CAUSE_INHERITED, slice.standard, slice.pic_num, slice.first_addr, slice.first_addr, slice.seq);
+                map_push <= 1'b1;
+                map_push_item <= slice_item(slice, slice.first_addr, slice.first_addr);
+                next_expected <= slice.first_addr + 16'd1;
+                order_state <= ORDER_IDLE;
+              end
+            end
+            default: begin
+              next_expected <= slice.last_addr + 16'd1;
+              order_state <= ORDER_IDLE;
+            end
+          endcase
+        end
+
+        default: begin
+          order_state <= ORDER_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // MAP WORK QUEUE
+  // An unsupported-slice record that names an address is mapped with the
+  // geometry of the current picture, because the parser's record has none.
+  map_item_t map_items [MAP_ITEMS];
+  logic [$clog2(MAP_ITEMS)-1:0] map_items_head;
+  logic [$clog2(MAP_ITEMS)-1:0] map_items_tail;
+  logic header_push;
+  map_item_t header_item;
+  logic map_pop;
+  logic [$clog2(MAP_ITEMS):0] map_push_total;
+
+  always_comb begin
+    header_push = hdr_rec_valid & picture_valid & (hdr_rec.first_addr != 16'hFFFF);
+    header_item = picture_geometry;
+    header_item.first_addr = hdr_rec.first_addr;
+    header_item.last_addr = hdr_rec.last_addr;
+    map_push_total = ($clog2(MAP_ITEMS)+1)'(map_push) + ($clog2(MAP_ITEMS)+1)'(header_push);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_items_head <= '0;
+      map_items_tail <= '0;
+      map_count <= '0;
+      for (int i = 0; i < MAP_ITEMS; i++)
+        map_items[i] <= '0;
+    end else begin
+      if (map_push)
+        map_items[map_items_tail] <= map_push_item;
+      if (header_push)
+        map_items[map_items_tail + $clog2(MAP_ITEMS)'(map_push)] <= header_item;
+      map_items_tail <= map_items_tail + $clog2(MAP_ITEMS)'(map_push_total);
+      if (map_pop)
+        map_items_head <= map_items_head + 1'b1;
+      map_count <= map_count + map_push_total - ($clog2(MAP_ITEMS)+1)'(map_pop);
+    end
+  end
+
+  // DAMAGE MAP
+  typedef enum logic [3:0] {
+    MAP_IDLE,
+    MAP_DIVIDE,
+    MAP_SEGMENT,
+    MAP_ROW,
+    MAP_ISSUE,
+    MAP_READ_WAIT,
+    MAP_READ_CAPTURE,
+    MAP_WRITE,
+    MAP_NEXT_WORD,
+    MAP_NEXT_ROW,
+    MAP_CLEAR,
+    MAP_HOST_WAIT,
+    MAP_HOST_CAPTURE
+  } map_state_t;
+
+  map_state_t map_state;
+  map_item_t item;
+  logic item_active;
+  logic [15:0] address;            // first unit of the current row segment
+  logic [7:0] remainder;
+  logic [15:0] quotient;
+  logic [4:0] divide_step;
+  logic [7:0] column;              // unit column of that address
+  logic [7:0] row;                 // unit row of that address
+  logic [7:0] segment_end;         // last unit column of the segment
+  logic [1:0] sub_row;
+  logic [1:0] size_shift;
+  logic [14:0] block_first;
+  logic [14:0] block_last;
+  logic [7:0] word;
+  logic [127:0] word_data;
+  logic [127:0] word_mask;
+  logic ram_enable;
+  logic ram_write;
+  logic [7:0] ram_addr;
+  logic [127:0] ram_wdata;
+  logic [127:0] ram_rdata;
+  logic read_pending;
+  logic [7:0] read_addr;
+  logic clear_pending;
+  logic [7:0] clear_addr;
+
+  assign map_pop = (map_state == MAP_IDLE) & ~clear_pending & ~read_pending & (map_count != '0);
+  assign size_shift = (item.standard && item.ctb_log2 > 3'd4) ? 2'(item.ctb_log2 - 3'd4) : 2'd0;
+  assign map_rd_data = word_data;
+  assign map_clear_busy = clear_pending | (map_state == MAP_CLEAR);
+
+  // blocks of the current row segment
+  logic [8:0] block_row;
+  logic [8:0] block_col_first;
+  logic [8:0] block_col_last;
+  logic [14:0] row_base;
+
+  always_comb begin
+    if (!item.standard && item.field_pic)
+      block_row = {row, item.bottom_field};
+    else
+      block_row = (9'(row) << size_shift) + 9'(sub_row);
+    block_col_first = 9'(column) << size_shift;
+    block_col_last = (9'(segment_end) << size_shift) + ((9'd1 << size_shift) - 9'd1);
+    if (block_col_last > 9'd239)
+      block_col_last = 9'd239;
+    row_base = (15'(block_row) << 8) - (15'(block_row) << 4);
+  end
+
+  // bits of the current word inside the segment
+  logic [6:0] mask_low;
+  logic [6:0] mask_high;
+  logic [127:0] mask;
+
+  always_comb begin
+    mask_low = (word == block_first[14:7]) ? block_first[6:0] : 7'd0;
+    mask_high = (word == block_last[14:7]) ? block_last[6:0] : 7'd127;
+    for (int i = 0; i < 128; i++)
+      mask[i] = (7'(i) >= mask_low) & (7'(i) <= mask_high);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_state <= MAP_IDLE;
+      item <= '0;
+      item_active <= 1'b0;
+      address <= '0;
+      remainder <= '0;
+      quotient <= '0;
+      divide_step <= '0;
+      column <= '0;
+      row <= '0;
+      segment_end <= '0;
+      sub_row <= '0;
+      block_first <= '0;
+      block_last <= '0;
+      word <= '0;
+      word_data <= '0;
+      word_mask <= '0;
+      ram_enable <= 1'b0;
+      ram_write <= 1'b0;
+      ram_addr <= '0;
+      ram_wdata <= '0;
+      read_pending <= 1'b0;
+      read_addr <= '0;
+      clear_pending <= 1'b0;
+      clear_addr <= '0;
+      map_rd_valid <= 1'b0;
+    end else begin
+      ram_enable <= 1'b0;
+      ram_write <= 1'b0;
+      map_rd_valid <= 1'b0;
+      if (map_rd_req) begin
+        read_pending <= 1'b1;
+        read_addr <= map_rd_addr;
+      end
+      if (map_clear_req)
+        clear_pending <= 1'b1;
+
+      case (map_state)
+        MAP_IDLE: begin
+          item_active <= 1'b0;
+          if (clear_pending || read_pending) begin
+            map_state <= MAP_ISSUE;
+          end else if (map_count != '0) begin
+            item <= map_items[map_items_head];
+            item_active <= 1'b1;
+            address <= map_items[map_items_head].first_addr;
+            remainder <= '0;
+            quotient <= map_items[map_items_head].first_addr;
+            divide_step <= '0;
+            map_state <= MAP_DIVIDE;
+          end
+        end
+
+        // restoring division of the first address by the picture width
+        MAP_DIVIDE: begin
+          if (item.pic_width == 8'd0 || item.first_addr > item.last_addr) begin
+            map_state <= MAP_IDLE;
+          end else if (divide_step == 5'd16) begin
+            column <= remainder;
+            row <= quotient[7:0];
+            map_state <= MAP_SEGMENT;
+          end else begin
+            if ({remainder, quotient[15]} >= 9'(item.pic_width)) begin
+              remainder <= 8'({remainder, quotient[15]} - 9'(item.pic_width));
+              quotient <= {quotient[14:0], 1'b1};
+            end else begin
+              remainder <= {remainder[6:0], quotient[15]};
+              quotient <= {quotient[14:0], 1'b0};
+            end
+            divide_step <= divide_step + 5'd1;
+          end
+        end
+
+        // units of this row that the item covers
+        MAP_SEGMENT: begin
+          if (item.last_addr - address < 16'(item.pic_width - column))
+            segment_end <= column + 8'(item.last_addr - address);
+          else
+            segment_end <= item.pic_width - 8'd1;
+          sub_row <= '0;
+          map_state <= MAP_ROW;
+        end
+
+        MAP_ROW: begin
+          block_first <= row_base + 15'(block_col_first);
+          block_last <= row_base + 15'(block_col_last);
+          word <= 8'((row_base + 15'(block_col_first)) >> 7);
+          if (block_row > 9'd134 || block_col_first > 9'd239)
+            map_state <= MAP_NEXT_ROW;
+          else
+            map_state <= MAP_ISSUE;
+        end
+
+        // Host work is taken only here, between words, so a host read never
+        // sees half of a read-modify-write.
+        MAP_ISSUE: begin
+          if (clear_pending) begin
+            clear_pending <= map_clear_req;
+            clear_addr <= '0;
+            map_state <= MAP_CLEAR;
+          end else if (read_pending) begin
+            read_pending <= map_rd_req;
+            ram_enable <= 1'b1;
+            ram_addr <= read_addr;
+            map_state <= MAP_HOST_WAIT;
+          end else if (item_active) begin
+            ram_enable <= 1'b1;
+            ram_addr <= word;
+            word_mask <= mask;
+            map_state <= MAP_READ_WAIT;
+          end else begin
+            map_state <= MAP_IDLE;
+          end
+        end
+
+        MAP_READ_WAIT: begin
+          map_state <= MAP_READ_CAPTURE;
+        end
+
+        MAP_READ_CAPTURE: begin
+          word_data <= ram_rdata;
+          map_state <= MAP_WRITE;
+        end
+
+        MAP_WRITE: begin
+          ram_enable <= 1'b1;
+          ram_write <= 1'b1;
+          ram_addr <= word;
+          ram_wdata <= word_data | word_mask;
+          map_state <= MAP_NEXT_WORD;
+        end
+
+        MAP_NEXT_WORD: begin
+          if (word != block_last[14:7]) begin
+            word <= word + 8'd1;
+            map_state <= MAP_ISSUE;
+          end else if (sub_row != 2'((3'd1 << size_shift) - 3'd1)) begin
+            sub_row <= sub_row + 2'd1;
+            map_state <= MAP_ROW;
+          end else begin
+            map_state <= MAP_NEXT_ROW;
+          end
+        end
+
+        MAP_NEXT_ROW: begin
+          if (item.last_addr - address <= 16'(segment_end - column)) begin
+            map_state <= MAP_IDLE;
+          end else begin
+            address <= address + 16'(segment_end - column) + 16'd1;
+            column <= '0;
+            row <= row + 8'd1;
+            map_state <= MAP_SEGMENT;
+          end
+        end
+
+        MAP_CLEAR: begin
+          ram_enable <= 1'b1;
+          ram_write <= 1'b1;
+          ram_addr <= clear_addr;
+          ram_wdata <= '0;
+          clear_addr <= clear_addr + 8'd1;
+          if (clear_addr == 8'd255)
+            map_state <= MAP_ISSUE;
+        end
+
+        MAP_HOST_WAIT: begin
+          map_state <= MAP_HOST_CAPTURE;
+        end
+
+        MAP_HOST_CAPTURE: begin
+          word_data <= ram_rdata;
+          map_rd_valid <= 1'b1;
+          map_state <= MAP_ISSUE;
+        end
+
+        default: begin
+          map_state <= MAP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  sed_sram_256x128 u_map (
+    .clk(clk),
+    .enable(ram_enable),
+    .write(ram_write),
+    .addr(ram_addr),
+    .wdata(ram_wdata),
+    .rdata(ram_rdata)
+  );
+
+  // QUIESCE AND IDLE
+  logic [1:0] quiet_cycles;
+  logic records_quiet;
+
+  assign records_quiet = ~any_queued & ~dmg_valid & ~(|lane_rec_valid) & ~hdr_rec_valid & ~tracker_rec_valid & (order_state == ORDER_IDLE);
+
+  // Two quiet cycles cover a failing element still on its way through a lane.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiet_cycles <= '0;
+      quiesce_ack <= 1'b0;
+      quiesce_seen <= 1'b0;
+    end else begin
+      quiesce_seen <= quiesce_req;
+      if (!quiesce_req || !records_quiet)
+        quiet_cycles <= '0;
+      else if (quiet_cycles != 2'd3)
+        quiet_cycles <= quiet_cycles + 2'd1;
+      quiesce_ack <= quiesce_req & records_quiet & (quiet_cycles >= 2'd2);
+    end
+  end
+
+  assign idle = records_quiet & ~record_sent & (map_count == '0) & (map_state == MAP_IDLE) & ~read_pending & ~clear_pending & ~map_rd_valid & ~ram_enable;
+
+  assign clk_req = ~idle | (|lane_rec_valid) | hdr_rec_valid | retire_valid | map_rd_req | map_clear_req | (quiesce_req != quiesce_ack) | (quiesce_req & (quiet_cycles != 2'd3));
+
+endmodule
