@@ -211,9 +211,13 @@ The port is an AXI4-Stream slave. A word is taken at a rising edge of ``es_clk``
 - ``es_tlast`` ends the current NAL unit after the word's last kept byte. A NAL unit also
   ends at the next start code, so ``es_tlast`` is optional.
 - Start codes (``00 00 01``, with any number of leading zero bytes) and emulation
-  prevention bytes (the ``03`` of ``00 00 03``) are removed as the standards define.
-  Trailing zero bytes before a start code, ``es_tlast`` or ``cabac_zero_words`` are not
-  part of the NAL unit.
+  prevention bytes (the ``03`` of ``00 00 03``) are removed as the standards define. An
+  ``03`` after ``00 00`` that is followed by a byte above ``03`` is kept as data. Three
+  zero bytes end the NAL unit, and the bytes after them up to the next start code are
+  dropped. Trailing zero bytes are removed after the emulation prevention bytes, so
+  ``cabac_zero_words`` and the zeros before a start code or ``es_tlast`` are not part of
+  the NAL unit. An empty NAL unit between two start codes counts in ``NAL_COUNT``, and in
+  HEVC it is a header error (cause 3).
 - The standard comes from ``CTRL.standard``, because the NAL header does not tell H.264
   from HEVC. It may only be changed while ``STATUS.idle`` is high.
 
@@ -473,9 +477,14 @@ Record rules
   has source 6, first = last = 0xFFFF and the next sequence number. An unsupported slice
   (cause 4) is the same, with first = last = the slice's first address if it was parsed,
   else 0xFFFF.
-- Dependent segments after a failed or dropped segment, up to the next independent
-  segment, are not decoded. Each gives one inherited record (cause 7, source 7) with
-  first = last = the segment's address, and the gap rule covers the rest.
+- Dependent segments after a segment that was decoded and failed, up to the next
+  independent segment, are not decoded. Each gives one inherited record (cause 7,
+  source 7) with first = last = the segment's address, and the gap rule covers the rest.
+  Dependent segments after a dropped segment, up to the next independent segment that is
+  sent, are header errors (cause 3).
+- Which engine decodes a slice depends on timing, so a testbench compares lane records
+  (source below 6) with bits 59:57 cleared and checks that the source is below
+  NUM_ENGINES.
 - The tracker takes retired slices in stream order, per picture, with an expected address
   that starts at 0 for each picture. A slice whose first address is above it gives a gap
   record from the expected address to first - 1, and one below it gives an overlap

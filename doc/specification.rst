@@ -286,16 +286,21 @@ Each domain has its own reset input.
 
 What each reset alone does:
 
-- ``es_rst_n``: the FIFO's write side and ``es_tready`` clear at the next es_clk edge.
-  Two core clock edges later the read side and the scanner's view of the FIFO clear. The
-  NAL in progress ends at the last complete word, the other units are untouched, and the
-  scanner resumes at the next start code.
+- ``es_rst_n``: ``es_tready`` is low while ``es_rst_n`` is low, and the FIFO's write
+  side clears at the next es_clk edge. The read side stops reading when it sees the write
+  side go down and clears two core clock edges later. Words in the FIFO are dropped. The
+  FIFO then presents an end marker, so the NAL in progress ends at the last word the
+  scanner took, and the scanner resumes at the next start code. Other units are untouched.
 - ``ahb_hresetn``: the AHB slave returns to idle. A request waiting for the core is
-  aborted and its toggle cleared on both sides, so the core performs no phantom write.
+  aborted and its request falls on both sides, so the core performs no phantom write.
+  The core side of the register block is reset with it, so ``CTRL``, ``RATE`` and the
+  counters return to their reset values. Streaming stops, and a core running on pll_lo
+  switches back to pll_hi.
 - ``core_rst_n``: every core unit clears. ``dmg_valid`` is low, es words are no longer
   accepted once the synchronized reset reaches the es domain (two es_clk edges, and words
   taken in those edges are dropped with the FIFO), and AHB accesses to core resources end
-  with an ERROR response until the core is out of reset.
+  with an ERROR response until the core is out of reset. ``STATUS`` stays readable and
+  shows ``core_in_reset``.
 
 Each reset must be held for at least 100 ns. This covers two edges of the slowest partner
 clock (hclk, 5 ns) through a two-stage synchronizer, the clearing pipelines behind it, and

@@ -48,11 +48,16 @@ set      H.264                       HEVC
 Context index map
 ~~~~~~~~~~~~~~~~~
 
-H.264 contexts use the standard's ctxIdx directly. An engine initializes words 0 to 44
-(contexts 0 to 404), which cover every context of the subset, frame and field.
+An engine initializes its contexts with one request to the init table, whose ``words``
+field counts context words of nine contexts from word 0. The table delivers one context
+word a cycle. A context at index 1,024 or above has no pair in a table set, so it gets
+m = n = 0 and starts as ``{0, 62}``. A request with ``words`` 0 delivers 128 words.
 
-HEVC contexts use the enumeration below. An engine initializes words 0 to 19 (contexts 0
-to 179). Every context range that one element uses in one transform block lies in at most
+H.264 contexts use the standard's ctxIdx directly. An engine requests 45 words (contexts
+0 to 404), which cover every context of the subset, frame and field.
+
+HEVC contexts use the enumeration below. An engine requests 20 words (contexts 0 to 179),
+which are also the 20 words of a checkpoint. Every context range that one element uses in one transform block lies in at most
 two context words, so it fits the two-word window. Reserved slots are initialized like any
 other and never read.
 
@@ -177,7 +182,11 @@ Pictures and slices:
 
 Element table. ``L`` and ``A`` are the left (x0 - 1, y0) and above (x0, y0 - 1)
 neighbours, available by the z-scan rule of clause 6.4.1: inside the picture, already
-decoded, and in the same slice (SliceAddrRs). Indices are into the enumeration above.
+decoded, and in the same slice. The engine compares SliceAddrRs with ``slice_addr`` of
+the slice descriptor, which is the address of the independent segment, so a dependent
+segment sees the CTUs of the segments before it in its slice. The picture edges come from
+``pic_width_min_cb`` and ``pic_height_min_cb`` (luma samples / 8), because the picture
+need not end on a CTB edge. Indices are into the enumeration above.
 
 ==================================  ===================================  =========================================================
 element                             binarization and bins                context
@@ -235,10 +244,11 @@ luma mode from the three most probable modes of clause 8.4.2 (left neighbour at
 CTB) and the chroma mode from intra_chroma_pred_mode (mode 34 replaces a duplicate of the
 luma mode).
 
-Context storage and synchronization follow clause 9.3.1: after the CTU whose
-CtbAddrInRs % PicWidthInCtbsY is 1 in a wavefront slice (checkpoint for the next row);
-after end_of_slice_segment_flag equal to 1 when dependent_slice_segments_enabled_flag is
-1 (checkpoint for the next dependent segment). A row start loads the row checkpoint when
+Context storage and synchronization follow clause 9.3.1. An engine saves a checkpoint
+after the CTU whose CtbAddrInRs % PicWidthInCtbsY is 1 in a wavefront slice, for the next
+row, when its launch has ``ckpt_save`` set. It saves one after end_of_slice_segment_flag
+equal to 1, for the next dependent segment, when its launch has ``ckpt_save_segment``
+set, which the dispatcher sets when dependent_slice_segments_enabled_flag is 1. A row start loads the row checkpoint when
 the CTB above and to the right is available, otherwise it initializes from the table. A
 dependent segment that does not start a row loads the segment checkpoint. Each wavefront
 row ends with end_of_subset_one_bit (which must be 1) and byte_alignment(), and the next
@@ -325,71 +335,159 @@ behaves the same against the next entry point (id 49), unless the slice NAL had 
 32 removed bytes, in which case the next row starts at the byte after this row's end and
 no position is compared.
 
+NAL units
+---------
+
+The scanner splits the stream into NAL units and removes emulation-prevention bytes
+before the header parser and the engines see it. A stream that follows the standards
+is split as their NAL unit semantics describe. The scanner decides the patterns that
+the standards forbid as follows, and the model follows the same rules:
+
+* An ``03`` after ``00 00`` is removed only when the next byte of the NAL unit is ``00``
+  to ``03``, or when ``es_tlast`` follows it. Before any other byte it is kept as data.
+* Three zero bytes (``00 00 00``) end the NAL unit. The bytes after them up to the next
+  start code belong to no NAL unit and are dropped.
+* Trailing zero bytes are removed after emulation-prevention removal, so a NAL unit that
+  ends in ``80 00 00 03`` before a start code ends at the ``80``. This covers
+  cabac_zero_words.
+* ``es_tlast`` ends the NAL unit after the word's last kept byte. The test cases set it
+  on the last word of a case only, so every other NAL unit is ended by a start code or by
+  three zero bytes.
+* Two start codes with nothing between them give an empty NAL unit, which the scanner
+  passes on with the header bytes ``00 00``. In H.264 that is nal_unit_type 0, which the
+  parser ignores. In HEVC it is a TRAIL_N segment with nuh_temporal_id_plus1 0, which is
+  a header error (cause 3) with a record.
+
+NAL_COUNT counts start codes, so an empty NAL unit counts as one.
+
 Header parser
 -------------
 
-The parser reads the fields below and stores two SPS (ids 0 and 1) and four PPS (ids 0 to
-3) for the selected standard. A parameter set with a larger id is ignored, and a slice that
-refers to one is unsupported. A slice that refers to a set never received is a header
-error. Exp-Golomb codes with more than 31 leading zeros are header errors. Fields after the
-last one the parser needs (VUI and extensions) are not read.
+The parser reads the fields below, in stream order, and stores two SPS (ids 0 and 1)
+and four PPS (ids 0 to 3) for the selected standard. A range in parentheses is the
+standard's, and a value outside it is a header error (cause 3). "Only" marks the subset,
+and a value outside it is unsupported (cause 4). Parsing stops at the first field that
+fails, so that field alone decides the cause. An unsupported field before a header error
+gives cause 4, and a header error before an unsupported field gives cause 3. Exp-Golomb
+codes with 32 or more leading zeros and a field that reads past the NAL end are header
+errors. Fields after the last one the parser needs (VUI and extensions) are not read.
+
+The NAL header is checked before any field:
+
+* A slice NAL unit (H.264 nal_unit_type 1, 2 and 5, HEVC 0..9 and 16..21) with
+  forbidden_zero_bit 1, or in HEVC with nuh_temporal_id_plus1 0, is a header error.
+  A parameter set with such a header is ignored.
+* H.264 nal_unit_type 2 (data partition A) is unsupported.
+* HEVC NAL units with nuh_layer_id above 0 are ignored.
+* Every other NAL unit type is ignored.
+
+Parameter sets are kept as follows:
+
+* A set with an id beyond the stored ones is ignored, and the stored sets stay as they
+  were. A slice that refers to such an id is unsupported.
+* A set that fails after its id has been read replaces the stored set of that id. A
+  header error leaves it as never received, so slices that refer to it are header errors.
+  An unsupported field leaves it stored as unsupported, so slices that refer to it are
+  unsupported.
+* A slice checks its PPS (missing: cause 3, unsupported or SPS id above 1: cause 4) and
+  then the SPS (missing: cause 3, unsupported: cause 4) before the fields after the PPS
+  id.
 
 H.264 fields and checks:
 
-* SPS: profile_idc, level_idc, seq_parameter_set_id (0..31), chroma_format_idc (1 only),
-  bit depths (8 only), qpprime_y_zero_transform_bypass_flag and seq_scaling_matrix_present_flag
-  (0 only), log2_max_frame_num_minus4 (0..12), pic_order_cnt_type (0..2) with its fields,
-  max_num_ref_frames, gaps flag, pic_width_in_mbs_minus1 (up to 239), pic_height_in_map_units
-  (frame height up to 135 macroblocks), frame_mbs_only_flag, mb_adaptive_frame_field_flag,
-  direct_8x8_inference_flag, cropping.
-* PPS: ids (PPS 0..255, SPS 0..31), entropy_coding_mode_flag (1 only),
-  bottom_field_pic_order_in_frame_present_flag, num_slice_groups_minus1 (0 only),
-  num_ref_idx_l0_default_active_minus1 (0..31), weighted_pred_flag (0 only),
-  pic_init_qp_minus26 (-26..25), deblocking_filter_control_present_flag,
-  redundant_pic_cnt_present_flag (0 only), and when more RBSP data follows,
-  transform_8x8_mode_flag and pic_scaling_matrix_present_flag (0 only).
-* Slice header (nal_unit_type 1 and 5): first_mb_in_slice (below PicSizeInMbs),
-  slice_type (0..9, P or I only), pic_parameter_set_id, frame_num, field_pic_flag,
-  bottom_field_flag, idr_pic_id, pic_order_cnt_lsb and delta fields, num_ref_idx override
-  (0..31 frame, 0..31 field), ref_pic_list_modification (parsed and skipped),
-  dec_ref_pic_marking (parsed and skipped), cabac_init_idc (0..2), slice_qp_delta (SliceQpY
-  0..51), deblocking fields (disable_deblocking_filter_idc 0..2, offsets -6..6),
-  cabac_alignment_one_bit (must be 1). Slice data starts at the next byte.
+* SPS: profile_idc, constraint flags and level_idc, seq_parameter_set_id (0..31). For the
+  High profiles: chroma_format_idc (0..3, 1 only), bit_depth_luma_minus8 and
+  bit_depth_chroma_minus8 (0..6, 0 only), qpprime_y_zero_transform_bypass_flag and
+  seq_scaling_matrix_present_flag (0 only). Then log2_max_frame_num_minus4 (0..12),
+  pic_order_cnt_type (0..2), log2_max_pic_order_cnt_lsb_minus4 (0..12) or the type 1 fields
+  with num_ref_frames_in_pic_order_cnt_cycle (0..255), max_num_ref_frames, the gaps flag,
+  pic_width_in_mbs_minus1 (0..239 only), pic_height_in_map_units_minus1 (0..134 only),
+  frame_mbs_only_flag (with 0, at most 67 map units only), mb_adaptive_frame_field_flag,
+  direct_8x8_inference_flag and the cropping fields.
+* PPS: pic_parameter_set_id (0..255), seq_parameter_set_id (0..31),
+  entropy_coding_mode_flag (1 only), bottom_field_pic_order_in_frame_present_flag,
+  num_slice_groups_minus1 (0..7, 0 only), num_ref_idx_l0_default_active_minus1 and the l1
+  value (0..31), weighted_bipred_idc (0..2), weighted_pred_flag (0 only),
+  pic_init_qp_minus26 (-26..25), pic_init_qs_minus26, chroma_qp_index_offset, the
+  deblocking and constrained intra flags, redundant_pic_cnt_present_flag (0 only), and
+  when more RBSP data follows, transform_8x8_mode_flag and pic_scaling_matrix_present_flag
+  (0 only) and second_chroma_qp_index_offset. More RBSP data follows when a byte follows
+  the current one, or when the rest of the current byte is not exactly the stop bit.
+* Slice header: first_mb_in_slice, slice_type (0..9, P or I only), pic_parameter_set_id
+  (0..255, 0..3 only), frame_num, field_pic_flag (0 with MBAFF unsupported),
+  bottom_field_flag, idr_pic_id (0..65535), pic_order_cnt_lsb and the delta fields,
+  num_ref_idx_active_override and num_ref_idx_l0_active_minus1 (0..31),
+  ref_pic_list_modification (modification_of_pic_nums_idc 0..3, parsed and skipped),
+  dec_ref_pic_marking (memory_management_control_operation 0..6, parsed and skipped),
+  cabac_init_idc (0..2), slice_qp_delta (-128..127, SliceQpY 0..51),
+  disable_deblocking_filter_idc (0..2) and the offsets (-6..6), and
+  cabac_alignment_one_bit (every bit 1). first_mb_in_slice is checked last, after the
+  alignment bits (below PicSizeInMbs of the frame or field). Slice data starts at the next
+  byte.
 
 HEVC fields and checks:
 
 * VPS: not read.
-* SPS: profile_tier_level (general_profile_idc 1 or 2, sub-layer fields skipped),
-  sps_seq_parameter_set_id (0..15), chroma_format_idc (1 only), pic_width and pic_height
-  (multiples of MinCbSizeY, at most 3840x2160, else unsupported), conformance window,
-  bit depths (0..2 minus 8), log2_max_pic_order_cnt_lsb_minus4 (0..12), sub-layer ordering
-  info, log2 CB sizes (MinCbLog2SizeY 3 and up, CtbLog2SizeY 4..6), log2 TB sizes
-  (MinTbLog2SizeY 2 and up, below MinCbLog2SizeY, MaxTbLog2SizeY at most Min(CtbLog2SizeY,
-  5)), max_transform_hierarchy_depth_inter and _intra (0..CtbLog2SizeY - MinTbLog2SizeY),
-  scaling_list_enabled_flag (0 only), amp_enabled_flag,
-  sample_adaptive_offset_enabled_flag (0 only), pcm_enabled_flag (0 only),
-  num_short_term_ref_pic_sets (0..64) and their sets, long_term_ref_pics_present_flag (0
-  only), sps_temporal_mvp_enabled_flag, strong_intra_smoothing_enabled_flag.
-* PPS: ids (PPS 0..63, SPS 0..15), dependent_slice_segments_enabled_flag,
-  output_flag_present_flag, num_extra_slice_header_bits, sign_data_hiding_enabled_flag,
-  cabac_init_present_flag, num_ref_idx_l0_default_active_minus1 (0..14), init_qp_minus26,
-  transform_skip_enabled_flag, cu_qp_delta_enabled_flag and diff_cu_qp_delta_depth,
-  chroma QP offsets (-12..12), pps_slice_chroma_qp_offsets_present_flag, weighted flags
-  (0 only for P), transquant_bypass_enabled_flag, tiles_enabled_flag (0 only),
-  entropy_coding_sync_enabled_flag, loop filter and deblocking fields,
-  pps_scaling_list_data_present_flag (0 only), lists_modification_present_flag (0 only),
-  log2_parallel_merge_level_minus2, slice_segment_header_extension_present_flag.
-* Slice segment header (nal_unit_type 0..9 and 16..21): first_slice_segment_in_pic_flag,
-  no_output_of_prior_pics_flag, slice_pic_parameter_set_id, dependent_slice_segment_flag,
+* SPS: sps_max_sub_layers_minus1 (0..6), profile_tier_level with its sub-layer fields
+  skipped, sps_seq_parameter_set_id (0..15), general_profile_idc (1 or 2 only, checked
+  once the id is known), chroma_format_idc (0..3, 1 only), pic_width and pic_height,
+  conformance window, bit depths (0..8, 0..2 only), log2_max_pic_order_cnt_lsb_minus4
+  (0..12), sub-layer ordering info with sps_max_dec_pic_buffering_minus1 (0..15),
+  log2_min_luma_coding_block_size_minus3 (0..3), log2_diff_max_min (0..3, CtbLog2SizeY
+  4..6), log2_min_luma_transform_block_size_minus2 (0..3, below MinCbLog2SizeY),
+  log2_diff_max_min transform size (0..3, MaxTbLog2SizeY at most Min(CtbLog2SizeY, 5)),
+  max_transform_hierarchy_depth_inter and _intra (0..CtbLog2SizeY - MinTbLog2SizeY),
+  scaling_list_enabled_flag (0 only), amp_enabled_flag, sample_adaptive_offset_enabled_flag
+  and pcm_enabled_flag (0 only), num_short_term_ref_pic_sets (0..64) and their sets,
+  long_term_ref_pics_present_flag (0 only), sps_temporal_mvp_enabled_flag and
+  strong_intra_smoothing_enabled_flag. The picture size is checked after these fields: a
+  width or height of 0 or not a multiple of MinCbSizeY is a header error, and one above
+  3840x2160 is unsupported.
+* Short-term reference picture set: inter_ref_pic_set_prediction_flag (0 only),
+  num_negative_pics (0..sps_max_dec_pic_buffering_minus1), num_positive_pics (up to that
+  value less num_negative_pics), delta_poc_minus1 (0..32767) and the used flags.
+* PPS: pps_pic_parameter_set_id (0..63), pps_seq_parameter_set_id (0..15),
+  dependent_slice_segments_enabled_flag, output_flag_present_flag,
+  num_extra_slice_header_bits, sign_data_hiding_enabled_flag, cabac_init_present_flag,
+  num_ref_idx_l0 and l1_default_active_minus1 (0..14), init_qp_minus26 (-64..25),
+  constrained_intra_pred_flag, transform_skip_enabled_flag, cu_qp_delta_enabled_flag and
+  diff_cu_qp_delta_depth (0..3), pps_cb_qp_offset and pps_cr_qp_offset (-12..12),
+  pps_slice_chroma_qp_offsets_present_flag, weighted_pred_flag (0 only),
+  weighted_bipred_flag, transquant_bypass_enabled_flag, tiles_enabled_flag (0 only),
+  entropy_coding_sync_enabled_flag, pps_loop_filter_across_slices_enabled_flag, the
+  deblocking control fields with pps_beta_offset_div2 and pps_tc_offset_div2 (-6..6),
+  pps_scaling_list_data_present_flag and lists_modification_present_flag (0 only),
+  log2_parallel_merge_level_minus2 and slice_segment_header_extension_present_flag.
+* Slice segment header: first_slice_segment_in_pic_flag, no_output_of_prior_pics_flag,
+  slice_pic_parameter_set_id (0..63, 0..3 only), dependent_slice_segment_flag,
   slice_segment_address (below PicSizeInCtbsY), extra bits, slice_type (0..2, P or I
-  only), pic_output_flag, slice_pic_order_cnt_lsb, the short-term set or its index, the
-  temporal MVP flag, num_ref_idx override (0..14), cabac_init_flag, collocated_ref_idx,
-  five_minus_max_num_merge_cand (0..4), slice_qp_delta (SliceQpY -QpBdOffsetY..51), chroma
-  offsets, deblocking fields, num_entry_point_offsets (at most PicHeightInCtbsY - 1 with
-  wavefronts), offset_len_minus1 (0..31), the entry points, the header extension, and
-  byte_alignment() (first bit must be 1). A dependent segment takes every other field from
-  the last independent segment of the picture. A dependent segment with no preceding
-  independent segment in the picture is a header error.
+  only), pic_output_flag, slice_pic_order_cnt_lsb, short_term_ref_pic_set_sps_flag (1
+  needs at least one set in the SPS) with the set or its index (below
+  num_short_term_ref_pic_sets), slice_temporal_mvp_enabled_flag,
+  num_ref_idx_l0_active_minus1 (0..14), cabac_init_flag, collocated_ref_idx (0..
+  num_ref_idx_l0_active_minus1), five_minus_max_num_merge_cand (0..4), slice_qp_delta
+  (-128..127, SliceQpY -QpBdOffsetY..51), slice_cb_qp_offset and slice_cr_qp_offset
+  (-12..12), the deblocking fields with their offsets (-6..6), the loop filter flag,
+  num_entry_point_offsets (0..PicHeightInCtbsY - 1 with wavefronts), offset_len_minus1
+  (0..31), the entry points, slice_segment_header_extension_length (0..256) and its
+  bytes, and byte_alignment() (a 1 and then zeros).
+
+A dependent segment reads only its address, the entry points, the header extension and
+the alignment, and takes every other field from the independent segment that was sent
+before it. The parser tracks whether that independent segment is valid. It is set when an
+independent segment is sent, and cleared by first_slice_segment_in_pic_flag 1 and by every
+slice segment that the parser drops. A dependent segment without a valid independent
+segment is a header error, so dependent segments after a dropped segment are header
+errors up to the next independent segment that is sent. The slice descriptor carries the
+independent segment's address in ``slice_addr``.
+
+A dropped slice sends one record from the parser. A header error has first = last =
+0xFFFF. An unsupported slice has first = last = its first address when that was known at
+the failing field: first_mb_in_slice when it is below 65,536, in HEVC 0 for a segment
+with first_slice_segment_in_pic_flag 1 and the segment address once it has been read.
+Otherwise the address is 0xFFFF, as for a failure in the NAL header. The record carries the
+picture number of the last slice sent and the sequence number that the next slice will
+get.
 
 Entry points count emulation-prevention bytes. The parser computes the escaped offset of
 each row's start from the slice data start and subtracts the removed bytes that the
@@ -397,8 +495,11 @@ scanner logged before that offset. A slice NAL with more than 32 removed bytes h
 corrected entry points, and each row then starts where the row above ended.
 
 New picture: H.264 when first_mb_in_slice is 0 or any of frame_num, field_pic_flag,
-bottom_field_flag, pic_order_cnt_lsb and idr_pic_id differs from the previous slice; HEVC
-when first_slice_segment_in_pic_flag is 1 or slice_pic_order_cnt_lsb differs.
+bottom_field_flag, pic_order_cnt_lsb and idr_pic_id differs from the previous slice sent.
+idr_pic_id counts as 0 in a non-IDR slice, and pic_order_cnt_lsb as 0 when
+pic_order_cnt_type is not 0. HEVC starts a picture when an independent segment has
+first_slice_segment_in_pic_flag 1 or a slice_pic_order_cnt_lsb that differs from the
+previous slice sent. A dependent segment never starts a picture.
 
 Neighbour state
 ---------------
@@ -430,7 +531,8 @@ tag                            8      slice sequence number, for the line assert
 
 HEVC keeps 64 luma columns per line word at every CTB size (60 words for 3840 pixels, one
 line for each of two pictures in flight). A word holds eight entries of CtDepth (2 bits)
-and cu_skip_flag (1 bit), one for each 8 luma columns, and an 8-bit tag. With 16 or 32
+and cu_skip_flag (1 bit), one for each 8 luma columns, and an 8-bit tag. Entries at or
+beyond ``pic_width_min_cb`` lie outside the picture and are never read. With 16 or 32
 pixel CTBs a word covers several CTUs of one row. A row reads a word before its first CTU in
 that word and writes it after its last, merging the entries it did not decode, so that no
 two rows write one word. The above candidate of the most probable modes needs no line
@@ -524,14 +626,16 @@ Counters and records
 
 * BIN_COUNT counts the regular bins of retired slices, including the bins of a failing
   element and none after it. Bins of squashed attempts are not counted.
-* A parameter set with a header error or an id beyond the stored ones is not stored and
-  sends no record. Slices that refer to it get a header error (cause 3) or an unsupported
-  record (cause 4).
-* A dropped slice (cause 3 or 4) takes no sequence number and starts no picture. Its record
-  carries the current picture number. An HEVC slice rejected at its parameter sets has
-  address 0xFFFF in its record, because the segment address follows those fields.
-* A dependent segment after a failed or dropped segment is retired as inherited, as the
-  record rules of the specification describe.
-* The lane that sends a lane record depends on which engine decodes the slice. The model
-  uses the schedule above, so the testbench should compare the source field of cause 1, 2
-  and 4 lane records only when the dispatcher follows the same choice.
+* A parameter set never sends a record. The header parser section above says how a
+  failing set is kept and what the slices that refer to it get.
+* A dropped slice (cause 3 or 4) takes no sequence number and starts no picture. Its
+  record follows the header parser section above.
+* A dependent segment after a segment that was decoded and failed is retired as
+  inherited, as the record rules of the specification describe. A dependent segment
+  after a dropped segment is itself dropped as a header error (header parser section).
+* A lane record is any record whose source field (bits 59:57) is below 6. Which lane sends
+  it depends on which engine the dispatcher chose, and that depends on timing. The
+  testbench therefore clears bits 59:57 of every lane record, expected and seen, before it
+  compares them, and checks separately that the seen source is below NUM_ENGINES. Records
+  from the parser (6) and the tracker (7) are compared in all 64 bits. The model writes
+  the lane of its own schedule into the expected records.

@@ -308,10 +308,83 @@ def workload_h264(init):
     return 0, out
 
 
+def raw_stream(pieces):
+    """Stream from payloads, escaped and behind a start code, and from raw byte strings
+    (RawBytes) copied as they are."""
+    stream = bytearray()
+    for piece in pieces:
+        if isinstance(piece, RawBytes):
+            stream += piece
+        else:
+            escaped, _ = nal.escape(piece)
+            stream += gen.START_CODE + escaped
+    return bytes(stream)
+
+
+class RawBytes(bytes):
+    pass
+
+
+def insert_raw(payload, fraction, raw):
+    """The escaped payload behind a start code, with raw bytes placed after the byte at the
+    given fraction of its length, where no emulation-prevention byte is."""
+    escaped, _ = nal.escape(payload)
+    index = max(8, int(len(escaped) * fraction))
+    return RawBytes(gen.START_CODE + escaped[:index] + raw + escaped[index:])
+
+
+def scanner_rules(init):
+    rng = gen.rng_for(115)
+    cfg = gen.h264_config(8, 4)
+    ch = gen.H264Chooser(rng, {"coeff": 0.6})
+    out = gen.h264_parameter_sets(cfg)
+
+    # cabac_zero_words: the last 03 goes with the start code, the zeros are trailing
+    first = gen.h264_picture(cfg, rng, ch, init, 0, [16], "I", idr=True)
+    escaped, _ = nal.escape(first[0] + b"\x00\x00\x00\x00")
+    out.append(RawBytes(gen.START_CODE + escaped + b"\x03"))
+    out += first[1:]
+
+    # 03 kept before a byte above 03, NAL ended by three zero bytes, empty NAL units
+    second = gen.h264_picture(cfg, rng, ch, init, 1, [10, 12, 10], "P")
+    out.append(insert_raw(second[0], 0.5, b"\x00\x00\x03\xc5"))
+    out.append(insert_raw(second[1], 0.6, b"\x00\x00\x00\x41\x9a\x00\x00\x02\x55"))
+    out.append(RawBytes(b"\x00\x00\x01"))
+    out.append(second[2])
+
+    # forbidden bit (header error) and data partitioning (unsupported)
+    third = gen.h264_picture(cfg, rng, ch, init, 2, [16], "P")
+    out.append(bytes([third[0][0] | 0x80]) + third[0][1:])
+    out.append(bytes([(third[1][0] & 0xE0) | 2]) + third[1][1:])
+    return 0, out, {}, raw_stream(out)
+
+
+def scanner_rules_hevc(init):
+    rng = gen.rng_for(116)
+    cfg = gen.hevc_config(128, 64, 5, dependent=True)
+    ch = gen.HevcChooser(rng)
+    out = gen.hevc_parameter_sets(cfg)
+    out += gen.hevc_picture(cfg, rng, ch, init, 0, [4, 4], "I", nal_type=19)
+
+    # an empty NAL unit reads as header 0000, a TRAIL_N slice with temporal ID 0
+    out.append(RawBytes(b"\x00\x00\x01"))
+
+    # independent segment dropped (temporal ID 0), then its dependent segment
+    segments = gen.hevc_picture(cfg, rng, ch, init, 1, [2, 2, 4], "P", dependent_pattern=[0, 1, 0])
+    out.append(segments[0][:1] + bytes([segments[0][1] & 0xF8]) + segments[0][2:])
+    out += segments[1:]
+
+    # a segment of another layer is ignored, so the tracker reports the gap
+    segments = gen.hevc_picture(cfg, rng, ch, init, 2, [4, 4], "P")
+    out.append(segments[0][:1] + bytes([segments[0][1] | 0x08]) + segments[0][2:])
+    out += segments[1:]
+    return 1, out, {}, raw_stream(out)
+
+
 CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          r9_ep_in_substreams, r9_ep_overflow, r11_wpp_pictures, r12_dense_skip_rows,
          review2_replay_wrap, review2_line_order, review2_dependent_line, review2_ctu32_uhd,
-         review2_map_pictures, workload, workload_h264]
+         review2_map_pictures, scanner_rules, scanner_rules_hevc, workload, workload_h264]
 
 
 # OUTPUT
@@ -324,7 +397,7 @@ def build(case):
         probe = case(sets[1])
     payloads = probe[1]
     notes = probe[2] if len(probe) > 2 else {}
-    stream = gen.pack(payloads)
+    stream = probe[3] if len(probe) > 3 else gen.pack(payloads)
     result = predict.Prediction(standard, sets[standard]).run(stream)
     return standard, stream, result, notes, sets[standard]
 

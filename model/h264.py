@@ -107,26 +107,60 @@ def write_slice_header(w, sh, cfg):
         w.u(1, 1)
 
 
+def profile_has_chroma_fields(profile):
+    return profile in (100, 110, 122, 244, 44, 83, 86, 118, 128, 138, 139, 134, 135)
+
+
+def more_data(r):
+    """more_rbsp_data() as the parser decides it: any byte after the current one, or a
+    current byte whose remaining bits are not exactly the stop bit."""
+    left = r.end // 8 - r.pos // 8
+    if left != 1:
+        return left > 1
+    remaining = 8 - r.pos % 8
+    bits = r.data[r.pos >> 3] & ((1 << remaining) - 1)
+    return bits != 1 << (remaining - 1)
+
+
+def tag(failure, **fields):
+    for key, value in fields.items():
+        setattr(failure, key, value)
+    return failure
+
+
 def parse_sps(rbsp):
+    """The stored SPS, or None for an id beyond the stored ones. A failure after the id
+    carries set_id, because the parser then clears or marks that entry."""
     r = BitReader(rbsp, 8)
     profile = r.u(8)
-    r.u(8)
-    r.u(8)
+    r.u(16)
     sps_id = r.ue()
     if sps_id > 31:
         raise HeaderError("sps id")
+    if sps_id >= MAX_SPS:
+        return None
+    try:
+        return parse_sps_body(r, profile, sps_id)
+    except (HeaderError, Unsupported) as failure:
+        raise tag(failure, set_id=sps_id)
+
+
+def parse_sps_body(r, profile, sps_id):
     sps = {"sps_id": sps_id, "supported": True}
-    if profile in (100, 110, 122, 244, 44, 83, 86, 118, 128, 138, 139, 134, 135):
+    if profile_has_chroma_fields(profile):
         chroma = r.ue()
-        if chroma == 3:
-            r.u(1)
-        depth_luma = r.ue()
-        depth_chroma = r.ue()
-        bypass = r.u(1)
-        scaling = r.u(1)
-        if chroma != 1 or depth_luma or depth_chroma or bypass or scaling:
-            sps["supported"] = False
-            return sps
+        if chroma > 3:
+            raise HeaderError("chroma_format_idc")
+        if chroma != 1:
+            raise Unsupported("chroma_format_idc")
+        for _ in range(2):
+            depth = r.ue()
+            if depth > 6:
+                raise HeaderError("bit depth")
+            if depth:
+                raise Unsupported("bit depth")
+        if r.u(2):
+            raise Unsupported("transform bypass or scaling matrix")
     sps["log2_max_frame_num"] = r.ue() + 4
     if sps["log2_max_frame_num"] > 16:
         raise HeaderError("log2_max_frame_num")
@@ -142,37 +176,68 @@ def parse_sps(rbsp):
         sps["delta_always_zero"] = r.u(1)
         r.se()
         r.se()
-        for _ in range(r.ue()):
+        cycle = r.ue()
+        if cycle > 255:
+            raise HeaderError("num_ref_frames_in_pic_order_cnt_cycle")
+        for _ in range(cycle):
             r.se()
     r.ue()
     r.u(1)
-    sps["width_mbs"] = r.ue() + 1
-    map_units = r.ue() + 1
+    width = r.ue()
+    if width > MAX_WIDTH_MBS - 1:
+        raise Unsupported("pic_width_in_mbs")
+    map_units = r.ue()
+    if map_units > MAX_HEIGHT_MBS - 1:
+        raise Unsupported("pic_height_in_map_units")
+    sps["width_mbs"] = width + 1
     sps["frame_mbs_only"] = r.u(1)
+    if not sps["frame_mbs_only"] and map_units + 1 > MAX_HEIGHT_MBS // 2:
+        raise Unsupported("field height")
     sps["mbaff"] = 0 if sps["frame_mbs_only"] else r.u(1)
-    sps["frame_height_mbs"] = (2 - sps["frame_mbs_only"]) * map_units
-    if sps["width_mbs"] > MAX_WIDTH_MBS or sps["frame_height_mbs"] > MAX_HEIGHT_MBS:
-        sps["supported"] = False
+    sps["frame_height_mbs"] = (2 - sps["frame_mbs_only"]) * (map_units + 1)
+    r.u(1)
+    if r.u(1):
+        for _ in range(4):
+            r.ue()
     return sps
 
 
 def parse_pps(rbsp):
     r = BitReader(rbsp, 8)
-    pps = {"pps_id": r.ue(), "sps_id": r.ue(), "supported": True}
-    if pps["pps_id"] > 255 or pps["sps_id"] > 31:
-        raise HeaderError("pps ids")
+    pps_id = r.ue()
+    if pps_id > 255:
+        raise HeaderError("pps id")
+    if pps_id >= MAX_PPS:
+        return None
+    try:
+        return parse_pps_body(r, pps_id)
+    except (HeaderError, Unsupported) as failure:
+        raise tag(failure, set_id=pps_id)
+
+
+def parse_pps_body(r, pps_id):
+    pps = {"pps_id": pps_id, "sps_id": r.ue(), "supported": True}
+    if pps["sps_id"] > 31:
+        raise HeaderError("sps id")
     cabac = r.u(1)
     pps["bottom_field_poc"] = r.u(1)
+    if not cabac:
+        raise Unsupported("CAVLC")
     groups = r.ue()
-    if not cabac or groups:
-        pps["supported"] = False
-        return pps
+    if groups > 7:
+        raise HeaderError("num_slice_groups")
+    if groups:
+        raise Unsupported("slice groups")
     pps["num_ref_default"] = r.ue() + 1
     if pps["num_ref_default"] > 32:
-        raise HeaderError("num_ref_idx_default")
-    r.ue()
+        raise HeaderError("num_ref_idx_l0_default")
+    if r.ue() > 31:
+        raise HeaderError("num_ref_idx_l1_default")
     weighted = r.u(1)
-    r.u(2)
+    if r.u(2) == 3:
+        raise HeaderError("weighted_bipred_idc")
+    if weighted:
+        raise Unsupported("weighted prediction")
     pps["init_qp"] = r.se() + 26
     if not 0 <= pps["init_qp"] <= 51:
         raise HeaderError("pic_init_qp")
@@ -180,22 +245,36 @@ def parse_pps(rbsp):
     r.se()
     pps["deblocking_control"] = r.u(1)
     r.u(1)
-    redundant = r.u(1)
-    if weighted or redundant:
-        pps["supported"] = False
-    if r.more_rbsp_data():
-        if r.u(1) or r.u(1):
-            pps["supported"] = False
+    if r.u(1):
+        raise Unsupported("redundant_pic_cnt")
+    if more_data(r):
+        if r.u(2):
+            raise Unsupported("transform 8x8 or scaling matrix")
+        r.se()
     return pps
 
 
 def parse_slice_header(rbsp, nal_type, nal_ref_idc, sps_table, pps_table):
-    """Returns the header fields and the bit position of the slice data."""
+    """Returns the header fields and the bit position of the slice data. Fields are
+    checked in stream order, and the first one that fails decides the cause. A failure
+    carries first, the slice's first address once it is known."""
     r = BitReader(rbsp, 8)
-    sh = {"first_mb": r.ue()}
+    first = r.ue()
+    try:
+        return parse_slice_body(r, first, nal_type, nal_ref_idc, sps_table, pps_table)
+    except (HeaderError, Unsupported) as failure:
+        raise tag(failure, first=first if first < 0x10000 else None)
+
+
+def parse_slice_body(r, first, nal_type, nal_ref_idc, sps_table, pps_table):
+    sh = {"first_mb": first}
     slice_type = r.ue()
     if slice_type > 9:
         raise HeaderError("slice_type")
+    kind = slice_type % 5
+    if kind not in (0, 2):
+        raise Unsupported("slice type")
+    sh["slice_type"] = "P" if kind == 0 else "I"
     pps_id = r.ue()
     if pps_id > 255:
         raise HeaderError("pps id")
@@ -204,10 +283,8 @@ def parse_slice_header(rbsp, nal_type, nal_ref_idc, sps_table, pps_table):
     pps = pps_table.get(pps_id)
     if pps is None:
         raise HeaderError("missing pps")
-    if not pps["supported"]:
+    if not pps["supported"] or pps["sps_id"] >= MAX_SPS:
         raise Unsupported("pps")
-    if pps["sps_id"] >= MAX_SPS:
-        raise Unsupported("sps id")
     sps = sps_table.get(pps["sps_id"])
     if sps is None:
         raise HeaderError("missing sps")
@@ -218,16 +295,20 @@ def parse_slice_header(rbsp, nal_type, nal_ref_idc, sps_table, pps_table):
     sh["bottom_field"] = 0
     if not sps["frame_mbs_only"]:
         sh["field_pic"] = r.u(1)
+        if not sh["field_pic"] and sps["mbaff"]:
+            raise Unsupported("mbaff")
         if sh["field_pic"]:
             sh["bottom_field"] = r.u(1)
     width = sps["width_mbs"]
     height = sps["frame_height_mbs"] // (2 if sh["field_pic"] else 1)
     sh["width"] = width
     sh["height"] = height
-    if sh["first_mb"] >= width * height:
-        raise HeaderError("first_mb_in_slice")
-    sh["idr_pic_id"] = r.ue() if nal_type == 5 else None
-    sh["poc_lsb"] = None
+    sh["idr_pic_id"] = 0
+    if nal_type == 5:
+        sh["idr_pic_id"] = r.ue()
+        if sh["idr_pic_id"] > 65535:
+            raise HeaderError("idr_pic_id")
+    sh["poc_lsb"] = 0
     if sps["poc_type"] == 0:
         sh["poc_lsb"] = r.u(sps["log2_max_poc_lsb"])
         if pps["bottom_field_poc"] and not sh["field_pic"]:
@@ -236,12 +317,6 @@ def parse_slice_header(rbsp, nal_type, nal_ref_idc, sps_table, pps_table):
         r.se()
         if pps["bottom_field_poc"] and not sh["field_pic"]:
             r.se()
-    kind = slice_type % 5
-    if kind not in (0, 2):
-        raise Unsupported("slice type")
-    sh["slice_type"] = "P" if kind == 0 else "I"
-    if sps["mbaff"] and not sh["field_pic"]:
-        raise Unsupported("mbaff")
     sh["num_ref"] = pps["num_ref_default"]
     if kind == 0:
         if r.u(1):
@@ -251,37 +326,33 @@ def parse_slice_header(rbsp, nal_type, nal_ref_idc, sps_table, pps_table):
         if r.u(1):
             while True:
                 idc = r.ue()
+                if idc > 3:
+                    raise HeaderError("modification_of_pic_nums_idc")
                 if idc == 3:
                     break
-                if idc > 5:
-                    raise HeaderError("modification_of_pic_nums_idc")
                 r.ue()
     if nal_ref_idc:
         if nal_type == 5:
-            r.u(1)
-            r.u(1)
+            r.u(2)
         elif r.u(1):
             while True:
                 op = r.ue()
-                if op == 0:
-                    break
                 if op > 6:
                     raise HeaderError("mmco")
-                if op in (1, 3):
+                if op == 0:
+                    break
+                if op != 5:
                     r.ue()
-                if op == 2:
-                    r.ue()
-                if op in (3, 6):
-                    r.ue()
-                if op == 4:
+                if op == 3:
                     r.ue()
     sh["cabac_init_idc"] = None
     if kind == 0:
         sh["cabac_init_idc"] = r.ue()
         if sh["cabac_init_idc"] > 2:
             raise HeaderError("cabac_init_idc")
-    sh["qp"] = pps["init_qp"] + r.se()
-    if not 0 <= sh["qp"] <= 51:
+    delta = r.se()
+    sh["qp"] = pps["init_qp"] + delta
+    if not 0 <= sh["qp"] <= 51 or not -128 <= delta <= 127:
         raise HeaderError("slice qp")
     if pps["deblocking_control"]:
         idc = r.ue()
@@ -294,6 +365,8 @@ def parse_slice_header(rbsp, nal_type, nal_ref_idc, sps_table, pps_table):
     while not r.byte_aligned():
         if r.u(1) != 1:
             raise HeaderError("cabac_alignment_one_bit")
+    if first >= width * height:
+        raise HeaderError("first_mb_in_slice")
     sh["init_set"] = 3 if kind == 2 else sh["cabac_init_idc"]
     sh["pic_key"] = (sh["frame_num"], sh["field_pic"], sh["bottom_field"], sh["poc_lsb"],
                      sh["idr_pic_id"])

@@ -233,16 +233,13 @@ def skip_profile_tier_level(r, max_sub_layers_minus1):
     r.u(1)
     profile = r.u(5)
     r.u(32)
-    r.u(4)
-    r.u(43)
-    r.u(1)
+    r.u(48)
     r.u(8)
     present = []
-    for _ in range(max_sub_layers_minus1):
-        present.append((r.u(1), r.u(1)))
     if max_sub_layers_minus1 > 0:
-        for _ in range(max_sub_layers_minus1, 8):
-            r.u(2)
+        for _ in range(max_sub_layers_minus1):
+            present.append((r.u(1), r.u(1)))
+        r.u(2 * (8 - max_sub_layers_minus1))
     for profile_present, level_present in present:
         if profile_present:
             r.u(88)
@@ -251,82 +248,117 @@ def skip_profile_tier_level(r, max_sub_layers_minus1):
     return profile
 
 
-def parse_st_ref_pic_set(r, index, count):
+def parse_st_ref_pic_set(r, index, max_dpb_minus1):
     if index != 0 and r.u(1):
         raise Unsupported("inter_ref_pic_set_prediction_flag")
     negative = r.ue()
+    if negative > max_dpb_minus1:
+        raise HeaderError("num_negative_pics")
     positive = r.ue()
-    if negative > 16 or positive > 16:
-        raise HeaderError("num pics in short-term set")
+    if positive > max_dpb_minus1 - negative:
+        raise HeaderError("num_positive_pics")
     for _ in range(negative + positive):
-        r.ue()
+        if r.ue() > 32767:
+            raise HeaderError("delta_poc_minus1")
         r.u(1)
 
 
 def parse_sps(rbsp):
+    """The stored SPS, or None for an id beyond the stored ones. A failure after the id
+    carries set_id, because the parser then clears or marks that entry."""
     r = BitReader(rbsp, 16)
     r.u(4)
     max_sub_layers_minus1 = r.u(3)
     r.u(1)
+    if max_sub_layers_minus1 == 7:
+        raise HeaderError("sps_max_sub_layers")
     profile = skip_profile_tier_level(r, max_sub_layers_minus1)
-    sps = {"sps_id": r.ue(), "supported": True}
-    if sps["sps_id"] > 15:
+    sps_id = r.ue()
+    if sps_id > 15:
         raise HeaderError("sps id")
+    if sps_id >= MAX_SPS:
+        return None
+    try:
+        return parse_sps_body(r, profile, sps_id, max_sub_layers_minus1)
+    except (HeaderError, Unsupported) as failure:
+        failure.set_id = sps_id
+        raise
+
+
+def parse_sps_body(r, profile, sps_id, max_sub_layers_minus1):
+    sps = {"sps_id": sps_id, "supported": True}
+    if profile not in (1, 2):
+        raise Unsupported("profile")
     chroma = r.ue()
-    if chroma == 3:
-        r.u(1)
-    sps["width"] = r.ue()
-    sps["height"] = r.ue()
+    if chroma > 3:
+        raise HeaderError("chroma_format_idc")
+    if chroma != 1:
+        raise Unsupported("chroma_format_idc")
+    sps["width"] = min(r.ue(), 0xFFFF)
+    sps["height"] = min(r.ue(), 0xFFFF)
     if r.u(1):
         for _ in range(4):
             r.ue()
-    sps["bit_depth"] = r.ue() + 8
-    bit_depth_chroma = r.ue() + 8
+    for component in ("bit_depth", "bit_depth_chroma"):
+        depth = r.ue()
+        if depth > 8:
+            raise HeaderError("bit depth")
+        if depth > 2:
+            raise Unsupported("bit depth")
+        sps[component] = depth + 8
     sps["log2_max_poc_lsb"] = r.ue() + 4
     if sps["log2_max_poc_lsb"] > 16:
         raise HeaderError("log2_max_pic_order_cnt_lsb")
     ordering = r.u(1)
     for _ in range(0 if ordering else max_sub_layers_minus1, max_sub_layers_minus1 + 1):
+        sps["max_dpb_minus1"] = r.ue()
+        if sps["max_dpb_minus1"] > 15:
+            raise HeaderError("sps_max_dec_pic_buffering")
         r.ue()
         r.ue()
-        r.ue()
-    sps["min_cb_log2"] = r.ue() + 3
-    sps["ctb_log2"] = sps["min_cb_log2"] + r.ue()
-    sps["min_tb_log2"] = r.ue() + 2
-    sps["max_tb_log2"] = sps["min_tb_log2"] + r.ue()
-    sps["max_th_depth_inter"] = r.ue()
-    sps["max_th_depth_intra"] = r.ue()
-    if not 4 <= sps["ctb_log2"] <= 6 or sps["min_tb_log2"] >= sps["min_cb_log2"]:
-        raise HeaderError("block sizes")
-    if sps["max_tb_log2"] > min(sps["ctb_log2"], 5):
+    value = r.ue()
+    if value > 3:
+        raise HeaderError("log2_min_luma_coding_block_size")
+    sps["min_cb_log2"] = value + 3
+    value = r.ue()
+    sps["ctb_log2"] = sps["min_cb_log2"] + value
+    if value > 3 or not 4 <= sps["ctb_log2"] <= 6:
+        raise HeaderError("log2_diff_max_min_luma_coding_block_size")
+    value = r.ue()
+    sps["min_tb_log2"] = value + 2
+    if value > 3 or sps["min_tb_log2"] >= sps["min_cb_log2"]:
+        raise HeaderError("log2_min_luma_transform_block_size")
+    value = r.ue()
+    sps["max_tb_log2"] = sps["min_tb_log2"] + value
+    if value > 3 or sps["max_tb_log2"] > min(sps["ctb_log2"], 5):
         raise HeaderError("max transform size")
     depth_limit = sps["ctb_log2"] - sps["min_tb_log2"]
-    if sps["max_th_depth_inter"] > depth_limit or sps["max_th_depth_intra"] > depth_limit:
-        raise HeaderError("transform hierarchy depth")
-    min_cb = 1 << sps["min_cb_log2"]
-    if sps["width"] == 0 or sps["height"] == 0 or sps["width"] % min_cb or sps["height"] % min_cb:
-        raise HeaderError("picture size")
+    for key in ("max_th_depth_inter", "max_th_depth_intra"):
+        sps[key] = r.ue()
+        if sps[key] > depth_limit:
+            raise HeaderError("transform hierarchy depth")
     if r.u(1):
-        sps["supported"] = False
-        return sps
+        raise Unsupported("scaling lists")
     sps["amp"] = r.u(1)
-    sao = r.u(1)
-    pcm = r.u(1)
+    if r.u(2):
+        raise Unsupported("SAO or PCM")
     count = r.ue()
     if count > 64:
         raise HeaderError("num_short_term_ref_pic_sets")
     sps["num_st_rps"] = count
-    try:
-        for i in range(count):
-            parse_st_ref_pic_set(r, i, count)
-    except Unsupported:
-        sps["supported"] = False
-        return sps
-    long_term = r.u(1)
+    for i in range(count):
+        parse_st_ref_pic_set(r, i, sps["max_dpb_minus1"])
+    if r.u(1):
+        raise Unsupported("long-term reference pictures")
     sps["temporal_mvp"] = r.u(1)
-    if (profile not in (1, 2) or chroma != 1 or sps["bit_depth"] > 10 or bit_depth_chroma > 10
-            or sao or pcm or long_term or sps["width"] > 3840 or sps["height"] > 2160):
-        sps["supported"] = False
+    r.u(1)
+
+    # picture size, checked once the minimum CB size is known
+    min_cb = 1 << sps["min_cb_log2"]
+    if sps["width"] == 0 or sps["height"] == 0 or sps["width"] % min_cb or sps["height"] % min_cb:
+        raise HeaderError("picture size")
+    if sps["width"] > 3840 or sps["height"] > 2160:
+        raise Unsupported("picture size")
     ctb = 1 << sps["ctb_log2"]
     sps["width_ctbs"] = (sps["width"] + ctb - 1) // ctb
     sps["height_ctbs"] = (sps["height"] + ctb - 1) // ctb
@@ -335,23 +367,44 @@ def parse_sps(rbsp):
 
 def parse_pps(rbsp):
     r = BitReader(rbsp, 16)
-    pps = {"pps_id": r.ue(), "sps_id": r.ue(), "supported": True}
-    if pps["pps_id"] > 63 or pps["sps_id"] > 15:
-        raise HeaderError("pps ids")
+    pps_id = r.ue()
+    if pps_id > 63:
+        raise HeaderError("pps id")
+    if pps_id >= MAX_PPS:
+        return None
+    try:
+        return parse_pps_body(r, pps_id)
+    except (HeaderError, Unsupported) as failure:
+        failure.set_id = pps_id
+        raise
+
+
+def parse_pps_body(r, pps_id):
+    pps = {"pps_id": pps_id, "sps_id": r.ue(), "supported": True}
+    if pps["sps_id"] > 15:
+        raise HeaderError("sps id")
     pps["dependent_slices"] = r.u(1)
     pps["output_flag"] = r.u(1)
     pps["extra_bits"] = r.u(3)
     pps["sign_hiding"] = r.u(1)
     pps["cabac_init_present"] = r.u(1)
     pps["num_ref_default"] = r.ue() + 1
-    r.ue()
     if pps["num_ref_default"] > 15:
-        raise HeaderError("num_ref_idx_default")
-    pps["init_qp"] = 26 + r.se()
+        raise HeaderError("num_ref_idx_l0_default")
+    if r.ue() > 14:
+        raise HeaderError("num_ref_idx_l1_default")
+    value = r.se()
+    if not -64 <= value <= 25:
+        raise HeaderError("init_qp")
+    pps["init_qp"] = 26 + value
     r.u(1)
     pps["transform_skip"] = r.u(1)
     pps["cu_qp_delta"] = r.u(1)
-    pps["diff_cu_qp_delta_depth"] = r.ue() if pps["cu_qp_delta"] else 0
+    pps["diff_cu_qp_delta_depth"] = 0
+    if pps["cu_qp_delta"]:
+        pps["diff_cu_qp_delta_depth"] = r.ue()
+        if pps["diff_cu_qp_delta_depth"] > 3:
+            raise HeaderError("diff_cu_qp_delta_depth")
     for _ in range(2):
         if not -12 <= r.se() <= 12:
             raise HeaderError("chroma qp offset")
@@ -361,6 +414,8 @@ def parse_pps(rbsp):
     pps["transquant_bypass"] = r.u(1)
     tiles = r.u(1)
     pps["wpp"] = r.u(1)
+    if weighted or tiles:
+        raise Unsupported("weighted prediction or tiles")
     pps["loop_filter_across"] = r.u(1)
     pps["deblocking_override"] = 0
     pps["deblocking_disabled"] = 0
@@ -368,21 +423,36 @@ def parse_pps(rbsp):
         pps["deblocking_override"] = r.u(1)
         pps["deblocking_disabled"] = r.u(1)
         if not pps["deblocking_disabled"]:
-            r.se()
-            r.se()
-    scaling = r.u(1)
-    lists_modification = r.u(1)
+            for _ in range(2):
+                if not -6 <= r.se() <= 6:
+                    raise HeaderError("deblocking offset")
+    if r.u(1):
+        raise Unsupported("scaling lists")
+    if r.u(1):
+        raise Unsupported("lists_modification_present_flag")
     r.ue()
     pps["header_extension"] = r.u(1)
-    if weighted or tiles or scaling or lists_modification:
-        pps["supported"] = False
     return pps
 
 
 def parse_slice_header(rbsp, nal_type, sps_table, pps_table, last_independent):
-    """Returns the header fields and the bit position of the slice data."""
+    """Returns the header fields and the bit position of the slice data. Fields are
+    checked in stream order, and the first one that fails decides the cause. A failure
+    carries first, the segment address once it is known. A dependent segment without a
+    sent independent segment before it (last_independent None) is a header error."""
     r = BitReader(rbsp, 16)
-    sh = {"first_in_pic": r.u(1), "nal_type": nal_type}
+    first_in_pic = r.u(1)
+    known = {"first": 0 if first_in_pic else None}
+    try:
+        return parse_slice_body(r, first_in_pic, nal_type, sps_table, pps_table,
+                                last_independent, known)
+    except (HeaderError, Unsupported) as failure:
+        failure.first = known["first"]
+        raise
+
+
+def parse_slice_body(r, first_in_pic, nal_type, sps_table, pps_table, last_independent, known):
+    sh = {"first_in_pic": first_in_pic, "nal_type": nal_type}
     if 16 <= nal_type <= 23:
         r.u(1)
     pps_id = r.ue()
@@ -393,22 +463,23 @@ def parse_slice_header(rbsp, nal_type, sps_table, pps_table, last_independent):
     pps = pps_table.get(pps_id)
     if pps is None:
         raise HeaderError("missing pps")
-    if pps["sps_id"] >= MAX_SPS:
-        raise Unsupported("sps id")
+    if not pps["supported"] or pps["sps_id"] >= MAX_SPS:
+        raise Unsupported("pps")
     sps = sps_table.get(pps["sps_id"])
     if sps is None:
         raise HeaderError("missing sps")
-    if not sps["supported"] or not pps["supported"]:
-        raise Unsupported("parameter set")
+    if not sps["supported"]:
+        raise Unsupported("sps")
     pic_ctbs = sps["width_ctbs"] * sps["height_ctbs"]
     sh["dependent"] = 0
     sh["address"] = 0
-    if not sh["first_in_pic"]:
+    if not first_in_pic:
         if pps["dependent_slices"]:
             sh["dependent"] = r.u(1)
         sh["address"] = r.u(ceil_log2(pic_ctbs))
         if sh["address"] >= pic_ctbs:
             raise HeaderError("slice_segment_address")
+        known["first"] = sh["address"]
     if sh["dependent"]:
         if last_independent is None:
             raise HeaderError("dependent segment without a slice")
@@ -430,7 +501,9 @@ def parse_slice_header(rbsp, nal_type, sps_table, pps_table, last_independent):
         if nal_type not in (19, 20):
             sh["poc_lsb"] = r.u(sps["log2_max_poc_lsb"])
             if not r.u(1):
-                parse_st_ref_pic_set(r, sps["num_st_rps"], sps["num_st_rps"])
+                parse_st_ref_pic_set(r, sps["num_st_rps"], sps["max_dpb_minus1"])
+            elif sps["num_st_rps"] == 0:
+                raise HeaderError("short_term_ref_pic_set_sps_flag")
             elif sps["num_st_rps"] > 1:
                 index = r.u(ceil_log2(sps["num_st_rps"]))
                 if index >= sps["num_st_rps"]:
@@ -454,9 +527,10 @@ def parse_slice_header(rbsp, nal_type, sps_table, pps_table, last_independent):
             if five_minus > 4:
                 raise HeaderError("five_minus_max_num_merge_cand")
             sh["max_merge"] = 5 - five_minus
-        sh["qp"] = pps["init_qp"] + r.se()
+        delta = r.se()
+        sh["qp"] = pps["init_qp"] + delta
         qp_offset = 6 * (sps["bit_depth"] - 8)
-        if not -qp_offset <= sh["qp"] <= 51:
+        if not -qp_offset <= sh["qp"] <= 51 or not -128 <= delta <= 127:
             raise HeaderError("slice qp")
         if pps["chroma_offsets_present"]:
             for _ in range(2):
@@ -466,8 +540,9 @@ def parse_slice_header(rbsp, nal_type, sps_table, pps_table, last_independent):
         if pps["deblocking_override"] and r.u(1):
             disabled = r.u(1)
             if not disabled:
-                r.se()
-                r.se()
+                for _ in range(2):
+                    if not -6 <= r.se() <= 6:
+                        raise HeaderError("deblocking offset")
         if pps["loop_filter_across"] and not disabled:
             r.u(1)
         if sh["slice_type"] == "I":
@@ -487,8 +562,10 @@ def parse_slice_header(rbsp, nal_type, sps_table, pps_table, last_independent):
             for _ in range(count):
                 sh["entry_points"].append(r.u(bits) + 1)
     if pps["header_extension"]:
-        for _ in range(r.ue()):
-            r.u(8)
+        length = r.ue()
+        if length > 256:
+            raise HeaderError("slice_segment_header_extension_length")
+        r.u(8 * length)
     if r.u(1) != 1:
         raise HeaderError("byte_alignment")
     while not r.byte_aligned():

@@ -3,7 +3,7 @@
 MODEL_PYTHON ?= python3
 MODEL_WORK ?= /var/cache/propus_sed/model
 
-.PHONY: cases model-check
+.PHONY: cases model-check model-rtl
 
 cases:
 	$(MODEL_PYTHON) -m model.cases --out tests/cases
@@ -19,3 +19,7 @@ model-check:
 	$(MODEL_PYTHON) -m model.cases --out $(MODEL_WORK)/cases_check > /dev/null
 	diff -r --exclude=README.rst tests/cases $(MODEL_WORK)/cases_check
 	@echo "model-check: cases regenerate byte-identical"
+
+# Scanner and header parser RTL against the model, on every case and on corrupted headers
+model-rtl:
+	$(MODEL_PYTHON) -m model.rtl_check --work $(MODEL_WORK)/rtl --fuzz 200

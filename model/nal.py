@@ -14,23 +14,64 @@ def escape(payload):
     return bytes(out), where
 
 
-def split_stream(stream):
-    """Start-code scan as the scanner does it: (offset, escaped payload without trailing
-    zero bytes) in stream order."""
-    starts = []
-    i = 0
-    while i + 2 < len(stream):
-        if stream[i] == 0 and stream[i + 1] == 0 and stream[i + 2] == 1:
-            starts.append(i + 3)
-            i += 3
-        else:
-            i += 1
+def scan(stream):
+    """Byte rules of the start-code scanner, with tlast after the last byte only. Returns
+    every NAL unit (empty ones too) as a dict of its raw start offset, RBSP bytes, removed
+    raw offsets and the raw offset one past its last RBSP byte."""
     nals = []
-    for k, start in enumerate(starts):
-        end = starts[k + 1] - 3 if k + 1 < len(starts) else len(stream)
-        while end > start and stream[end - 1] == 0:
-            end -= 1
-        nals.append((start, stream[start:end]))
+    current = None
+    zero_run = 0
+    held_three = None
+
+    def close():
+        rbsp = current["rbsp"]
+        while rbsp and rbsp[-1] == 0:
+            rbsp.pop()
+            current["ends"].pop()
+        current["end"] = current["ends"][-1] if current["ends"] else current["start"]
+        nals.append({"start": current["start"], "rbsp": bytes(rbsp),
+                     "removed": current["removed"], "end": current["end"]})
+
+    for offset, byte in enumerate(stream):
+        # held 03 decided by the byte after it
+        if current is not None and held_three is not None:
+            if byte <= 3:
+                current["removed"].append(held_three)
+            else:
+                current["rbsp"].append(3)
+                current["ends"].append(offset)
+            held_three = None
+        if byte == 0:
+            if current is not None:
+                current["rbsp"].append(0)
+                current["ends"].append(offset + 1)
+                current["raw"] += 1
+            zero_run = min(3, zero_run + 1)
+            # three zero bytes end the NAL unit
+            if current is not None and zero_run == 3:
+                close()
+                current = None
+        elif byte == 1 and zero_run >= 2:
+            if current is not None:
+                close()
+            current = {"start": offset + 1, "rbsp": [], "ends": [], "removed": [], "raw": 0}
+            zero_run = 0
+        elif current is not None and byte == 3 and zero_run == 2:
+            held_three = current["raw"]
+            current["raw"] += 1
+            zero_run = 0
+        else:
+            if current is not None:
+                current["rbsp"].append(byte)
+                current["ends"].append(offset + 1)
+                current["raw"] += 1
+            zero_run = 0
+
+    # tlast on the last word
+    if current is not None:
+        if held_three is not None:
+            current["removed"].append(held_three)
+        close()
     return nals
 
 

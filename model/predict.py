@@ -62,16 +62,14 @@ class Prediction:
     # STREAM
 
     def run(self, stream):
-        nals = nal.split_stream(stream)
+        nals = nal.scan(stream)
         self.nal_count = len(nals)
-        for start, raw in nals:
-            if len(raw) < 2:
-                continue
-            rbsp, removed = nal.unescape(raw)
+        for unit in nals:
+            header = unit["rbsp"] + b"\x00\x00"
             if self.standard == 0:
-                self.h264_nal(rbsp, start + len(raw), start)
+                self.h264_nal(unit["rbsp"], header, unit["end"], unit["start"])
             else:
-                self.hevc_nal(rbsp, removed, start + len(raw), start)
+                self.hevc_nal(unit["rbsp"], header, unit["removed"], unit["end"], unit["start"])
         self.track()
         self.schedule()
         self.assign_lanes()
@@ -91,33 +89,29 @@ class Prediction:
 
     # H.264
 
-    def h264_nal(self, rbsp, end_byte, start_byte):
-        kind = rbsp[0] & 0x1F
-        ref_idc = (rbsp[0] >> 5) & 3
-        try:
-            if kind == 7:
-                sps = h264.parse_sps(rbsp)
-                if sps["sps_id"] < h264.MAX_SPS:
-                    self.sps[sps["sps_id"]] = sps
-                return
-            if kind == 8:
-                pps = h264.parse_pps(rbsp)
-                if pps["pps_id"] < h264.MAX_PPS:
-                    self.pps[pps["pps_id"]] = pps
-                return
-        except HeaderError:
+    def h264_nal(self, rbsp, header, end_byte, start_byte):
+        kind = header[0] & 0x1F
+        ref_idc = (header[0] >> 5) & 3
+        forbidden = header[0] >> 7
+        if kind in (7, 8) and not forbidden:
+            self.parameter_set(h264.parse_sps if kind == 7 else h264.parse_pps, rbsp,
+                               self.sps if kind == 7 else self.pps)
             return
-        if kind not in (1, 5):
+        if kind not in (1, 2, 5):
             return
-        first = 0xFFFF
+        if forbidden:
+            self.drop(CAUSE_HEADER, 0xFFFF)
+            return
+        if kind == 2:
+            self.drop(CAUSE_UNSUPPORTED, 0xFFFF)
+            return
         try:
-            first = self.peek_first_mb(rbsp)
             sh, data_pos = h264.parse_slice_header(rbsp, kind, ref_idc, self.sps, self.pps)
         except HeaderError:
             self.drop(CAUSE_HEADER, 0xFFFF)
             return
-        except h264.Unsupported:
-            self.drop(CAUSE_UNSUPPORTED, first)
+        except h264.Unsupported as failure:
+            self.drop(CAUSE_UNSUPPORTED, 0xFFFF if failure.first is None else failure.first)
             return
         key = sh["pic_key"]
         new_picture = sh["first_mb"] == 0 or key != self.previous_key
@@ -146,9 +140,21 @@ class Prediction:
                              (start_byte + data_pos // 8, end_byte), [coder.cycles], 45, False))
 
     @staticmethod
-    def peek_first_mb(rbsp):
-        from model.cabac import BitReader
-        return BitReader(rbsp, 8).ue()
+    def parameter_set(parse, rbsp, table):
+        """A set with a header error is removed, as if never received; an unsupported one is
+        kept as unsupported, so that slices using it are unsupported."""
+        try:
+            parsed = parse(rbsp)
+        except HeaderError as failure:
+            if getattr(failure, "set_id", None) is not None:
+                table.pop(failure.set_id, None)
+            return
+        except h264.Unsupported as failure:
+            table[failure.set_id] = {"supported": False}
+            return
+        if parsed is not None:
+            key = "pps_id" if "pps_id" in parsed else "sps_id"
+            table[parsed[key]] = parsed
 
     @staticmethod
     def check_end(engine, end_bit, address, element=ELEM_SLICE_END):
@@ -169,34 +175,34 @@ class Prediction:
 
     # HEVC
 
-    def hevc_nal(self, rbsp, removed, end_byte, start_byte):
-        kind = (rbsp[0] >> 1) & 0x3F
-        try:
-            if kind == 33:
-                sps = hevc.parse_sps(rbsp)
-                if sps["sps_id"] < hevc.MAX_SPS:
-                    self.sps[sps["sps_id"]] = sps
-                return
-            if kind == 34:
-                pps = hevc.parse_pps(rbsp)
-                if pps["pps_id"] < hevc.MAX_PPS:
-                    self.pps[pps["pps_id"]] = pps
-                return
-        except HeaderError:
+    def hevc_nal(self, rbsp, header, removed, end_byte, start_byte):
+        kind = (header[0] >> 1) & 0x3F
+        layer = ((header[0] & 1) << 5) | (header[1] >> 3)
+        forbidden = (header[0] >> 7) or (header[1] & 7) == 0
+        if layer:
+            return
+        if kind in (33, 34) and not forbidden:
+            self.parameter_set(hevc.parse_sps if kind == 33 else hevc.parse_pps, rbsp,
+                               self.sps if kind == 33 else self.pps)
             return
         if not (kind <= 9 or 16 <= kind <= 21):
             return
-        first = 0xFFFF
+        # Every dropped segment ends the chain, so dependent segments up to the next
+        # independent segment that is sent are header errors.
+        if forbidden:
+            self.drop(CAUSE_HEADER, 0xFFFF)
+            self.last_independent = None
+            return
         try:
             sh, data_pos = hevc.parse_slice_header(rbsp, kind, self.sps, self.pps,
                                                    self.last_independent)
         except HeaderError:
             self.drop(CAUSE_HEADER, 0xFFFF)
-            self.chain_broken = True
+            self.last_independent = None
             return
-        except h264.Unsupported:
-            self.drop(CAUSE_UNSUPPORTED, first)
-            self.chain_broken = True
+        except h264.Unsupported as failure:
+            self.drop(CAUSE_UNSUPPORTED, 0xFFFF if failure.first is None else failure.first)
+            self.last_independent = None
             return
         new_picture = bool(sh["first_in_pic"]) or (not sh["dependent"]
                                                    and sh["pic_key"] != self.previous_key)

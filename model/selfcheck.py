@@ -1,4 +1,6 @@
 import argparse
+import importlib.util
+import os
 import sys
 
 from model import gen, h264, hevc, inittab, nal, predict
@@ -97,6 +99,56 @@ def escape_round_trip(seed):
     return []
 
 
+def scanner_reference():
+    """The start-code scanner's byte-level reference, which its unit testbench checks the
+    RTL against. The model's NAL split must agree with it."""
+    path = os.path.join(os.path.dirname(__file__), "..", "tests", "unit", "front",
+                        "scanner_reference.py")
+    spec = importlib.util.spec_from_file_location("scanner_reference", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def scanner_stream(rng):
+    stream = bytearray(rng.choice((b"", b"\x00", b"\x17\x00")))
+    for _ in range(rng.randint(1, 12)):
+        stream += b"\x00" * rng.choice((0, 0, 1, 2)) + b"\x00\x00\x01"
+        payload = bytes(rng.choice((0, 0, 0, 1, 2, 3, 4, 0x41, 0x80, 0xFF))
+                        for _ in range(rng.choice((0, 1, 2, 9, 40))))
+        escaped, _ = nal.escape(payload)
+        stream += escaped
+        if rng.random() < 0.3:
+            at = rng.randint(0, len(stream))
+            stream[at:at] = rng.choice((b"\x00\x00\x03\x04", b"\x00\x00\x03\xff",
+                                        b"\x00\x00\x00", b"\x00\x00\x03",
+                                        b"\x80\x00\x00\x03"))
+    return bytes(stream)
+
+
+def scanner_check(seed, reference, corrupt=False):
+    rng = gen.rng_for(3000 + seed)
+    stream = scanner_stream(rng)
+    scanner = reference.Scanner()
+    for byte in stream:
+        scanner.byte(byte)
+    scanner.last()
+    want = []
+    for index, rbsp in scanner.nals:
+        rbsp = list(rbsp)
+        while rbsp and rbsp[-1] == 0:
+            rbsp.pop()
+        removed = [offset for nal_index, offset in scanner.removed if nal_index == index]
+        want.append((bytes(rbsp), removed))
+    if corrupt:
+        stream += b"\x00\x00\x01\x41"
+    units = nal.scan(stream)
+    got = [(unit["rbsp"], unit["removed"]) for unit in units]
+    if got != want or len(units) != scanner.start_codes:
+        return ["scanner seed %d: model NAL units differ from the scanner reference" % seed]
+    return []
+
+
 def entry_point_check():
     """The removed-byte correction must matter: without it the r9 case fails."""
     from model import cases
@@ -123,7 +175,9 @@ def main():
                         help="corrupt every stream; the check must then fail")
     args = parser.parse_args()
     failures = [] if args.bad else entry_point_check()
+    reference = scanner_reference()
     for seed in range(args.seeds):
+        failures += scanner_check(seed, reference, args.bad)
         failures += escape_round_trip(seed)
         failures += h264_round_trip(1000 + seed, args.bad)
         failures += hevc_round_trip(2000 + seed, args.bad)

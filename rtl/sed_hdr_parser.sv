@@ -2185,6 +2185,7 @@ module sed_hdr_parser
           // END OF NAL
           S_FAIL: begin
             if (is_slice) begin
+              independent_seen <= 1'b0;
               hdr_rec_valid <= 1'b1;
               hdr_rec.cause <= fail_cause;
               hdr_rec.source <= SOURCE_PARSER;

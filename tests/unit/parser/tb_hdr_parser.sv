@@ -150,7 +150,7 @@ module tb_hdr_parser;
     end
   end
 
-  assign nal_valid = !rst && (next_nal < nal_count) && (nal_start_word(next_nal) < int'(bs_wr_wpos));
+  assign nal_valid = !rst && (next_nal < nal_count) && ((nal_start_word(next_nal) < int'(bs_wr_wpos)) || (nal_fields[4 * next_nal + 1] == nal_fields[4 * next_nal + 2] && nal_start_word(next_nal) <= int'(bs_wr_wpos)));
   assign nal_start.index = 8'(next_nal);
   assign nal_start.start = 20'(nal_fields[4 * next_nal + 1]);
   assign nal_start.hdr = 16'(nal_fields[4 * next_nal + 3]);
