@@ -126,6 +126,20 @@ module sed_clk_rst (
   assign es_rst = ~es_rst_n;
   assign ahb_rst = ~ahb_hresetn;
 
+  // RESET LAUNCH REGISTERS
+  // The es and AHB resets leave their domains from a register, so that the crossing's
+  // delay bound starts at a clock edge and not behind the pin's input budget.
+  logic es_rst_launch;
+  logic ahb_rst_launch;
+
+  always_ff @(posedge es_clk_root) begin
+    es_rst_launch <= es_rst;
+  end
+
+  always_ff @(posedge hclk_root) begin
+    ahb_rst_launch <= ahb_rst;
+  end
+
   // CROSSING RESETS
   // Both edges are synchronized, so no running register of a partner domain is cleared asynchronously.
   sed_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_core_rst_es_sync (
@@ -145,14 +159,14 @@ module sed_clk_rst (
   sed_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_es_rst_core_sync (
     .clk(core_clk),
     .rst_n(1'b1),
-    .d(es_rst),
+    .d(es_rst_launch),
     .q(es_rst_core)
   );
 
   sed_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_ahb_rst_core_sync (
     .clk(core_clk),
     .rst_n(1'b1),
-    .d(ahb_rst),
+    .d(ahb_rst_launch),
     .q(ahb_rst_core)
   );
 

@@ -47,7 +47,10 @@ module sed_es_ingress
   end
 
   assign full = write_gray == {~read_gray_es[4:3], read_gray_es[2:0]};
-  assign es_tready = write_alive & ~full & ~es_rst;
+  // es_tready comes from registers only, because the pin-to-pin path from es_rst_n would
+  // leave almost nothing of the period after both port budgets. A source in reset drives
+  // es_tvalid low, and a word taken in that first cycle is cleared with the pointers.
+  assign es_tready = write_alive & ~full;
   assign push = es_tvalid & es_tready;
   assign write_bin_next = write_bin + 5'd1;
 

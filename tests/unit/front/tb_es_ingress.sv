@@ -56,14 +56,22 @@ module tb_es_ingress;
     marker_allowed = 1'b1;
   end
 
+  // es_tready is registered, so it must be low from the first es_clk edge inside the reset.
+  logic es_rst_seen;
+
   always_ff @(posedge es_clk) begin
-    if (es_rst && es_tready) begin
+    es_rst_seen <= es_rst;
+  end
+
+  always_ff @(posedge es_clk) begin
+    if (es_rst && es_rst_seen && es_tready) begin
       $display("ERROR es_tready high during the write-side reset");
       errors++;
     end
     if (es_tvalid && es_tready) begin
       expected_sequence.push_back(es_tdata);
-      expected_epoch.push_back(reset_epoch);
+      // A word taken in the first cycle of a write-side reset may be dropped with it.
+      expected_epoch.push_back(es_rst ? reset_epoch - 1 : reset_epoch);
     end
   end
 
