@@ -235,6 +235,7 @@ module propus_sed
   entry_t entry;
   logic hdr_rec_valid;
   record_t hdr_rec;
+  logic hdr_rec_ready;
   logic [15:0] parse_wpos;
 
   sed_hdr_parser u_parser (
@@ -261,6 +262,7 @@ module propus_sed
     .entry_ready(entry_ready),
     .entry(entry),
     .hdr_rec_valid(hdr_rec_valid),
+    .hdr_rec_ready(hdr_rec_ready),
     .hdr_rec(hdr_rec),
     .parse_wpos(parse_wpos),
     .idle(parser_idle),
@@ -458,6 +460,7 @@ module propus_sed
     .lane_rec_valid(lane_rec_valid),
     .lane_rec(lane_rec),
     .hdr_rec_valid(hdr_rec_valid),
+    .hdr_rec_ready(hdr_rec_ready),
     .hdr_rec(hdr_rec),
     .retire_valid(retire_valid),
     .retire_ready(retire_ready),

@@ -166,12 +166,16 @@ module sed_dispatch
   // A context chain (a wavefront slice or a slice with dependent segments)
   // owns one checkpoint pair, slots 2p and 2p+1, and its line, until a later
   // independent segment reaches the launch head and its jobs have ended.
+  // Slot 2p holds the state after the second unit of a row, for the row
+  // below, and slot 2p+1 the state at the end of a segment, for a dependent
+  // segment that starts inside a row.
   logic chain_open;
   logic chain_failed;
   logic chain_pair;
   logic chain_line;
-  logic [1:0] chain_slot;          // slot that the next row or segment loads
-  logic chain_saved;               // chain_slot holds a saved state
+  logic row_saved;                 // slot 2p holds a row state
+  logic [15:0] row_saved_next;     // first unit of the row that may load it
+  logic segment_saved;             // slot 2p+1 holds a segment end state
   logic [1:0] line_busy;
   logic rows_phase;                // launch head is launching wavefront rows
 
@@ -213,10 +217,12 @@ module sed_dispatch
   // HEAD GEOMETRY
   // Wavefront rows need the column and row of the slice's first unit.
   logic head_multi_row;
+  logic head_divide;               // the job needs the column of its first unit
   logic head_chain;
   logic head_independent;
   logic [1:0] head_word_shift;
   logic head_divided;
+  logic divide_busy;
   logic [4:0] divide_step;
   logic [7:0] divide_remainder;
   logic [15:0] divide_quotient;
@@ -229,6 +235,7 @@ module sed_dispatch
 
   assign head_multi_row = head_desc.standard & head_desc.wpp & (head_desc.num_entry_points != 8'd0);
   assign head_independent = ~(head_desc.standard & head_desc.dependent);
+  assign head_divide = head_desc.standard & head_desc.wpp & (head_multi_row | head_desc.dependent_enabled);
   assign head_chain = head_desc.standard & (head_multi_row | head_desc.dependent_enabled);
   assign head_word_shift = (head_desc.ctb_log2 >= 3'd6) ? 2'd0 : (head_desc.ctb_log2 == 3'd5) ? 2'd1 : 2'd2;
 
@@ -355,12 +362,12 @@ module sed_dispatch
         // a dependent segment follows its predecessor once that has ended
         if (!chain_open || chain_failed) begin
           action = ACTION_INHERIT;
-        end else if (!chain_jobs_running && !(|done_hold) && engine_found && (!head_multi_row || head_divided)) begin
+        end else if (!chain_jobs_running && !(|done_hold) && engine_found && (!head_divide || head_divided)) begin
           action = ACTION_SLICE;
           action_owner = 1'b1;
         end
       end else if (head_present && head_chain) begin
-        if (engine_found && head_grant && !(&pair_busy_jobs) && (!head_multi_row || head_divided)) begin
+        if (engine_found && head_grant && !(&pair_busy_jobs) && (!head_divide || head_divided)) begin
           action = ACTION_SLICE;
           action_owner = 1'b1;
         end
@@ -376,23 +383,47 @@ module sed_dispatch
   slice_desc_t job_desc;
   launch_t job;
   logic [7:0] job_x0;
-  logic job_saves;
-  logic [1:0] job_save_slot;
+  logic [15:0] job_row_start;
+  logic job_wpp;
+  logic job_saves_row;
+  logic job_saves_segment;
   logic job_pair;
+  logic job_loads_row;
+  logic job_loads_segment;
 
   always_comb begin
     job_slot = (action == ACTION_REPLAY) ? replay_slot : head_slot;
     job_desc = slot_desc[job_slot];
     job_pair = (action == ACTION_SLICE && head_independent) ? free_pair : chain_pair;
-    job_x0 = (action == ACTION_ROW) ? 8'd0 : (head_multi_row ? divide_remainder : 8'd0);
-    job_save_slot = chain_saved ? {job_pair, ~chain_slot[0]} : {job_pair, 1'b0};
-    job_saves = 1'b0;
-    if (action == ACTION_ROW || (action == ACTION_SLICE && job_desc.standard && job_desc.wpp)) begin
-      // a row saves the state after its second unit for the row below
-      if (job_x0 <= 8'd1 && job_desc.pic_width >= 8'd2)
-        job_saves = (action == ACTION_ROW) ? (head_next_row < job_desc.num_entry_points) | job_desc.dependent_enabled : head_multi_row | job_desc.dependent_enabled;
-    end else if (action == ACTION_SLICE && job_desc.standard) begin
-      job_saves = job_desc.dependent_enabled;
+    job_x0 = (action == ACTION_ROW) ? 8'd0 : (head_divide ? divide_remainder : 8'd0);
+    job_row_start = (action == ACTION_ROW) ? head_row_addr : job_desc.first_addr - 16'(job_x0);
+    job_wpp = job_desc.standard & job_desc.wpp;
+
+    // a row saves the state after its second unit for the row below
+    job_saves_row = 1'b0;
+    if (action == ACTION_ROW)
+      job_saves_row = (job_desc.pic_width >= 8'd2) & ((head_next_row < job_desc.num_entry_points) | job_desc.dependent_enabled);
+    else if (action == ACTION_SLICE && job_wpp)
+      job_saves_row = (job_x0 <= 8'd1) & (job_desc.pic_width >= 8'd2) & (head_multi_row | job_desc.dependent_enabled);
+
+    // the job that ends a segment saves its state for a dependent segment
+    job_saves_segment = 1'b0;
+    if (action == ACTION_ROW)
+      job_saves_segment = job_desc.dependent_enabled & (head_next_row >= job_desc.num_entry_points);
+    else if (action == ACTION_SLICE && job_desc.standard)
+      job_saves_segment = job_desc.dependent_enabled & ~head_multi_row;
+
+    // A row start takes the row state when the unit above and to the right
+    // lies in the slice, and a dependent segment inside a row the segment state.
+    job_loads_row = 1'b0;
+    job_loads_segment = 1'b0;
+    if (action == ACTION_ROW) begin
+      job_loads_row = row_saved & (row_saved_next == head_row_addr);
+    end else if (action == ACTION_SLICE && !head_independent) begin
+      if (job_wpp && job_x0 == 8'd0)
+        job_loads_row = row_saved & (row_saved_next == job_desc.first_addr);
+      else
+        job_loads_segment = segment_saved;
     end
 
     job = '0;
@@ -404,17 +435,15 @@ module sed_dispatch
     job.line_id = slot_line[job_slot];
     job.end_known = slot_end_known[job_slot];
     job.end_pos = slot_end_pos[job_slot];
-    job.ckpt_save = job_saves;
-    job.ckpt_save_slot = job_save_slot;
+    job.ckpt_save = job_saves_row;
+    job.ckpt_save_segment = job_saves_segment;
+    job.ckpt_save_slot = {job_pair, 1'b0};
+    job.ctx_from_ckpt = job_loads_row | job_loads_segment;
+    job.ckpt_load_slot = {chain_pair, job_loads_segment};
     if (action == ACTION_ROW) begin
       job.start = entry_first.start;
       job.start_addr = head_row_addr;
       job.row = head_next_row;
-      job.ctx_from_ckpt = chain_saved;
-      job.ckpt_load_slot = chain_slot;
-    end else if (action == ACTION_SLICE && !head_independent) begin
-      job.ctx_from_ckpt = chain_saved;
-      job.ckpt_load_slot = chain_slot;
     end
   end
 
@@ -449,14 +478,22 @@ module sed_dispatch
     apply_row = done_row[apply_engine];
   end
 
-  // rows below a failing row stall at it and are squashed
+  // Rows below a failing row are squashed as soon as its done arrives, so
+  // that no later failure in raster order can send a record. A row launched
+  // in that cycle starts frozen and is squashed when the done is applied.
+  logic [NUM_ENGINES-1:0] error_below;
   logic [NUM_ENGINES-1:0] squash_rows;
   logic [NUM_ENGINES-1:0] squash_full;
   logic buffer_full;
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      squash_rows[e] = apply_valid & (apply_done.status == DONE_ERROR) & eng_running[e] & ~done_valid[e] & (eng_slot[e] == apply_slot) & (eng_row[e] > apply_row);
+      error_below[e] = apply_valid & (apply_done.status == DONE_ERROR) & (eng_slot[e] == apply_slot) & (eng_row[e] > apply_row);
+      for (int f = 0; f < NUM_ENGINES; f++) begin
+        if (f != e && done_accept[f] && done[f].status == DONE_ERROR && eng_slot[f] == eng_slot[e] && eng_row[e] > eng_row[f])
+          error_below[e] = 1'b1;
+      end
+      squash_rows[e] = error_below[e] & eng_running[e] & ~done_valid[e];
       // The oldest slice is squashed and replayed as owner when it holds the
       // buffer full without owning its line, so its first row can never hang.
       squash_full[e] = buffer_full & slot_valid[retire_slot] & ~slot_owner[retire_slot] & eng_running[e] & ~done_valid[e] & (eng_slot[e] == retire_slot) & ~squash_rows[e];
@@ -599,10 +636,12 @@ module sed_dispatch
       chain_failed <= 1'b0;
       chain_pair <= 1'b0;
       chain_line <= 1'b0;
-      chain_slot <= '0;
-      chain_saved <= 1'b0;
+      row_saved <= 1'b0;
+      row_saved_next <= '0;
+      segment_saved <= 1'b0;
       rows_phase <= 1'b0;
       head_divided <= 1'b0;
+      divide_busy <= 1'b0;
       divide_step <= '0;
       divide_remainder <= '0;
       divide_quotient <= '0;
@@ -679,9 +718,17 @@ module sed_dispatch
       entry_count <= entry_count + (ENTRY_BITS+1)'(entry_valid && entry_ready) - (ENTRY_BITS+1)'(entry_pop);
 
       // HEAD DIVISION
-      if (head_present && head_multi_row && !head_divided && !rows_phase) begin
-        if (divide_step == 5'd16) begin
+      // The first cycle loads the divider, because the head can advance
+      // straight from one divided slice to the next.
+      if (head_present && head_divide && !head_divided && !rows_phase) begin
+        if (!divide_busy) begin
+          divide_busy <= 1'b1;
+          divide_step <= '0;
+          divide_remainder <= '0;
+          divide_quotient <= head_desc.first_addr;
+        end else if (divide_step == 5'd16) begin
           head_divided <= 1'b1;
+          divide_busy <= 1'b0;
         end else begin
           if ({divide_remainder, divide_quotient[15]} >= 9'(head_desc.pic_width)) begin
             divide_remainder <= 8'({divide_remainder, divide_quotient[15]} - 9'(head_desc.pic_width));
@@ -693,9 +740,7 @@ module sed_dispatch
           divide_step <= divide_step + 5'd1;
         end
       end else if (!head_divided) begin
-        divide_step <= '0;
-        divide_remainder <= '0;
-        divide_quotient <= head_desc.first_addr;
+        divide_busy <= 1'b0;
       end
 
       // CHAIN CLOSE
@@ -728,12 +773,16 @@ module sed_dispatch
             eng_keep_wpos[e] <= job.start[19:4];
           end
         end
-        if (job_saves) begin
-          chain_slot <= job_save_slot;
-          chain_saved <= 1'b1;
-        end else if (action == ACTION_ROW || action == ACTION_SLICE) begin
-          chain_saved <= 1'b0;
+        if (job_saves_row) begin
+          row_saved <= 1'b1;
+          row_saved_next <= job_row_start + 16'(job_desc.pic_width);
+        end else if (action == ACTION_SLICE && head_independent) begin
+          row_saved <= 1'b0;
         end
+        if (job_saves_segment)
+          segment_saved <= 1'b1;
+        else if (action == ACTION_SLICE && head_independent)
+          segment_saved <= 1'b0;
       end
 
       case (action)
@@ -889,6 +938,8 @@ module sed_dispatch
         retire.ctb_log2 <= slot_desc[retire_slot].ctb_log2;
         retire.field_pic <= slot_desc[retire_slot].field_pic;
         retire.bottom_field <= slot_desc[retire_slot].bottom_field;
+        retire.pic_width_min_cb <= slot_desc[retire_slot].pic_width_min_cb;
+        retire.pic_height_min_cb <= slot_desc[retire_slot].pic_height_min_cb;
         retire.bin_count <= slot_bins[retire_slot];
         if (slot_inherited[retire_slot]) begin
           retire.status <= RETIRE_INHERITED;

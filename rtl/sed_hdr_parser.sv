@@ -28,6 +28,7 @@ module sed_hdr_parser
   input  logic entry_ready,
   output entry_t entry,
   output logic hdr_rec_valid,
+  input  logic hdr_rec_ready,
   output record_t hdr_rec,
 
   output logic [15:0] parse_wpos,
@@ -895,7 +896,8 @@ module sed_hdr_parser
       entry_row <= '0;
       entry_raw <= '0;
     end else begin
-      hdr_rec_valid <= 1'b0;
+      if (hdr_rec_valid && hdr_rec_ready)
+        hdr_rec_valid <= 1'b0;
       if (slice_valid && slice_ready) begin
         slice_valid <= 1'b0;
       end
@@ -903,7 +905,7 @@ module sed_hdr_parser
       if (overrun && state != S_IDLE && state != S_START && state != S_FAIL && state != S_DONE
           && state != S_SLICE_OUT && state < V_EP_HEADER) begin
         fail(CAUSE_HEADER);
-      end else if (elem_valid && elem_error) begin
+      end else if (elem_valid && elem_error && state != S_FAIL && state != S_DONE) begin
         fail(CAUSE_HEADER);
       end else begin
         case (state)
@@ -2204,8 +2206,10 @@ module sed_hdr_parser
             end
             state <= S_DONE;
           end
+          // a record waits here until the tracker takes it
           S_DONE: begin
-            state <= S_IDLE;
+            if (!hdr_rec_valid || hdr_rec_ready)
+              state <= S_IDLE;
           end
           default: begin
             state <= S_IDLE;

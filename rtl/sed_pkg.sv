@@ -170,6 +170,8 @@ package sed_pkg;
     logic [2:0] ctb_log2;
     logic field_pic;
     logic bottom_field;
+    logic [9:0] pic_width_min_cb;   // luma samples / 8
+    logic [9:0] pic_height_min_cb;
     logic [23:0] bin_count;
   } retire_t;
 

@@ -8,6 +8,7 @@ module sed_tracker
   input  logic [NUM_ENGINES-1:0] lane_rec_valid,
   input  record_t [NUM_ENGINES-1:0] lane_rec,
   input  logic hdr_rec_valid,
+  output logic hdr_rec_ready,
   input  record_t hdr_rec,
 
   input  logic retire_valid,
@@ -34,10 +35,13 @@ module sed_tracker
 );
 
   localparam int SOURCES = NUM_ENGINES + 2;
+  localparam int PARSER = NUM_ENGINES;
+  localparam int TRACKER = NUM_ENGINES + 1;
   // Retires stop while more than this many records wait. The dispatcher then
   // launches nothing, so each lane can add at most one record per job in flight.
   localparam int RETIRE_LIMIT = 1;
   localparam int MAP_ITEMS = 4;
+  localparam int RETIRE_MAP_ITEMS = 3;
 
   typedef struct packed {
     logic [15:0] first_addr;
@@ -47,11 +51,15 @@ module sed_tracker
     logic [2:0] ctb_log2;
     logic field_pic;
     logic bottom_field;
+    logic [7:0] block_columns;     // 16x16 blocks inside the picture
+    logic [7:0] block_rows;
   } map_item_t;
 
   // RECORD SOURCES
   // Priority among records registered in the same cycle: lanes in order, then
   // the parser, then the tracker itself.
+  logic header_valid;
+  record_t header_rec;
   logic tracker_rec_valid;
   record_t tracker_rec;
   logic [SOURCES-1:0] source_valid;
@@ -62,10 +70,10 @@ module sed_tracker
       source_valid[s] = lane_rec_valid[s];
       source_rec[s] = lane_rec[s];
     end
-    source_valid[NUM_ENGINES] = hdr_rec_valid;
-    source_rec[NUM_ENGINES] = hdr_rec;
-    source_valid[NUM_ENGINES+1] = tracker_rec_valid;
-    source_rec[NUM_ENGINES+1] = tracker_rec;
+    source_valid[PARSER] = header_valid;
+    source_rec[PARSER] = header_rec;
+    source_valid[TRACKER] = tracker_rec_valid;
+    source_rec[TRACKER] = tracker_rec;
   end
 
   // RECORD QUEUES
@@ -80,12 +88,13 @@ module sed_tracker
   function automatic int depth_of(input int source);
     if (source < NUM_ENGINES)
       return LANE_DEPTH;
-    if (source == NUM_ENGINES)
+    if (source == PARSER)
       return PARSER_DEPTH;
     return TRACKER_DEPTH;
   endfunction
 
   logic [STAMP_BITS-1:0] group;
+  logic [STAMP_BITS-1:0] tracker_stamp;
   logic [SOURCES-1:0] queue_nonempty;
   logic [SOURCES-1:0][2:0] queue_count;
   record_t [SOURCES-1:0] queue_head_rec;
@@ -97,10 +106,14 @@ module sed_tracker
   logic [SOURCES-1:0] winner;
   logic [5:0] queued_total;
 
+  // A retire that makes records counts as an arrival in the cycle after it is
+  // accepted, so a record that arrives later cannot share its group.
+  logic stamp_pending;
+
   always_ff @(posedge clk) begin
     if (rst)
       group <= '0;
-    else if (|source_valid)
+    else if ((|source_valid) || stamp_pending)
       group <= group + 1'b1;
   end
 
@@ -125,7 +138,7 @@ module sed_tracker
       end else begin
         if (source_valid[s]) begin
           data[tail] <= source_rec[s];
-          stamp[tail] <= group;
+          stamp[tail] <= (s == TRACKER) ? tracker_stamp : group;
           tail <= tail + 1'b1;
         end
         if (pop_source[s])
@@ -158,6 +171,8 @@ module sed_tracker
   end
 
   // first new record, used when nothing older waits
+  // A tracker record carries the age of its retire, so it can be older than
+  // the records that arrive with it.
   logic [SOURCES-1:0] first_new;
 
   always_comb begin
@@ -167,6 +182,10 @@ module sed_tracker
         first_new = '0;
         first_new[s] = 1'b1;
       end
+    end
+    if (tracker_rec_valid && tracker_stamp != group) begin
+      first_new = '0;
+      first_new[TRACKER] = 1'b1;
     end
   end
 
@@ -179,6 +198,22 @@ module sed_tracker
     queued_total = '0;
     for (int s = 0; s < SOURCES; s++)
       queued_total = queued_total + 6'(queue_count[s]);
+  end
+
+  // PARSER INPUT
+  // The parser's record is registered here, so that it arrives in the same
+  // cycle as lane records whose elements were registered with it.
+  assign hdr_rec_ready = (32'(queue_count[PARSER]) + 32'(header_valid)) < PARSER_DEPTH;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_valid <= 1'b0;
+      header_rec <= '0;
+    end else begin
+      header_valid <= hdr_rec_valid & hdr_rec_ready;
+      if (hdr_rec_valid && hdr_rec_ready)
+        header_rec <= hdr_rec;
+    end
   end
 
   // OUTPUT REGISTER
@@ -207,16 +242,26 @@ module sed_tracker
   end
 
   // SLICE ORDER
-  typedef enum logic [2:0] {
+  // Every decision is taken in the cycle that accepts the retire, and the
+  // records follow one a cycle from the next cycle on.
+  typedef enum logic {
     ORDER_IDLE,
-    ORDER_PICTURE,
-    ORDER_RANGE,
-    ORDER_STATUS
+    ORDER_CHECK
   } order_state_t;
 
   order_state_t order_state;
   retire_t slice;
+  map_item_t slice_geometry;
   logic [15:0] slice_size;
+  logic starts_picture;
+  logic pending_end;
+  logic pending_range;
+  logic pending_inherit;
+  logic pending_error;
+  logic range_overlap;
+  logic [15:0] range_first;
+  logic [15:0] range_last;
+  logic [15:0] next_after;
   logic picture_valid;
   logic [7:0] picture_num;
   logic picture_standard;
@@ -225,15 +270,28 @@ module sed_tracker
   map_item_t picture_geometry;
   logic record_room;
   logic quiesce_seen;
-  logic map_room;
   logic [$clog2(MAP_ITEMS):0] map_count;
   logic map_push;
   map_item_t map_push_item;
+  logic retire_accept;
+  logic [15:0] base;
+  logic [9:0] block_columns;
+  logic [9:0] block_rows;
 
-  // Keep space for one header record's map item, which has no back-pressure.
-  assign map_room = map_count < ($clog2(MAP_ITEMS)+1)'(MAP_ITEMS - 1);
-  assign record_room = (queue_count[SOURCES-1] == 3'd0) & ~tracker_rec_valid;
-  assign retire_ready = (order_state == ORDER_IDLE) & (queued_total <= 6'(RETIRE_LIMIT)) & ~quiesce_seen;
+  assign record_room = (32'(queue_count[TRACKER]) + 32'(tracker_rec_valid)) < TRACKER_DEPTH;
+  // One retire queues at most three map items, so the map queue never overflows.
+  assign retire_ready = (order_state == ORDER_IDLE) & (queued_total <= 6'(RETIRE_LIMIT)) & ~quiesce_seen & (32'(map_count) <= MAP_ITEMS - RETIRE_MAP_ITEMS);
+  assign retire_accept = retire_valid & retire_ready;
+
+  always_comb begin
+    base = (retire.new_pic || !picture_valid) ? 16'd0 : next_expected;
+    block_columns = (retire.pic_width_min_cb + 10'd1) >> 1;
+    block_rows = (retire.pic_height_min_cb + 10'd1) >> 1;
+    if (!retire.standard || block_columns > 10'd240)
+      block_columns = 10'd240;
+    if (!retire.standard || block_rows > 10'd135)
+      block_rows = 10'd135;
+  end
 
   function automatic record_t tracker_record(
     input logic [3:0] cause,
@@ -255,19 +313,15 @@ module sed_tracker
     return rec;
   endfunction
 
-  function automatic map_item_t slice_item(
-    input retire_t source_slice,
+  function automatic map_item_t with_range(
+    input map_item_t geometry,
     input logic [15:0] first_addr,
     input logic [15:0] last_addr
   );
     map_item_t item;
+    item = geometry;
     item.first_addr = first_addr;
     item.last_addr = last_addr;
-    item.standard = source_slice.standard;
-    item.pic_width = source_slice.pic_width;
-    item.ctb_log2 = source_slice.ctb_log2;
-    item.field_pic = source_slice.field_pic;
-    item.bottom_field = source_slice.bottom_field;
     return item;
   endfunction
 
@@ -275,7 +329,19 @@ module sed_tracker
     if (rst) begin
       order_state <= ORDER_IDLE;
       slice <= '0;
+      slice_geometry <= '0;
       slice_size <= '0;
+      starts_picture <= 1'b0;
+      pending_end <= 1'b0;
+      pending_range <= 1'b0;
+      pending_inherit <= 1'b0;
+      pending_error <= 1'b0;
+      range_overlap <= 1'b0;
+      range_first <= '0;
+      range_last <= '0;
+      next_after <= '0;
+      tracker_stamp <= '0;
+      stamp_pending <= 1'b0;
       picture_valid <= 1'b0;
       picture_num <= '0;
       picture_standard <= 1'b0;
@@ -289,86 +355,87 @@ module sed_tracker
     end else begin
       tracker_rec_valid <= 1'b0;
       map_push <= 1'b0;
+      stamp_pending <= 1'b0;
       case (order_state)
         ORDER_IDLE: begin
-          if (retire_valid && retire_ready) begin
+          if (retire_accept) begin
             slice <= retire;
             slice_size <= 16'(retire.pic_width * retire.pic_height);
-            order_state <= ORDER_PICTURE;
+            slice_geometry.standard <= retire.standard;
+            slice_geometry.pic_width <= retire.pic_width;
+            slice_geometry.ctb_log2 <= retire.ctb_log2;
+            slice_geometry.field_pic <= retire.field_pic;
+            slice_geometry.bottom_field <= retire.bottom_field;
+            slice_geometry.block_columns <= block_columns[7:0];
+            slice_geometry.block_rows <= block_rows[7:0];
+            starts_picture <= retire.new_pic | ~picture_valid;
+            pending_end <= retire.new_pic & picture_valid & (next_expected < picture_size);
+            pending_range <= retire.first_addr != base;
+            range_overlap <= retire.first_addr < base;
+            range_first <= (retire.first_addr > base) ? base : retire.first_addr;
+            range_last <= (retire.first_addr > base) ? retire.first_addr - 16'd1 : base - 16'd1;
+            pending_inherit <= retire.status == RETIRE_INHERITED;
+            pending_error <= retire.status == RETIRE_ERROR;
+            if (retire.status == RETIRE_INHERITED)
+              next_after <= retire.first_addr + 16'd1;
+            else if (retire.status == RETIRE_ERROR)
+              next_after <= retire.last_addr + 16'd2;
+            else
+              next_after <= retire.last_addr + 16'd1;
+            // same age as a lane record whose element was registered with the retire
+            tracker_stamp <= group + STAMP_BITS'(|source_valid);
+            stamp_pending <= (retire.new_pic & picture_valid & (next_expected < picture_size)) | (retire.first_addr != base) | (retire.status == RETIRE_INHERITED);
+            order_state <= ORDER_CHECK;
           end
         end
 
-        // end of the previous picture
-        ORDER_PICTURE: begin
-          if (slice.new_pic || !picture_valid) begin
-            if (picture_valid && next_expected < picture_size) begin
-              if (record_room && map_room) begin
-                tracker_rec_valid <= 1'b1;
-                tracker_rec <= tracker_record(CAUSE_GAP, picture_standard, picture_num, next_expected, picture_size - 16'd1, slice.seq);
-                map_push <= 1'b1;
-                map_push_item <= picture_geometry;
-                map_push_item.first_addr <= next_expected;
-                map_push_item.last_addr <= picture_size - 16'd1;
-                picture_valid <= 1'b0;
-              end
-            end else begin
+        ORDER_CHECK: begin
+          if (pending_end) begin
+            if (record_room) begin
+              tracker_rec_valid <= 1'b1;
+              tracker_rec <= tracker_record(CAUSE_GAP, picture_standard, picture_num, next_expected, picture_size - 16'd1, slice.seq);
+              map_push <= 1'b1;
+              map_push_item <= with_range(picture_geometry, next_expected, picture_size - 16'd1);
+              pending_end <= 1'b0;
+            end
+          end else begin
+            if (starts_picture) begin
               picture_valid <= 1'b1;
               picture_num <= slice.pic_num;
               picture_standard <= slice.standard;
               picture_size <= slice_size;
-              picture_geometry <= slice_item(slice, 16'd0, 16'd0);
-              next_expected <= '0;
-              order_state <= ORDER_RANGE;
+              picture_geometry <= slice_geometry;
+              starts_picture <= 1'b0;
             end
-          end else begin
-            order_state <= ORDER_RANGE;
-          end
-        end
 
-        // gap or overlap before the slice
-        ORDER_RANGE: begin
-          if (slice.first_addr == next_expected) begin
-            order_state <= ORDER_STATUS;
-          end else if (record_room && map_room) begin
-            tracker_rec_valid <= 1'b1;
-            map_push <= 1'b1;
-            if (slice.first_addr > next_expected) begin
-              tracker_rec <= tracker_record(CAUSE_GAP, slice.standard, slice.pic_num, next_expected, slice.first_addr - 16'd1, slice.seq);
-              map_push_item <= slice_item(slice, next_expected, slice.first_addr - 16'd1);
-            end else begin
-              tracker_rec <= tracker_record(CAUSE_OVERLAP, slice.standard, slice.pic_num, slice.first_addr, next_expected - 16'd1, slice.seq);
-              map_push_item <= slice_item(slice, slice.first_addr, next_expected - 16'd1);
-            end
-            order_state <= ORDER_STATUS;
-          end
-        end
-
-        // failed unit or inherited segment
-        ORDER_STATUS: begin
-          case (slice.status)
-            RETIRE_ERROR: begin
-              if (map_room) begin
+            // gap or overlap before the slice
+            if (pending_range) begin
+              if (record_room) begin
+                tracker_rec_valid <= 1'b1;
+                tracker_rec <= tracker_record(range_overlap ? CAUSE_OVERLAP : CAUSE_GAP, slice.standard, slice.pic_num, range_first, range_last, slice.seq);
                 map_push <= 1'b1;
-                map_push_item <= slice_item(slice, slice.last_addr + 16'd1, slice.last_addr + 16'd1);
-                next_expected <= slice.last_addr + 16'd2;
-                order_state <= ORDER_IDLE;
+                map_push_item <= with_range(slice_geometry, range_first, range_last);
+                pending_range <= 1'b0;
               end
-            end
-            RETIRE_INHERITED: begin
-              if (record_room && map_room) begin
+            end else if (pending_inherit) begin
+              if (record_room) begin
                 tracker_rec_valid <= 1'b1;
                 tracker_rec <= tracker_record(CAUSE_INHERITED, slice.standard, slice.pic_num, slice.first_addr, slice.first_addr, slice.seq);
                 map_push <= 1'b1;
-                map_push_item <= slice_item(slice, slice.first_addr, slice.first_addr);
-                next_expected <= slice.first_addr + 16'd1;
-                order_state <= ORDER_IDLE;
+                map_push_item <= with_range(slice_geometry, slice.first_addr, slice.first_addr);
+                pending_inherit <= 1'b0;
               end
-            end
-            default: begin
-              next_expected <= slice.last_addr + 16'd1;
+            end else begin
+              // the failing unit, whose record came from its lane
+              if (pending_error) begin
+                map_push <= 1'b1;
+                map_push_item <= with_range(slice_geometry, slice.last_addr + 16'd1, slice.last_addr + 16'd1);
+              end
+              pending_error <= 1'b0;
+              next_expected <= next_after;
               order_state <= ORDER_IDLE;
             end
-          endcase
+          end
         end
 
         default: begin
@@ -379,23 +446,12 @@ module sed_tracker
   end
 
   // MAP WORK QUEUE
-  // An unsupported-slice record that names an address is mapped with the
-  // geometry of the current picture, because the parser's record has none.
+  // Parser records are not mapped, because a dropped slice has no picture
+  // geometry that the tracker could trust.
   map_item_t map_items [MAP_ITEMS];
   logic [$clog2(MAP_ITEMS)-1:0] map_items_head;
   logic [$clog2(MAP_ITEMS)-1:0] map_items_tail;
-  logic header_push;
-  map_item_t header_item;
   logic map_pop;
-  logic [$clog2(MAP_ITEMS):0] map_push_total;
-
-  always_comb begin
-    header_push = hdr_rec_valid & picture_valid & (hdr_rec.first_addr != 16'hFFFF);
-    header_item = picture_geometry;
-    header_item.first_addr = hdr_rec.first_addr;
-    header_item.last_addr = hdr_rec.last_addr;
-    map_push_total = ($clog2(MAP_ITEMS)+1)'(map_push) + ($clog2(MAP_ITEMS)+1)'(header_push);
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -405,14 +461,13 @@ module sed_tracker
       for (int i = 0; i < MAP_ITEMS; i++)
         map_items[i] <= '0;
     end else begin
-      if (map_push)
+      if (map_push) begin
         map_items[map_items_tail] <= map_push_item;
-      if (header_push)
-        map_items[map_items_tail + $clog2(MAP_ITEMS)'(map_push)] <= header_item;
-      map_items_tail <= map_items_tail + $clog2(MAP_ITEMS)'(map_push_total);
+        map_items_tail <= map_items_tail + 1'b1;
+      end
       if (map_pop)
         map_items_head <= map_items_head + 1'b1;
-      map_count <= map_count + map_push_total - ($clog2(MAP_ITEMS)+1)'(map_pop);
+      map_count <= map_count + ($clog2(MAP_ITEMS)+1)'(map_push) - ($clog2(MAP_ITEMS)+1)'(map_pop);
     end
   end
 
@@ -478,8 +533,8 @@ module sed_tracker
       block_row = (9'(row) << size_shift) + 9'(sub_row);
     block_col_first = 9'(column) << size_shift;
     block_col_last = (9'(segment_end) << size_shift) + ((9'd1 << size_shift) - 9'd1);
-    if (block_col_last > 9'd239)
-      block_col_last = 9'd239;
+    if (block_col_last >= 9'(item.block_columns))
+      block_col_last = 9'(item.block_columns) - 9'd1;
     row_base = (15'(block_row) << 8) - (15'(block_row) << 4);
   end
 
@@ -583,7 +638,7 @@ module sed_tracker
           block_first <= row_base + 15'(block_col_first);
           block_last <= row_base + 15'(block_col_last);
           word <= 8'((row_base + 15'(block_col_first)) >> 7);
-          if (block_row > 9'd134 || block_col_first > 9'd239)
+          if (block_row >= 9'(item.block_rows) || block_col_first >= 9'(item.block_columns))
             map_state <= MAP_NEXT_ROW;
           else
             map_state <= MAP_ISSUE;
@@ -691,7 +746,7 @@ module sed_tracker
   logic [1:0] quiet_cycles;
   logic records_quiet;
 
-  assign records_quiet = ~any_queued & ~dmg_valid & ~(|lane_rec_valid) & ~hdr_rec_valid & ~tracker_rec_valid & (order_state == ORDER_IDLE);
+  assign records_quiet = ~any_queued & ~dmg_valid & ~(|lane_rec_valid) & ~hdr_rec_valid & ~header_valid & ~tracker_rec_valid & (order_state == ORDER_IDLE);
 
   // Two quiet cycles cover a failing element still on its way through a lane.
   always_ff @(posedge clk) begin

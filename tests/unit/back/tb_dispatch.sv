@@ -110,6 +110,7 @@ module tb_dispatch;
     bit from_ckpt;
     int load_slot;
     bit save;
+    bit save_segment;
     int save_slot;
     int at;
   } launch_log_t;
@@ -117,14 +118,15 @@ module tb_dispatch;
   launch_log_t launches [$];
   retire_t retires [$];
   int squash_count [MAX_SLICES];
+  int error_at [MAX_SLICES];         // cycle in which a row's error done is seen
+  int error_row [MAX_SLICES];
   int max_running;
 
-  // units finished, for the wavefront and line checks
+  // units finished in each picture, for the wavefront and line checks
   bit unit_done [MAX_SLICES][UNITS];
   int line_tag_slice [2][256];
   int line_tag_row [2][256];
-  int ckpt_tag_seq [4];
-  int ckpt_tag_row [4];
+  int ckpt_tag_addr [4];            // unit after which the slot was saved
 
   // ENGINE STAND-INS
   bit running [NUM_ENGINES];
@@ -158,6 +160,9 @@ module tb_dispatch;
         if (running[e] && squash[e]) begin
           running[e] = 1'b0;
           squash_count[job_seq[e]]++;
+          // a row below a failing row must be stopped in the cycle after the done
+          if (error_at[job_seq[e]] >= 0 && job[e].row > error_row[job_seq[e]] && cycle - error_at[job_seq[e]] > 1)
+            fail($sformatf("slice %0d row %0d squashed %0d cycles after the failing row's done", job_seq[e], job[e].row, cycle - error_at[job_seq[e]]));
         end else if (!running[e] && squash[e]) begin
           // a squash of an idle engine is ignored
         end else if (!running[e] && launch_valid[e] && launch_ready[e]) begin
@@ -186,19 +191,26 @@ module tb_dispatch;
           entry_log.from_ckpt = launch.ctx_from_ckpt;
           entry_log.load_slot = launch.ckpt_load_slot;
           entry_log.save = launch.ckpt_save;
+          entry_log.save_segment = launch.ckpt_save_segment;
           entry_log.save_slot = launch.ckpt_save_slot;
           entry_log.at = cycle;
           launches.push_back(entry_log);
           // checkpoint contents loaded by this job
-          if (launch.ctx_from_ckpt) begin
-            if (sc_wpp[k] && launch.row != 0) begin
-              if (ckpt_tag_seq[launch.ckpt_load_slot] != k || ckpt_tag_row[launch.ckpt_load_slot] != launch.row - 1)
-                fail($sformatf("slice %0d row %0d loads a checkpoint of slice %0d row %0d", k, launch.row, ckpt_tag_seq[launch.ckpt_load_slot], ckpt_tag_row[launch.ckpt_load_slot]));
-            end else if (ckpt_tag_seq[launch.ckpt_load_slot] != k - 1) begin
-              fail($sformatf("segment %0d loads a checkpoint of %0d", k, ckpt_tag_seq[launch.ckpt_load_slot]));
-            end
-          end else if (sc_dependent[k] && !sc_wpp[k]) begin
-            fail($sformatf("dependent segment %0d launched without a checkpoint", k));
+          // A wavefront row start needs the state after the unit above and to
+          // the right, a dependent segment inside a row the state at the end
+          // of the segment before it.
+          begin
+            automatic int w = sc_width[k];
+            automatic int s0 = launch.start_addr;
+            automatic bit row_start = sc_wpp[k] && s0 % w == 0;
+            automatic int wanted = row_start ? s0 - w + 1 : s0 - 1;
+            automatic bit needed = row_start ? (w >= 2 && s0 - w + 1 >= sc_slice_first[k] && (launch.row != 0 || sc_dependent[k])) : sc_dependent[k];
+            if (launch.ctx_from_ckpt && !needed)
+              fail($sformatf("segment %0d row %0d loads a checkpoint it must not use", k, launch.row));
+            else if (!launch.ctx_from_ckpt && needed)
+              fail($sformatf("segment %0d row %0d launched without its checkpoint", k, launch.row));
+            else if (launch.ctx_from_ckpt && ckpt_tag_addr[launch.ckpt_load_slot] != wanted)
+              fail($sformatf("segment %0d row %0d loads the state after unit %0d, expected unit %0d", k, launch.row, ckpt_tag_addr[launch.ckpt_load_slot], wanted));
           end
         end else if (running[e]) begin
           automatic int k = job_seq[e];
@@ -231,7 +243,7 @@ module tb_dispatch;
                 if (x + 2 > word_end)
                   word_end = x + 2;
                 for (int c = x; c < word_end && c < sc_width[k]; c++)
-                  if (!unit_done[k][(y - 1) * sc_width[k] + c - sc_first[k]])
+                  if (!unit_done[sc_pic[k]][(y - 1) * sc_width[k] + c])
                     fail($sformatf("wavefront row unit %0d started before unit %0d above", a, (y - 1) * sc_width[k] + c));
               end
             end
@@ -239,6 +251,10 @@ module tb_dispatch;
             rd_wpos[e] <= 16'(word_needed);
             job_word[e] = job_word[e] + sc_words_per_unit[k];
             if (a == sc_fail[k]) begin
+              if (error_at[k] < 0) begin
+                error_at[k] = cycle + 1;
+                error_row[k] = job[e].row;
+              end
               done_valid[e] <= 1'b1;
               done[e].status <= DONE_ERROR;
               done[e].last_addr <= 16'(a - 1);
@@ -249,20 +265,17 @@ module tb_dispatch;
                 line_tag_slice[line][x] = sc_slice_first[k];
                 line_tag_row[line][x] = y;
               end
-              unit_done[k][a - sc_first[k]] = 1'b1;
+              unit_done[sc_pic[k]][a] = 1'b1;
               job_done_units[e]++;
               // odd wavefront rows run faster than the row above, so they
               // catch up with it and meet the unit limit
               job_timer[e] = (sc_wpp[k] && job[e].row[0]) ? 0 : sc_unit_cycles[k];
-              if (job[e].ckpt_save && sc_wpp[k] && x == 1) begin
-                ckpt_tag_seq[job[e].ckpt_save_slot] = k;
-                ckpt_tag_row[job[e].ckpt_save_slot] = job[e].row;
-              end
+              // the segment state goes to the odd slot of the save pair
+              if (job[e].ckpt_save && sc_wpp[k] && x == 1)
+                ckpt_tag_addr[job[e].ckpt_save_slot] = a;
               if (job_done_units[e] == job_units[e]) begin
-                if (job[e].ckpt_save && !sc_wpp[k]) begin
-                  ckpt_tag_seq[job[e].ckpt_save_slot] = k;
-                  ckpt_tag_row[job[e].ckpt_save_slot] = 0;
-                end
+                if (job[e].ckpt_save_segment && a == sc_first[k] + sc_units[k] - 1)
+                  ckpt_tag_addr[{job[e].ckpt_save_slot[1], 1'b1}] = a;
                 done_valid[e] <= 1'b1;
                 done[e].status <= DONE_OK;
                 done[e].last_addr <= 16'(a);
@@ -397,6 +410,8 @@ module tb_dispatch;
     max_running = 0;
     for (int k = 0; k < MAX_SLICES; k++) begin
       squash_count[k] = 0;
+      error_at[k] = -1;
+      error_row[k] = 0;
       for (int u = 0; u < UNITS; u++)
         unit_done[k][u] = 1'b0;
     end
@@ -405,10 +420,8 @@ module tb_dispatch;
         line_tag_slice[l][x] = -1;
         line_tag_row[l][x] = -1;
       end
-    for (int s = 0; s < 4; s++) begin
-      ckpt_tag_seq[s] = -1;
-      ckpt_tag_row[s] = -1;
-    end
+    for (int s = 0; s < 4; s++)
+      ckpt_tag_addr[s] = -1;
     pushed = 0;
     @(negedge clk);
     rst <= 1'b1;
@@ -552,7 +565,7 @@ module tb_dispatch;
       if (k == 6) begin
         if (i >= 0)
           fail("dependent segments: segment after a failed one was decoded");
-      end else if (i < 0 || !launches[i].owner || !launches[i].save) begin
+      end else if (i < 0 || !launches[i].owner || !launches[i].save_segment || launches[i].save) begin
         fail($sformatf("dependent segments: segment %0d not launched as owner saving its state", k));
       end else if (sc_dependent[k] && !launches[i].from_ckpt) begin
         fail($sformatf("dependent segments: dependent segment %0d not loaded from a checkpoint", k));
@@ -624,6 +637,27 @@ module tb_dispatch;
       fail("wavefront error: rows below the failing row not squashed");
     if (first_launch(0, 5) >= 0)
       fail("wavefront error: rows launched after the failure");
+
+    // WAVEFRONT SEGMENTS
+    // Dependent segments of a wavefront slice that start inside a row load the
+    // segment state, and those that start a row load the row state saved
+    // by an earlier segment.
+    clear_scenario();
+    add(1, 0, 1, 0, 9, 6, -1, 1, 3, 0, 1, 0, 1, 5);
+    add(1, 0, 0, 9, 9, 6, -1, 1, 3, 0, 1, 1, 1, 5);
+    add(1, 0, 0, 18, 12, 6, -1, 1, 3, 0, 1, 1, 1, 5);
+    add(1, 0, 0, 30, 1, 6, -1, 1, 3, 0, 1, 1, 1, 5);
+    add(1, 0, 0, 31, 5, 6, -1, 1, 3, 0, 1, 1, 1, 5);
+    add(1, 0, 0, 36, 6, 6, -1, 1, 2, 0, 0, 0, 0, 5);
+    if (corrupt)
+      sc_slice_first[4] = 36;
+    run("wavefront segments", 40000);
+    check_retires("wavefront segments");
+    for (int k = 1; k < 5; k++) begin
+      automatic int i = last_launch(k, sc_rows[k] - 1);
+      if (i < 0 || !launches[i].save_segment)
+        fail($sformatf("wavefront segments: segment %0d does not save its end state", k));
+    end
 
     if (errors == 0) begin
       $display("PASS dispatch");

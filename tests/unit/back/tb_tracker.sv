@@ -7,6 +7,7 @@ module tb_tracker;
   logic [NUM_ENGINES-1:0] lane_rec_valid = '0;
   record_t [NUM_ENGINES-1:0] lane_rec = '0;
   logic hdr_rec_valid = 1'b0;
+  logic hdr_rec_ready;
   record_t hdr_rec = '0;
   logic retire_valid = 1'b0;
   logic retire_ready;
@@ -78,7 +79,8 @@ module tb_tracker;
   // RETIRE DRIVER
   task automatic send_retire(input logic [7:0] seq, input logic [7:0] pic, input logic standard, input logic new_pic,
                              input logic [1:0] status, input int first, input int last, input int width, input int height,
-                             input int ctb_log2, input bit field, input bit bottom);
+                             input int ctb_log2, input bit field, input bit bottom,
+                             input int width_min_cb = -1, input int height_min_cb = -1);
     @(negedge clk);
     retire_valid <= 1'b1;
     retire.seq <= seq;
@@ -93,6 +95,8 @@ module tb_tracker;
     retire.ctb_log2 <= 3'(ctb_log2);
     retire.field_pic <= field;
     retire.bottom_field <= bottom;
+    retire.pic_width_min_cb <= 10'(width_min_cb >= 0 ? width_min_cb : width << (ctb_log2 - 3));
+    retire.pic_height_min_cb <= 10'(height_min_cb >= 0 ? height_min_cb : height << (ctb_log2 - 3));
     retire.bin_count <= '0;
     @(posedge clk);
     while (!retire_ready)
@@ -104,7 +108,9 @@ module tb_tracker;
   // REFERENCE MAP
   bit map_model [32400];
 
-  task automatic mark(input bit standard, input int first, input int last, input int width, input int ctb_log2, input bit field, input bit bottom);
+  // HEVC blocks count only inside the picture, given in luma samples.
+  task automatic mark(input bit standard, input int first, input int last, input int width, input int ctb_log2, input bit field, input bit bottom,
+                      input int luma_width = 3840, input int luma_height = 2160);
     for (int a = first; a <= last; a++) begin
       automatic int x = a % width;
       automatic int y = a / width;
@@ -115,7 +121,7 @@ module tb_tracker;
         automatic int k = 1 << (ctb_log2 - 4);
         for (int j = 0; j < k; j++)
           for (int i = 0; i < k; i++)
-            if (y * k + j < 135 && x * k + i < 240)
+            if ((y * k + j) * 16 < luma_height && (x * k + i) * 16 < luma_width && y * k + j < 135 && x * k + i < 240)
               map_model[(y * k + j) * 240 + x * k + i] = 1'b1;
       end
     end
@@ -219,48 +225,57 @@ module tb_tracker;
     out_cycle.delete();
 
     // ALL SOURCES IN ONE CYCLE
-    // A gap record from the tracker is lined up with four lane records and a
-    // header record, so six records are registered in the same cycle, and the
-    // last must leave within 8 - S cycles of its element plus one a record.
-    fork
-      send_retire(8'd0, 8'd0, 1'b0, 1'b1, RETIRE_OK, 5, 9, 10, 4, 0, 0, 0);
-      begin
-        @(posedge clk);
-        while (!dut.tracker_rec_valid)
+    // The retire is accepted in the cycle in which four lane elements and a
+    // header record are registered. Lane records reach the tracker one cycle
+    // after their elements, so they are driven one cycle later.
+    for (int lead = 0; lead < 2; lead++) begin
+      fork
+        send_retire(8'(lead), 8'd0, 1'b0, lead == 0, RETIRE_OK, lead == 0 ? 5 : 12, lead == 0 ? 9 : 16, 10, 4, 0, 0, 0);
+        begin
           @(negedge clk);
-        fire_cycle = cycle;
-        lane_rec_valid <= '1;
-        for (int e = 0; e < NUM_ENGINES; e++)
-          lane_rec[e] <= make_record(CAUSE_DECODE, 3'(e), 8'(8'h20 + e));
-        hdr_rec_valid <= 1'b1;
-        hdr_rec <= make_record(CAUSE_HEADER, SOURCE_PARSER, 8'h30);
-        @(negedge clk);
-        lane_rec_valid <= '0;
-        hdr_rec_valid <= 1'b0;
+          #1;
+          while (!(retire_valid && retire_ready)) begin
+            @(negedge clk);
+            #1;
+          end
+          fire_cycle = cycle;
+          // with lead 1 the other sources fail one cycle after the retire
+          if (lead == 1)
+            @(negedge clk);
+          hdr_rec_valid <= 1'b1;
+          hdr_rec <= make_record(CAUSE_HEADER, SOURCE_PARSER, 8'h30);
+          @(negedge clk);
+          hdr_rec_valid <= 1'b0;
+          lane_rec_valid <= '1;
+          for (int e = 0; e < NUM_ENGINES; e++)
+            lane_rec[e] <= make_record(CAUSE_DECODE, 3'(e), 8'(8'h20 + e));
+          @(negedge clk);
+          lane_rec_valid <= '0;
+        end
+      join
+      repeat (12) @(negedge clk);
+      if (out_log.size() != NUM_ENGINES + 2) begin
+        fail($sformatf("all-sources case %0d: %0d records out", lead, out_log.size()));
+      end else begin
+        for (int k = 0; k < NUM_ENGINES + 2; k++) begin
+          // with lead 1 the older tracker record leaves first
+          automatic int position = (lead == 0) ? k : (k + 1) % (NUM_ENGINES + 2);
+          automatic int origin = (lead == 1 && k != NUM_ENGINES + 1) ? fire_cycle + 1 : fire_cycle;
+          automatic int latency = out_cycle[position] - origin;
+          if (k < NUM_ENGINES && out_log[position].element != 8'(8'h20 + k))
+            fail($sformatf("all-sources case %0d: lane record %0d out of order", lead, k));
+          if (k == NUM_ENGINES && out_log[position].source != SOURCE_PARSER)
+            fail($sformatf("all-sources case %0d: parser record out of order", lead));
+          if (k == NUM_ENGINES + 1 && out_log[position].source != SOURCE_TRACKER)
+            fail($sformatf("all-sources case %0d: tracker record out of order", lead));
+          if (latency > 7 || (lead == 0 && latency > 8 - (NUM_ENGINES + 2) + k))
+            fail($sformatf("all-sources case %0d: record %0d left %0d cycles after its element", lead, k, latency));
+          $display("all sources, case %0d: record %0d (source %0d) left %0d cycles after its element", lead, k, out_log[position].source, latency);
+        end
       end
-    join
-    repeat (10) @(negedge clk);
-    if (out_log.size() != NUM_ENGINES + 2) begin
-      fail($sformatf("all-sources case: %0d records out", out_log.size()));
-    end else begin
-      for (int k = 0; k < NUM_ENGINES + 2; k++) begin
-        // the tracker's own record was registered one cycle before the lanes'
-        int latency;
-        latency = out_cycle[k] - fire_cycle;
-        if (k < NUM_ENGINES && out_log[k].element != 8'(8'h20 + k))
-          fail($sformatf("all-sources case: record %0d out of order", k));
-        if (k == NUM_ENGINES && out_log[k].source != SOURCE_PARSER)
-          fail("parser record not right after the lanes");
-        if (k == NUM_ENGINES + 1 && out_log[k].source != SOURCE_TRACKER)
-          fail("tracker record not last");
-        // element registered one cycle before its lane or tracker register
-        if (latency + 1 > 8 - (NUM_ENGINES + 2) + k)
-          fail($sformatf("record %0d left %0d cycles after its element", k, latency + 1));
-        $display("all sources: record %0d (source %0d) left %0d cycles after its element", k, out_log[k].source, latency + 1);
-      end
+      out_log.delete();
+      out_cycle.delete();
     end
-    out_log.delete();
-    out_cycle.delete();
 
     // BACK-PRESSURE AND QUIESCE
     @(negedge clk);
@@ -294,6 +309,40 @@ module tb_tracker;
       fail("quiesce not acknowledged after the records left");
     quiesce_req <= 1'b0;
     expect_records("back-pressure", expected);
+    out_log.delete();
+    out_cycle.delete();
+
+    // PARSER BACK-PRESSURE
+    // More header records than the parser queue holds, while dmg_ready is
+    // low. The parser stand-in holds each record until hdr_rec_ready.
+    expected.delete();
+    dmg_ready <= 1'b0;
+    begin
+      automatic int refused = 0;
+      for (int k = 0; k < 9; k++) begin
+        @(negedge clk);
+        hdr_rec_valid <= 1'b1;
+        hdr_rec <= make_record(CAUSE_HEADER, SOURCE_PARSER, 8'(8'h60 + k));
+        expected.push_back(make_record(CAUSE_HEADER, SOURCE_PARSER, 8'(8'h60 + k)));
+        #1;
+        while (!hdr_rec_ready) begin
+          refused++;
+          if (refused == 20)
+            dmg_ready <= 1'b1;
+          @(negedge clk);
+          #1;
+        end
+      end
+      @(negedge clk);
+      hdr_rec_valid <= 1'b0;
+      if (refused < 20)
+        fail("hdr_rec_ready never fell with the parser queue full");
+    end
+    if (corrupt)
+      expected[6].element = 8'hEE;
+    dmg_ready <= 1'b1;
+    repeat (20) @(negedge clk);
+    expect_records("parser back-pressure", expected);
     out_log.delete();
     out_cycle.delete();
 
@@ -340,8 +389,8 @@ module tb_tracker;
     sent_count = 0;
     expected.delete();
     send_retire(8'd1, 8'd1, 1'b0, 1'b1, RETIRE_OK, 0, 9, 10, 4, 0, 0, 0);
-    expected.push_back(tracker_rec(CAUSE_GAP, 0, 0, 10, 39, 1));
-    mark(0, 10, 39, 10, 4, 0, 0);
+    expected.push_back(tracker_rec(CAUSE_GAP, 0, 0, 17, 39, 1));
+    mark(0, 17, 39, 10, 4, 0, 0);
     send_retire(8'd2, 8'd1, 1'b0, 1'b0, RETIRE_OK, 15, 19, 10, 4, 0, 0, 0);
     expected.push_back(tracker_rec(CAUSE_GAP, 0, 1, 10, 14, 2));
     mark(0, 10, 14, 10, 4, 0, 0);
@@ -367,7 +416,19 @@ module tb_tracker;
     expected.push_back(tracker_rec(CAUSE_GAP, 1, 3, 602, 8159, 9));
     mark(1, 602, 8159, 120, 4, 0, 0);
     mark(0, 12, 12, 10, 0, 1, 1);
-    // unsupported slice named by the parser, mapped with the current picture
+    // HEVC 1000x200 with 64x64 CTUs: the right column and the bottom row of
+    // CTUs lie partly outside the picture
+    send_retire(8'd10, 8'd5, 1'b1, 1'b1, RETIRE_OK, 0, 14, 16, 4, 6, 0, 0, 125, 25);
+    expected.push_back(tracker_rec(CAUSE_GAP, 0, 4, 13, 19, 10));
+    mark(0, 13, 19, 10, 0, 1, 1);
+    send_retire(8'd11, 8'd5, 1'b1, 1'b0, RETIRE_ERROR, 20, 46, 16, 4, 6, 0, 0, 125, 25);
+    expected.push_back(tracker_rec(CAUSE_GAP, 1, 5, 15, 19, 11));
+    mark(1, 15, 19, 16, 6, 0, 0, 1000, 200);
+    mark(1, 47, 47, 16, 6, 0, 0, 1000, 200);
+    send_retire(8'd12, 8'd6, 1'b1, 1'b1, RETIRE_OK, 0, 63, 16, 4, 6, 0, 0, 125, 25);
+    expected.push_back(tracker_rec(CAUSE_GAP, 1, 5, 48, 63, 12));
+    mark(1, 48, 63, 16, 6, 0, 0, 1000, 200);
+    // unsupported slice named by the parser, which sets no map bit
     wait_idle();
     @(negedge clk);
     hdr_rec_valid <= 1'b1;
@@ -383,7 +444,6 @@ module tb_tracker;
       unsupported.last_addr = 16'd15;
       expected.push_back(unsupported);
     end
-    mark(0, 15, 15, 10, 0, 1, 1);
     if (corrupt)
       mark(0, 200, 200, 240, 0, 0, 0);
     wait_idle();
@@ -396,7 +456,7 @@ module tb_tracker;
     // A read of the word being updated returns it before or after the update.
     read_word(0, word_before);
     fork
-      send_retire(8'd10, 8'd5, 1'b0, 1'b1, RETIRE_ERROR, 0, 60, 240, 1, 0, 0, 0);
+      send_retire(8'd13, 8'd7, 1'b0, 1'b1, RETIRE_ERROR, 0, 60, 240, 1, 0, 0, 0);
       begin
         repeat (24) @(negedge clk);
         read_word(0, word_seen);

@@ -85,6 +85,7 @@ module tb_hdr_parser;
     .entry_ready(entry_ready),
     .entry(entry),
     .hdr_rec_valid(hdr_rec_valid),
+    .hdr_rec_ready(1'b1),
     .hdr_rec(hdr_rec),
     .parse_wpos(parse_wpos),
     .idle(idle),
