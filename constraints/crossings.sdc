@@ -1,0 +1,25 @@
+# CLOCK-DOMAIN CROSSINGS
+set crossing_bound 1234.5
+
+# es_clk to the core is the Gray-pointer FIFO and the reset synchronizers, so only its latency is bounded.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks es_clk] -to [get_clocks $core_clocks]
+# Synchronized crossing, so hold is not checked across it.
+set_false_path -hold -from [get_clocks es_clk] -to [get_clocks $core_clocks]
+# The core to es_clk carries the FIFO read pointer and the core reset into synchronizers.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $core_clocks] -to [get_clocks es_clk]
+# Synchronized crossing, so hold is not checked across it.
+set_false_path -hold -from [get_clocks $core_clocks] -to [get_clocks es_clk]
+# hclk to the core is the request toggle with its held data and the AHB reset synchronizer.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks $core_clocks]
+# Synchronized crossing, so hold is not checked across it.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks $core_clocks]
+# The core to hclk is the answer toggle with held read data, status and the core reset synchronizer.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $core_clocks] -to [get_clocks hclk]
+# Synchronized crossing, so hold is not checked across it.
+set_false_path -hold -from [get_clocks $core_clocks] -to [get_clocks hclk]
+
+# CORE RESET
+# core_rst_n is asynchronous and enters through a two-stage synchronizer, so only its latency is bounded.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
+# Asynchronous input, so hold is not checked from it.
+set_false_path -hold -from [get_ports core_rst_n]

@@ -1,0 +1,151 @@
+Floorplan
+=========
+
+The floorplan follows the data flow from west to east. The stream enters on the west edge,
+is written into the two bitstream buffer banks, is read by the header parser and the four
+engines, and leaves as damage records on the east edge. The keep-out of the process and
+voltage monitor sits between the buffer banks and the engines, so the read buses pass
+above it on M4 and higher. ``flow/floorplan.tcl`` computes every size and place below from
+the synthesized netlist and the die it derives, finds the macros by their instance names,
+and stops if the west band does not fit.
+
+Die
+---
+
+The die is sized so that the standard cells and macros fill 53% of the core less the
+keep-out. Flops are counted at the size of their scan twin, because they are swapped
+before placement. With the core equal to the die, a width of 1.4 times the height and the
+keep-out of 30 x 30 um, the height is
+
+.. math::
+
+   H = \sqrt{\frac{(A_\text{cells} + A_\text{macros}) / 0.53 + 900\ \mu m^2}{1.4}}
+
+rounded up to a whole row (0.27 um), and the width 1.4 H rounded up to a whole site
+(0.054 um). The macros take 9,535 um2:
+
+=====================  =========  ==============  ===========
+macro                  instances  size (um)       area (um2)
+=====================  =========  ==============  ===========
+fakeram_256x128        4          16.72 x 84.0    5,618
+fakeram7_256x256       1          33.25 x 84.0    2,793
+fakeregfile_128x64     4          8.36 x 33.6     1,124
+=====================  =========  ==============  ===========
+
+With about 6,300 um2 of cells the die comes to 207.9 x 148.5 um, close to the plan's
+206 x 147 um. The floorplan log prints the measured cell area and the die on every run.
+
+Keep-out
+--------
+
+The keep-out is centred 35% of the width in from the west edge at mid height, with its
+corner snapped to the site and row grid (57.78, 59.40 um at the size above). It carries:
+
+* a hard placement blockage of 30 x 30 um,
+* routing blockages on M1, M2 and M3, so that only M4 and higher cross it,
+* no rows. The rows that touch its top and bottom edges are removed as well, because the
+  M1 blockage would cut the rail that they share with the edge. The M1 and M2 rails
+  therefore stop at its edges, and the M5 to M9 grid passes over it.
+
+Channels and rows
+-----------------
+
+Rows shorter than 14 um get no tap, so every channel in which cells are placed must hold a
+14 um row piece. Each macro keeps a halo of 1.08 um (20 sites) free of rows, so a channel
+between two macros is 14 + 2 x 1.08 = 16.2 um wide. The script cuts every row around the
+macros' halos and the keep-out, removes each piece under 14 um and puts a placement
+blockage over it. The taps follow at 25 um, which keeps every point of a row within the
+kit's 30 um of a tap.
+
+Macros
+------
+
+Every macro has its pins on M4 along one side edge, so each is R0 (pins west) or MY
+(pins east), turned toward the logic that drives it. Tall macros (84 um in a die of about
+148 um) cannot be stacked, so each takes its own x range.
+
+==================  ===========  ================================  ===========================
+macro               orientation  place                             faces
+==================  ===========  ================================  ===========================
+bank0               MY           flush west and north              the shared channel
+bank1               R0           one channel east of bank0,        the shared channel
+                                 flush south
+init table          MY           first column east of the          the engines
+                                 keep-out, flush north
+checkpoint store    R0           flush north, halfway across the   its arbiter, between the
+                                 east zone                         engine pairs
+damage map          R0           flush south and east              the tracker
+regfile, engine 0   MY           flush north at the west end of    engine 0
+                                 the east zone
+regfile, engine 1   R0           flush north, one channel short    engine 1
+                                 of the east edge
+regfile, engine 2   MY           flush south at the west end of    engine 2
+                                 the east zone
+regfile, engine 3   R0           flush south, one channel west of  engine 3
+                                 the damage map
+==================  ===========  ================================  ===========================
+
+The east zone starts one channel east of the init table, so the table's pins have a
+16.2 um channel of their own. The west band holds bank0, the shared channel and bank1:
+2 x 16.72 + 16.2 = 49.6 um plus the halo, against 57.8 um to the keep-out. The 8 um that
+remain between bank1 and the keep-out are under 14 um and blocked. A die under about
+190 um wide would not fit the band, and the script then stops.
+
+Pins
+----
+
+Pins sit on M4 on the west and east edges and on M5 on the north and south edges, spread
+evenly over the span that each group is given:
+
+* west, below bank0: the stream input and ``es_clk``,
+* east, above the damage map, north to south in the concealment block's order:
+  ``core_clk_out``, ``dmg_valid``, ``dmg_ready``, ``dmg_data[63]`` down to ``dmg_data[0]``,
+* north, between bank0 and the keep-out: the AHB-Lite port and ``hclk``,
+* north, above the keep-out: ``pll_hi``, ``pll_lo``, ``core_rst_n``, ``scan_clk`` and
+  ``test_mode``, so that the rate mux and the core scan mux sit just below them,
+* south, between bank1 and the damage map: ``scan_en``, ``scan_in[15:0]`` and
+  ``scan_out[15:0]``.
+
+Signals route on M2 to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+=====  ==========  ===========  =========================================
+layer  width (um)  pitch (um)   role
+=====  ==========  ===========  =========================================
+M1     0.018       0.54         rails along the rows
+M2     0.018       0.54         rails along the rows
+M5     0.12        5.4          straps, the platform's pitch
+M6     0.288       5.4          straps, the platform's pitch
+M7     0.544       10.8         straps under the mesh
+M8     1.6         21.6         mesh
+M9     1.6         21.6         mesh, and the block's supply pins
+=====  ==========  ===========  =========================================
+
+The chip grid joins the block along the M9 straps. The SRAMs join the grid through macro
+grids that connect their M4 supply pins to the M5 straps above them. The M6 to M7 and
+M8 to M9 vias get their own cut pitch (0.078 and 0.114 um), because the default arrays
+break the deck's via spacing. The platform gives M8 and M9 no resistance, so the flow sets
+them from the extraction rules before any drop is computed.
+
+Scan
+----
+
+Flops with a scan twin (DFFHQN and DFFLQN) are swapped for SDFH and SDFL after the
+floorplan, with SE on ``scan_en``. Synchronizer flops stay plain. After global placement
+the chains are stitched by location: the core flops are split into 14 vertical strips of
+equal count, each running up its west half and back down its east half, and the stream and
+AHB domains get one chain each, ordered from their scan input by nearest neighbour.
+Falling-edge flops lead each chain. Every scan output is driven by an AND gate with
+``test_mode``, which replaces the RTL's tie to 0.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds the placed design to these rules and prints one line
+a rule: the die ratio, the keep-out's blockages and centre, no cell, row or low supply
+wire inside it, utilization, macro orientation against the cells on each macro's nets,
+macro edges and channels, row pieces and taps, pin sides and the east order, routing
+layers, and the 16 chains. A copy of a placed DEF with bank0 turned from MY to R0 fails
+the orientation rule.
