@@ -257,9 +257,12 @@ row starts at its entry point.
 Element ids and range checks
 ----------------------------
 
-The engine sends every element that has a limit to its range lane with its value and
-address. The lane compares against the limits of the active parameter sets. The engine
-itself reports what the 16-bit value cannot carry and every binarization fault.
+The engine sends elements to its range lane with their values and addresses, one a
+cycle. For H.264 the engine compares each value with its limit and reports the record
+cause itself, and the lane checks the address. H.264 sends ids 1, 2, 6, 7, 8, 9, 10, 14
+and 15, with the sign of a level inside the value of id 14, and does not send ids 3, 4,
+5, 11, 12, 13 and 16. The engine also reports what the 16-bit value cannot carry and
+every binarization fault.
 
 ====  ==================================  ==========================================================  =====
 id    element                             check (failing value)                                       cause
