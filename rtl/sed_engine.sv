@@ -64,9 +64,14 @@ module sed_engine
 
   // CHECKPOINT LAYOUT
   localparam logic [7:0] CHECKPOINT_BASE = 8'd128;
-  localparam int CHECKPOINT_LINES = 12;         // two context words a line
-  localparam logic [6:0] HEVC_CONTEXT_WORDS = 7'd24;
-  localparam logic [6:0] AVC_CONTEXT_WORDS = 7'd114;
+  localparam int CHECKPOINT_LINES = 10;         // two context words a line
+  localparam logic [6:0] HEVC_CONTEXT_WORDS = 7'd20;
+  localparam logic [6:0] AVC_CONTEXT_WORDS = 7'd45;
+
+  // ELEMENT IDS OF ENGINE ERRORS
+  localparam logic [7:0] ID_SUBSET_END = 8'd49;
+  localparam logic [7:0] ID_DATA_END = 8'd61;
+  localparam logic [7:0] ID_SLICE_END = 8'd62;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -90,6 +95,8 @@ module sed_engine
   logic [1:0] finish_status_q;
   logic [15:0] finish_addr_q;
   logic quiesce_ack_q;
+  logic arith_started_q;
+  logic seq_start_q;
 
   // SUBUNIT SIGNALS
   logic fetch_in_flight;
@@ -162,7 +169,7 @@ module sed_engine
   logic running;
 
   assign busy = state_q != IDLE;
-  assign launch_ready = (state_q == IDLE) && !fetch_in_flight && !quiesce_req;
+  assign launch_ready = (state_q == IDLE) && !quiesce_req;
   assign launch_accept = launch_valid && launch_ready;
   assign running = state_q == RUN;
   assign progress = seq_progress;
@@ -172,19 +179,43 @@ module sed_engine
 
   assign end_seen = nal_end_valid && (nal_end.index == (launch_accept ? launch.desc.nal_index : job_q.desc.nal_index));
 
+  // BINS UP TO THE LAST ELEMENT
+  // A range failure names the element registered two cycles earlier, and bins decoded since
+  // then are not counted.
+  logic [23:0] element_bins_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      element_bins_q <= '0;
+    else
+      element_bins_q <= bin_count_q;
+  end
+
   // DATA OVERRUN
   logic [19:0] data_bytes;
   logic [23:0] data_bits;
-  logic overrun_q;
+  logic [23:0] data_bits_q;
+  logic end_ready_q;                            // data_bits_q holds the known end
+  logic [15:0] previous_addr_q;
+  logic overrun;
 
   assign data_bytes = end_pos_q - job_q.start;
   assign data_bits = {1'b0, data_bytes, 3'd0};
 
+  // The bin that read past the end stops the sequencer in the next cycle, so the record names
+  // that bin's unit and the bin count ends with it.
+  assign overrun = running && end_ready_q && (bits_read > data_bits_q);
+
   always_ff @(posedge clk) begin
-    if (rst)
-      overrun_q <= 1'b0;
-    else
-      overrun_q <= running && end_known_q && (bits_read > data_bits);
+    if (rst) begin
+      data_bits_q <= '0;
+      end_ready_q <= 1'b0;
+      previous_addr_q <= '0;
+    end else begin
+      data_bits_q <= data_bits;
+      end_ready_q <= end_known_q && !launch_accept;
+      previous_addr_q <= seq_addr;
+    end
   end
 
   // END OF SLICE CHECK
@@ -224,14 +255,19 @@ module sed_engine
   // CHECKPOINT TRANSFERS
   logic [4:0] line_q;                           // checkpoint line in transfer
   logic [1:0] half_q;                           // context words of the line handled
-  logic ckpt_wait_q;
+  logic [4:0] request_line_q;                   // checkpoint lines granted
   logic [127:0] ckpt_data_q;
   logic ckpt_req_q;
   logic ckpt_we_q;
   logic [7:0] ckpt_addr_q;
   logic [7:0] checkpoint_addr;
-  logic [6:0] save_word_q;
-  logic [2:0] save_step_q;
+  logic [6:0] save_word_q;                      // next context word to read
+  logic [1:0] save_return_q;                    // reads one and two cycles old
+  logic [1:0] save_odd_q;
+  logic [4:0] lines_started_q;
+  logic [4:0] lines_written_q;
+  logic assembled_q;                            // ckpt_data_q holds a whole line
+  logic [127:0] save_line_q;
 
   assign checkpoint_addr = CHECKPOINT_BASE + {2'd0, job_q.ckpt_save_slot, 4'd0};
 
@@ -240,9 +276,9 @@ module sed_engine
     cl_req = ckpt_req_q;
     cl_we = ckpt_we_q;
     cl_addr = ckpt_addr_q;
-    cl_wdata = ckpt_data_q;
+    cl_wdata = save_line_q;
     if (state_q == RUN) begin
-      cl_req = seq_line_req;
+      cl_req = seq_line_req && seq_go && !quiesce_req;
       cl_we = seq_line_we;
       cl_addr = seq_line_addr;
       cl_wdata = seq_line_wdata;
@@ -250,30 +286,114 @@ module sed_engine
   end
 
   assign seq_line_gnt = (state_q == RUN) && cl_gnt;
-  assign seq_line_rvalid = (state_q == RUN) && cl_rvalid;
+  // Reads of a squashed job can still return after the next launch, and are dropped.
+  logic [1:0] cl_pending_q;
+  logic [1:0] cl_discard_q;
+  logic [1:0] cl_outstanding;
+  logic cl_return;
+
+  assign cl_outstanding = cl_pending_q + 2'(cl_gnt && !cl_we) - 2'(cl_rvalid);
+  assign cl_return = cl_rvalid && (cl_discard_q == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cl_pending_q <= '0;
+      cl_discard_q <= '0;
+    end else begin
+      cl_pending_q <= cl_outstanding;
+      if (launch_accept)
+        cl_discard_q <= cl_outstanding;
+      else if (cl_rvalid && cl_discard_q != 2'd0)
+        cl_discard_q <= cl_discard_q - 2'd1;
+    end
+  end
+
+  assign seq_line_rvalid = (state_q == RUN) && cl_return;
+
+  // INIT WORDS
+  // Words are taken in order from word 0, because the tail of a stream granted to a squashed
+  // job can still come out of the table after this job's grant.
+  logic [6:0] init_expect_q;
+  logic init_take;
+
+  assign init_take = (state_q == TABLE_LOAD) && init_valid && (init_engine == engine_id)
+                     && (init_word == init_expect_q);
+
+  always_ff @(posedge clk) begin
+    if (rst || launch_accept)
+      init_expect_q <= '0;
+    else if (init_take)
+      init_expect_q <= init_expect_q + 7'd1;
+  end
 
   // REGISTER-FILE WRITES FROM INIT AND CHECKPOINT LOAD
   always_comb begin
     other_write = 1'b0;
     other_waddr = init_word;
     other_wdata = init_data;
-    if (state_q == TABLE_LOAD && init_valid && init_engine == engine_id)
+    if (init_take)
       other_write = 1'b1;
-    if (state_q == CHECKPOINT_LOAD && !ckpt_wait_q && half_q != 2'd0) begin
+    if (state_q == CHECKPOINT_LOAD && half_q != 2'd0) begin
       other_write = 1'b1;
       other_waddr = {line_q[4:0], 1'b0} + 7'(half_q - 2'd1);
       other_wdata = (half_q == 2'd1) ? ckpt_data_q[62:0] : ckpt_data_q[126:64];
     end
   end
 
-  assign other_read = (state_q == CHECKPOINT_SAVE) && (save_step_q <= 3'd1);
-  assign other_raddr = save_word_q + 7'(save_step_q[0]);
+  // SAVE PIPELINE
+  // Words are read one a cycle. A line waits in ckpt_data_q while the line before it is being
+  // written, and no third line is read until that write is granted.
+  logic save_grant;
+  logic save_write_free;
+  logic [4:0] lines_open;
+
+  assign save_grant = ckpt_req_q && ckpt_we_q && cl_gnt;
+  assign save_write_free = !ckpt_req_q || save_grant;
+  assign lines_open = lines_started_q - lines_written_q - 5'(save_grant);
+  assign other_read = (state_q == CHECKPOINT_SAVE) && (save_word_q < 7'(2 * CHECKPOINT_LINES))
+                      && (save_word_q[0] || lines_open < 5'd2);
+  assign other_raddr = save_word_q;
 
   // SEQUENCER CONTROL
-  assign seq_go = running && !quiesce_req;
+  // The sequencer and the bin decoder start while the contexts load, so that the first
+  // column search, the first window loads and the first 9 offset bits overlap the load.
+  // The sequencer takes no bin before the load has ended.
+  logic contexts_loading;
+  logic loading;
+  logic bin_command;
+
+  assign contexts_loading = (state_q == TABLE_REQUEST) || (state_q == TABLE_LOAD)
+                            || (state_q == CHECKPOINT_LOAD);
+  assign loading = contexts_loading || (state_q == ARITH_START);
+  assign bin_command = cmd_regular || cmd_bypass || cmd_terminate;
+
+  // A quiesce stops the sequencer only when no line read is on its way, because the sequencer
+  // takes the returning word in the cycle it arrives.
+  logic line_read_open;
+
+  assign line_read_open = running && (cl_pending_q != 2'd0);
+  assign seq_go = (running || (loading && !seq_start_q && !bin_command)) && (!quiesce_req || line_read_open)
+                  && !overrun;
   assign arith_clear = launch_accept;
-  assign arith_start = state_q == ARITH_START;
-  assign seq_start = (state_q == ARITH_START) && arith_ready;
+  assign arith_start = loading && !arith_started_q;
+  assign seq_start = seq_start_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arith_started_q <= 1'b0;
+      seq_start_q <= 1'b0;
+    end else begin
+      seq_start_q <= launch_accept;
+      if (launch_accept)
+        arith_started_q <= 1'b0;
+      else if (arith_start && arith_ready)
+        arith_started_q <= 1'b1;
+    end
+  end
+
+  logic arith_going;
+
+  assign arith_going = arith_started_q || arith_ready;
 
   // JOB STATE MACHINE
   always_ff @(posedge clk) begin
@@ -289,13 +409,18 @@ module sed_engine
       finish_addr_q <= '0;
       line_q <= '0;
       half_q <= '0;
-      ckpt_wait_q <= 1'b0;
+      request_line_q <= '0;
       ckpt_data_q <= '0;
       ckpt_req_q <= 1'b0;
       ckpt_we_q <= 1'b0;
       ckpt_addr_q <= '0;
       save_word_q <= '0;
-      save_step_q <= '0;
+      save_return_q <= '0;
+      save_odd_q <= '0;
+      lines_started_q <= '0;
+      lines_written_q <= '0;
+      assembled_q <= 1'b0;
+      save_line_q <= '0;
       done_valid <= 1'b0;
       done <= '0;
       err_valid <= 1'b0;
@@ -311,6 +436,8 @@ module sed_engine
       end
       if (seq_step && cmd_regular)
         bin_count_q <= bin_count_q + 24'd1;
+      save_return_q <= {save_return_q[0], other_read};
+      save_odd_q <= {save_odd_q[0], other_raddr[0]};
 
       case (state_q)
         IDLE: begin
@@ -323,7 +450,7 @@ module sed_engine
             save_at_end_q <= 1'b0;
             line_q <= '0;
             half_q <= '0;
-            ckpt_wait_q <= 1'b0;
+            request_line_q <= '0;
             ckpt_req_q <= 1'b0;
             save_word_q <= '0;
             if (launch.ctx_from_ckpt) begin
@@ -331,7 +458,6 @@ module sed_engine
               ckpt_req_q <= 1'b1;
               ckpt_we_q <= 1'b0;
               ckpt_addr_q <= CHECKPOINT_BASE + {2'd0, launch.ckpt_load_slot, 4'd0};
-              ckpt_wait_q <= 1'b1;
             end else begin
               state_q <= TABLE_REQUEST;
             end
@@ -344,47 +470,55 @@ module sed_engine
         end
 
         TABLE_LOAD: begin
-          if (init_valid && init_engine == engine_id && init_last)
-            state_q <= ARITH_START;
+          if (init_take && init_last)
+            state_q <= arith_going ? RUN : ARITH_START;
         end
 
-        // One line is read, then written as two context words.
+        // A line is requested every other cycle, because each returned line is written as two
+        // context words in the two cycles after it arrives.
         CHECKPOINT_LOAD: begin
-          if (ckpt_req_q && cl_gnt)
+          if (ckpt_req_q && cl_gnt) begin
             ckpt_req_q <= 1'b0;
-          if (ckpt_wait_q && cl_rvalid) begin
-            ckpt_data_q <= cl_rdata;
-            ckpt_wait_q <= 1'b0;
-            half_q <= 2'd1;
+            ckpt_addr_q <= ckpt_addr_q + 8'd1;
+            request_line_q <= request_line_q + 5'd1;
+          end else if (!ckpt_req_q && request_line_q != 5'(CHECKPOINT_LINES)) begin
+            ckpt_req_q <= 1'b1;
           end
-          if (!ckpt_wait_q && half_q == 2'd1)
+          if (half_q == 2'd1)
             half_q <= 2'd2;
-          if (!ckpt_wait_q && half_q == 2'd2) begin
+          if (half_q == 2'd2) begin
             half_q <= 2'd0;
             line_q <= line_q + 5'd1;
-            if (line_q == 5'(CHECKPOINT_LINES - 1)) begin
-              state_q <= ARITH_START;
-            end else begin
-              ckpt_req_q <= 1'b1;
-              ckpt_addr_q <= ckpt_addr_q + 8'd1;
-              ckpt_wait_q <= 1'b1;
-            end
+            if (line_q == 5'(CHECKPOINT_LINES - 1))
+              state_q <= arith_going ? RUN : ARITH_START;
+          end
+          if (cl_return) begin
+            ckpt_data_q <= cl_rdata;
+            half_q <= 2'd1;
           end
         end
 
         ARITH_START: begin
-          if (arith_ready)
+          if (arith_going)
             state_q <= RUN;
         end
 
         RUN: begin
-          if (overrun_q || seq_err_valid) begin
+          if (overrun) begin
+            state_q <= FINISH;
+            finish_status_q <= DONE_ERROR;
+            finish_addr_q <= previous_addr_q - 16'd1;
+            err_valid <= 1'b1;
+            err_cause <= CAUSE_DECODE;
+            err_id <= ID_DATA_END;
+            err_addr <= previous_addr_q;
+          end else if (seq_err_valid) begin
             state_q <= FINISH;
             finish_status_q <= DONE_ERROR;
             finish_addr_q <= seq_addr - 16'd1;
             err_valid <= 1'b1;
-            err_cause <= seq_err_valid ? seq_err_cause : CAUSE_DECODE;
-            err_id <= seq_err_valid ? seq_err_id : 8'd0;
+            err_cause <= seq_err_cause;
+            err_id <= seq_err_id;
             err_addr <= seq_addr;
           end else if (seq_needs_line) begin
             state_q <= FINISH;
@@ -393,8 +527,10 @@ module sed_engine
           end else if (seq_save_point && job_q.ckpt_save && !save_done_q) begin
             state_q <= CHECKPOINT_SAVE;
             save_done_q <= 1'b1;
-            save_step_q <= '0;
             save_word_q <= '0;
+            lines_started_q <= '0;
+            lines_written_q <= '0;
+            assembled_q <= 1'b0;
             ckpt_addr_q <= checkpoint_addr;
           end else if (seq_slice_end || seq_substream_end) begin
             state_q <= END_CHECK;
@@ -402,34 +538,45 @@ module sed_engine
           end
         end
 
-        // Two context words are read, then written as one line.
         CHECKPOINT_SAVE: begin
-          save_step_q <= save_step_q + 3'd1;
-          if (save_step_q == 3'd2)
-            ckpt_data_q[63:0] <= {1'b0, other_rdata};
-          if (save_step_q == 3'd3) begin
-            ckpt_data_q[127:64] <= {1'b0, other_rdata};
-            ckpt_req_q <= 1'b1;
-            ckpt_we_q <= 1'b1;
+          if (other_read) begin
+            save_word_q <= save_word_q + 7'd1;
+            if (!save_word_q[0])
+              lines_started_q <= lines_started_q + 5'd1;
           end
-          if (save_step_q == 3'd4) begin
-            save_step_q <= 3'd4;
-            if (cl_gnt) begin
-              ckpt_req_q <= 1'b0;
-              ckpt_we_q <= 1'b0;
-              ckpt_addr_q <= ckpt_addr_q + 8'd1;
-              save_word_q <= save_word_q + 7'd2;
-              save_step_q <= 3'd0;
-              if (save_word_q + 7'd2 >= context_words) begin
-                if (save_at_end_q) begin
-                  state_q <= FINISH;
-                  finish_status_q <= DONE_OK;
-                  finish_addr_q <= seq_addr - 16'd1;
-                end else begin
-                  state_q <= RUN;
-                end
+          if (save_return_q[1] && !save_odd_q[1])
+            ckpt_data_q[63:0] <= {1'b0, other_rdata};
+          if (save_grant) begin
+            ckpt_req_q <= 1'b0;
+            ckpt_we_q <= 1'b0;
+            ckpt_addr_q <= ckpt_addr_q + 8'd1;
+            lines_written_q <= lines_written_q + 5'd1;
+            if (lines_written_q == 5'(CHECKPOINT_LINES - 1)) begin
+              if (save_at_end_q) begin
+                state_q <= IDLE;
+                done_valid <= 1'b1;
+                done.status <= DONE_OK;
+                done.last_addr <= seq_addr - 16'd1;
+                done.bin_count <= bin_count_q;
+              end else begin
+                state_q <= RUN;
               end
             end
+          end
+          if (save_return_q[1] && save_odd_q[1]) begin
+            if (save_write_free) begin
+              save_line_q <= {1'b0, other_rdata, ckpt_data_q[63:0]};
+              ckpt_req_q <= 1'b1;
+              ckpt_we_q <= 1'b1;
+            end else begin
+              ckpt_data_q[127:64] <= {1'b0, other_rdata};
+              assembled_q <= 1'b1;
+            end
+          end else if (assembled_q && save_write_free) begin
+            save_line_q <= ckpt_data_q;
+            ckpt_req_q <= 1'b1;
+            ckpt_we_q <= 1'b1;
+            assembled_q <= 1'b0;
           end
         end
 
@@ -438,21 +585,25 @@ module sed_engine
             if (!stop_bits_ok || (save_at_end_q && !end_position_ok)) begin
               state_q <= FINISH;
               finish_status_q <= DONE_ERROR;
-              finish_addr_q <= seq_addr - 16'd1;
+              finish_addr_q <= seq_addr - 16'd2;
               err_valid <= 1'b1;
               err_cause <= CAUSE_DECODE;
-              err_id <= '0;
-              err_addr <= seq_addr;
+              err_id <= save_at_end_q ? ID_SLICE_END : ID_SUBSET_END;
+              err_addr <= seq_addr - 16'd1;
             end else if (save_at_end_q && job_q.ckpt_save && !job_q.desc.wpp && !save_done_q) begin
               state_q <= CHECKPOINT_SAVE;
               save_done_q <= 1'b1;
-              save_step_q <= '0;
               save_word_q <= '0;
+              lines_started_q <= '0;
+              lines_written_q <= '0;
+              assembled_q <= 1'b0;
               ckpt_addr_q <= checkpoint_addr;
             end else begin
-              state_q <= FINISH;
-              finish_status_q <= DONE_OK;
-              finish_addr_q <= seq_addr - 16'd1;
+              state_q <= IDLE;
+              done_valid <= 1'b1;
+              done.status <= DONE_OK;
+              done.last_addr <= seq_addr - 16'd1;
+              done.bin_count <= bin_count_q;
             end
           end
         end
@@ -468,11 +619,14 @@ module sed_engine
         default: state_q <= IDLE;
       endcase
 
+      // A range failure arrives two cycles after its element, so it overrides an end found meanwhile.
       if (range_fail && busy && state_q != FINISH) begin
         state_q <= FINISH;
+        bin_count_q <= element_bins_q;
         finish_status_q <= DONE_ERROR;
         finish_addr_q <= range_fail_addr - 16'd1;
         err_valid <= 1'b0;
+        done_valid <= 1'b0;
       end
 
       if (squash && busy) begin
@@ -492,11 +646,13 @@ module sed_engine
     if (rst)
       quiesce_ack_q <= 1'b0;
     else
-      quiesce_ack_q <= quiesce_req && !fetch_in_flight && ((state_q == IDLE) || (state_q == RUN));
+      quiesce_ack_q <= quiesce_req && !line_read_open;
   end
 
   assign quiesce_ack = quiesce_ack_q;
-  assign clk_req = busy || launch_valid || fetch_in_flight || (quiesce_req != quiesce_ack_q);
+  // The done pulse needs one more edge to fall.
+  assign clk_req = busy || launch_valid || fetch_in_flight || done_valid || (cl_pending_q != 2'd0)
+                   || (quiesce_req != quiesce_ack_q);
 
   // BITSTREAM FETCH
   sed_engine_fetch u_fetch (
@@ -504,7 +660,7 @@ module sed_engine
     .rst(rst),
     .start(launch_accept),
     .start_pos(launch.start),
-    .stop(squash || state_q == FINISH),
+    .stop(state_q == IDLE),
     .hold(quiesce_req),
     .end_known(end_known_q),
     .end_pos(end_pos_q),
@@ -565,6 +721,7 @@ module sed_engine
     .clk(clk),
     .rst(rst),
     .clear(arith_clear),
+    .loading(contexts_loading),
     .step(seq_step),
     .regular(cmd_regular),
     .bin(bin),

@@ -3,6 +3,7 @@ module sed_engine_contexts (
   input  logic clk,
   input  logic rst,
   input  logic clear,
+  input  logic loading,                         // init or checkpoint words still being written
 
   // BIN STEP
   input  logic step,
@@ -40,6 +41,7 @@ module sed_engine_contexts (
 );
 
   logic [1:0][8:0][6:0] window_q;
+  logic [1:0] pending_q;                        // slot waits for its read
   logic [4:0] cur_index_q;
   logic [6:0] cur_state_q;
   logic [3:0][7:0] cur_range_lps_q;
@@ -48,6 +50,23 @@ module sed_engine_contexts (
   assign cur_mps = cur_state_q[6];
   assign cur_range_lps = cur_range_lps_q;
   assign cur_lps_shift = cur_lps_shift_q;
+
+  // WINDOW POSITIONS
+  function automatic logic index_slot(input logic [4:0] index);
+    return index >= 5'd9;
+  endfunction
+
+  function automatic logic [3:0] index_position(input logic [4:0] index);
+    return (index >= 5'd9) ? 4'(index - 5'd9) : index[3:0];
+  endfunction
+
+  logic cur_slot;
+  logic [3:0] cur_position;
+  logic same_words;
+
+  assign cur_slot = index_slot(cur_index_q);
+  assign cur_position = index_position(cur_index_q);
+  assign same_words = slot_word[0] == slot_word[1];
 
   // CURRENT CONTEXT UPDATE
   logic [3:0][7:0] unused_range_lps;
@@ -84,20 +103,23 @@ module sed_engine_contexts (
 
   function automatic logic [6:0] window_state(input logic [1:0][8:0][6:0] window, input logic [4:0] index);
     logic [3:0] position;
-    position = (index >= 5'd9) ? 4'(index - 5'd9) : index[3:0];
+    position = index_position(index);
     if (position > 4'd8)
       return 7'd0;
-    if (index >= 5'd9)
-      return window[1][position];
-    return window[0][position];
+    return window[index_slot(index)][position];
+  endfunction
+
+  // A word held in both slots is one context set, so the bin's own update is forwarded to either copy.
+  function automatic logic is_current(input logic [4:0] index, input logic [4:0] current, input logic both);
+    return (index == current) || (both && index_position(index) == index_position(current));
   endfunction
 
   always_comb begin
     candidate0 = window_state(window_q, next_index0);
     candidate1 = window_state(window_q, next_index1);
-    if (regular && next_index0 == cur_index_q)
+    if (regular && is_current(next_index0, cur_index_q, same_words))
       candidate0 = updated0;
-    if (regular && next_index1 == cur_index_q)
+    if (regular && is_current(next_index1, cur_index_q, same_words))
       candidate1 = updated1;
   end
 
@@ -139,19 +161,56 @@ module sed_engine_contexts (
   end
 
   // WINDOW WITH THE UPDATE
-  logic cur_slot;
-  logic [3:0] cur_position;
   logic [8:0][6:0] written_word;
+  logic bin_write;
 
-  assign cur_slot = cur_index_q >= 5'd9;
-  assign cur_position = cur_slot ? 4'(cur_index_q - 5'd9) : cur_index_q[3:0];
+  assign bin_write = step && regular;
 
   always_comb begin
     written_word = window_q[cur_slot];
     written_word[cur_position] = updated;
   end
 
-  // LOAD PIPELINE
+  // WORDS WRITTEN BY THE LOAD
+  // Init and checkpoint words arrive in word order, so a word below the count is in the macro
+  // by the time a read of it is sampled. A word named before it arrives waits for its write.
+  logic [7:0] written_q;
+  logic load_early;
+  logic load_arriving;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear)
+      written_q <= '0;
+    else if (other_write)
+      written_q <= written_q + 8'd1;
+  end
+
+  assign load_early = loading && ({1'b0, load_word} >= written_q);
+  assign load_arriving = other_write && (other_waddr == load_word);
+
+  // LOAD DECISION
+  // A word named while the other slot holds it is copied from the window at once, or joins
+  // that slot's read. Only one read of a word is then in flight, and a word evicted from the
+  // window is read at least one edge after its last write, so the macro never returns a stale word.
+  logic load_step;
+  logic other_slot;
+  logic other_holds;
+  logic load_copy;
+  logic load_join;
+  logic load_present;
+  logic load_read;
+
+  assign load_step = step && load;
+  assign other_slot = ~load_slot;
+  assign other_holds = slot_word[other_slot] == load_word;
+  assign load_copy = load_step && other_holds && slot_valid[other_slot];
+  assign load_join = load_step && other_holds && pending_q[other_slot];
+  assign load_present = load_step && (slot_word[load_slot] == load_word)
+                        && (slot_valid[load_slot] || pending_q[load_slot]);
+  assign load_read = load_step && !load_copy && !load_join && !load_present && !load_early;
+  assign load_busy = |pending_q;
+
+  // READ PIPELINE
   logic read_q;
   logic [6:0] raddr_q;
   logic write_q;
@@ -159,22 +218,15 @@ module sed_engine_contexts (
   logic [62:0] wdata_q;
   logic load_sample_q;                          // read sampled by the macro at the next edge
   logic load_return_q;                          // read data arrives this cycle
-  logic sample_slot_q;
-  logic return_slot_q;
-  logic forward_q;
-  logic [62:0] forward_data_q;
-  logic [62:0] read_data;
+  logic [6:0] sample_word_q;
+  logic [6:0] return_word_q;
 
   assign ram_read = read_q;
   assign ram_raddr = raddr_q;
   assign ram_write = write_q;
   assign ram_waddr = waddr_q;
   assign ram_wdata = {1'b0, wdata_q};
-  assign load_busy = load_sample_q | load_return_q;
-
-  // A read sampled with a write to the same word returns the old word, so the write data is kept.
-  assign read_data = forward_q ? forward_data_q : ram_rdata[62:0];
-  assign other_rdata = read_data;
+  assign other_rdata = ram_rdata[62:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -185,51 +237,95 @@ module sed_engine_contexts (
       wdata_q <= '0;
       load_sample_q <= 1'b0;
       load_return_q <= 1'b0;
-      sample_slot_q <= 1'b0;
-      return_slot_q <= 1'b0;
-      forward_q <= 1'b0;
-      forward_data_q <= '0;
+      sample_word_q <= '0;
+      return_word_q <= '0;
     end else begin
-      read_q <= (step && load) || other_read;
-      if (step && load)
+      read_q <= load_read || other_read;
+      if (load_read)
         raddr_q <= load_word;
       else if (other_read)
         raddr_q <= other_raddr;
-      write_q <= (step && regular) || other_write;
-      if (step && regular) begin
+      write_q <= bin_write || other_write;
+      if (bin_write) begin
         waddr_q <= slot_word[cur_slot];
         wdata_q <= written_word;
       end else if (other_write) begin
         waddr_q <= other_waddr;
         wdata_q <= other_wdata;
       end
-      load_sample_q <= step && load;
-      sample_slot_q <= load_slot;
-      load_return_q <= load_sample_q;
-      return_slot_q <= sample_slot_q;
-      forward_q <= read_q && write_q && (raddr_q == waddr_q);
-      forward_data_q <= wdata_q;
+      load_sample_q <= load_read && !clear;
+      sample_word_q <= load_word;
+      load_return_q <= load_sample_q && !clear;
+      return_word_q <= sample_word_q;
     end
   end
 
   // WINDOW WORDS
+  // A returned or written word fills every slot that waits for it, and a bin updates every valid copy.
+  logic [1:0] fill;
+  logic [1:0] arrive;
+  logic [1:0] update;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      fill[s] = load_return_q && pending_q[s] && (slot_word[s] == return_word_q);
+      arrive[s] = other_write && pending_q[s] && (slot_word[s] == other_waddr);
+      update[s] = bin_write && slot_valid[s] && (slot_word[s] == slot_word[cur_slot]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       window_q <= '0;
       slot_word <= '0;
       slot_valid <= '0;
+      pending_q <= '0;
     end else begin
-      if (step && regular)
-        window_q[cur_slot] <= written_word;
-      if (step && load) begin
-        slot_word[load_slot] <= load_word;
-        slot_valid[load_slot] <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if (fill[s]) begin
+          window_q[s] <= ram_rdata[62:0];
+          slot_valid[s] <= 1'b1;
+          pending_q[s] <= 1'b0;
+        end
+        if (arrive[s]) begin
+          window_q[s] <= other_wdata;
+          slot_valid[s] <= 1'b1;
+          pending_q[s] <= 1'b0;
+        end
+        if (update[s])
+          window_q[s] <= written_word;
       end
-      if (load_return_q) begin
-        window_q[return_slot_q] <= read_data;
-        slot_valid[return_slot_q] <= 1'b1;
+      if (load_step) begin
+        slot_word[load_slot] <= load_word;
+        if (load_arriving && !load_copy) begin
+          window_q[load_slot] <= other_wdata;
+          slot_valid[load_slot] <= 1'b1;
+          pending_q[load_slot] <= 1'b0;
+        end else if (load_copy) begin
+          window_q[load_slot] <= update[other_slot] ? written_word : window_q[other_slot];
+          slot_valid[load_slot] <= 1'b1;
+          pending_q[load_slot] <= 1'b0;
+        end else if (load_join && fill[other_slot]) begin
+          window_q[load_slot] <= ram_rdata[62:0];
+          slot_valid[load_slot] <= 1'b1;
+          pending_q[load_slot] <= 1'b0;
+        end else if (load_join || load_read || (load_early && !load_present)) begin
+          slot_valid[load_slot] <= 1'b0;
+          pending_q[load_slot] <= 1'b1;
+        end
       end
     end
+  end
+
+  // PROTOCOL CHECKS
+  // Bins use valid slots only, and a read never meets a write of its word at one edge.
+  always_ff @(posedge clk) begin
+    if (!rst && bin_write)
+      assert (slot_valid[cur_slot] && cur_position <= 4'd8)
+        else $error("regular bin on a slot that is not loaded");
+    if (!rst)
+      assert (!(read_q && write_q && raddr_q == waddr_q))
+        else $error("context read meets its own write");
   end
 
 endmodule

@@ -34,6 +34,7 @@ module sed_engine_fetch
   logic [15:0] head_wpos_q;
   logic [15:0] start_wpos_q;
   logic [2:0] pending_q;                        // reads granted and not yet returned
+  logic [2:0] discard_q;                        // returns still owed to an ended job
   logic [1:0] lane_q;
   logic [1:0] skip_bytes_q;
   logic [1:0][127:0] buffer_q;
@@ -44,16 +45,12 @@ module sed_engine_fetch
   // LAST WORD OF THE DATA
   logic [15:0] last_wpos;
   logic [15:0] last_offset;
-  logic [15:0] request_offset;
   logic [15:0] head_offset;
-  logic request_past_end;
   logic head_past_end;
 
   assign last_wpos = end_pos[19:4] - 16'(end_pos[3:0] == 4'd0);
   assign last_offset = last_wpos - start_wpos_q;
-  assign request_offset = request_wpos_q - start_wpos_q;
   assign head_offset = head_wpos_q - start_wpos_q;
-  assign request_past_end = end_known && (request_offset > last_offset);
   assign head_past_end = end_known && (head_offset > last_offset);
 
   // READ REQUESTS
@@ -77,6 +74,13 @@ module sed_engine_fetch
   assign request_next = active_q && !stop && !hold && (credit_next < 3'd2) && (written_ahead != 16'd0)
                         && !written_ahead[15] && !request_next_past_end;
   assign in_flight = (pending_q != 3'd0) || request_q;
+
+  // A job can start while reads of the previous one are still on their way, and those are dropped.
+  logic [2:0] outstanding;
+  logic keep_return;
+
+  assign outstanding = pending_q + 3'(granted) - 3'(rd_valid);
+  assign keep_return = rd_valid && active_q && (discard_q == 3'd0);
 
   // REFILL LANES
   logic [127:0] head_word;
@@ -110,6 +114,7 @@ module sed_engine_fetch
   always_ff @(posedge clk) begin
     if (rst) begin
       active_q <= 1'b0;
+      discard_q <= '0;
       request_q <= 1'b0;
       request_wpos_q <= '0;
       head_wpos_q <= '0;
@@ -125,7 +130,9 @@ module sed_engine_fetch
       pending_q <= pending_q + 3'(granted) - 3'(rd_valid);
       if (granted)
         request_wpos_q <= request_wpos_q + 16'd1;
-      if (rd_valid && active_q && !stop) begin
+      if (rd_valid && discard_q != 3'd0)
+        discard_q <= discard_q - 3'd1;
+      if (keep_return) begin
         buffer_valid_q[write_slot_q] <= 1'b1;
         write_slot_q <= ~write_slot_q;
       end
@@ -142,6 +149,7 @@ module sed_engine_fetch
         active_q <= 1'b0;
       if (start) begin
         active_q <= 1'b1;
+        discard_q <= outstanding;
         request_q <= 1'b0;
         request_wpos_q <= start_pos[19:4];
         head_wpos_q <= start_pos[19:4];
@@ -159,7 +167,7 @@ module sed_engine_fetch
   always_ff @(posedge clk) begin
     if (rst)
       buffer_q <= '0;
-    else if (rd_valid)
+    else if (keep_return)
       buffer_q[write_slot_q] <= rd_data;
   end
 

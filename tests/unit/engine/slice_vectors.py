@@ -1,12 +1,24 @@
 import argparse
 import random
 
+# Element ids and context indices of doc/syntax.rst
+ID_MB_SKIP_FLAG = 1
+ID_MB_TYPE = 2
+ID_END_OF_SLICE_FLAG = 15
+ID_END_OF_SLICE_SEGMENT_FLAG = 20
+ID_CU_SKIP_FLAG = 23
+ID_MERGE_IDX = 24
+ID_END_OF_SUBSET_ONE_BIT = 49
+HEVC_SKIP_CONTEXT = 4
+HEVC_MERGE_IDX_CONTEXT = 15
+AVC_SKIP_CONTEXT = 11
+
 from cabac_encoder import Encoder
 
 
 def build(args):
     rng = random.Random(args.seed)
-    words = 24 if args.hevc else 114
+    words = 20 if args.hevc else 45
     states = [rng.randrange(2) << 6 | rng.randrange(0, 30) for _ in range(words * 9)]
     contexts = list(states)
     encoder = Encoder()
@@ -21,35 +33,52 @@ def build(args):
         above = addr >= width and addr - width >= args.first
         last = unit == args.units - 1
         if args.hevc:
-            ctx = 4 + int(left) + int(above)
+            ctx = HEVC_SKIP_CONTEXT + int(left) + int(above)
             skip = 0 if unit == error_at else 1
             contexts[ctx] = encoder.decision(contexts[ctx], skip)
             bins += 1
-            elements.append((17, skip, addr))
+            elements.append((ID_CU_SKIP_FLAG, skip, addr))
             if not skip:
                 encoder.terminate(1)
                 break
             if args.merge > 1:
                 value = rng.randrange(args.merge)
-                contexts[7] = encoder.decision(contexts[7], int(value > 0))
+                contexts[HEVC_MERGE_IDX_CONTEXT] = encoder.decision(contexts[HEVC_MERGE_IDX_CONTEXT], int(value > 0))
                 bins += 1
                 for k in range(1, args.merge - 1):
                     if value > 0:
                         encoder.bypass(int(value > k))
                     if value <= k:
                         break
-                elements.append((18, value, addr))
+                elements.append((ID_MERGE_IDX, value, addr))
+            row_end = args.wpp and column == width - 1
+            if row_end and not last:
+                # end_of_slice_segment_flag, then end_of_subset_one_bit and byte_alignment()
+                encoder.terminate(0)
+                elements.append((ID_END_OF_SLICE_SEGMENT_FLAG, 0, addr))
+                encoder.terminate(1)
+                elements.append((ID_END_OF_SUBSET_ONE_BIT, 1, addr))
+                if args.bad_alignment:
+                    encoder.bits.append(1)
+                break
             encoder.terminate(int(last))
+            elements.append((ID_END_OF_SLICE_SEGMENT_FLAG, int(last), addr))
         else:
-            ctx = 11
+            ctx = AVC_SKIP_CONTEXT
             skip = 0 if unit == error_at else 1
             contexts[ctx] = encoder.decision(contexts[ctx], skip)
             bins += 1
-            elements.append((1, skip, addr))
+            elements.append((ID_MB_SKIP_FLAG, skip, addr))
             if not skip:
+                # P_8x8, bins 0 0 1 of Table 9-37, which the subset stops at
+                for ctx, value in ((14, 0), (15, 0), (16, 1)):
+                    contexts[ctx] = encoder.decision(contexts[ctx], value)
+                    bins += 1
+                elements.append((ID_MB_TYPE, 3, addr))
                 encoder.terminate(1)
                 break
             encoder.terminate(int(last))
+            elements.append((ID_END_OF_SLICE_FLAG, int(last), addr))
         addr += 1
     total_bits = len(encoder.bits)
     encoder.byte_align()
@@ -76,6 +105,8 @@ def main():
     parser.add_argument("--error-at", type=int, default=-1)
     parser.add_argument("--truncate", type=int, default=0)
     parser.add_argument("--extra", type=int, default=0)
+    parser.add_argument("--wpp", type=int, default=0)
+    parser.add_argument("--bad-alignment", type=int, default=0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     states, elements, data, bins = build(args)
