@@ -1,4 +1,4 @@
-// HEVC syntax sequencer: walks the slice data and issues one bin command a cycle.
+// HEVC syntax sequencer: walks the slice segment data and issues the bin commands.
 module sed_engine_syntax_hevc
   import sed_pkg::*;
 (
@@ -59,302 +59,2091 @@ module sed_engine_syntax_hevc
 );
 
   // ELEMENT IDS
-  localparam logic [7:0] ID_MB_SKIP_FLAG = 8'd1;
-  localparam logic [7:0] ID_CU_SKIP_FLAG = 8'd17;
-  localparam logic [7:0] ID_MERGE_IDX = 8'd18;
+  localparam logic [7:0] ID_END_OF_SEGMENT = 8'd20;
+  localparam logic [7:0] ID_SPLIT_CU = 8'd21;
+  localparam logic [7:0] ID_TRANSQUANT_BYPASS = 8'd22;
+  localparam logic [7:0] ID_CU_SKIP = 8'd23;
+  localparam logic [7:0] ID_MERGE_IDX = 8'd24;
+  localparam logic [7:0] ID_PRED_MODE = 8'd25;
+  localparam logic [7:0] ID_PART_MODE = 8'd26;
+  localparam logic [7:0] ID_INTRA_CHROMA = 8'd30;
+  localparam logic [7:0] ID_MERGE_FLAG = 8'd31;
+  localparam logic [7:0] ID_REF_IDX = 8'd32;
+  localparam logic [7:0] ID_MVD = 8'd33;
+  localparam logic [7:0] ID_MVP_FLAG = 8'd34;
+  localparam logic [7:0] ID_ROOT_CBF = 8'd35;
+  localparam logic [7:0] ID_CU_QP_DELTA = 8'd39;
+  localparam logic [7:0] ID_LAST_PREFIX = 8'd41;
+  localparam logic [7:0] ID_LEVEL_REMAINING = 8'd48;
+  localparam logic [7:0] ID_END_OF_SUBSET = 8'd49;
+  localparam logic [7:0] ID_EGK_PREFIX = 8'd60;
 
-  // CONTEXT WORDS AND WINDOW INDICES
-  localparam logic [6:0] AVC_WORD0 = 7'd1;      // contexts 9 to 17
-  localparam logic [6:0] AVC_WORD1 = 7'd2;      // contexts 18 to 26
-  localparam logic [4:0] AVC_SKIP_P = 5'd2;     // context 11
-  localparam logic [4:0] AVC_SKIP_B = 5'd15;    // context 24
-  localparam logic [6:0] HEVC_WORD0 = 7'd0;
-  localparam logic [6:0] HEVC_WORD1 = 7'd1;
-  localparam logic [4:0] HEVC_TRANSQUANT_BYPASS = 5'd0;
-  localparam logic [4:0] HEVC_SKIP = 5'd4;
-  localparam logic [4:0] HEVC_MERGE = 5'd7;
+  // CONTEXT NUMBERS
+  localparam logic [7:0] CTX_SPLIT_CU = 8'd0;
+  localparam logic [7:0] CTX_TRANSQUANT_BYPASS = 8'd3;
+  localparam logic [7:0] CTX_CU_SKIP = 8'd4;
+  localparam logic [7:0] CTX_PRED_MODE = 8'd7;
+  localparam logic [7:0] CTX_PART_MODE = 8'd8;
+  localparam logic [7:0] CTX_PREV_INTRA = 8'd12;
+  localparam logic [7:0] CTX_INTRA_CHROMA = 8'd13;
+  localparam logic [7:0] CTX_MERGE_FLAG = 8'd14;
+  localparam logic [7:0] CTX_MERGE_IDX = 8'd15;
+  localparam logic [7:0] CTX_REF_IDX = 8'd16;
+  localparam logic [7:0] CTX_MVP_FLAG = 8'd18;
+  localparam logic [7:0] CTX_MVD_GREATER0 = 8'd19;
+  localparam logic [7:0] CTX_MVD_GREATER1 = 8'd20;
+  localparam logic [7:0] CTX_ROOT_CBF = 8'd21;
+  localparam logic [7:0] CTX_SPLIT_TRANSFORM = 8'd22;
+  localparam logic [7:0] CTX_CBF_LUMA = 8'd25;
+  localparam logic [7:0] CTX_CBF_CHROMA = 8'd27;
+  localparam logic [7:0] CTX_CU_QP_DELTA = 8'd31;
+  localparam logic [7:0] CTX_TRANSFORM_SKIP = 8'd33;
+  localparam logic [7:0] CTX_LAST_X = 8'd45;
+  localparam logic [7:0] CTX_LAST_Y = 8'd63;
+  localparam logic [7:0] CTX_CODED_SUB_BLOCK = 8'd81;
+  localparam logic [7:0] CTX_GREATER1 = 8'd90;
+  localparam logic [7:0] CTX_GREATER2 = 8'd114;
+  localparam logic [7:0] CTX_SIG_LUMA = 8'd126;
+  localparam logic [7:0] CTX_SIG_CHROMA = 8'd162;
 
-  typedef enum logic [3:0] {
+  // PARTITION MODES
+  localparam logic [2:0] PART_2NX2N = 3'd0;
+  localparam logic [2:0] PART_2NXN = 3'd1;
+  localparam logic [2:0] PART_NX2N = 3'd2;
+  localparam logic [2:0] PART_NXN = 3'd3;
+  localparam logic [2:0] PART_2NXNU = 3'd4;
+  localparam logic [2:0] PART_2NXND = 3'd5;
+  localparam logic [2:0] PART_NLX2N = 3'd6;
+  localparam logic [2:0] PART_NRX2N = 3'd7;
+
+  // EXP-GOLOMB OWNERS
+  localparam logic [1:0] EG_MVD = 2'd0;
+  localparam logic [1:0] EG_QP = 2'd1;
+  localparam logic [1:0] EG_LEVEL = 2'd2;
+
+  // SCAN TABLES
+  function automatic logic [63:0][5:0] diagonal_table(input int size);
+    logic [63:0][5:0] table_value;
+    int x;
+    int y;
+    int i;
+    table_value = '0;
+    i = 0;
+    x = 0;
+    y = 0;
+    while (i < size * size) begin
+      while (y >= 0) begin
+        if (x < size && y < size) begin
+          table_value[i] = {3'(y), 3'(x)};
+          i++;
+        end
+        y--;
+        x++;
+      end
+      y = x;
+      x = 0;
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [63:0][5:0] DIAGONAL2 = diagonal_table(2);
+  localparam logic [63:0][5:0] DIAGONAL4 = diagonal_table(4);
+  localparam logic [63:0][5:0] DIAGONAL8 = diagonal_table(8);
+
+  // 4x4 significance contexts, indexed by y * 4 + x
+  localparam logic [15:0][3:0] SIG_4X4 = {4'd8, 4'd8, 4'd7, 4'd7, 4'd8, 4'd8, 4'd6, 4'd6,
+                                          4'd5, 4'd4, 4'd3, 4'd2, 4'd5, 4'd4, 4'd1, 4'd0};
+
+  typedef enum logic [5:0] {
     IDLE,
-    LOAD0,
-    LOAD1,
-    LOAD_WAIT,
-    UNIT_START,
-    TRANSQUANT_BYPASS,
-    SKIP_FLAG,
-    MERGE_PREFIX,
-    MERGE_SUFFIX,
+    LOCATE,
+    CTU_START,
+    LINE_READ,
+    LINE_WAIT,
+    CTU_SETUP,
+    CQ_NODE,
+    CQ_SPLIT,
+    CU_TRANSQUANT_BYPASS,
+    CU_SKIP,
+    CU_PRED_MODE,
+    PART_FIRST,
+    PART_SECOND,
+    PART_THIRD,
+    PART_AMP,
+    PART_AMP_SIDE,
+    MERGE_FLAG,
+    MERGE_FIRST,
+    MERGE_REST,
+    REF_FIRST,
+    REF_SECOND,
+    REF_REST,
+    MVD_GREATER0,
+    MVD_GREATER1,
+    MVD_SIGN,
+    MVP_FLAG,
+    PREV_INTRA,
+    MPM_INDEX,
+    REM_MODE,
+    CHROMA_FIRST,
+    CHROMA_BITS,
+    ROOT_CBF,
+    TT_NODE,
+    TT_SPLIT,
+    TT_CBF_CB,
+    TT_CBF_CR,
+    TT_CBF_LUMA,
+    QP_PREFIX,
+    QP_SIGN,
+    EG_PREFIX,
+    EG_SUFFIX,
+    TRANSFORM_SKIP,
+    LAST_X_PREFIX,
+    LAST_Y_PREFIX,
+    LAST_SUFFIX,
+    LAST_LOCATE,
+    SUB_CODED,
+    SIG_FLAG,
+    GREATER1,
+    GREATER2,
+    SIGNS,
+    LEVEL_PREFIX,
+    LEVEL_SUFFIX,
+    CU_END,
     END_FLAG,
-    SLICE_END,
-    SUBSTREAM_END,
-    NEEDS_LINE,
-    ERROR
+    CTU_DONE,
+    SAVE,
+    LINE_WRITE,
+    SUBSET_END,
+    FINISHED,
+    FAILED
   } seq_state_t;
 
-  seq_state_t state_q;
-  logic [15:0] addr_q;
-  logic [15:0] units_q;
-  logic [15:0] column_q;
-  logic [2:0] merge_left_q;
-  logic [2:0] merge_value_q;
-  logic column_ready_q;
-  logic [3:0] cause_q;
-  logic [7:0] id_q;
+  typedef struct packed {
+    seq_state_t state;
+    logic [1:0] result;                         // 0 slice end, 1 substream end, 2 needs line
+    logic [15:0] addr;
+    logic [15:0] units;
+    logic [15:0] locate;
+    logic [7:0] x_ctb;
+    logic [7:0] y_ctb;
+    logic first_ctu;
+    // neighbours
+    logic left_ctu;
+    logic above_ctu;
+    logic [7:0][1:0] left_depth;
+    logic [7:0] left_skip;
+    logic [7:0][1:0] above_depth;
+    logic [7:0] above_skip;
+    logic [15:0][5:0] left_mode;
+    logic [15:0][5:0] above_mode;
+    logic [7:0][2:0] line_entries;              // word read from the line
+    logic [7:0][2:0] line_out;
+    logic [7:0] line_written;
+    // coding quadtree
+    logic [6:0] cq_z;
+    logic [1:0] cq_depth;
+    logic qp_coded;
+    // coding unit
+    logic cu_bypass;
+    logic cu_skip;
+    logic cu_intra;
+    logic [2:0] part;
+    logic horizontal;
+    logic [1:0] pu;
+    logic merge_first;
+    logic [3:0] prev_flags;
+    logic [3:0][5:0] pu_mode;
+    logic [5:0] chroma_mode;
+    logic [4:0] value;                          // small element value in progress
+    logic rem_started;
+    logic [1:0] mvd_greater0;
+    logic [1:0] mvd_greater1;
+    logic mvd_component;
+    logic [23:0] magnitude;
+    // transform tree
+    logic [8:0] tt_z;
+    logic [2:0] tt_depth;
+    logic [4:0] cbf_cb;
+    logic [4:0] cbf_cr;
+    logic tt_split;
+    logic cbf_luma;
+    logic [2:0] todo;                           // residual blocks left: cr, cb, luma
+    // exp-Golomb
+    logic [1:0] eg_owner;
+    logic [4:0] eg_k;
+    logic [4:0] eg_ones;
+    logic [4:0] eg_left;
+    logic [23:0] eg_value;
+    // residual block
+    logic [2:0] log2;
+    logic chroma;
+    logic [1:0] scan;
+    logic [3:0] prefix_x;
+    logic [3:0] prefix_y;
+    logic [5:0] suffix;
+    logic [2:0] suffix_left;
+    logic [4:0] last_x;
+    logic [4:0] last_y;
+    logic [5:0] last_sub;
+    logic [3:0] last_pos;
+    logic [5:0] sub;
+    logic [2:0] sub_x;
+    logic [2:0] sub_y;
+    logic [1:0] prev_csbf;
+    logic [63:0] csbf;
+    logic infer_dc;
+    logic [3:0] n;
+    logic [15:0] sig;
+    logic [15:0] greater1;
+    logic [15:0] decoded1;
+    logic [1:0] greater1_ctx;
+    logic [1:0] ctx_set;
+    logic previous_zero;
+    logic previous_valid;
+    logic [3:0] first_greater1;
+    logic first_valid;
+    logic greater2;
+    logic hidden;
+    logic [4:0] signs_left;
+    logic [15:0] signs;
+    logic [15:0] need;
+    logic [2:0] rice;
+    logic parity;
+    logic [2:0] level_ones;
+    // failure
+    logic [3:0] cause;
+    logic [7:0] id;
+  } seq_t;
 
-  assign cur_addr = addr_q;
-  assign progress = units_q;
-  assign slice_end = state_q == SLICE_END;
-  assign substream_end = state_q == SUBSTREAM_END;
-  assign needs_line = state_q == NEEDS_LINE;
-  assign err_valid = state_q == ERROR;
-  assign err_cause = cause_q;
-  assign err_id = id_q;
-  assign save_point = 1'b0;
+  seq_t s_q;
+  logic armed_q;
+  logic last_slot_q;
 
-  // The line store is not used by the implemented syntax.
-  assign line_req = 1'b0;
-  assign line_we = 1'b0;
-  assign line_addr = '0;
-  assign line_wdata = '0;
-
-  // SLICE GEOMETRY
-  logic hevc;
-  logic intra_slice;
-  logic [15:0] width;
+  // JOB FIELDS
+  logic p_slice;
+  logic [7:0] width;
   logic [15:0] picture_units;
-  logic [15:0] above_addr;
-  logic above_in_slice;
-  logic left_in_slice;
-  logic [15:0] in_job_index;
-  logic row_last;
+  logic [2:0] ctb_log2;
+  logic [1:0] ctb_depth;                        // quadtree depth of an 8x8 block
+  logic [3:0] ctb_units;                        // CTB width in 8x8 blocks
+  logic [2:0] edge_width;
+  logic [2:0] edge_height;
+  logic [2:0] min_qg_log2;
+  logic [5:0] qp_limit;
 
-  assign hevc = job.desc.standard;
-  assign intra_slice = job.desc.slice_type == 2'd2;
-  assign width = {8'd0, job.desc.pic_width};
-  assign picture_units = width * {8'd0, job.desc.pic_height};
-  assign above_addr = addr_q - width;
-  assign above_in_slice = (addr_q >= width) && (above_addr >= job.desc.first_addr);
-  assign left_in_slice = (column_q != 16'd0) && (addr_q != job.desc.first_addr);
-  assign in_job_index = units_q;
-  assign row_last = column_q == width - 16'd1;
+  assign p_slice = job.desc.slice_type == 2'd0;
+  assign width = job.desc.pic_width;
+  assign picture_units = 16'(job.desc.pic_width) * 16'(job.desc.pic_height);
+  assign ctb_log2 = job.desc.ctb_log2;
+  assign ctb_depth = 2'(ctb_log2 - 3'd3);
+  assign ctb_units = 4'd1 << ctb_depth;
+  // Remainders of the picture size in the last CTB column and row, in 8 luma samples (0 for a whole CTB).
+  assign edge_width = job.desc.edge_width;
+  assign edge_height = job.desc.edge_height;
+  assign min_qg_log2 = ctb_log2 - 3'(job.desc.diff_cu_qp_delta_depth);
+  assign qp_limit = 6'd26 + 6'(3 * job.desc.bit_depth_luma);
 
-  // Only skipped units are decoded, so a neighbour in the slice always has its skip flag set.
-  logic [4:0] hevc_skip_index;
+  // WINDOW INDEX OF A CONTEXT
+  function automatic logic [6:0] word_of(input logic [7:0] context_number);
+    return 7'(context_number / 8'd9);
+  endfunction
 
-  assign hevc_skip_index = HEVC_SKIP + 5'(left_in_slice) + 5'(above_in_slice);
+  function automatic logic [4:0] window_index(input logic [7:0] context_number);
+    logic [6:0] word;
+    logic [3:0] position;
+    word = word_of(context_number);
+    position = 4'(context_number % 8'd9);
+    if (slot_word[1] == word && (slot_valid[1] || !(slot_valid[0] && slot_word[0] == word)))
+      return 5'd9 + 5'(position);
+    return 5'(position);
+  endfunction
 
-  // SUPPORTED SLICES
-  logic supported;
+  function automatic logic in_window(input logic [7:0] context_number);
+    logic [6:0] word;
+    word = word_of(context_number);
+    return (slot_valid[0] && slot_word[0] == word) || (slot_valid[1] && slot_word[1] == word);
+  endfunction
 
-  assign supported = !intra_slice && (!hevc || (job.desc.ctb_log2 == job.desc.min_cb_log2
-                     && !job.desc.sao_luma && !job.desc.sao_chroma));
+  // BLOCK GEOMETRY
+  function automatic logic [2:0] even_bits(input logic [8:0] z);
+    return {z[4], z[2], z[0]};
+  endfunction
 
-  // COMMAND OF EACH STATE
+  function automatic logic [2:0] odd_bits(input logic [8:0] z);
+    return {z[5], z[3], z[1]};
+  endfunction
+
+  function automatic logic [3:0] even_bits4(input logic [8:0] z);
+    return {z[6], z[4], z[2], z[0]};
+  endfunction
+
+  function automatic logic [3:0] odd_bits4(input logic [8:0] z);
+    return {z[7], z[5], z[3], z[1]};
+  endfunction
+
+  function automatic logic [2:0] cu_log2_of(input seq_t s);
+    return ctb_log2 - 3'(s.cq_depth);
+  endfunction
+
+  function automatic logic [3:0] cu_units_of(input seq_t s);
+    return 4'd1 << (ctb_depth - s.cq_depth);
+  endfunction
+
+  function automatic logic [3:0] ctu_width_units(input seq_t s);
+    if (s.x_ctb == width - 8'd1 && edge_width != 3'd0)
+      return 4'(edge_width);
+    return ctb_units;
+  endfunction
+
+  function automatic logic [3:0] ctu_height_units(input seq_t s);
+    if (s.y_ctb == job.desc.pic_height - 8'd1 && edge_height != 3'd0)
+      return 4'(edge_height);
+    return ctb_units;
+  endfunction
+
+  // Depth of the node that follows a finished node, from the alignment of its z index.
+  function automatic logic [2:0] aligned_depth(input logic [8:0] z, input logic [2:0] depth, input logic [2:0] max_depth);
+    logic [2:0] result;
+    result = depth;
+    for (int level = 1; level <= 4; level++) begin
+      if (3'(level) <= max_depth && (z & ((9'd1 << (2 * level)) - 9'd1)) == 9'd0 && max_depth - 3'(level) < result)
+        result = max_depth - 3'(level);
+    end
+    return result;
+  endfunction
+
+  // Scan position of coefficient n in a 4x4 sub-block: {y, x}
+  function automatic logic [3:0] scan4(input logic [1:0] scan, input logic [3:0] n);
+    logic [5:0] entry;
+    if (scan == 2'd1)
+      return {n[3:2], n[1:0]};
+    if (scan == 2'd2)
+      return {n[1:0], n[3:2]};
+    entry = DIAGONAL4[n];
+    return {entry[4:3], entry[1:0]};
+  endfunction
+
+  // Sub-block i of a block with 2^size_log2 sub-blocks a side: {y, x}
+  function automatic logic [5:0] scan_sub(input logic [1:0] scan, input logic [1:0] size_log2, input logic [5:0] i);
+    if (size_log2 == 2'd0)
+      return 6'd0;
+    if (size_log2 == 2'd1 && scan == 2'd1)
+      return {2'd0, i[1], 2'd0, i[0]};
+    if (size_log2 == 2'd1 && scan == 2'd2)
+      return {2'd0, i[0], 2'd0, i[1]};
+    if (size_log2 == 2'd1)
+      return DIAGONAL2[i];
+    if (size_log2 == 2'd2)
+      return DIAGONAL4[i];
+    return DIAGONAL8[i];
+  endfunction
+
+  // Inverse diagonal scan
+  function automatic logic [5:0] diagonal_index(input logic [3:0] size, input logic [2:0] x, input logic [2:0] y);
+    logic [4:0] d;
+    logic [6:0] preceding;
+    logic [4:0] first_x;
+    d = 5'(x) + 5'(y);
+    if (d < 5'(size)) begin
+      preceding = 7'((d * (d + 5'd1)) >> 1);
+      first_x = 5'd0;
+    end else begin
+      preceding = 7'(size * size) - 7'(((5'(2 * size) - 5'd1 - d) * (5'(2 * size) - d)) >> 1);
+      first_x = d - 5'(size) + 5'd1;
+    end
+    return 6'(preceding + 7'(5'(x) - first_x));
+  endfunction
+
+  function automatic logic [5:0] scan_index(input logic [1:0] scan, input logic [1:0] size_log2, input logic [2:0] x,
+                                            input logic [2:0] y);
+    logic [3:0] size;
+    size = 4'd1 << size_log2;
+    if (scan == 2'd1)
+      return 6'((y << size_log2) + x);
+    if (scan == 2'd2)
+      return 6'((x << size_log2) + y);
+    return diagonal_index(size, x, y);
+  endfunction
+
+  // Significance context of coefficient n
+  function automatic logic [7:0] sig_context(input seq_t s, input logic [3:0] n);
+    logic [3:0] position;
+    logic [1:0] xp;
+    logic [1:0] yp;
+    logic [4:0] xc;
+    logic [4:0] yc;
+    logic [4:0] value;
+    position = scan4(s.scan, n);
+    xp = position[1:0];
+    yp = position[3:2];
+    xc = {s.sub_x, xp};
+    yc = {s.sub_y, yp};
+    if (s.log2 == 3'd2) begin
+      value = 5'(SIG_4X4[{yc[1:0], xc[1:0]}]);
+    end else if (xc == 5'd0 && yc == 5'd0) begin
+      value = 5'd0;
+    end else begin
+      case (s.prev_csbf)
+        2'd0: value = (3'(xp) + 3'(yp) == 3'd0) ? 5'd2 : ((3'(xp) + 3'(yp) < 3'd3) ? 5'd1 : 5'd0);
+        2'd1: value = (yp == 2'd0) ? 5'd2 : ((yp == 2'd1) ? 5'd1 : 5'd0);
+        2'd2: value = (xp == 2'd0) ? 5'd2 : ((xp == 2'd1) ? 5'd1 : 5'd0);
+        default: value = 5'd2;
+      endcase
+      if (!s.chroma) begin
+        if (s.sub_x != 3'd0 || s.sub_y != 3'd0)
+          value = value + 5'd3;
+        if (s.log2 == 3'd3)
+          value = value + ((s.scan == 2'd0) ? 5'd9 : 5'd15);
+        else
+          value = value + 5'd21;
+      end else begin
+        value = value + ((s.log2 == 3'd3) ? 5'd9 : 5'd12);
+      end
+    end
+    if (s.chroma)
+      return (value < 5'd9) ? CTX_SIG_CHROMA + 8'(value) : 8'd171 + 8'(value) - 8'd9;
+    if (value >= 5'd21)
+      return 8'd153 + 8'(value) - 8'd21;
+    if (value >= 5'd15)
+      return 8'd144 + 8'(value) - 8'd15;
+    if (value >= 5'd9)
+      return 8'd135 + 8'(value) - 8'd9;
+    return CTX_SIG_LUMA + 8'(value);
+  endfunction
+
+  // Highest set bit below position n (n = 16 searches all)
+  function automatic logic [4:0] highest_below(input logic [15:0] mask, input logic [4:0] n);
+    logic [4:0] result;
+    result = 5'd16;
+    for (int k = 0; k < 16; k++) begin
+      if (mask[k] && 5'(k) < n)
+        result = 5'(k);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] lowest_set(input logic [15:0] mask);
+    logic [3:0] result;
+    result = 4'd0;
+    for (int k = 15; k >= 0; k--) begin
+      if (mask[k])
+        result = 4'(k);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [4:0] count_ones(input logic [15:0] mask);
+    logic [4:0] result;
+    result = '0;
+    for (int k = 0; k < 16; k++)
+      result = result + 5'(mask[k]);
+    return result;
+  endfunction
+
+  // CONTEXT OF THE REGULAR BIN A STATE DECODES
+  function automatic logic [8:0] state_context(input seq_t s);
+    logic [2:0] bx;
+    logic [2:0] by;
+    logic [7:0] context_number;
+    logic regular;
+    logic [2:0] log2;
+    logic [3:0] offset;
+    logic [2:0] shift;
+    bx = even_bits({2'd0, s.cq_z});
+    by = odd_bits({2'd0, s.cq_z});
+    regular = 1'b1;
+    context_number = '0;
+    if (s.chroma) begin
+      offset = 4'd15;
+      shift = s.log2 - 3'd2;
+    end else begin
+      offset = 4'(3 * (s.log2 - 3'd2) + ((s.log2 - 3'd1) >> 2));
+      shift = (s.log2 + 3'd1) >> 2;
+    end
+    log2 = cu_log2_of(s) - s.tt_depth;
+    case (s.state)
+      CQ_SPLIT: begin
+        context_number = CTX_SPLIT_CU;
+        if ((bx != 3'd0 || s.left_ctu) && s.left_depth[by] > s.cq_depth)
+          context_number = context_number + 8'd1;
+        if ((by != 3'd0 || s.above_ctu) && s.above_depth[bx] > s.cq_depth)
+          context_number = context_number + 8'd1;
+      end
+      CU_TRANSQUANT_BYPASS: context_number = CTX_TRANSQUANT_BYPASS;
+      CU_SKIP: begin
+        context_number = CTX_CU_SKIP;
+        if ((bx != 3'd0 || s.left_ctu) && s.left_skip[by])
+          context_number = context_number + 8'd1;
+        if ((by != 3'd0 || s.above_ctu) && s.above_skip[bx])
+          context_number = context_number + 8'd1;
+      end
+      CU_PRED_MODE: context_number = CTX_PRED_MODE;
+      PART_FIRST: context_number = CTX_PART_MODE;
+      PART_SECOND: context_number = CTX_PART_MODE + 8'd1;
+      PART_THIRD: context_number = CTX_PART_MODE + 8'd2;
+      PART_AMP: context_number = CTX_PART_MODE + 8'd3;
+      MERGE_FLAG: context_number = CTX_MERGE_FLAG;
+      MERGE_FIRST: context_number = CTX_MERGE_IDX;
+      REF_FIRST: context_number = CTX_REF_IDX;
+      REF_SECOND: context_number = CTX_REF_IDX + 8'd1;
+      MVD_GREATER0: context_number = CTX_MVD_GREATER0;
+      MVD_GREATER1: context_number = CTX_MVD_GREATER1;
+      MVP_FLAG: context_number = CTX_MVP_FLAG;
+      PREV_INTRA: context_number = CTX_PREV_INTRA;
+      CHROMA_FIRST: context_number = CTX_INTRA_CHROMA;
+      ROOT_CBF: context_number = CTX_ROOT_CBF;
+      TT_SPLIT: context_number = CTX_SPLIT_TRANSFORM + 8'd5 - 8'(log2);
+      TT_CBF_CB: context_number = CTX_CBF_CHROMA + 8'(s.tt_depth);
+      TT_CBF_CR: context_number = CTX_CBF_CHROMA + 8'(s.tt_depth);
+      TT_CBF_LUMA: context_number = CTX_CBF_LUMA + 8'(s.tt_depth == 3'd0);
+      QP_PREFIX: context_number = CTX_CU_QP_DELTA + 8'(s.value != 5'd0);
+      TRANSFORM_SKIP: context_number = CTX_TRANSFORM_SKIP + 8'(s.chroma);
+      LAST_X_PREFIX: context_number = CTX_LAST_X + 8'(offset) + 8'(s.prefix_x >> shift);
+      LAST_Y_PREFIX: context_number = CTX_LAST_Y + 8'(offset) + 8'(s.prefix_y >> shift);
+      SUB_CODED: begin
+        context_number = CTX_CODED_SUB_BLOCK + (s.chroma ? 8'd2 : 8'd0);
+        if (s.prev_csbf != 2'd0)
+          context_number = context_number + 8'd1;
+      end
+      SIG_FLAG: context_number = sig_context(s, s.n);
+      GREATER1: context_number = CTX_GREATER1 + 8'(s.ctx_set) * 8'd4 + 8'(s.greater1_ctx) + (s.chroma ? 8'd16 : 8'd0);
+      GREATER2: context_number = CTX_GREATER2 + 8'(s.ctx_set) + (s.chroma ? 8'd4 : 8'd0);
+      default: regular = 1'b0;
+    endcase
+    return {regular, context_number};
+  endfunction
+
+  // MOST PROBABLE MODES AND THE MODE OF A PREDICTION UNIT
+  function automatic logic [5:0] luma_mode(input seq_t s, input logic flag, input logic [4:0] code);
+    logic [3:0] px;
+    logic [3:0] py;
+    logic [5:0] a;
+    logic [5:0] b;
+    logic [2:0][5:0] candidate;
+    logic [5:0] swap;
+    logic [5:0] mode;
+    px = {even_bits({2'd0, s.cq_z}), 1'b0} + ((s.part == PART_NXN && s.pu[0]) ? cu_units_of(s) : 4'd0);
+    py = {odd_bits({2'd0, s.cq_z}), 1'b0} + ((s.part == PART_NXN && s.pu[1]) ? cu_units_of(s) : 4'd0);
+    a = (px != 4'd0 || s.left_ctu) ? s.left_mode[py] : 6'd1;
+    b = (py != 4'd0) ? s.above_mode[px] : 6'd1;
+    if (a == b) begin
+      if (a < 6'd2)
+        candidate = {6'd26, 6'd1, 6'd0};
+      else
+        candidate = {6'd2 + 6'((a - 6'd2 + 6'd1) % 6'd32), 6'd2 + 6'((a + 6'd29) % 6'd32), a};
+    end else begin
+      candidate[0] = a;
+      candidate[1] = b;
+      if (a != 6'd0 && b != 6'd0)
+        candidate[2] = 6'd0;
+      else if (a != 6'd1 && b != 6'd1)
+        candidate[2] = 6'd1;
+      else
+        candidate[2] = 6'd26;
+    end
+    if (flag)
+      return candidate[code[1:0]];
+    if (candidate[0] > candidate[1]) begin
+      swap = candidate[0];
+      candidate[0] = candidate[1];
+      candidate[1] = swap;
+    end
+    if (candidate[0] > candidate[2]) begin
+      swap = candidate[0];
+      candidate[0] = candidate[2];
+      candidate[2] = swap;
+    end
+    if (candidate[1] > candidate[2]) begin
+      swap = candidate[1];
+      candidate[1] = candidate[2];
+      candidate[2] = swap;
+    end
+    mode = {1'b0, code};
+    for (int k = 0; k < 3; k++) begin
+      if (mode >= candidate[k])
+        mode = mode + 6'd1;
+    end
+    return mode;
+  endfunction
+
+  function automatic seq_t set_pu_mode(input seq_t s, input logic [5:0] mode);
+    seq_t r;
+    logic [3:0] px;
+    logic [3:0] py;
+    logic [4:0] size;
+    r = s;
+    size = {cu_units_of(s), 1'b0};
+    if (s.part == PART_NXN)
+      size = {1'b0, cu_units_of(s)};
+    px = {even_bits({2'd0, s.cq_z}), 1'b0} + ((s.part == PART_NXN && s.pu[0]) ? cu_units_of(s) : 4'd0);
+    py = {odd_bits({2'd0, s.cq_z}), 1'b0} + ((s.part == PART_NXN && s.pu[1]) ? cu_units_of(s) : 4'd0);
+    for (int k = 0; k < 16; k++) begin
+      if (5'(k) >= 5'(px) && 5'(k) < 5'(px) + size)
+        r.above_mode[k] = mode;
+      if (5'(k) >= 5'(py) && 5'(k) < 5'(py) + size)
+        r.left_mode[k] = mode;
+    end
+    r.pu_mode[s.pu] = mode;
+    return r;
+  endfunction
+
+  // TRANSITIONS SHARED BY SEVERAL STATES
+  function automatic logic [2:0] pu_count(input logic [2:0] part);
+    if (part == PART_2NX2N)
+      return 3'd1;
+    if (part == PART_NXN)
+      return 3'd4;
+    return 3'd2;
+  endfunction
+
+  function automatic seq_t fail(input seq_t s, input logic [3:0] cause, input logic [7:0] id);
+    seq_t r;
+    r = s;
+    r.state = FAILED;
+    r.cause = cause;
+    r.id = id;
+    return r;
+  endfunction
+
+  function automatic seq_t start_tree(input seq_t s);
+    seq_t r;
+    r = s;
+    r.state = TT_NODE;
+    r.tt_z = '0;
+    r.tt_depth = '0;
+    r.cbf_cb = '0;
+    r.cbf_cr = '0;
+    return r;
+  endfunction
+
+  function automatic seq_t after_pu(input seq_t s);
+    seq_t r;
+    r = s;
+    if (3'(s.pu) + 3'd1 < pu_count(s.part)) begin
+      r.pu = s.pu + 2'd1;
+      r.state = MERGE_FLAG;
+    end else if (s.part == PART_2NX2N && s.merge_first) begin
+      r = start_tree(s);
+    end else begin
+      r.state = ROOT_CBF;
+    end
+    return r;
+  endfunction
+
+  function automatic seq_t after_merge(input seq_t s);
+    if (s.cu_skip) begin
+      seq_t r;
+      r = s;
+      r.state = CU_END;
+      return r;
+    end
+    return after_pu(s);
+  endfunction
+
+  function automatic seq_t start_merge(input seq_t s);
+    seq_t r;
+    r = s;
+    r.value = '0;
+    if (job.desc.max_merge_cand > 3'd1)
+      r.state = MERGE_FIRST;
+    else
+      r = after_merge(s);
+    return r;
+  endfunction
+
+  function automatic seq_t start_inter(input seq_t s);
+    seq_t r;
+    r = s;
+    r.pu = '0;
+    r.merge_first = 1'b0;
+    r.state = MERGE_FLAG;
+    return r;
+  endfunction
+
+  function automatic seq_t start_intra(input seq_t s);
+    seq_t r;
+    r = s;
+    r.pu = '0;
+    r.prev_flags = '0;
+    r.state = PREV_INTRA;
+    return r;
+  endfunction
+
+  function automatic seq_t after_pred_mode(input seq_t s);
+    seq_t r;
+    r = s;
+    if (!s.cu_intra || cu_log2_of(s) == job.desc.min_cb_log2) begin
+      r.state = PART_FIRST;
+    end else begin
+      r.part = PART_2NX2N;
+      r = start_intra(r);
+    end
+    return r;
+  endfunction
+
+  function automatic seq_t start_mvd(input seq_t s);
+    seq_t r;
+    r = s;
+    r.mvd_component = 1'b0;
+    r.mvd_greater0 = '0;
+    r.mvd_greater1 = '0;
+    r.state = MVD_GREATER0;
+    return r;
+  endfunction
+
+  // Next mvd component after component c is finished
+  function automatic seq_t mvd_next(input seq_t s, input logic from_component);
+    seq_t r;
+    r = s;
+    r.state = MVP_FLAG;
+    if (from_component == 1'b0 && s.mvd_greater0[1]) begin
+      r.mvd_component = 1'b1;
+      r.magnitude = 24'd1;
+      if (s.mvd_greater1[1]) begin
+        r.state = EG_PREFIX;
+        r.eg_owner = EG_MVD;
+        r.eg_k = 5'd1;
+        r.eg_ones = '0;
+        r.eg_value = 24'd2;
+      end else begin
+        r.state = MVD_SIGN;
+      end
+    end
+    return r;
+  endfunction
+
+  function automatic seq_t mvd_after_greater(input seq_t s);
+    seq_t r;
+    r = s;
+    if (s.mvd_greater0[0]) begin
+      r.mvd_component = 1'b0;
+      r.magnitude = 24'd1;
+      if (s.mvd_greater1[0]) begin
+        r.state = EG_PREFIX;
+        r.eg_owner = EG_MVD;
+        r.eg_k = 5'd1;
+        r.eg_ones = '0;
+        r.eg_value = 24'd2;
+      end else begin
+        r.state = MVD_SIGN;
+      end
+    end else begin
+      r = mvd_next(s, 1'b0);
+    end
+    return r;
+  endfunction
+
+  // Leaf of the transform tree after cbf_luma
+  function automatic seq_t next_residual(input seq_t s);
+    seq_t r;
+    logic [2:0] tu_log2;
+    r = s;
+    tu_log2 = cu_log2_of(s) - s.tt_depth;
+    if (s.todo[0]) begin
+      r.todo[0] = 1'b0;
+      r.log2 = tu_log2;
+      r.chroma = 1'b0;
+      r = res_setup(r);
+    end else if (s.todo[1]) begin
+      r.todo[1] = 1'b0;
+      r.log2 = (tu_log2 == 3'd2) ? 3'd2 : tu_log2 - 3'd1;
+      r.chroma = 1'b1;
+      r = res_setup(r);
+    end else if (s.todo[2]) begin
+      r.todo[2] = 1'b0;
+      r.log2 = (tu_log2 == 3'd2) ? 3'd2 : tu_log2 - 3'd1;
+      r.chroma = 1'b1;
+      r = res_setup(r);
+    end else begin
+      r = tree_next(s);
+    end
+    return r;
+  endfunction
+
+  function automatic seq_t tree_next(input seq_t s);
+    seq_t r;
+    logic [2:0] max_depth;
+    logic [8:0] z;
+    r = s;
+    max_depth = cu_log2_of(s) - 3'd2;
+    z = s.tt_z + (9'd1 << (2 * (max_depth - s.tt_depth)));
+    r.tt_z = z;
+    if (z == (9'd1 << (2 * max_depth))) begin
+      r.state = CU_END;
+    end else begin
+      r.tt_depth = aligned_depth(z, s.tt_depth, max_depth);
+      r.state = TT_NODE;
+    end
+    return r;
+  endfunction
+
+  function automatic seq_t leaf_body(input seq_t s);
+    seq_t r;
+    logic cb;
+    logic cr;
+    logic [2:0] tu_log2;
+    r = s;
+    tu_log2 = cu_log2_of(s) - s.tt_depth;
+    cb = s.cbf_cb[s.tt_depth];
+    cr = s.cbf_cr[s.tt_depth];
+    r.todo = {cr, cb, s.cbf_luma};
+    if (tu_log2 == 3'd2 && s.tt_z[1:0] != 2'd3)
+      r.todo[2:1] = 2'b00;
+    if ((s.cbf_luma || cb || cr) && job.desc.cu_qp_delta && !s.qp_coded) begin
+      r.state = QP_PREFIX;
+      r.value = '0;
+      return r;
+    end
+    return next_residual(r);
+  endfunction
+
+  function automatic seq_t after_chroma_cbf(input seq_t s);
+    seq_t r;
+    r = s;
+    if (s.tt_split) begin
+      r.tt_depth = s.tt_depth + 3'd1;
+      r.state = TT_NODE;
+    end else if (s.cu_intra || s.tt_depth != 3'd0 || s.cbf_cb[s.tt_depth] || s.cbf_cr[s.tt_depth]) begin
+      r.state = TT_CBF_LUMA;
+    end else begin
+      r.cbf_luma = 1'b1;
+      r = leaf_body(r);
+    end
+    return r;
+  endfunction
+
+  function automatic seq_t chroma_cbf_stage(input seq_t s);
+    seq_t r;
+    logic [2:0] tu_log2;
+    logic parent_cb;
+    logic parent_cr;
+    r = s;
+    tu_log2 = cu_log2_of(s) - s.tt_depth;
+    parent_cb = (s.tt_depth == 3'd0) ? 1'b1 : s.cbf_cb[s.tt_depth - 3'd1];
+    parent_cr = (s.tt_depth == 3'd0) ? 1'b1 : s.cbf_cr[s.tt_depth - 3'd1];
+    if (tu_log2 > 3'd2) begin
+      r.cbf_cb[s.tt_depth] = 1'b0;
+      r.cbf_cr[s.tt_depth] = 1'b0;
+      if (parent_cb) begin
+        r.state = TT_CBF_CB;
+        return r;
+      end
+      if (parent_cr) begin
+        r.state = TT_CBF_CR;
+        return r;
+      end
+    end else begin
+      r.cbf_cb[s.tt_depth] = parent_cb;
+      r.cbf_cr[s.tt_depth] = parent_cr;
+    end
+    return after_chroma_cbf(r);
+  endfunction
+
+  // Sub-block set-up, done in the step that ends the previous sub-block
+  function automatic seq_t sub_setup(input seq_t s);
+    seq_t r;
+    logic [5:0] position;
+    logic [3:0] size;
+    logic right;
+    logic below;
+    r = s;
+    size = 4'd1 << (s.log2 - 3'd2);
+    position = scan_sub(s.scan, 2'(s.log2 - 3'd2), s.sub);
+    r.sub_x = position[2:0];
+    r.sub_y = position[5:3];
+    right = (4'(position[2:0]) + 4'd1 < size) ? s.csbf[{position[5:3], 3'(position[2:0] + 3'd1)}] : 1'b0;
+    below = (4'(position[5:3]) + 4'd1 < size) ? s.csbf[{3'(position[5:3] + 3'd1), position[2:0]}] : 1'b0;
+    r.prev_csbf = {below, right};
+    if (s.sub != 6'd0 && s.sub != s.last_sub) begin
+      r.state = SUB_CODED;
+    end else begin
+      r.csbf[position] = 1'b1;
+      r.infer_dc = 1'b0;
+      r.sig = '0;
+      r.n = 4'd15;
+      r.state = SIG_FLAG;
+    end
+    return r;
+  endfunction
+
+  // Residual block set-up, done in the step that chooses the block
+  function automatic seq_t res_setup(input seq_t s);
+    seq_t r;
+    logic [5:0] code;
+    logic [3:0] units;
+    r = s;
+    units = cu_units_of(s);
+    r.scan = 2'd0;
+    if (s.cu_intra && (s.log2 == 3'd2 || (s.log2 == 3'd3 && !s.chroma))) begin
+      code = s.pu_mode[0];
+      if (s.part == PART_NXN)
+        code = s.pu_mode[{odd_bits4(s.tt_z) >= units, even_bits4(s.tt_z) >= units}];
+      if (s.chroma)
+        code = s.chroma_mode;
+      if (code >= 6'd6 && code <= 6'd14)
+        r.scan = 2'd2;
+      else if (code >= 6'd22 && code <= 6'd30)
+        r.scan = 2'd1;
+    end
+    r.prefix_x = '0;
+    r.prefix_y = '0;
+    r.csbf = '0;
+    r.previous_valid = 1'b0;
+    if (job.desc.transform_skip && !s.cu_bypass && s.log2 == 3'd2)
+      r.state = TRANSFORM_SKIP;
+    else
+      r.state = LAST_X_PREFIX;
+    return r;
+  endfunction
+
+  // Sub-block and residual ends
+  function automatic seq_t sub_next(input seq_t s);
+    seq_t r;
+    r = s;
+    if (s.sub == 6'd0) begin
+      r = next_residual(s);
+    end else begin
+      r.sub = s.sub - 6'd1;
+      r = sub_setup(r);
+    end
+    return r;
+  endfunction
+
+  function automatic seq_t start_levels(input seq_t s);
+    seq_t r;
+    logic [15:0] need;
+    logic [4:0] first;
+    logic parity;
+    r = s;
+    need = '0;
+    parity = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      if (s.sig[k]) begin
+        if (!s.decoded1[k])
+          need[k] = 1'b1;
+        else if (s.greater1[k] && (!(s.first_valid && s.first_greater1 == 4'(k)) || s.greater2))
+          need[k] = 1'b1;
+        else
+          parity = parity ^ ~(s.greater1[k]);
+      end
+    end
+    r.need = need;
+    r.parity = parity;
+    r.rice = '0;
+    first = highest_below(need, 5'd16);
+    if (first == 5'd16) begin
+      r = sub_next(r);
+    end else begin
+      r.n = first[3:0];
+      r.level_ones = '0;
+      r.state = LEVEL_PREFIX;
+    end
+    return r;
+  endfunction
+
+  function automatic seq_t start_signs(input seq_t s);
+    seq_t r;
+    logic [3:0] lowest;
+    logic [4:0] highest;
+    r = s;
+    lowest = lowest_set(s.sig);
+    highest = highest_below(s.sig, 5'd16);
+    r.hidden = job.desc.sign_hiding && !s.cu_bypass && (highest - 5'(lowest) > 5'd3);
+    r.signs_left = count_ones(s.sig) - 5'(r.hidden);
+    r.signs = '0;
+    r.state = SIGNS;
+    return r;
+  endfunction
+
+  function automatic seq_t start_greater1(input seq_t s);
+    seq_t r;
+    logic [4:0] first;
+    r = s;
+    first = highest_below(s.sig, 5'd16);
+    r.greater1 = '0;
+    r.decoded1 = '0;
+    r.first_valid = 1'b0;
+    r.greater2 = 1'b0;
+    if (first == 5'd16) begin
+      r = sub_next(r);
+    end else begin
+      r.ctx_set = (s.sub == 6'd0 || s.chroma) ? 2'd0 : 2'd2;
+      if (s.previous_valid && s.previous_zero)
+        r.ctx_set = r.ctx_set + 2'd1;
+      r.greater1_ctx = 2'd1;
+      r.n = first[3:0];
+      r.state = GREATER1;
+    end
+    return r;
+  endfunction
+
+  function automatic seq_t sig_after(input seq_t s, input logic [3:0] n);
+    seq_t r;
+    r = s;
+    if (n == 4'd0) begin
+      r = start_greater1(s);
+    end else if (n == 4'd1 && s.infer_dc) begin
+      r.sig[0] = 1'b1;
+      r = start_greater1(r);
+    end else begin
+      r.n = n - 4'd1;
+      r.state = SIG_FLAG;
+    end
+    return r;
+  endfunction
+
+  function automatic seq_t start_sig(input seq_t s);
+    seq_t r;
+    r = s;
+    r.sig = '0;
+    if (s.sub == s.last_sub) begin
+      r.sig[s.last_pos] = 1'b1;
+      r.infer_dc = 1'b0;
+      r = sig_after(r, s.last_pos);
+    end else begin
+      r.n = 4'd15;
+      r.state = SIG_FLAG;
+    end
+    return r;
+  endfunction
+
+  // Ends of the exp-Golomb and level binarizations
+  function automatic seq_t level_done(input seq_t s, input logic [23:0] remaining);
+    seq_t r;
+    logic [23:0] base;
+    logic [23:0] level;
+    logic [4:0] order;
+    logic negative;
+    logic [4:0] next;
+    r = s;
+    base = 24'd1 + 24'(s.greater1[s.n]) + 24'(s.first_valid && s.first_greater1 == s.n && s.greater2);
+    level = base + remaining;
+    if (level > (24'd3 << s.rice) && s.rice < 3'd4)
+      r.rice = s.rice + 3'd1;
+    r.parity = s.parity ^ level[0];
+    order = count_ones(s.sig & ~((16'd2 << s.n) - 16'd1));
+    negative = s.signs[order];
+    if (s.hidden && s.n == lowest_set(s.sig))
+      negative = s.parity ^ level[0];
+    next = highest_below(s.need, 5'(s.n));
+    if (level > 24'd32768 || (level == 24'd32768 && !negative)) begin
+      r = fail(s, CAUSE_RANGE, ID_LEVEL_REMAINING);
+    end else if (next == 5'd16) begin
+      r = sub_next(r);
+    end else begin
+      r.n = next[3:0];
+      r.level_ones = '0;
+      r.state = LEVEL_PREFIX;
+    end
+    return r;
+  endfunction
+
+  function automatic seq_t qp_done(input seq_t s, input logic [23:0] magnitude);
+    seq_t r;
+    r = s;
+    r.magnitude = magnitude;
+    r.qp_coded = 1'b1;
+    if (magnitude != 24'd0) begin
+      r.state = QP_SIGN;
+    end else begin
+      r = next_residual(r);
+    end
+    return r;
+  endfunction
+
+  function automatic seq_t eg_done(input seq_t s, input logic [23:0] value);
+    seq_t r;
+    r = s;
+    case (s.eg_owner)
+      EG_MVD: begin
+        r.magnitude = value;
+        r.state = MVD_SIGN;
+      end
+      EG_QP: r = qp_done(s, value);
+      default: r = level_done(s, value);
+    endcase
+    return r;
+  endfunction
+
+  // ADVANCE BY ONE STEP
+  // The bin value is an argument, so the candidates of both outcomes come from the same code.
+  function automatic seq_t advance(input seq_t s, input logic b);
+    seq_t r;
+    logic [2:0] bx;
+    logic [2:0] by;
+    logic [3:0] units;
+    logic [2:0] log2;
+    logic [2:0] tu_log2;
+    logic [4:0] ones;
+    logic last_run_bin;
+    logic [23:0] run_value;
+    logic [2:0] count;
+    logic [2:0] max_depth;
+    logic [6:0] z;
+    logic [3:0] offset;
+    logic [5:0] code;
+    logic [4:0] c_max;
+    r = s;
+    bx = even_bits({2'd0, s.cq_z});
+    by = odd_bits({2'd0, s.cq_z});
+    log2 = cu_log2_of(s);
+    units = cu_units_of(s);
+    tu_log2 = log2 - s.tt_depth;
+    last_run_bin = bypass_bins[2'(bypass_done - 3'd1)];
+    ones = 5'(bypass_done) - 5'(!last_run_bin);
+    count = cmd_count_of(s);
+    run_value = 24'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (3'(k) < count)
+        run_value = {run_value[22:0], bypass_bins[k]};
+    end
+    case (s.state)
+      LOCATE: begin
+        if (s.locate >= 16'(width)) begin
+          r.locate = s.locate - 16'(width);
+          r.y_ctb = s.y_ctb + 8'd1;
+        end else begin
+          r.x_ctb = s.locate[7:0];
+          r.state = CTU_START;
+        end
+      end
+
+      CTU_START: begin
+        if (!job.line_owner && s.y_ctb != 8'd0 && s.addr - 16'(width) >= job.desc.slice_addr) begin
+          r.state = FINISHED;
+          r.result = 2'd2;
+        end else if (job.line_owner && (s.first_ctu || (s.x_ctb & 8'(8'd7 >> ctb_depth)) == 8'd0)) begin
+          r.state = LINE_READ;
+        end else begin
+          r.state = CTU_SETUP;
+        end
+      end
+
+      LINE_READ: r.state = LINE_WAIT;
+
+      LINE_WAIT: begin
+        r.state = CTU_SETUP;
+        for (int k = 0; k < 8; k++)
+          r.line_entries[k] = line_rdata[3 * k +: 3];
+        if (s.first_ctu || (s.x_ctb & 8'(8'd7 >> ctb_depth)) == 8'd0)
+          r.line_written = '0;
+      end
+
+      CTU_SETUP: begin
+        r.above_ctu = s.y_ctb != 8'd0 && s.addr - 16'(width) >= job.desc.slice_addr;
+        r.left_ctu = s.x_ctb != 8'd0 && s.addr - 16'd1 >= job.desc.slice_addr;
+        offset = 4'((s.x_ctb << ctb_depth) & 8'd7);
+        for (int k = 0; k < 8; k++) begin
+          r.above_depth[k] = s.line_entries[3'(4'(k) + offset)][1:0];
+          r.above_skip[k] = s.line_entries[3'(4'(k) + offset)][2];
+          r.above_mode[2 * k] = 6'd1;
+          r.above_mode[2 * k + 1] = 6'd1;
+        end
+        if (!r.left_ctu || s.first_ctu) begin
+          r.left_depth = '0;
+          r.left_skip = '0;
+          for (int k = 0; k < 16; k++)
+            r.left_mode[k] = 6'd1;
+        end
+        r.cq_z = '0;
+        r.cq_depth = '0;
+        r.state = CQ_NODE;
+      end
+
+      // Picture-edge nodes and inferred splits take a step of their own.
+      CQ_NODE: begin
+        if (job.desc.cu_qp_delta && log2 >= min_qg_log2)
+          r.qp_coded = 1'b0;
+        if (4'(bx) >= ctu_width_units(s) || 4'(by) >= ctu_height_units(s)) begin
+          max_depth = 3'(ctb_depth);
+          z = s.cq_z + 7'(9'd1 << (2 * (max_depth - 3'(s.cq_depth))));
+          r.cq_z = z;
+          if (z == 7'(9'd1 << (2 * max_depth)))
+            r.state = END_FLAG;
+          else
+            r.cq_depth = 2'(aligned_depth({2'd0, z}, 3'(s.cq_depth), max_depth));
+        end else if (4'(bx) + units > ctu_width_units(s) || 4'(by) + units > ctu_height_units(s)) begin
+          if (log2 > job.desc.min_cb_log2 && log2 > 3'd3)
+            r.cq_depth = s.cq_depth + 2'd1;
+          else
+            r = start_cu(r);
+        end else if (log2 > job.desc.min_cb_log2) begin
+          r.state = CQ_SPLIT;
+        end else begin
+          r = start_cu(r);
+        end
+      end
+
+      CQ_SPLIT: begin
+        if (b) begin
+          r.cq_depth = s.cq_depth + 2'd1;
+          r.state = CQ_NODE;
+          if (job.desc.cu_qp_delta && log2 - 3'd1 >= min_qg_log2)
+            r.qp_coded = 1'b0;
+          if (log2 - 3'd1 > job.desc.min_cb_log2)
+            r.state = CQ_SPLIT;
+          else
+            r = start_cu(r);
+        end else begin
+          r = start_cu(s);
+        end
+      end
+
+      CU_TRANSQUANT_BYPASS: begin
+        r.cu_bypass = b;
+        if (p_slice)
+          r.state = CU_SKIP;
+        else
+          r = after_pred_mode(r);
+      end
+
+      CU_SKIP: begin
+        r.cu_skip = b;
+        if (b) begin
+          r.cu_intra = 1'b0;
+          r = start_merge(r);
+        end else begin
+          r.state = CU_PRED_MODE;
+        end
+      end
+
+      CU_PRED_MODE: begin
+        r.cu_intra = b;
+        r = after_pred_mode(r);
+      end
+
+      PART_FIRST: begin
+        if (b) begin
+          r.part = PART_2NX2N;
+          r = s.cu_intra ? start_intra(r) : start_inter(r);
+        end else if (s.cu_intra) begin
+          r.part = PART_NXN;
+          r = start_intra(r);
+        end else begin
+          r.state = PART_SECOND;
+        end
+      end
+
+      PART_SECOND: begin
+        r.horizontal = b;
+        if (log2 == job.desc.min_cb_log2) begin
+          if (b) begin
+            r.part = PART_2NXN;
+            r = start_inter(r);
+          end else if (log2 == 3'd3) begin
+            r.part = PART_NX2N;
+            r = start_inter(r);
+          end else begin
+            r.state = PART_THIRD;
+          end
+        end else if (!job.desc.amp) begin
+          r.part = b ? PART_2NXN : PART_NX2N;
+          r = start_inter(r);
+        end else begin
+          r.state = PART_AMP;
+        end
+      end
+
+      PART_THIRD: begin
+        r.part = b ? PART_NX2N : PART_NXN;
+        r = start_inter(r);
+      end
+
+      PART_AMP: begin
+        if (b) begin
+          r.part = s.horizontal ? PART_2NXN : PART_NX2N;
+          r = start_inter(r);
+        end else begin
+          r.state = PART_AMP_SIDE;
+        end
+      end
+
+      PART_AMP_SIDE: begin
+        if (s.horizontal)
+          r.part = bypass_bins[0] ? PART_2NXND : PART_2NXNU;
+        else
+          r.part = bypass_bins[0] ? PART_NRX2N : PART_NLX2N;
+        r = start_inter(r);
+      end
+
+      MERGE_FLAG: begin
+        if (s.pu == 2'd0)
+          r.merge_first = b;
+        if (b)
+          r = start_merge(r);
+        else if (job.desc.num_ref_l0 != 5'd0) begin
+          r.state = REF_FIRST;
+          r.value = '0;
+        end else
+          r = start_mvd(r);
+      end
+
+      MERGE_FIRST: begin
+        r.value = 5'(b);
+        if (b && job.desc.max_merge_cand > 3'd2)
+          r.state = MERGE_REST;
+        else
+          r = after_merge(r);
+      end
+
+      MERGE_REST: begin
+        r.value = s.value + ones;
+        if (last_run_bin && 5'(job.desc.max_merge_cand) - 5'd1 > s.value + ones)
+          r.state = MERGE_REST;
+        else
+          r = after_merge(r);
+      end
+
+      REF_FIRST: begin
+        r.value = 5'(b);
+        if (b && job.desc.num_ref_l0 > 5'd1)
+          r.state = REF_SECOND;
+        else
+          r = start_mvd(r);
+      end
+
+      REF_SECOND: begin
+        r.value = 5'd1 + 5'(b);
+        if (b && job.desc.num_ref_l0 > 5'd2)
+          r.state = REF_REST;
+        else
+          r = start_mvd(r);
+      end
+
+      REF_REST: begin
+        r.value = s.value + ones;
+        if (last_run_bin && job.desc.num_ref_l0 > s.value + ones)
+          r.state = REF_REST;
+        else
+          r = start_mvd(r);
+      end
+
+      MVD_GREATER0: begin
+        r.mvd_greater0[s.mvd_component] = b;
+        r.mvd_component = 1'b1;
+        if (s.mvd_component) begin
+          r.mvd_component = r.mvd_greater0[0] ? 1'b0 : 1'b1;
+          if (r.mvd_greater0 != 2'b00)
+            r.state = MVD_GREATER1;
+          else
+            r.state = MVP_FLAG;
+        end
+      end
+
+      MVD_GREATER1: begin
+        r.mvd_greater1[s.mvd_component] = b;
+        if (s.mvd_component == 1'b0 && s.mvd_greater0[1])
+          r.mvd_component = 1'b1;
+        else
+          r = mvd_after_greater(r);
+      end
+
+      MVD_SIGN: begin
+        if ((bypass_bins[0] && s.magnitude > 24'd32768) || (!bypass_bins[0] && s.magnitude > 24'd32767))
+          r = fail(s, CAUSE_RANGE, ID_MVD);
+        else
+          r = mvd_next(s, s.mvd_component);
+      end
+
+      MVP_FLAG: r = after_pu(s);
+
+      PREV_INTRA: begin
+        r.prev_flags[s.pu] = b;
+        if (s.part == PART_NXN && s.pu != 2'd3) begin
+          r.pu = s.pu + 2'd1;
+        end else begin
+          r.pu = '0;
+          r.value = '0;
+          r.state = b ? MPM_INDEX : REM_MODE;
+          if (s.part == PART_NXN)
+            r.state = s.prev_flags[0] ? MPM_INDEX : REM_MODE;
+        end
+      end
+
+      MPM_INDEX, REM_MODE: begin
+        code = 6'(s.value);
+        if (s.state == MPM_INDEX)
+          code = 6'(ones);
+        else if (!s.rem_started)
+          code = {2'd0, run_value[3:0]};
+        else
+          code = {s.value[3:0], bypass_bins[0]};
+        if (s.state == REM_MODE && !s.rem_started) begin
+          r.value = 5'(code);
+          r.rem_started = 1'b1;
+        end else begin
+          r = set_pu_mode(s, luma_mode(s, s.state == MPM_INDEX, code[4:0]));
+          r.rem_started = 1'b0;
+          r.value = '0;
+          if (s.part == PART_NXN && s.pu != 2'd3) begin
+            r.pu = s.pu + 2'd1;
+            r.state = s.prev_flags[s.pu + 2'd1] ? MPM_INDEX : REM_MODE;
+          end else begin
+            r.state = CHROMA_FIRST;
+          end
+        end
+      end
+
+      CHROMA_FIRST: begin
+        if (b) begin
+          r.state = CHROMA_BITS;
+        end else begin
+          r.chroma_mode = s.pu_mode[0];
+          r = start_tree(r);
+        end
+      end
+
+      CHROMA_BITS: begin
+        case (run_value[1:0])
+          2'd0: r.chroma_mode = 6'd0;
+          2'd1: r.chroma_mode = 6'd26;
+          2'd2: r.chroma_mode = 6'd10;
+          default: r.chroma_mode = 6'd1;
+        endcase
+        if (r.chroma_mode == s.pu_mode[0])
+          r.chroma_mode = 6'd34;
+        r = start_tree(r);
+      end
+
+      ROOT_CBF: begin
+        if (b)
+          r = start_tree(s);
+        else
+          r.state = CU_END;
+      end
+
+      TT_NODE: begin
+        max_depth = 3'd0;
+        if (s.cu_intra)
+          max_depth = job.desc.max_th_depth_intra + 3'(s.part == PART_NXN);
+        else
+          max_depth = job.desc.max_th_depth_inter;
+        if (tu_log2 <= job.desc.max_tb_log2 && tu_log2 > job.desc.min_tb_log2 && s.tt_depth < max_depth
+            && !(s.cu_intra && s.part == PART_NXN && s.tt_depth == 3'd0)) begin
+          r.state = TT_SPLIT;
+        end else begin
+          // A 4x4 block never splits, even under a malformed descriptor, so the tree always ends.
+          r.tt_split = (tu_log2 > job.desc.max_tb_log2 || (s.cu_intra && s.part == PART_NXN && s.tt_depth == 3'd0)
+                        || (job.desc.max_th_depth_inter == 3'd0 && !s.cu_intra && s.part != PART_2NX2N
+                            && s.tt_depth == 3'd0)) && tu_log2 > 3'd2;
+          r = chroma_cbf_stage(r);
+        end
+      end
+
+      TT_SPLIT: begin
+        r.tt_split = b;
+        r = chroma_cbf_stage(r);
+      end
+
+      TT_CBF_CB: begin
+        r.cbf_cb[s.tt_depth] = b;
+        if (s.tt_depth == 3'd0 || s.cbf_cr[s.tt_depth - 3'd1])
+          r.state = TT_CBF_CR;
+        else
+          r = after_chroma_cbf(r);
+      end
+
+      TT_CBF_CR: begin
+        r.cbf_cr[s.tt_depth] = b;
+        r = after_chroma_cbf(r);
+      end
+
+      TT_CBF_LUMA: begin
+        r.cbf_luma = b;
+        r = leaf_body(r);
+      end
+
+      QP_PREFIX: begin
+        if (!b) begin
+          r = qp_done(s, 24'(s.value));
+        end else if (s.value == 5'd4) begin
+          r.state = EG_PREFIX;
+          r.eg_owner = EG_QP;
+          r.eg_k = '0;
+          r.eg_ones = '0;
+          r.eg_value = 24'd5;
+        end else begin
+          r.value = s.value + 5'd1;
+        end
+      end
+
+      QP_SIGN: begin
+        if (s.magnitude > 24'(qp_limit) || (!bypass_bins[0] && s.magnitude == 24'(qp_limit)))
+          r = fail(s, CAUSE_RANGE, ID_CU_QP_DELTA);
+        else
+          r = next_residual(s);
+      end
+
+      EG_PREFIX: begin
+        r.eg_ones = s.eg_ones + ones;
+        r.eg_value = s.eg_value + ((24'(5'd1 << ones) - 24'd1) << s.eg_k);
+        r.eg_k = s.eg_k + ones;
+        if (s.eg_ones + ones > 5'd16) begin
+          r = fail(s, CAUSE_DECODE, ID_EGK_PREFIX);
+        end else if (!last_run_bin) begin
+          r.eg_left = s.eg_k + ones;
+          if (s.eg_k + ones == 5'd0)
+            r = eg_done(r, r.eg_value);
+          else
+            r.state = EG_SUFFIX;
+        end
+      end
+
+      EG_SUFFIX: begin
+        r.eg_left = s.eg_left - 5'(count);
+        r.eg_value = s.eg_value + (run_value << (s.eg_left - 5'(count)));
+        if (s.eg_left == 5'(count))
+          r = eg_done(r, r.eg_value);
+      end
+
+      TRANSFORM_SKIP: r.state = LAST_X_PREFIX;
+
+      LAST_X_PREFIX: begin
+        c_max = 5'({s.log2, 1'b0}) - 5'd1;
+        if (b)
+          r.prefix_x = s.prefix_x + 4'd1;
+        if (!b || 5'(s.prefix_x) + 5'd1 == c_max)
+          r.state = LAST_Y_PREFIX;
+      end
+
+      LAST_Y_PREFIX: begin
+        c_max = 5'({s.log2, 1'b0}) - 5'd1;
+        if (b)
+          r.prefix_y = s.prefix_y + 4'd1;
+        if (!b || 5'(s.prefix_y) + 5'd1 == c_max) begin
+          r.suffix = '0;
+          r.suffix_left = ((s.prefix_x > 4'd3) ? 3'((s.prefix_x >> 1) - 4'd1) : 3'd0)
+                          + ((r.prefix_y > 4'd3) ? 3'((r.prefix_y >> 1) - 4'd1) : 3'd0);
+          r.state = (r.suffix_left != 3'd0) ? LAST_SUFFIX : LAST_LOCATE;
+        end
+      end
+
+      LAST_SUFFIX: begin
+        r.suffix = 6'((s.suffix << count) | 6'(run_value));
+        r.suffix_left = s.suffix_left - count;
+        if (s.suffix_left == count)
+          r.state = LAST_LOCATE;
+      end
+
+      LAST_LOCATE: begin
+        logic [2:0] x_bits;
+        logic [2:0] y_bits;
+        logic [4:0] x_value;
+        logic [4:0] y_value;
+        logic [4:0] swap_value;
+        x_bits = (s.prefix_x > 4'd3) ? 3'((s.prefix_x >> 1) - 4'd1) : 3'd0;
+        y_bits = (s.prefix_y > 4'd3) ? 3'((s.prefix_y >> 1) - 4'd1) : 3'd0;
+        x_value = 5'(s.prefix_x);
+        y_value = 5'(s.prefix_y);
+        if (s.prefix_x > 4'd3)
+          x_value = 5'((5'd1 << x_bits) * (5'd2 + 5'(s.prefix_x[0]))) + 5'(s.suffix >> y_bits);
+        if (s.prefix_y > 4'd3)
+          y_value = 5'((5'd1 << y_bits) * (5'd2 + 5'(s.prefix_y[0]))) + 5'(s.suffix & ((6'd1 << y_bits) - 6'd1));
+        if (s.scan == 2'd2) begin
+          swap_value = x_value;
+          x_value = y_value;
+          y_value = swap_value;
+        end
+        r.last_x = x_value;
+        r.last_y = y_value;
+        r.last_sub = scan_index(s.scan, 2'(s.log2 - 3'd2), x_value[4:2], y_value[4:2]);
+        r.last_pos = 4'(scan_index(s.scan, 2'd2, {1'b0, x_value[1:0]}, {1'b0, y_value[1:0]}));
+        r.sub = r.last_sub;
+        r = sub_setup(r);
+        // The last sub-block starts after its last coefficient, so the generic start is replaced here.
+        r = start_sig(r);
+      end
+
+      SUB_CODED: begin
+        r.csbf[{s.sub_y, s.sub_x}] = b;
+        r.infer_dc = 1'b1;
+        if (b)
+          r = start_sig(r);
+        else
+          r = sub_next(r);
+      end
+
+      SIG_FLAG: begin
+        r.sig[s.n] = b;
+        if (b)
+          r.infer_dc = 1'b0;
+        r = sig_after(r, s.n);
+      end
+
+      GREATER1: begin
+        logic [4:0] next;
+        r.greater1[s.n] = b;
+        r.decoded1[s.n] = 1'b1;
+        if (b) begin
+          r.greater1_ctx = 2'd0;
+          if (!s.first_valid) begin
+            r.first_valid = 1'b1;
+            r.first_greater1 = s.n;
+          end
+        end else if (s.greater1_ctx != 2'd0 && s.greater1_ctx != 2'd3) begin
+          r.greater1_ctx = s.greater1_ctx + 2'd1;
+        end
+        next = highest_below(s.sig, 5'(s.n));
+        if (next != 5'd16 && count_ones(s.decoded1) < 5'd7) begin
+          r.n = next[3:0];
+        end else begin
+          r.previous_valid = 1'b1;
+          r.previous_zero = r.greater1_ctx == 2'd0;
+          if (r.first_valid)
+            r.state = GREATER2;
+          else
+            r = start_signs(r);
+        end
+      end
+
+      GREATER2: begin
+        r.greater2 = b;
+        r = start_signs(r);
+      end
+
+      SIGNS: begin
+        r.signs_left = s.signs_left - 5'(count);
+        for (int k = 0; k < 4; k++) begin
+          if (3'(k) < count)
+            r.signs[5'(k) + count_ones(s.sig) - 5'(s.hidden) - s.signs_left] = bypass_bins[k];
+        end
+        if (s.signs_left == 5'(count))
+          r = start_levels(r);
+      end
+
+      LEVEL_PREFIX: begin
+        r.level_ones = s.level_ones + 3'(ones);
+        if (!last_run_bin) begin
+          if (s.rice == 3'd0) begin
+            r = level_done(r, 24'(s.level_ones + 3'(ones)));
+          end else begin
+            r.eg_left = 5'(s.rice);
+            r.eg_value = 24'(s.level_ones + 3'(ones)) << s.rice;
+            r.state = LEVEL_SUFFIX;
+          end
+        end else if (s.level_ones + 3'(ones) == 3'd4) begin
+          r.state = EG_PREFIX;
+          r.eg_owner = EG_LEVEL;
+          r.eg_k = 5'(s.rice) + 5'd1;
+          r.eg_ones = '0;
+          r.eg_value = 24'd4 << s.rice;
+        end
+      end
+
+      LEVEL_SUFFIX: r = level_done(s, s.eg_value + run_value);
+
+      CU_END: begin
+        for (int k = 0; k < 8; k++) begin
+          if (4'(k) >= 4'(bx) && 4'(k) < 4'(bx) + units) begin
+            r.above_depth[k] = s.cq_depth;
+            r.above_skip[k] = s.cu_skip;
+          end
+          if (4'(k) >= 4'(by) && 4'(k) < 4'(by) + units) begin
+            r.left_depth[k] = s.cq_depth;
+            r.left_skip[k] = s.cu_skip;
+          end
+        end
+        if (!s.cu_intra) begin
+          for (int k = 0; k < 16; k++) begin
+            if (5'(k) >= {1'b0, bx, 1'b0} && 5'(k) < {1'b0, bx, 1'b0} + {units, 1'b0})
+              r.above_mode[k] = 6'd1;
+            if (5'(k) >= {1'b0, by, 1'b0} && 5'(k) < {1'b0, by, 1'b0} + {units, 1'b0})
+              r.left_mode[k] = 6'd1;
+          end
+        end
+        max_depth = 3'(ctb_depth);
+        z = s.cq_z + 7'(9'd1 << (2 * (max_depth - 3'(s.cq_depth))));
+        r.cq_z = z;
+        if (z == 7'(9'd1 << (2 * max_depth))) begin
+          r.state = END_FLAG;
+        end else begin
+          r.cq_depth = 2'(aligned_depth({2'd0, z}, 3'(s.cq_depth), max_depth));
+          r.state = CQ_NODE;
+        end
+      end
+
+      END_FLAG: begin
+        offset = 4'((s.x_ctb << ctb_depth) & 8'd7);
+        for (int k = 0; k < 8; k++) begin
+          if (4'(k) >= offset && 4'(k) < offset + ctb_units) begin
+            r.line_out[k] = {s.above_skip[3'(4'(k) - offset)], s.above_depth[3'(4'(k) - offset)]};
+            r.line_written[k] = 1'b1;
+          end
+        end
+        if (terminate_bin) begin
+          r.result = 2'd0;
+          r.state = CTU_DONE;
+        end else if (s.addr == picture_units - 16'd1) begin
+          r = fail(s, CAUSE_RANGE, ID_END_OF_SEGMENT);
+        end else begin
+          r.result = 2'd3;
+          r.state = CTU_DONE;
+        end
+      end
+
+      CTU_DONE: begin
+        if (job.desc.wpp && s.x_ctb == 8'd1 && s.result == 2'd3)
+          r.state = SAVE;
+        else if (job.line_owner && (s.result != 2'd3 || s.x_ctb == width - 8'd1
+                 || ((s.x_ctb + 8'd1) & 8'(8'd7 >> ctb_depth)) == 8'd0))
+          r.state = LINE_WRITE;
+        else
+          r = ctu_advance(s);
+      end
+
+      SAVE: begin
+        if (job.line_owner && (s.x_ctb == width - 8'd1 || ((s.x_ctb + 8'd1) & 8'(8'd7 >> ctb_depth)) == 8'd0))
+          r.state = LINE_WRITE;
+        else
+          r = ctu_advance(s);
+      end
+
+      LINE_WRITE: r = ctu_advance(s);
+
+      SUBSET_END: begin
+        if (!terminate_bin)
+          r = fail(s, CAUSE_DECODE, ID_END_OF_SUBSET);
+        else begin
+          r.result = 2'd1;
+          r.state = FINISHED;
+        end
+      end
+
+      default: ;
+    endcase
+    return r;
+  endfunction
+
+  function automatic seq_t start_cu(input seq_t s);
+    seq_t r;
+    r = s;
+    r.cu_bypass = 1'b0;
+    r.cu_skip = 1'b0;
+    r.cu_intra = !p_slice;
+    r.part = PART_2NX2N;
+    r.pu = '0;
+    r.merge_first = 1'b0;
+    if (job.desc.transquant_bypass)
+      r.state = CU_TRANSQUANT_BYPASS;
+    else if (p_slice)
+      r.state = CU_SKIP;
+    else
+      r = after_pred_mode(r);
+    return r;
+  endfunction
+
+  function automatic seq_t ctu_advance(input seq_t s);
+    seq_t r;
+    r = s;
+    r.addr = s.addr + 16'd1;
+    r.units = s.units + 16'd1;
+    r.first_ctu = 1'b0;
+    if (s.x_ctb == width - 8'd1) begin
+      r.x_ctb = '0;
+      r.y_ctb = s.y_ctb + 8'd1;
+    end else begin
+      r.x_ctb = s.x_ctb + 8'd1;
+    end
+    if (s.result == 2'd0)
+      r.state = FINISHED;
+    else if (job.desc.wpp && s.x_ctb == width - 8'd1)
+      r.state = SUBSET_END;
+    else
+      r.state = CTU_START;
+    return r;
+  endfunction
+
+  // BYPASS RUN LENGTH OF A STATE
+  function automatic logic [2:0] cmd_count_of(input seq_t s);
+    logic [4:0] left;
+    case (s.state)
+      MERGE_REST: left = 5'(job.desc.max_merge_cand) - 5'd1 - s.value;
+      REF_REST: left = job.desc.num_ref_l0 - s.value;
+      MPM_INDEX: left = 5'd2;
+      REM_MODE: left = s.rem_started ? 5'd1 : 5'd4;
+      CHROMA_BITS: left = 5'd2;
+      EG_PREFIX: left = 5'd4;
+      EG_SUFFIX: left = s.eg_left;
+      LAST_SUFFIX: left = 5'(s.suffix_left);
+      SIGNS: left = s.signs_left;
+      LEVEL_PREFIX: left = 5'd4 - 5'(s.level_ones);
+      LEVEL_SUFFIX: left = 5'(s.rice);
+      default: left = 5'd1;
+    endcase
+    return (left > 5'd4) ? 3'd4 : 3'(left);
+  endfunction
+
+  // CONTEXTS TO PREFETCH
+  // The words of the element after the current one are read while the current one decodes.
+  function automatic logic [7:0] last_context(input logic [2:0] log2, input logic chroma);
+    if (chroma)
+      return CTX_LAST_X + 8'd15;
+    return CTX_LAST_X + 8'(3 * (log2 - 3'd2) + ((log2 - 3'd1) >> 2));
+  endfunction
+
+  function automatic logic [7:0] sig_range_context(input seq_t s);
+    if (s.chroma)
+      return (s.log2 == 3'd2) ? CTX_SIG_CHROMA : 8'd171;
+    if (s.log2 == 3'd2)
+      return CTX_SIG_LUMA;
+    if (s.log2 == 3'd3)
+      return (s.scan == 2'd0) ? 8'd135 : 8'd144;
+    return 8'd153;
+  endfunction
+
+  function automatic logic [17:0] predicted_contexts(input seq_t s);
+    logic [8:0] first;
+    logic [8:0] second;
+    logic [1:0] set;
+    first = '0;
+    second = '0;
+    set = (s.sub == 6'd0 || s.chroma) ? 2'd0 : 2'd2;
+    if (s.previous_valid && s.previous_zero)
+      set = set + 2'd1;
+    case (s.state)
+      SUB_CODED, LAST_Y_PREFIX, LAST_SUFFIX, LAST_LOCATE: first = {1'b1, sig_range_context(s)};
+      SIG_FLAG: first = {1'b1, CTX_GREATER1 + 8'(set) * 8'd4 + 8'd1 + (s.chroma ? 8'd16 : 8'd0)};
+      GREATER1: first = {1'b1, CTX_GREATER2 + 8'(s.ctx_set) + (s.chroma ? 8'd4 : 8'd0)};
+      GREATER2, SIGNS, LEVEL_PREFIX, LEVEL_SUFFIX, EG_PREFIX, EG_SUFFIX: begin
+        if (s.sub > 6'd1 && !(s.state == EG_PREFIX && s.eg_owner != EG_LEVEL) && !(s.state == EG_SUFFIX && s.eg_owner != EG_LEVEL)) begin
+          first = {1'b1, CTX_CODED_SUB_BLOCK};
+          second = {1'b1, sig_range_context(s)};
+        end else if (s.sub == 6'd1 && s.eg_owner == EG_LEVEL) begin
+          first = {1'b1, sig_range_context(s)};
+        end
+      end
+      TT_CBF_LUMA, QP_PREFIX, QP_SIGN: begin
+        first = {1'b1, last_context(cu_log2_of(s) - s.tt_depth, 1'b0)};
+        if (job.desc.transform_skip && !s.cu_bypass && cu_log2_of(s) - s.tt_depth == 3'd2) begin
+          second = first;
+          first = {1'b1, CTX_TRANSFORM_SKIP};
+        end
+      end
+      TRANSFORM_SKIP: first = {1'b1, last_context(s.log2, s.chroma)};
+      LAST_X_PREFIX: first = {1'b1, last_context(s.log2, s.chroma) + (CTX_LAST_Y - CTX_LAST_X)};
+      default: ;
+    endcase
+    return {second, first};
+  endfunction
+
+  // COMMANDS
+  seq_t next0;
+  seq_t next1;
+  logic [8:0] current_context;
+  logic [8:0] context0;
+  logic [8:0] context1;
+  logic bypass_state;
+  logic terminate_state;
+  logic arm_step;
+  logic load_step;
+  logic bin_step;
+  logic victim;
+
+  assign next0 = advance(s_q, 1'b0);
+  assign next1 = advance(s_q, 1'b1);
+  assign current_context = state_context(s_q);
+  assign context0 = state_context(next0);
+  assign context1 = state_context(next1);
+
+  always_comb begin
+    case (s_q.state)
+      PART_AMP_SIDE, MERGE_REST, REF_REST, MVD_SIGN, MPM_INDEX, REM_MODE, CHROMA_BITS, QP_SIGN, EG_PREFIX,
+      EG_SUFFIX, LAST_SUFFIX, SIGNS, LEVEL_PREFIX, LEVEL_SUFFIX:
+        bypass_state = 1'b1;
+      default: bypass_state = 1'b0;
+    endcase
+  end
+
+  assign terminate_state = s_q.state == END_FLAG || s_q.state == SUBSET_END;
+  logic victim_ok;
+
+  // A slot that waits for its word is never the victim, so a demand load may pass a prefetch in flight.
+  always_comb begin
+    victim = !last_slot_q;
+    victim_ok = 1'b1;
+    if (!slot_valid[0] && !slot_valid[1]) begin
+      victim = 1'b0;
+      victim_ok = !load_busy;
+    end else if (!slot_valid[0]) begin
+      victim = load_busy;
+    end else if (!slot_valid[1]) begin
+      victim = !load_busy;
+    end
+  end
+
+  // PREFETCH SLOT
+  logic [17:0] predicted;
+  logic [1:0][6:0] target_word;
+  logic [1:0] target_valid;
+  logic [1:0] target_present;
+  logic [1:0] slot_free;
+  logic prefetch;
+  logic prefetch_slot;
+  logic [6:0] prefetch_word;
+
+  function automatic logic is_protected(input logic [6:0] word, input logic [6:0] other_target, input logic other_valid);
+    if (current_context[8] && word == word_of(current_context[7:0]))
+      return 1'b1;
+    if (context0[8] && word == word_of(context0[7:0]))
+      return 1'b1;
+    if (context1[8] && word == word_of(context1[7:0]))
+      return 1'b1;
+    return other_valid && word == other_target;
+  endfunction
+
+  always_comb begin
+    predicted = predicted_contexts(s_q);
+    for (int k = 0; k < 2; k++) begin
+      target_valid[k] = predicted[9 * k + 8];
+      target_word[k] = word_of(predicted[9 * k +: 8]);
+      target_present[k] = 1'b0;
+      for (int j = 0; j < 2; j++) begin
+        if (slot_word[j] == target_word[k] && (slot_valid[j] || load_busy))
+          target_present[k] = 1'b1;
+      end
+    end
+    prefetch = 1'b0;
+    prefetch_slot = 1'b0;
+    prefetch_word = target_word[0];
+    for (int k = 1; k >= 0; k--) begin
+      if (target_valid[k] && !target_present[k]) begin
+        for (int j = 1; j >= 0; j--) begin
+          slot_free[j] = slot_valid[j] ? !is_protected(slot_word[j], target_word[1 - k], target_valid[1 - k]) : !load_busy;
+          if (slot_free[j]) begin
+            prefetch = 1'b1;
+            prefetch_slot = 1'(j);
+            prefetch_word = target_word[k];
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     cmd_regular = 1'b0;
     cmd_bypass = 1'b0;
     cmd_terminate = 1'b0;
     cmd_follow_bypass = 1'b0;
     cmd_follow_terminate = 1'b0;
-    cmd_count = 3'd1;
+    cmd_count = cmd_count_of(s_q);
     cmd_unary = 1'b0;
     cmd_load = 1'b0;
-    cmd_load_slot = 1'b0;
-    cmd_load_word = hevc ? HEVC_WORD0 : AVC_WORD0;
-    case (state_q)
-      LOAD0: cmd_load = 1'b1;
-      LOAD1: begin
-        cmd_load = 1'b1;
-        cmd_load_slot = 1'b1;
-        cmd_load_word = hevc ? HEVC_WORD1 : AVC_WORD1;
-      end
-      TRANSQUANT_BYPASS: cmd_regular = 1'b1;
-      SKIP_FLAG: begin
+    cmd_load_slot = victim;
+    cmd_load_word = word_of(current_context[7:0]);
+    arm_step = 1'b0;
+    load_step = 1'b0;
+    bin_step = 1'b0;
+    step = 1'b0;
+    if (current_context[8]) begin
+      if (armed_q) begin
         cmd_regular = 1'b1;
-        cmd_follow_terminate = !hevc;
+        bin_step = 1'b1;
+        step = go && arith_ready;
+      end else if (in_window(current_context[7:0])) begin
+        arm_step = 1'b1;
+        step = go;
+      end else if (victim_ok && !(load_busy && (slot_word[0] == cmd_load_word || slot_word[1] == cmd_load_word))) begin
+        cmd_load = 1'b1;
+        load_step = 1'b1;
+        step = go;
+      end else if (prefetch) begin
+        cmd_load = 1'b1;
+        cmd_load_slot = prefetch_slot;
+        cmd_load_word = prefetch_word;
+        load_step = 1'b1;
+        step = go;
       end
-      MERGE_PREFIX: cmd_regular = 1'b1;
-      MERGE_SUFFIX: begin
-        cmd_bypass = 1'b1;
-        cmd_unary = 1'b1;
-        cmd_count = (merge_left_q > 3'd4) ? 3'd4 : merge_left_q;
-      end
-      END_FLAG: cmd_terminate = 1'b1;
-      default: ;
-    endcase
-  end
-
-  // STEP CONDITION
-  logic unit_allowed;
-
-  assign unit_allowed = in_job_index < ctu_limit;
-
-  always_comb begin
-    step = go && (state_q != IDLE);
-    if (cmd_regular || cmd_bypass || cmd_terminate)
+    end else if (bypass_state) begin
+      cmd_bypass = 1'b1;
+      cmd_unary = s_q.state == MERGE_REST || s_q.state == REF_REST || s_q.state == MPM_INDEX
+                  || s_q.state == EG_PREFIX || s_q.state == LEVEL_PREFIX;
+      bin_step = 1'b1;
       step = go && arith_ready;
-    if (state_q == LOAD_WAIT)
-      step = go && !load_busy;
-    if (state_q == UNIT_START)
-      step = go && unit_allowed && column_ready_q;
-    if (state_q == SLICE_END || state_q == SUBSTREAM_END || state_q == NEEDS_LINE || state_q == ERROR)
-      step = 1'b0;
+    end else if (terminate_state) begin
+      cmd_terminate = 1'b1;
+      bin_step = 1'b1;
+      step = go && arith_ready;
+    end else begin
+      case (s_q.state)
+        IDLE, FINISHED, FAILED: step = 1'b0;
+        CTU_START: step = go && (s_q.units < ctu_limit);
+        LINE_READ: step = go && line_gnt;
+        LINE_WAIT: step = go && line_rvalid;
+        LINE_WRITE: step = go && line_gnt;
+        default: step = go;
+      endcase
+      bin_step = 1'b1;
+    end
+    if (prefetch && !load_step) begin
+      cmd_load = 1'b1;
+      cmd_load_slot = prefetch_slot;
+      cmd_load_word = prefetch_word;
+    end
   end
-
-  // STATE AFTER THE UNIT STARTS
-  seq_state_t unit_first;
 
   always_comb begin
-    if (!hevc)
-      unit_first = SKIP_FLAG;
-    else if (job.desc.transquant_bypass)
-      unit_first = TRANSQUANT_BYPASS;
-    else
-      unit_first = SKIP_FLAG;
-  end
-
-  // NEXT STATE FOR EACH VALUE OF THE REGULAR BIN
-  seq_state_t next_state0;
-  seq_state_t next_state1;
-
-  function automatic seq_state_t advance(input seq_state_t current, input logic value, input seq_state_t first,
-                                         input logic is_hevc, input logic [2:0] merge_candidates);
-    seq_state_t result;
-    result = current;
-    case (current)
-      LOAD0: result = LOAD1;
-      LOAD1: result = LOAD_WAIT;
-      LOAD_WAIT: result = UNIT_START;
-      UNIT_START: result = first;
-      TRANSQUANT_BYPASS: result = SKIP_FLAG;
-      SKIP_FLAG: begin
-        if (!value)
-          result = ERROR;
-        else if (!is_hevc)
-          result = UNIT_START;
-        else if (merge_candidates > 3'd1)
-          result = MERGE_PREFIX;
-        else
-          result = END_FLAG;
-      end
-      MERGE_PREFIX: begin
-        if (value && merge_candidates > 3'd2)
-          result = MERGE_SUFFIX;
-        else
-          result = END_FLAG;
-      end
-      MERGE_SUFFIX: result = END_FLAG;
-      END_FLAG: result = UNIT_START;
-      default: ;
-    endcase
-    return result;
-  endfunction
-
-  assign next_state0 = advance(state_q, 1'b0, unit_first, hevc, job.desc.max_merge_cand);
-  assign next_state1 = advance(state_q, 1'b1, unit_first, hevc, job.desc.max_merge_cand);
-
-  function automatic logic [4:0] state_index(input seq_state_t next, input logic [4:0] skip_index);
-    case (next)
-      TRANSQUANT_BYPASS: return HEVC_TRANSQUANT_BYPASS;
-      SKIP_FLAG: return skip_index;
-      MERGE_PREFIX: return HEVC_MERGE;
-      default: return 5'd0;
-    endcase
-  endfunction
-
-  // The skip context of the next unit is the same whichever way the bin goes.
-  logic [4:0] skip_index;
-
-  assign skip_index = hevc ? hevc_skip_index : ((job.desc.slice_type == 2'd1) ? AVC_SKIP_B : AVC_SKIP_P);
-  assign next_index0 = state_index(next_state0, skip_index);
-  assign next_index1 = state_index(next_state1, skip_index);
-
-  // MERGE INDEX SUFFIX
-  logic last_run_bin;
-  logic [2:0] merge_ones;
-  logic merge_more;
-
-  assign last_run_bin = bypass_bins[2'(bypass_done - 3'd1)];
-  assign merge_ones = bypass_done - 3'(!last_run_bin);
-  assign merge_more = last_run_bin && (merge_left_q > bypass_done);
-
-  // COLUMN OF THE FIRST UNIT
-  always_ff @(posedge clk) begin
-    if (rst)
-      column_ready_q <= 1'b0;
-    else if (start)
-      column_ready_q <= 1'b0;
-    else if (!column_ready_q && column_q >= width)
-      column_ready_q <= 1'b0;
-    else
-      column_ready_q <= 1'b1;
+    next_index0 = window_index(context0[7:0]);
+    next_index1 = window_index(context1[7:0]);
+    if (arm_step || load_step)
+      next_index0 = window_index(current_context[7:0]);
   end
 
   // STATE UPDATE
-  logic unit_end;
-  logic last_in_slice;
+  seq_t chosen;
+  logic [8:0] chosen_context;
 
-  always_comb begin
-    unit_end = 1'b0;
-    last_in_slice = 1'b0;
-    if (state_q == SKIP_FLAG && !hevc && bin) begin
-      unit_end = 1'b1;
-      last_in_slice = follow_bin;
-    end
-    if (state_q == END_FLAG) begin
-      unit_end = 1'b1;
-      last_in_slice = terminate_bin;
-    end
-  end
+  assign chosen = (cmd_regular && bin) ? next1 : next0;
+  assign chosen_context = (cmd_regular && bin) ? context1 : context0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state_q <= IDLE;
-      addr_q <= '0;
-      units_q <= '0;
-      column_q <= '0;
-      merge_left_q <= '0;
-      merge_value_q <= '0;
-      cause_q <= '0;
-      id_q <= '0;
+      s_q <= '0;
+      armed_q <= 1'b0;
+      last_slot_q <= 1'b0;
     end else if (start) begin
-      state_q <= supported ? LOAD0 : ERROR;
-      cause_q <= CAUSE_UNSUPPORTED;
-      id_q <= '0;
-      addr_q <= job.start_addr;
-      units_q <= '0;
-      column_q <= job.start_addr;
-    end else if (!column_ready_q && column_q >= width) begin
-      column_q <= column_q - width;
+      s_q <= '0;
+      s_q.state <= LOCATE;
+      s_q.addr <= job.start_addr;
+      s_q.locate <= job.start_addr;
+      s_q.first_ctu <= 1'b1;
+      armed_q <= 1'b0;
     end else if (step) begin
-      state_q <= (cmd_regular && bin) ? next_state1 : next_state0;
-      if (state_q == UNIT_START && !job.line_owner && above_in_slice)
-        state_q <= NEEDS_LINE;
-      if (state_q == SKIP_FLAG && !bin) begin
-        cause_q <= CAUSE_UNSUPPORTED;
-        id_q <= hevc ? ID_CU_SKIP_FLAG : ID_MB_SKIP_FLAG;
-      end
-      if (state_q == MERGE_PREFIX) begin
-        merge_left_q <= job.desc.max_merge_cand - 3'd2;
-        merge_value_q <= {2'd0, bin};
-      end
-      if (state_q == MERGE_SUFFIX) begin
-        merge_left_q <= merge_left_q - bypass_done;
-        merge_value_q <= merge_value_q + merge_ones;
-        if (merge_more)
-          state_q <= MERGE_SUFFIX;
-      end
-      if (unit_end) begin
-        units_q <= units_q + 16'd1;
-        addr_q <= addr_q + 16'd1;
-        column_q <= row_last ? 16'd0 : column_q + 16'd1;
-        if (last_in_slice)
-          state_q <= SLICE_END;
-        else if (hevc && job.desc.wpp && row_last)
-          state_q <= SUBSTREAM_END;
+      if (arm_step) begin
+        armed_q <= 1'b1;
+      end else if (!load_step) begin
+        s_q <= chosen;
+        armed_q <= chosen_context[8] && in_window(chosen_context[7:0]);
+        if (cmd_regular)
+          last_slot_q <= window_index(current_context[7:0]) >= 5'd9;
       end
     end
   end
+
+  // OUTPUTS
+  assign progress = s_q.units;
+  assign cur_addr = s_q.addr;
+  assign save_point = s_q.state == SAVE;
+  assign slice_end = s_q.state == FINISHED && s_q.result == 2'd0;
+  assign substream_end = s_q.state == FINISHED && s_q.result == 2'd1;
+  assign needs_line = s_q.state == FINISHED && s_q.result == 2'd2;
+  assign err_valid = s_q.state == FAILED;
+  assign err_cause = s_q.cause;
+  assign err_id = s_q.id;
+
+  // LINE STORE PORT
+  logic [127:0] merged;
+
+  always_comb begin
+    merged = '0;
+    for (int k = 0; k < 8; k++)
+      merged[3 * k +: 3] = s_q.line_written[k] ? s_q.line_out[k] : s_q.line_entries[k];
+    merged[31:24] = job.desc.seq;
+  end
+
+  assign line_req = s_q.state == LINE_READ || s_q.state == LINE_WRITE;
+  assign line_we = s_q.state == LINE_WRITE;
+  assign line_addr = {1'b0, job.line_id, 6'(((16'(s_q.x_ctb) << ctb_log2) >> 6))};
+  assign line_wdata = merged;
 
   // ELEMENTS
   always_ff @(posedge clk) begin
@@ -363,23 +2152,111 @@ module sed_engine_syntax_hevc
       elem <= '0;
     end else begin
       elem_valid <= 1'b0;
-      if (step && state_q == SKIP_FLAG) begin
-        elem_valid <= 1'b1;
-        elem.id <= hevc ? ID_CU_SKIP_FLAG : ID_MB_SKIP_FLAG;
-        elem.value <= {15'd0, bin};
-        elem.addr <= addr_q;
-      end
-      if (step && state_q == MERGE_PREFIX && !(bin && job.desc.max_merge_cand > 3'd2)) begin
-        elem_valid <= 1'b1;
-        elem.id <= ID_MERGE_IDX;
-        elem.value <= {15'd0, bin};
-        elem.addr <= addr_q;
-      end
-      if (step && state_q == MERGE_SUFFIX && !merge_more) begin
-        elem_valid <= 1'b1;
-        elem.id <= ID_MERGE_IDX;
-        elem.value <= 16'(merge_value_q + merge_ones);
-        elem.addr <= addr_q;
+      elem.addr <= s_q.addr;
+      if (step && bin_step) begin
+        case (s_q.state)
+          CQ_SPLIT: begin
+            elem_valid <= 1'b1;
+            elem.id <= ID_SPLIT_CU;
+            elem.value <= 16'(bin);
+          end
+          CU_TRANSQUANT_BYPASS: begin
+            elem_valid <= 1'b1;
+            elem.id <= ID_TRANSQUANT_BYPASS;
+            elem.value <= 16'(bin);
+          end
+          CU_SKIP: begin
+            elem_valid <= 1'b1;
+            elem.id <= ID_CU_SKIP;
+            elem.value <= 16'(bin);
+          end
+          CU_PRED_MODE: begin
+            elem_valid <= 1'b1;
+            elem.id <= ID_PRED_MODE;
+            elem.value <= 16'(bin);
+          end
+          MERGE_FLAG: begin
+            elem_valid <= 1'b1;
+            elem.id <= ID_MERGE_FLAG;
+            elem.value <= 16'(bin);
+          end
+          MVP_FLAG: begin
+            elem_valid <= 1'b1;
+            elem.id <= ID_MVP_FLAG;
+            elem.value <= 16'(bin);
+          end
+          ROOT_CBF: begin
+            elem_valid <= 1'b1;
+            elem.id <= ID_ROOT_CBF;
+            elem.value <= 16'(bin);
+          end
+          END_FLAG: begin
+            elem_valid <= 1'b1;
+            elem.id <= ID_END_OF_SEGMENT;
+            elem.value <= 16'(terminate_bin);
+          end
+          SUBSET_END: begin
+            elem_valid <= 1'b1;
+            elem.id <= ID_END_OF_SUBSET;
+            elem.value <= 16'(terminate_bin);
+          end
+          MVD_SIGN: begin
+            elem_valid <= 1'b1;
+            elem.id <= ID_MVD;
+            elem.value <= bypass_bins[0] ? 16'(-s_q.magnitude) : 16'(s_q.magnitude);
+          end
+          QP_SIGN: begin
+            elem_valid <= 1'b1;
+            elem.id <= ID_CU_QP_DELTA;
+            elem.value <= bypass_bins[0] ? 16'(-s_q.magnitude) : 16'(s_q.magnitude);
+          end
+          default: ;
+        endcase
+        if ((s_q.state == MERGE_FIRST || s_q.state == MERGE_REST) && chosen.state != MERGE_REST) begin
+          elem_valid <= 1'b1;
+          elem.id <= ID_MERGE_IDX;
+          elem.value <= 16'(chosen.value);
+        end
+        if ((s_q.state == REF_FIRST || s_q.state == REF_SECOND || s_q.state == REF_REST)
+            && chosen.state != REF_SECOND && chosen.state != REF_REST) begin
+          elem_valid <= 1'b1;
+          elem.id <= ID_REF_IDX;
+          elem.value <= 16'(chosen.value);
+        end
+        if (s_q.state == QP_PREFIX && !bin && s_q.value == 5'd0 && cmd_regular) begin
+          elem_valid <= 1'b1;
+          elem.id <= ID_CU_QP_DELTA;
+          elem.value <= '0;
+        end
+        if (s_q.state == CHROMA_BITS || (s_q.state == CHROMA_FIRST && cmd_regular && !bin)) begin
+          elem_valid <= 1'b1;
+          elem.id <= ID_INTRA_CHROMA;
+          elem.value <= (s_q.state == CHROMA_BITS) ? {14'd0, bypass_bins[0], bypass_bins[1]} : 16'd4;
+        end
+        if (s_q.state == PART_FIRST && chosen.state != PART_SECOND) begin
+          elem_valid <= 1'b1;
+          elem.id <= ID_PART_MODE;
+          elem.value <= 16'(chosen.part);
+        end
+        if ((s_q.state == PART_SECOND || s_q.state == PART_THIRD || s_q.state == PART_AMP || s_q.state == PART_AMP_SIDE)
+            && chosen.state != PART_THIRD && chosen.state != PART_AMP && chosen.state != PART_AMP_SIDE) begin
+          elem_valid <= 1'b1;
+          elem.id <= ID_PART_MODE;
+          elem.value <= 16'(chosen.part);
+        end
+        if (s_q.state == LAST_Y_PREFIX && chosen.state != LAST_Y_PREFIX) begin
+          elem_valid <= 1'b1;
+          elem.id <= ID_LAST_PREFIX;
+          elem.value <= {8'(chosen.prefix_y), 8'(chosen.prefix_x)};
+        end
+        if ((s_q.state == LEVEL_PREFIX || s_q.state == LEVEL_SUFFIX || (s_q.state == EG_SUFFIX && s_q.eg_owner == EG_LEVEL)
+             || (s_q.state == EG_PREFIX && s_q.eg_owner == EG_LEVEL))
+            && chosen.state != LEVEL_PREFIX && chosen.state != LEVEL_SUFFIX && chosen.state != EG_PREFIX
+            && chosen.state != EG_SUFFIX) begin
+          elem_valid <= 1'b1;
+          elem.id <= ID_LEVEL_REMAINING;
+          elem.value <= 16'(chosen.level_ones);
+        end
       end
     end
   end

@@ -289,6 +289,7 @@ module sed_hdr_parser
     V_EP_HEADER_WAIT,
     V_EP_SEEK,
     V_EP_READ,
+    V_EP_SUM,
     V_EP_WAIT
   } state_t;
 
@@ -493,8 +494,7 @@ module sed_hdr_parser
   logic [2:0] mark_op;
   logic [4:0] offset_length;
   logic [22:0] entry_section;
-  logic [19:0] entry_sum;
-  logic [19:0] data_start_raw;
+  logic [19:0] entry_offset;
   logic slot_taken;
   logic first_slice;
   logic independent_seen;
@@ -805,9 +805,11 @@ module sed_hdr_parser
   assign cb_mask = (16'd1 << sps.min_cb_log2) - 16'd1;
 
   logic [15:0] ctb_round;
+  logic [2:0] edge_mask;
   logic [15:0] width_ctbs;
   logic [15:0] height_ctbs;
   assign ctb_round = (16'd1 << sps.ctb_log2) - 16'd1;
+  assign edge_mask = 3'((8'd1 << (sps.ctb_log2 - 3'd3)) - 8'd1);
   assign width_ctbs = (luma_width + ctb_round) >> sps.ctb_log2;
   assign height_ctbs = (luma_height + ctb_round) >> sps.ctb_log2;
 
@@ -874,8 +876,7 @@ module sed_hdr_parser
       mark_op <= '0;
       offset_length <= '0;
       entry_section <= '0;
-      entry_sum <= '0;
-      data_start_raw <= '0;
+      entry_offset <= '0;
       slot_taken <= 1'b0;
       first_slice <= 1'b0;
       forbidden <= 1'b0;
@@ -1416,6 +1417,8 @@ module sed_hdr_parser
               work.first_addr <= first_address;
               work.pic_width <= sps.width_units;
               work.pic_width_min_cb <= {1'b0, sps.width_units, 1'b0};
+              work.edge_width <= '0;
+              work.edge_height <= '0;
               work.pic_height_min_cb <= {1'b0, sps.height_units, 1'b0};
               work.pic_height <= (sps.frame_mbs_only || work.field_pic) ? sps.height_units : 8'(sps.height_units << 1);
               work.transform_8x8 <= 1'b0;
@@ -2079,6 +2082,8 @@ module sed_hdr_parser
               work.pic_height <= sps.height_units;
               work.pic_width_min_cb <= sps.width_min_cb;
               work.pic_height_min_cb <= sps.height_min_cb;
+              work.edge_width <= sps.width_min_cb[2:0] & edge_mask;
+              work.edge_height <= sps.height_min_cb[2:0] & edge_mask;
               work.data_start <= bit_pos[22:3] + 20'd1;
               work.field_pic <= 1'b0;
               work.bottom_field <= 1'b0;
@@ -2159,8 +2164,7 @@ module sed_hdr_parser
           end
           V_EP_HEADER_WAIT: begin
             if (header_done) begin
-              data_start_raw <= data_raw;
-              entry_sum <= '0;
+              entry_raw <= data_raw;
               entry_row <= 8'd1;
               state <= V_EP_SEEK;
             end
@@ -2168,9 +2172,13 @@ module sed_hdr_parser
           V_EP_SEEK: begin
             state <= V_EP_READ;
           end
+          // The offset is added in a cycle of its own, away from the field decode.
           V_EP_READ: if (elem_valid) begin
-            entry_sum <= entry_sum + value[19:0] + 20'd1;
-            entry_raw <= data_start_raw + entry_sum + value[19:0] + 20'd1;
+            entry_offset <= value[19:0];
+            state <= V_EP_SUM;
+          end
+          V_EP_SUM: begin
+            entry_raw <= entry_raw + entry_offset + 20'd1;
             state <= V_EP_WAIT;
           end
           V_EP_WAIT: begin

@@ -73,6 +73,8 @@ package sed_pkg;
     logic [15:0] slice_addr;        // address of the independent segment
     logic [9:0] pic_width_min_cb;   // luma samples / 8
     logic [9:0] pic_height_min_cb;
+    logic [2:0] edge_width;         // (width % CtbSizeY) / 8, 0 for whole CTBs
+    logic [2:0] edge_height;
     logic [4:0] num_ref_l0;         // num_ref_idx_l0_active_minus1
     logic [4:0] num_ref_l1;
     // H.264
