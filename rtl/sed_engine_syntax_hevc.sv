@@ -224,6 +224,7 @@ module sed_engine_syntax_hevc
     logic [15:0] addr;
     logic [15:0] units;
     logic [15:0] locate;
+    logic [2:0] locate_bit;
     logic [7:0] x_ctb;
     logic [7:0] y_ctb;
     logic first_ctu;
@@ -343,25 +344,30 @@ module sed_engine_syntax_hevc
   assign min_qg_log2 = ctb_log2 - 3'(job.desc.diff_cu_qp_delta_depth);
   assign qp_limit = 6'd26 + 6'(3 * job.desc.bit_depth_luma);
 
-  // WINDOW INDEX OF A CONTEXT
+  // WORD OF A CONTEXT
   function automatic logic [6:0] word_of(input logic [7:0] context_number);
     return 7'(context_number / 8'd9);
   endfunction
 
-  function automatic logic [4:0] window_index(input logic [7:0] context_number);
-    logic [6:0] word;
-    logic [3:0] position;
-    word = word_of(context_number);
-    position = 4'(context_number % 8'd9);
-    if (slot_word[1] == word && (slot_valid[1] || !(slot_valid[0] && slot_word[0] == word)))
-      return 5'd9 + 5'(position);
-    return 5'(position);
+  // CONTEXT ADDRESSES
+  // A context is carried as its word and its position in the word, so that the window lookup is
+  // a word compare. Bases are constants, and only a small offset is divided here.
+  function automatic logic [10:0] at(input logic [7:0] base, input logic [4:0] k);
+    logic [5:0] sum;
+    sum = 6'(base % 8'd9) + 6'(k);
+    return {7'(word_of(base) + 7'(sum / 6'd9)), 4'(sum % 6'd9)};
   endfunction
 
-  function automatic logic in_window(input logic [7:0] context_number);
+  function automatic logic [4:0] slot_index(input logic [10:0] address);
     logic [6:0] word;
-    word = word_of(context_number);
-    return (slot_valid[0] && slot_word[0] == word) || (slot_valid[1] && slot_word[1] == word);
+    word = address[10:4];
+    if (slot_word[1] == word && (slot_valid[1] || !(slot_valid[0] && slot_word[0] == word)))
+      return 5'd9 + 5'(address[3:0]);
+    return 5'(address[3:0]);
+  endfunction
+
+  function automatic logic address_in_window(input logic [10:0] address);
+    return (slot_valid[0] && slot_word[0] == address[10:4]) || (slot_valid[1] && slot_word[1] == address[10:4]);
   endfunction
 
   // BLOCK GEOMETRY
@@ -465,50 +471,36 @@ module sed_engine_syntax_hevc
     return diagonal_index(size, x, y);
   endfunction
 
-  // Significance context of coefficient n
-  function automatic logic [7:0] sig_context(input seq_t s, input logic [3:0] n);
+  // Significance context of coefficient n, as a context address
+  function automatic logic [10:0] sig_address(input seq_t s, input logic [3:0] n);
     logic [3:0] position;
     logic [1:0] xp;
     logic [1:0] yp;
-    logic [4:0] xc;
-    logic [4:0] yc;
-    logic [4:0] value;
+    logic [3:0] pattern;
+    logic [6:0] word;
     position = scan4(s.scan, n);
     xp = position[1:0];
     yp = position[3:2];
-    xc = {s.sub_x, xp};
-    yc = {s.sub_y, yp};
-    if (s.log2 == 3'd2) begin
-      value = 5'(SIG_4X4[{yc[1:0], xc[1:0]}]);
-    end else if (xc == 5'd0 && yc == 5'd0) begin
-      value = 5'd0;
+    if (s.log2 == 3'd2)
+      return {s.chroma ? 7'd18 : 7'd14, SIG_4X4[{yp, xp}]};
+    if (s.sub_x == 3'd0 && s.sub_y == 3'd0 && xp == 2'd0 && yp == 2'd0)
+      return {s.chroma ? 7'd18 : 7'd14, 4'd0};
+    case (s.prev_csbf)
+      2'd0: pattern = (3'(xp) + 3'(yp) == 3'd0) ? 4'd2 : ((3'(xp) + 3'(yp) < 3'd3) ? 4'd1 : 4'd0);
+      2'd1: pattern = (yp == 2'd0) ? 4'd2 : ((yp == 2'd1) ? 4'd1 : 4'd0);
+      2'd2: pattern = (xp == 2'd0) ? 4'd2 : ((xp == 2'd1) ? 4'd1 : 4'd0);
+      default: pattern = 4'd2;
+    endcase
+    if (s.chroma) begin
+      word = 7'd19;
+      if (s.log2 != 3'd3)
+        pattern = pattern + 4'd3;
     end else begin
-      case (s.prev_csbf)
-        2'd0: value = (3'(xp) + 3'(yp) == 3'd0) ? 5'd2 : ((3'(xp) + 3'(yp) < 3'd3) ? 5'd1 : 5'd0);
-        2'd1: value = (yp == 2'd0) ? 5'd2 : ((yp == 2'd1) ? 5'd1 : 5'd0);
-        2'd2: value = (xp == 2'd0) ? 5'd2 : ((xp == 2'd1) ? 5'd1 : 5'd0);
-        default: value = 5'd2;
-      endcase
-      if (!s.chroma) begin
-        if (s.sub_x != 3'd0 || s.sub_y != 3'd0)
-          value = value + 5'd3;
-        if (s.log2 == 3'd3)
-          value = value + ((s.scan == 2'd0) ? 5'd9 : 5'd15);
-        else
-          value = value + 5'd21;
-      end else begin
-        value = value + ((s.log2 == 3'd3) ? 5'd9 : 5'd12);
-      end
+      word = (s.log2 != 3'd3) ? 7'd17 : ((s.scan == 2'd0) ? 7'd15 : 7'd16);
+      if (s.sub_x != 3'd0 || s.sub_y != 3'd0)
+        pattern = pattern + 4'd3;
     end
-    if (s.chroma)
-      return (value < 5'd9) ? CTX_SIG_CHROMA + 8'(value) : 8'd171 + 8'(value) - 8'd9;
-    if (value >= 5'd21)
-      return 8'd153 + 8'(value) - 8'd21;
-    if (value >= 5'd15)
-      return 8'd144 + 8'(value) - 8'd15;
-    if (value >= 5'd9)
-      return 8'd135 + 8'(value) - 8'd9;
-    return CTX_SIG_LUMA + 8'(value);
+    return {word, pattern};
   endfunction
 
   // Highest set bit below position n (n = 16 searches all)
@@ -541,18 +533,20 @@ module sed_engine_syntax_hevc
   endfunction
 
   // CONTEXT OF THE REGULAR BIN A STATE DECODES
-  function automatic logic [8:0] state_context(input seq_t s);
+  function automatic logic [11:0] state_context(input seq_t s);
     logic [2:0] bx;
     logic [2:0] by;
-    logic [7:0] context_number;
+    logic [10:0] address;
     logic regular;
     logic [2:0] log2;
     logic [3:0] offset;
     logic [2:0] shift;
+    logic [4:0] k;
     bx = even_bits({2'd0, s.cq_z});
     by = odd_bits({2'd0, s.cq_z});
     regular = 1'b1;
-    context_number = '0;
+    address = '0;
+    k = '0;
     if (s.chroma) begin
       offset = 4'd15;
       shift = s.log2 - 3'd2;
@@ -563,54 +557,50 @@ module sed_engine_syntax_hevc
     log2 = cu_log2_of(s) - s.tt_depth;
     case (s.state)
       CQ_SPLIT: begin
-        context_number = CTX_SPLIT_CU;
         if ((bx != 3'd0 || s.left_ctu) && s.left_depth[by] > s.cq_depth)
-          context_number = context_number + 8'd1;
+          k = k + 5'd1;
         if ((by != 3'd0 || s.above_ctu) && s.above_depth[bx] > s.cq_depth)
-          context_number = context_number + 8'd1;
+          k = k + 5'd1;
+        address = at(CTX_SPLIT_CU, k);
       end
-      CU_TRANSQUANT_BYPASS: context_number = CTX_TRANSQUANT_BYPASS;
+      CU_TRANSQUANT_BYPASS: address = at(CTX_TRANSQUANT_BYPASS, 5'd0);
       CU_SKIP: begin
-        context_number = CTX_CU_SKIP;
         if ((bx != 3'd0 || s.left_ctu) && s.left_skip[by])
-          context_number = context_number + 8'd1;
+          k = k + 5'd1;
         if ((by != 3'd0 || s.above_ctu) && s.above_skip[bx])
-          context_number = context_number + 8'd1;
+          k = k + 5'd1;
+        address = at(CTX_CU_SKIP, k);
       end
-      CU_PRED_MODE: context_number = CTX_PRED_MODE;
-      PART_FIRST: context_number = CTX_PART_MODE;
-      PART_SECOND: context_number = CTX_PART_MODE + 8'd1;
-      PART_THIRD: context_number = CTX_PART_MODE + 8'd2;
-      PART_AMP: context_number = CTX_PART_MODE + 8'd3;
-      MERGE_FLAG: context_number = CTX_MERGE_FLAG;
-      MERGE_FIRST: context_number = CTX_MERGE_IDX;
-      REF_FIRST: context_number = CTX_REF_IDX;
-      REF_SECOND: context_number = CTX_REF_IDX + 8'd1;
-      MVD_GREATER0: context_number = CTX_MVD_GREATER0;
-      MVD_GREATER1: context_number = CTX_MVD_GREATER1;
-      MVP_FLAG: context_number = CTX_MVP_FLAG;
-      PREV_INTRA: context_number = CTX_PREV_INTRA;
-      CHROMA_FIRST: context_number = CTX_INTRA_CHROMA;
-      ROOT_CBF: context_number = CTX_ROOT_CBF;
-      TT_SPLIT: context_number = CTX_SPLIT_TRANSFORM + 8'd5 - 8'(log2);
-      TT_CBF_CB: context_number = CTX_CBF_CHROMA + 8'(s.tt_depth);
-      TT_CBF_CR: context_number = CTX_CBF_CHROMA + 8'(s.tt_depth);
-      TT_CBF_LUMA: context_number = CTX_CBF_LUMA + 8'(s.tt_depth == 3'd0);
-      QP_PREFIX: context_number = CTX_CU_QP_DELTA + 8'(s.value != 5'd0);
-      TRANSFORM_SKIP: context_number = CTX_TRANSFORM_SKIP + 8'(s.chroma);
-      LAST_X_PREFIX: context_number = CTX_LAST_X + 8'(offset) + 8'(s.prefix_x >> shift);
-      LAST_Y_PREFIX: context_number = CTX_LAST_Y + 8'(offset) + 8'(s.prefix_y >> shift);
-      SUB_CODED: begin
-        context_number = CTX_CODED_SUB_BLOCK + (s.chroma ? 8'd2 : 8'd0);
-        if (s.prev_csbf != 2'd0)
-          context_number = context_number + 8'd1;
-      end
-      SIG_FLAG: context_number = sig_context(s, s.n);
-      GREATER1: context_number = CTX_GREATER1 + 8'(s.ctx_set) * 8'd4 + 8'(s.greater1_ctx) + (s.chroma ? 8'd16 : 8'd0);
-      GREATER2: context_number = CTX_GREATER2 + 8'(s.ctx_set) + (s.chroma ? 8'd4 : 8'd0);
+      CU_PRED_MODE: address = at(CTX_PRED_MODE, 5'd0);
+      PART_FIRST: address = at(CTX_PART_MODE, 5'd0);
+      PART_SECOND: address = at(CTX_PART_MODE, 5'd1);
+      PART_THIRD: address = at(CTX_PART_MODE, 5'd2);
+      PART_AMP: address = at(CTX_PART_MODE, 5'd3);
+      MERGE_FLAG: address = at(CTX_MERGE_FLAG, 5'd0);
+      MERGE_FIRST: address = at(CTX_MERGE_IDX, 5'd0);
+      REF_FIRST: address = at(CTX_REF_IDX, 5'd0);
+      REF_SECOND: address = at(CTX_REF_IDX, 5'd1);
+      MVD_GREATER0: address = at(CTX_MVD_GREATER0, 5'd0);
+      MVD_GREATER1: address = at(CTX_MVD_GREATER1, 5'd0);
+      MVP_FLAG: address = at(CTX_MVP_FLAG, 5'd0);
+      PREV_INTRA: address = at(CTX_PREV_INTRA, 5'd0);
+      CHROMA_FIRST: address = at(CTX_INTRA_CHROMA, 5'd0);
+      ROOT_CBF: address = at(CTX_ROOT_CBF, 5'd0);
+      TT_SPLIT: address = at(CTX_SPLIT_TRANSFORM, 5'(3'd5 - log2));
+      TT_CBF_CB: address = at(CTX_CBF_CHROMA, 5'(s.tt_depth));
+      TT_CBF_CR: address = at(CTX_CBF_CHROMA, 5'(s.tt_depth));
+      TT_CBF_LUMA: address = at(CTX_CBF_LUMA, 5'(s.tt_depth == 3'd0));
+      QP_PREFIX: address = at(CTX_CU_QP_DELTA, 5'(s.value != 5'd0));
+      TRANSFORM_SKIP: address = at(CTX_TRANSFORM_SKIP, 5'(s.chroma));
+      LAST_X_PREFIX: address = at(CTX_LAST_X, 5'(offset) + 5'(s.prefix_x >> shift));
+      LAST_Y_PREFIX: address = at(CTX_LAST_Y, 5'(offset) + 5'(s.prefix_y >> shift));
+      SUB_CODED: address = at(CTX_CODED_SUB_BLOCK, (s.chroma ? 5'd2 : 5'd0) + 5'(s.prev_csbf != 2'd0));
+      SIG_FLAG: address = sig_address(s, s.n);
+      GREATER1: address = at(CTX_GREATER1, 5'({s.ctx_set, s.greater1_ctx}) + (s.chroma ? 5'd16 : 5'd0));
+      GREATER2: address = at(CTX_GREATER2, 5'(s.ctx_set) + (s.chroma ? 5'd4 : 5'd0));
       default: regular = 1'b0;
     endcase
-    return {regular, context_number};
+    return {regular, address};
   endfunction
 
   // MOST PROBABLE MODES AND THE MODE OF A PREDICTION UNIT
@@ -658,9 +648,11 @@ module sed_engine_syntax_hevc
       candidate[1] = candidate[2];
       candidate[2] = swap;
     end
+    // The candidates are sorted and distinct, so the three steps of clause 8.4.2 reduce to compares
+    // of the code against thresholds that do not depend on the bins.
     mode = {1'b0, code};
     for (int k = 0; k < 3; k++) begin
-      if (mode >= candidate[k])
+      if ({1'b0, code} >= candidate[k] - 6'(k))
         mode = mode + 6'd1;
     end
     return mode;
@@ -1167,7 +1159,7 @@ module sed_engine_syntax_hevc
 
   // ADVANCE BY ONE STEP
   // The bin value is an argument, so the candidates of both outcomes come from the same code.
-  function automatic seq_t advance(input seq_t s, input logic b);
+  function automatic seq_t advance(input seq_t s, input logic b, input logic [3:0] run_bins, input logic [2:0] run_done);
     seq_t r;
     logic [2:0] bx;
     logic [2:0] by;
@@ -1189,21 +1181,24 @@ module sed_engine_syntax_hevc
     log2 = cu_log2_of(s);
     units = cu_units_of(s);
     tu_log2 = log2 - s.tt_depth;
-    last_run_bin = bypass_bins[2'(bypass_done - 3'd1)];
-    ones = 5'(bypass_done) - 5'(!last_run_bin);
+    last_run_bin = run_bins[2'(run_done - 3'd1)];
+    ones = 5'(run_done) - 5'(!last_run_bin);
     count = cmd_count_of(s);
     run_value = 24'd0;
     for (int k = 0; k < 4; k++) begin
       if (3'(k) < count)
-        run_value = {run_value[22:0], bypass_bins[k]};
+        run_value = {run_value[22:0], run_bins[k]};
     end
     case (s.state)
+      // Restoring division of the first address by the width, one quotient bit a step
       LOCATE: begin
-        if (s.locate >= 16'(width)) begin
-          r.locate = s.locate - 16'(width);
-          r.y_ctb = s.y_ctb + 8'd1;
-        end else begin
-          r.x_ctb = s.locate[7:0];
+        if (s.locate >= (16'(width) << s.locate_bit)) begin
+          r.locate = s.locate - (16'(width) << s.locate_bit);
+          r.y_ctb = s.y_ctb | (8'd1 << s.locate_bit);
+        end
+        r.locate_bit = s.locate_bit - 3'd1;
+        if (s.locate_bit == 3'd0) begin
+          r.x_ctb = r.locate[7:0];
           r.state = CTU_START;
         end
       end
@@ -1360,9 +1355,9 @@ module sed_engine_syntax_hevc
 
       PART_AMP_SIDE: begin
         if (s.horizontal)
-          r.part = bypass_bins[0] ? PART_2NXND : PART_2NXNU;
+          r.part = run_bins[0] ? PART_2NXND : PART_2NXNU;
         else
-          r.part = bypass_bins[0] ? PART_NRX2N : PART_NLX2N;
+          r.part = run_bins[0] ? PART_NRX2N : PART_NLX2N;
         r = start_inter(r);
       end
 
@@ -1439,7 +1434,7 @@ module sed_engine_syntax_hevc
       end
 
       MVD_SIGN: begin
-        if ((bypass_bins[0] && s.magnitude > 24'd32768) || (!bypass_bins[0] && s.magnitude > 24'd32767))
+        if ((run_bins[0] && s.magnitude > 24'd32768) || (!run_bins[0] && s.magnitude > 24'd32767))
           r = fail(s, CAUSE_RANGE, ID_MVD);
         else
           r = mvd_next(s, s.mvd_component);
@@ -1467,7 +1462,7 @@ module sed_engine_syntax_hevc
         else if (!s.rem_started)
           code = {2'd0, run_value[3:0]};
         else
-          code = {s.value[3:0], bypass_bins[0]};
+          code = {s.value[3:0], run_bins[0]};
         if (s.state == REM_MODE && !s.rem_started) begin
           r.value = 5'(code);
           r.rem_started = 1'b1;
@@ -1568,7 +1563,7 @@ module sed_engine_syntax_hevc
       end
 
       QP_SIGN: begin
-        if (s.magnitude > 24'(qp_limit) || (!bypass_bins[0] && s.magnitude == 24'(qp_limit)))
+        if (s.magnitude > 24'(qp_limit) || (!run_bins[0] && s.magnitude == 24'(qp_limit)))
           r = fail(s, CAUSE_RANGE, ID_CU_QP_DELTA);
         else
           r = next_residual(s);
@@ -1649,7 +1644,11 @@ module sed_engine_syntax_hevc
         r.last_sub = scan_index(s.scan, 2'(s.log2 - 3'd2), x_value[4:2], y_value[4:2]);
         r.last_pos = 4'(scan_index(s.scan, 2'd2, {1'b0, x_value[1:0]}, {1'b0, y_value[1:0]}));
         r.sub = r.last_sub;
-        r = sub_setup(r);
+        // The last sub-block is placed from the position itself, and no flag of the block is coded yet.
+        r.sub_x = x_value[4:2];
+        r.sub_y = y_value[4:2];
+        r.prev_csbf = 2'd0;
+        r.csbf[{y_value[4:2], x_value[4:2]}] = 1'b1;
         // The last sub-block starts after its last coefficient, so the generic start is replaced here.
         r = start_sig(r);
       end
@@ -1705,7 +1704,7 @@ module sed_engine_syntax_hevc
         r.signs_left = s.signs_left - 5'(count);
         for (int k = 0; k < 4; k++) begin
           if (3'(k) < count)
-            r.signs[5'(k) + count_ones(s.sig) - 5'(s.hidden) - s.signs_left] = bypass_bins[k];
+            r.signs[5'(k) + count_ones(s.sig) - 5'(s.hidden) - s.signs_left] = run_bins[k];
         end
         if (s.signs_left == 5'(count))
           r = start_levels(r);
@@ -1801,9 +1800,10 @@ module sed_engine_syntax_hevc
       LINE_WRITE: r = ctu_advance(s);
 
       SUBSET_END: begin
-        if (!terminate_bin)
+        if (!terminate_bin) begin
           r = fail(s, CAUSE_DECODE, ID_END_OF_SUBSET);
-        else begin
+        end else begin
+          r.addr = s.addr + 16'd1;
           r.result = 2'd1;
           r.state = FINISHED;
         end
@@ -1844,12 +1844,15 @@ module sed_engine_syntax_hevc
     end else begin
       r.x_ctb = s.x_ctb + 8'd1;
     end
-    if (s.result == 2'd0)
+    if (s.result == 2'd0) begin
       r.state = FINISHED;
-    else if (job.desc.wpp && s.x_ctb == width - 8'd1)
+    end else if (job.desc.wpp && s.x_ctb == width - 8'd1) begin
+      // end_of_subset_one_bit belongs to the last CTU of the row
+      r.addr = s.addr;
       r.state = SUBSET_END;
-    else
+    end else begin
       r.state = CTU_START;
+    end
     return r;
   endfunction
 
@@ -1926,12 +1929,232 @@ module sed_engine_syntax_hevc
     return {second, first};
   endfunction
 
+  // CONTEXT OF THE NEXT BIN, SHORT PATH
+  // The successors that follow within an element, or that need no set-up, get their context here.
+  // Any other regular successor costs an arm step, which reads its context from the registered state.
+  function automatic logic [11:0] near_context(input seq_t s, input logic b);
+    logic [2:0] bx;
+    logic [2:0] by;
+    logic [2:0] log2;
+    logic [2:0] tu_log2;
+    logic [3:0] offset;
+    logic [2:0] shift;
+    logic [4:0] c_max;
+    logic [3:0] prefix;
+    logic [1:0] greater1_ctx;
+    logic [1:0] depth;
+    logic [4:0] chroma_offset;
+    logic parent_cb;
+    logic parent_cr;
+    logic [2:0] max_depth;
+    logic [11:0] result;
+    logic [4:0] k;
+    bx = even_bits({2'd0, s.cq_z});
+    by = odd_bits({2'd0, s.cq_z});
+    log2 = cu_log2_of(s);
+    tu_log2 = log2 - s.tt_depth;
+    if (s.chroma) begin
+      offset = 4'd15;
+      shift = s.log2 - 3'd2;
+    end else begin
+      offset = 4'(3 * (s.log2 - 3'd2) + ((s.log2 - 3'd1) >> 2));
+      shift = (s.log2 + 3'd1) >> 2;
+    end
+    c_max = 5'({s.log2, 1'b0}) - 5'd1;
+    chroma_offset = s.chroma ? 5'd16 : 5'd0;
+    result = '0;
+    k = '0;
+    case (s.state)
+      CQ_SPLIT: begin
+        depth = s.cq_depth + 2'(b);
+        if (b && log2 - 3'd1 > job.desc.min_cb_log2) begin
+          if ((bx != 3'd0 || s.left_ctu) && s.left_depth[by] > depth)
+            k = k + 5'd1;
+          if ((by != 3'd0 || s.above_ctu) && s.above_depth[bx] > depth)
+            k = k + 5'd1;
+          result = {1'b1, at(CTX_SPLIT_CU, k)};
+        end else if (job.desc.transquant_bypass) begin
+          result = {1'b1, at(CTX_TRANSQUANT_BYPASS, 5'd0)};
+        end else if (p_slice) begin
+          if ((bx != 3'd0 || s.left_ctu) && s.left_skip[by])
+            k = k + 5'd1;
+          if ((by != 3'd0 || s.above_ctu) && s.above_skip[bx])
+            k = k + 5'd1;
+          result = {1'b1, at(CTX_CU_SKIP, k)};
+        end else if (log2 - 3'(b) == job.desc.min_cb_log2) begin
+          result = {1'b1, at(CTX_PART_MODE, 5'd0)};
+        end else begin
+          result = {1'b1, at(CTX_PREV_INTRA, 5'd0)};
+        end
+      end
+      CU_TRANSQUANT_BYPASS: begin
+        if (p_slice) begin
+          if ((bx != 3'd0 || s.left_ctu) && s.left_skip[by])
+            k = k + 5'd1;
+          if ((by != 3'd0 || s.above_ctu) && s.above_skip[bx])
+            k = k + 5'd1;
+          result = {1'b1, at(CTX_CU_SKIP, k)};
+        end
+      end
+      CU_SKIP: begin
+        if (!b)
+          result = {1'b1, at(CTX_PRED_MODE, 5'd0)};
+        else if (job.desc.max_merge_cand > 3'd1)
+          result = {1'b1, at(CTX_MERGE_IDX, 5'd0)};
+      end
+      CU_PRED_MODE: begin
+        if (!b || log2 == job.desc.min_cb_log2)
+          result = {1'b1, at(CTX_PART_MODE, 5'd0)};
+        else
+          result = {1'b1, at(CTX_PREV_INTRA, 5'd0)};
+      end
+      PART_FIRST: begin
+        if (s.cu_intra)
+          result = {1'b1, at(CTX_PREV_INTRA, 5'd0)};
+        else if (b)
+          result = {1'b1, at(CTX_MERGE_FLAG, 5'd0)};
+        else
+          result = {1'b1, at(CTX_PART_MODE, 5'd1)};
+      end
+      PART_SECOND: begin
+        if (log2 == job.desc.min_cb_log2 && !b && log2 != 3'd3)
+          result = {1'b1, at(CTX_PART_MODE, 5'd2)};
+        else if (log2 != job.desc.min_cb_log2 && job.desc.amp)
+          result = {1'b1, at(CTX_PART_MODE, 5'd3)};
+        else
+          result = {1'b1, at(CTX_MERGE_FLAG, 5'd0)};
+      end
+      PART_THIRD: result = {1'b1, at(CTX_MERGE_FLAG, 5'd0)};
+      PART_AMP: begin
+        if (b)
+          result = {1'b1, at(CTX_MERGE_FLAG, 5'd0)};
+      end
+      MERGE_FLAG: begin
+        if (b && job.desc.max_merge_cand > 3'd1)
+          result = {1'b1, at(CTX_MERGE_IDX, 5'd0)};
+        else if (!b && job.desc.num_ref_l0 != 5'd0)
+          result = {1'b1, at(CTX_REF_IDX, 5'd0)};
+        else if (!b)
+          result = {1'b1, at(CTX_MVD_GREATER0, 5'd0)};
+      end
+      REF_FIRST: begin
+        if (b && job.desc.num_ref_l0 > 5'd1)
+          result = {1'b1, at(CTX_REF_IDX, 5'd1)};
+        else
+          result = {1'b1, at(CTX_MVD_GREATER0, 5'd0)};
+      end
+      REF_SECOND: begin
+        if (!b || job.desc.num_ref_l0 <= 5'd2)
+          result = {1'b1, at(CTX_MVD_GREATER0, 5'd0)};
+      end
+      MVD_GREATER0: begin
+        if (!s.mvd_component)
+          result = {1'b1, at(CTX_MVD_GREATER0, 5'd0)};
+        else if (b || s.mvd_greater0[0])
+          result = {1'b1, at(CTX_MVD_GREATER1, 5'd0)};
+        else
+          result = {1'b1, at(CTX_MVP_FLAG, 5'd0)};
+      end
+      MVD_GREATER1: begin
+        if (!s.mvd_component && s.mvd_greater0[1])
+          result = {1'b1, at(CTX_MVD_GREATER1, 5'd0)};
+      end
+      MVP_FLAG: begin
+        if (3'(s.pu) + 3'd1 < pu_count(s.part))
+          result = {1'b1, at(CTX_MERGE_FLAG, 5'd0)};
+        else if (!(s.part == PART_2NX2N && s.merge_first))
+          result = {1'b1, at(CTX_ROOT_CBF, 5'd0)};
+      end
+      PREV_INTRA: begin
+        if (s.part == PART_NXN && s.pu != 2'd3)
+          result = {1'b1, at(CTX_PREV_INTRA, 5'd0)};
+      end
+      PART_AMP_SIDE: result = {1'b1, at(CTX_MERGE_FLAG, 5'd0)};
+      MERGE_REST: begin
+        if (!s.cu_skip && 3'(s.pu) + 3'd1 < pu_count(s.part))
+          result = {1'b1, at(CTX_MERGE_FLAG, 5'd0)};
+        else if (!s.cu_skip && !(s.part == PART_2NX2N && s.merge_first))
+          result = {1'b1, at(CTX_ROOT_CBF, 5'd0)};
+      end
+      REF_REST: result = {1'b1, at(CTX_MVD_GREATER0, 5'd0)};
+      MVD_SIGN: begin
+        if (s.mvd_component || !s.mvd_greater0[1])
+          result = {1'b1, at(CTX_MVP_FLAG, 5'd0)};
+      end
+      MPM_INDEX, REM_MODE: begin
+        if (!(s.state == REM_MODE && !s.rem_started) && !(s.part == PART_NXN && s.pu != 2'd3))
+          result = {1'b1, at(CTX_INTRA_CHROMA, 5'd0)};
+      end
+      TT_NODE: begin
+        parent_cb = (s.tt_depth == 3'd0) ? 1'b1 : s.cbf_cb[s.tt_depth - 3'd1];
+        parent_cr = (s.tt_depth == 3'd0) ? 1'b1 : s.cbf_cr[s.tt_depth - 3'd1];
+        max_depth = s.cu_intra ? job.desc.max_th_depth_intra + 3'(s.part == PART_NXN) : job.desc.max_th_depth_inter;
+        if (tu_log2 <= job.desc.max_tb_log2 && tu_log2 > job.desc.min_tb_log2 && s.tt_depth < max_depth
+            && !(s.cu_intra && s.part == PART_NXN && s.tt_depth == 3'd0))
+          result = {1'b1, at(CTX_SPLIT_TRANSFORM, 5'(3'd5 - tu_log2))};
+        else if (tu_log2 > 3'd2 && (parent_cb || parent_cr))
+          result = {1'b1, at(CTX_CBF_CHROMA, 5'(s.tt_depth))};
+      end
+      TT_SPLIT: begin
+        parent_cb = (s.tt_depth == 3'd0) ? 1'b1 : s.cbf_cb[s.tt_depth - 3'd1];
+        parent_cr = (s.tt_depth == 3'd0) ? 1'b1 : s.cbf_cr[s.tt_depth - 3'd1];
+        if (tu_log2 > 3'd2 && (parent_cb || parent_cr))
+          result = {1'b1, at(CTX_CBF_CHROMA, 5'(s.tt_depth))};
+      end
+      TT_CBF_CB: begin
+        if (s.tt_depth == 3'd0 || s.cbf_cr[s.tt_depth - 3'd1])
+          result = {1'b1, at(CTX_CBF_CHROMA, 5'(s.tt_depth))};
+      end
+      QP_PREFIX: begin
+        if (b && s.value != 5'd4)
+          result = {1'b1, at(CTX_CU_QP_DELTA, 5'd1)};
+      end
+      TRANSFORM_SKIP: result = {1'b1, at(CTX_LAST_X, 5'(offset))};
+      LAST_X_PREFIX: begin
+        prefix = s.prefix_x + 4'(b);
+        if (!b || 5'(s.prefix_x) + 5'd1 == c_max)
+          result = {1'b1, at(CTX_LAST_Y, 5'(offset))};
+        else
+          result = {1'b1, at(CTX_LAST_X, 5'(offset) + 5'(prefix >> shift))};
+      end
+      LAST_Y_PREFIX: begin
+        prefix = s.prefix_y + 4'd1;
+        if (b && 5'(s.prefix_y) + 5'd1 != c_max)
+          result = {1'b1, at(CTX_LAST_Y, 5'(offset) + 5'(prefix >> shift))};
+      end
+      SUB_CODED: begin
+        if (b)
+          result = {1'b1, sig_address(s, 4'd15)};
+      end
+      SIG_FLAG: begin
+        if (s.n == 4'd0 || (s.n == 4'd1 && s.infer_dc && !b)) begin
+          if (b || s.n != 4'd0 || s.sig != 16'd0)
+            result = {1'b1, at(CTX_GREATER1, 5'({((s.sub == 6'd0 || s.chroma) ? 2'd0 : 2'd2) + 2'(s.previous_valid && s.previous_zero), 2'd1})
+                                              + chroma_offset)};
+        end else begin
+          result = {1'b1, sig_address(s, s.n - 4'd1)};
+        end
+      end
+      GREATER1: begin
+        greater1_ctx = s.greater1_ctx;
+        if (b)
+          greater1_ctx = 2'd0;
+        else if (s.greater1_ctx != 2'd0 && s.greater1_ctx != 2'd3)
+          greater1_ctx = s.greater1_ctx + 2'd1;
+        if (highest_below(s.sig, 5'(s.n)) != 5'd16 && count_ones(s.decoded1) < 5'd7)
+          result = {1'b1, at(CTX_GREATER1, 5'({s.ctx_set, greater1_ctx}) + chroma_offset)};
+        else if (b || s.first_valid)
+          result = {1'b1, at(CTX_GREATER2, 5'(s.ctx_set) + (s.chroma ? 5'd4 : 5'd0))};
+      end
+      default: ;
+    endcase
+    return result;
+  endfunction
+
   // COMMANDS
-  seq_t next0;
-  seq_t next1;
-  logic [8:0] current_context;
-  logic [8:0] context0;
-  logic [8:0] context1;
+  logic [11:0] current_context;
+  logic [11:0] context0;
+  logic [11:0] context1;
   logic bypass_state;
   logic terminate_state;
   logic arm_step;
@@ -1939,11 +2162,9 @@ module sed_engine_syntax_hevc
   logic bin_step;
   logic victim;
 
-  assign next0 = advance(s_q, 1'b0);
-  assign next1 = advance(s_q, 1'b1);
   assign current_context = state_context(s_q);
-  assign context0 = state_context(next0);
-  assign context1 = state_context(next1);
+  assign context0 = near_context(s_q, 1'b0);
+  assign context1 = near_context(s_q, 1'b1);
 
   always_comb begin
     case (s_q.state)
@@ -1982,11 +2203,7 @@ module sed_engine_syntax_hevc
   logic [6:0] prefetch_word;
 
   function automatic logic is_protected(input logic [6:0] word, input logic [6:0] other_target, input logic other_valid);
-    if (current_context[8] && word == word_of(current_context[7:0]))
-      return 1'b1;
-    if (context0[8] && word == word_of(context0[7:0]))
-      return 1'b1;
-    if (context1[8] && word == word_of(context1[7:0]))
+    if (current_context[11] && word == current_context[10:4])
       return 1'b1;
     return other_valid && word == other_target;
   endfunction
@@ -2029,17 +2246,17 @@ module sed_engine_syntax_hevc
     cmd_unary = 1'b0;
     cmd_load = 1'b0;
     cmd_load_slot = victim;
-    cmd_load_word = word_of(current_context[7:0]);
+    cmd_load_word = current_context[10:4];
     arm_step = 1'b0;
     load_step = 1'b0;
     bin_step = 1'b0;
     step = 1'b0;
-    if (current_context[8]) begin
+    if (current_context[11]) begin
       if (armed_q) begin
         cmd_regular = 1'b1;
         bin_step = 1'b1;
         step = go && arith_ready;
-      end else if (in_window(current_context[7:0])) begin
+      end else if (address_in_window(current_context[10:0])) begin
         arm_step = 1'b1;
         step = go;
       end else if (victim_ok && !(load_busy && (slot_word[0] == cmd_load_word || slot_word[1] == cmd_load_word))) begin
@@ -2082,18 +2299,23 @@ module sed_engine_syntax_hevc
   end
 
   always_comb begin
-    next_index0 = window_index(context0[7:0]);
-    next_index1 = window_index(context1[7:0]);
+    next_index0 = slot_index(context0[10:0]);
+    next_index1 = slot_index(context1[10:0]);
     if (arm_step || load_step)
-      next_index0 = window_index(current_context[7:0]);
+      next_index0 = slot_index(current_context[10:0]);
   end
 
   // STATE UPDATE
   seq_t chosen;
-  logic [8:0] chosen_context;
+  logic [11:0] chosen_context;
 
-  assign chosen = (cmd_regular && bin) ? next1 : next0;
+  logic ready0;
+  logic ready1;
+
+  assign chosen = advance(s_q, cmd_regular && bin, bypass_bins, bypass_done);
   assign chosen_context = (cmd_regular && bin) ? context1 : context0;
+  assign ready0 = context0[11] && address_in_window(context0[10:0]);
+  assign ready1 = context1[11] && address_in_window(context1[10:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2105,6 +2327,7 @@ module sed_engine_syntax_hevc
       s_q.state <= LOCATE;
       s_q.addr <= job.start_addr;
       s_q.locate <= job.start_addr;
+      s_q.locate_bit <= 3'd7;
       s_q.first_ctu <= 1'b1;
       armed_q <= 1'b0;
     end else if (step) begin
@@ -2112,11 +2335,30 @@ module sed_engine_syntax_hevc
         armed_q <= 1'b1;
       end else if (!load_step) begin
         s_q <= chosen;
-        armed_q <= chosen_context[8] && in_window(chosen_context[7:0]);
+        armed_q <= (cmd_regular && bin) ? ready1 : ready0;
         if (cmd_regular)
-          last_slot_q <= window_index(current_context[7:0]) >= 5'd9;
+          last_slot_q <= slot_index(current_context[10:0]) >= 5'd9;
       end
     end
+  end
+
+  // SHORT PATH CHECK
+  // The context armed from the short path must be the context of the state that follows.
+  logic [11:0] armed_context_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      armed_context_q <= '0;
+    else if (step && arm_step)
+      armed_context_q <= current_context;
+    else if (step && !load_step)
+      armed_context_q <= chosen_context;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && armed_q && current_context[11])
+      assert (armed_context_q == current_context)
+        else $error("short context path differs from the next state");
   end
 
   // OUTPUTS
@@ -2146,6 +2388,24 @@ module sed_engine_syntax_hevc
   assign line_wdata = merged;
 
   // ELEMENTS
+  // Element ends are found from the registered state and the run, not from the next state.
+  logic run_last;
+  logic [4:0] run_ones;
+  logic part_continues;
+
+  assign run_last = bypass_bins[2'(bypass_done - 3'd1)];
+  assign run_ones = 5'(bypass_done) - 5'(!run_last);
+  assign part_continues = (cu_log2_of(s_q) == job.desc.min_cb_log2) ? (!bin && cu_log2_of(s_q) != 3'd3)
+                          : job.desc.amp;
+
+  // A QP delta saturates at 16 bits, so a value out of range never wraps into range. An mvd out of
+  // range fails here, so its value is passed on as it wraps.
+  logic [15:0] positive_value;
+  logic [15:0] negative_value;
+
+  assign positive_value = (s_q.magnitude > 24'd32767) ? 16'h7fff : s_q.magnitude[15:0];
+  assign negative_value = (s_q.magnitude > 24'd32768) ? 16'h8000 : 16'(-s_q.magnitude[15:0]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       elem_valid <= 1'b0;
@@ -2208,17 +2468,19 @@ module sed_engine_syntax_hevc
           QP_SIGN: begin
             elem_valid <= 1'b1;
             elem.id <= ID_CU_QP_DELTA;
-            elem.value <= bypass_bins[0] ? 16'(-s_q.magnitude) : 16'(s_q.magnitude);
+            elem.value <= bypass_bins[0] ? negative_value : positive_value;
           end
           default: ;
         endcase
-        if ((s_q.state == MERGE_FIRST || s_q.state == MERGE_REST) && chosen.state != MERGE_REST) begin
+        if ((s_q.state == MERGE_FIRST && !(bin && job.desc.max_merge_cand > 3'd2))
+            || (s_q.state == MERGE_REST && !(run_last && 5'(job.desc.max_merge_cand) - 5'd1 > s_q.value + run_ones))) begin
           elem_valid <= 1'b1;
           elem.id <= ID_MERGE_IDX;
           elem.value <= 16'(chosen.value);
         end
-        if ((s_q.state == REF_FIRST || s_q.state == REF_SECOND || s_q.state == REF_REST)
-            && chosen.state != REF_SECOND && chosen.state != REF_REST) begin
+        if ((s_q.state == REF_FIRST && !(bin && job.desc.num_ref_l0 > 5'd1))
+            || (s_q.state == REF_SECOND && !(bin && job.desc.num_ref_l0 > 5'd2))
+            || (s_q.state == REF_REST && !(run_last && job.desc.num_ref_l0 > s_q.value + run_ones))) begin
           elem_valid <= 1'b1;
           elem.id <= ID_REF_IDX;
           elem.value <= 16'(chosen.value);
@@ -2233,26 +2495,24 @@ module sed_engine_syntax_hevc
           elem.id <= ID_INTRA_CHROMA;
           elem.value <= (s_q.state == CHROMA_BITS) ? {14'd0, bypass_bins[0], bypass_bins[1]} : 16'd4;
         end
-        if (s_q.state == PART_FIRST && chosen.state != PART_SECOND) begin
+        if (s_q.state == PART_FIRST && (bin || s_q.cu_intra)) begin
           elem_valid <= 1'b1;
           elem.id <= ID_PART_MODE;
           elem.value <= 16'(chosen.part);
         end
-        if ((s_q.state == PART_SECOND || s_q.state == PART_THIRD || s_q.state == PART_AMP || s_q.state == PART_AMP_SIDE)
-            && chosen.state != PART_THIRD && chosen.state != PART_AMP && chosen.state != PART_AMP_SIDE) begin
+        if ((s_q.state == PART_SECOND && !part_continues) || s_q.state == PART_THIRD || (s_q.state == PART_AMP && bin)
+            || s_q.state == PART_AMP_SIDE) begin
           elem_valid <= 1'b1;
           elem.id <= ID_PART_MODE;
           elem.value <= 16'(chosen.part);
         end
-        if (s_q.state == LAST_Y_PREFIX && chosen.state != LAST_Y_PREFIX) begin
+        if (s_q.state == LAST_Y_PREFIX && (!bin || 5'(s_q.prefix_y) + 5'd1 == 5'({s_q.log2, 1'b0}) - 5'd1)) begin
           elem_valid <= 1'b1;
           elem.id <= ID_LAST_PREFIX;
           elem.value <= {8'(chosen.prefix_y), 8'(chosen.prefix_x)};
         end
-        if ((s_q.state == LEVEL_PREFIX || s_q.state == LEVEL_SUFFIX || (s_q.state == EG_SUFFIX && s_q.eg_owner == EG_LEVEL)
-             || (s_q.state == EG_PREFIX && s_q.eg_owner == EG_LEVEL))
-            && chosen.state != LEVEL_PREFIX && chosen.state != LEVEL_SUFFIX && chosen.state != EG_PREFIX
-            && chosen.state != EG_SUFFIX) begin
+        if ((s_q.state == LEVEL_PREFIX && !run_last && s_q.rice == 3'd0) || s_q.state == LEVEL_SUFFIX
+            || (s_q.state == EG_SUFFIX && s_q.eg_owner == EG_LEVEL && s_q.eg_left == 5'(cmd_count))) begin
           elem_valid <= 1'b1;
           elem.id <= ID_LEVEL_REMAINING;
           elem.value <= 16'(chosen.level_ones);

@@ -222,6 +222,10 @@ module hevc_tb;
       end
       seen++;
     end
+    if (elem_valid && elem.id == 8'd49 && elem.addr != 16'(last_addr) && errors < 5) begin
+      $display("FAIL end_of_subset_one_bit at %0d, expected the row's last CTU %0d", elem.addr, last_addr);
+      errors++;
+    end
     if (rec_valid) begin
       records++;
       $display("record cause %0d element %0d address %0d", rec.cause, rec.element, rec.first_addr);

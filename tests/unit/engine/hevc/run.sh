@@ -5,7 +5,7 @@ rtl=$here/../../../../rtl
 work=${1:?build folder}
 mkdir -p "$work"
 cd "$work"
-flags="--binary -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC"
+flags="--assert --binary -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC"
 verilator $flags --top-module hevc_tb -Mdir obj_hevc "$rtl/sed_pkg.sv" "$here/hevc_tb.sv" \
   "$rtl"/sed_engine*.sv "$rtl/sed_range_check.sv" "$rtl/sed_sram_128x64.sv" \
   "$rtl/models/fakeregfile_128x64.sv" > build_hevc.log 2>&1 || { echo "FAIL build, see $work/build_hevc.log"; exit 1; }
@@ -66,6 +66,8 @@ slice i_deep --seed 12 --depth-inter 0 --depth-intra 2 --slice-type I --ctb 6 --
 run i_deep
 slice p_mid_row --seed 13 --first 3
 run p_mid_row
+slice p_lower_rows --seed 22 --width 160 --height 160 --first 23
+run p_lower_rows
 slice p_edges16 --seed 14 --ctb 4 --width 72 --height 40 --split 0.3
 run p_edges16
 slice p_residual --seed 15 --skip 0.05 --cbf 0.95 --split 0.7 --width 192 --height 128
