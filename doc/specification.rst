@@ -89,6 +89,16 @@ decoded by the engines, and leaves as damage records on the east edge.
 Every unit boundary is registered, and no path runs through two units in one cycle.
 Buses that cross the keep-out are registered on both sides.
 
+The bitstream buffer has five readers, the parser and the four engines, and one
+round-robin arbiter beside its banks. The grant (``rd_gnt``) comes from a register, so the
+request and the grant each cross the die in a cycle of their own. A reader keeps
+``rd_wpos`` steady while ``rd_req`` is asserted, and may drop a request that is not yet
+granted (a stopped or restarted job). A grant counts only if ``rd_req`` is still asserted
+in the grant cycle. Otherwise the buffer reads nothing for it. The word returns on
+``rd_data`` with ``rd_valid`` exactly ``BS_READ_LATENCY`` (4) cycles after the grant. The
+first grant comes two cycles after the request, and a reader is granted at most every
+second cycle. A write waits one cycle when a granted read takes its bank.
+
 Engines
 -------
 

@@ -26,10 +26,11 @@ module sed_bsbuf
   logic [15:0] write_pos;
   logic [15:0] words_held;
   logic space;
+  logic write_block;
   logic write_accept;
 
-  assign bs_wr_ready = space;
-  assign write_accept = bs_wr_valid & space;
+  assign bs_wr_ready = space & ~write_block;
+  assign write_accept = bs_wr_valid & bs_wr_ready;
   assign bs_wr_wpos = write_pos;
   assign words_held = write_pos - bs_release_wpos;
 
@@ -50,17 +51,18 @@ module sed_bsbuf
   end
 
   // READ ARBITRATION
-  // A write takes its bank in the cycle it is accepted, so requests for that bank wait.
+  // The grant is registered, so the request and the grant each cross the die in a cycle of
+  // their own. A request is masked in the cycle its grant is seen, as the requester has not
+  // moved on to its next word yet.
   logic [NUM_READERS-1:0] eligible;
   logic [NUM_READERS-1:0] grant;
+  logic [NUM_READERS-1:0] grant_q;
   logic [$clog2(NUM_READERS)-1:0] last_grant;
   logic [$clog2(NUM_READERS)-1:0] grant_index;
   logic grant_any;
   int candidate;
 
-  for (genvar r = 0; r < NUM_READERS; r++) begin : g_eligible
-    assign eligible[r] = rd_req[r] & ~(write_accept & (rd_wpos[r][0] == write_pos[0]));
-  end
+  assign eligible = rd_req & ~grant_q;
 
   always_comb begin
     grant = '0;
@@ -78,24 +80,46 @@ module sed_bsbuf
     end
   end
 
-  assign rd_gnt = grant;
-
-  logic [15:0] read_pos;
+  logic [8:0] grant_pos;
 
   always_comb begin
-    read_pos = '0;
+    grant_pos = '0;
     for (int r = 0; r < NUM_READERS; r++) begin
       if (grant[r])
-        read_pos = read_pos | rd_wpos[r];
+        grant_pos = grant_pos | rd_wpos[r][8:0];
     end
   end
 
+  // A granted read takes its bank in the next cycle, so a write to that bank waits then.
+  logic [7:0] read_row;
+  logic read_bank;
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       last_grant <= '0;
-    else if (grant_any)
-      last_grant <= grant_index;
+      grant_q <= '0;
+      read_row <= '0;
+      read_bank <= 1'b0;
+      write_block <= 1'b0;
+    end else begin
+      grant_q <= grant;
+      if (grant_any) begin
+        last_grant <= grant_index;
+        read_row <= grant_pos[8:1];
+        read_bank <= grant_pos[0];
+      end
+      write_block <= grant_any & (grant_pos[0] == (write_pos[0] ^ write_accept));
+    end
   end
+
+  assign rd_gnt = grant_q;
+
+  // A request dropped in its grant cycle is not read, as the requester does not take it.
+  logic [NUM_READERS-1:0] read_owner;
+  logic read_issue;
+
+  assign read_owner = grant_q & rd_req;
+  assign read_issue = |read_owner;
 
   // BANK INPUT REGISTERS
   logic [1:0] bank_enable;
@@ -114,10 +138,10 @@ module sed_bsbuf
         bank_enable[b] <= 1'b1;
         bank_write[b] <= 1'b1;
         bank_row[b] <= write_pos[8:1];
-      end else if (grant_any && read_pos[0] == 1'(b)) begin
+      end else if (read_issue && read_bank == 1'(b)) begin
         bank_enable[b] <= 1'b1;
         bank_write[b] <= 1'b0;
-        bank_row[b] <= read_pos[8:1];
+        bank_row[b] <= read_row;
       end else begin
         bank_enable[b] <= 1'b0;
         bank_write[b] <= 1'b0;
@@ -151,7 +175,7 @@ module sed_bsbuf
   );
 
   // READ PIPELINE
-  // Stages: bank input register, macro access, read data register, bus register.
+  // Stages after the grant: bank input register, macro access, read data register, bus register.
   logic [NUM_READERS-1:0] request_owner;
   logic request_bank;
   logic [NUM_READERS-1:0] access_owner;
@@ -172,8 +196,8 @@ module sed_bsbuf
       bus_owner <= '0;
       bus_word <= '0;
     end else begin
-      request_owner <= grant;
-      request_bank <= read_pos[0];
+      request_owner <= read_owner;
+      request_bank <= read_bank;
       access_owner <= request_owner;
       access_bank <= request_bank;
       data_owner <= access_owner;
@@ -189,6 +213,6 @@ module sed_bsbuf
   assign rd_data = bus_word;
 
   // CLOCK REQUEST
-  assign clk_req = bs_wr_valid | (|rd_req) | (|bank_enable) | (|request_owner) | (|access_owner) | (|data_owner) | (|bus_owner);
+  assign clk_req = bs_wr_valid | (|rd_req) | (|grant_q) | (|bank_enable) | (|request_owner) | (|access_owner) | (|data_owner) | (|bus_owner);
 
 endmodule

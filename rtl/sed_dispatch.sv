@@ -535,16 +535,11 @@ module sed_dispatch
   localparam int KEEPS = NUM_ENGINES + 3;
   logic [KEEPS-1:0] keep_valid;
   logic [KEEPS-1:0][15:0] keep_wpos;
-  logic [15:0] stage_wpos [2];
+  logic [KEEPS-1:0][15:0] keep_distance;      // zero for an unused keep
+  logic [15:0] distance_reference;
   logic [15:0] wr_seen;
   logic [15:0] parse_seen;
   logic [1:0] release_settle;
-
-  function automatic logic [15:0] older_wpos(input logic [15:0] reference, input logic [15:0] a, input logic [15:0] b);
-    if ((reference - a) >= (reference - b))
-      return a;
-    return b;
-  endfunction
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
@@ -565,18 +560,23 @@ module sed_dispatch
     keep_wpos[NUM_ENGINES+2] = parse_wpos;
   end
 
-  logic [15:0] stage_next [2];
+  // The largest distance is found by comparing every pair at once, to keep the
+  // compares out of a serial chain. Ties go to the lower index.
+  logic [KEEPS-1:0] keep_oldest;
+  logic [15:0] oldest_distance;
 
   always_comb begin
-    stage_next[0] = parse_wpos;
-    stage_next[1] = parse_wpos;
+    oldest_distance = '0;
     for (int k = 0; k < KEEPS; k++) begin
-      if (keep_valid[k]) begin
-        if (k < KEEPS / 2)
-          stage_next[0] = older_wpos(bs_wr_wpos, stage_next[0], keep_wpos[k]);
-        else
-          stage_next[1] = older_wpos(bs_wr_wpos, stage_next[1], keep_wpos[k]);
+      keep_oldest[k] = 1'b1;
+      for (int j = 0; j < KEEPS; j++) begin
+        if (j < k && keep_distance[k] <= keep_distance[j])
+          keep_oldest[k] = 1'b0;
+        if (j > k && keep_distance[k] < keep_distance[j])
+          keep_oldest[k] = 1'b0;
       end
+      if (keep_oldest[k])
+        oldest_distance = oldest_distance | keep_distance[k];
     end
   end
 
@@ -663,8 +663,8 @@ module sed_dispatch
       retire <= '0;
       recent_end <= '0;
       recent_end_valid <= '0;
-      stage_wpos[0] <= '0;
-      stage_wpos[1] <= '0;
+      keep_distance <= '0;
+      distance_reference <= '0;
       bs_release_wpos <= '0;
       buffer_full <= 1'b0;
       wr_seen <= '0;
@@ -957,9 +957,10 @@ module sed_dispatch
       end
 
       // RELEASE
-      stage_wpos[0] <= stage_next[0];
-      stage_wpos[1] <= stage_next[1];
-      bs_release_wpos <= older_wpos(bs_wr_wpos, stage_wpos[0], stage_wpos[1]);
+      for (int k = 0; k < KEEPS; k++)
+        keep_distance[k] <= keep_valid[k] ? bs_wr_wpos - keep_wpos[k] : 16'd0;
+      distance_reference <= bs_wr_wpos;
+      bs_release_wpos <= distance_reference - oldest_distance;
       buffer_full <= (bs_wr_wpos - bs_release_wpos) >= BUFFER_WORDS;
       wr_seen <= bs_wr_wpos;
       parse_seen <= parse_wpos;

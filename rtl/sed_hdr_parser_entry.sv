@@ -113,7 +113,7 @@ module sed_hdr_parser_entry
   count_state_t state;
   logic [PW-1:0] pointer;
   logic [19:0] current_offset;
-  logic [19:0] candidate;
+  logic [19:0] entry_position;       // entry start in the stored stream
   logic [15:0] passed_distance;
   logic scanner_passed;
   logic below;
@@ -121,8 +121,7 @@ module sed_hdr_parser_entry
 
   assign current_offset = log_offset[side][pointer[PW-2:0]];
   assign header_limit = data_offset + 20'(pointer);
-  assign candidate = entry_raw - 20'(pointer);
-  assign passed_distance = bs_wr_wpos - 16'(20'(nal_pos + candidate) >> 4);
+  assign passed_distance = bs_wr_wpos - entry_position[19:4];
   assign scanner_passed = (passed_distance > 16'd1) && !passed_distance[15];
   assign below = (pointer != current_count) && (current_offset < entry_raw);
 
@@ -161,6 +160,7 @@ module sed_hdr_parser_entry
       serial_latched <= 1'b0;
       entry_valid <= 1'b0;
       entry <= '0;
+      entry_position <= '0;
     end else begin
       if (entry_valid && entry_ready) begin
         entry_valid <= 1'b0;
@@ -172,6 +172,7 @@ module sed_hdr_parser_entry
             serial_latched <= 1'b0;
             state <= HEADER_SCAN;
           end else if (entry_request) begin
+            entry_position <= 20'(nal_pos + entry_raw - 20'(pointer));
             state <= serial ? ENTRY_OUT : ENTRY_SCAN;
             if (serial) begin
               entry_valid <= 1'b1;
@@ -197,11 +198,12 @@ module sed_hdr_parser_entry
             state <= ENTRY_OUT;
           end else if (below) begin
             pointer <= pointer + PW'(1);
+            entry_position <= entry_position - 20'd1;
           end else if (entry_final || entry_to_serial) begin
             entry_valid <= 1'b1;
             entry.seq <= entry_seq;
             entry.row <= entry_row;
-            entry.start <= entry_final ? bpos_t'(nal_pos + candidate) : serial_start;
+            entry.start <= entry_final ? bpos_t'(entry_position) : serial_start;
             serial_latched <= entry_to_serial;
             state <= ENTRY_OUT;
           end

@@ -69,8 +69,11 @@ module sed_hdr_parser_reader
   assign word_written = (written_distance != 16'd0) && !written_distance[15];
   assign queue_room = (3'(word_count) + 3'(outstanding)) < 3'd2;
 
+  // A grant counts only while the request is still up, as the buffer drops the read otherwise.
+  logic taken;
   logic request_next;
-  assign request_next = fetch_enable && !seek_valid && !rd_gnt && queue_room && !word_beyond_end && word_written;
+  assign taken = rd_gnt && rd_req;
+  assign request_next = fetch_enable && !seek_valid && !taken && queue_room && !word_beyond_end && word_written;
   assign rd_wpos = fetch_wpos;
   assign active = rd_req || (outstanding != 2'd0) || (discard != 3'd0);
 
@@ -100,12 +103,11 @@ module sed_hdr_parser_reader
   assign head_available = (word_count != 2'd0);
 
   // FIELD DECODE
-  logic [5:0] offset;
+  // The window is kept in a register beside near and pos, so the decode does not start
+  // behind a barrel shift.
   logic [31:0] window;
   logic window_valid;
 
-  assign offset = {1'b0, pos[4:0]};
-  assign window = 32'(near >> (6'd32 - offset));
   assign window_valid = (near_fill == 2'd2);
   assign next_byte_bits = window[31:24];
 
@@ -197,39 +199,57 @@ module sed_hdr_parser_reader
 
   // WINDOW ADVANCE
   logic [6:0] next_offset;
+  logic [22:0] pos_next;
+  logic [63:0] near_next;
+  logic [1:0] near_fill_next;
+
   assign next_offset = {2'b0, pos[4:0]} + (step ? take : 7'd0);
+
+  always_comb begin
+    pos_next = pos;
+    near_next = near;
+    near_fill_next = near_fill;
+    if (seek_valid) begin
+      pos_next = seek_bit;
+      near_fill_next = '0;
+    end else begin
+      if (step)
+        pos_next = pos + 23'(take);
+      if (step && next_offset[5]) begin
+        near_next = {near[31:0], head_word_chunk};
+        near_fill_next = head_available ? 2'd2 : 2'd1;
+      end else if (near_fill != 2'd2 && head_available) begin
+        if (near_fill == 2'd0)
+          near_next = {head_word_chunk, 32'd0};
+        else
+          near_next = {near[63:32], head_word_chunk};
+        near_fill_next = near_fill + 2'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pos <= '0;
       near <= '0;
       near_fill <= '0;
+      window <= '0;
       suffix_pending <= 1'b0;
       suffix_zeros <= '0;
-    end else if (seek_valid) begin
-      pos <= seek_bit;
-      near_fill <= '0;
-      suffix_pending <= 1'b0;
     end else begin
-      if (step) begin
-        pos <= pos + 23'(take);
+      pos <= pos_next;
+      near <= near_next;
+      near_fill <= near_fill_next;
+      window <= 32'(near_next >> (6'd32 - {1'b0, pos_next[4:0]}));
+      if (seek_valid) begin
+        suffix_pending <= 1'b0;
+      end else if (step) begin
         if ((op == OP_UE || op == OP_SE) && !finish) begin
           suffix_pending <= 1'b1;
           suffix_zeros <= zeros[4:0];
         end else begin
           suffix_pending <= 1'b0;
         end
-      end
-      if (step && next_offset[5]) begin
-        near <= {near[31:0], head_word_chunk};
-        near_fill <= head_available ? 2'd2 : 2'd1;
-      end else if (near_fill != 2'd2 && head_available) begin
-        if (near_fill == 2'd0) begin
-          near <= {head_word_chunk, 32'd0};
-        end else begin
-          near <= {near[63:32], head_word_chunk};
-        end
-        near_fill <= near_fill + 2'd1;
       end
     end
   end
@@ -256,15 +276,15 @@ module sed_hdr_parser_reader
     end else if (seek_valid) begin
       word_count <= '0;
       outstanding <= '0;
-      discard <= discard + 3'(outstanding) + (rd_gnt ? 3'd1 : 3'd0) - (rd_valid ? 3'd1 : 3'd0);
+      discard <= discard + 3'(outstanding) + (taken ? 3'd1 : 3'd0) - (rd_valid ? 3'd1 : 3'd0);
       fetch_wpos <= seek_bit[22:7];
       head_chunk <= seek_bit[6:5];
     end else begin
       if (rd_valid && discard != 3'd0) begin
         discard <= discard - 3'd1;
       end
-      outstanding <= outstanding + (rd_gnt ? 2'd1 : 2'd0) - ((rd_valid && (discard == 3'd0)) ? 2'd1 : 2'd0);
-      if (rd_gnt || zero_fill) begin
+      outstanding <= outstanding + (taken ? 2'd1 : 2'd0) - ((rd_valid && (discard == 3'd0)) ? 2'd1 : 2'd0);
+      if (taken || zero_fill) begin
         fetch_wpos <= fetch_wpos + 16'd1;
       end
       if (chunk_taken) begin

@@ -34,6 +34,8 @@ bsbuf:
 	  grep -q "^PASS" $(BUILD)/bsbuf_$$seed.log || { fail=$$((fail + 1)); echo "seed $$seed:"; grep -E "ERROR|FAIL" $(BUILD)/bsbuf_$$seed.log | head -5; }; \
 	done; \
 	if [ $$fail -eq 0 ]; then echo "PASS bsbuf: $(SEEDS) seeds"; else echo "FAIL bsbuf: $$fail of $(SEEDS) seeds"; exit 1; fi
+	@$(BUILD)/obj_bsbuf/Vtb_bsbuf +verilator+seed+1 +corrupt > $(BUILD)/bsbuf_corrupt.log 2>&1; \
+	if grep -q "^PASS" $(BUILD)/bsbuf_corrupt.log; then echo "FAIL bsbuf: a late read was not caught"; exit 1; else echo "PASS bsbuf: a late read is caught"; fi
 
 init:
 	mkdir -p $(BUILD)

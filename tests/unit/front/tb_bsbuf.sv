@@ -49,13 +49,16 @@ module tb_bsbuf;
   int unsigned cycle = 0;
   int unsigned both_banks = 0;
   logic [NUM_READERS-1:0] granted = '0;
+  logic [NUM_READERS-1:0] requested = '0;
   logic write_taken = 1'b0;
+  int unsigned dropped = 0;
+  int unsigned latency = BS_READ_LATENCY;
 
   // Checks on the falling edge, stimulus just after the rising edge, to avoid races with
   // the gated clock.
   always @(negedge free_clk) begin
     cycle++;
-    granted = rd_gnt;
+    granted = rd_gnt & rd_req;
     write_taken = bs_wr_valid & bs_wr_ready;
     if (rst) begin
       for (int i = 0; i < 8; i++)
@@ -81,20 +84,23 @@ module tb_bsbuf;
       if (rd_valid != '0)
         reads++;
       due_owner[cycle % 8] = '0;
-      if (!$onehot0(rd_gnt) || (rd_gnt & ~rd_req) != '0) begin
-        $display("ERROR cycle %0d grant %b for requests %b", cycle, rd_gnt, rd_req);
+      if (!$onehot0(rd_gnt) || (rd_gnt & ~requested) != '0) begin
+        $display("ERROR cycle %0d grant %b for requests %b", cycle, rd_gnt, requested);
         errors++;
       end
+      requested = rd_req & ~rd_gnt;
       for (int r = 0; r < NUM_READERS; r++) begin
-        if (rd_gnt[r]) begin
-          due_owner[(cycle + BS_READ_LATENCY) % 8] = rd_gnt;
-          due_pos[(cycle + BS_READ_LATENCY) % 8] = rd_wpos[r];
+        if (rd_gnt[r] && !rd_req[r])
+          dropped++;
+        if (rd_gnt[r] && rd_req[r]) begin
+          due_owner[(cycle + latency) % 8] = rd_gnt;
+          due_pos[(cycle + latency) % 8] = rd_wpos[r];
           if (16'(rd_wpos[r] - bs_release_wpos) >= 16'(bs_wr_wpos - bs_release_wpos)) begin
             $display("ERROR cycle %0d request outside the written words", cycle);
             errors++;
           end
         end
-        if (rd_req[r] && !rd_gnt[r]) begin
+        if (rd_req[r] && !granted[r]) begin
           wait_cycles[r]++;
           if (wait_cycles[r] > max_wait)
             max_wait = wait_cycles[r];
@@ -110,6 +116,7 @@ module tb_bsbuf;
   int unsigned write_rate;
   int unsigned read_percent;
   int unsigned release_percent;
+  int unsigned drop_percent;
   logic [15:0] next_write = '0;
   logic [15:0] release_limit;
 
@@ -139,6 +146,9 @@ module tb_bsbuf;
       for (int r = 0; r < NUM_READERS; r++) begin
         if (granted[r])
           rd_req[r] <= 1'b0;
+        // A requester may drop a request that is not granted, and ask for another word later.
+        if (rd_req[r] && !granted[r] && ($urandom % 100) < drop_percent)
+          rd_req[r] <= 1'b0;
         if ((!rd_req[r] || granted[r]) && bs_wr_wpos != bs_release_wpos && ($urandom % 100) < read_percent) begin
           rd_req[r] <= 1'b1;
           rd_wpos[r] <= bs_release_wpos + 16'($urandom % 16'(bs_wr_wpos - bs_release_wpos));
@@ -154,9 +164,13 @@ module tb_bsbuf;
     write_rate = write_percent;
     read_percent = $urandom % 101;
     release_percent = ($urandom % 2) ? 1 + $urandom % 3 : 1 + $urandom % 30;
+    drop_percent = ($urandom % 2) ? 0 : 1 + $urandom % 20;
+    // +corrupt expects the data one cycle late, so the run must fail
+    if ($test$plusargs("corrupt"))
+      latency = BS_READ_LATENCY + 1;
     for (int r = 0; r < NUM_READERS; r++)
       wait_cycles[r] = 0;
-    $display("write %0d%%, read %0d%%, release %0d%%", write_percent, read_percent, release_percent);
+    $display("write %0d%%, read %0d%%, release %0d%%, drop %0d%%", write_percent, read_percent, release_percent, drop_percent);
     repeat (5) @(posedge free_clk);
     rst <= 1'b0;
     repeat (cycles) @(posedge free_clk);
@@ -169,12 +183,12 @@ module tb_bsbuf;
     end
     // The wait bound holds at the scanner's write rates. Near one write a cycle a reader whose
     // bank keeps being written can lose its turn more often, so the bound is not checked there.
-    if (write_rate <= 50 && max_wait > 5 * NUM_READERS) begin
+    if (write_rate <= 50 && drop_percent == 0 && max_wait > 5 * NUM_READERS) begin
       $display("ERROR a reader waited %0d cycles", max_wait);
       errors++;
     end
-    $display("writes %0d, reads %0d, writer held by a full buffer %0d cycles, both banks busy %0d cycles, longest read wait %0d",
-             writes, reads, full_cycles, both_banks, max_wait);
+    $display("writes %0d, reads %0d, writer held %0d cycles, both banks busy %0d cycles, longest read wait %0d, grants of dropped requests %0d",
+             writes, reads, full_cycles, both_banks, max_wait, dropped);
     if (errors == 0)
       $display("PASS tb_bsbuf");
     else

@@ -24,4 +24,12 @@ for name in h264 hevc; do
     fi
   done
 done
+# One run against an expectation with its first slice dropped must fail.
+sed 1d "$build/cases/h264.expect" > "$build/h264.falsified.expect"
+if diff -q "$build/h264.falsified.expect" "$build/h264.1.out" > /dev/null; then
+  echo "FAIL falsified expectation was not caught"
+  status=1
+else
+  echo "PASS falsified expectation caught"
+fi
 exit $status

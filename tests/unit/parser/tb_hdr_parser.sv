@@ -157,9 +157,12 @@ module tb_hdr_parser;
   assign nal_start.hdr = 16'(nal_fields[4 * next_nal + 3]);
 
   // BUFFER READ MODEL
+  // The grant is registered, and a request dropped in its grant cycle is not read.
   logic [3:0] read_pipe;
   logic [3:0][15:0] read_address;
   logic grant_roll;
+  logic grant_q;
+  logic [15:0] grant_wpos;
 
   always_ff @(posedge clk) begin
     grant_roll <= ($urandom_range(9, 0) < 6);
@@ -167,14 +170,28 @@ module tb_hdr_parser;
     entry_ready <= ($urandom_range(1, 0) == 1);
   end
 
-  assign rd_gnt = rd_req && grant_roll;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_q <= 1'b0;
+      grant_wpos <= '0;
+    end else begin
+      grant_q <= rd_req && !grant_q && grant_roll;
+      grant_wpos <= rd_wpos;
+      if (rd_gnt && rd_req) begin
+        assert (rd_wpos == grant_wpos)
+        else $error("word %0d granted, word %0d requested", grant_wpos, rd_wpos);
+      end
+    end
+  end
+
+  assign rd_gnt = grant_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pipe <= '0;
       read_address <= '0;
     end else begin
-      read_pipe <= {read_pipe[2:0], rd_gnt};
+      read_pipe <= {read_pipe[2:0], rd_gnt && rd_req};
       read_address <= {read_address[2:0], rd_wpos};
       if (rd_req) begin
         assert (rd_wpos < bs_wr_wpos)
@@ -214,6 +231,16 @@ module tb_hdr_parser;
       if (hdr_rec_valid) begin
         $display("RECORD %0d %0d %0d", hdr_rec.cause, hdr_rec.first_addr, hdr_rec.seq);
       end
+    end
+  end
+
+  // WINDOW CHECK
+  // The reader keeps its window in a register, which must always equal the shift of its
+  // near bits by the bit position.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (u_dut.u_reader.window == 32'(u_dut.u_reader.near >> (6'd32 - {1'b0, u_dut.u_reader.pos[4:0]})))
+      else $error("reader window %h out of step with its position", u_dut.u_reader.window);
     end
   end
 
