@@ -1,0 +1,56 @@
+// Ready and reset checker of the stream input port.
+module stream_port_checker (
+  input  logic es_clk,
+  input  logic es_rst_n,
+  input  logic core_rst_n,
+  input  logic es_tvalid,
+  input  logic es_tready,
+  input  logic enable,
+  output int errors
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  int es_reset_edges;
+  int core_reset_edges;
+
+  initial begin
+    es_reset_edges = 0;
+    core_reset_edges = 0;
+    errors = 0;
+  end
+
+  function automatic void report(string text);
+    errors++;
+    $display("BENCH ERROR %0t stream: %s", $realtime, text);
+  endfunction
+
+  always @(posedge es_clk) begin
+    if (es_rst_n !== 1'b1)
+      es_reset_edges++;
+    else
+      es_reset_edges = 0;
+    if (core_rst_n !== 1'b1)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+
+    if (enable) begin
+      if (es_reset_edges == 0 && $isunknown(es_tready))
+        report("es_tready unknown");
+
+      // The stream reset clears es_tready at its first edge
+      if (es_reset_edges > 1 && es_tready !== 1'b0)
+        report("es_tready high during the stream reset");
+
+      // The core reset reaches the stream clock within three edges
+      if (core_reset_edges > 3 && es_tready !== 1'b0)
+        report($sformatf("es_tready high %0d es_clk edges into the core reset", core_reset_edges));
+
+      if (es_reset_edges > 0 && es_tvalid !== 1'b0)
+        report("bench drove es_tvalid during the stream reset");
+    end
+  end
+
+endmodule
