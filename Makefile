@@ -8,12 +8,19 @@ RTL_FILES := rtl/sed_pkg.sv $(filter-out rtl/sed_pkg.sv,$(sort $(wildcard rtl/*.
 MODEL_FILES := $(sort $(wildcard rtl/models/*.sv))
 
 include tools/tools.mk
+include tools/checks.mk
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include tests/rate_switch/rate_switch.mk
+include tests/latency/latency.mk
+include tests/clocks/clocks.mk
+include tests/scan/scan.mk
+include tests/xreset/xreset.mk
 
-.PHONY: help test ci signoff signoff-design
+.PHONY: help test ci signoff own-checks check-slvt
+
+own-checks: check-latency check-clocks check-scan check-xreset check-rate-switch check-slvt
 
 help:
 	@echo "make test      the landing's checks (what CI runs)"
@@ -31,3 +38,7 @@ ci:
 # WHOLE SIGN-OFF
 signoff: final own-checks
 	signoff run signoff/$(TOP).toml
+
+# SLVT SHARE
+check-slvt: $(BUILD)/final/$(TOP).def
+	python3 scripts/check_slvt.py $<
