@@ -107,7 +107,7 @@
     "seconds": 40
   },
   "spec": "doc/specification.rst",
-  "model": "model/propus_model/__init__.py",
+  "model": "model/predict.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x256",
