@@ -90,6 +90,8 @@ module sed_engine
   logic end_known_q;
   bpos_t end_pos_q;
   logic [23:0] bin_count_q;
+  logic bin_taken_q;                            // regular bin of the last cycle, not yet counted
+  logic [23:0] bins_now;
   logic save_done_q;
   logic save_at_end_q;
   logic [1:0] finish_status_q;
@@ -179,6 +181,20 @@ module sed_engine
 
   assign end_seen = nal_end_valid && (nal_end.index == (launch_accept ? launch.desc.nal_index : job_q.desc.nal_index));
 
+  // BIN COUNT
+  // The count takes a bin one cycle late, so the bin decoder's result reaches only one flop.
+  logic range_stop;
+
+  assign range_stop = range_fail && busy && (state_q != FINISH);
+  assign bins_now = bin_count_q + {23'd0, bin_taken_q};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bin_taken_q <= 1'b0;
+    else
+      bin_taken_q <= seq_step && cmd_regular && !launch_accept && !range_stop;
+  end
+
   // BINS UP TO THE LAST ELEMENT
   // A range failure names the element registered two cycles earlier, and bins decoded since
   // then are not counted.
@@ -188,7 +204,7 @@ module sed_engine
     if (rst)
       element_bins_q <= '0;
     else
-      element_bins_q <= bin_count_q;
+      element_bins_q <= bins_now;
   end
 
   // DATA OVERRUN
@@ -434,8 +450,7 @@ module sed_engine
         end_known_q <= 1'b1;
         end_pos_q <= nal_end.end_pos;
       end
-      if (seq_step && cmd_regular)
-        bin_count_q <= bin_count_q + 24'd1;
+      bin_count_q <= bins_now;
       save_return_q <= {save_return_q[0], other_read};
       save_odd_q <= {save_odd_q[0], other_raddr[0]};
 
@@ -557,7 +572,7 @@ module sed_engine
                 done_valid <= 1'b1;
                 done.status <= DONE_OK;
                 done.last_addr <= seq_addr - 16'd1;
-                done.bin_count <= bin_count_q;
+                done.bin_count <= bins_now;
               end else begin
                 state_q <= RUN;
               end
@@ -603,7 +618,7 @@ module sed_engine
               done_valid <= 1'b1;
               done.status <= DONE_OK;
               done.last_addr <= seq_addr - 16'd1;
-              done.bin_count <= bin_count_q;
+              done.bin_count <= bins_now;
             end
           end
         end
@@ -612,7 +627,7 @@ module sed_engine
           done_valid <= 1'b1;
           done.status <= finish_status_q;
           done.last_addr <= finish_addr_q;
-          done.bin_count <= bin_count_q;
+          done.bin_count <= bins_now;
           state_q <= IDLE;
         end
 
@@ -620,7 +635,7 @@ module sed_engine
       endcase
 
       // A range failure arrives two cycles after its element, so it overrides an end found meanwhile.
-      if (range_fail && busy && state_q != FINISH) begin
+      if (range_stop) begin
         state_q <= FINISH;
         bin_count_q <= element_bins_q;
         finish_status_q <= DONE_ERROR;
@@ -634,7 +649,7 @@ module sed_engine
         done_valid <= 1'b1;
         done.status <= DONE_SQUASHED;
         done.last_addr <= seq_addr - 16'd1;
-        done.bin_count <= bin_count_q;
+        done.bin_count <= bins_now;
         ckpt_req_q <= 1'b0;
         ckpt_we_q <= 1'b0;
       end

@@ -42,6 +42,11 @@ module sed_engine_contexts (
 
   logic [1:0][8:0][6:0] window_q;
   logic [1:0] pending_q;                        // slot waits for its read
+  logic [1:0] slot_valid_q;
+  logic [1:0] fill;                             // read data for the slot arrives this cycle
+  logic [1:0] read_sampled_q;                   // slot whose read the macro samples at the next edge
+  logic [1:0] read_returns_q;                   // slot whose read data arrives this cycle
+  logic [1:0][8:0][6:0] window_view;
   logic [4:0] cur_index_q;
   logic [6:0] cur_state_q;
   logic [3:0][7:0] cur_range_lps_q;
@@ -89,6 +94,16 @@ module sed_engine_contexts (
   assign updated1 = cur_state_q[6] ? after_mps : after_lps;
   assign updated = bin ? updated1 : updated0;
 
+  // WINDOW VIEW
+  // Read data is registered into the window before a bin can use it, so no register-file
+  // output enters the bin loop in the cycle it arrives.
+  assign slot_valid = slot_valid_q;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      window_view[s] = window_q[s];
+  end
+
   // NEXT-BIN CANDIDATES
   logic [6:0] candidate0;
   logic [6:0] candidate1;
@@ -115,8 +130,8 @@ module sed_engine_contexts (
   endfunction
 
   always_comb begin
-    candidate0 = window_state(window_q, next_index0);
-    candidate1 = window_state(window_q, next_index1);
+    candidate0 = window_state(window_view, next_index0);
+    candidate1 = window_state(window_view, next_index1);
     if (regular && is_current(next_index0, cur_index_q, same_words))
       candidate0 = updated0;
     if (regular && is_current(next_index1, cur_index_q, same_words))
@@ -203,10 +218,10 @@ module sed_engine_contexts (
   assign load_step = step && load;
   assign other_slot = ~load_slot;
   assign other_holds = slot_word[other_slot] == load_word;
-  assign load_copy = load_step && other_holds && slot_valid[other_slot];
+  assign load_copy = load_step && other_holds && slot_valid_q[other_slot];
   assign load_join = load_step && other_holds && pending_q[other_slot];
   assign load_present = load_step && (slot_word[load_slot] == load_word)
-                        && (slot_valid[load_slot] || pending_q[load_slot]);
+                        && (slot_valid_q[load_slot] || pending_q[load_slot]);
   assign load_read = load_step && !load_copy && !load_join && !load_present && !load_early;
   assign load_busy = |pending_q;
 
@@ -216,10 +231,6 @@ module sed_engine_contexts (
   logic write_q;
   logic [6:0] waddr_q;
   logic [62:0] wdata_q;
-  logic load_sample_q;                          // read sampled by the macro at the next edge
-  logic load_return_q;                          // read data arrives this cycle
-  logic [6:0] sample_word_q;
-  logic [6:0] return_word_q;
 
   assign ram_read = read_q;
   assign ram_raddr = raddr_q;
@@ -235,10 +246,6 @@ module sed_engine_contexts (
       write_q <= 1'b0;
       waddr_q <= '0;
       wdata_q <= '0;
-      load_sample_q <= 1'b0;
-      load_return_q <= 1'b0;
-      sample_word_q <= '0;
-      return_word_q <= '0;
     end else begin
       read_q <= load_read || other_read;
       if (load_read)
@@ -253,24 +260,40 @@ module sed_engine_contexts (
         waddr_q <= other_waddr;
         wdata_q <= other_wdata;
       end
-      load_sample_q <= load_read && !clear;
-      sample_word_q <= load_word;
-      load_return_q <= load_sample_q && !clear;
-      return_word_q <= sample_word_q;
     end
   end
 
   // WINDOW WORDS
   // A returned or written word fills every slot that waits for it, and a bin updates every valid copy.
-  logic [1:0] fill;
   logic [1:0] arrive;
   logic [1:0] update;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      fill[s] = load_return_q && pending_q[s] && (slot_word[s] == return_word_q);
+      fill[s] = read_returns_q[s] && pending_q[s];
       arrive[s] = other_write && pending_q[s] && (slot_word[s] == other_waddr);
-      update[s] = bin_write && slot_valid[s] && (slot_word[s] == slot_word[cur_slot]);
+      update[s] = bin_write && slot_valid_q[s] && (slot_word[s] == slot_word[cur_slot]);
+    end
+  end
+
+  // READS BY SLOT
+  // Each slot tracks its own read through the macro, so that a returning word is known from
+  // flip-flops alone. A new word in the slot drops the read, and a joined slot takes the other's.
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      read_sampled_q <= '0;
+      read_returns_q <= '0;
+    end else begin
+      read_sampled_q <= '0;
+      read_returns_q <= read_sampled_q;
+      if (load_read) begin
+        read_sampled_q[load_slot] <= 1'b1;
+        read_returns_q[load_slot] <= 1'b0;
+      end else if (load_join && !fill[other_slot]) begin
+        read_returns_q[load_slot] <= read_sampled_q[other_slot];
+      end else if (load_step && !load_present) begin
+        read_returns_q[load_slot] <= 1'b0;
+      end
     end
   end
 
@@ -278,18 +301,18 @@ module sed_engine_contexts (
     if (rst || clear) begin
       window_q <= '0;
       slot_word <= '0;
-      slot_valid <= '0;
+      slot_valid_q <= '0;
       pending_q <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (fill[s]) begin
           window_q[s] <= ram_rdata[62:0];
-          slot_valid[s] <= 1'b1;
+          slot_valid_q[s] <= 1'b1;
           pending_q[s] <= 1'b0;
         end
         if (arrive[s]) begin
           window_q[s] <= other_wdata;
-          slot_valid[s] <= 1'b1;
+          slot_valid_q[s] <= 1'b1;
           pending_q[s] <= 1'b0;
         end
         if (update[s])
@@ -299,18 +322,18 @@ module sed_engine_contexts (
         slot_word[load_slot] <= load_word;
         if (load_arriving && !load_copy) begin
           window_q[load_slot] <= other_wdata;
-          slot_valid[load_slot] <= 1'b1;
+          slot_valid_q[load_slot] <= 1'b1;
           pending_q[load_slot] <= 1'b0;
         end else if (load_copy) begin
           window_q[load_slot] <= update[other_slot] ? written_word : window_q[other_slot];
-          slot_valid[load_slot] <= 1'b1;
+          slot_valid_q[load_slot] <= 1'b1;
           pending_q[load_slot] <= 1'b0;
         end else if (load_join && fill[other_slot]) begin
           window_q[load_slot] <= ram_rdata[62:0];
-          slot_valid[load_slot] <= 1'b1;
+          slot_valid_q[load_slot] <= 1'b1;
           pending_q[load_slot] <= 1'b0;
         end else if (load_join || load_read || (load_early && !load_present)) begin
-          slot_valid[load_slot] <= 1'b0;
+          slot_valid_q[load_slot] <= 1'b0;
           pending_q[load_slot] <= 1'b1;
         end
       end
@@ -321,7 +344,7 @@ module sed_engine_contexts (
   // Bins use valid slots only, and a read never meets a write of its word at one edge.
   always_ff @(posedge clk) begin
     if (!rst && bin_write)
-      assert (slot_valid[cur_slot] && cur_position <= 4'd8)
+      assert (slot_valid_q[cur_slot] && cur_position <= 4'd8)
         else $error("regular bin on a slot that is not loaded");
     if (!rst)
       assert (!(read_q && write_q && raddr_q == waddr_q))

@@ -188,7 +188,7 @@ module sed_engine_syntax_avc
   logic [15:0] addr_q;
   logic [15:0] units_q;
   logic [15:0] column_q;
-  logic column_ready_q;
+  logic column_ready;
   logic [3:0] cause_q;
   logic [7:0] id_q;
   edge_t left_q;
@@ -660,7 +660,8 @@ module sed_engine_syntax_avc
   assign bits_count = (work_q.bits_left > 5'd4) ? 3'd4 : 3'(work_q.bits_left);
 
   // TRANSITION FOR ONE BIN VALUE
-  function automatic work_t advance(input work_t w, input logic value, output event_t e);
+  function automatic work_t advance(input work_t w, input logic value, input logic zero_seen, input logic [2:0] ones_taken,
+                                     input logic [3:0] bits_taken, input logic stop_on_error, output event_t e);
     work_t n;
     logic [1:0] b8;
     logic [23:0] total;
@@ -854,22 +855,22 @@ module sed_engine_syntax_avc
             end
           end
           MVD_UNARY: begin
-            ones_after = w.ones + 5'(run_ones);
-            step_sum = (25'd1 << (w.exponent + 5'(run_ones))) - (25'd1 << w.exponent);
+            ones_after = w.ones + 5'(ones_taken);
+            step_sum = (25'd1 << (w.exponent + 5'(ones_taken))) - (25'd1 << w.exponent);
             n.magnitude = w.magnitude + step_sum[23:0];
-            n.exponent = w.exponent + 5'(run_ones);
+            n.exponent = w.exponent + 5'(ones_taken);
             n.ones = ones_after;
             if (ones_after > 5'd16) begin
               e.error = 1'b1;
               e.cause = CAUSE_DECODE;
               e.id = ID_EXP_GOLOMB;
-            end else if (run_zero) begin
+            end else if (zero_seen) begin
               n.state = MVD_BITS;
               n.bits_left = n.exponent;
             end
           end
           MVD_BITS: begin
-            n.magnitude = w.magnitude + (24'(run_bits) << (w.bits_left - 5'(bits_count)));
+            n.magnitude = w.magnitude + (24'(bits_taken) << (w.bits_left - 5'(bits_count)));
             n.bits_left = w.bits_left - 5'(bits_count);
             if (w.bits_left <= 5'd4)
               n.state = MVD_SIGN;
@@ -1010,22 +1011,22 @@ module sed_engine_syntax_avc
         end
       end
       LEVEL_UNARY: begin
-        ones_after = w.ones + 5'(run_ones);
-        step_sum = (25'd1 << (w.exponent + 5'(run_ones))) - (25'd1 << w.exponent);
+        ones_after = w.ones + 5'(ones_taken);
+        step_sum = (25'd1 << (w.exponent + 5'(ones_taken))) - (25'd1 << w.exponent);
         n.magnitude = w.magnitude + step_sum[23:0];
-        n.exponent = w.exponent + 5'(run_ones);
+        n.exponent = w.exponent + 5'(ones_taken);
         n.ones = ones_after;
         if (ones_after > 5'd16) begin
           e.error = 1'b1;
           e.cause = CAUSE_DECODE;
           e.id = ID_EXP_GOLOMB;
-        end else if (run_zero) begin
+        end else if (zero_seen) begin
           n.bits_left = n.exponent;
           n.state = (n.exponent == 5'd0) ? LEVEL_SIGN : LEVEL_BITS;
         end
       end
       LEVEL_BITS: begin
-        n.magnitude = w.magnitude + (24'(run_bits) << (w.bits_left - 5'(bits_count)));
+        n.magnitude = w.magnitude + (24'(bits_taken) << (w.bits_left - 5'(bits_count)));
         n.bits_left = w.bits_left - 5'(bits_count);
         if (w.bits_left <= 5'd4)
           n.state = LEVEL_SIGN;
@@ -1067,7 +1068,7 @@ module sed_engine_syntax_avc
 
       default: ;
     endcase
-    if (e.error)
+    if (e.error && stop_on_error)
       n.state = ERROR;
     return n;
   endfunction
@@ -1096,8 +1097,21 @@ module sed_engine_syntax_avc
   end
 
   always_comb begin
-    next0 = advance(work_q, regular_state ? 1'b0 : fixed_value, event0);
-    next1 = advance(work_q, 1'b1, event1);
+    next0 = advance(work_q, regular_state ? 1'b0 : fixed_value, run_zero, run_ones, run_bits, 1'b1, event0);
+    next1 = advance(work_q, 1'b1, run_zero, run_ones, run_bits, 1'b1, event1);
+  end
+
+  // SUCCESSORS FOR THE CONTEXT LOOK-UP
+  // Contexts are named with a bypass run taken as ended and errors ignored, to keep the bin
+  // decoder's output out of the look-up. A regular successor never depends on those bins.
+  work_t guess0;
+  work_t guess1;
+  event_t guess_event0;
+  event_t guess_event1;
+
+  always_comb begin
+    guess0 = advance(work_q, 1'b0, 1'b1, 3'd0, 4'd0, 1'b0, guess_event0);
+    guess1 = advance(work_q, 1'b1, 1'b1, 3'd0, 4'd0, 1'b0, guess_event1);
   end
 
   // WINDOW LOOK-UP
@@ -1129,15 +1143,15 @@ module sed_engine_syntax_avc
     return hit[1] ? 5'(position) + 5'd9 : 5'(position);
   endfunction
 
-  assign context0 = context_of(next0);
-  assign context1 = context_of(next1);
+  assign context0 = context_of(guess0);
+  assign context1 = context_of(guess1);
   assign context_now = context_of(work_q);
   assign word0 = 7'(context0 / 9'd9);
   assign word1 = 7'(context1 / 9'd9);
   assign word_now = 7'(context_now / 9'd9);
   assign keep_word = partner_word(work_q);
-  assign need0 = is_regular(next0.state);
-  assign need1 = is_regular(next1.state) && regular_state;
+  assign need0 = is_regular(guess0.state);
+  assign need1 = is_regular(guess1.state) && regular_state;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -1203,7 +1217,7 @@ module sed_engine_syntax_avc
   logic missing1;
 
   assign unit_allowed = units_q < ctu_limit;
-  assign unit_ready = unit_allowed && column_ready_q
+  assign unit_ready = unit_allowed && column_ready
                       && (!above_in_slice || !job.line_owner || above_ready_q);
   // The line write of the previous macroblock must have left before this one's is queued.
   // Bin commands do not depend on go, because the engine derives go from them while it loads.
@@ -1293,15 +1307,20 @@ module sed_engine_syntax_avc
   end
 
   // COLUMN OF THE FIRST UNIT
+  // A restoring division of the first address takes 16 cycles, which the context load hides.
+  logic [4:0] quotient_bits_q;
+  logic [31:0] column_divisor;
+
+  assign column_divisor = {16'd0, width} << (quotient_bits_q - 5'd1);
+  assign column_ready = quotient_bits_q == 5'd0;
+
   always_ff @(posedge clk) begin
     if (rst)
-      column_ready_q <= 1'b0;
+      quotient_bits_q <= '0;
     else if (start)
-      column_ready_q <= 1'b0;
-    else if (!column_ready_q && column_q >= width)
-      column_ready_q <= 1'b0;
-    else
-      column_ready_q <= 1'b1;
+      quotient_bits_q <= 5'd16;
+    else if (!column_ready)
+      quotient_bits_q <= quotient_bits_q - 5'd1;
   end
 
   // SEQUENCER STATE
@@ -1344,8 +1363,9 @@ module sed_engine_syntax_avc
       addr_q <= job.start_addr;
       units_q <= '0;
       column_q <= job.start_addr;
-    end else if (!column_ready_q && column_q >= width) begin
-      column_q <= column_q - width;
+    end else if (!column_ready) begin
+      if ({16'd0, column_q} >= column_divisor)
+        column_q <= column_q - column_divisor[15:0];
     end else if (step) begin
       if (prime) begin
         primed_q <= 1'b1;

@@ -176,8 +176,9 @@ module avc_tb;
         $display("FAIL %0d elements of %0d, %0d bins of %0d", seen, element_count, done.bin_count, bin_total);
         errors++;
       end
-      if (expect_status == 1 && seen != element_count) begin
-        $display("FAIL %0d elements of %0d before the error", seen, element_count);
+      if (expect_status == 1 && (seen != element_count || done.bin_count != 24'(bin_total))) begin
+        $display("FAIL %0d elements of %0d, %0d bins of %0d before the error", seen, element_count, done.bin_count,
+                 bin_total);
         errors++;
       end
       if (expect_cause != 0 && records != 1) begin

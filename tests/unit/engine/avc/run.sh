@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
-rtl=$here/../../../../rtl
+rtl=${RTL_DIR:-$here/../../../../rtl}
 work=${1:?build folder}
 mkdir -p "$work"
 cd "$work"
