@@ -560,6 +560,17 @@ module sed_dispatch
     keep_wpos[NUM_ENGINES+2] = parse_wpos;
   end
 
+  // distance behind the write position, negative when the keep is ahead of it
+  logic [KEEPS-1:0][15:0] keep_span;
+  logic [KEEPS-1:0] keep_ahead;
+
+  always_comb begin
+    for (int k = 0; k < KEEPS; k++) begin
+      keep_span[k] = bs_wr_wpos - keep_wpos[k];
+      keep_ahead[k] = keep_span[k][15];
+    end
+  end
+
   // The largest distance is found by comparing every pair at once, to keep the
   // compares out of a serial chain. Ties go to the lower index.
   logic [KEEPS-1:0] keep_oldest;
@@ -957,8 +968,12 @@ module sed_dispatch
       end
 
       // RELEASE
+      // A keep past the write position holds nothing. The parser's position can
+      // be a word ahead, because a NAL is announced before its start word is
+      // written, and a negative distance would move the release past the write
+      // position and stop the stream for good.
       for (int k = 0; k < KEEPS; k++)
-        keep_distance[k] <= keep_valid[k] ? bs_wr_wpos - keep_wpos[k] : 16'd0;
+        keep_distance[k] <= (keep_valid[k] && !keep_ahead[k]) ? keep_span[k] : 16'd0;
       distance_reference <= bs_wr_wpos;
       bs_release_wpos <= distance_reference - oldest_distance;
       buffer_full <= (bs_wr_wpos - bs_release_wpos) >= BUFFER_WORDS;

@@ -350,6 +350,7 @@ module tb_dispatch;
   end
 
   int pushed;
+  bit parse_ahead;                   // the parser waits on the word after the write position
 
   always @(posedge clk) begin
     if (rst)
@@ -357,7 +358,7 @@ module tb_dispatch;
     else if (pushed < count)
       parse_wpos <= (bs_wr_wpos > 16'(sc_start_word[pushed] - 1)) ? 16'(sc_start_word[pushed] - 1) : bs_wr_wpos;
     else
-      parse_wpos <= bs_wr_wpos;
+      parse_wpos <= parse_ahead ? bs_wr_wpos + 16'd1 : bs_wr_wpos;
   end
 
   task automatic parser();
@@ -500,6 +501,17 @@ module tb_dispatch;
     run("short slices, retires held back", 20000);
     check_retires("short slices, retires held back");
     random_ready = 0;
+
+    // PARSER AHEAD
+    // A parser position past the write position keeps nothing, so the
+    // stream goes on to the end of the last slice.
+    clear_scenario();
+    for (int k = 0; k < 3; k++)
+      add(0, 0, k == 0, k * 5, 5, 40, -1, 4, 6, 0);
+    parse_ahead = 1;
+    run("parser ahead", 20000);
+    check_retires("parser ahead");
+    parse_ahead = 0;
 
     // OLDER NON-OWNER
     // A owns the line. B starts as a non-owner on a slow first row. C arrives
