@@ -407,9 +407,10 @@ Damage map
 
 Bit b of the map stands for 16x16 block b in raster order of a 3840-wide frame: 240
 blocks a row, 135 rows, 32,400 bits. Map word w bit i is block 128w + i, so words 0 to
-253 are used and bits above 32,399 read as 0. A bit is set when a record that covers its
-block is sent, and it stays set until a map clear, so the map is the union over every
-picture since the last clear. The records carry the picture numbers.
+253 are used and bits above 32,399 read as 0. A bit is set when a lane or tracker record
+that covers its block is sent, and it stays set until a map clear, so the map is the union
+over every picture since the last clear. The records carry the picture numbers. Header
+parser records (source 6) set no bit, because a dropped slice has no picture geometry.
 
 Record addresses are converted to blocks with the picture's geometry:
 

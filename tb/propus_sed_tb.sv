@@ -118,10 +118,17 @@ module propus_sed_tb;
   realtime core_reset_since;
   realtime core_running_since;
 
+  // The core reset is asserted by an edge, as a chip reset is, so that the reset
+  // synchronizer clears before the first core clock edge.
+  initial begin
+    #0.001;
+    core_rst_n = 1'b0;
+  end
+
   initial begin
     es_rst_n = 1'b0;
     ahb_hresetn = 1'b0;
-    core_rst_n = 1'b0;
+    core_rst_n = 1'b1;
     es_tdata = '0;
     es_tkeep = '0;
     es_tlast = 1'b0;
