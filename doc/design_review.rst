@@ -155,3 +155,8 @@ specification carries the fix. No requirement was eased.
      - medium
      - The map is a sticky union until software clears it; records carry the picture number.
      - case ``review2_map_pictures``
+   * - S7
+     - With one H.264 line, every slice longer than a row that was launched without the line is squashed and replayed as owner, one after another on one engine, while the other engines wait (h264_clean: 8 of 10 slices, review2_replay_wrap: all 12). A two-row HEVC wavefront slice holds its picture's line, so the next slice of that picture waits for all of it.
+     - high
+     - None yet. A younger slice could take the line while an older owner runs, starting unit m only after the older slice has passed m minus the picture width. This changes the architecture and needs its own review.
+     - bench ``test=clean`` and ``test=review`` cycle counts; ``test=workload`` figure
