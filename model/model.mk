@@ -1,7 +1,7 @@
 # Reference model: test cases and self-checks
 
 MODEL_PYTHON ?= python3
-MODEL_WORK ?= /var/cache/propus_sed/model
+MODEL_WORK ?= $(BUILD)/model
 
 .PHONY: cases model-check model-rtl
 
@@ -16,6 +16,7 @@ model-check:
 	else \
 	  echo "model-check: corrupted input detected as expected"; fi
 	rm -rf $(MODEL_WORK)/cases_check
+	mkdir -p $(MODEL_WORK)
 	$(MODEL_PYTHON) -m model.cases --out $(MODEL_WORK)/cases_check > /dev/null
 	diff -r --exclude=README.rst tests/cases $(MODEL_WORK)/cases_check
 	@echo "model-check: cases regenerate byte-identical"
