@@ -543,7 +543,7 @@ because it is taken as DC outside the current CTB. Inside a CTU the engine keeps
 CtDepth, cu_skip_flag and luma intra mode of the last block decoded in every 4 or 8 luma
 columns and rows.
 
-A checkpoint is the 20 HEVC context words. The store holds four checkpoints (80 words) and
+A checkpoint is the 20 HEVC context words. A segment checkpoint also keeps the left column of the segment's last CTU (CtDepth, cu_skip_flag and luma intra modes) in word 10 of its 16-word slot, because a dependent segment that starts inside a row has its left neighbour in the slice and can run on another engine. The store holds four checkpoints (80 words) and
 two lines (120 words).
 
 Line and buffer rules

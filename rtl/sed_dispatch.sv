@@ -69,6 +69,7 @@ module sed_dispatch
   // leave in stream order, so the table is a ring from retire_seq to tail_seq.
   logic [7:0] retire_seq;
   logic [7:0] head_seq;
+  logic [7:0] chain_seq;                        // first segment of the open chain
   logic [7:0] tail_seq;
   logic [SLOTS-1:0] slot_valid;
   slice_desc_t slot_desc [SLOTS];
@@ -478,6 +479,15 @@ module sed_dispatch
     apply_row = done_row[apply_engine];
   end
 
+  // A done from an older chain must not mark the chain that just opened.
+  logic chain_opening;
+  logic [7:0] apply_distance;
+  logic apply_in_chain;
+
+  assign chain_opening = (action == ACTION_SLICE) & head_independent & head_chain;
+  assign apply_distance = slot_desc[apply_slot].seq - chain_seq;
+  assign apply_in_chain = slot_desc[apply_slot].standard & ~chain_opening & (apply_distance < 8'(SLOTS));
+
   // Rows below a failing row are squashed as soon as its done arrives, so
   // that no later failure in raster order can send a record. A row launched
   // in that cycle starts frozen and is squashed when the done is applied.
@@ -645,6 +655,7 @@ module sed_dispatch
       eng_keep_wpos <= '0;
       chain_open <= 1'b0;
       chain_failed <= 1'b0;
+      chain_seq <= '0;
       chain_pair <= 1'b0;
       chain_line <= 1'b0;
       row_saved <= 1'b0;
@@ -811,6 +822,7 @@ module sed_dispatch
           if (head_independent && head_chain) begin
             chain_open <= 1'b1;
             chain_failed <= 1'b0;
+            chain_seq <= head_seq;
             chain_pair <= free_pair;
             chain_line <= slot_line[head_slot];
           end
@@ -855,6 +867,7 @@ module sed_dispatch
         end
 
         ACTION_INHERIT: begin
+          divide_busy <= 1'b0;
           slot_inherited[head_slot] <= 1'b1;
           slot_launched[head_slot] <= 1'b1;
           head_seq <= head_seq + 8'd1;
@@ -923,7 +936,7 @@ module sed_dispatch
           slot_failed[apply_slot] <= 1'b1;
           if (apply_done.last_addr + 16'd1 < slot_fail_addr[apply_slot])
             slot_fail_addr[apply_slot] <= apply_done.last_addr + 16'd1;
-          if (slot_desc[apply_slot].standard && (slot_desc[apply_slot].dependent || slot_desc[apply_slot].dependent_enabled || slot_desc[apply_slot].wpp))
+          if (apply_in_chain && (slot_desc[apply_slot].dependent || slot_desc[apply_slot].dependent_enabled || slot_desc[apply_slot].wpp))
             chain_failed <= 1'b1;
         end else if (apply_done.last_addr > slot_last_addr[apply_slot]) begin
           slot_last_addr[apply_slot] <= apply_done.last_addr;

@@ -277,6 +277,7 @@ module sed_engine
   logic ckpt_we_q;
   logic [7:0] ckpt_addr_q;
   logic [7:0] checkpoint_addr;
+  logic [7:0] segment_addr;                     // checkpoint for the next dependent segment
   logic [6:0] save_word_q;                      // next context word to read
   logic [1:0] save_return_q;                    // reads one and two cycles old
   logic [1:0] save_odd_q;
@@ -286,6 +287,7 @@ module sed_engine
   logic [127:0] save_line_q;
 
   assign checkpoint_addr = CHECKPOINT_BASE + {2'd0, job_q.ckpt_save_slot, 4'd0};
+  assign segment_addr = CHECKPOINT_BASE + {2'd0, job_q.ckpt_save_slot[1], 1'b1, 4'd0};
 
   // Line-store traffic of the sequencer shares the port, which is idle during checkpoint transfers.
   always_comb begin
@@ -605,14 +607,14 @@ module sed_engine
               err_cause <= CAUSE_DECODE;
               err_id <= save_at_end_q ? ID_SLICE_END : ID_SUBSET_END;
               err_addr <= seq_addr - 16'd1;
-            end else if (save_at_end_q && job_q.ckpt_save && !job_q.desc.wpp && !save_done_q) begin
+            end else if (save_at_end_q && job_q.ckpt_save_segment) begin
               state_q <= CHECKPOINT_SAVE;
               save_done_q <= 1'b1;
               save_word_q <= '0;
               lines_started_q <= '0;
               lines_written_q <= '0;
               assembled_q <= 1'b0;
-              ckpt_addr_q <= checkpoint_addr;
+              ckpt_addr_q <= segment_addr;
             end else begin
               state_q <= IDLE;
               done_valid <= 1'b1;

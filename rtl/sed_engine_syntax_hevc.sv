@@ -160,6 +160,8 @@ module sed_engine_syntax_hevc
     CTU_START,
     LINE_READ,
     LINE_WAIT,
+    LEFT_READ,
+    LEFT_WAIT,
     CTU_SETUP,
     CQ_NODE,
     CQ_SPLIT,
@@ -213,6 +215,7 @@ module sed_engine_syntax_hevc
     CTU_DONE,
     SAVE,
     LINE_WRITE,
+    LEFT_WRITE,
     SUBSET_END,
     FINISHED,
     FAILED
@@ -228,6 +231,7 @@ module sed_engine_syntax_hevc
     logic [7:0] x_ctb;
     logic [7:0] y_ctb;
     logic first_ctu;
+    logic left_loaded;                          // left column taken from the previous segment
     // neighbours
     logic left_ctu;
     logic above_ctu;
@@ -1207,11 +1211,23 @@ module sed_engine_syntax_hevc
         if (!job.line_owner && s.y_ctb != 8'd0 && s.addr - 16'(width) >= job.desc.slice_addr) begin
           r.state = FINISHED;
           r.result = 2'd2;
+        end else if (s.first_ctu && left_restore && !s.left_loaded) begin
+          r.state = LEFT_READ;
         end else if (job.line_owner && (s.first_ctu || (s.x_ctb & 8'(8'd7 >> ctb_depth)) == 8'd0)) begin
           r.state = LINE_READ;
         end else begin
           r.state = CTU_SETUP;
         end
+      end
+
+      LEFT_READ: r.state = LEFT_WAIT;
+
+      LEFT_WAIT: begin
+        r.left_depth = line_rdata[15:0];
+        r.left_skip = line_rdata[23:16];
+        r.left_mode = line_rdata[119:24];
+        r.left_loaded = 1'b1;
+        r.state = CTU_START;
       end
 
       LINE_READ: r.state = LINE_WAIT;
@@ -1234,7 +1250,7 @@ module sed_engine_syntax_hevc
           r.above_mode[2 * k] = 6'd1;
           r.above_mode[2 * k + 1] = 6'd1;
         end
-        if (!r.left_ctu || s.first_ctu) begin
+        if (!r.left_ctu || (s.first_ctu && !s.left_loaded)) begin
           r.left_depth = '0;
           r.left_skip = '0;
           for (int k = 0; k < 16; k++)
@@ -1799,6 +1815,8 @@ module sed_engine_syntax_hevc
 
       LINE_WRITE: r = ctu_advance(s);
 
+      LEFT_WRITE: r.state = FINISHED;
+
       SUBSET_END: begin
         if (!terminate_bin) begin
           r = fail(s, CAUSE_DECODE, ID_END_OF_SUBSET);
@@ -1845,7 +1863,7 @@ module sed_engine_syntax_hevc
       r.x_ctb = s.x_ctb + 8'd1;
     end
     if (s.result == 2'd0) begin
-      r.state = FINISHED;
+      r.state = job.ckpt_save_segment ? LEFT_WRITE : FINISHED;
     end else if (job.desc.wpp && s.x_ctb == width - 8'd1) begin
       // end_of_subset_one_bit belongs to the last CTU of the row
       r.addr = s.addr;
@@ -2287,6 +2305,9 @@ module sed_engine_syntax_hevc
         LINE_READ: step = go && line_gnt;
         LINE_WAIT: step = go && line_rvalid;
         LINE_WRITE: step = go && line_gnt;
+        LEFT_READ: step = go && line_gnt;
+        LEFT_WAIT: step = go && line_rvalid;
+        LEFT_WRITE: step = go && line_gnt;
         default: step = go;
       endcase
       bin_step = 1'b1;
@@ -2362,7 +2383,9 @@ module sed_engine_syntax_hevc
   end
 
   // OUTPUTS
-  assign progress = s_q.units;
+  // The count of the previous job stays in s_q until the first step, so it is hidden in the
+  // start cycle to keep the dispatcher from taking it for the progress of a row just launched.
+  assign progress = start ? 16'd0 : s_q.units;
   assign cur_addr = s_q.addr;
   assign save_point = s_q.state == SAVE;
   assign slice_end = s_q.state == FINISHED && s_q.result == 2'd0;
@@ -2382,10 +2405,25 @@ module sed_engine_syntax_hevc
     merged[31:24] = job.desc.seq;
   end
 
-  assign line_req = s_q.state == LINE_READ || s_q.state == LINE_WRITE;
-  assign line_we = s_q.state == LINE_WRITE;
-  assign line_addr = {1'b0, job.line_id, 6'(((16'(s_q.x_ctb) << ctb_log2) >> 6))};
-  assign line_wdata = merged;
+  // LEFT COLUMN OF A SEGMENT
+  // A dependent segment that starts inside a row has its left CTU in the slice, decoded by
+  // another job. Its column of CtDepth, cu_skip_flag and intra modes is kept in word 10 of the
+  // segment checkpoint, which the store does not use for context words.
+  logic left_restore;
+  logic left_access;
+  logic [7:0] left_addr;
+  logic [127:0] left_word;
+
+  assign left_restore = job.ctx_from_ckpt && job.ckpt_load_slot[0];
+  assign left_access = s_q.state == LEFT_READ || s_q.state == LEFT_WRITE;
+  assign left_addr = (s_q.state == LEFT_WRITE) ? {2'b10, job.ckpt_save_slot[1], 1'b1, 4'd10}
+                                               : {2'b10, job.ckpt_load_slot, 4'd10};
+  assign left_word = {8'd0, s_q.left_mode, s_q.left_skip, s_q.left_depth};
+
+  assign line_req = s_q.state == LINE_READ || s_q.state == LINE_WRITE || left_access;
+  assign line_we = s_q.state == LINE_WRITE || s_q.state == LEFT_WRITE;
+  assign line_addr = left_access ? left_addr : {1'b0, job.line_id, 6'(((16'(s_q.x_ctb) << ctb_log2) >> 6))};
+  assign line_wdata = (s_q.state == LEFT_WRITE) ? left_word : merged;
 
   // ELEMENTS
   // Element ends are found from the registered state and the run, not from the next state.

@@ -295,6 +295,7 @@ module engine_tb;
     launch.ckpt_load_slot = load_slot;
     launch.ckpt_save = save;
     launch.ckpt_save_slot = save_slot;
+    launch.ckpt_save_segment = save;
     launch.desc.dependent_enabled = save;
     launch.desc.nal_index = 8'(job_number + 40);
     launch.line_owner = 1'(owner);
@@ -477,8 +478,8 @@ module engine_tb;
     check_job(expect_status, (expect_status == 2) ? first + width - 1 : (expect_status == 0 ? expect_last : expect_last_plusarg));
     if (checkpoint_mode != 0) begin
       for (int w = 0; w < 20; w++)
-        if (store[128 + 32 + w / 2][64 * (w % 2) +: 63] != u_ctx_memory(w)) begin
-          $display("FAIL checkpoint word %0d is %h, contexts hold %h", w, store[128 + 32 + w / 2][64 * (w % 2) +: 63],
+        if (store[128 + 48 + w / 2][64 * (w % 2) +: 63] != u_ctx_memory(w)) begin
+          $display("FAIL checkpoint word %0d is %h, contexts hold %h", w, store[128 + 48 + w / 2][64 * (w % 2) +: 63],
                    u_ctx_memory(w));
           errors++;
         end
