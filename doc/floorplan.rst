@@ -21,8 +21,12 @@ keep-out of 30 x 30 um, the height is
 
    H = \sqrt{\frac{(A_\text{cells} + A_\text{macros}) / 0.53 + 900\ \mu m^2}{1.4}}
 
-rounded up to a whole row (0.27 um), and the width 1.4 H rounded up to a whole site
-(0.054 um). The macros take 9,535 um2:
+rounded up to a multiple of 2.16 um, and the width 1.4 H rounded up to a whole site
+(0.054 um). A height step of 2.16 um is a whole number of rows (0.27 um) and of M4 track
+pitches (0.048 um). Every macro pin lies on that pitch from the macro's lower edge, so
+the macros flush north keep their pins on M4 tracks, as those flush south do. A pin off
+the track grid has no access point, and the router stops on it. The macros take
+9,535 um2:
 
 =====================  =========  ==============  ===========
 macro                  instances  size (um)       area (um2)
@@ -32,8 +36,10 @@ fakeram7_256x256       1          33.25 x 84.0    2,793
 fakeregfile_128x64     4          8.36 x 33.6     1,124
 =====================  =========  ==============  ===========
 
-With about 6,300 um2 of cells the die comes to 207.9 x 148.5 um, close to the plan's
-206 x 147 um. The floorplan log prints the measured cell area and the die on every run.
+With about 6,300 um2 of cells the die would come to 207.9 x 148.5 um, close to the
+plan's 206 x 147 um. The netlist of run 002 has 25,100 um2 of cells, which gives
+305.4 x 218.2 um. The floorplan log prints the measured cell area and the die on every
+run.
 
 Keep-out
 --------
@@ -85,8 +91,11 @@ regfile, engine 3   R0           flush south, one channel west of  engine 3
                                  the damage map
 ==================  ===========  ================================  ===========================
 
-The east zone starts one channel east of the init table, so the table's pins have a
-16.2 um channel of their own. The west band holds bank0, the shared channel and bank1:
+A regfile's M4 supply rails end 0.024 um inside its pins. Where an M5 track crosses a pin,
+the router drops its via there and the via's metal reaches the rails, so each regfile is
+moved by less than one track pitch (0.048 um), away from its channel, until the outer edge
+of its pins lies on an M5 track. The east zone starts one channel east of the init
+table, so the table's pins have a 16.2 um channel of their own. The west band holds bank0, the shared channel and bank1:
 2 x 16.72 + 16.2 = 49.6 um plus the halo, against 57.8 um to the keep-out. The 8 um that
 remain between bank1 and the keep-out are under 14 um and blocked. A die under about
 190 um wide would not fit the band, and the script then stops.
@@ -139,6 +148,73 @@ equal count, each running up its west half and back down its east half, and the 
 AHB domains get one chain each, ordered from their scan input by nearest neighbour.
 Falling-edge flops lead each chain. Every scan output is driven by an AND gate with
 ``test_mode``, which replaces the RTL's tie to 0.
+
+Clock tree
+----------
+
+One tree is built from the output of the core scan mux, which sits just below the PLL
+pins above the keep-out. The es_clk and hclk domains get small trees of their own behind
+their scan muxes. We build them with these settings:
+
+* tree buffers BUFx12f, BUFx16f and BUFx24 in SLVT, with BUFx24 at the root, so that every
+  cell of the clock path is SLVT,
+* clock wires estimated with the resistance and capacitance of M5 and M6, where they are
+  routed,
+* skew bounded at 60 ps, under the specification's 80 ps, because the tree builder
+  otherwise spends skew on timing,
+* a slew of 70 ps aimed at the register clock pins at SS, which keeps them near 60 ps at
+  TT.
+
+The 13 SRAM clock pins are taken off their nets before the tree is built, because the
+builder would give the macros a shallow tree of their own, about 150 ps ahead of the
+registers. Afterwards each macro gets a BUFx12f of its own beside its clock pin, driven by
+the net that feeds the leaf buffer of the nearest register on the same gated clock. The
+macro then sees the same number of buffers as the registers around it. Joined to the leaf
+net itself, as first tried, the added load made the macros 18 to 91 ps late against the
+register mean, and skew reached 105 ps.
+
+``core_clk_out`` is driven by its own buffer, which is moved beside the core scan mux.
+Repeaters (BUFx24) carry it to the east pin, one every 60 um or less, which gives four
+over the 225 um from the mux to the pin.
+
+The port budgets count from the mean register arrival, so the constraints are read again
+once the tree exists, before timing and hold repair. pll_hi and pll_lo share the tree
+behind the rate mux, and the flow constraints keep them exclusive, as the functional modes
+do. Timed together they met on every register pair without credit for the common clock
+path, and hold repair put in 24,754 buffers. Hold is repaired with a margin of 5 ps on
+estimated wires and again with none in the ECO, on extracted wires.
+
+=========================  ===========  ===========
+figure (SS, estimated)     func_hi      func_lo
+=========================  ===========  ===========
+register arrival           340 to 372   340 to 371
+latest macro clock pin     389          389
+skew, macros included      49           49
+insertion from PLL pin     389          389
+=========================  ===========  ===========
+
+All figures are in ps and come from the skew and insertion check on the tree's database.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing takes 25% off the
+capacity of each of these layers. The congestion map of the first routes showed no
+region over capacity. The few edges over it (8 on M6 in run 005) lie at the pin faces of
+engine 2's regfile and of the checkpoint store, and the detailed route cleared them, so no
+layer got a change of its own. Fillers and decaps of
+all three thresholds are placed before the detailed route, so the router sees them, and
+the flow stops if any row site is left empty. ASAP7 has no antenna rules, so the antenna
+check has nothing to find.
+
+The ECO runs on the routed database in one round for each sign-off mode (func_hi,
+func_lo, shift), each with that mode's constraints, so the case analysis of every mode is
+seen. The flow's own constraints time both rates apart and cannot see, for one, the
+crossings of the rate mux synchronizers. A round reads sign-off's SPEF when that is newer
+than its input database, and otherwise extracts the layout itself. Setup is repaired only where it
+misses by under 5% of the pll_hi period, because longer misses belong to the RTL. Hold,
+slew and capacitance are repaired wherever they fail. A database without violations passes
+through unchanged.
 
 Checks
 ------

@@ -73,8 +73,8 @@ glitch-free mux, and the rate is changed only through the ``RATE`` register. ``e
 
 ``core_clk_out`` is a buffered copy of the block's core clock after its scan mux, and it
 clocks the concealment block. The concealment block's tree must be balanced to the mean
-register arrival of our core tree in each mode, which the final timing run reports
-(runs table, column insertion). The damage record port is timed against that clock: the
+register arrival of our core tree in each mode. At SS on extracted parasitics of run 005
+(runs table) it is 339.1 ps in func_hi and 338.1 ps in func_lo from the PLL pin. The damage record port is timed against that clock: the
 outputs leave within 45% and ``dmg_ready`` must arrive within 40% of the core period,
 counted from the mean register arrival.
 

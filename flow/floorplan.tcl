@@ -44,7 +44,15 @@ foreach inst [$block getInsts] {
 # DIE
 # Cells and macros fill the target share of the core less the keep-out.
 set core_needed [expr {($cell_area + $macro_area) / $target_utilization + $keepout_size * $keepout_size}]
-set die_height [snap [expr {sqrt($core_needed / $aspect_ratio)}] $row_height]
+# The height is a whole number of rows and of M4 pitches, so the macros flush north keep their M4 pins on tracks, as those flush south do.
+proc gcd {a b} {
+  while {$b} { lassign [list $b [expr {$a % $b}]] a b }
+  return $a
+}
+set row_dbu [to_dbu $row_height]
+set pitch_dbu [to_dbu $macro_pin_pitch]
+set height_step [expr {$row_dbu * $pitch_dbu / [gcd $row_dbu $pitch_dbu] / double($dbu)}]
+set die_height [snap [expr {sqrt($core_needed / $aspect_ratio)}] $height_step]
 set die_width [snap [expr {$die_height * $aspect_ratio}] $site_width]
 puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site_name
@@ -117,10 +125,20 @@ lassign [macro_size $checkpoint] checkpoint_width checkpoint_height
 lassign [macro_size [dict get $regfiles 0]] regfile_width regfile_height
 set checkpoint_x [snap [expr {($east_zone_x + $die_width) / 2 - $checkpoint_width / 2}] $site_width]
 place_macro_at $checkpoint $checkpoint_x [expr {$die_height - $checkpoint_height}] R0
-place_macro_at [dict get $regfiles 0] $east_zone_x [expr {$die_height - $regfile_height}] MY
+
+# The regfile's supply rails end 0.024 um inside its pins, so a via dropped onto a pin from an M5 track that crosses it shorts them.
+# Each regfile is moved, away from its channel, until the outer edge of its pins lies on an M5 track and no track crosses them.
+proc pin_edge_on_track {x orient direction} {
+  lassign $::macro_pin_track offset pitch
+  set edge [expr {$orient eq "MY" ? $x + $::regfile_width : $x}]
+  set steps [expr {($edge - $offset) / $pitch}]
+  set steps [expr {$direction > 0 ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {round(($x + $offset + $steps * $pitch - $edge) * 1000) / 1000.0}]
+}
+place_macro_at [dict get $regfiles 0] [pin_edge_on_track $east_zone_x MY 1] [expr {$die_height - $regfile_height}] MY
 
 # Engine 1's regfile flush north, a channel short of the east edge, pins west.
-set regfile1_x [snap [expr {$die_width - $channel_width - $regfile_width}] $site_width]
+set regfile1_x [pin_edge_on_track [snap [expr {$die_width - $channel_width - $regfile_width}] $site_width] R0 -1]
 place_macro_at [dict get $regfiles 1] $regfile1_x [expr {$die_height - $regfile_height}] R0
 
 # Damage map flush south and east, pins west toward the tracker.
@@ -129,9 +147,9 @@ set map_x [expr {$die_width - $map_width}]
 place_macro_at $map $map_x 0 R0
 
 # Engine 3's regfile flush south, a channel west of the map, pins west; engine 2's at the west end of the east zone, pins east.
-set regfile3_x [snap [expr {$map_x - $channel_width - $regfile_width}] $site_width]
+set regfile3_x [pin_edge_on_track [snap [expr {$map_x - $channel_width - $regfile_width}] $site_width] R0 -1]
 place_macro_at [dict get $regfiles 3] $regfile3_x 0 R0
-place_macro_at [dict get $regfiles 2] $east_zone_x 0 MY
+place_macro_at [dict get $regfiles 2] [pin_edge_on_track $east_zone_x MY 1] 0 MY
 
 # ROWS
 # Rows are cut around the macros' halos and the keep-out; pieces too narrow for a tap are removed and blocked.

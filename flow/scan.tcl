@@ -64,6 +64,9 @@ proc clock_domain {inst} {
           if {$port in {es_clk hclk}} { return $port }
         }
       }
+      # Behind a tree the mux inputs come from buffers, so the mux is known by its name.
+      if {[string match *u_es_scan_mux* [$driver getName]]} { return es_clk }
+      if {[string match *u_hclk_scan_mux* [$driver getName]]} { return hclk }
       return core
     }
     if {[string match ICG* $master]} {

@@ -9,6 +9,10 @@ set row_min_width 14.0
 set macro_halo 1.08
 # A channel with macro pins on one or both sides holds a 14 um row piece inside the halos.
 set channel_width [expr {$row_min_width + 2 * $macro_halo}]
+# M4 track pitch, on which every macro pin lies.
+set macro_pin_pitch 0.048
+# M5 tracks, x offset and pitch, which reach the regfile pins from above.
+set macro_pin_track {0.012 0.048}
 
 # PINS
 set pin_layer_vertical M5
@@ -17,7 +21,38 @@ set pin_margin 2.0
 
 # PLACEMENT
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_R
 set tap_distance 25
 
 # SCAN
 set core_chains 14
+
+# CLOCK TREE
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_leaf_buffer BUFx12f_ASAP7_75t_SL
+set cts_max_skew 60
+# Aimed at the slow corner, so the clock pins stay near 60 ps at the typical one.
+set cts_max_slew 70
+set forward_repeater_distance 60
+
+# REPAIR
+set setup_margin 0
+# Hold is repaired on estimated wires, so a small margin covers extraction.
+set hold_margin 5
+
+# ROUTING
+set route_layer_adjustments {M2-M7 0.25}
+# Each threshold needs fillers of its own implant.
+set filler_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+# Seconds; the router stops there with its violations left, so a run always ends with a database.
+set route_time_limit 5400
+
+# ECO
+set eco_hold_margin 0
+# ps, 5% of the pll_hi period
+set eco_setup_reach 62

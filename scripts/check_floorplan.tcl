@@ -199,6 +199,24 @@ report_item [expr {abs($cy1 - $die_height) < $edge && $cx0 > $ix1}] "checkpoint 
 lassign [macro_box u_tracker.u_map.*] mx0 my0 mx1 my1
 report_item [expr {$my0 < $edge && $mx0 > $ix1}] "damage map flush south in the east zone"
 
+# Macro pins on tracks
+# A macro pin off the M4 track grid has no access point, and the router stops on it.
+set track_ys [dict create]
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+if {$m4_grid ne "NULL"} {
+  foreach y [$m4_grid getGridY] { dict set track_ys $y 1 }
+}
+set off_track {}
+dict for {name inst} $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![dict exists $track_ys $centre]} { lappend off_track "$name/[[$iterm getMTerm] getName]" }
+  }
+}
+report_item [expr {[dict size $track_ys] > 0 && ![llength $off_track]}] "every macro signal pin on an M4 track ([llength $off_track] off, such as [lrange $off_track 0 1])"
+
 # ROWS AND TAPS
 # Every row piece is at least 14 um wide and no point of it lies over 25 um from a tap.
 set taps_by_row [dict create]
@@ -382,6 +400,19 @@ proc source_port {net} {
 }
 
 # The next SI pin, or the scan output gate, behind a net and any buffers or inverters on it.
+# The output port that a net reaches, through the buffers that port buffering put on it.
+proc port_behind {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set next [[[$iterm getInst] findITerm Y] getNet] }
+    }
+    set net $next
+  }
+  return ""
+}
+
 proc next_on_chain {net} {
   set todo [list $net]
   set seen [dict create]
@@ -399,7 +430,7 @@ proc next_on_chain {net} {
         lappend todo [[$inst findITerm Y] getNet]
       } elseif {[string match AND* $master]} {
         set out [[$inst findITerm Y] getNet]
-        if {$out eq "NULL" || ![llength [$out getBTerms]]} continue
+        if {$out eq "NULL" || [port_behind $out] eq ""} continue
         foreach other [$inst getITerms] {
           set other_net [$other getNet]
           if {![$other isInputSignal] || $other_net eq "NULL"} continue
@@ -431,7 +462,7 @@ for {set index 0} {$index < 16} {incr index} {
       dict set domains [clock_port_of $inst] 1
       set net [[$inst findITerm QN] getNet]
     } elseif {$kind eq "gate"} {
-      set ended [[lindex [[[$inst findITerm Y] getNet] getBTerms] 0] getName]
+      set ended [port_behind [[$inst findITerm Y] getNet]]
     }
     if {[llength $flops] > 100000} break
   }

@@ -1,0 +1,74 @@
+Runs
+====
+
+Setup slack is func_hi at SS and hold is the worst of the flow's corners, both from the
+flow's own timer unless marked as sign-off figures. Overflow is the count of global-route
+edges over capacity after the first routes. Area is standard-cell area from the stage's
+report, macros excluded. Cells count every instance but fillers, decaps and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - router faults
+     - area (um2)
+     - cells
+   * - 001
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,436
+     - 81,470
+   * - 002
+     - clock tree
+     - -1,578.0
+     - -7,622
+     - +1.4
+     - n/a
+     - n/a
+     - 37,006
+     - 182,261 (synthesis)
+   * - 003
+     - final, GDS
+     - -1,300.8 (sign-off)
+     - -5,743 (sign-off)
+     - -31.7 (sign-off, shift FF)
+     - 3
+     - 0
+     - 37,154
+     - 213,182
+   * - 004
+     - final, GDS
+     - -538.4
+     - -1,627
+     - +0.1
+     - 8
+     - 0
+     - 35,466
+     - 194,413
+   * - 005
+     - final, GDS, hand-off
+     - -488.8 (sign-off)
+     - -1,566 (sign-off)
+     - +3.3 (sign-off, FF)
+     - 8
+     - 0
+     - 35,647
+     - 196,165
+   * - 006
+     - final, GDS
+     - -478.9
+     - -1,595
+     - +1.5
+     - 188
+     - 0
+     - 35,975
+     - 200,699
