@@ -45,3 +45,21 @@ reason = "scan chains are swapped in and stitched after placement; the RTL holds
 [[goal]]
 figure = "logic_cells"
 max = 75000
+
+# SCAN INPUTS IN FUNCTIONAL MODES
+# Each chain's input is timed with its own domain's budget: chain 14 is the es chain,
+# chain 15 the AHB chain, the others the core's.
+[[timing.port]]
+name = ["scan_in[14]"]
+modes = ["func_hi", "func_lo"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in[15]"]
+modes = ["func_hi", "func_lo"]
+input_ns = [0.0, 2.75]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func_hi", "func_lo"]
+input_pct = [0.0, 40.0]
