@@ -14,18 +14,34 @@ and shift).
 
 ## Targets
 
-| target | limit | measured | run |
+Figures come from the commit that carries this README, except where a run is named.
+
+| target | limit | measured | source |
 |---|---|---|---|
-| cells | about 50,000 | 81,470 (synthesis, engines decoding skipped units only) | runs/001-first-synthesis.rst |
-| workload throughput | 800 regular bins per engine per 1,000 cycles | predicted 810 by the model; H.264 engine 478 on a residual-heavy slice | model; engine unit run |
+| cells | about 50,000 | 200,699 after layout, 35,975 um2 of cells | run 006 (runs/runs.rst) |
+| workload throughput | 800 regular bins per engine per 1,000 cycles | 243 | `make bench`, test=workload |
 | record latency | 7 core cycles | 7 | `make check-latency` |
 | shortest core clock pulse in a rate switch | 617 ps | 617.25 ps | `make check-rate-switch` |
-| placed setup slack, func_hi at SS | -62 ps (5% of the period) | see runs/runs.rst | `make place` |
-| core skew, func_hi and func_lo | 80 ps | see runs/runs.rst | `make check-clocks` |
-| insertion delay from the PLL pins | 420 ps | see runs/runs.rst | `make check-clocks` |
-| SLVT share | 35% of cells | see runs/runs.rst | `make check-slvt` |
-| static IR drop | 3% per rail | not yet measured | `make signoff` |
-| setup and hold, three modes, SS and FF | 0 ps | not yet measured after routing | `make signoff` |
+| placed setup slack, func_hi at SS | -62 ps (5% of the period) | -494.0 ps | run 006 |
+| setup at SS, sign-off | 0 ps | func_hi -488.8 ps, func_lo +170.2 ps, shift +170.2 ps | run 005, sign-off slack check |
+| hold at FF, sign-off | 0 ps | +3.3 ps in every mode | run 005, sign-off slack check |
+| core skew, func_hi and func_lo | 80 ps | 42.6 ps | run 006, `make check-clocks` |
+| insertion delay from the PLL pins | 420 ps | 381.8 ps (func_hi), 381.0 ps (func_lo) | run 006, `make check-clocks` |
+| SLVT share | 35% of cells | 0.3% | run 006, `make check-slvt` |
+| static IR drop | 3% per rail | not measured | whole sign-off not run yet |
+| DRC, LVS, power | clean | not run | whole sign-off not run yet |
+
+## Status
+
+- The RTL decodes the supported syntax of both standards and all nine testbench runs
+  pass on it, but the engines reach about half the required throughput and the design
+  is four times its planned size. Setup at SS in func_hi misses by about 490 ps in the
+  engines' context selection. These are RTL problems, listed in `signoff/pending`.
+- The flow takes the design from synthesis through clock tree, routing, an ECO stage and
+  the GDS merge, with no router or antenna fault, and writes the hand-off views.
+- The placed netlist is not yet proved equal to the RTL: the equivalence check gave no
+  answer within its budget.
+- The whole sign-off (`make signoff`) has not been run, and the RTL is not frozen.
 
 ## Using it
 
