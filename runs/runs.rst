@@ -72,3 +72,12 @@ report, macros excluded. Cells count every instance but fillers, decaps and taps
      - 0
      - 35,975
      - 200,699
+   * - 007
+     - unit synthesis of one engine
+     - -599.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
