@@ -41,7 +41,12 @@ Figures come from the commit that carries this README, except where a run is nam
   the GDS merge, with no router or antenna fault, and writes the hand-off views.
 - The placed netlist is not yet proved equal to the RTL: the equivalence check gave no
   answer within its budget.
+- Coverage reaches the line bar but 84.0% of branches against 90%, mostly in the header
+  parser's error paths. Mutants are not yet part of the landing's checks: one sign-off
+  run of them takes well over an hour at this size.
 - The whole sign-off (`make signoff`) has not been run, and the RTL is not frozen.
+- `make test` (what CI runs) treats a failing step as a listed miss only when its key
+  stands in `signoff/pending`, as sign-off does with its own rows.
 
 ## Using it
 
