@@ -57,12 +57,13 @@ module sed_engine_contexts (
   assign cur_lps_shift = cur_lps_shift_q;
 
   // WINDOW POSITIONS
+  // A window index is the slot in bit 4 and the position in bits 3:0.
   function automatic logic index_slot(input logic [4:0] index);
-    return index >= 5'd9;
+    return index[4];
   endfunction
 
   function automatic logic [3:0] index_position(input logic [4:0] index);
-    return (index >= 5'd9) ? 4'(index - 5'd9) : index[3:0];
+    return index[3:0];
   endfunction
 
   logic cur_slot;

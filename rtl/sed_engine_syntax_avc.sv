@@ -1140,7 +1140,7 @@ module sed_engine_syntax_avc
   function automatic logic [4:0] window_index(input logic [8:0] context_index, input logic [1:0] hit);
     logic [3:0] position;
     position = 4'(context_index % 9'd9);
-    return hit[1] ? 5'(position) + 5'd9 : 5'(position);
+    return {hit[1], position};
   endfunction
 
   assign context0 = context_of(guess0);

@@ -366,8 +366,8 @@ module sed_engine_syntax_hevc
     logic [6:0] word;
     word = address[10:4];
     if (slot_word[1] == word && (slot_valid[1] || !(slot_valid[0] && slot_word[0] == word)))
-      return 5'd9 + 5'(address[3:0]);
-    return 5'(address[3:0]);
+      return {1'b1, address[3:0]};
+    return {1'b0, address[3:0]};
   endfunction
 
   function automatic logic address_in_window(input logic [10:0] address);
@@ -2358,7 +2358,7 @@ module sed_engine_syntax_hevc
         s_q <= chosen;
         armed_q <= (cmd_regular && bin) ? ready1 : ready0;
         if (cmd_regular)
-          last_slot_q <= slot_index(current_context[10:0]) >= 5'd9;
+          last_slot_q <= slot_index(current_context[10:0]) >= 5'd16;
       end
     end
   end

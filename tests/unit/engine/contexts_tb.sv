@@ -113,7 +113,7 @@ module contexts_tb;
       s = choices[$urandom % choices.size()];
       position = $urandom % 9;
       word = slot_word[s];
-      index = 5'(s * 9 + position);
+      index = {1'(s), 4'(position)};
     end
   endtask
 
@@ -217,7 +217,7 @@ module contexts_tb;
     if (element_left > 0) begin
       position = $urandom % 9;
       word = slot_word[element_slot];
-      index = 5'(element_slot * 9 + position);
+      index = {1'(element_slot), 4'(position)};
       ok = 1;
     end else if (next_named && !do_load && slot_valid[1 - element_slot]) begin
       element_slot = 1 - element_slot;
@@ -225,7 +225,7 @@ module contexts_tb;
       next_word = -1;
       position = $urandom % 9;
       word = slot_word[element_slot];
-      index = 5'(element_slot * 9 + position);
+      index = {1'(element_slot), 4'(position)};
       ok = 1;
       step = 1'b1;
     end
