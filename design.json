@@ -26,6 +26,7 @@
     "rtl/sed_hdr_parser_entry.sv",
     "rtl/sed_hdr_parser_reader.sv",
     "rtl/sed_range_check.sv",
+    "rtl/sed_reset_mux.sv",
     "rtl/sed_scanner.sv",
     "rtl/sed_sram_128x64.sv",
     "rtl/sed_sram_256x128.sv",

@@ -119,8 +119,14 @@ module sed_clk_rst (
     .q(core_rst_synced)
   );
 
-  // Scan controls the core reset directly from its pin.
-  assign core_rst = test_mode ? ~core_rst_n : core_rst_synced;
+  // Scan controls the core reset directly from its pin. Synthesis would add a consensus
+  // term that keeps the pin's path live in functional mode, so the mux is built from cells.
+  sed_reset_mux u_core_rst_mux (
+    .rst_synced(core_rst_synced),
+    .rst_pin_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst(core_rst)
+  );
 
   // Released synchronously by their sources, so used as they are.
   assign es_rst = ~es_rst_n;

@@ -6,6 +6,7 @@ RATE_SWITCH_SOURCES = \
   rtl/sed_clk_or2.sv \
   rtl/sed_clk_buf.sv \
   rtl/sed_clk_rst.sv \
+  rtl/sed_reset_mux.sv \
   rtl/models/asap7_clock_cells.sv \
   tests/rate_switch/rate_switch_tb.sv
 RATE_SWITCH_DIR ?= build/rate_switch
