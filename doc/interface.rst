@@ -609,8 +609,9 @@ Damage map
 Record output
   Several sources can fail in one cycle. Their records leave one a cycle in the order
   given under Damage records. No record is dropped. Under back-pressure records wait in
-  order in a queue of 16, and the tracker stops taking retired slices before the queue
-  could overflow, so a long low ``dmg_ready`` stops decoding.
+  order in queues of two records for each lane, two for the header parser and two for
+  the tracker, and the tracker stops taking retired slices before a queue could
+  overflow, so a long low ``dmg_ready`` stops decoding.
 
 Rate switch
   A ``RATE`` write that changes the rate sets ``STATUS.rate_busy`` and starts a switch.

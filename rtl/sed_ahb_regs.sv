@@ -407,6 +407,20 @@ module sed_ahb_regs (
   end
 
   // EVENT COUNTERS
+  // The bin count adds its lower half in the cycle after the retire register and its
+  // upper half, with the carry, one cycle later. Reads take the lower half one cycle
+  // late, so the two halves always belong to the same retire.
+  logic [15:0] bin_low;
+  logic [15:0] bin_low_seen;
+  logic [15:0] bin_high;
+  logic [16:0] bin_low_sum;
+  logic bin_carry;
+  logic [7:0] bin_upper;
+  logic bin_upper_event;
+
+  assign bin_low_sum = {1'b0, bin_low} + {1'b0, retire_event_bins[15:0]};
+  assign bin_count = {bin_high, bin_low_seen};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       idle_seen <= 1'b0;
@@ -415,11 +429,12 @@ module sed_ahb_regs (
       retire_event <= 1'b0;
       retire_event_bins <= '0;
       record_event <= 1'b0;
-      nal_count <= '0;
-      slice_count <= '0;
-      record_count <= '0;
-      bin_count <= '0;
-      cycle_count <= '0;
+      bin_low <= '0;
+      bin_low_seen <= '0;
+      bin_high <= '0;
+      bin_carry <= 1'b0;
+      bin_upper <= '0;
+      bin_upper_event <= 1'b0;
     end else begin
       idle_seen <= core_idle;
       clear_busy_seen <= map_clear_busy;
@@ -427,16 +442,48 @@ module sed_ahb_regs (
       retire_event <= retire_seen;
       retire_event_bins <= retire_bins;
       record_event <= record_sent;
-      nal_count <= nal_count + 32'(nal_event);
-      slice_count <= slice_count + 32'(retire_event);
-      record_count <= record_count + 32'(record_event);
+      bin_upper_event <= retire_event;
+      bin_low_seen <= bin_low;
       if (retire_event) begin
-        bin_count <= bin_count + 32'(retire_event_bins);
+        bin_low <= bin_low_sum[15:0];
+        bin_carry <= bin_low_sum[16];
+        bin_upper <= retire_event_bins[23:16];
       end
-      if (cfg_enable && !idle_seen) begin
-        cycle_count <= cycle_count + 32'd1;
+      if (bin_upper_event) begin
+        bin_high <= bin_high + {8'd0, bin_upper} + {15'd0, bin_carry};
       end
     end
   end
+
+  // The upper half of a counter steps in the cycle its lower half wraps, on a flag
+  // registered one step ahead, so no carry runs through all 32 bits.
+  localparam int COUNTERS = 4;
+
+  logic [COUNTERS-1:0] count_event;
+  logic [COUNTERS-1:0][31:0] counter;
+  logic [COUNTERS-1:0] low_full;
+
+  assign count_event = {cfg_enable & ~idle_seen, record_event, retire_event, nal_event};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter <= '0;
+      low_full <= '0;
+    end else begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (count_event[k]) begin
+          counter[k][15:0] <= counter[k][15:0] + 16'd1;
+          if (low_full[k])
+            counter[k][31:16] <= counter[k][31:16] + 16'd1;
+        end
+        low_full[k] <= count_event[k] ? counter[k][15:0] == 16'hFFFE : counter[k][15:0] == 16'hFFFF;
+      end
+    end
+  end
+
+  assign nal_count = counter[0];
+  assign slice_count = counter[1];
+  assign record_count = counter[2];
+  assign cycle_count = counter[3];
 
 endmodule

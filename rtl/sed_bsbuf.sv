@@ -24,7 +24,7 @@ module sed_bsbuf
 
   // WRITE ACCEPTANCE
   logic [15:0] write_pos;
-  logic [15:0] words_held;
+  logic [9:0] words_held;
   logic space;
   logic write_block;
   logic write_accept;
@@ -32,10 +32,11 @@ module sed_bsbuf
   assign bs_wr_ready = space & ~write_block;
   assign write_accept = bs_wr_valid & bs_wr_ready;
   assign bs_wr_wpos = write_pos;
-  assign words_held = write_pos - bs_release_wpos;
 
-  // Space is registered and can only be pessimistic, because the release position only
-  // moves forward.
+  // The write position stays less than 1,024 words ahead of the release position, so ten
+  // bits of the difference are exact and the carry from the dispatcher's register is short.
+  assign words_held = write_pos[9:0] - bs_release_wpos[9:0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pos <= '0;
@@ -43,12 +44,15 @@ module sed_bsbuf
     end else begin
       if (write_accept) begin
         write_pos <= write_pos + 16'd1;
-        space <= words_held < 16'(BUFFER_WORDS - 1);
+        space <= words_held < 10'(BUFFER_WORDS - 1);
       end else begin
-        space <= words_held < 16'(BUFFER_WORDS);
+        space <= words_held < 10'(BUFFER_WORDS);
       end
     end
   end
+
+  release_near_write: assert property (@(posedge clk) disable iff (rst)
+    write_pos - bs_release_wpos < 16'(2 * BUFFER_WORDS));
 
   // READ ARBITRATION
   // The grant is registered, so the request and the grant each cross the die in a cycle of

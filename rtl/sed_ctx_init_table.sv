@@ -70,7 +70,6 @@ module sed_ctx_init_table
   logic [5:0] request_qp;
 
   assign write_pending = init_wr_valid & ~init_wr_done;
-  assign write_issue = ~active & write_pending;
   assign offset_sum = {1'b0, offset} + 5'd9;
 
   // Round-robin grant, taken only between streams and after any waiting table write
@@ -155,19 +154,24 @@ module sed_ctx_init_table
     end
   end
 
-  // TABLE INPUT REGISTERS
+  // TABLE PORT REGISTERS
+  // One 256-bit register holds both the word to be written and the word read, so a
+  // write waits until no fetched word is still on its way into the products.
   logic ram_enable;
   logic ram_write;
   logic [7:0] ram_addr;
-  logic [255:0] ram_wdata;
   logic [255:0] ram_rdata;
+  logic [255:0] pair_data;
+  token_t token_access;
+  token_t token_data;
+
+  assign write_issue = ~active & write_pending & ~token_access.fetch & ~token_data.fetch;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
       ram_addr <= '0;
-      ram_wdata <= '0;
       init_wr_done <= 1'b0;
     end else begin
       init_wr_done <= write_issue;
@@ -175,7 +179,6 @@ module sed_ctx_init_table
       ram_write <= write_issue;
       if (write_issue) begin
         ram_addr <= init_wr_addr;
-        ram_wdata <= init_wr_data;
       end else if (issue.fetch) begin
         ram_addr <= {stream_set, table_word[5:0]};
       end
@@ -187,19 +190,16 @@ module sed_ctx_init_table
     .enable(ram_enable),
     .write(ram_write),
     .addr(ram_addr),
-    .wdata(ram_wdata),
+    .wdata(pair_data),
     .rdata(ram_rdata)
   );
 
   // TOKEN PIPELINE
   // Stages: table input register, table access, read data register, product register,
   // window, output register.
-  token_t token_access;
-  token_t token_data;
   token_t token_product;
   logic window_fetch;
   emit_token_t token_window;
-  logic [255:0] pair_data;
   logic signed [PAIRS-1:0][10:0] pre_state;
   logic [2*PAIRS-1:0][6:0] window;
 
@@ -224,6 +224,8 @@ module sed_ctx_init_table
   always_ff @(posedge clk) begin
     if (rst)
       pair_data <= '0;
+    else if (write_issue)
+      pair_data <= init_wr_data;
     else if (token_data.fetch)
       pair_data <= token_data.zero ? '0 : ram_rdata;
   end

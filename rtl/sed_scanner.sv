@@ -127,21 +127,49 @@ module sed_scanner
   logic all_consumed;
   logic apply_last;
 
+  // Offsets inside the word are counted in small steps and added to the registered offset
+  // once, through a carry-select on the upper bits, so no 20-bit carry runs after the
+  // byte decode.
+  logic [2:0] raw_step;
+  logic raw_restart;
+  logic held_set;
+  logic [2:0] held_step;
+  logic removed_new;
+  logic [2:0] removed_step;
+  logic [16:0] raw_offset_high_next;
+  logic [19:0] held_offset_new;
+  logic [19:0] removed_offset_new;
+
+  function automatic logic [19:0] offset_plus(
+    input logic [19:0] base,
+    input logic [16:0] base_high_next,
+    input logic [2:0] step
+  );
+    logic [3:0] low;
+    low = {1'b0, base[2:0]} + {1'b0, step};
+    return {low[3] ? base_high_next : base[19:3], low[2:0]};
+  endfunction
+
+  assign raw_offset_high_next = raw_offset[19:3] + 17'd1;
+
   assign classify = head_valid & (~item_valid | item_take);
 
   always_comb begin
     next_in_nal = in_nal;
     next_zero_run = zero_run;
     next_held_three = held_three;
-    next_held_three_offset = held_three_offset;
-    next_raw_offset = raw_offset;
+    raw_step = '0;
+    raw_restart = 1'b0;
+    held_set = 1'b0;
+    held_step = '0;
+    removed_new = 1'b0;
+    removed_step = '0;
     next_nal_index = nal_index;
     next_item = '0;
     next_item.begin_index = nal_index;
     consumed_next = head_consumed;
     stop = 1'b0;
     removed = 1'b0;
-    removed_offset = held_three_offset;
     found_start = 1'b0;
 
     for (int lane = 0; lane < 4; lane++) begin
@@ -158,7 +186,8 @@ module sed_scanner
           if (next_in_nal && next_held_three) begin
             if (value <= 8'h03) begin
               removed = 1'b1;
-              removed_offset = next_held_three_offset;
+              removed_new = held_set;
+              removed_step = held_step;
             end else begin
               next_item.bytes[next_item.count] = 8'h03;
               next_item.count = next_item.count + 3'd1;
@@ -170,7 +199,7 @@ module sed_scanner
             if (next_in_nal) begin
               next_item.bytes[next_item.count] = 8'h00;
               next_item.count = next_item.count + 3'd1;
-              next_raw_offset = next_raw_offset + 20'd1;
+              raw_step = raw_step + 3'd1;
             end
             if (next_zero_run != 2'd3)
               next_zero_run = next_zero_run + 2'd1;
@@ -187,20 +216,21 @@ module sed_scanner
             next_item.begin_index = next_nal_index;
             next_nal_index = next_nal_index + 8'd1;
             next_in_nal = 1'b1;
-            next_raw_offset = '0;
+            raw_restart = 1'b1;
             next_zero_run = '0;
             found_start = 1'b1;
             stop = 1'b1;
           end else if (next_in_nal && value == 8'h03 && next_zero_run == 2'd2) begin
             next_held_three = 1'b1;
-            next_held_three_offset = next_raw_offset;
-            next_raw_offset = next_raw_offset + 20'd1;
+            held_set = 1'b1;
+            held_step = raw_step;
+            raw_step = raw_step + 3'd1;
             next_zero_run = '0;
           end else begin
             if (next_in_nal) begin
               next_item.bytes[next_item.count] = value;
               next_item.count = next_item.count + 3'd1;
-              next_raw_offset = next_raw_offset + 20'd1;
+              raw_step = raw_step + 3'd1;
             end
             next_zero_run = '0;
           end
@@ -218,13 +248,20 @@ module sed_scanner
         next_item.nal_end = 1'b1;
         if (next_held_three) begin
           removed = 1'b1;
-          removed_offset = next_held_three_offset;
+          removed_new = held_set;
+          removed_step = held_step;
         end
       end
       next_in_nal = 1'b0;
       next_held_three = 1'b0;
       next_zero_run = '0;
     end
+
+    held_offset_new = offset_plus(raw_offset, raw_offset_high_next, held_step);
+    removed_offset_new = offset_plus(raw_offset, raw_offset_high_next, removed_step);
+    next_raw_offset = raw_restart ? '0 : offset_plus(raw_offset, raw_offset_high_next, raw_step);
+    next_held_three_offset = held_set ? held_offset_new : held_three_offset;
+    removed_offset = removed_new ? removed_offset_new : held_three_offset;
   end
 
   assign head_done = classify & all_consumed & (~head_word.last | apply_last);
@@ -276,6 +313,7 @@ module sed_scanner
 
   logic [19:0] held_zeros;
   bpos_t byte_pos;
+  bpos_t zero_end;                 // byte_pos + held_zeros
   logic [7:0] open_index;
   logic [1:0] record_state;
   logic [1:0] header_count;
@@ -308,8 +346,39 @@ module sed_scanner
   assign any_data = |nonzero;
   assign lead_zeros = any_data ? held_zeros : '0;
   assign zeros_after = any_data ? 20'(item.count - emit_count) : held_zeros + 20'(item.count);
-  assign pos_after = byte_pos + lead_zeros + 20'(emit_count);
-  assign pos_aligned = (pos_after[3:0] == 4'd0) ? pos_after : {pos_after[19:4] + 16'd1, 4'd0};
+
+  // POSITION ADDERS
+  // Word numbers one and two ahead are taken from the registers, and the item's byte
+  // counts only pick among them, so the position needs no long carry after the item decode.
+  logic [15:0] zero_word_next;
+  logic [15:0] zero_word_after_next;
+  logic [15:0] byte_word_next;
+  logic [4:0] emit_low;
+  logic [4:0] count_low;
+  bpos_t zero_end_next;
+
+  assign zero_word_next = zero_end[19:4] + 16'd1;
+  assign zero_word_after_next = zero_end[19:4] + 16'd2;
+  assign byte_word_next = byte_pos[19:4] + 16'd1;
+  assign emit_low = {1'b0, zero_end[3:0]} + 5'(emit_count);
+  assign count_low = {1'b0, zero_end[3:0]} + 5'(item.count);
+  assign zero_end_next = {count_low[4] ? zero_word_next : zero_end[19:4], count_low[3:0]};
+
+  always_comb begin
+    if (any_data) begin
+      pos_after = {emit_low[4] ? zero_word_next : zero_end[19:4], emit_low[3:0]};
+      if (emit_low[3:0] == 4'd0)
+        pos_aligned = pos_after;
+      else
+        pos_aligned = {emit_low[4] ? zero_word_after_next : zero_word_next, 4'd0};
+    end else begin
+      pos_after = byte_pos;
+      if (byte_pos[3:0] == 4'd0)
+        pos_aligned = byte_pos;
+      else
+        pos_aligned = {byte_word_next, 4'd0};
+    end
+  end
   assign needs_pack = any_data | item.nal_end;
   assign pack_free = ~pack_valid | pack_take;
 
@@ -323,6 +392,7 @@ module sed_scanner
     if (rst) begin
       held_zeros <= '0;
       byte_pos <= '0;
+      zero_end <= '0;
       open_index <= '0;
       record_state <= RECORD_NONE;
       header_count <= '0;
@@ -359,11 +429,13 @@ module sed_scanner
         if (item.nal_end) begin
           held_zeros <= '0;
           byte_pos <= pos_aligned;
+          zero_end <= pos_aligned;
           end_pending <= 1'b1;
           end_record <= '{index: open_index, end_pos: pos_after};
         end else begin
           held_zeros <= zeros_after;
           byte_pos <= pos_after;
+          zero_end <= zero_end_next;
         end
       end
 

@@ -55,12 +55,45 @@ module sed_tracker
     logic [7:0] block_rows;
   } map_item_t;
 
+  // QUEUE ENTRIES
+  // A queue keeps only the fields that vary. Lane and parser records name one
+  // address (first equals last) and the source is the queue's own, and tracker
+  // records carry element 0.
+  localparam int CORE_BITS = 37;
+  localparam int UNIT_BITS = CORE_BITS + 8;
+  localparam int SPAN_BITS = CORE_BITS + 16;
+
+  function automatic logic [SPAN_BITS-1:0] entry_of(input int source, input record_t rec);
+    logic [CORE_BITS-1:0] core;
+    core = {rec.cause, rec.standard, rec.pic_num, rec.first_addr, rec.seq};
+    if (source == TRACKER)
+      return {rec.last_addr, core};
+    return SPAN_BITS'({rec.element, core});
+  endfunction
+
+  function automatic record_t record_of(input int source, input logic [SPAN_BITS-1:0] entry);
+    record_t rec;
+    {rec.cause, rec.standard, rec.pic_num, rec.first_addr, rec.seq} = entry[CORE_BITS-1:0];
+    if (source == TRACKER) begin
+      rec.source = SOURCE_TRACKER;
+      rec.element = 8'd0;
+      rec.last_addr = entry[SPAN_BITS-1:CORE_BITS];
+    end else begin
+      rec.source = (source == PARSER) ? SOURCE_PARSER : 3'(source);
+      rec.element = entry[UNIT_BITS-1:CORE_BITS];
+      rec.last_addr = rec.first_addr;
+    end
+    return rec;
+  endfunction
+
   // RECORD SOURCES
   // Priority among records registered in the same cycle: lanes in order, then
   // the parser, then the tracker itself.
   logic header_valid;
+  logic [UNIT_BITS-1:0] header_entry;
   record_t header_rec;
   logic tracker_rec_valid;
+  logic [SPAN_BITS-1:0] tracker_entry;
   record_t tracker_rec;
   logic [SOURCES-1:0] source_valid;
   record_t [SOURCES-1:0] source_rec;
@@ -80,8 +113,10 @@ module sed_tracker
   // Each source has its own queue, so no entry has more than one writer.
   // Records carry the number of the cycle group they arrived in, and the
   // oldest group leaves first, lanes before the parser before the tracker.
-  localparam int LANE_DEPTH = 4;
-  localparam int PARSER_DEPTH = 4;
+  // A lane queue holds at most two records, one that waited when its engine's
+  // job was launched and the job's own. The parser waits on hdr_rec_ready.
+  localparam int LANE_DEPTH = 2;
+  localparam int PARSER_DEPTH = 2;
   localparam int TRACKER_DEPTH = 2;
   localparam int STAMP_BITS = 5;
 
@@ -120,7 +155,8 @@ module sed_tracker
   for (genvar s = 0; s < SOURCES; s++) begin : g_queue
     localparam int DEPTH = depth_of(s);
     localparam int POINTER_BITS = $clog2(DEPTH);
-    record_t data [DEPTH];
+    localparam int WIDTH = (s == TRACKER) ? SPAN_BITS : UNIT_BITS;
+    logic [WIDTH-1:0] data [DEPTH];
     logic [STAMP_BITS-1:0] stamp [DEPTH];
     logic [POINTER_BITS-1:0] head;
     logic [POINTER_BITS-1:0] tail;
@@ -137,7 +173,7 @@ module sed_tracker
         end
       end else begin
         if (source_valid[s]) begin
-          data[tail] <= source_rec[s];
+          data[tail] <= WIDTH'(entry_of(s, source_rec[s]));
           stamp[tail] <= (s == TRACKER) ? tracker_stamp : group;
           tail <= tail + 1'b1;
         end
@@ -149,7 +185,7 @@ module sed_tracker
 
     assign queue_count[s] = count;
     assign queue_nonempty[s] = count != 3'd0;
-    assign queue_head_rec[s] = data[head];
+    assign queue_head_rec[s] = record_of(s, SPAN_BITS'(data[head]));
     assign queue_head_age[s] = group - stamp[head];
 
     // A record that finds its queue full is lost, which the sizing rules out.
@@ -208,13 +244,15 @@ module sed_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       header_valid <= 1'b0;
-      header_rec <= '0;
+      header_entry <= '0;
     end else begin
       header_valid <= hdr_rec_valid & hdr_rec_ready;
       if (hdr_rec_valid && hdr_rec_ready)
-        header_rec <= hdr_rec;
+        header_entry <= UNIT_BITS'(entry_of(PARSER, hdr_rec));
     end
   end
+
+  assign header_rec = record_of(PARSER, SPAN_BITS'(header_entry));
 
   // OUTPUT REGISTER
   record_t next_record;
@@ -252,7 +290,6 @@ module sed_tracker
   order_state_t order_state;
   retire_t slice;
   map_item_t slice_geometry;
-  logic [15:0] slice_size;
   logic starts_picture;
   logic pending_end;
   logic pending_range;
@@ -293,7 +330,9 @@ module sed_tracker
       block_rows = 10'd135;
   end
 
-  function automatic record_t tracker_record(
+  assign tracker_rec = record_of(TRACKER, tracker_entry);
+
+  function automatic logic [SPAN_BITS-1:0] tracker_record(
     input logic [3:0] cause,
     input logic standard,
     input logic [7:0] pic_num,
@@ -310,7 +349,7 @@ module sed_tracker
     rec.last_addr = last_addr;
     rec.element = 8'd0;
     rec.seq = seq;
-    return rec;
+    return entry_of(TRACKER, rec);
   endfunction
 
   function automatic map_item_t with_range(
@@ -330,7 +369,6 @@ module sed_tracker
       order_state <= ORDER_IDLE;
       slice <= '0;
       slice_geometry <= '0;
-      slice_size <= '0;
       starts_picture <= 1'b0;
       pending_end <= 1'b0;
       pending_range <= 1'b0;
@@ -349,7 +387,7 @@ module sed_tracker
       next_expected <= '0;
       picture_geometry <= '0;
       tracker_rec_valid <= 1'b0;
-      tracker_rec <= '0;
+      tracker_entry <= '0;
       map_push <= 1'b0;
       map_push_item <= '0;
     end else begin
@@ -360,7 +398,6 @@ module sed_tracker
         ORDER_IDLE: begin
           if (retire_accept) begin
             slice <= retire;
-            slice_size <= 16'(retire.pic_width * retire.pic_height);
             slice_geometry.standard <= retire.standard;
             slice_geometry.pic_width <= retire.pic_width;
             slice_geometry.ctb_log2 <= retire.ctb_log2;
@@ -393,7 +430,7 @@ module sed_tracker
           if (pending_end) begin
             if (record_room) begin
               tracker_rec_valid <= 1'b1;
-              tracker_rec <= tracker_record(CAUSE_GAP, picture_standard, picture_num, next_expected, picture_size - 16'd1, slice.seq);
+              tracker_entry <= tracker_record(CAUSE_GAP, picture_standard, picture_num, next_expected, picture_size - 16'd1, slice.seq);
               map_push <= 1'b1;
               map_push_item <= with_range(picture_geometry, next_expected, picture_size - 16'd1);
               pending_end <= 1'b0;
@@ -403,7 +440,7 @@ module sed_tracker
               picture_valid <= 1'b1;
               picture_num <= slice.pic_num;
               picture_standard <= slice.standard;
-              picture_size <= slice_size;
+              picture_size <= 16'(slice.pic_width * slice.pic_height);
               picture_geometry <= slice_geometry;
               starts_picture <= 1'b0;
             end
@@ -412,7 +449,7 @@ module sed_tracker
             if (pending_range) begin
               if (record_room) begin
                 tracker_rec_valid <= 1'b1;
-                tracker_rec <= tracker_record(range_overlap ? CAUSE_OVERLAP : CAUSE_GAP, slice.standard, slice.pic_num, range_first, range_last, slice.seq);
+                tracker_entry <= tracker_record(range_overlap ? CAUSE_OVERLAP : CAUSE_GAP, slice.standard, slice.pic_num, range_first, range_last, slice.seq);
                 map_push <= 1'b1;
                 map_push_item <= with_range(slice_geometry, range_first, range_last);
                 pending_range <= 1'b0;
@@ -420,7 +457,7 @@ module sed_tracker
             end else if (pending_inherit) begin
               if (record_room) begin
                 tracker_rec_valid <= 1'b1;
-                tracker_rec <= tracker_record(CAUSE_INHERITED, slice.standard, slice.pic_num, slice.first_addr, slice.first_addr, slice.seq);
+                tracker_entry <= tracker_record(CAUSE_INHERITED, slice.standard, slice.pic_num, slice.first_addr, slice.first_addr, slice.seq);
                 map_push <= 1'b1;
                 map_push_item <= with_range(slice_geometry, slice.first_addr, slice.first_addr);
                 pending_inherit <= 1'b0;
@@ -485,7 +522,9 @@ module sed_tracker
     MAP_NEXT_ROW,
     MAP_CLEAR,
     MAP_HOST_WAIT,
-    MAP_HOST_CAPTURE
+    MAP_HOST_CAPTURE,
+    MAP_BASE,
+    MAP_SPAN
   } map_state_t;
 
   map_state_t map_state;
@@ -498,17 +537,21 @@ module sed_tracker
   logic [7:0] column;              // unit column of that address
   logic [7:0] row;                 // unit row of that address
   logic [7:0] segment_end;         // last unit column of the segment
+  logic [7:0] segment_units;       // units from the segment start to the row end
+  logic segment_last;              // the item ends in this row
   logic [1:0] sub_row;
-  logic [1:0] size_shift;
+  logic [1:0] size_shift;          // log2 of 16x16 blocks a unit side
+  logic [8:0] row_block;
+  logic [8:0] first_column_block;
+  logic [8:0] last_column_block;
+  logic [14:0] row_first_block;
   logic [14:0] block_first;
   logic [14:0] block_last;
   logic [7:0] word;
   logic [127:0] word_data;
-  logic [127:0] word_mask;
   logic ram_enable;
   logic ram_write;
   logic [7:0] ram_addr;
-  logic [127:0] ram_wdata;
   logic [127:0] ram_rdata;
   logic read_pending;
   logic [7:0] read_addr;
@@ -516,7 +559,6 @@ module sed_tracker
   logic [7:0] clear_addr;
 
   assign map_pop = (map_state == MAP_IDLE) & ~clear_pending & ~read_pending & (map_count != '0);
-  assign size_shift = (item.standard && item.ctb_log2 > 3'd4) ? 2'(item.ctb_log2 - 3'd4) : 2'd0;
   assign map_rd_data = word_data;
   assign map_clear_busy = clear_pending | (map_state == MAP_CLEAR);
 
@@ -535,7 +577,7 @@ module sed_tracker
     block_col_last = (9'(segment_end) << size_shift) + ((9'd1 << size_shift) - 9'd1);
     if (block_col_last >= 9'(item.block_columns))
       block_col_last = 9'(item.block_columns) - 9'd1;
-    row_base = (15'(block_row) << 8) - (15'(block_row) << 4);
+    row_base = (15'(row_block) << 8) - (15'(row_block) << 4);
   end
 
   // bits of the current word inside the segment
@@ -555,6 +597,11 @@ module sed_tracker
       map_state <= MAP_IDLE;
       item <= '0;
       item_active <= 1'b0;
+      size_shift <= '0;
+      row_block <= '0;
+      first_column_block <= '0;
+      last_column_block <= '0;
+      row_first_block <= '0;
       address <= '0;
       remainder <= '0;
       quotient <= '0;
@@ -562,16 +609,16 @@ module sed_tracker
       column <= '0;
       row <= '0;
       segment_end <= '0;
+      segment_units <= '0;
+      segment_last <= 1'b0;
       sub_row <= '0;
       block_first <= '0;
       block_last <= '0;
       word <= '0;
       word_data <= '0;
-      word_mask <= '0;
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
       ram_addr <= '0;
-      ram_wdata <= '0;
       read_pending <= 1'b0;
       read_addr <= '0;
       clear_pending <= 1'b0;
@@ -596,6 +643,10 @@ module sed_tracker
           end else if (map_count != '0) begin
             item <= map_items[map_items_head];
             item_active <= 1'b1;
+            if (map_items[map_items_head].standard && map_items[map_items_head].ctb_log2 > 3'd4)
+              size_shift <= 2'(map_items[map_items_head].ctb_log2 - 3'd4);
+            else
+              size_shift <= 2'd0;
             address <= map_items[map_items_head].first_addr;
             remainder <= '0;
             quotient <= map_items[map_items_head].first_addr;
@@ -626,6 +677,8 @@ module sed_tracker
 
         // units of this row that the item covers
         MAP_SEGMENT: begin
+          segment_units <= item.pic_width - column;
+          segment_last <= item.last_addr - address < 16'(item.pic_width - column);
           if (item.last_addr - address < 16'(item.pic_width - column))
             segment_end <= column + 8'(item.last_addr - address);
           else
@@ -634,14 +687,28 @@ module sed_tracker
           map_state <= MAP_ROW;
         end
 
+        // Block row, columns, row base and span take a cycle each, so each cycle
+        // holds one adder.
         MAP_ROW: begin
-          block_first <= row_base + 15'(block_col_first);
-          block_last <= row_base + 15'(block_col_last);
-          word <= 8'((row_base + 15'(block_col_first)) >> 7);
-          if (block_row >= 9'(item.block_rows) || block_col_first >= 9'(item.block_columns))
+          row_block <= block_row;
+          first_column_block <= block_col_first;
+          last_column_block <= block_col_last;
+          map_state <= MAP_BASE;
+        end
+
+        MAP_BASE: begin
+          row_first_block <= row_base;
+          if (row_block >= 9'(item.block_rows) || first_column_block >= 9'(item.block_columns))
             map_state <= MAP_NEXT_ROW;
           else
-            map_state <= MAP_ISSUE;
+            map_state <= MAP_SPAN;
+        end
+
+        MAP_SPAN: begin
+          block_first <= row_first_block + 15'(first_column_block);
+          block_last <= row_first_block + 15'(last_column_block);
+          word <= 8'((row_first_block + 15'(first_column_block)) >> 7);
+          map_state <= MAP_ISSUE;
         end
 
         // Host work is taken only here, between words, so a host read never
@@ -650,6 +717,7 @@ module sed_tracker
           if (clear_pending) begin
             clear_pending <= map_clear_req;
             clear_addr <= '0;
+            word_data <= '0;
             map_state <= MAP_CLEAR;
           end else if (read_pending) begin
             read_pending <= map_rd_req;
@@ -659,7 +727,6 @@ module sed_tracker
           end else if (item_active) begin
             ram_enable <= 1'b1;
             ram_addr <= word;
-            word_mask <= mask;
             map_state <= MAP_READ_WAIT;
           end else begin
             map_state <= MAP_IDLE;
@@ -670,8 +737,10 @@ module sed_tracker
           map_state <= MAP_READ_CAPTURE;
         end
 
+        // The merged word is also the write data, so the map needs no second
+        // 128-bit register at its input.
         MAP_READ_CAPTURE: begin
-          word_data <= ram_rdata;
+          word_data <= ram_rdata | mask;
           map_state <= MAP_WRITE;
         end
 
@@ -679,7 +748,6 @@ module sed_tracker
           ram_enable <= 1'b1;
           ram_write <= 1'b1;
           ram_addr <= word;
-          ram_wdata <= word_data | word_mask;
           map_state <= MAP_NEXT_WORD;
         end
 
@@ -696,10 +764,10 @@ module sed_tracker
         end
 
         MAP_NEXT_ROW: begin
-          if (item.last_addr - address <= 16'(segment_end - column)) begin
+          if (segment_last) begin
             map_state <= MAP_IDLE;
           end else begin
-            address <= address + 16'(segment_end - column) + 16'd1;
+            address <= address + 16'(segment_units);
             column <= '0;
             row <= row + 8'd1;
             map_state <= MAP_SEGMENT;
@@ -710,7 +778,6 @@ module sed_tracker
           ram_enable <= 1'b1;
           ram_write <= 1'b1;
           ram_addr <= clear_addr;
-          ram_wdata <= '0;
           clear_addr <= clear_addr + 8'd1;
           if (clear_addr == 8'd255)
             map_state <= MAP_ISSUE;
@@ -738,7 +805,7 @@ module sed_tracker
     .enable(ram_enable),
     .write(ram_write),
     .addr(ram_addr),
-    .wdata(ram_wdata),
+    .wdata(word_data),
     .rdata(ram_rdata)
   );
 
