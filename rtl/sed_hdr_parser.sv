@@ -59,14 +59,13 @@ module sed_hdr_parser
     logic [7:0] height_units;         // H.264 map units, HEVC CTBs
     logic [9:0] width_min_cb;         // HEVC luma samples / 8
     logic [9:0] height_min_cb;
-    logic [15:0] pic_size;            // H.264 frame macroblocks, HEVC CTBs
     logic [3:0] frame_num_bits_minus4;
+    logic [3:0] address_bits;         // HEVC slice_segment_address width
     logic [1:0] poc_type;
     logic delta_poc_zero;
     logic frame_mbs_only;
     logic mbaff;
     logic direct_8x8;
-    logic [3:0] address_bits;
     logic [2:0] ctb_log2;
     logic [2:0] min_cb_log2;
     logic [2:0] min_tb_log2;
@@ -312,12 +311,7 @@ module sed_hdr_parser
     end
   end
 
-  // NAL END TABLE
-  // A short NAL can end before its start is taken, so recent ends are kept by index.
-  logic [3:0] end_slot_valid;
-  logic [3:0][7:0] end_slot_index;
-  logic [3:0][19:0] end_slot_pos;
-
+  // NAL END
   logic [7:0] nal_index;
   bpos_t nal_pos;
   logic end_known;
@@ -327,43 +321,28 @@ module sed_hdr_parser
   assign nal_ready = (state == S_IDLE);
   assign accept = nal_valid && nal_ready;
 
-  logic [1:0] lookup_slot;
-  logic lookup_hit;
-  assign lookup_slot = nal_start.index[1:0];
-  assign lookup_hit = end_slot_valid[lookup_slot] && (end_slot_index[lookup_slot] == nal_start.index);
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      end_slot_valid <= '0;
-      end_slot_index <= '0;
-      end_slot_pos <= '0;
       end_known <= 1'b0;
       end_pos <= '0;
-    end else begin
-      if (end_seen) begin
-        end_slot_valid[end_held.index[1:0]] <= 1'b1;
-        end_slot_index[end_held.index[1:0]] <= end_held.index;
-        end_slot_pos[end_held.index[1:0]] <= end_held.end_pos;
-      end
-      if (accept) begin
-        if (end_seen && end_held.index == nal_start.index) begin
-          end_known <= 1'b1;
-          end_pos <= end_held.end_pos;
-        end else begin
-          end_known <= lookup_hit;
-          end_pos <= end_slot_pos[lookup_slot];
-        end
-      end else if (end_seen && end_held.index == nal_index) begin
-        end_known <= 1'b1;
-        end_pos <= end_held.end_pos;
-      end
+    end else if (accept) begin
+      end_known <= 1'b0;
+    end else if (end_seen && end_held.index == nal_index) begin
+      end_known <= 1'b1;
+      end_pos <= end_held.end_pos;
     end
   end
+
+  // The scanner sends a NAL end only after the start record of that NAL has been taken, and
+  // the next start no earlier than that end, so only the current NAL's end is awaited.
+  end_follows_start: assert property (@(posedge clk) disable iff (rst)
+    end_seen |-> end_held.index == nal_index);
 
   // READER
   logic seek_valid;
   logic [22:0] seek_bit;
   logic [2:0] op;
+  logic present;
   logic [5:0] width;
   logic elem_valid;
   logic [31:0] value;
@@ -378,6 +357,7 @@ module sed_hdr_parser
     .seek_valid(seek_valid),
     .seek_bit(seek_bit),
     .op(op),
+    .present(present),
     .width(width),
     .elem_valid(elem_valid),
     .value(value),
@@ -404,6 +384,7 @@ module sed_hdr_parser
   logic entry_request;
   logic entry_serial;
   logic [19:0] entry_raw;
+  bpos_t entry_stored;
   logic entry_done;
   logic [7:0] entry_row;
   logic [19:0] data_offset;
@@ -418,7 +399,6 @@ module sed_hdr_parser
     .cur_index(nal_index),
     .log_overflowed(log_overflowed),
     .end_known(end_known),
-    .nal_pos(nal_pos),
     .header_request(header_request),
     .data_offset(data_offset),
     .header_done(header_done),
@@ -426,9 +406,10 @@ module sed_hdr_parser
     .entry_request(entry_request),
     .entry_serial(entry_serial),
     .entry_raw(entry_raw),
-    .entry_seq(slice_desc.seq),
+    .entry_stored(entry_stored),
+    .entry_seq(descriptor.seq),
     .entry_row(entry_row),
-    .serial_start(slice_desc.data_start),
+    .serial_start(descriptor.data_start),
     .entry_done(entry_done),
     .active(entry_active),
     .entry_valid(entry_valid),
@@ -464,7 +445,10 @@ module sed_hdr_parser
 
   // WORKING REGISTERS
   slice_desc_t work;
-  logic [3:0] fail_cause;
+  slice_desc_t descriptor;
+  logic fail_unsupported;
+  logic record_standard;
+  logic [15:0] record_address;
   logic first_known;
   logic [7:0] seq_count;
   logic [7:0] pic_count;
@@ -512,8 +496,6 @@ module sed_hdr_parser
   assign sps = sps_table[sps_slot];
   assign pps = pps_table[pps_slot];
 
-  // FIELD SELECTION
-  logic present;
   function automatic logic [5:0] ceil_log2(input logic [15:0] x);
     logic [5:0] bits;
     bits = 6'd0;
@@ -525,27 +507,54 @@ module sed_hdr_parser
     return bits;
   endfunction
 
-  always_comb begin
-    op = OP_NONE;
-    width = 6'd1;
-    case (state)
-      H_SPS_PROFILE: begin
-        op = OP_U;
-        width = 6'd24;
-      end
+  // PICTURE SIZE
+  // The size is registered from the selected SPS rather than stored per set. A slice picks
+  // its SPS at least one cycle before the first address check.
+  logic [15:0] pic_size_product;
+  logic [15:0] pic_size;
+  assign pic_size_product = 16'(sps.width_units) * 16'(sps.height_units);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pic_size <= '0;
+    end else begin
+      pic_size <= (cfg_standard || sps.frame_mbs_only) ? pic_size_product : 16'(pic_size_product << 1);
+    end
+  end
+
+  // ELEMENT DESCRIPTOR
+  // The operation, width and presence test of the next element are registered on every
+  // state change, so the reader starts from flip-flops rather than from a decode of the state.
+  localparam logic [4:0] PRESENT_ALWAYS = 5'd0;
+  localparam logic [4:0] PRESENT_IDR = 5'd1;
+  localparam logic [4:0] PRESENT_POC_LSB = 5'd2;
+  localparam logic [4:0] PRESENT_NOT_INTRA = 5'd3;
+  localparam logic [4:0] PRESENT_ADDRESS = 5'd4;
+  localparam logic [4:0] PRESENT_EXTRA = 5'd5;
+  localparam logic [4:0] PRESENT_OUTPUT = 5'd6;
+  localparam logic [4:0] PRESENT_NOT_IDR = 5'd7;
+  localparam logic [4:0] PRESENT_RPS_INDEX = 5'd8;
+  localparam logic [4:0] PRESENT_TMVP = 5'd9;
+  localparam logic [4:0] PRESENT_CABAC_INIT = 5'd10;
+  localparam logic [4:0] PRESENT_COLLOCATED = 5'd11;
+  localparam logic [4:0] PRESENT_DEBLOCK_OVERRIDE = 5'd12;
+  localparam logic [4:0] PRESENT_LOOP_FILTER = 5'd13;
+  localparam logic [4:0] PRESENT_RPS_INTER = 5'd14;
+  localparam logic [4:0] PRESENT_SUB_PROFILE = 5'd15;
+  localparam logic [4:0] PRESENT_SUB_LEVEL = 5'd16;
+  localparam logic [4:0] PRESENT_END_KNOWN = 5'd17;
+
+
+  function automatic logic [2:0] operation(input state_t target);
+    case (target)
+      H_SPS_PROFILE,
       H_SPS_BYPASS_SCALING,
       H_PPS_CABAC_BOTTOM,
-      H_PPS_TRANSFORM_SCALING: begin
-        op = OP_U;
-        width = 6'd2;
-      end
+      H_PPS_TRANSFORM_SCALING,
       H_PPS_WEIGHTED,
       H_PPS_FLAGS,
       V_PPS_FLAGS_B,
-      V_SPS_AMP_SAO_PCM: begin
-        op = OP_U;
-        width = 6'd3;
-      end
+      V_SPS_AMP_SAO_PCM,
       H_SPS_POC_ZERO,
       H_SPS_GAPS,
       H_SPS_FRAME_MBS_ONLY,
@@ -576,73 +585,31 @@ module sed_hdr_parser
       V_SL_CABAC_INIT,
       V_SL_DEBLOCK_OVERRIDE,
       V_SL_DEBLOCK_DISABLE,
-      V_SL_LOOP_FILTER: begin
-        op = OP_U;
-        width = 6'd1;
-      end
+      V_SL_LOOP_FILTER,
       H_SL_MARK_IDR,
       V_SPS_TMVP,
       V_PPS_FLAGS_D,
-      V_PPS_DEBLOCK: begin
-        op = OP_U;
-        width = 6'd2;
-      end
-      H_SL_FRAME_NUM: begin
-        op = OP_U;
-        width = 6'(sps.frame_num_bits_minus4) + 6'd4;
-      end
+      V_PPS_DEBLOCK,
+      H_SL_FRAME_NUM,
       H_SL_POC_LSB,
-      V_SL_POC: begin
-        op = OP_U;
-        width = 6'(sps.poc_bits_minus4) + 6'd4;
-      end
+      V_SL_POC,
       V_SPS_HEAD,
       V_PTL_PROFILE,
       V_PTL_LEVEL,
-      V_PTL_SUB_LEVEL: begin
-        op = OP_U;
-        width = 6'd8;
-      end
+      V_PTL_SUB_LEVEL,
       V_PTL_SKIP_A,
       V_PTL_SKIP_B,
       V_PTL_SUB_PROFILE_A,
-      V_PTL_SUB_PROFILE_B: begin
-        op = OP_U;
-        width = 6'd32;
-      end
+      V_PTL_SUB_PROFILE_B,
       V_PTL_SKIP_C,
-      V_PTL_SUB_FLAGS: begin
-        op = OP_U;
-        width = 6'd16;
-      end
-      V_PTL_SUB_PROFILE_C: begin
-        op = OP_U;
-        width = 6'd24;
-      end
-      V_PPS_FLAGS_A: begin
-        op = OP_U;
-        width = 6'd7;
-      end
-      V_PPS_FLAGS_C: begin
-        op = OP_U;
-        width = 6'd6;
-      end
-      V_SL_ADDRESS: begin
-        op = OP_U;
-        width = 6'(sps.address_bits);
-      end
-      V_SL_EXTRA: begin
-        op = OP_U;
-        width = 6'(pps.extra_bits);
-      end
-      V_SL_RPS_INDEX: begin
-        op = OP_U;
-        width = ceil_log2(16'(sps.rps_count));
-      end
-      V_EP_READ: begin
-        op = OP_U;
-        width = 6'(offset_length) + 6'd1;
-      end
+      V_PTL_SUB_FLAGS,
+      V_PTL_SUB_PROFILE_C,
+      V_PPS_FLAGS_A,
+      V_PPS_FLAGS_C,
+      V_SL_ADDRESS,
+      V_SL_EXTRA,
+      V_SL_RPS_INDEX,
+      V_EP_READ: return OP_U;
       H_SPS_POC_NON_REF,
       H_SPS_POC_TOP_BOTTOM,
       H_SPS_POC_OFFSET,
@@ -665,9 +632,7 @@ module sed_hdr_parser
       V_SL_CB,
       V_SL_CR,
       V_SL_BETA,
-      V_SL_TC: begin
-        op = OP_SE;
-      end
+      V_SL_TC: return OP_SE;
       H_SPS_ID,
       H_SPS_CHROMA,
       H_SPS_DEPTH_LUMA,
@@ -731,52 +696,165 @@ module sed_hdr_parser
       V_SL_MERGE,
       V_SL_ENTRY_COUNT,
       V_SL_OFFSET_LENGTH,
-      V_SL_EXTENSION_LENGTH: begin
-        op = OP_UE;
-      end
-      H_SL_ALIGN: begin
-        op = OP_ALIGN_ONES;
-      end
-      V_SL_ALIGN: begin
-        op = OP_ALIGN_BYTE;
-      end
-      H_PPS_MORE: begin
-        op = end_known ? OP_PEEK : OP_NONE;
-      end
-      default: begin
-        op = OP_NONE;
-      end
+      V_SL_EXTENSION_LENGTH: return OP_UE;
+      H_SL_ALIGN: return OP_ALIGN_ONES;
+      V_SL_ALIGN: return OP_ALIGN_BYTE;
+      H_PPS_MORE: return OP_PEEK;
+      default: return OP_NONE;
     endcase
-    if (!present) begin
-      op = OP_NONE;
+  endfunction
+
+  // Widths that come from a parameter set are taken when the state is entered, because
+  // every such set is chosen at least one state earlier.
+  function automatic logic [5:0] field_width(input state_t target);
+    case (target)
+      H_SPS_PROFILE: return 6'd24;
+      H_SPS_BYPASS_SCALING,
+      H_PPS_CABAC_BOTTOM,
+      H_PPS_TRANSFORM_SCALING,
+      H_SL_MARK_IDR,
+      V_SPS_TMVP,
+      V_PPS_FLAGS_D,
+      V_PPS_DEBLOCK: return 6'd2;
+      H_PPS_WEIGHTED,
+      H_PPS_FLAGS,
+      V_PPS_FLAGS_B,
+      V_SPS_AMP_SAO_PCM: return 6'd3;
+      H_SL_FRAME_NUM: return 6'(sps.frame_num_bits_minus4) + 6'd4;
+      H_SL_POC_LSB,
+      V_SL_POC: return 6'(sps.poc_bits_minus4) + 6'd4;
+      V_SPS_HEAD,
+      V_PTL_PROFILE,
+      V_PTL_LEVEL,
+      V_PTL_SUB_LEVEL: return 6'd8;
+      V_PTL_SKIP_A,
+      V_PTL_SKIP_B,
+      V_PTL_SUB_PROFILE_A,
+      V_PTL_SUB_PROFILE_B: return 6'd32;
+      V_PTL_SKIP_C,
+      V_PTL_SUB_FLAGS: return 6'd16;
+      V_PTL_SUB_PROFILE_C: return 6'd24;
+      V_PPS_FLAGS_A: return 6'd7;
+      V_PPS_FLAGS_C: return 6'd6;
+      V_SL_ADDRESS: return 6'(sps.address_bits);
+      V_SL_EXTRA: return 6'(pps.extra_bits);
+      V_SL_RPS_INDEX: return ceil_log2(16'(sps.rps_count));
+      V_EP_READ: return 6'(offset_length) + 6'd1;
+      default: return 6'd1;
+    endcase
+  endfunction
+
+  // Optional elements are skipped without reading when absent. The test itself runs on the
+  // live registers, because some of them change in the cycle that enters the state.
+  function automatic logic [4:0] presence(input state_t target);
+    case (target)
+      H_SL_IDR_ID: return PRESENT_IDR;
+      H_SL_POC_LSB: return PRESENT_POC_LSB;
+      H_SL_OVERRIDE,
+      H_SL_CABAC_INIT,
+      V_SL_OVERRIDE: return PRESENT_NOT_INTRA;
+      V_SL_ADDRESS: return PRESENT_ADDRESS;
+      V_SL_EXTRA: return PRESENT_EXTRA;
+      V_SL_OUTPUT: return PRESENT_OUTPUT;
+      V_SL_POC: return PRESENT_NOT_IDR;
+      V_SL_RPS_INDEX: return PRESENT_RPS_INDEX;
+      V_SL_TMVP: return PRESENT_TMVP;
+      V_SL_CABAC_INIT: return PRESENT_CABAC_INIT;
+      V_SL_COLLOCATED: return PRESENT_COLLOCATED;
+      V_SL_DEBLOCK_OVERRIDE: return PRESENT_DEBLOCK_OVERRIDE;
+      V_SL_LOOP_FILTER: return PRESENT_LOOP_FILTER;
+      V_RPS_INTER: return PRESENT_RPS_INTER;
+      V_PTL_SUB_PROFILE_A: return PRESENT_SUB_PROFILE;
+      V_PTL_SUB_LEVEL: return PRESENT_SUB_LEVEL;
+      H_PPS_MORE: return PRESENT_END_KNOWN;
+      default: return PRESENT_ALWAYS;
+    endcase
+  endfunction
+
+  // Seek targets
+  localparam logic [1:0] SEEK_NAL = 2'd0;
+  localparam logic [1:0] SEEK_OFFSETS = 2'd1;
+  localparam logic [1:0] SEEK_EXTENSION = 2'd2;
+  localparam logic [1:0] SEEK_ENTRIES = 2'd3;
+
+  function automatic logic seeks(input state_t target);
+    return (target == S_START) || (target == V_SL_OFFSET_SKIP) || (target == V_SL_EXTENSION_SKIP) || (target == V_EP_SEEK);
+  endfunction
+
+  function automatic logic [1:0] seek_source(input state_t target);
+    case (target)
+      V_SL_OFFSET_SKIP: return SEEK_OFFSETS;
+      V_SL_EXTENSION_SKIP: return SEEK_EXTENSION;
+      V_EP_SEEK: return SEEK_ENTRIES;
+      default: return SEEK_NAL;
+    endcase
+  endfunction
+
+  logic [2:0] element_op;
+  logic [5:0] element_width;
+  logic [4:0] element_presence;
+  logic element_seek;
+  logic [1:0] element_seek_source;
+
+  // Tests on the parameter sets are registered. A slice selects its PPS two cycles and its
+  // SPS one cycle before the first optional field that depends on them.
+  logic [7:0] set_tests;
+  logic [7:0] set_tests_live;
+  assign set_tests_live = {
+    sps.poc_type == 2'd0,
+    sps.address_bits != 4'd0,
+    pps.extra_bits != 3'd0,
+    pps.output_flag_present,
+    sps.rps_count > 7'd1,
+    sps.temporal_mvp,
+    pps.cabac_init_present,
+    pps.deblock_override
+  };
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_tests <= '0;
+    end else begin
+      set_tests <= set_tests_live;
     end
   end
 
-  // Optional elements are skipped without reading when absent.
+  logic [17:0] condition;
   always_comb begin
-    present = 1'b1;
-    case (state)
-      H_SL_IDR_ID: present = idr;
-      H_SL_POC_LSB: present = (sps.poc_type == 2'd0);
-      H_SL_OVERRIDE,
-      H_SL_CABAC_INIT,
-      V_SL_OVERRIDE: present = (work.slice_type != 2'd2);
-      V_SL_ADDRESS: present = (sps.address_bits != 4'd0);
-      V_SL_EXTRA: present = (pps.extra_bits != 3'd0);
-      V_SL_OUTPUT: present = pps.output_flag_present;
-      V_SL_POC: present = !idr;
-      V_SL_RPS_INDEX: present = (sps.rps_count > 7'd1);
-      V_SL_TMVP: present = sps.temporal_mvp;
-      V_SL_CABAC_INIT: present = pps.cabac_init_present;
-      V_SL_COLLOCATED: present = slice_tmvp && (work.num_ref_l0 != 5'd0);
-      V_SL_DEBLOCK_OVERRIDE: present = pps.deblock_override;
-      V_SL_LOOP_FILTER: present = pps.loop_filter_across && !deblock_disabled;
-      V_RPS_INTER: present = (rps_index != 7'd0);
-      V_PTL_SUB_PROFILE_A: present = (counter != 8'(sub_layers)) && sub_flags[13];
-      V_PTL_SUB_LEVEL: present = sub_flags[12];
-      default: present = 1'b1;
-    endcase
+    condition = '0;
+    condition[PRESENT_ALWAYS] = 1'b1;
+    condition[PRESENT_IDR] = idr;
+    condition[PRESENT_POC_LSB] = set_tests[7];
+    condition[PRESENT_NOT_INTRA] = (work.slice_type != 2'd2);
+    condition[PRESENT_ADDRESS] = set_tests[6];
+    condition[PRESENT_EXTRA] = set_tests[5];
+    condition[PRESENT_OUTPUT] = set_tests[4];
+    condition[PRESENT_NOT_IDR] = !idr;
+    condition[PRESENT_RPS_INDEX] = set_tests[3];
+    condition[PRESENT_TMVP] = set_tests[2];
+    condition[PRESENT_CABAC_INIT] = set_tests[1];
+    condition[PRESENT_COLLOCATED] = slice_tmvp && (work.num_ref_l0 != 5'd0);
+    condition[PRESENT_DEBLOCK_OVERRIDE] = set_tests[0];
+    condition[PRESENT_LOOP_FILTER] = pps.loop_filter_across && !deblock_disabled;
+    condition[PRESENT_RPS_INTER] = (rps_index != 7'd0);
+    condition[PRESENT_SUB_PROFILE] = (counter != 8'(sub_layers)) && sub_flags[13];
+    condition[PRESENT_SUB_LEVEL] = sub_flags[12];
+    condition[PRESENT_END_KNOWN] = end_known;
   end
+
+  logic set_test_selected;
+  assign set_test_selected = (element_presence == PRESENT_POC_LSB) || (element_presence == PRESENT_ADDRESS)
+    || (element_presence == PRESENT_EXTRA) || (element_presence == PRESENT_OUTPUT)
+    || (element_presence == PRESENT_RPS_INDEX) || (element_presence == PRESENT_TMVP)
+    || (element_presence == PRESENT_CABAC_INIT) || (element_presence == PRESENT_DEBLOCK_OVERRIDE);
+
+  set_tests_settled: assert property (@(posedge clk) disable iff (rst)
+    set_test_selected |-> set_tests == set_tests_live);
+
+  assign op = element_op;
+  assign present = condition[element_presence];
+  assign width = element_width;
+  assign seek_valid = element_seek;
 
   // CHECKS
   logic signed [31:0] signed_value;
@@ -813,11 +891,8 @@ module sed_hdr_parser
   assign width_ctbs = (luma_width + ctb_round) >> sps.ctb_log2;
   assign height_ctbs = (luma_height + ctb_round) >> sps.ctb_log2;
 
-  logic [15:0] pic_size_product;
-  assign pic_size_product = 16'(sps.width_units) * 16'(sps.height_units);
-
   logic [15:0] h264_slice_size;
-  assign h264_slice_size = work.field_pic ? (sps.pic_size >> 1) : sps.pic_size;
+  assign h264_slice_size = work.field_pic ? (pic_size >> 1) : pic_size;
 
   logic signed [9:0] slice_qp;
   logic [6:0] qp_bd_offset;
@@ -831,19 +906,61 @@ module sed_hdr_parser
 
   // Unsupported wins over a header error of a later field because parsing stops at the
   // first field that fails.
+  task automatic go(input state_t target);
+    state <= target;
+    element_op <= operation(target);
+    element_width <= field_width(target);
+    element_presence <= presence(target);
+    element_seek <= seeks(target);
+    element_seek_source <= seek_source(target);
+  endtask
+
+  task automatic go_if(input logic choice, input state_t taken, input state_t other);
+    if (choice) begin
+      go(taken);
+    end else begin
+      go(other);
+    end
+  endtask
+
   task automatic fail(input logic [3:0] cause);
-    fail_cause <= cause;
-    state <= S_FAIL;
+    fail_unsupported <= (cause == CAUSE_UNSUPPORTED);
+    go(S_FAIL);
+  endtask
+
+  // Reference marking follows the list modification of a reference picture.
+  task automatic go_marking();
+    if (!nal_ref) begin
+      go(H_SL_CABAC_INIT);
+    end else if (idr) begin
+      go(H_SL_MARK_IDR);
+    end else begin
+      go(H_SL_MARK_ADAPTIVE);
+    end
+  endtask
+
+  task automatic go_extension();
+    go_if(pps.header_extension, V_SL_EXTENSION_LENGTH, V_SL_ALIGN);
+  endtask
+
+  task automatic go_entry_points();
+    if (pps.entropy_sync) begin
+      go(V_SL_ENTRY_COUNT);
+    end else begin
+      go_extension();
+    end
   endtask
 
   // SEQUENCER
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= S_IDLE;
+      go(S_IDLE);
       sps_table <= '0;
       pps_table <= '0;
       work <= '0;
-      fail_cause <= '0;
+      fail_unsupported <= 1'b0;
+      record_standard <= 1'b0;
+      record_address <= '0;
       first_known <= 1'b0;
       nal_index <= 8'hFF;
       nal_pos <= '0;
@@ -891,11 +1008,11 @@ module sed_hdr_parser
       previous_field <= 1'b0;
       previous_bottom <= 1'b0;
       slice_valid <= 1'b0;
-      slice_desc <= '0;
+      descriptor <= '0;
       hdr_rec_valid <= 1'b0;
-      hdr_rec <= '0;
       entry_row <= '0;
       entry_raw <= '0;
+      entry_stored <= '0;
     end else begin
       if (hdr_rec_valid && hdr_rec_ready)
         hdr_rec_valid <= 1'b0;
@@ -925,7 +1042,7 @@ module sed_hdr_parser
               forbidden <= start_forbidden;
               first_known <= 1'b0;
               slot_taken <= 1'b0;
-              state <= S_START;
+              go(S_START);
             end
           end
           S_START: begin
@@ -934,16 +1051,15 @@ module sed_hdr_parser
             end else if (is_slice && !cfg_standard && nal_type == 6'd2) begin
               fail(CAUSE_UNSUPPORTED);
             end else if (is_slice) begin
-              work.nal_index <= nal_index;
               work.standard <= cfg_standard;
               work.dependent <= 1'b0;
-              state <= cfg_standard ? V_SL_FIRST : H_SL_FIRST_MB;
+              go_if(cfg_standard, V_SL_FIRST, H_SL_FIRST_MB);
             end else if (is_sps) begin
-              state <= cfg_standard ? V_SPS_HEAD : H_SPS_PROFILE;
+              go_if(cfg_standard, V_SPS_HEAD, H_SPS_PROFILE);
             end else if (is_pps) begin
-              state <= cfg_standard ? V_PPS_ID : H_PPS_ID;
+              go_if(cfg_standard, V_PPS_ID, H_PPS_ID);
             end else begin
-              state <= S_DONE;
+              go(S_DONE);
             end
           end
 
@@ -953,18 +1069,18 @@ module sed_hdr_parser
               8'd100, 8'd110, 8'd122, 8'd244, 8'd44, 8'd83, 8'd86, 8'd118, 8'd128, 8'd138, 8'd139, 8'd134, 8'd135: high_profile <= 1'b1;
               default: high_profile <= 1'b0;
             endcase
-            state <= H_SPS_ID;
+            go(H_SPS_ID);
           end
           H_SPS_ID: if (elem_valid) begin
             if (value > 32'd31) begin
               fail(CAUSE_HEADER);
             end else if (value >= SPS_SLOTS) begin
-              state <= S_DONE;
+              go(S_DONE);
             end else begin
               sps_slot <= value[0:0];
               slot_taken <= 1'b1;
               sps_table[value[0:0]] <= '0;
-              state <= high_profile ? H_SPS_CHROMA : H_SPS_FRAME_NUM;
+              go_if(high_profile, H_SPS_CHROMA, H_SPS_FRAME_NUM);
             end
           end
           H_SPS_CHROMA: if (elem_valid) begin
@@ -973,7 +1089,7 @@ module sed_hdr_parser
             end else if (value != 32'd1) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= H_SPS_DEPTH_LUMA;
+              go(H_SPS_DEPTH_LUMA);
             end
           end
           H_SPS_DEPTH_LUMA,
@@ -983,14 +1099,14 @@ module sed_hdr_parser
             end else if (value != 32'd0) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= (state == H_SPS_DEPTH_LUMA) ? H_SPS_DEPTH_CHROMA : H_SPS_BYPASS_SCALING;
+              go_if((state == H_SPS_DEPTH_LUMA), H_SPS_DEPTH_CHROMA, H_SPS_BYPASS_SCALING);
             end
           end
           H_SPS_BYPASS_SCALING: if (elem_valid) begin
             if (value[1:0] != 2'd0) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= H_SPS_FRAME_NUM;
+              go(H_SPS_FRAME_NUM);
             end
           end
           H_SPS_FRAME_NUM: if (elem_valid) begin
@@ -998,7 +1114,7 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               sps_table[sps_slot].frame_num_bits_minus4 <= value[3:0];
-              state <= H_SPS_POC_TYPE;
+              go(H_SPS_POC_TYPE);
             end
           end
           H_SPS_POC_TYPE: if (elem_valid) begin
@@ -1007,9 +1123,9 @@ module sed_hdr_parser
             end else begin
               sps_table[sps_slot].poc_type <= value[1:0];
               case (value[1:0])
-                2'd0: state <= H_SPS_POC_LSB;
-                2'd1: state <= H_SPS_POC_ZERO;
-                default: state <= H_SPS_MAX_REFS;
+                2'd0: go(H_SPS_POC_LSB);
+                2'd1: go(H_SPS_POC_ZERO);
+                default: go(H_SPS_MAX_REFS);
               endcase
             end
           end
@@ -1018,45 +1134,45 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               sps_table[sps_slot].poc_bits_minus4 <= value[3:0];
-              state <= H_SPS_MAX_REFS;
+              go(H_SPS_MAX_REFS);
             end
           end
           H_SPS_POC_ZERO: if (elem_valid) begin
             sps_table[sps_slot].delta_poc_zero <= value[0];
-            state <= H_SPS_POC_NON_REF;
+            go(H_SPS_POC_NON_REF);
           end
           H_SPS_POC_NON_REF: if (elem_valid) begin
-            state <= H_SPS_POC_TOP_BOTTOM;
+            go(H_SPS_POC_TOP_BOTTOM);
           end
           H_SPS_POC_TOP_BOTTOM: if (elem_valid) begin
-            state <= H_SPS_POC_CYCLE;
+            go(H_SPS_POC_CYCLE);
           end
           H_SPS_POC_CYCLE: if (elem_valid) begin
             if (value > 32'd255) begin
               fail(CAUSE_HEADER);
             end else begin
               counter <= value[7:0];
-              state <= (value == 32'd0) ? H_SPS_MAX_REFS : H_SPS_POC_OFFSET;
+              go_if((value == 32'd0), H_SPS_MAX_REFS, H_SPS_POC_OFFSET);
             end
           end
           H_SPS_POC_OFFSET: if (elem_valid) begin
             counter <= counter - 8'd1;
             if (counter == 8'd1) begin
-              state <= H_SPS_MAX_REFS;
+              go(H_SPS_MAX_REFS);
             end
           end
           H_SPS_MAX_REFS: if (elem_valid) begin
-            state <= H_SPS_GAPS;
+            go(H_SPS_GAPS);
           end
           H_SPS_GAPS: if (elem_valid) begin
-            state <= H_SPS_WIDTH;
+            go(H_SPS_WIDTH);
           end
           H_SPS_WIDTH: if (elem_valid) begin
             if (value > 32'd239) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
               sps_table[sps_slot].width_units <= value[7:0] + 8'd1;
-              state <= H_SPS_HEIGHT;
+              go(H_SPS_HEIGHT);
             end
           end
           H_SPS_HEIGHT: if (elem_valid) begin
@@ -1064,7 +1180,7 @@ module sed_hdr_parser
               fail(CAUSE_UNSUPPORTED);
             end else begin
               sps_table[sps_slot].height_units <= value[7:0] + 8'd1;
-              state <= H_SPS_FRAME_MBS_ONLY;
+              go(H_SPS_FRAME_MBS_ONLY);
             end
           end
           H_SPS_FRAME_MBS_ONLY: if (elem_valid) begin
@@ -1072,31 +1188,30 @@ module sed_hdr_parser
             if (!value[0] && sps.height_units > 8'd67) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= value[0] ? H_SPS_DIRECT : H_SPS_MBAFF;
+              go_if(value[0], H_SPS_DIRECT, H_SPS_MBAFF);
             end
           end
           H_SPS_MBAFF: if (elem_valid) begin
             sps_table[sps_slot].mbaff <= value[0];
-            state <= H_SPS_DIRECT;
+            go(H_SPS_DIRECT);
           end
           H_SPS_DIRECT: if (elem_valid) begin
             sps_table[sps_slot].direct_8x8 <= value[0];
-            state <= H_SPS_CROP;
+            go(H_SPS_CROP);
           end
           H_SPS_CROP: if (elem_valid) begin
             counter <= 8'd4;
-            state <= value[0] ? H_SPS_CROP_VALUE : H_SPS_COMMIT;
+            go_if(value[0], H_SPS_CROP_VALUE, H_SPS_COMMIT);
           end
           H_SPS_CROP_VALUE: if (elem_valid) begin
             counter <= counter - 8'd1;
             if (counter == 8'd1) begin
-              state <= H_SPS_COMMIT;
+              go(H_SPS_COMMIT);
             end
           end
           H_SPS_COMMIT: begin
-            sps_table[sps_slot].pic_size <= sps.frame_mbs_only ? pic_size_product : 16'(pic_size_product << 1);
             sps_table[sps_slot].valid <= 1'b1;
-            state <= S_DONE;
+            go(S_DONE);
           end
 
           // H.264 PPS
@@ -1104,12 +1219,12 @@ module sed_hdr_parser
             if (value > 32'd255) begin
               fail(CAUSE_HEADER);
             end else if (value >= PPS_SLOTS) begin
-              state <= S_DONE;
+              go(S_DONE);
             end else begin
               pps_slot <= value[1:0];
               slot_taken <= 1'b1;
               pps_table[value[1:0]] <= '0;
-              state <= H_PPS_SPS_ID;
+              go(H_PPS_SPS_ID);
             end
           end
           H_PPS_SPS_ID: if (elem_valid) begin
@@ -1117,7 +1232,7 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               pps_table[pps_slot].sps_id <= value[4:0];
-              state <= H_PPS_CABAC_BOTTOM;
+              go(H_PPS_CABAC_BOTTOM);
             end
           end
           H_PPS_CABAC_BOTTOM: if (elem_valid) begin
@@ -1125,7 +1240,7 @@ module sed_hdr_parser
             if (!value[1]) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= H_PPS_GROUPS;
+              go(H_PPS_GROUPS);
             end
           end
           H_PPS_GROUPS: if (elem_valid) begin
@@ -1134,7 +1249,7 @@ module sed_hdr_parser
             end else if (value != 32'd0) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= H_PPS_REF_L0;
+              go(H_PPS_REF_L0);
             end
           end
           H_PPS_REF_L0: if (elem_valid) begin
@@ -1142,14 +1257,14 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               pps_table[pps_slot].num_ref_l0 <= value[4:0];
-              state <= H_PPS_REF_L1;
+              go(H_PPS_REF_L1);
             end
           end
           H_PPS_REF_L1: if (elem_valid) begin
             if (value > 32'd31) begin
               fail(CAUSE_HEADER);
             end else begin
-              state <= H_PPS_WEIGHTED;
+              go(H_PPS_WEIGHTED);
             end
           end
           H_PPS_WEIGHTED: if (elem_valid) begin
@@ -1158,7 +1273,7 @@ module sed_hdr_parser
             end else if (value[2]) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= H_PPS_QP;
+              go(H_PPS_QP);
             end
           end
           H_PPS_QP: if (elem_valid) begin
@@ -1166,41 +1281,41 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               pps_table[pps_slot].init_qp <= 7'(signed_value + 32'sd26);
-              state <= H_PPS_QS;
+              go(H_PPS_QS);
             end
           end
           H_PPS_QS: if (elem_valid) begin
-            state <= H_PPS_CHROMA_OFFSET;
+            go(H_PPS_CHROMA_OFFSET);
           end
           H_PPS_CHROMA_OFFSET: if (elem_valid) begin
-            state <= H_PPS_FLAGS;
+            go(H_PPS_FLAGS);
           end
           H_PPS_FLAGS: if (elem_valid) begin
             pps_table[pps_slot].deblock_control <= value[2];
             if (value[0]) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= H_PPS_MORE;
+              go(H_PPS_MORE);
             end
           end
           H_PPS_MORE: if (elem_valid) begin
             if (more_data) begin
-              state <= H_PPS_TRANSFORM_SCALING;
+              go(H_PPS_TRANSFORM_SCALING);
             end else begin
               pps_table[pps_slot].valid <= 1'b1;
-              state <= S_DONE;
+              go(S_DONE);
             end
           end
           H_PPS_TRANSFORM_SCALING: if (elem_valid) begin
             if (value[1:0] != 2'd0) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= H_PPS_CHROMA_OFFSET2;
+              go(H_PPS_CHROMA_OFFSET2);
             end
           end
           H_PPS_CHROMA_OFFSET2: if (elem_valid) begin
             pps_table[pps_slot].valid <= 1'b1;
-            state <= S_DONE;
+            go(S_DONE);
           end
 
           // H.264 SLICE
@@ -1208,7 +1323,7 @@ module sed_hdr_parser
             first_address <= value[15:0];
             address_large <= (value[31:16] != 16'd0);
             first_known <= (value[31:16] == 16'd0);
-            state <= H_SL_TYPE;
+            go(H_SL_TYPE);
           end
           H_SL_TYPE: if (elem_valid) begin
             if (value > 32'd9) begin
@@ -1217,11 +1332,11 @@ module sed_hdr_parser
               case (value)
                 32'd0, 32'd5: begin
                   work.slice_type <= 2'd0;
-                  state <= H_SL_PPS;
+                  go(H_SL_PPS);
                 end
                 32'd2, 32'd7: begin
                   work.slice_type <= 2'd2;
-                  state <= H_SL_PPS;
+                  go(H_SL_PPS);
                 end
                 default: begin
                   fail(CAUSE_UNSUPPORTED);
@@ -1236,7 +1351,7 @@ module sed_hdr_parser
               fail(CAUSE_UNSUPPORTED);
             end else begin
               pps_slot <= value[1:0];
-              state <= S_CHECK_PPS;
+              go(S_CHECK_PPS);
             end
           end
           S_CHECK_PPS: begin
@@ -1246,7 +1361,7 @@ module sed_hdr_parser
             end else if (pps.unsupported || pps.sps_id >= 5'(SPS_SLOTS)) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= S_CHECK_SPS;
+              go(S_CHECK_SPS);
             end
           end
           S_CHECK_SPS: begin
@@ -1256,72 +1371,72 @@ module sed_hdr_parser
               fail(CAUSE_UNSUPPORTED);
             end else if (cfg_standard) begin
               if (first_slice) begin
-                state <= V_SL_EXTRA;
+                go(V_SL_EXTRA);
               end else if (pps.dependent_enabled) begin
-                state <= V_SL_DEPENDENT;
+                go(V_SL_DEPENDENT);
               end else begin
-                state <= V_SL_ADDRESS;
+                go(V_SL_ADDRESS);
               end
             end else begin
-              state <= H_SL_FRAME_NUM;
+              go(H_SL_FRAME_NUM);
             end
           end
           H_SL_FRAME_NUM: if (elem_valid) begin
             frame_num <= value[15:0];
             work.field_pic <= 1'b0;
             work.bottom_field <= 1'b0;
-            state <= sps.frame_mbs_only ? H_SL_IDR_ID : H_SL_FIELD;
+            go_if(sps.frame_mbs_only, H_SL_IDR_ID, H_SL_FIELD);
           end
           H_SL_FIELD: if (elem_valid) begin
             work.field_pic <= value[0];
             if (!value[0] && sps.mbaff) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= value[0] ? H_SL_BOTTOM : H_SL_IDR_ID;
+              go_if(value[0], H_SL_BOTTOM, H_SL_IDR_ID);
             end
           end
           H_SL_BOTTOM: if (elem_valid) begin
             work.bottom_field <= value[0];
-            state <= H_SL_IDR_ID;
+            go(H_SL_IDR_ID);
           end
           H_SL_IDR_ID: begin
             if (!idr) begin
               idr_pic_id <= '0;
-              state <= H_SL_POC_LSB;
+              go(H_SL_POC_LSB);
             end else if (elem_valid) begin
               if (value > 32'd65535) begin
                 fail(CAUSE_HEADER);
               end else begin
                 idr_pic_id <= value[15:0];
-                state <= H_SL_POC_LSB;
+                go(H_SL_POC_LSB);
               end
             end
           end
           H_SL_POC_LSB: begin
             if (sps.poc_type != 2'd0) begin
               poc_lsb <= '0;
-              state <= (sps.poc_type == 2'd1 && !sps.delta_poc_zero) ? H_SL_POC_DELTA0 : H_SL_OVERRIDE;
+              go_if((sps.poc_type == 2'd1 && !sps.delta_poc_zero), H_SL_POC_DELTA0, H_SL_OVERRIDE);
             end else if (elem_valid) begin
               poc_lsb <= value[15:0];
-              state <= (pps.bottom_poc_present && !work.field_pic) ? H_SL_POC_BOTTOM : H_SL_OVERRIDE;
+              go_if((pps.bottom_poc_present && !work.field_pic), H_SL_POC_BOTTOM, H_SL_OVERRIDE);
             end
           end
           H_SL_POC_BOTTOM: if (elem_valid) begin
-            state <= H_SL_OVERRIDE;
+            go(H_SL_OVERRIDE);
           end
           H_SL_POC_DELTA0: if (elem_valid) begin
-            state <= (pps.bottom_poc_present && !work.field_pic) ? H_SL_POC_DELTA1 : H_SL_OVERRIDE;
+            go_if((pps.bottom_poc_present && !work.field_pic), H_SL_POC_DELTA1, H_SL_OVERRIDE);
           end
           H_SL_POC_DELTA1: if (elem_valid) begin
-            state <= H_SL_OVERRIDE;
+            go(H_SL_OVERRIDE);
           end
           H_SL_OVERRIDE: begin
             work.num_ref_l0 <= pps.num_ref_l0;
             if (work.slice_type == 2'd2) begin
               work.num_ref_l0 <= '0;
-              state <= nal_ref ? (idr ? H_SL_MARK_IDR : H_SL_MARK_ADAPTIVE) : H_SL_CABAC_INIT;
+              go_marking();
             end else if (elem_valid) begin
-              state <= value[0] ? H_SL_REF_L0 : H_SL_MOD_FLAG;
+              go_if(value[0], H_SL_REF_L0, H_SL_MOD_FLAG);
             end
           end
           H_SL_REF_L0: if (elem_valid) begin
@@ -1329,58 +1444,62 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               work.num_ref_l0 <= value[4:0];
-              state <= H_SL_MOD_FLAG;
+              go(H_SL_MOD_FLAG);
             end
           end
           H_SL_MOD_FLAG: if (elem_valid) begin
-            state <= value[0] ? H_SL_MOD_IDC : (nal_ref ? (idr ? H_SL_MARK_IDR : H_SL_MARK_ADAPTIVE) : H_SL_CABAC_INIT);
+            if (value[0]) begin
+              go(H_SL_MOD_IDC);
+            end else begin
+              go_marking();
+            end
           end
           H_SL_MOD_IDC: if (elem_valid) begin
             if (value > 32'd3) begin
               fail(CAUSE_HEADER);
             end else if (value == 32'd3) begin
-              state <= nal_ref ? (idr ? H_SL_MARK_IDR : H_SL_MARK_ADAPTIVE) : H_SL_CABAC_INIT;
+              go_marking();
             end else begin
-              state <= H_SL_MOD_VALUE;
+              go(H_SL_MOD_VALUE);
             end
           end
           H_SL_MOD_VALUE: if (elem_valid) begin
-            state <= H_SL_MOD_IDC;
+            go(H_SL_MOD_IDC);
           end
           H_SL_MARK_IDR: if (elem_valid) begin
-            state <= H_SL_CABAC_INIT;
+            go(H_SL_CABAC_INIT);
           end
           H_SL_MARK_ADAPTIVE: if (elem_valid) begin
-            state <= value[0] ? H_SL_MARK_OP : H_SL_CABAC_INIT;
+            go_if(value[0], H_SL_MARK_OP, H_SL_CABAC_INIT);
           end
           H_SL_MARK_OP: if (elem_valid) begin
             mark_op <= value[2:0];
             if (value > 32'd6) begin
               fail(CAUSE_HEADER);
             end else if (value == 32'd0) begin
-              state <= H_SL_CABAC_INIT;
+              go(H_SL_CABAC_INIT);
             end else if (value == 32'd5) begin
-              state <= H_SL_MARK_OP;
+              go(H_SL_MARK_OP);
             end else begin
-              state <= H_SL_MARK_VALUE1;
+              go(H_SL_MARK_VALUE1);
             end
           end
           H_SL_MARK_VALUE1: if (elem_valid) begin
-            state <= (mark_op == 3'd3) ? H_SL_MARK_VALUE2 : H_SL_MARK_OP;
+            go_if((mark_op == 3'd3), H_SL_MARK_VALUE2, H_SL_MARK_OP);
           end
           H_SL_MARK_VALUE2: if (elem_valid) begin
-            state <= H_SL_MARK_OP;
+            go(H_SL_MARK_OP);
           end
           H_SL_CABAC_INIT: begin
             if (work.slice_type == 2'd2) begin
               work.init_set <= 2'd3;
-              state <= H_SL_QP;
+              go(H_SL_QP);
             end else if (elem_valid) begin
               if (value > 32'd2) begin
                 fail(CAUSE_HEADER);
               end else begin
                 work.init_set <= value[1:0];
-                state <= H_SL_QP;
+                go(H_SL_QP);
               end
             end
           end
@@ -1389,14 +1508,14 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               work.qp <= 7'(slice_qp);
-              state <= pps.deblock_control ? H_SL_DEBLOCK : H_SL_ALIGN;
+              go_if(pps.deblock_control, H_SL_DEBLOCK, H_SL_ALIGN);
             end
           end
           H_SL_DEBLOCK: if (elem_valid) begin
             if (value > 32'd2) begin
               fail(CAUSE_HEADER);
             end else begin
-              state <= (value == 32'd1) ? H_SL_ALIGN : H_SL_ALPHA;
+              go_if((value == 32'd1), H_SL_ALIGN, H_SL_ALPHA);
             end
           end
           H_SL_ALPHA,
@@ -1404,32 +1523,20 @@ module sed_hdr_parser
             if (outside(signed_value, -6, 6)) begin
               fail(CAUSE_HEADER);
             end else begin
-              state <= (state == H_SL_ALPHA) ? H_SL_BETA : H_SL_ALIGN;
+              go_if((state == H_SL_ALPHA), H_SL_BETA, H_SL_ALIGN);
             end
           end
           H_SL_ALIGN: if (elem_valid) begin
-            state <= H_SL_CHECK_ADDRESS;
+            go(H_SL_CHECK_ADDRESS);
           end
           H_SL_CHECK_ADDRESS: begin
             if (address_large || first_address >= h264_slice_size) begin
               fail(CAUSE_HEADER);
             end else begin
-              work.first_addr <= first_address;
-              work.pic_width <= sps.width_units;
-              work.pic_width_min_cb <= {1'b0, sps.width_units, 1'b0};
-              work.edge_width <= '0;
-              work.edge_height <= '0;
-              work.pic_height_min_cb <= {1'b0, sps.height_units, 1'b0};
-              work.pic_height <= (sps.frame_mbs_only || work.field_pic) ? sps.height_units : 8'(sps.height_units << 1);
-              work.transform_8x8 <= 1'b0;
-              work.direct_8x8_inference <= sps.direct_8x8;
-              work.direct_spatial <= 1'b0;
-              work.num_ref_l1 <= '0;
-              work.data_start <= bit_pos[22:3];
               work.new_pic <= !slice_seen || (first_address == 16'd0) || (frame_num != previous_frame_num)
                 || (work.field_pic != previous_field) || (work.bottom_field != previous_bottom)
                 || (poc_lsb != previous_poc_lsb) || (idr_pic_id != previous_idr_pic_id);
-              state <= S_SLICE_OUT;
+              go(S_SLICE_OUT);
             end
           end
 
@@ -1439,57 +1546,57 @@ module sed_hdr_parser
             if (value[3:1] == 3'd7) begin
               fail(CAUSE_HEADER);
             end else begin
-              state <= V_PTL_PROFILE;
+              go(V_PTL_PROFILE);
             end
           end
           V_PTL_PROFILE: if (elem_valid) begin
             high_profile <= (value[4:0] == 5'd1) || (value[4:0] == 5'd2);
-            state <= V_PTL_SKIP_A;
+            go(V_PTL_SKIP_A);
           end
           V_PTL_SKIP_A: if (elem_valid) begin
-            state <= V_PTL_SKIP_B;
+            go(V_PTL_SKIP_B);
           end
           V_PTL_SKIP_B: if (elem_valid) begin
-            state <= V_PTL_SKIP_C;
+            go(V_PTL_SKIP_C);
           end
           V_PTL_SKIP_C: if (elem_valid) begin
-            state <= V_PTL_LEVEL;
+            go(V_PTL_LEVEL);
           end
           V_PTL_LEVEL: if (elem_valid) begin
             counter <= '0;
-            state <= (sub_layers == 3'd0) ? V_SPS_ID : V_PTL_SUB_FLAGS;
+            go_if((sub_layers == 3'd0), V_SPS_ID, V_PTL_SUB_FLAGS);
           end
           V_PTL_SUB_FLAGS: if (elem_valid) begin
             sub_flags <= value[15:2];
-            state <= V_PTL_SUB_PROFILE_A;
+            go(V_PTL_SUB_PROFILE_A);
           end
           V_PTL_SUB_PROFILE_A: begin
             if (counter == 8'(sub_layers)) begin
-              state <= V_SPS_ID;
+              go(V_SPS_ID);
             end else if (!sub_flags[13]) begin
-              state <= V_PTL_SUB_LEVEL;
+              go(V_PTL_SUB_LEVEL);
             end else if (elem_valid) begin
-              state <= V_PTL_SUB_PROFILE_B;
+              go(V_PTL_SUB_PROFILE_B);
             end
           end
           V_PTL_SUB_PROFILE_B: if (elem_valid) begin
-            state <= V_PTL_SUB_PROFILE_C;
+            go(V_PTL_SUB_PROFILE_C);
           end
           V_PTL_SUB_PROFILE_C: if (elem_valid) begin
-            state <= V_PTL_SUB_LEVEL;
+            go(V_PTL_SUB_LEVEL);
           end
           V_PTL_SUB_LEVEL: begin
             if (!sub_flags[12] || elem_valid) begin
               sub_flags <= sub_flags << 2;
               counter <= counter + 8'd1;
-              state <= V_PTL_SUB_PROFILE_A;
+              go(V_PTL_SUB_PROFILE_A);
             end
           end
           V_SPS_ID: if (elem_valid) begin
             if (value > 32'd15) begin
               fail(CAUSE_HEADER);
             end else if (value >= SPS_SLOTS) begin
-              state <= S_DONE;
+              go(S_DONE);
             end else begin
               sps_slot <= value[0:0];
               slot_taken <= 1'b1;
@@ -1497,7 +1604,7 @@ module sed_hdr_parser
               if (!high_profile) begin
                 fail(CAUSE_UNSUPPORTED);
               end else begin
-                state <= V_SPS_CHROMA;
+                go(V_SPS_CHROMA);
               end
             end
           end
@@ -1507,25 +1614,25 @@ module sed_hdr_parser
             end else if (value != 32'd1) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= V_SPS_WIDTH;
+              go(V_SPS_WIDTH);
             end
           end
           V_SPS_WIDTH: if (elem_valid) begin
             luma_width <= (value > 32'd65535) ? 16'hFFFF : value[15:0];
-            state <= V_SPS_HEIGHT;
+            go(V_SPS_HEIGHT);
           end
           V_SPS_HEIGHT: if (elem_valid) begin
             luma_height <= (value > 32'd65535) ? 16'hFFFF : value[15:0];
-            state <= V_SPS_CONFORMANCE;
+            go(V_SPS_CONFORMANCE);
           end
           V_SPS_CONFORMANCE: if (elem_valid) begin
             counter <= 8'd4;
-            state <= value[0] ? V_SPS_CONFORMANCE_VALUE : V_SPS_DEPTH_LUMA;
+            go_if(value[0], V_SPS_CONFORMANCE_VALUE, V_SPS_DEPTH_LUMA);
           end
           V_SPS_CONFORMANCE_VALUE: if (elem_valid) begin
             counter <= counter - 8'd1;
             if (counter == 8'd1) begin
-              state <= V_SPS_DEPTH_LUMA;
+              go(V_SPS_DEPTH_LUMA);
             end
           end
           V_SPS_DEPTH_LUMA,
@@ -1536,10 +1643,10 @@ module sed_hdr_parser
               fail(CAUSE_UNSUPPORTED);
             end else if (state == V_SPS_DEPTH_LUMA) begin
               sps_table[sps_slot].bit_depth_luma <= value[3:0];
-              state <= V_SPS_DEPTH_CHROMA;
+              go(V_SPS_DEPTH_CHROMA);
             end else begin
               sps_table[sps_slot].bit_depth_chroma <= value[3:0];
-              state <= V_SPS_POC_BITS;
+              go(V_SPS_POC_BITS);
             end
           end
           V_SPS_POC_BITS: if (elem_valid) begin
@@ -1547,34 +1654,34 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               sps_table[sps_slot].poc_bits_minus4 <= value[3:0];
-              state <= V_SPS_ORDER_PRESENT;
+              go(V_SPS_ORDER_PRESENT);
             end
           end
           V_SPS_ORDER_PRESENT: if (elem_valid) begin
             counter <= value[0] ? 8'd0 : 8'(sub_layers);
-            state <= V_SPS_ORDER_DPB;
+            go(V_SPS_ORDER_DPB);
           end
           V_SPS_ORDER_DPB: if (elem_valid) begin
             if (value > 32'd15) begin
               fail(CAUSE_HEADER);
             end else begin
               sps_table[sps_slot].max_dpb_minus1 <= value[3:0];
-              state <= V_SPS_ORDER_REORDER;
+              go(V_SPS_ORDER_REORDER);
             end
           end
           V_SPS_ORDER_REORDER: if (elem_valid) begin
-            state <= V_SPS_ORDER_LATENCY;
+            go(V_SPS_ORDER_LATENCY);
           end
           V_SPS_ORDER_LATENCY: if (elem_valid) begin
             counter <= counter + 8'd1;
-            state <= (counter == 8'(sub_layers)) ? V_SPS_MIN_CB : V_SPS_ORDER_DPB;
+            go_if((counter == 8'(sub_layers)), V_SPS_MIN_CB, V_SPS_ORDER_DPB);
           end
           V_SPS_MIN_CB: if (elem_valid) begin
             if (value > 32'd3) begin
               fail(CAUSE_HEADER);
             end else begin
               sps_table[sps_slot].min_cb_log2 <= value[2:0] + 3'd3;
-              state <= V_SPS_DIFF_CB;
+              go(V_SPS_DIFF_CB);
             end
           end
           V_SPS_DIFF_CB: if (elem_valid) begin
@@ -1582,7 +1689,7 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               sps_table[sps_slot].ctb_log2 <= sps.min_cb_log2 + value[2:0];
-              state <= V_SPS_MIN_TB;
+              go(V_SPS_MIN_TB);
             end
           end
           V_SPS_MIN_TB: if (elem_valid) begin
@@ -1590,7 +1697,7 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               sps_table[sps_slot].min_tb_log2 <= value[2:0] + 3'd2;
-              state <= V_SPS_DIFF_TB;
+              go(V_SPS_DIFF_TB);
             end
           end
           V_SPS_DIFF_TB: if (elem_valid) begin
@@ -1598,7 +1705,7 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               sps_table[sps_slot].max_tb_log2 <= sps.min_tb_log2 + value[2:0];
-              state <= V_SPS_DEPTH_INTER;
+              go(V_SPS_DEPTH_INTER);
             end
           end
           V_SPS_DEPTH_INTER,
@@ -1607,17 +1714,17 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else if (state == V_SPS_DEPTH_INTER) begin
               sps_table[sps_slot].depth_inter <= value[2:0];
-              state <= V_SPS_DEPTH_INTRA;
+              go(V_SPS_DEPTH_INTRA);
             end else begin
               sps_table[sps_slot].depth_intra <= value[2:0];
-              state <= V_SPS_SCALING;
+              go(V_SPS_SCALING);
             end
           end
           V_SPS_SCALING: if (elem_valid) begin
             if (value[0]) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= V_SPS_AMP_SAO_PCM;
+              go(V_SPS_AMP_SAO_PCM);
             end
           end
           V_SPS_AMP_SAO_PCM: if (elem_valid) begin
@@ -1625,7 +1732,7 @@ module sed_hdr_parser
             if (value[1:0] != 2'd0) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= V_SPS_RPS_COUNT;
+              go(V_SPS_RPS_COUNT);
             end
           end
           V_SPS_RPS_COUNT: if (elem_valid) begin
@@ -1635,19 +1742,19 @@ module sed_hdr_parser
               sps_table[sps_slot].rps_count <= value[6:0];
               rps_index <= '0;
               rps_in_slice <= 1'b0;
-              state <= (value == 32'd0) ? V_SPS_LONG_TERM : V_RPS_INTER;
+              go_if((value == 32'd0), V_SPS_LONG_TERM, V_RPS_INTER);
             end
           end
           V_SPS_LONG_TERM: if (elem_valid) begin
             if (value[0]) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= V_SPS_TMVP;
+              go(V_SPS_TMVP);
             end
           end
           V_SPS_TMVP: if (elem_valid) begin
             sps_table[sps_slot].temporal_mvp <= value[1];
-            state <= V_SPS_COMMIT;
+            go(V_SPS_COMMIT);
           end
           V_SPS_COMMIT: begin
             if (luma_width == 16'd0 || luma_height == 16'd0 || (luma_width & cb_mask) != 16'd0 || (luma_height & cb_mask) != 16'd0) begin
@@ -1659,25 +1766,24 @@ module sed_hdr_parser
               sps_table[sps_slot].width_min_cb <= luma_width[12:3];
               sps_table[sps_slot].height_min_cb <= luma_height[12:3];
               sps_table[sps_slot].height_units <= height_ctbs[7:0];
-              state <= V_SPS_COMMIT_SIZE;
+              go(V_SPS_COMMIT_SIZE);
             end
           end
           V_SPS_COMMIT_SIZE: begin
-            sps_table[sps_slot].pic_size <= pic_size_product;
             sps_table[sps_slot].address_bits <= 4'(ceil_log2(pic_size_product));
             sps_table[sps_slot].valid <= 1'b1;
-            state <= S_DONE;
+            go(S_DONE);
           end
 
           // HEVC SHORT-TERM SETS
           V_RPS_INTER: begin
             if (rps_index == 7'd0) begin
-              state <= V_RPS_NEGATIVE;
+              go(V_RPS_NEGATIVE);
             end else if (elem_valid) begin
               if (value[0]) begin
                 fail(CAUSE_UNSUPPORTED);
               end else begin
-                state <= V_RPS_NEGATIVE;
+                go(V_RPS_NEGATIVE);
               end
             end
           end
@@ -1686,7 +1792,7 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               rps_negative <= value[4:0];
-              state <= V_RPS_POSITIVE;
+              go(V_RPS_POSITIVE);
             end
           end
           V_RPS_POSITIVE: if (elem_valid) begin
@@ -1697,12 +1803,12 @@ module sed_hdr_parser
               if (rps_negative == 5'd0 && value == 32'd0) begin
                 rps_index <= rps_index + 7'd1;
                 if (rps_in_slice) begin
-                  state <= V_SL_TMVP;
+                  go(V_SL_TMVP);
                 end else begin
-                  state <= (rps_index + 7'd1 == sps.rps_count) ? V_SPS_LONG_TERM : V_RPS_INTER;
+                  go_if((rps_index + 7'd1 == sps.rps_count), V_SPS_LONG_TERM, V_RPS_INTER);
                 end
               end else begin
-                state <= V_RPS_DELTA;
+                go(V_RPS_DELTA);
               end
             end
           end
@@ -1710,19 +1816,19 @@ module sed_hdr_parser
             if (value > 32'd32767) begin
               fail(CAUSE_HEADER);
             end else begin
-              state <= V_RPS_USED;
+              go(V_RPS_USED);
             end
           end
           V_RPS_USED: if (elem_valid) begin
             counter <= counter - 8'd1;
             if (counter != 8'd1) begin
-              state <= V_RPS_DELTA;
+              go(V_RPS_DELTA);
             end else begin
               rps_index <= rps_index + 7'd1;
               if (rps_in_slice) begin
-                state <= V_SL_TMVP;
+                go(V_SL_TMVP);
               end else begin
-                state <= (rps_index + 7'd1 == sps.rps_count) ? V_SPS_LONG_TERM : V_RPS_INTER;
+                go_if((rps_index + 7'd1 == sps.rps_count), V_SPS_LONG_TERM, V_RPS_INTER);
               end
             end
           end
@@ -1732,12 +1838,12 @@ module sed_hdr_parser
             if (value > 32'd63) begin
               fail(CAUSE_HEADER);
             end else if (value >= PPS_SLOTS) begin
-              state <= S_DONE;
+              go(S_DONE);
             end else begin
               pps_slot <= value[1:0];
               slot_taken <= 1'b1;
               pps_table[value[1:0]] <= '0;
-              state <= V_PPS_SPS_ID;
+              go(V_PPS_SPS_ID);
             end
           end
           V_PPS_SPS_ID: if (elem_valid) begin
@@ -1745,7 +1851,7 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               pps_table[pps_slot].sps_id <= value[4:0];
-              state <= V_PPS_FLAGS_A;
+              go(V_PPS_FLAGS_A);
             end
           end
           V_PPS_FLAGS_A: if (elem_valid) begin
@@ -1754,21 +1860,21 @@ module sed_hdr_parser
             pps_table[pps_slot].extra_bits <= value[4:2];
             pps_table[pps_slot].sign_hiding <= value[1];
             pps_table[pps_slot].cabac_init_present <= value[0];
-            state <= V_PPS_REF_L0;
+            go(V_PPS_REF_L0);
           end
           V_PPS_REF_L0: if (elem_valid) begin
             if (value > 32'd14) begin
               fail(CAUSE_HEADER);
             end else begin
               pps_table[pps_slot].num_ref_l0 <= value[4:0];
-              state <= V_PPS_REF_L1;
+              go(V_PPS_REF_L1);
             end
           end
           V_PPS_REF_L1: if (elem_valid) begin
             if (value > 32'd14) begin
               fail(CAUSE_HEADER);
             end else begin
-              state <= V_PPS_QP;
+              go(V_PPS_QP);
             end
           end
           V_PPS_QP: if (elem_valid) begin
@@ -1776,20 +1882,20 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               pps_table[pps_slot].init_qp <= 7'(signed_value + 32'sd26);
-              state <= V_PPS_FLAGS_B;
+              go(V_PPS_FLAGS_B);
             end
           end
           V_PPS_FLAGS_B: if (elem_valid) begin
             pps_table[pps_slot].transform_skip <= value[1];
             pps_table[pps_slot].cu_qp_delta <= value[0];
-            state <= value[0] ? V_PPS_QP_DEPTH : V_PPS_CB;
+            go_if(value[0], V_PPS_QP_DEPTH, V_PPS_CB);
           end
           V_PPS_QP_DEPTH: if (elem_valid) begin
             if (value > 32'd3) begin
               fail(CAUSE_HEADER);
             end else begin
               pps_table[pps_slot].cu_qp_depth <= value[1:0];
-              state <= V_PPS_CB;
+              go(V_PPS_CB);
             end
           end
           V_PPS_CB,
@@ -1797,7 +1903,7 @@ module sed_hdr_parser
             if (outside(signed_value, -12, 12)) begin
               fail(CAUSE_HEADER);
             end else begin
-              state <= (state == V_PPS_CB) ? V_PPS_CR : V_PPS_FLAGS_C;
+              go_if((state == V_PPS_CB), V_PPS_CR, V_PPS_FLAGS_C);
             end
           end
           V_PPS_FLAGS_C: if (elem_valid) begin
@@ -1807,24 +1913,24 @@ module sed_hdr_parser
             if (value[4] || value[1]) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= V_PPS_FLAGS_D;
+              go(V_PPS_FLAGS_D);
             end
           end
           V_PPS_FLAGS_D: if (elem_valid) begin
             pps_table[pps_slot].loop_filter_across <= value[1];
-            state <= value[0] ? V_PPS_DEBLOCK : V_PPS_SCALING;
+            go_if(value[0], V_PPS_DEBLOCK, V_PPS_SCALING);
           end
           V_PPS_DEBLOCK: if (elem_valid) begin
             pps_table[pps_slot].deblock_override <= value[1];
             pps_table[pps_slot].deblock_disabled <= value[0];
-            state <= value[0] ? V_PPS_SCALING : V_PPS_BETA;
+            go_if(value[0], V_PPS_SCALING, V_PPS_BETA);
           end
           V_PPS_BETA,
           V_PPS_TC: if (elem_valid) begin
             if (outside(signed_value, -6, 6)) begin
               fail(CAUSE_HEADER);
             end else begin
-              state <= (state == V_PPS_BETA) ? V_PPS_TC : V_PPS_SCALING;
+              go_if((state == V_PPS_BETA), V_PPS_TC, V_PPS_SCALING);
             end
           end
           V_PPS_SCALING,
@@ -1832,16 +1938,16 @@ module sed_hdr_parser
             if (value[0]) begin
               fail(CAUSE_UNSUPPORTED);
             end else begin
-              state <= (state == V_PPS_SCALING) ? V_PPS_LISTS_MOD : V_PPS_MERGE_LEVEL;
+              go_if((state == V_PPS_SCALING), V_PPS_LISTS_MOD, V_PPS_MERGE_LEVEL);
             end
           end
           V_PPS_MERGE_LEVEL: if (elem_valid) begin
-            state <= V_PPS_HEADER_EXTENSION;
+            go(V_PPS_HEADER_EXTENSION);
           end
           V_PPS_HEADER_EXTENSION: if (elem_valid) begin
             pps_table[pps_slot].header_extension <= value[0];
             pps_table[pps_slot].valid <= 1'b1;
-            state <= S_DONE;
+            go(S_DONE);
           end
 
           // HEVC SLICE SEGMENT
@@ -1853,10 +1959,10 @@ module sed_hdr_parser
             if (value[0]) begin
               independent_seen <= 1'b0;
             end
-            state <= irap ? V_SL_NO_OUTPUT : V_SL_PPS;
+            go_if(irap, V_SL_NO_OUTPUT, V_SL_PPS);
           end
           V_SL_NO_OUTPUT: if (elem_valid) begin
-            state <= V_SL_PPS;
+            go(V_SL_PPS);
           end
           V_SL_PPS: if (elem_valid) begin
             if (value > 32'd63) begin
@@ -1865,35 +1971,35 @@ module sed_hdr_parser
               fail(CAUSE_UNSUPPORTED);
             end else begin
               pps_slot <= value[1:0];
-              state <= S_CHECK_PPS;
+              go(S_CHECK_PPS);
             end
           end
           V_SL_DEPENDENT: if (elem_valid) begin
             work.dependent <= value[0];
-            state <= V_SL_ADDRESS;
+            go(V_SL_ADDRESS);
           end
           V_SL_ADDRESS: begin
             if (sps.address_bits == 4'd0 || elem_valid) begin
               first_address <= (sps.address_bits == 4'd0) ? 16'd0 : value[15:0];
-              if (sps.address_bits != 4'd0 && value[15:0] >= sps.pic_size) begin
+              if (sps.address_bits != 4'd0 && value[15:0] >= pic_size) begin
                 fail(CAUSE_HEADER);
               end else if (work.dependent) begin
                 first_known <= 1'b1;
                 if (!independent_seen) begin
                   fail(CAUSE_HEADER);
                 end else begin
-                  state <= (pps.entropy_sync) ? V_SL_ENTRY_COUNT : (pps.header_extension ? V_SL_EXTENSION_LENGTH : V_SL_ALIGN);
+                  go_entry_points();
                 end
               end else begin
                 first_known <= 1'b1;
-                state <= V_SL_EXTRA;
+                go(V_SL_EXTRA);
               end
             end
           end
           V_SL_EXTRA: begin
             first_known <= 1'b1;
             if (pps.extra_bits == 3'd0 || elem_valid) begin
-              state <= V_SL_TYPE;
+              go(V_SL_TYPE);
             end
           end
           V_SL_TYPE: if (elem_valid) begin
@@ -1903,66 +2009,64 @@ module sed_hdr_parser
               fail(CAUSE_UNSUPPORTED);
             end else begin
               work.slice_type <= (value == 32'd1) ? 2'd0 : 2'd2;
-              state <= V_SL_OUTPUT;
+              go(V_SL_OUTPUT);
             end
           end
           V_SL_OUTPUT: begin
             if (!pps.output_flag_present || elem_valid) begin
-              state <= V_SL_POC;
+              go(V_SL_POC);
             end
           end
           V_SL_POC: begin
             slice_tmvp <= 1'b0;
             if (idr) begin
               poc_lsb <= '0;
-              state <= V_SL_OVERRIDE;
+              go(V_SL_OVERRIDE);
             end else if (elem_valid) begin
               poc_lsb <= value[15:0];
-              state <= V_SL_RPS_FLAG;
+              go(V_SL_RPS_FLAG);
             end
           end
           V_SL_RPS_FLAG: if (elem_valid) begin
             rps_in_slice <= 1'b1;
             rps_index <= sps.rps_count;
             if (!value[0]) begin
-              state <= V_RPS_INTER;
+              go(V_RPS_INTER);
             end else if (sps.rps_count == 7'd0) begin
               fail(CAUSE_HEADER);
             end else begin
-              state <= V_SL_RPS_INDEX;
+              go(V_SL_RPS_INDEX);
             end
           end
           V_SL_RPS_INDEX: begin
             if (sps.rps_count == 7'd1) begin
-              state <= V_SL_TMVP;
+              go(V_SL_TMVP);
             end else if (elem_valid) begin
               if (value >= 32'(sps.rps_count)) begin
                 fail(CAUSE_HEADER);
               end else begin
-                state <= V_SL_TMVP;
+                go(V_SL_TMVP);
               end
             end
           end
           V_SL_TMVP: begin
             if (!sps.temporal_mvp) begin
-              state <= V_SL_OVERRIDE;
+              go(V_SL_OVERRIDE);
             end else if (elem_valid) begin
               slice_tmvp <= value[0];
-              state <= V_SL_OVERRIDE;
+              go(V_SL_OVERRIDE);
             end
           end
           V_SL_OVERRIDE: begin
             work.num_ref_l0 <= pps.num_ref_l0;
-            work.num_ref_l1 <= '0;
-            work.mvd_l1_zero <= 1'b0;
             if (work.slice_type == 2'd2) begin
               work.num_ref_l0 <= '0;
               work.init_set <= 2'd0;
               work.max_merge_cand <= 3'd5;
-              state <= V_SL_QP;
+              go(V_SL_QP);
             end else if (elem_valid) begin
               work.init_set <= 2'd1;
-              state <= value[0] ? V_SL_REF_L0 : V_SL_CABAC_INIT;
+              go_if(value[0], V_SL_REF_L0, V_SL_CABAC_INIT);
             end
           end
           V_SL_REF_L0: if (elem_valid) begin
@@ -1970,25 +2074,25 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               work.num_ref_l0 <= value[4:0];
-              state <= V_SL_CABAC_INIT;
+              go(V_SL_CABAC_INIT);
             end
           end
           V_SL_CABAC_INIT: begin
             if (!pps.cabac_init_present) begin
-              state <= V_SL_COLLOCATED;
+              go(V_SL_COLLOCATED);
             end else if (elem_valid) begin
               work.init_set <= value[0] ? 2'd2 : 2'd1;
-              state <= V_SL_COLLOCATED;
+              go(V_SL_COLLOCATED);
             end
           end
           V_SL_COLLOCATED: begin
             if (!slice_tmvp || work.num_ref_l0 == 5'd0) begin
-              state <= V_SL_MERGE;
+              go(V_SL_MERGE);
             end else if (elem_valid) begin
               if (value > 32'(work.num_ref_l0)) begin
                 fail(CAUSE_HEADER);
               end else begin
-                state <= V_SL_MERGE;
+                go(V_SL_MERGE);
               end
             end
           end
@@ -1997,7 +2101,7 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               work.max_merge_cand <= 3'd5 - value[2:0];
-              state <= V_SL_QP;
+              go(V_SL_QP);
             end
           end
           V_SL_QP: if (elem_valid) begin
@@ -2005,7 +2109,7 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               work.qp <= 7'(slice_qp);
-              state <= pps.chroma_offsets_present ? V_SL_CB : V_SL_DEBLOCK_OVERRIDE;
+              go_if(pps.chroma_offsets_present, V_SL_CB, V_SL_DEBLOCK_OVERRIDE);
             end
           end
           V_SL_CB,
@@ -2013,34 +2117,34 @@ module sed_hdr_parser
             if (outside(signed_value, -12, 12)) begin
               fail(CAUSE_HEADER);
             end else begin
-              state <= (state == V_SL_CB) ? V_SL_CR : V_SL_DEBLOCK_OVERRIDE;
+              go_if((state == V_SL_CB), V_SL_CR, V_SL_DEBLOCK_OVERRIDE);
             end
           end
           V_SL_DEBLOCK_OVERRIDE: begin
             deblock_disabled <= pps.deblock_disabled;
             if (!pps.deblock_override) begin
-              state <= V_SL_LOOP_FILTER;
+              go(V_SL_LOOP_FILTER);
             end else if (elem_valid) begin
-              state <= value[0] ? V_SL_DEBLOCK_DISABLE : V_SL_LOOP_FILTER;
+              go_if(value[0], V_SL_DEBLOCK_DISABLE, V_SL_LOOP_FILTER);
             end
           end
           V_SL_DEBLOCK_DISABLE: if (elem_valid) begin
             deblock_disabled <= value[0];
-            state <= value[0] ? V_SL_LOOP_FILTER : V_SL_BETA;
+            go_if(value[0], V_SL_LOOP_FILTER, V_SL_BETA);
           end
           V_SL_BETA,
           V_SL_TC: if (elem_valid) begin
             if (outside(signed_value, -6, 6)) begin
               fail(CAUSE_HEADER);
             end else begin
-              state <= (state == V_SL_BETA) ? V_SL_TC : V_SL_LOOP_FILTER;
+              go_if((state == V_SL_BETA), V_SL_TC, V_SL_LOOP_FILTER);
             end
           end
           V_SL_LOOP_FILTER: begin
             if (!pps.loop_filter_across || deblock_disabled) begin
-              state <= pps.entropy_sync ? V_SL_ENTRY_COUNT : (pps.header_extension ? V_SL_EXTENSION_LENGTH : V_SL_ALIGN);
+              go_entry_points();
             end else if (elem_valid) begin
-              state <= pps.entropy_sync ? V_SL_ENTRY_COUNT : (pps.header_extension ? V_SL_EXTENSION_LENGTH : V_SL_ALIGN);
+              go_entry_points();
             end
           end
           V_SL_ENTRY_COUNT: if (elem_valid) begin
@@ -2048,7 +2152,11 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               work.num_entry_points <= value[7:0];
-              state <= (value == 32'd0) ? (pps.header_extension ? V_SL_EXTENSION_LENGTH : V_SL_ALIGN) : V_SL_OFFSET_LENGTH;
+              if (value == 32'd0) begin
+                go_extension();
+              end else begin
+                go(V_SL_OFFSET_LENGTH);
+              end
             end
           end
           V_SL_OFFSET_LENGTH: if (elem_valid) begin
@@ -2056,12 +2164,12 @@ module sed_hdr_parser
               fail(CAUSE_HEADER);
             end else begin
               offset_length <= value[4:0];
-              state <= V_SL_OFFSET_SKIP;
+              go(V_SL_OFFSET_SKIP);
             end
           end
           V_SL_OFFSET_SKIP: begin
             entry_section <= bit_pos;
-            state <= pps.header_extension ? V_SL_EXTENSION_LENGTH : V_SL_ALIGN;
+            go_extension();
           end
           V_SL_EXTENSION_LENGTH: if (elem_valid) begin
             if (value > 32'd256) begin
@@ -2069,74 +2177,95 @@ module sed_hdr_parser
             end else begin
               counter <= value[7:0];
               extension_long <= value[8];
-              state <= V_SL_EXTENSION_SKIP;
+              go(V_SL_EXTENSION_SKIP);
             end
           end
           V_SL_EXTENSION_SKIP: begin
-            state <= V_SL_ALIGN;
+            go(V_SL_ALIGN);
           end
           V_SL_ALIGN: if (elem_valid) begin
-            begin
-              work.first_addr <= first_address;
-              work.pic_width <= sps.width_units;
-              work.pic_height <= sps.height_units;
-              work.pic_width_min_cb <= sps.width_min_cb;
-              work.pic_height_min_cb <= sps.height_min_cb;
-              work.edge_width <= sps.width_min_cb[2:0] & edge_mask;
-              work.edge_height <= sps.height_min_cb[2:0] & edge_mask;
-              work.data_start <= bit_pos[22:3] + 20'd1;
-              work.field_pic <= 1'b0;
-              work.bottom_field <= 1'b0;
-              work.transform_8x8 <= 1'b0;
-              work.direct_8x8_inference <= 1'b0;
-              work.direct_spatial <= 1'b0;
-              work.wpp <= pps.entropy_sync;
-              work.ctb_log2 <= sps.ctb_log2;
-              work.min_cb_log2 <= sps.min_cb_log2;
-              work.min_tb_log2 <= sps.min_tb_log2;
-              work.max_tb_log2 <= sps.max_tb_log2;
-              work.max_th_depth_inter <= sps.depth_inter;
-              work.max_th_depth_intra <= sps.depth_intra;
-              work.amp <= sps.amp;
-              work.sign_hiding <= pps.sign_hiding;
-              work.cu_qp_delta <= pps.cu_qp_delta;
-              work.diff_cu_qp_delta_depth <= pps.cu_qp_depth;
-              work.transquant_bypass <= pps.transquant_bypass;
-              work.transform_skip <= pps.transform_skip;
-              work.sao_luma <= 1'b0;
-              work.sao_chroma <= 1'b0;
-              work.bit_depth_luma <= sps.bit_depth_luma;
-              work.bit_depth_chroma <= sps.bit_depth_chroma;
-              if (!pps.entropy_sync) begin
-                work.num_entry_points <= '0;
-              end
-              work.new_pic <= !slice_seen || (!work.dependent && (first_slice || poc_lsb != previous_poc_lsb));
-              state <= S_CHECK_END;
+            work.field_pic <= 1'b0;
+            work.bottom_field <= 1'b0;
+            work.wpp <= pps.entropy_sync;
+            if (!pps.entropy_sync) begin
+              work.num_entry_points <= '0;
             end
+            work.new_pic <= !slice_seen || (!work.dependent && (first_slice || poc_lsb != previous_poc_lsb));
+            go(S_CHECK_END);
           end
 
           // The last element may have run past the NAL end.
           S_CHECK_END: begin
-            state <= S_SLICE_OUT;
+            go(S_SLICE_OUT);
           end
 
           // SLICE OUTPUT
+          // Both headers end with a byte alignment, so the reader rests on the first byte of
+          // slice data until the descriptor is written.
           S_SLICE_OUT: begin
             if (!slice_valid) begin
               slice_valid <= 1'b1;
-              slice_desc <= work;
-              slice_desc.seq <= seq_count;
-              slice_desc.dependent_enabled <= cfg_standard && pps.dependent_enabled;
-              slice_desc.slice_addr <= (cfg_standard && work.dependent) ? independent_addr : work.first_addr;
-              if (!(cfg_standard && work.dependent)) begin
-                independent_addr <= work.first_addr;
+              descriptor.nal_index <= nal_index;
+              descriptor.standard <= work.standard;
+              descriptor.new_pic <= work.new_pic;
+              descriptor.slice_type <= work.slice_type;
+              descriptor.init_set <= work.init_set;
+              descriptor.qp <= work.qp;
+              descriptor.first_addr <= first_address;
+              descriptor.data_start <= bit_pos[22:3];
+              descriptor.num_ref_l0 <= work.num_ref_l0;
+              descriptor.field_pic <= work.field_pic;
+              descriptor.bottom_field <= work.bottom_field;
+              descriptor.dependent <= work.dependent;
+              descriptor.wpp <= work.wpp;
+              descriptor.num_entry_points <= work.num_entry_points;
+              descriptor.max_merge_cand <= work.max_merge_cand;
+              descriptor.pic_width <= sps.width_units;
+
+              // Geometry and coding tools straight from the parameter sets, which stay
+              // selected until the next slice header names its PPS
+              if (cfg_standard) begin
+                descriptor.pic_height <= sps.height_units;
+                descriptor.pic_width_min_cb <= sps.width_min_cb;
+                descriptor.pic_height_min_cb <= sps.height_min_cb;
+                descriptor.edge_width <= sps.width_min_cb[2:0] & edge_mask;
+                descriptor.edge_height <= sps.height_min_cb[2:0] & edge_mask;
+                descriptor.direct_8x8_inference <= 1'b0;
+                descriptor.ctb_log2 <= sps.ctb_log2;
+                descriptor.min_cb_log2 <= sps.min_cb_log2;
+                descriptor.min_tb_log2 <= sps.min_tb_log2;
+                descriptor.max_tb_log2 <= sps.max_tb_log2;
+                descriptor.max_th_depth_inter <= sps.depth_inter;
+                descriptor.max_th_depth_intra <= sps.depth_intra;
+                descriptor.amp <= sps.amp;
+                descriptor.sign_hiding <= pps.sign_hiding;
+                descriptor.cu_qp_delta <= pps.cu_qp_delta;
+                descriptor.diff_cu_qp_delta_depth <= pps.cu_qp_depth;
+                descriptor.transquant_bypass <= pps.transquant_bypass;
+                descriptor.transform_skip <= pps.transform_skip;
+                descriptor.bit_depth_luma <= sps.bit_depth_luma;
+                descriptor.bit_depth_chroma <= sps.bit_depth_chroma;
+              end else begin
+                descriptor.pic_height <= (sps.frame_mbs_only || work.field_pic) ? sps.height_units : 8'(sps.height_units << 1);
+                descriptor.pic_width_min_cb <= {1'b0, sps.width_units, 1'b0};
+                descriptor.pic_height_min_cb <= {1'b0, sps.height_units, 1'b0};
+                descriptor.edge_width <= '0;
+                descriptor.edge_height <= '0;
+                descriptor.direct_8x8_inference <= sps.direct_8x8;
               end
-              slice_desc.spare <= {6'd0, cfg_standard && work.wpp && (work.num_entry_points != 8'd0) && log_overflowed};
+
+              descriptor.seq <= seq_count;
+              descriptor.dependent_enabled <= cfg_standard && pps.dependent_enabled;
+              descriptor.slice_addr <= (cfg_standard && work.dependent) ? independent_addr : first_address;
+              if (!(cfg_standard && work.dependent)) begin
+                independent_addr <= first_address;
+              end
+              descriptor.spare[0] <= cfg_standard && work.wpp && (work.num_entry_points != 8'd0) && log_overflowed;
               if (work.new_pic && slice_seen) begin
-                slice_desc.pic_num <= pic_count + 8'd1;
+                descriptor.pic_num <= pic_count + 8'd1;
                 pic_count <= pic_count + 8'd1;
               end else begin
-                slice_desc.pic_num <= pic_count;
+                descriptor.pic_num <= pic_count;
               end
               seq_count <= seq_count + 8'd1;
               slice_seen <= 1'b1;
@@ -2149,9 +2278,9 @@ module sed_hdr_parser
                 independent_seen <= 1'b1;
               end
               if (cfg_standard && work.wpp && work.num_entry_points != 8'd0 && !log_overflowed) begin
-                state <= V_EP_HEADER;
+                go(V_EP_HEADER);
               end else begin
-                state <= S_DONE;
+                go(S_DONE);
               end
             end
           end
@@ -2159,35 +2288,36 @@ module sed_hdr_parser
           // ENTRY POINTS
           V_EP_HEADER: begin
             if (!slice_valid) begin
-              state <= V_EP_HEADER_WAIT;
+              go(V_EP_HEADER_WAIT);
             end
           end
           V_EP_HEADER_WAIT: begin
             if (header_done) begin
               entry_raw <= data_raw;
               entry_row <= 8'd1;
-              state <= V_EP_SEEK;
+              go(V_EP_SEEK);
             end
           end
           V_EP_SEEK: begin
-            state <= V_EP_READ;
+            go(V_EP_READ);
           end
           // The offset is added in a cycle of its own, away from the field decode.
           V_EP_READ: if (elem_valid) begin
             entry_offset <= value[19:0];
-            state <= V_EP_SUM;
+            go(V_EP_SUM);
           end
           V_EP_SUM: begin
             entry_raw <= entry_raw + entry_offset + 20'd1;
-            state <= V_EP_WAIT;
+            entry_stored <= nal_pos + entry_raw + entry_offset + 20'd1;
+            go(V_EP_WAIT);
           end
           V_EP_WAIT: begin
             if (entry_done) begin
               entry_row <= entry_row + 8'd1;
               if (entry_row == work.num_entry_points) begin
-                state <= S_DONE;
+                go(S_DONE);
               end else begin
-                state <= V_EP_READ;
+                go(V_EP_READ);
               end
             end
           end
@@ -2197,30 +2327,24 @@ module sed_hdr_parser
             if (is_slice) begin
               independent_seen <= 1'b0;
               hdr_rec_valid <= 1'b1;
-              hdr_rec.cause <= fail_cause;
-              hdr_rec.source <= SOURCE_PARSER;
-              hdr_rec.standard <= cfg_standard;
-              hdr_rec.pic_num <= pic_count;
-              hdr_rec.first_addr <= (fail_cause == CAUSE_UNSUPPORTED && first_known) ? first_address : 16'hFFFF;
-              hdr_rec.last_addr <= (fail_cause == CAUSE_UNSUPPORTED && first_known) ? first_address : 16'hFFFF;
-              hdr_rec.element <= 8'd0;
-              hdr_rec.seq <= seq_count;
+              record_standard <= cfg_standard;
+              record_address <= (fail_unsupported && first_known) ? first_address : 16'hFFFF;
             end else if (is_sps && slot_taken) begin
-              sps_table[sps_slot].valid <= (fail_cause == CAUSE_UNSUPPORTED);
-              sps_table[sps_slot].unsupported <= (fail_cause == CAUSE_UNSUPPORTED);
+              sps_table[sps_slot].valid <= fail_unsupported;
+              sps_table[sps_slot].unsupported <= fail_unsupported;
             end else if (is_pps && slot_taken) begin
-              pps_table[pps_slot].valid <= (fail_cause == CAUSE_UNSUPPORTED);
-              pps_table[pps_slot].unsupported <= (fail_cause == CAUSE_UNSUPPORTED);
+              pps_table[pps_slot].valid <= fail_unsupported;
+              pps_table[pps_slot].unsupported <= fail_unsupported;
             end
-            state <= S_DONE;
+            go(S_DONE);
           end
           // a record waits here until the tracker takes it
           S_DONE: begin
             if (!hdr_rec_valid || hdr_rec_ready)
-              state <= S_IDLE;
+              go(S_IDLE);
           end
           default: begin
-            state <= S_IDLE;
+            go(S_IDLE);
           end
         endcase
       end
@@ -2229,32 +2353,16 @@ module sed_hdr_parser
 
   // READER CONTROL
   always_comb begin
-    seek_valid = 1'b0;
-    seek_bit = '0;
-    case (state)
-      S_START: begin
-        seek_valid = 1'b1;
-        seek_bit = {nal_pos, 3'b000} + (cfg_standard ? 23'd16 : 23'd8);
-      end
-      V_SL_OFFSET_SKIP: begin
-        seek_valid = 1'b1;
-        seek_bit = bit_pos + entry_bits;
-      end
-      V_SL_EXTENSION_SKIP: begin
-        seek_valid = 1'b1;
-        seek_bit = bit_pos + {11'd0, extension_long, counter, 3'b000};
-      end
-      V_EP_SEEK: begin
-        seek_valid = 1'b1;
-        seek_bit = entry_section;
-      end
-      default: begin
-      end
+    case (element_seek_source)
+      SEEK_OFFSETS: seek_bit = bit_pos + entry_bits;
+      SEEK_EXTENSION: seek_bit = bit_pos + {11'd0, extension_long, counter, 3'b000};
+      SEEK_ENTRIES: seek_bit = entry_section;
+      default: seek_bit = {nal_pos, 3'b000} + (cfg_standard ? 23'd16 : 23'd8);
     endcase
   end
 
   assign header_request = (state == V_EP_HEADER) && !slice_valid;
-  assign data_offset = slice_desc.data_start - nal_pos;
+  assign data_offset = descriptor.data_start - nal_pos;
   // Each entry is requested once, in the first cycle of its wait.
   logic wait_started;
   assign entry_request = (state == V_EP_WAIT) && !wait_started;
@@ -2297,6 +2405,34 @@ module sed_hdr_parser
       parse_wpos <= bit_pos[22:7];
     end
   end
+
+  // SLICE DESCRIPTOR
+  // Fields that neither standard's supported subset can set are tied off here.
+  always_comb begin
+    slice_desc = descriptor;
+    slice_desc.num_ref_l1 = '0;
+    slice_desc.transform_8x8 = 1'b0;
+    slice_desc.direct_spatial = 1'b0;
+    slice_desc.sao_luma = 1'b0;
+    slice_desc.sao_chroma = 1'b0;
+    slice_desc.mvd_l1_zero = 1'b0;
+    slice_desc.spare[6:1] = '0;
+  end
+
+  slice_data_aligned: assert property (@(posedge clk) disable iff (rst)
+    state == S_SLICE_OUT |-> bit_pos[2:0] == 3'd0);
+
+  // HEADER RECORD
+  // The parser waits in S_DONE until the record is taken, so the counters still hold the
+  // values of the failed slice.
+  assign hdr_rec.cause = fail_unsupported ? CAUSE_UNSUPPORTED : CAUSE_HEADER;
+  assign hdr_rec.source = SOURCE_PARSER;
+  assign hdr_rec.standard = record_standard;
+  assign hdr_rec.pic_num = pic_count;
+  assign hdr_rec.first_addr = record_address;
+  assign hdr_rec.last_addr = record_address;
+  assign hdr_rec.element = 8'd0;
+  assign hdr_rec.seq = seq_count;
 
   assign idle = (state == S_IDLE) && !slice_valid && !entry_valid && !hdr_rec_valid;
   assign clk_req = !idle || nal_valid || nal_end_valid || ep_valid || end_seen || entry_active || reader_active

@@ -15,7 +15,6 @@ module sed_hdr_parser_entry
   output logic log_overflowed,
 
   input  logic end_known,
-  input  bpos_t nal_pos,
 
   input  logic header_request,
   input  logic [19:0] data_offset,
@@ -25,6 +24,7 @@ module sed_hdr_parser_entry
   input  logic entry_request,
   input  logic entry_serial,
   input  logic [19:0] entry_raw,
+  input  bpos_t entry_stored,
   input  logic [7:0] entry_seq,
   input  logic [7:0] entry_row,
   input  bpos_t serial_start,
@@ -172,7 +172,7 @@ module sed_hdr_parser_entry
             serial_latched <= 1'b0;
             state <= HEADER_SCAN;
           end else if (entry_request) begin
-            entry_position <= 20'(nal_pos + entry_raw - 20'(pointer));
+            entry_position <= entry_stored - 20'(pointer);
             state <= serial ? ENTRY_OUT : ENTRY_SCAN;
             if (serial) begin
               entry_valid <= 1'b1;

@@ -8,6 +8,7 @@ module sed_hdr_parser_reader
   input  logic seek_valid,
   input  logic [22:0] seek_bit,
   input  logic [2:0] op,
+  input  logic present,
   input  logic [5:0] width,
   output logic elem_valid,
   output logic [31:0] value,
@@ -37,10 +38,12 @@ module sed_hdr_parser_reader
   localparam logic [2:0] OP_ALIGN_BYTE = 3'd5; // one bit then zero bits to the boundary
   localparam logic [2:0] OP_PEEK = 3'd6;       // no bits taken, window must be valid
 
-  // WORD QUEUE
-  logic [1:0][127:0] word_data;
-  logic [1:0] word_count;
-  logic [1:0] outstanding;
+  // WORD BUFFER
+  // One word is held or in flight at a time. The 64 bits already in the window cover the
+  // read latency for header fields, so a deeper queue gains almost nothing.
+  logic [127:0] word_data;
+  logic word_held;
+  logic outstanding;
   logic [2:0] discard;
   logic [15:0] fetch_wpos;
   logic [1:0] head_chunk;
@@ -67,7 +70,7 @@ module sed_hdr_parser_reader
   assign written_distance = bs_wr_wpos - fetch_wpos;
   assign word_beyond_end = end_known && (beyond_distance != 16'd0) && !beyond_distance[15];
   assign word_written = (written_distance != 16'd0) && !written_distance[15];
-  assign queue_room = (3'(word_count) + 3'(outstanding)) < 3'd2;
+  assign queue_room = !word_held && !outstanding;
 
   // A grant counts only while the request is still up, as the buffer drops the read otherwise.
   logic taken;
@@ -75,7 +78,7 @@ module sed_hdr_parser_reader
   assign taken = rd_gnt && rd_req;
   assign request_next = fetch_enable && !seek_valid && !taken && queue_room && !word_beyond_end && word_written;
   assign rd_wpos = fetch_wpos;
-  assign active = rd_req || (outstanding != 2'd0) || (discard != 3'd0);
+  assign active = rd_req || outstanding || (discard != 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,7 +89,7 @@ module sed_hdr_parser_reader
   end
 
   logic zero_fill;
-  assign zero_fill = fetch_enable && !seek_valid && !rd_req && queue_room && word_beyond_end && (outstanding == 2'd0) && (discard == 3'd0);
+  assign zero_fill = fetch_enable && !seek_valid && !rd_req && queue_room && word_beyond_end && (discard == 3'd0);
 
   // Words arrive in byte order, byte 0 in bits 7:0; chunks are turned so that the first
   // stream bit is the most significant.
@@ -96,11 +99,11 @@ module sed_hdr_parser_reader
   always_comb begin
     head_word_chunk = '0;
     for (int b = 0; b < 4; b++) begin
-      head_word_chunk[31 - 8 * b -: 8] = word_data[0][32 * head_chunk + 8 * b +: 8];
+      head_word_chunk[31 - 8 * b -: 8] = word_data[32 * head_chunk + 8 * b +: 8];
     end
   end
 
-  assign head_available = (word_count != 2'd0);
+  assign head_available = word_held;
 
   // FIELD DECODE
   // The window is kept in a register beside near and pos, so the decode does not start
@@ -183,7 +186,7 @@ module sed_hdr_parser_reader
   end
 
   logic step;
-  assign step = window_valid && (op != OP_NONE) && !seek_valid;
+  assign step = window_valid && present && (op != OP_NONE) && !seek_valid;
   assign elem_valid = step && finish;
   assign elem_error = bad;
 
@@ -267,15 +270,15 @@ module sed_hdr_parser_reader
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_count <= '0;
-      outstanding <= '0;
+      word_held <= 1'b0;
+      outstanding <= 1'b0;
       discard <= '0;
       fetch_wpos <= '0;
       head_chunk <= '0;
       word_data <= '0;
     end else if (seek_valid) begin
-      word_count <= '0;
-      outstanding <= '0;
+      word_held <= 1'b0;
+      outstanding <= 1'b0;
       discard <= discard + 3'(outstanding) + (taken ? 3'd1 : 3'd0) - (rd_valid ? 3'd1 : 3'd0);
       fetch_wpos <= seek_bit[22:7];
       head_chunk <= seek_bit[6:5];
@@ -283,25 +286,29 @@ module sed_hdr_parser_reader
       if (rd_valid && discard != 3'd0) begin
         discard <= discard - 3'd1;
       end
-      outstanding <= outstanding + (taken ? 2'd1 : 2'd0) - ((rd_valid && (discard == 3'd0)) ? 2'd1 : 2'd0);
+      if (taken) begin
+        outstanding <= 1'b1;
+      end else if (rd_valid && discard == 3'd0) begin
+        outstanding <= 1'b0;
+      end
       if (taken || zero_fill) begin
         fetch_wpos <= fetch_wpos + 16'd1;
       end
       if (chunk_taken) begin
         head_chunk <= head_chunk + 2'd1;
       end
-      if (word_pop) begin
-        word_data[0] <= word_data[1];
-      end
+
       if (word_push) begin
-        if (word_pop) begin
-          word_data[word_count - 2'd1] <= push_data;
-        end else begin
-          word_data[word_count[0]] <= push_data;
-        end
+        word_data <= push_data;
+        word_held <= 1'b1;
+      end else if (word_pop) begin
+        word_held <= 1'b0;
       end
-      word_count <= word_count + (word_push ? 2'd1 : 2'd0) - (word_pop ? 2'd1 : 2'd0);
     end
   end
+
+  // A word is requested only into an empty buffer, so an arrival never meets a held word.
+  single_word: assert property (@(posedge clk) disable iff (rst)
+    word_push |-> !word_held);
 
 endmodule

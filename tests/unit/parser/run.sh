@@ -32,4 +32,44 @@ if diff -q "$build/h264.falsified.expect" "$build/h264.1.out" > /dev/null; then
 else
   echo "PASS falsified expectation caught"
 fi
+# Ends sent ahead of their start records must trip the parser's end-order assertion.
+"$build/obj/tb_hdr_parser" +case="$build/cases/h264" +early_end > "$build/early_end.log" 2>&1 || true
+if grep -q 'end_follows_start' "$build/early_end.log"; then
+  echo "PASS early end caught"
+else
+  echo "FAIL early end was not caught"
+  status=1
+fi
+
+# Each assertion must stop a run of a copy of the parser that is changed to break it.
+broken() {
+  label=$1
+  file=$2
+  change=$3
+  case_name=$4
+  copy="$build/broken_$label"
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp "$rtl/sed_pkg.sv" "$rtl/sed_hdr_parser_reader.sv" "$rtl/sed_hdr_parser_entry.sv" "$rtl/sed_hdr_parser.sv" "$copy/"
+  sed -i "$change" "$copy/$file"
+  if cmp -s "$rtl/$file" "$copy/$file"; then
+    echo "FAIL $label: the change did not apply"
+    status=1
+    return
+  fi
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert --top-module tb_hdr_parser \
+    -Mdir "$copy/obj" -o tb_hdr_parser \
+    "$copy/sed_pkg.sv" "$copy/sed_hdr_parser_reader.sv" "$copy/sed_hdr_parser_entry.sv" "$copy/sed_hdr_parser.sv" \
+    "$here/tb_hdr_parser.sv" > "$copy/build.log" 2>&1 || { echo "FAIL $label: build failed"; status=1; return; }
+  "$copy/obj/tb_hdr_parser" +case="$build/cases/$case_name" > "$copy/run.log" 2>&1 || true
+  if grep -q "Assertion failed.*$label" "$copy/run.log"; then
+    echo "PASS $label caught"
+  else
+    echo "FAIL $label was not caught"
+    status=1
+  fi
+}
+broken single_word sed_hdr_parser_reader.sv 's/assign queue_room = !word_held \&\& !outstanding;/assign queue_room = !(word_held \&\& outstanding);/' hevc
+broken slice_data_aligned sed_hdr_parser.sv 's/H_SL_ALIGN: return OP_ALIGN_ONES;/H_SL_ALIGN: return OP_PEEK;/' h264
+broken set_tests_settled sed_hdr_parser.sv 's/      set_tests <= set_tests_live;/      set_tests <= (state == S_IDLE) ? set_tests_live : set_tests;/' hevc
 exit $status

@@ -111,6 +111,11 @@ module tb_hdr_parser;
     return int'((nal_fields[4 * k + 2] - 1) >> 4);
   endfunction
 
+  // With +early_end a NAL end may come before its start is taken, which the scanner never
+  // does; the parser's assertion must then stop the run.
+  logic early_end;
+  initial early_end = $test$plusargs("early_end");
+
   logic ep_blocks;
   assign ep_blocks = (next_ep < ep_count) && (int'(ep_fields[3 * next_ep + 2] >> 4) <= int'(bs_wr_wpos));
 
@@ -139,7 +144,7 @@ module tb_hdr_parser;
         ep.raw_offset <= 20'(ep_fields[3 * next_ep + 1]);
         next_ep <= next_ep + 1;
       end
-      if (next_end < nal_count && next_end < next_nal && int'(bs_wr_wpos) > nal_last_word(next_end)) begin
+      if (next_end < nal_count && (next_end < next_nal || early_end) && int'(bs_wr_wpos) > nal_last_word(next_end)) begin
         nal_end_valid <= 1'b1;
         nal_end.index <= 8'(next_end);
         nal_end.end_pos <= 20'(nal_fields[4 * next_end + 2]);
