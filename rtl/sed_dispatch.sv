@@ -72,73 +72,98 @@ module sed_dispatch
   logic [7:0] chain_seq;                        // first segment of the open chain
   logic [7:0] tail_seq;
   logic [SLOTS-1:0] slot_valid;
-  slice_desc_t slot_desc [SLOTS];
+  // The sequence number is not stored, because slice k always sits in slot
+  // k modulo SLOTS between retire_seq and tail_seq.
+  localparam int BODY_BITS = $bits(slice_desc_t) - 8;
+  logic [BODY_BITS-1:0] slot_body [SLOTS];
+  slice_desc_t slot_desc [SLOTS];                // sequence number field zero
   logic [SLOTS-1:0] slot_launched;       // every job launched or dropped
   logic [SLOTS-1:0] slot_owner;          // holds its line
   logic [SLOTS-1:0] slot_replay;         // waits to be launched again as owner
   logic [SLOTS-1:0] slot_failed;
   logic [SLOTS-1:0] slot_inherited;
-  logic [SLOTS-1:0][2:0] slot_running;   // jobs in flight
-  logic [SLOTS-1:0][15:0] slot_fail_addr;
-  logic [SLOTS-1:0][15:0] slot_last_addr;
+  logic [SLOTS-1:0][15:0] slot_addr;     // last decoded unit, or the first failing unit once failed
   logic [SLOTS-1:0][23:0] slot_bins;
   logic [SLOTS-1:0] slot_end_known;
   bpos_t slot_end_pos [SLOTS];
   logic [SLOTS-1:0] slot_finished;
   logic [SLOTS-1:0] slot_line;
 
-  logic [7:0] table_count;
+  logic [SLOT_BITS:0] table_count;
   logic [SLOT_BITS-1:0] head_slot;
   logic [SLOT_BITS-1:0] retire_slot;
+  logic [SLOT_BITS-1:0] tail_slot;
   logic head_present;
   slice_desc_t head_desc;
 
-  assign table_count = tail_seq - retire_seq;
+  assign table_count = (SLOT_BITS+1)'(tail_seq - retire_seq);
   assign head_slot = head_seq[SLOT_BITS-1:0];
   assign retire_slot = retire_seq[SLOT_BITS-1:0];
+  assign tail_slot = tail_seq[SLOT_BITS-1:0];
   assign head_present = head_seq != tail_seq;
-  assign head_desc = slot_desc[head_slot];
-  assign slice_ready = table_count < 8'(SLOTS);
-
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      slot_finished[i] = slot_valid[i] & slot_launched[i] & ~slot_replay[i] & (slot_running[i] == 3'd0);
-      slot_line[i] = slot_desc[i].standard & slot_desc[i].pic_num[0];
-    end
-  end
-
-  // age of each slot counted from the oldest slice
-  logic [SLOTS-1:0][SLOT_BITS-1:0] slot_age;
-  logic [SLOT_BITS-1:0] head_age;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++)
-      slot_age[i] = SLOT_BITS'(i) - retire_slot;
-    head_age = head_slot - retire_slot;
+      slot_desc[i] = {8'd0, slot_body[i]};
+    head_desc = slot_desc[head_slot];
   end
 
+  // sequence number of a slot in the table
+  function automatic logic [7:0] slot_seq(input logic [SLOT_BITS-1:0] slot, input logic [7:0] oldest);
+    return oldest + 8'(SLOT_BITS'(slot - oldest[SLOT_BITS-1:0]));
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++)
+      slot_line[i] = slot_desc[i].standard & slot_desc[i].pic_num[0];
+  end
+
+  // SLOT ORDER
+  // Every slot behind the launch head holds a launched slice, so the slices
+  // older than the head need no age arithmetic.
+  function automatic logic [SLOTS-1:0] slots_below(input logic [SLOT_BITS-1:0] slot);
+    logic [SLOTS-1:0] below;
+    for (int i = 0; i < SLOTS; i++)
+      below[i] = SLOT_BITS'(i) < slot;
+    return below;
+  endfunction
+
+  logic [SLOTS-1:0] older_than_head;
+  logic [SLOTS-1:0] from_retire;
+
+  assign older_than_head = slot_valid & slot_launched;
+  assign from_retire = ~slots_below(retire_slot);
+
   // ENTRY POINTS
-  entry_t entries [ENTRIES];
+  // The row number is implied by the order. An entry's slice is at most
+  // eight slices ahead of the launch head or seven behind it, so four bits of
+  // its sequence number are enough.
+  typedef struct packed {
+    logic [3:0] seq;
+    bpos_t start;
+  } entry_store_t;
+
+  entry_store_t entries [ENTRIES];
   logic [ENTRY_BITS-1:0] entry_head;
   logic [ENTRY_BITS-1:0] entry_tail;
   logic [ENTRY_BITS:0] entry_count;
   logic entry_pop;
   logic entry_stale;
-  entry_t entry_first;
+  entry_store_t entry_first;
 
   assign entry_ready = entry_count < (ENTRY_BITS+1)'(ENTRIES);
   assign entry_first = entries[entry_head];
 
   // entries of slices already past the launch head are dropped
-  logic [7:0] entry_behind;
+  logic [3:0] entry_behind;
 
-  assign entry_behind = head_seq - entry_first.seq;
-  assign entry_stale = (entry_count != '0) & (entry_behind != 8'd0) & ~entry_behind[7];
+  assign entry_behind = head_seq[3:0] - entry_first.seq;
+  assign entry_stale = (entry_count != '0) & (entry_behind != 4'd0) & ~entry_behind[3];
 
   // ENGINE STATE
   engine_state_t eng_state [NUM_ENGINES];
   logic [NUM_ENGINES-1:0][SLOT_BITS-1:0] eng_slot;
-  logic [NUM_ENGINES-1:0][7:0] eng_row;
+  logic [NUM_ENGINES-1:0][3:0] eng_row;          // row modulo 16
   logic [NUM_ENGINES-1:0][7:0] eng_x0;           // column of the job's first unit
   logic [NUM_ENGINES-1:0][7:0] eng_width;
   logic [NUM_ENGINES-1:0][1:0] eng_word_shift;   // log2 of units in a line word
@@ -153,7 +178,11 @@ module sed_dispatch
   logic [NUM_ENGINES-1:0] done_hold;             // done waiting to be applied
   done_t [NUM_ENGINES-1:0] done_held;
   logic [NUM_ENGINES-1:0][SLOT_BITS-1:0] done_slot;
-  logic [NUM_ENGINES-1:0][7:0] done_row;
+  logic [NUM_ENGINES-1:0][3:0] done_row;
+  logic apply_valid;                             // a picked done, applied in this cycle
+  done_t apply_done;
+  logic [SLOT_BITS-1:0] apply_slot;
+  logic [3:0] apply_row;
   logic [NUM_ENGINES-1:0] eng_running;
 
   always_comb begin
@@ -161,6 +190,30 @@ module sed_dispatch
       eng_free[e] = (eng_state[e] == ENGINE_FREE) & launch_ready[e] & ~launch_valid[e];
       eng_running[e] = eng_state[e] == ENGINE_RUNNING;
     end
+  end
+
+  // Rows of one slice in flight, held dones included, span fewer than eight
+  // rows, so four bits of the row number order them.
+  function automatic logic row_below(input logic [3:0] row, input logic [3:0] above);
+    logic [3:0] distance;
+    distance = row - above;
+    return (distance != 4'd0) & ~distance[3];
+  endfunction
+
+  // A slice has jobs in flight while an engine runs it or holds its done.
+  logic [SLOTS-1:0] slot_busy;
+
+  always_comb begin
+    slot_busy = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (eng_running[e])
+        slot_busy[eng_slot[e]] = 1'b1;
+      if (done_hold[e])
+        slot_busy[done_slot[e]] = 1'b1;
+    end
+    if (apply_valid)
+      slot_busy[apply_slot] = 1'b1;
+    slot_finished = slot_valid & slot_launched & ~slot_replay & ~slot_busy;
   end
 
   // LINES AND CHECKPOINT PAIRS
@@ -200,19 +253,14 @@ module sed_dispatch
 
   function automatic logic line_grantable(
     input logic line,
-    input logic [SLOT_BITS-1:0] age,
+    input logic [SLOTS-1:0] older,
     input logic [1:0] busy,
     input logic [SLOTS-1:0] at_risk,
-    input logic [SLOTS-1:0] lines,
-    input logic [SLOTS-1:0][SLOT_BITS-1:0] ages
+    input logic [SLOTS-1:0] lines
   );
-    logic grant;
-    grant = ~busy[line];
-    for (int i = 0; i < SLOTS; i++) begin
-      if (at_risk[i] && lines[i] == line && ages[i] < age)
-        grant = 1'b0;
-    end
-    return grant;
+    logic [SLOTS-1:0] same_line;
+    same_line = line ? lines : ~lines;
+    return ~busy[line] & ~(|(at_risk & same_line & older));
   endfunction
 
   // HEAD GEOMETRY
@@ -228,17 +276,57 @@ module sed_dispatch
   logic [7:0] divide_remainder;
   logic [15:0] divide_quotient;
   logic [15:0] head_row_addr;      // first unit of the next row
+  logic [15:0] slice_row_next;     // first unit of the row below the head's first unit
   logic [7:0] head_next_row;
   logic [ENGINE_BITS-1:0] head_prev_engine;
   logic head_above_running;
   logic [7:0] head_above_x0;
   logic [15:0] rows_keep_wpos;     // start of the last row launched
 
-  assign head_multi_row = head_desc.standard & head_desc.wpp & (head_desc.num_entry_points != 8'd0);
-  assign head_independent = ~(head_desc.standard & head_desc.dependent);
-  assign head_divide = head_desc.standard & head_desc.wpp & (head_multi_row | head_desc.dependent_enabled);
-  assign head_chain = head_desc.standard & (head_multi_row | head_desc.dependent_enabled);
-  assign head_word_shift = (head_desc.ctb_log2 >= 3'd6) ? 2'd0 : (head_desc.ctb_log2 == 3'd5) ? 2'd1 : 2'd2;
+  // HEAD COPY
+  // The head's fields are copied into registers every cycle, to keep the
+  // slot multiplexer off the control paths. The copy lags a new head by a
+  // cycle, and head_known marks it current.
+  typedef struct packed {
+    logic multi_row;
+    logic independent;
+    logic divide;
+    logic chain;
+    logic wpp;                     // HEVC wavefront slice
+    logic standard;
+    logic dependent_enabled;
+    logic [1:0] word_shift;        // log2 of units in a line word
+    logic [7:0] num_entry_points;
+    logic [15:0] first_addr;
+    logic [7:0] pic_width;
+    logic [15:0] data_word;
+  } head_info_t;
+
+  head_info_t head_info;
+  head_info_t head_info_next;
+  logic head_known;
+  logic head_advance;
+
+  always_comb begin
+    head_info_next.standard = head_desc.standard;
+    head_info_next.wpp = head_desc.standard & head_desc.wpp;
+    head_info_next.multi_row = head_desc.standard & head_desc.wpp & (head_desc.num_entry_points != 8'd0);
+    head_info_next.independent = ~(head_desc.standard & head_desc.dependent);
+    head_info_next.divide = head_desc.standard & head_desc.wpp & (head_info_next.multi_row | head_desc.dependent_enabled);
+    head_info_next.chain = head_desc.standard & (head_info_next.multi_row | head_desc.dependent_enabled);
+    head_info_next.dependent_enabled = head_desc.dependent_enabled;
+    head_info_next.word_shift = (head_desc.ctb_log2 >= 3'd6) ? 2'd0 : (head_desc.ctb_log2 == 3'd5) ? 2'd1 : 2'd2;
+    head_info_next.num_entry_points = head_desc.num_entry_points;
+    head_info_next.first_addr = head_desc.first_addr;
+    head_info_next.pic_width = head_desc.pic_width;
+    head_info_next.data_word = head_desc.data_start[19:4];
+  end
+
+  assign head_multi_row = head_info.multi_row;
+  assign head_independent = head_info.independent;
+  assign head_divide = head_info.divide;
+  assign head_chain = head_info.chain;
+  assign head_word_shift = head_info.word_shift;
 
   // LAUNCH CHOICE
   logic [NUM_ENGINES-1:0] engine_pick;
@@ -261,17 +349,22 @@ module sed_dispatch
   logic [SLOT_BITS-1:0] replay_slot;
 
   always_comb begin
-    replay_found = 1'b0;
+    logic [SLOTS-1:0] waiting;
+    logic [SLOTS-1:0] search;
+    waiting = slot_valid & slot_replay;
+    search = ((waiting & from_retire) != '0) ? (waiting & from_retire) : waiting;
+    replay_found = waiting != '0;
     replay_slot = '0;
-    for (int age = SLOTS - 1; age >= 0; age--) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if (slot_valid[i] && slot_replay[i] && slot_age[i] == SLOT_BITS'(age)) begin
-          replay_found = 1'b1;
-          replay_slot = SLOT_BITS'(i);
-        end
-      end
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (search[i])
+        replay_slot = SLOT_BITS'(i);
     end
   end
+
+  // slices older than the replay candidate, counted from the oldest slot
+  logic [SLOTS-1:0] older_than_replay;
+
+  assign older_than_replay = (retire_slot <= replay_slot) ? (from_retire & slots_below(replay_slot)) : (from_retire | slots_below(replay_slot));
 
   logic [1:0] line_busy_jobs;
   logic [1:0] pair_busy_jobs;
@@ -303,8 +396,8 @@ module sed_dispatch
   logic retire_blocked;
 
   assign launch_blocked = (|launch_valid) | quiesce_req | retire_blocked;
-  assign replay_grant = line_grantable(slot_line[replay_slot], slot_age[replay_slot], line_busy, slot_at_risk, slot_line, slot_age);
-  assign head_grant = line_grantable(slot_line[head_slot], head_age, line_busy_jobs, slot_at_risk, slot_line, slot_age) & ~chain_open;
+  assign replay_grant = line_grantable(slot_line[replay_slot], older_than_replay, line_busy, slot_at_risk, slot_line);
+  assign head_grant = line_grantable(slot_line[head_slot], older_than_head, line_busy_jobs, slot_at_risk, slot_line) & ~chain_open;
 
   // progress of the row above the next wavefront row
   logic [15:0] above_need;
@@ -326,9 +419,11 @@ module sed_dispatch
       if (done_hold[e] && done_held[e].status == DONE_ERROR && done_slot[e] == head_slot)
         head_error_held = 1'b1;
     end
+    if (apply_valid && apply_done.status == DONE_ERROR && apply_slot == head_slot)
+      head_error_held = 1'b1;
   end
 
-  // ACTION OF THIS CYCLE
+  // PLAN FOR THE NEXT CYCLE
   typedef enum logic [2:0] {
     ACTION_NONE,
     ACTION_REPLAY,
@@ -338,53 +433,73 @@ module sed_dispatch
     ACTION_END_ROWS
   } action_t;
 
+  action_t plan;
+  logic plan_owner;
+  logic [NUM_ENGINES-1:0] plan_engine;
+
+  always_comb begin
+    plan = ACTION_NONE;
+    plan_owner = 1'b0;
+    plan_engine = engine_pick;
+    if (replay_found && replay_grant && engine_found) begin
+      plan = ACTION_REPLAY;
+      plan_owner = 1'b1;
+    end else if (head_known && rows_phase) begin
+      if (slot_failed[head_slot] || head_error_held) begin
+        plan = ACTION_END_ROWS;
+      end else if (eng_free[row_engine] && above_ready && !entry_stale && entry_count != '0 && entry_first.seq == head_seq[3:0]) begin
+        plan = ACTION_ROW;
+        plan_owner = 1'b1;
+        plan_engine = '0;
+        plan_engine[row_engine] = 1'b1;
+      end
+    end else if (head_known && !head_independent) begin
+      // a dependent segment follows its predecessor once that has ended
+      if (!chain_open || chain_failed) begin
+        plan = ACTION_INHERIT;
+      end else if (!chain_jobs_running && !(|done_hold) && !apply_valid && engine_found && (!head_divide || head_divided)) begin
+        plan = ACTION_SLICE;
+        plan_owner = 1'b1;
+      end
+    end else if (head_known && head_chain) begin
+      if (engine_found && head_grant && !(&pair_busy_jobs) && (!head_divide || head_divided)) begin
+        plan = ACTION_SLICE;
+        plan_owner = 1'b1;
+      end
+    end else if (head_known && engine_found && !chain_open) begin
+      plan = ACTION_SLICE;
+      plan_owner = head_grant;
+    end
+  end
+
+  // ACTION OF THIS CYCLE
+  // The plan is carried out one cycle later, so the choice of slice, engine
+  // and line does not share a cycle with the launch. A plan made in a cycle
+  // with an action, a done, a squash or a waiting launch is dropped, because
+  // its state was changing (an engine that has not yet taken its job still
+  // shows the progress of its last one). Anything else that changes in that
+  // cycle only frees engines, lines and pairs, or adds younger slices.
+  action_t proposal;
+  logic proposal_owner;
+  logic [NUM_ENGINES-1:0] proposal_engine;
+  logic [7:0] proposal_seq;
+  logic plan_stale;
+
   action_t action;
   logic action_owner;
   logic [NUM_ENGINES-1:0] action_engine;
 
-  always_comb begin
-    action = ACTION_NONE;
-    action_owner = 1'b0;
-    action_engine = engine_pick;
-    if (!launch_blocked) begin
-      if (replay_found && replay_grant && engine_found) begin
-        action = ACTION_REPLAY;
-        action_owner = 1'b1;
-      end else if (head_present && rows_phase) begin
-        if (slot_failed[head_slot] || head_error_held) begin
-          action = ACTION_END_ROWS;
-        end else if (eng_free[row_engine] && above_ready && !entry_stale && entry_count != '0 && entry_first.seq == head_seq) begin
-          action = ACTION_ROW;
-          action_owner = 1'b1;
-          action_engine = '0;
-          action_engine[row_engine] = 1'b1;
-        end
-      end else if (head_present && !head_independent) begin
-        // a dependent segment follows its predecessor once that has ended
-        if (!chain_open || chain_failed) begin
-          action = ACTION_INHERIT;
-        end else if (!chain_jobs_running && !(|done_hold) && engine_found && (!head_divide || head_divided)) begin
-          action = ACTION_SLICE;
-          action_owner = 1'b1;
-        end
-      end else if (head_present && head_chain) begin
-        if (engine_found && head_grant && !(&pair_busy_jobs) && (!head_divide || head_divided)) begin
-          action = ACTION_SLICE;
-          action_owner = 1'b1;
-        end
-      end else if (head_present && engine_found && !chain_open) begin
-        action = ACTION_SLICE;
-        action_owner = head_grant;
-      end
-    end
-  end
+  assign action = (launch_blocked || plan_stale) ? ACTION_NONE : proposal;
+  assign action_owner = proposal_owner;
+  assign action_engine = proposal_engine;
 
   // JOB OF THIS ACTION
+  // The job is built from the registered plan, not from the action, because
+  // it only matters when the plan is carried out.
   logic [SLOT_BITS-1:0] job_slot;
   slice_desc_t job_desc;
   launch_t job;
   logic [7:0] job_x0;
-  logic [15:0] job_row_start;
   logic job_wpp;
   logic job_saves_row;
   logic job_saves_segment;
@@ -393,36 +508,36 @@ module sed_dispatch
   logic job_loads_segment;
 
   always_comb begin
-    job_slot = (action == ACTION_REPLAY) ? replay_slot : head_slot;
+    job_slot = proposal_seq[SLOT_BITS-1:0];
     job_desc = slot_desc[job_slot];
-    job_pair = (action == ACTION_SLICE && head_independent) ? free_pair : chain_pair;
-    job_x0 = (action == ACTION_ROW) ? 8'd0 : (head_divide ? divide_remainder : 8'd0);
-    job_row_start = (action == ACTION_ROW) ? head_row_addr : job_desc.first_addr - 16'(job_x0);
-    job_wpp = job_desc.standard & job_desc.wpp;
+    job_desc.seq = proposal_seq;
+    job_pair = (proposal == ACTION_SLICE && head_independent) ? free_pair : chain_pair;
+    job_x0 = (proposal == ACTION_ROW) ? 8'd0 : (head_divide ? divide_remainder : 8'd0);
+    job_wpp = head_info.wpp;
 
     // a row saves the state after its second unit for the row below
     job_saves_row = 1'b0;
-    if (action == ACTION_ROW)
-      job_saves_row = (job_desc.pic_width >= 8'd2) & ((head_next_row < job_desc.num_entry_points) | job_desc.dependent_enabled);
-    else if (action == ACTION_SLICE && job_wpp)
-      job_saves_row = (job_x0 <= 8'd1) & (job_desc.pic_width >= 8'd2) & (head_multi_row | job_desc.dependent_enabled);
+    if (proposal == ACTION_ROW)
+      job_saves_row = (head_info.pic_width >= 8'd2) & ((head_next_row < head_info.num_entry_points) | head_info.dependent_enabled);
+    else if (proposal == ACTION_SLICE && job_wpp)
+      job_saves_row = (job_x0 <= 8'd1) & (head_info.pic_width >= 8'd2) & (head_multi_row | head_info.dependent_enabled);
 
     // the job that ends a segment saves its state for a dependent segment
     job_saves_segment = 1'b0;
-    if (action == ACTION_ROW)
-      job_saves_segment = job_desc.dependent_enabled & (head_next_row >= job_desc.num_entry_points);
-    else if (action == ACTION_SLICE && job_desc.standard)
-      job_saves_segment = job_desc.dependent_enabled & ~head_multi_row;
+    if (proposal == ACTION_ROW)
+      job_saves_segment = head_info.dependent_enabled & (head_next_row >= head_info.num_entry_points);
+    else if (proposal == ACTION_SLICE && head_info.standard)
+      job_saves_segment = head_info.dependent_enabled & ~head_multi_row;
 
     // A row start takes the row state when the unit above and to the right
     // lies in the slice, and a dependent segment inside a row the segment state.
     job_loads_row = 1'b0;
     job_loads_segment = 1'b0;
-    if (action == ACTION_ROW) begin
+    if (proposal == ACTION_ROW) begin
       job_loads_row = row_saved & (row_saved_next == head_row_addr);
-    end else if (action == ACTION_SLICE && !head_independent) begin
+    end else if (proposal == ACTION_SLICE && !head_independent) begin
       if (job_wpp && job_x0 == 8'd0)
-        job_loads_row = row_saved & (row_saved_next == job_desc.first_addr);
+        job_loads_row = row_saved & (row_saved_next == head_info.first_addr);
       else
         job_loads_segment = segment_saved;
     end
@@ -441,7 +556,7 @@ module sed_dispatch
     job.ckpt_save_slot = {job_pair, 1'b0};
     job.ctx_from_ckpt = job_loads_row | job_loads_segment;
     job.ckpt_load_slot = {chain_pair, job_loads_segment};
-    if (action == ACTION_ROW) begin
+    if (proposal == ACTION_ROW) begin
       job.start = entry_first.start;
       job.start_addr = head_row_addr;
       job.row = head_next_row;
@@ -450,15 +565,14 @@ module sed_dispatch
 
   // DONE EVENTS
   // A done frees its engine at once. Its effect on the slice is held per
-  // engine and applied one a cycle, which needs one adder for the bin count.
+  // engine, one held done a cycle is picked, and the pick is applied in the
+  // next cycle, which needs one adder for the bin count. A picked done still
+  // counts as a job of its slice until it is applied.
   logic [NUM_ENGINES-1:0] done_take;
   logic [NUM_ENGINES-1:0] done_accept;
   logic [NUM_ENGINES-1:0] done_replay;
-  logic apply_valid;
-  logic [ENGINE_BITS-1:0] apply_engine;
-  done_t apply_done;
-  logic [SLOT_BITS-1:0] apply_slot;
-  logic [7:0] apply_row;
+  logic pick_valid;
+  logic [ENGINE_BITS-1:0] pick_engine;
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
@@ -466,17 +580,14 @@ module sed_dispatch
       done_replay[e] = done_accept[e] & ((done[e].status == DONE_NEEDS_LINE) | (done[e].status == DONE_SQUASHED));
       done_take[e] = done_accept[e] & ~done_replay[e];
     end
-    apply_valid = 1'b0;
-    apply_engine = '0;
+    pick_valid = 1'b0;
+    pick_engine = '0;
     for (int e = NUM_ENGINES - 1; e >= 0; e--) begin
       if (done_hold[e]) begin
-        apply_valid = 1'b1;
-        apply_engine = ENGINE_BITS'(e);
+        pick_valid = 1'b1;
+        pick_engine = ENGINE_BITS'(e);
       end
     end
-    apply_done = done_held[apply_engine];
-    apply_slot = done_slot[apply_engine];
-    apply_row = done_row[apply_engine];
   end
 
   // A done from an older chain must not mark the chain that just opened.
@@ -485,7 +596,7 @@ module sed_dispatch
   logic apply_in_chain;
 
   assign chain_opening = (action == ACTION_SLICE) & head_independent & head_chain;
-  assign apply_distance = slot_desc[apply_slot].seq - chain_seq;
+  assign apply_distance = slot_seq(apply_slot, retire_seq) - chain_seq;
   assign apply_in_chain = slot_desc[apply_slot].standard & ~chain_opening & (apply_distance < 8'(SLOTS));
 
   // Rows below a failing row are squashed as soon as its done arrives, so
@@ -498,9 +609,9 @@ module sed_dispatch
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      error_below[e] = apply_valid & (apply_done.status == DONE_ERROR) & (eng_slot[e] == apply_slot) & (eng_row[e] > apply_row);
+      error_below[e] = apply_valid & (apply_done.status == DONE_ERROR) & (eng_slot[e] == apply_slot) & row_below(eng_row[e], apply_row);
       for (int f = 0; f < NUM_ENGINES; f++) begin
-        if (f != e && done_accept[f] && done[f].status == DONE_ERROR && eng_slot[f] == eng_slot[e] && eng_row[e] > eng_row[f])
+        if (f != e && done_accept[f] && done[f].status == DONE_ERROR && eng_slot[f] == eng_slot[e] && row_below(eng_row[e], eng_row[f]))
           error_below[e] = 1'b1;
       end
       squash_rows[e] = error_below[e] & eng_running[e] & ~done_valid[e];
@@ -511,26 +622,40 @@ module sed_dispatch
   end
 
   // CTU LIMITS
-  logic [NUM_ENGINES-1:0][15:0] limit_next;
+  // A limit is below the row width, so eight bits and a free flag hold it.
+  logic [NUM_ENGINES-1:0][7:0] limit_value;
+  logic [NUM_ENGINES-1:0] limit_free;
+  logic [NUM_ENGINES-1:0][7:0] limit_value_next;
+  logic [NUM_ENGINES-1:0] limit_free_next;
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      logic [15:0] finished_columns;
-      logic [15:0] whole_words;
-      finished_columns = 16'(eng_x0[previous_engine(e)]) + progress[previous_engine(e)];
-      whole_words = finished_columns & ~((16'd1 << eng_word_shift[e]) - 16'd1);
-      limit_next[e] = 16'hFFFF;
-      if (eng_hold[e])
-        limit_next[e] = ctu_limit[e];
-      else if (eng_running[e] && eng_above[e] && finished_columns < 16'(eng_width[e])) begin
-        if (finished_columns == 16'd0)
-          limit_next[e] = 16'd0;
-        else if (whole_words < finished_columns - 16'd1)
-          limit_next[e] = whole_words;
+      logic [15:0] above_progress;
+      logic [9:0] finished_columns;
+      logic [9:0] whole_words;
+      above_progress = progress[previous_engine(e)];
+      finished_columns = 10'(eng_x0[previous_engine(e)]) + 10'(above_progress[8:0]);
+      whole_words = finished_columns & ~((10'd1 << eng_word_shift[e]) - 10'd1);
+      limit_value_next[e] = 8'hFF;
+      limit_free_next[e] = 1'b1;
+      if (eng_hold[e]) begin
+        limit_value_next[e] = limit_value[e];
+        limit_free_next[e] = limit_free[e];
+      end else if (eng_running[e] && eng_above[e] && above_progress[15:9] == '0 && finished_columns < 10'(eng_width[e])) begin
+        limit_free_next[e] = 1'b0;
+        if (finished_columns == 10'd0)
+          limit_value_next[e] = 8'd0;
+        else if (whole_words < finished_columns - 10'd1)
+          limit_value_next[e] = 8'(whole_words);
         else
-          limit_next[e] = finished_columns - 16'd1;
+          limit_value_next[e] = 8'(finished_columns - 10'd1);
       end
     end
+  end
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++)
+      ctu_limit[e] = {{8{limit_free[e]}}, limit_value[e]};
   end
 
   // NAL ENDS
@@ -541,64 +666,100 @@ module sed_dispatch
 
   // RELEASE POSITION
   // Positions are compared by their distance behind the write position, so
-  // the wrap of the 16-bit word counter does no harm.
+  // the wrap of the 16-bit word counter does no harm. A kept word is never
+  // behind the release position, which the buffer holds at most 512 words
+  // behind the write position, so ten bits carry every distance.
   localparam int KEEPS = NUM_ENGINES + 3;
+  localparam int PAIRS = (KEEPS + 1) / 2;
+  localparam int DISTANCE_BITS = 10;
+  // The head keep goes last, so that with an odd count it has no partner in
+  // the first level of the tree, which takes a compare off its long path.
+  localparam int PARSE_KEEP = NUM_ENGINES + 1;
+  localparam int HEAD_KEEP = NUM_ENGINES + 2;
   logic [KEEPS-1:0] keep_valid;
   logic [KEEPS-1:0][15:0] keep_wpos;
-  logic [KEEPS-1:0][15:0] keep_distance;      // zero for an unused keep
+  logic [2*PAIRS-1:0][DISTANCE_BITS-1:0] keep_distance;    // zero for an unused keep
+  logic [PAIRS-1:0][DISTANCE_BITS-1:0] pair_distance;
   logic [15:0] distance_reference;
-  logic [15:0] wr_seen;
   logic [15:0] parse_seen;
+
+  // The head keep comes from the head copy, which lags the head by a cycle.
+  // In that cycle a head that has just moved on keeps the position held for
+  // the head before it, which is older, and a slice that has just arrived in
+  // an empty table is kept at its own start, registered on arrival.
+  logic head_moved;
+  logic [15:0] head_keep_held;
+  logic [15:0] arrival_wpos;
+
+  // The replay keep is registered to keep the replay search off the release
+  // path. An engine whose job ends with a replay request keeps its own keep
+  // for that cycle, so the slice's start is never left uncovered.
+  logic replay_keep_valid;
+  logic [15:0] replay_keep_wpos;
+  logic [NUM_ENGINES-1:0] eng_keep_linger;
   logic [1:0] release_settle;
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      keep_valid[e] = eng_state[e] != ENGINE_FREE;
+      keep_valid[e] = (eng_state[e] != ENGINE_FREE) | eng_keep_linger[e];
       keep_wpos[e] = eng_keep_wpos[e];
     end
-    keep_valid[NUM_ENGINES] = replay_found;
-    keep_wpos[NUM_ENGINES] = slot_desc[replay_slot].data_start[19:4];
-    keep_valid[NUM_ENGINES+1] = head_present;
-    keep_wpos[NUM_ENGINES+1] = head_desc.data_start[19:4];
+    keep_valid[NUM_ENGINES] = replay_keep_valid;
+    keep_wpos[NUM_ENGINES] = replay_keep_wpos;
+    keep_valid[HEAD_KEEP] = head_present;
+    if (head_known)
+      keep_wpos[HEAD_KEEP] = head_info.data_word;
+    else if (head_moved)
+      keep_wpos[HEAD_KEEP] = head_keep_held;
+    else
+      keep_wpos[HEAD_KEEP] = arrival_wpos;
     if (rows_phase) begin
-      if (entry_count != '0 && entry_first.seq == head_seq)
-        keep_wpos[NUM_ENGINES+1] = entry_first.start[19:4];
+      if (entry_count != '0 && entry_first.seq == head_seq[3:0])
+        keep_wpos[HEAD_KEEP] = entry_first.start[19:4];
       else
-        keep_wpos[NUM_ENGINES+1] = rows_keep_wpos;
+        keep_wpos[HEAD_KEEP] = rows_keep_wpos;
     end
-    keep_valid[NUM_ENGINES+2] = 1'b1;
-    keep_wpos[NUM_ENGINES+2] = parse_wpos;
+    keep_valid[PARSE_KEEP] = 1'b1;
+    keep_wpos[PARSE_KEEP] = parse_wpos;
   end
 
   // distance behind the write position, negative when the keep is ahead of it
   logic [KEEPS-1:0][15:0] keep_span;
   logic [KEEPS-1:0] keep_ahead;
 
+  logic [KEEPS-1:0] keep_too_far;
+
   always_comb begin
     for (int k = 0; k < KEEPS; k++) begin
       keep_span[k] = bs_wr_wpos - keep_wpos[k];
       keep_ahead[k] = keep_span[k][15];
+      keep_too_far[k] = keep_span[k][14:DISTANCE_BITS] != '0;
     end
   end
 
-  // The largest distance is found by comparing every pair at once, to keep the
-  // compares out of a serial chain. Ties go to the lower index.
-  logic [KEEPS-1:0] keep_oldest;
-  logic [15:0] oldest_distance;
+  function automatic logic [DISTANCE_BITS-1:0] larger(input logic [DISTANCE_BITS-1:0] a, input logic [DISTANCE_BITS-1:0] b);
+    return (b > a) ? b : a;
+  endfunction
 
+  // largest distance, one level of the tree before the register and two after
+  logic [PAIRS-1:0][DISTANCE_BITS-1:0] pair_next;
+  logic [3:0][DISTANCE_BITS-1:0] pair_padded;
+  logic [DISTANCE_BITS-1:0] oldest_distance;
+
+  // A keep past the write position holds nothing. The parser's position can
+  // be a word ahead, because a NAL is announced before its start word is
+  // written, and a negative distance would move the release past the write
+  // position and stop the stream for good.
   always_comb begin
-    oldest_distance = '0;
-    for (int k = 0; k < KEEPS; k++) begin
-      keep_oldest[k] = 1'b1;
-      for (int j = 0; j < KEEPS; j++) begin
-        if (j < k && keep_distance[k] <= keep_distance[j])
-          keep_oldest[k] = 1'b0;
-        if (j > k && keep_distance[k] < keep_distance[j])
-          keep_oldest[k] = 1'b0;
-      end
-      if (keep_oldest[k])
-        oldest_distance = oldest_distance | keep_distance[k];
-    end
+    keep_distance = '0;
+    for (int k = 0; k < KEEPS; k++)
+      keep_distance[k] = (keep_valid[k] && !keep_ahead[k]) ? keep_span[k][DISTANCE_BITS-1:0] : '0;
+    for (int p = 0; p < PAIRS; p++)
+      pair_next[p] = larger(keep_distance[2*p], keep_distance[2*p+1]);
+    pair_padded = '0;
+    for (int p = 0; p < PAIRS; p++)
+      pair_padded[p] = pair_distance[p];
+    oldest_distance = larger(larger(pair_padded[0], pair_padded[1]), larger(pair_padded[2], pair_padded[3]));
   end
 
   // MAIN STATE
@@ -611,7 +772,25 @@ module sed_dispatch
       ctu_limit_clear[next_engine(ENGINE_BITS'(e))] = launch_engine_now[next_engine(ENGINE_BITS'(e))] & ((done_accept[e] & (done[e].status != DONE_OK)) | squash_rows[e] | squash_full[e]);
   end
 
+  // The oldest slice leaves once all its jobs have ended. A finished slice
+  // has no held or picked done, and an inherited one never had a job.
+  logic retire_now;
+  logic [SLOT_BITS:0] table_count_next;
+
+  assign retire_now = (!retire_valid || retire_ready) && retire_seq != head_seq && (slot_finished[retire_slot] || slot_inherited[retire_slot]);
+  assign table_count_next = table_count + (SLOT_BITS+1)'(slice_valid & slice_ready) - (SLOT_BITS+1)'(retire_now);
+
   assign launch_engine_now = (action == ACTION_SLICE || action == ACTION_REPLAY || action == ACTION_ROW) ? action_engine : '0;
+
+  always_comb begin
+    case (action)
+      ACTION_SLICE: head_advance = ~head_multi_row;
+      ACTION_ROW: head_advance = head_next_row >= head_info.num_entry_points;
+      ACTION_END_ROWS: head_advance = 1'b1;
+      ACTION_INHERIT: head_advance = 1'b1;
+      default: head_advance = 1'b0;
+    endcase
+  end
   assign entry_pop = entry_stale | (action == ACTION_ROW);
 
   always_ff @(posedge clk) begin
@@ -625,13 +804,11 @@ module sed_dispatch
       slot_replay <= '0;
       slot_failed <= '0;
       slot_inherited <= '0;
-      slot_running <= '0;
-      slot_fail_addr <= '0;
-      slot_last_addr <= '0;
+      slot_addr <= '0;
       slot_bins <= '0;
       slot_end_known <= '0;
       for (int i = 0; i < SLOTS; i++) begin
-        slot_desc[i] <= '0;
+        slot_body[i] <= '0;
         slot_end_pos[i] <= '0;
       end
       entry_head <= '0;
@@ -668,16 +845,30 @@ module sed_dispatch
       divide_remainder <= '0;
       divide_quotient <= '0;
       head_row_addr <= '0;
+      slice_row_next <= '0;
       head_next_row <= '0;
       head_prev_engine <= '0;
       head_above_running <= 1'b0;
       head_above_x0 <= '0;
       rows_keep_wpos <= '0;
+      slice_ready <= 1'b0;
+      head_info <= '0;
+      head_known <= 1'b0;
+      proposal <= ACTION_NONE;
+      proposal_owner <= 1'b0;
+      proposal_engine <= '0;
+      proposal_seq <= '0;
+      plan_stale <= 1'b0;
       launch_valid <= '0;
       launch <= '0;
       squash <= '0;
-      ctu_limit <= '1;
+      limit_value <= '1;
+      limit_free <= '1;
       done_hold <= '0;
+      apply_valid <= 1'b0;
+      apply_done <= '0;
+      apply_slot <= '0;
+      apply_row <= '0;
       done_held <= '0;
       done_slot <= '0;
       done_row <= '0;
@@ -685,37 +876,44 @@ module sed_dispatch
       retire <= '0;
       recent_end <= '0;
       recent_end_valid <= '0;
-      keep_distance <= '0;
+      head_moved <= 1'b0;
+      head_keep_held <= '0;
+      arrival_wpos <= '0;
+      replay_keep_valid <= 1'b0;
+      replay_keep_wpos <= '0;
+      eng_keep_linger <= '0;
+      pair_distance <= '0;
       distance_reference <= '0;
       bs_release_wpos <= '0;
       buffer_full <= 1'b0;
-      wr_seen <= '0;
       parse_seen <= '0;
       release_settle <= '0;
       quiesce_ack <= 1'b0;
       retire_blocked <= 1'b0;
     end else begin
       // ACCEPT SLICES
+      // The parser numbers slices without gaps, so a new slice always takes
+      // the tail slot.
       if (slice_valid && slice_ready) begin
-        slot_valid[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b1;
-        slot_desc[slice_desc.seq[SLOT_BITS-1:0]] <= slice_desc;
-        slot_launched[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b0;
-        slot_owner[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b0;
-        slot_replay[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b0;
-        slot_failed[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b0;
-        slot_inherited[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b0;
-        slot_fail_addr[slice_desc.seq[SLOT_BITS-1:0]] <= 16'hFFFF;
-        slot_last_addr[slice_desc.seq[SLOT_BITS-1:0]] <= '0;
-        slot_bins[slice_desc.seq[SLOT_BITS-1:0]] <= '0;
-        slot_end_known[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b0;
+        slot_valid[tail_slot] <= 1'b1;
+        slot_body[tail_slot] <= slice_desc[BODY_BITS-1:0];
+        slot_launched[tail_slot] <= 1'b0;
+        slot_owner[tail_slot] <= 1'b0;
+        slot_replay[tail_slot] <= 1'b0;
+        slot_failed[tail_slot] <= 1'b0;
+        slot_inherited[tail_slot] <= 1'b0;
+        slot_addr[tail_slot] <= '0;
+        slot_bins[tail_slot] <= '0;
+        slot_end_known[tail_slot] <= 1'b0;
         for (int k = 0; k < 2; k++) begin
           if (recent_end_valid[k] && recent_end[k].index == slice_desc.nal_index) begin
-            slot_end_known[slice_desc.seq[SLOT_BITS-1:0]] <= 1'b1;
-            slot_end_pos[slice_desc.seq[SLOT_BITS-1:0]] <= recent_end[k].end_pos;
+            slot_end_known[tail_slot] <= 1'b1;
+            slot_end_pos[tail_slot] <= recent_end[k].end_pos;
           end
         end
-        tail_seq <= slice_desc.seq + 8'd1;
+        tail_seq <= tail_seq + 8'd1;
       end
+      slice_ready <= table_count_next < (SLOT_BITS+1)'(SLOTS);
 
       if (nal_end_valid) begin
         recent_end[1] <= recent_end[0];
@@ -732,7 +930,8 @@ module sed_dispatch
 
       // ENTRY QUEUE
       if (entry_valid && entry_ready) begin
-        entries[entry_tail] <= entry;
+        entries[entry_tail].seq <= entry.seq[3:0];
+        entries[entry_tail].start <= entry.start;
         entry_tail <= entry_tail + 1'b1;
       end
       if (entry_pop)
@@ -742,18 +941,18 @@ module sed_dispatch
       // HEAD DIVISION
       // The first cycle loads the divider, because the head can advance
       // straight from one divided slice to the next.
-      if (head_present && head_divide && !head_divided && !rows_phase) begin
+      if (head_known && head_divide && !head_divided && !rows_phase) begin
         if (!divide_busy) begin
           divide_busy <= 1'b1;
           divide_step <= '0;
           divide_remainder <= '0;
-          divide_quotient <= head_desc.first_addr;
+          divide_quotient <= head_info.first_addr;
         end else if (divide_step == 5'd16) begin
           head_divided <= 1'b1;
           divide_busy <= 1'b0;
         end else begin
-          if ({divide_remainder, divide_quotient[15]} >= 9'(head_desc.pic_width)) begin
-            divide_remainder <= 8'({divide_remainder, divide_quotient[15]} - 9'(head_desc.pic_width));
+          if ({divide_remainder, divide_quotient[15]} >= 9'(head_info.pic_width)) begin
+            divide_remainder <= 8'({divide_remainder, divide_quotient[15]} - 9'(head_info.pic_width));
             divide_quotient <= {divide_quotient[14:0], 1'b1};
           end else begin
             divide_remainder <= {divide_remainder[6:0], divide_quotient[15]};
@@ -766,23 +965,39 @@ module sed_dispatch
       end
 
       // CHAIN CLOSE
-      if (head_present && head_independent && !rows_phase)
+      if (head_known && head_independent && !rows_phase)
         chain_open <= 1'b0;
+
+      // HEAD COPY
+      // The row below the head's first unit is computed a cycle ahead, from
+      // the copy and the remainder, which the plan has found settled.
+      head_info <= head_info_next;
+      head_known <= head_present & ~head_advance;
+      slice_row_next <= head_info.first_addr - 16'(head_divide ? divide_remainder : 8'd0) + 16'(head_info.pic_width);
+
+      // PLAN
+      proposal <= plan;
+      proposal_owner <= plan_owner;
+      proposal_engine <= plan_engine;
+      proposal_seq <= (plan == ACTION_REPLAY) ? slot_seq(replay_slot, retire_seq) : head_seq;
+      plan_stale <= (action != ACTION_NONE) | (|launch_valid) | (|done_accept) | (|squash_rows) | (|squash_full);
 
       // LAUNCH
       for (int e = 0; e < NUM_ENGINES; e++) begin
         if (launch_valid[e] && launch_ready[e])
           launch_valid[e] <= 1'b0;
       end
+      // The job is loaded whenever no launch waits, so the launch decision
+      // does not drive the enables of the whole job register.
+      if (launch_valid == '0)
+        launch <= job;
       if (launch_engine_now != '0) begin
         launch_valid <= launch_engine_now;
-        launch <= job;
-        slot_running[job_slot] <= slot_running[job_slot] + 3'd1;
         for (int e = 0; e < NUM_ENGINES; e++) begin
           if (launch_engine_now[e]) begin
             eng_state[e] <= ENGINE_RUNNING;
             eng_slot[e] <= job_slot;
-            eng_row[e] <= job.row;
+            eng_row[e] <= job.row[3:0];
             eng_x0[e] <= job_x0;
             eng_width[e] <= job_desc.pic_width;
             eng_word_shift[e] <= head_word_shift;
@@ -797,7 +1012,7 @@ module sed_dispatch
         end
         if (job_saves_row) begin
           row_saved <= 1'b1;
-          row_saved_next <= job_row_start + 16'(job_desc.pic_width);
+          row_saved_next <= (proposal == ACTION_ROW) ? head_row_addr + 16'(head_info.pic_width) : slice_row_next;
         end else if (action == ACTION_SLICE && head_independent) begin
           row_saved <= 1'b0;
         end
@@ -809,12 +1024,11 @@ module sed_dispatch
 
       case (action)
         ACTION_REPLAY: begin
-          slot_replay[replay_slot] <= 1'b0;
-          slot_owner[replay_slot] <= 1'b1;
-          slot_failed[replay_slot] <= 1'b0;
-          slot_fail_addr[replay_slot] <= 16'hFFFF;
-          slot_last_addr[replay_slot] <= '0;
-          slot_bins[replay_slot] <= '0;
+          slot_replay[job_slot] <= 1'b0;
+          slot_owner[job_slot] <= 1'b1;
+          slot_failed[job_slot] <= 1'b0;
+          slot_addr[job_slot] <= '0;
+          slot_bins[job_slot] <= '0;
         end
 
         ACTION_SLICE: begin
@@ -835,8 +1049,8 @@ module sed_dispatch
             end
             head_above_running <= 1'b1;
             head_above_x0 <= divide_remainder;
-            head_row_addr <= head_desc.first_addr - 16'(divide_remainder) + 16'(head_desc.pic_width);
-            rows_keep_wpos <= head_desc.data_start[19:4];
+            head_row_addr <= slice_row_next;
+            rows_keep_wpos <= head_info.data_word;
           end else begin
             slot_launched[head_slot] <= 1'b1;
             head_seq <= head_seq + 8'd1;
@@ -849,9 +1063,9 @@ module sed_dispatch
           head_prev_engine <= row_engine;
           head_above_running <= 1'b1;
           head_above_x0 <= '0;
-          head_row_addr <= head_row_addr + 16'(head_desc.pic_width);
+          head_row_addr <= head_row_addr + 16'(head_info.pic_width);
           rows_keep_wpos <= entry_first.start[19:4];
-          if (head_next_row >= head_desc.num_entry_points) begin
+          if (head_next_row >= head_info.num_entry_points) begin
             rows_phase <= 1'b0;
             slot_launched[head_slot] <= 1'b1;
             head_seq <= head_seq + 8'd1;
@@ -909,50 +1123,40 @@ module sed_dispatch
         if (done_replay[e] || squash_full[e])
           slot_replay[eng_slot[e]] <= 1'b1;
       end
-      if (apply_valid)
-        done_hold[apply_engine] <= 1'b0;
+      if (pick_valid)
+        done_hold[pick_engine] <= 1'b0;
+      apply_valid <= pick_valid;
+      apply_done <= done_held[pick_engine];
+      apply_slot <= done_slot[pick_engine];
+      apply_row <= done_row[pick_engine];
       squash <= squash_rows | squash_full;
-
-      for (int i = 0; i < SLOTS; i++) begin
-        logic [2:0] ended;
-        ended = '0;
-        for (int e = 0; e < NUM_ENGINES; e++) begin
-          if ((done_replay[e] || squash_rows[e] || squash_full[e]) && eng_slot[e] == SLOT_BITS'(i))
-            ended = ended + 3'd1;
-        end
-        if (apply_valid && apply_slot == SLOT_BITS'(i))
-          ended = ended + 3'd1;
-        if (ended != 3'd0) begin
-          if (launch_engine_now != '0 && job_slot == SLOT_BITS'(i))
-            slot_running[i] <= slot_running[i] + 3'd1 - ended;
-          else
-            slot_running[i] <= slot_running[i] - ended;
-        end
-      end
 
       if (apply_valid) begin
         slot_bins[apply_slot] <= slot_bins[apply_slot] + apply_done.bin_count;
         if (apply_done.status == DONE_ERROR) begin
           slot_failed[apply_slot] <= 1'b1;
-          if (apply_done.last_addr + 16'd1 < slot_fail_addr[apply_slot])
-            slot_fail_addr[apply_slot] <= apply_done.last_addr + 16'd1;
+          if (!slot_failed[apply_slot] || apply_done.last_addr + 16'd1 < slot_addr[apply_slot])
+            slot_addr[apply_slot] <= apply_done.last_addr + 16'd1;
           if (apply_in_chain && (slot_desc[apply_slot].dependent || slot_desc[apply_slot].dependent_enabled || slot_desc[apply_slot].wpp))
             chain_failed <= 1'b1;
-        end else if (apply_done.last_addr > slot_last_addr[apply_slot]) begin
-          slot_last_addr[apply_slot] <= apply_done.last_addr;
+        end else if (!slot_failed[apply_slot] && apply_done.last_addr > slot_addr[apply_slot]) begin
+          slot_addr[apply_slot] <= apply_done.last_addr;
         end
       end
 
       // CTU LIMITS
-      for (int e = 0; e < NUM_ENGINES; e++)
-        ctu_limit[e] <= ctu_limit_clear[e] ? 16'd0 : limit_next[e];
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        limit_value[e] <= ctu_limit_clear[e] ? 8'd0 : limit_value_next[e];
+        limit_free[e] <= ~ctu_limit_clear[e] & limit_free_next[e];
+      end
 
       // RETIRE IN STREAM ORDER
+      // The oldest slice is loaded whenever the port is free, so the retire
+      // decision does not drive the enables of the whole register.
       if (retire_valid && retire_ready)
         retire_valid <= 1'b0;
-      if ((!retire_valid || retire_ready) && retire_seq != head_seq && (slot_finished[retire_slot] || slot_inherited[retire_slot]) && !(|(done_hold & slot_match(done_slot, retire_slot)))) begin
-        retire_valid <= 1'b1;
-        retire.seq <= slot_desc[retire_slot].seq;
+      if (!retire_valid || retire_ready) begin
+        retire.seq <= retire_seq;
         retire.pic_num <= slot_desc[retire_slot].pic_num;
         retire.standard <= slot_desc[retire_slot].standard;
         retire.new_pic <= slot_desc[retire_slot].new_pic;
@@ -971,28 +1175,32 @@ module sed_dispatch
           retire.bin_count <= '0;
         end else if (slot_failed[retire_slot]) begin
           retire.status <= RETIRE_ERROR;
-          retire.last_addr <= slot_fail_addr[retire_slot] - 16'd1;
+          retire.last_addr <= slot_addr[retire_slot] - 16'd1;
         end else begin
           retire.status <= RETIRE_OK;
-          retire.last_addr <= slot_last_addr[retire_slot];
+          retire.last_addr <= slot_addr[retire_slot];
         end
+      end
+      if (retire_now) begin
+        retire_valid <= 1'b1;
         slot_valid[retire_slot] <= 1'b0;
         retire_seq <= retire_seq + 8'd1;
       end
 
       // RELEASE
-      // A keep past the write position holds nothing. The parser's position can
-      // be a word ahead, because a NAL is announced before its start word is
-      // written, and a negative distance would move the release past the write
-      // position and stop the stream for good.
-      for (int k = 0; k < KEEPS; k++)
-        keep_distance[k] <= (keep_valid[k] && !keep_ahead[k]) ? keep_span[k] : 16'd0;
+      head_moved <= head_advance;
+      head_keep_held <= keep_wpos[HEAD_KEEP];
+      if (slice_valid && slice_ready)
+        arrival_wpos <= slice_desc.data_start[19:4];
+      replay_keep_valid <= replay_found;
+      replay_keep_wpos <= slot_desc[replay_slot].data_start[19:4];
+      eng_keep_linger <= done_replay;
+      pair_distance <= pair_next;
       distance_reference <= bs_wr_wpos;
-      bs_release_wpos <= distance_reference - oldest_distance;
+      bs_release_wpos <= distance_reference - 16'(oldest_distance);
       buffer_full <= (bs_wr_wpos - bs_release_wpos) >= BUFFER_WORDS;
-      wr_seen <= bs_wr_wpos;
       parse_seen <= parse_wpos;
-      if (parse_wpos != parse_seen || bs_wr_wpos != wr_seen || launch_engine_now != '0 || (|rd_gnt))
+      if (parse_wpos != parse_seen || bs_wr_wpos != distance_reference || launch_engine_now != '0 || (|rd_gnt))
         release_settle <= 2'd3;
       else if (release_settle != 2'd0)
         release_settle <= release_settle - 2'd1;
@@ -1011,16 +1219,13 @@ module sed_dispatch
     return kind == ACTION_SLICE && chain;
   endfunction
 
-  function automatic logic [NUM_ENGINES-1:0] slot_match(input logic [NUM_ENGINES-1:0][SLOT_BITS-1:0] slots, input logic [SLOT_BITS-1:0] slot);
-    logic [NUM_ENGINES-1:0] match;
-    for (int e = 0; e < NUM_ENGINES; e++)
-      match[e] = slots[e] == slot;
-    return match;
-  endfunction
+  // A kept word behind the write position lies within the buffer.
+  keep_in_buffer: assert property (@(posedge clk) disable iff (rst)
+    (keep_valid & ~keep_ahead & keep_too_far) == '0);
 
   // The engine may not finish a second job before the first done is applied.
   no_done_overrun: assert property (@(posedge clk) disable iff (rst)
-    (done_take & done_hold & ~(apply_valid ? (NUM_ENGINES'(1) << apply_engine) : '0)) == '0);
+    (done_take & done_hold & ~(pick_valid ? (NUM_ENGINES'(1) << pick_engine) : '0)) == '0);
 
   // IDLE AND CLOCK REQUEST
   logic engines_quiet;
@@ -1033,8 +1238,8 @@ module sed_dispatch
     end
   end
 
-  assign idle = (tail_seq == retire_seq) & ~retire_valid & ~(|launch_valid) & engines_quiet & (entry_count == '0) & ~(|done_hold);
+  assign idle = (tail_seq == retire_seq) & ~retire_valid & ~(|launch_valid) & engines_quiet & (entry_count == '0) & ~(|done_hold) & ~apply_valid;
 
-  assign clk_req = ~idle | slice_valid | entry_valid | (|done_valid) | nal_end_valid | (|rd_gnt) | (|squash) | (quiesce_req != quiesce_ack) | (release_settle != 2'd0) | (parse_wpos != parse_seen) | (bs_wr_wpos != wr_seen);
+  assign clk_req = ~idle | slice_valid | entry_valid | (|done_valid) | nal_end_valid | (|rd_gnt) | (|squash) | (quiesce_req != quiesce_ack) | (release_settle != 2'd0) | (parse_wpos != parse_seen) | (bs_wr_wpos != distance_reference);
 
 endmodule

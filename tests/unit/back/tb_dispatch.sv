@@ -118,6 +118,7 @@ module tb_dispatch;
   launch_log_t launches [$];
   retire_t retires [$];
   int squash_count [MAX_SLICES];
+  bit start_needed [MAX_SLICES];     // no owner job yet, so every byte from the start is kept
   int error_at [MAX_SLICES];         // cycle in which a row's error done is seen
   int error_row [MAX_SLICES];
   int max_running;
@@ -171,6 +172,8 @@ module tb_dispatch;
           running[e] = 1'b1;
           job[e] = launch;
           k = launch.desc.seq;
+          if (launch.line_owner)
+            start_needed[k] = 1'b0;
           job_seq[e] = k;
           job_done_units[e] = 0;
           job_timer[e] = sc_unit_cycles[k];
@@ -260,6 +263,7 @@ module tb_dispatch;
               done[e].last_addr <= 16'(a - 1);
               done[e].bin_count <= 24'(job_done_units[e]);
               running[e] = 1'b0;
+              start_needed[k] = 1'b0;
             end else begin
               if (job[e].line_owner) begin
                 line_tag_slice[line][x] = sc_slice_first[k];
@@ -281,11 +285,13 @@ module tb_dispatch;
                 done[e].last_addr <= 16'(a);
                 done[e].bin_count <= 24'(job_done_units[e]);
                 running[e] = 1'b0;
+                start_needed[k] = 1'b0;
               end
             end
           end
         end
-        progress[e] <= running[e] ? 16'(job_done_units[e]) : 16'd0;
+        // an engine shows the count of its last job until it takes the next one
+        progress[e] <= 16'(job_done_units[e]);
         launch_ready[e] <= ~running[e];
         engine_busy[e] <= running[e];
         if (running[e])
@@ -297,7 +303,8 @@ module tb_dispatch;
   end
 
   // RELEASE CHECK
-  // The release position never passes a word that a job may still read, and
+  // The release position never passes a word that a job may still read, nor
+  // the start of a slice that has had no owner job and has not finished, and
   // never moves back.
   logic [15:0] last_release;
 
@@ -312,6 +319,10 @@ module tb_dispatch;
           if (16'(16'(needed) - bs_release_wpos) > 16'd32768)
             fail($sformatf("release %0d passed word %0d of engine %0d", bs_release_wpos, needed, e));
         end
+      end
+      for (int k = 0; k < MAX_SLICES; k++) begin
+        if (start_needed[k] && 16'(16'(sc_start_word[k]) - bs_release_wpos) > 16'd32768)
+          fail($sformatf("release %0d passed the start word %0d of slice %0d", bs_release_wpos, sc_start_word[k], k));
       end
       if (retire_valid && retire_ready)
         retires.push_back(retire);
@@ -388,6 +399,7 @@ module tb_dispatch;
       @(negedge clk);
       slice_valid <= 1'b0;
       pushed = k + 1;
+      start_needed[k] = !sc_dependent[k];
       for (int r = 1; r < sc_rows[k]; r++) begin
         automatic int row_first = (sc_first[k] / sc_width[k] + r) * sc_width[k];
         entry_valid <= 1'b1;
@@ -411,6 +423,7 @@ module tb_dispatch;
     max_running = 0;
     for (int k = 0; k < MAX_SLICES; k++) begin
       squash_count[k] = 0;
+      start_needed[k] = 1'b0;
       error_at[k] = -1;
       error_row[k] = 0;
       for (int u = 0; u < UNITS; u++)
