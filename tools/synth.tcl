@@ -46,7 +46,7 @@ if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
 # SYNTHESIS
-synthesize -effort medium -stages $build/stages
+synthesize -effort high -stages $build/stages
 report_results
 report_cell_usage > $build/cell_usage.rpt
 report_cell_usage -flat > $build/cell_usage_flat.rpt
