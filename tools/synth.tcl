@@ -30,7 +30,9 @@ set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF*
 
 # DESIGN
 set sources [split [string trim $::env(RTL_SOURCES)]]
-read_rtl -top propus_sed {*}$sources
+# Values the language leaves open are fixed at reading, so that the word reference of the
+# equivalence proof holds no unknown bit.
+read_rtl -top propus_sed -undefined fixed {*}$sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -46,7 +48,7 @@ if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
 # SYNTHESIS
-synthesize -effort high -stages $build/stages
+synthesize -effort high -words $build/propus_sed.words.v
 report_results
 report_cell_usage > $build/cell_usage.rpt
 report_cell_usage -flat > $build/cell_usage_flat.rpt
