@@ -76,7 +76,7 @@ module sed_bsbuf
       candidate = int'(last_grant) + offset;
       if (candidate >= NUM_READERS)
         candidate = candidate - NUM_READERS;
-      if (!grant_any && eligible[candidate]) begin
+      if (!grant_any && candidate < NUM_READERS && eligible[candidate]) begin
         grant_any = 1'b1;
         grant[candidate] = 1'b1;
         grant_index = candidate[$clog2(NUM_READERS)-1:0];

@@ -80,7 +80,7 @@ module sed_ctx_init_table
       candidate = int'(last_engine) + step;
       if (candidate >= NUM_ENGINES)
         candidate = candidate - NUM_ENGINES;
-      if (!request_found && init_req[candidate]) begin
+      if (!request_found && candidate < NUM_ENGINES && init_req[candidate]) begin
         request_found = 1'b1;
         grant_engine = ENGINE_BITS'(candidate);
       end

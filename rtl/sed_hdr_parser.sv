@@ -819,7 +819,7 @@ module sed_hdr_parser
     end
   end
 
-  logic [17:0] condition;
+  logic [31:0] condition;                       // one bit for every presence code
   always_comb begin
     condition = '0;
     condition[PRESENT_ALWAYS] = 1'b1;
