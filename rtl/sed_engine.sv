@@ -181,6 +181,12 @@ module sed_engine
 
   assign end_seen = nal_end_valid && (nal_end.index == (launch_accept ? launch.desc.nal_index : job_q.desc.nal_index));
 
+  logic end_update;
+  bpos_t end_update_pos;
+
+  assign end_update = launch_accept || (end_seen && busy && !end_known_q);
+  assign end_update_pos = (launch_accept && launch.end_known) ? launch.end_pos : nal_end.end_pos;
+
   // BIN COUNT
   // The count takes a bin one cycle late, so the bin decoder's result reaches only one flop.
   logic range_stop;
@@ -290,13 +296,14 @@ module sed_engine
   assign segment_addr = CHECKPOINT_BASE + {2'd0, job_q.ckpt_save_slot[1], 1'b1, 4'd0};
 
   // Line-store traffic of the sequencer shares the port, which is idle during checkpoint transfers.
+  // In RUN this is seq_go's term written out, so that the bin commands stay off the arbiter's path.
   always_comb begin
     cl_req = ckpt_req_q;
     cl_we = ckpt_we_q;
     cl_addr = ckpt_addr_q;
     cl_wdata = save_line_q;
     if (state_q == RUN) begin
-      cl_req = seq_line_req && seq_go && !quiesce_req;
+      cl_req = seq_line_req && !quiesce_req && !overrun;
       cl_we = seq_line_we;
       cl_addr = seq_line_addr;
       cl_wdata = seq_line_wdata;
@@ -448,10 +455,10 @@ module sed_engine
     end else begin
       done_valid <= 1'b0;
       err_valid <= 1'b0;
-      if (end_seen && busy && !end_known_q) begin
+      if (end_seen && busy && !end_known_q)
         end_known_q <= 1'b1;
-        end_pos_q <= nal_end.end_pos;
-      end
+      if (end_update)
+        end_pos_q <= end_update_pos;
       bin_count_q <= bins_now;
       save_return_q <= {save_return_q[0], other_read};
       save_odd_q <= {save_odd_q[0], other_raddr[0]};
@@ -461,7 +468,6 @@ module sed_engine
           if (launch_accept) begin
             job_q <= launch;
             end_known_q <= launch.end_known || end_seen;
-            end_pos_q <= launch.end_known ? launch.end_pos : nal_end.end_pos;
             bin_count_q <= '0;
             save_done_q <= 1'b0;
             save_at_end_q <= 1'b0;
@@ -680,7 +686,8 @@ module sed_engine
     .stop(state_q == IDLE),
     .hold(quiesce_req),
     .end_known(end_known_q),
-    .end_pos(end_pos_q),
+    .end_update(end_update),
+    .end_update_pos(end_update_pos),
     .bs_wr_wpos(bs_wr_wpos),
     .rd_req(rd_req),
     .rd_wpos(rd_wpos),

@@ -9,7 +9,8 @@ module sed_engine_fetch
   input  logic stop,
   input  logic hold,
   input  logic end_known,
-  input  bpos_t end_pos,
+  input  logic end_update,                      // the job's end position is loaded at this edge
+  input  bpos_t end_update_pos,
   input  logic [15:0] bs_wr_wpos,
 
   // BUFFER READ PORT
@@ -31,8 +32,10 @@ module sed_engine_fetch
   logic active_q;
   logic request_q;
   logic [15:0] request_wpos_q;
-  logic [15:0] head_wpos_q;
   logic [15:0] start_wpos_q;
+  logic [15:0] head_offset_q;                   // words from the start
+  logic [15:0] request_offset_q;
+  logic [15:0] last_offset_q;                   // offset of the last word holding data
   logic [2:0] pending_q;                        // reads granted and not yet returned
   logic [2:0] discard_q;                        // returns still owed to an ended job
   logic [1:0] lane_q;
@@ -43,36 +46,40 @@ module sed_engine_fetch
   logic write_slot_q;
 
   // LAST WORD OF THE DATA
-  logic [15:0] last_wpos;
-  logic [15:0] last_offset;
-  logic [15:0] head_offset;
+  // Offsets from the start word are kept in registers, so the end position's subtracts stay
+  // off the refill path into the bin decoder.
+  logic [15:0] update_last_wpos;
+  logic [15:0] update_start_wpos;
   logic head_past_end;
 
-  assign last_wpos = end_pos[19:4] - 16'(end_pos[3:0] == 4'd0);
-  assign last_offset = last_wpos - start_wpos_q;
-  assign head_offset = head_wpos_q - start_wpos_q;
-  assign head_past_end = end_known && (head_offset > last_offset);
+  assign update_last_wpos = end_update_pos[19:4] - 16'(end_update_pos[3:0] == 4'd0);
+  assign update_start_wpos = start ? start_pos[19:4] : start_wpos_q;
+  assign head_past_end = end_known && (head_offset_q > last_offset_q);
 
   // READ REQUESTS
+  // Both outcomes of this cycle's grant are decided from registers, and rd_gnt only selects.
   logic granted;
-  logic [15:0] request_next_wpos;
-  logic [15:0] written_ahead;
+  logic [15:0] ahead_now;
+  logic [15:0] ahead_granted;
   logic [1:0] buffered;
   logic pop;
-  logic [2:0] credit_next;
-  logic request_next_past_end;
+  logic [2:0] credit_now;
+  logic request_if_idle;
+  logic request_if_granted;
   logic request_next;
 
   assign rd_req = request_q;
   assign rd_wpos = request_wpos_q;
   assign granted = request_q & rd_gnt;
-  assign request_next_wpos = request_wpos_q + 16'(granted);
-  assign written_ahead = bs_wr_wpos - request_next_wpos;
+  assign ahead_now = bs_wr_wpos - request_wpos_q;
+  assign ahead_granted = ahead_now - 16'd1;
   assign buffered = 2'(buffer_valid_q[0]) + 2'(buffer_valid_q[1]);
-  assign credit_next = pending_q + 3'(granted) + 3'(buffered) - 3'(pop);
-  assign request_next_past_end = end_known && ((request_next_wpos - start_wpos_q) > last_offset);
-  assign request_next = active_q && !stop && !hold && (credit_next < 3'd2) && (written_ahead != 16'd0)
-                        && !written_ahead[15] && !request_next_past_end;
+  assign credit_now = pending_q + 3'(buffered) - 3'(pop);
+  assign request_if_idle = (credit_now < 3'd2) && (ahead_now != 16'd0) && !ahead_now[15]
+                           && !(end_known && request_offset_q > last_offset_q);
+  assign request_if_granted = (credit_now < 3'd1) && (ahead_granted != 16'd0) && !ahead_granted[15]
+                              && !(end_known && request_offset_q >= last_offset_q);
+  assign request_next = active_q && !stop && !hold && (granted ? request_if_granted : request_if_idle);
   assign in_flight = (pending_q != 3'd0) || request_q;
 
   // A job can start while reads of the previous one are still on their way, and those are dropped.
@@ -117,7 +124,9 @@ module sed_engine_fetch
       discard_q <= '0;
       request_q <= 1'b0;
       request_wpos_q <= '0;
-      head_wpos_q <= '0;
+      request_offset_q <= '0;
+      head_offset_q <= '0;
+      last_offset_q <= '0;
       start_wpos_q <= '0;
       pending_q <= '0;
       lane_q <= '0;
@@ -128,8 +137,12 @@ module sed_engine_fetch
     end else begin
       request_q <= request_next;
       pending_q <= pending_q + 3'(granted) - 3'(rd_valid);
-      if (granted)
+      if (granted) begin
         request_wpos_q <= request_wpos_q + 16'd1;
+        request_offset_q <= request_offset_q + 16'd1;
+      end
+      if (end_update)
+        last_offset_q <= update_last_wpos - update_start_wpos;
       if (rd_valid && discard_q != 3'd0)
         discard_q <= discard_q - 3'd1;
       if (keep_return) begin
@@ -143,7 +156,7 @@ module sed_engine_fetch
       if (pop) begin
         buffer_valid_q[read_slot_q] <= 1'b0;
         read_slot_q <= ~read_slot_q;
-        head_wpos_q <= head_wpos_q + 16'd1;
+        head_offset_q <= head_offset_q + 16'd1;
       end
       if (stop)
         active_q <= 1'b0;
@@ -152,7 +165,8 @@ module sed_engine_fetch
         discard_q <= outstanding;
         request_q <= 1'b0;
         request_wpos_q <= start_pos[19:4];
-        head_wpos_q <= start_pos[19:4];
+        request_offset_q <= '0;
+        head_offset_q <= '0;
         start_wpos_q <= start_pos[19:4];
         lane_q <= start_pos[3:2];
         skip_bytes_q <= start_pos[1:0];

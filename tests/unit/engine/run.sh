@@ -51,6 +51,23 @@ for extension in ("cmd.hex", "ctx.hex", "total"):
     shutil.copy("arith1." + extension, "corrupt." + extension)
 PY
 expect_fail arith_corrupt ./obj_arith/Varith_tb +vectors=corrupt
+python3 - <<'PY'
+import shutil
+words = open("arith1.cmd.hex").read().split()
+for index, word in enumerate(words):
+    value = int(word, 16)
+    if value & 7 == 3:
+        words[index] = "%08x" % ((value & ~(7 << 9)) | (5 << 9))
+        break
+open("long_run.cmd.hex", "w").write("\n".join(words) + "\n")
+for extension in ("bits.hex", "ctx.hex", "total"):
+    shutil.copy("arith1." + extension, "long_run." + extension)
+PY
+expect_fail arith_long_run ./obj_arith/Varith_tb +vectors=long_run
+if ! grep -q "bypass run of 5 bins" arith_long_run.log; then
+  echo "FAIL arith_long_run: the command check did not fire"
+  fail=1
+fi
 
 # CONTEXT WINDOW
 for seed in 1 2 3 4; do
