@@ -911,6 +911,11 @@ module sed_dispatch
             slot_end_pos[tail_slot] <= recent_end[k].end_pos;
           end
         end
+        // The NAL can end in the cycle its descriptor is taken, before the slot is valid.
+        if (nal_end_valid && nal_end.index == slice_desc.nal_index) begin
+          slot_end_known[tail_slot] <= 1'b1;
+          slot_end_pos[tail_slot] <= nal_end.end_pos;
+        end
         tail_seq <= tail_seq + 8'd1;
       end
       slice_ready <= table_count_next < (SLOT_BITS+1)'(SLOTS);
@@ -991,6 +996,12 @@ module sed_dispatch
       // does not drive the enables of the whole job register.
       if (launch_valid == '0)
         launch <= job;
+      // An engine hears NAL ends only from the cycle it takes the launch, so an end that
+      // meets the job on its way into the launch register, or while it waits there, is written into it.
+      if (nal_end_valid && nal_end.index == (launch_valid == '0 ? job_desc.nal_index : launch.desc.nal_index)) begin
+        launch.end_known <= 1'b1;
+        launch.end_pos <= nal_end.end_pos;
+      end
       if (launch_engine_now != '0) begin
         launch_valid <= launch_engine_now;
         for (int e = 0; e < NUM_ENGINES; e++) begin
@@ -1206,7 +1217,9 @@ module sed_dispatch
         release_settle <= release_settle - 2'd1;
 
       // QUIESCE
-      quiesce_ack <= quiesce_req & ~(|launch_valid);
+      // Engines refuse launches under quiesce_req, so a launch registered as the request rises
+      // waits in launch_valid until the switch is over and must not hold the acknowledge.
+      quiesce_ack <= quiesce_req;
       retire_blocked <= ~retire_ready;
     end
   end
