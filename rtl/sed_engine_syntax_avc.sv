@@ -162,7 +162,8 @@ module sed_engine_syntax_avc
     logic [2:0] equal1;
     logic [4:0] exponent;
     logic [4:0] ones;
-    logic [23:0] magnitude;
+    logic [23:0] magnitude;                     // suffix bits alone once escaped
+    logic escape;                               // the prefix ran into the Exp-Golomb part
     logic [4:0] bits_left;
     logic [4:0] type_value;
     logic qp_nonzero;                           // previous macroblock had mb_qp_delta nonzero
@@ -187,6 +188,7 @@ module sed_engine_syntax_avc
   logic [1:0] loading_q;
   logic [15:0] addr_q;
   logic [15:0] units_q;
+  logic [15:0] units_plus_q;                    // units_q + 1, so the count moves by a select
   logic [15:0] column_q;
   logic column_ready;
   logic [3:0] cause_q;
@@ -213,33 +215,45 @@ module sed_engine_syntax_avc
   assign save_point = 1'b0;
 
   // SLICE GEOMETRY
-  logic intra_slice;
+  logic intra_slice;                            // decoded at the start of the job
+  logic has_refs;
   logic [15:0] width;
-  logic [15:0] last_unit_q;                    // last macroblock of the picture
-  logic [15:0] above_addr;
-  logic above_in_slice;
+  logic [15:0] picture_units_q;                // macroblocks in the picture
+  logic at_last_unit_q;                        // the next address is past the picture
+  logic [15:0] row_limit_q;                     // first address whose above neighbour is in the slice
+  logic [15:0] before_first_q;                  // the address before the first of the slice
+  logic above_in_slice;                         // kept with the address, as are the two below
   logic left_in_slice;
-  logic row_last;
+  logic row_last_q;                             // the current macroblock ends its row
   logic [15:0] next_addr;
   logic next_above_in_slice;
   logic [15:0] next_column;
 
-  assign intra_slice = job.desc.slice_type == 2'd2;
   assign width = {8'd0, job.desc.pic_width};
-  assign above_addr = addr_q - width;
-  assign above_in_slice = (addr_q >= width) && (above_addr >= job.desc.first_addr);
-  assign left_in_slice = (column_q != 16'd0) && (addr_q != job.desc.first_addr);
-  assign row_last = column_q == width - 16'd1;
   assign next_addr = addr_q + 16'd1;
-  assign next_above_in_slice = (next_addr >= width) && (next_addr - width >= job.desc.first_addr);
-  assign next_column = row_last ? 16'd0 : column_q + 16'd1;
+  assign next_column = row_last_q ? 16'd0 : column_q + 16'd1;
 
-  // The picture size is a product, so it is registered while the first column is found.
+  // The address moves only at the end of a macroblock, several cycles before the next
+  // end_of_slice_flag, so the compare is taken from a register.
   always_ff @(posedge clk) begin
     if (rst)
-      last_unit_q <= '0;
+      at_last_unit_q <= 1'b0;
     else
-      last_unit_q <= width * {8'd0, job.desc.pic_height} - 16'd1;
+      at_last_unit_q <= next_addr == picture_units_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      intra_slice <= 1'b0;
+      has_refs <= 1'b0;
+      row_limit_q <= '0;
+      before_first_q <= '0;
+    end else if (start) begin
+      intra_slice <= job.desc.slice_type == 2'd2;
+      has_refs <= job.desc.num_ref_l0 != 5'd0;
+      row_limit_q <= job.desc.first_addr + width;
+      before_first_q <= job.desc.first_addr - 16'd1;
+    end
   end
 
   // B slices and the 8x8 transform are outside the subset.
@@ -348,142 +362,6 @@ module sed_engine_syntax_avc
     return (w.mb.shape == 2'd1) ? 2'd2 : 2'd1;
   endfunction
 
-  function automatic logic [8:0] context_of(input work_t w);
-    logic [1:0] b8;
-    logic [6:0] sum;
-    logic [5:0] abs_a;
-    logic [5:0] abs_b;
-    logic [1:0] coded;
-    logic [8:0] scan;
-    logic [8:0] base;
-    logic condition_a;
-    logic condition_b;
-    case (w.state)
-      SKIP_FLAG:
-        return 9'd11 + 9'(left_available && !left.skip) + 9'(above_available && !above.skip);
-      P_TYPE0: return 9'd14;
-      P_TYPE1: return 9'd15;
-      P_TYPE2: return w.bin_index[0] ? 9'd17 : 9'd16;
-      I_TYPE0: begin
-        if (!intra_slice)
-          return 9'd17;
-        return 9'd3 + 9'(left_available && !left.intra_nxn) + 9'(above_available && !above.intra_nxn);
-      end
-      I_LUMA: return intra_slice ? 9'd6 : 9'd18;
-      I_CHROMA0: return intra_slice ? 9'd7 : 9'd19;
-      I_CHROMA1: return intra_slice ? 9'd8 : 9'd19;
-      I_PRED0: return intra_slice ? 9'd9 : 9'd20;
-      I_PRED1: return intra_slice ? 9'd10 : 9'd20;
-      PREV_MODE: return 9'd68;
-      REM_MODE: return 9'd69;
-      CHROMA_MODE: begin
-        if (w.bin_index != 2'd0)
-          return 9'd67;
-        return 9'd64 + 9'(left_available && left.chroma_nonzero) + 9'(above_available && above.chroma_nonzero);
-      end
-      REF_IDX: begin
-        if (w.count == 6'd1)
-          return 9'd58;
-        if (w.count != 6'd0)
-          return 9'd59;
-        b8 = partition_block(w);
-        condition_a = b8[0] ? w.mb.ref_nonzero[b8 - 2'd1] : (left_available && left.ref_nonzero[b8[1]]);
-        condition_b = b8[1] ? w.mb.ref_nonzero[b8 - 2'd2] : (above_available && above.ref_nonzero[b8[0]]);
-        return 9'd54 + 9'(condition_a) + 9'({condition_b, 1'b0});
-      end
-      MVD_PREFIX: begin
-        base = w.vertical ? 9'd47 : 9'd40;
-        if (w.count >= 6'd4)
-          return base + 9'd6;
-        if (w.count != 6'd0)
-          return base + 9'(w.count) + 9'd2;
-        b8 = partition_block(w);
-        abs_a = 6'd0;
-        abs_b = 6'd0;
-        if (b8[0])
-          abs_a = w.mb.mvd_abs[b8 - 2'd1][w.vertical];
-        else if (left_available)
-          abs_a = left.mvd_abs[b8[1]][w.vertical];
-        if (b8[1])
-          abs_b = w.mb.mvd_abs[b8 - 2'd2][w.vertical];
-        else if (above_available)
-          abs_b = above.mvd_abs[b8[0]][w.vertical];
-        sum = {1'b0, abs_a} + {1'b0, abs_b};
-        if (sum < 7'd3)
-          return base;
-        if (sum <= 7'd32)
-          return base + 9'd1;
-        return base + 9'd2;
-      end
-      CBP_LUMA: begin
-        b8 = w.block[1:0];
-        condition_a = 1'b0;
-        condition_b = 1'b0;
-        if (b8[0])
-          condition_a = !w.mb.cbp_luma[b8 - 2'd1];
-        else if (left_available)
-          condition_a = !left.cbp_luma[b8[1]];
-        if (b8[1])
-          condition_b = !w.mb.cbp_luma[b8 - 2'd2];
-        else if (above_available)
-          condition_b = !above.cbp_luma[b8[0]];
-        return 9'd73 + 9'(condition_a) + 9'({condition_b, 1'b0});
-      end
-      CBP_CHROMA: begin
-        if (w.bin_index == 2'd0) begin
-          condition_a = left_available && (left.cbp_chroma != 2'd0);
-          condition_b = above_available && (above.cbp_chroma != 2'd0);
-          return 9'd77 + 9'(condition_a) + 9'({condition_b, 1'b0});
-        end
-        condition_a = left_available && (left.cbp_chroma == 2'd2);
-        condition_b = above_available && (above.cbp_chroma == 2'd2);
-        return 9'd81 + 9'(condition_a) + 9'({condition_b, 1'b0});
-      end
-      QP_DELTA: begin
-        if (w.count == 6'd0)
-          return 9'd60 + 9'(w.qp_nonzero);
-        return (w.count == 6'd1) ? 9'd62 : 9'd63;
-      end
-      CODED_FLAG: begin
-        coded = coded_conditions(w);
-        return 9'd85 + cbf_offset(w.category) + 9'(coded[0]) + 9'({coded[1], 1'b0});
-      end
-      SIG_FLAG, LAST_FLAG: begin
-        scan = 9'(w.position);
-        if (w.category == 3'd3 && w.position > 4'd2)
-          scan = 9'd2;
-        if (w.state == SIG_FLAG)
-          base = job.desc.field_pic ? SIG_FIELD : SIG_FRAME;
-        else
-          base = job.desc.field_pic ? LAST_FIELD : LAST_FRAME;
-        return base + sig_offset(w.category) + scan;
-      end
-      LEVEL_PREFIX: begin
-        base = 9'd227 + level_offset(w.category);
-        if (w.count == 6'd0)
-          return base + ((w.greater1 != 3'd0) ? 9'd0 : ((w.equal1 >= 3'd3) ? 9'd4 : 9'(w.equal1) + 9'd1));
-        if (w.category == 3'd3 && w.greater1 >= 3'd3)
-          return base + 9'd8;
-        return base + 9'd5 + ((w.greater1 >= 3'd4) ? 9'd4 : 9'(w.greater1));
-      end
-      default: return 9'd0;
-    endcase
-  endfunction
-
-  // Word kept in the window when a missing word is loaded, because the element alternates with it.
-  function automatic logic [6:0] partner_word(input work_t w);
-    work_t other;
-    other = w;
-    case (w.state)
-      SIG_FLAG: other.state = LAST_FLAG;
-      LAST_FLAG: other.state = SIG_FLAG;
-      LEVEL_PREFIX: other.count = (w.count == 6'd0) ? 6'd1 : 6'd0;
-      MVD_PREFIX: other.count = (w.count == 6'd0) ? 6'd4 : 6'd0;
-      default: return NO_WORD;
-    endcase
-    return 7'(context_of(other) / 9'd9);
-  endfunction
-
   function automatic logic is_regular(input seq_state_t s);
     case (s)
       SKIP_FLAG, P_TYPE0, P_TYPE1, P_TYPE2, I_TYPE0, I_LUMA, I_CHROMA0, I_CHROMA1, I_PRED0, I_PRED1,
@@ -515,16 +393,23 @@ module sed_engine_syntax_avc
     return n;
   endfunction
 
+  // The first block of a coded 8x8 at or after the given block, else the chroma blocks
   function automatic work_t luma_from(input work_t w, input logic [4:0] first);
     work_t n;
     n = chroma_start(w);
-    for (int k = 15; k >= 0; k--) begin
-      if (5'(k) >= first && w.mb.cbp_luma[k / 4]) begin
+    for (int q = 3; q >= 0; q--) begin
+      if (!first[4] && 2'(q) > first[3:2] && w.mb.cbp_luma[q]) begin
         n = w;
         n.state = CODED_FLAG;
         n.category = w.mb.intra16x16 ? 3'd1 : 3'd2;
-        n.block = 4'(k);
+        n.block = {2'(q), 2'd0};
       end
+    end
+    if (!first[4] && w.mb.cbp_luma[first[3:2]]) begin
+      n = w;
+      n.state = CODED_FLAG;
+      n.category = w.mb.intra16x16 ? 3'd1 : 3'd2;
+      n.block = first[3:0];
     end
     return n;
   endfunction
@@ -583,71 +468,220 @@ module sed_engine_syntax_avc
     endcase
   endfunction
 
-  // LOOKAHEAD CONTEXT
-  // The element expected after the current one, whose word is loaded early into a free slot.
-  function automatic logic [9:0] lookahead_context(input work_t w, input logic second);
-    work_t n;
-    n = w;
-    n.count = 6'd0;
-    n.bin_index = 2'd0;
-    case (w.state)
-      LEVEL_PREFIX, LEVEL_UNARY, LEVEL_BITS, LEVEL_SIGN: begin
-        if (w.levels_left == 5'd1 || second) begin
-          n = block_after(w);
-        end else begin
-          n.state = LEVEL_PREFIX;
-          n.count = (w.state == LEVEL_PREFIX && w.count == 6'd0) ? 6'd1 : 6'd0;
+  // CONTEXTS AS WORD AND POSITION
+  // Every candidate is looked up as word and position from constants, so that no adder or
+  // division by 9 lies between the registers and the window compare.
+  typedef struct packed {
+    logic regular;
+    logic [6:0] word;
+    logic [3:0] position;
+  } context_t;
+
+  localparam context_t NO_CONTEXT = '0;
+
+  function automatic context_t named(input logic [8:0] context_index);
+    context_t c;
+    c.regular = 1'b1;
+    c.word = 7'(context_index / 9'd9);
+    c.position = 4'(context_index % 9'd9);
+    return c;
+  endfunction
+
+  // A constant base and an offset of two bits
+  function automatic context_t at(input logic [8:0] base, input logic [1:0] offset);
+    case (offset)
+      2'd0: return named(base);
+      2'd1: return named(base + 9'd1);
+      2'd2: return named(base + 9'd2);
+      default: return named(base + 9'd3);
+    endcase
+  endfunction
+
+  function automatic context_t pick(input logic condition_a, input logic condition_b, input logic [8:0] base);
+    return at(base, {condition_b, condition_a});
+  endfunction
+
+  function automatic context_t count_of(input logic condition_a, input logic condition_b, input logic [8:0] base);
+    return at(base, {condition_a && condition_b, condition_a ^ condition_b});
+  endfunction
+
+  // TABLES
+  // Flags by [last][field][category][position], levels by [category][increment], motion vector
+  // differences by [vertical][increment], coded block flags by 4 * category + conditions.
+  typedef context_t [1:0][1:0][7:0][15:0] flag_table_t;
+  typedef context_t [7:0][15:0] level_table_t;
+  typedef context_t [1:0][7:0] mvd_table_t;
+  typedef context_t [31:0] coded_table_t;
+
+  function automatic flag_table_t flag_table();
+    flag_table_t t;
+    logic [8:0] base;
+    logic [8:0] scan;
+    for (int l = 0; l < 2; l++) begin
+      for (int f = 0; f < 2; f++) begin
+        for (int c = 0; c < 8; c++) begin
+          for (int p = 0; p < 16; p++) begin
+            if (l == 1)
+              base = (f == 1) ? LAST_FIELD : LAST_FRAME;
+            else
+              base = (f == 1) ? SIG_FIELD : SIG_FRAME;
+            scan = (c == 3 && p > 2) ? 9'd2 : 9'(p);
+            t[l][f][c][p] = named(base + sig_offset(3'(c)) + scan);
+          end
         end
       end
-      CODED_FLAG: begin
-        n.state = second ? LAST_FLAG : SIG_FLAG;
-        n.position = 4'd0;
-      end
-      SIG_FLAG: begin
-        n.state = second ? SIG_FLAG : LAST_FLAG;
-        if (second)
-          n.position = w.position + 4'd1;
-      end
-      LAST_FLAG: begin
-        n.state = second ? LEVEL_PREFIX : SIG_FLAG;
-        n.position = w.position + 4'd1;
-        n.greater1 = 3'd0;
-        n.equal1 = 3'd0;
-      end
-      REF_IDX: begin
-        n.state = MVD_PREFIX;
-        n.partition = 1'b0;
-        n.vertical = 1'b0;
-      end
-      MVD_PREFIX, MVD_UNARY, MVD_BITS, MVD_SIGN: begin
-        n.state = MVD_PREFIX;
-        n.vertical = !w.vertical;
-        if (w.vertical)
-          n.state = CBP_LUMA;
-      end
-      CBP_LUMA: begin
-        n.state = CBP_CHROMA;
-        n.bin_index = 2'd1;
-      end
-      CBP_CHROMA: n.state = QP_DELTA;
-      QP_DELTA: n = residual_start(w);
-      SKIP_FLAG, P_TYPE0, P_TYPE1, P_TYPE2: n.state = (job.desc.num_ref_l0 != 5'd0) ? REF_IDX : MVD_PREFIX;
-      I_TYPE0, I_TERMINATE, I_LUMA, I_CHROMA0, I_CHROMA1, I_PRED0, I_PRED1: n.state = CHROMA_MODE;
-      PREV_MODE, REM_MODE, CHROMA_MODE: n.state = w.mb.intra16x16 ? QP_DELTA : CBP_LUMA;
-      END_FLAG, UNIT_START: n.state = intra_slice ? I_TYPE0 : SKIP_FLAG;
-      default: n.state = IDLE;
-    endcase
-    return {is_regular(n.state), context_of(n)};
+    end
+    return t;
+  endfunction
+
+  function automatic level_table_t level_table();
+    level_table_t t;
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < 16; k++)
+        t[c][k] = named(9'd227 + level_offset(3'(c)) + 9'(k));
+    end
+    return t;
+  endfunction
+
+  function automatic mvd_table_t mvd_table();
+    mvd_table_t t;
+    for (int k = 0; k < 8; k++) begin
+      t[0][k] = named(9'd40 + 9'(k));
+      t[1][k] = named(9'd47 + 9'(k));
+    end
+    return t;
+  endfunction
+
+  function automatic coded_table_t coded_table();
+    coded_table_t t;
+    for (int k = 0; k < 32; k++)
+      t[k] = named(9'd85 + 9'(k));
+    return t;
+  endfunction
+
+  localparam flag_table_t FLAG_TABLE = flag_table();
+  localparam level_table_t LEVEL_TABLE = level_table();
+  localparam mvd_table_t MVD_TABLE = mvd_table();
+  localparam coded_table_t CODED_TABLE = coded_table();
+
+  function automatic context_t cbp_luma_context(input logic [1:0] b8, input logic [3:0] cbp);
+    logic condition_a;
+    logic condition_b;
+    condition_a = b8[0] ? !cbp[b8 - 2'd1] : (left_available && !left.cbp_luma[b8[1]]);
+    condition_b = b8[1] ? !cbp[b8 - 2'd2] : (above_available && !above.cbp_luma[b8[0]]);
+    return pick(condition_a, condition_b, 9'd73);
+  endfunction
+
+  function automatic context_t ref_context(input work_t w, input logic partition, input logic [3:0] ref_nonzero);
+    work_t p;
+    logic [1:0] b8;
+    logic condition_a;
+    logic condition_b;
+    p = w;
+    p.partition = partition;
+    b8 = partition_block(p);
+    condition_a = b8[0] ? ref_nonzero[b8 - 2'd1] : (left_available && left.ref_nonzero[b8[1]]);
+    condition_b = b8[1] ? ref_nonzero[b8 - 2'd2] : (above_available && above.ref_nonzero[b8[0]]);
+    return pick(condition_a, condition_b, 9'd54);
+  endfunction
+
+  function automatic logic [1:0] mvd_class(input work_t w, input logic partition, input logic vertical);
+    work_t p;
+    logic [1:0] b8;
+    logic [5:0] abs_a;
+    logic [5:0] abs_b;
+    logic [6:0] sum;
+    p = w;
+    p.partition = partition;
+    b8 = partition_block(p);
+    abs_a = 6'd0;
+    abs_b = 6'd0;
+    if (b8[0])
+      abs_a = w.mb.mvd_abs[b8 - 2'd1][vertical];
+    else if (left_available)
+      abs_a = left.mvd_abs[b8[1]][vertical];
+    if (b8[1])
+      abs_b = w.mb.mvd_abs[b8 - 2'd2][vertical];
+    else if (above_available)
+      abs_b = above.mvd_abs[b8[0]][vertical];
+    sum = {1'b0, abs_a} + {1'b0, abs_b};
+    if (sum < 7'd3)
+      return 2'd0;
+    if (sum <= 7'd32)
+      return 2'd1;
+    return 2'd2;
+  endfunction
+
+  function automatic context_t flag_context(input work_t w, input logic last, input logic [3:0] position);
+    return FLAG_TABLE[last][job.desc.field_pic][w.category][position];
+  endfunction
+
+  function automatic context_t level_context(input work_t w, input logic first, input logic [2:0] greater1, input logic [2:0] equal1);
+    logic [3:0] increment;
+    if (first)
+      increment = (greater1 != 3'd0) ? 4'd0 : ((equal1 >= 3'd3) ? 4'd4 : 4'(equal1) + 4'd1);
+    else if (w.category == 3'd3 && greater1 >= 3'd3)
+      increment = 4'd8;
+    else
+      increment = 4'd5 + ((greater1 >= 3'd4) ? 4'd4 : 4'(greater1));
+    return LEVEL_TABLE[w.category][increment];
+  endfunction
+
+  function automatic context_t coded_context(input work_t w);
+    logic [1:0] coded;
+    context_t c;
+    coded = coded_conditions(w);
+    c = CODED_TABLE[{w.category, coded[1], coded[0]}];
+    c.regular = w.state == CODED_FLAG;
+    return c;
+  endfunction
+
+  // Residual block, as kept between the blocks
+  typedef struct packed {
+    logic coded;                                // CODED_FLAG, else END_FLAG
+    logic [2:0] category;
+    logic [3:0] block;
+    logic component;
+  } block_t;
+
+  function automatic block_t block_of(input work_t w);
+    block_t b;
+    b.coded = w.state == CODED_FLAG;
+    b.category = w.category;
+    b.block = w.block;
+    b.component = w.component;
+    return b;
+  endfunction
+
+  function automatic work_t at_block(input work_t w, input block_t b);
+    work_t n;
+    n = w;
+    n.state = b.coded ? CODED_FLAG : END_FLAG;
+    n.category = b.category;
+    n.block = b.block;
+    n.component = b.component;
+    return n;
   endfunction
 
   // BYPASS RUN RESULTS
   logic run_zero;
-  logic [2:0] run_ones;
+  logic [4:0] run_ones;                         // one-hot count of ones before the zero
   logic [3:0] run_bits;
   logic [2:0] bits_count;
 
-  assign run_zero = !bypass_bins[2'(bypass_done - 3'd1)];
-  assign run_ones = bypass_done - 3'(run_zero);
+  // Decoded as a table of the run length and its last bin, which keeps the subtractions off
+  // the bin decoder's outputs.
+  always_comb begin
+    run_zero = !bypass_bins[2'(bypass_done - 3'd1)];
+    run_ones = '0;
+    case (bypass_done)
+      3'd1: run_ones[bypass_bins[0] ? 1 : 0] = 1'b1;
+      3'd2: run_ones[bypass_bins[1] ? 2 : 1] = 1'b1;
+      3'd3: run_ones[bypass_bins[2] ? 3 : 2] = 1'b1;
+      3'd4: run_ones[bypass_bins[3] ? 4 : 3] = 1'b1;
+      default: ;
+    endcase
+  end
 
   always_comb begin
     run_bits = 4'd0;
@@ -659,17 +693,89 @@ module sed_engine_syntax_avc
 
   assign bits_count = (work_q.bits_left > 5'd4) ? 3'd4 : 3'(work_q.bits_left);
 
+  // VALUE OF AN ESCAPED ELEMENT
+  // The escape prefix leaves a power of two above the suffix bits, so the two are joined by OR.
+  logic [23:0] escaped;
+  logic [23:0] mvd_total;
+  logic [23:0] level_total;
+  logic magnitude_zero;
+
+  assign escaped = (24'd1 << work_q.exponent) | work_q.magnitude;
+  assign mvd_total = work_q.escape ? escaped + 24'd1 : work_q.magnitude;
+  assign level_total = work_q.escape ? escaped + 24'd14 : work_q.magnitude + 24'd1;
+  // A level that ended in its prefix holds count = magnitude + 1, so a zero magnitude is count 1.
+  assign magnitude_zero = !work_q.escape && work_q.count == 6'd1;
+
+  // Difference clipped to 33 for the neighbour contexts, from the low bits alone
+  logic [5:0] mvd_clipped;
+
+  // An escaped difference is 2^exponent + 1 + suffix, so only exponents below 5 stay under 33.
+  always_comb begin
+    if (work_q.escape) begin
+      case (work_q.exponent)
+        5'd0: mvd_clipped = 6'd2;
+        5'd1: mvd_clipped = 6'd3 + 6'(work_q.magnitude[0]);
+        5'd2: mvd_clipped = 6'd5 + 6'(work_q.magnitude[1:0]);
+        5'd3: mvd_clipped = 6'd9 + 6'(work_q.magnitude[2:0]);
+        5'd4: mvd_clipped = 6'd17 + 6'(work_q.magnitude[3:0]);
+        default: mvd_clipped = 6'd33;
+      endcase
+    end else begin
+      mvd_clipped = (|work_q.magnitude[23:6] || work_q.magnitude[5:0] > 6'd33) ? 6'd33 : work_q.magnitude[5:0];
+    end
+  end
+
+  // Sums with the bin value, for both values
+  logic [1:0][5:0] count_plus;
+  logic [1:0][15:0] qp_value;
+  logic [1:0] qp_error;
+  logic [1:0] ref_error;
+  logic [15:0] mvd_negative;
+  logic [15:0] level_negative;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      count_plus[b] = work_q.count + 6'(b);
+      qp_value[b] = count_plus[b][0] ? 16'((count_plus[b] + 6'd1) >> 1) : 16'(-(count_plus[b] >> 1));
+      qp_error[b] = count_plus[b] == 6'd51 || count_plus[b] >= 6'd53;
+      ref_error[b] = count_plus[b] > 6'(job.desc.num_ref_l0);
+    end
+  end
+
+  // The negatives use -(x + 1) = ~x, so each takes at most one adder.
+  assign mvd_negative = work_q.escape ? 16'(~escaped) : 16'(-work_q.magnitude);
+  assign level_negative = work_q.escape ? 16'(~escaped - 24'd13) : 16'(~work_q.magnitude);
+
+  // Range limits compared before the adders: total > K is escaped >= K, or escaped > K - 14 for
+  // levels. The compares are written as bit reductions, which synthesis would otherwise build
+  // as carry chains.
+  logic [1:0] mvd_large;
+  logic [1:0] level_large;
+
+  always_comb begin
+    if (work_q.vertical) begin
+      mvd_large[0] = work_q.escape ? (|escaped[23:12] || &escaped[11:0]) : |work_q.magnitude[23:12];
+      mvd_large[1] = work_q.escape ? |escaped[23:12] : (|work_q.magnitude[23:13] || (work_q.magnitude[12] && |work_q.magnitude[11:0]));
+    end else begin
+      mvd_large[0] = work_q.escape ? (|escaped[23:14] || &escaped[13:0]) : |work_q.magnitude[23:14];
+      mvd_large[1] = work_q.escape ? |escaped[23:14] : (|work_q.magnitude[23:15] || (work_q.magnitude[14] && |work_q.magnitude[13:0]));
+    end
+    level_large[0] = work_q.escape ? (|escaped[23:15] || (&escaped[14:4] && (escaped[3] || escaped[2] || escaped[1]))) : (|work_q.magnitude[23:15] || &work_q.magnitude[14:0]);
+    level_large[1] = work_q.escape ? (|escaped[23:15] || (&escaped[14:4] && (escaped[3] || escaped[2] || (escaped[1] && escaped[0])))) : |work_q.magnitude[23:15];
+  end
+
+  // Residual blocks ahead of the current one
+  block_t next_block_q;                         // the block after the current one
+  block_t first_block_q;                        // the first block of the residual
+
   // TRANSITION FOR ONE BIN VALUE
-  function automatic work_t advance(input work_t w, input logic value, input logic zero_seen, input logic [2:0] ones_taken,
-                                     input logic [3:0] bits_taken, input logic stop_on_error, output event_t e);
+  function automatic work_t advance(input work_t w, input logic value, output event_t e);
     work_t n;
     logic [1:0] b8;
     logic [23:0] total;
     logic [15:0] signed_value;
     logic too_large;
     logic [5:0] clipped;
-    logic [4:0] ones_after;
-    logic [24:0] step_sum;
     n = w;
     e = '0;
     b8 = partition_block(w);
@@ -713,7 +819,7 @@ module sed_engine_syntax_avc
         n.partition = 1'b0;
         n.vertical = 1'b0;
         n.count = 6'd0;
-        n.state = (job.desc.num_ref_l0 != 5'd0) ? REF_IDX : MVD_PREFIX;
+        n.state = has_refs ? REF_IDX : MVD_PREFIX;
       end
       I_TYPE0: begin
         n.mb.intra = 1'b1;
@@ -805,11 +911,11 @@ module sed_engine_syntax_avc
       REF_IDX: begin
         n.count = w.count + 6'd1;
         if (!value || w.count == 6'd31) begin
-          total = 24'(w.count) + 24'(value);
+          total = 24'(count_plus[value]);
           e.elem_valid = 1'b1;
           e.elem_id = ID_REF_IDX;
           e.elem_value = 16'(total);
-          if (total > 24'(job.desc.num_ref_l0)) begin
+          if (ref_error[value]) begin
             e.error = 1'b1;
             e.cause = CAUSE_RANGE;
             e.id = ID_REF_IDX;
@@ -836,8 +942,8 @@ module sed_engine_syntax_avc
         end
       end
 
-      MVD_PREFIX, MVD_UNARY, MVD_BITS, MVD_SIGN: begin
-        total = w.magnitude;
+      MVD_PREFIX, MVD_SIGN: begin
+        total = mvd_total;
         case (w.state)
           MVD_PREFIX: begin
             n.count = w.count + 6'd1;
@@ -846,44 +952,25 @@ module sed_engine_syntax_avc
               n.state = MVD_UNARY;
               n.exponent = 5'd3;
               n.ones = 5'd0;
-              n.magnitude = 24'd9;
+              n.magnitude = 24'd0;
+              n.escape = 1'b1;
             end else if (value) begin
               n.state = MVD_PREFIX;
             end else begin
               n.magnitude = total;
+              n.escape = 1'b0;
               n.state = (w.count == 6'd0) ? MVD_PREFIX : MVD_SIGN;
             end
-          end
-          MVD_UNARY: begin
-            ones_after = w.ones + 5'(ones_taken);
-            step_sum = (25'd1 << (w.exponent + 5'(ones_taken))) - (25'd1 << w.exponent);
-            n.magnitude = w.magnitude + step_sum[23:0];
-            n.exponent = w.exponent + 5'(ones_taken);
-            n.ones = ones_after;
-            if (ones_after > 5'd16) begin
-              e.error = 1'b1;
-              e.cause = CAUSE_DECODE;
-              e.id = ID_EXP_GOLOMB;
-            end else if (zero_seen) begin
-              n.state = MVD_BITS;
-              n.bits_left = n.exponent;
-            end
-          end
-          MVD_BITS: begin
-            n.magnitude = w.magnitude + (24'(bits_taken) << (w.bits_left - 5'(bits_count)));
-            n.bits_left = w.bits_left - 5'(bits_count);
-            if (w.bits_left <= 5'd4)
-              n.state = MVD_SIGN;
           end
           default: ;
         endcase
 
         // Finished component
         if ((w.state == MVD_PREFIX && !value && w.count == 6'd0) || w.state == MVD_SIGN) begin
-          too_large = w.vertical ? (total > (value ? 24'd4096 : 24'd4095)) : (total > (value ? 24'd16384 : 24'd16383));
+          too_large = mvd_large[value];
           if (w.state == MVD_PREFIX)
             too_large = 1'b0;
-          signed_value = (w.state == MVD_SIGN && value) ? 16'(-total) : 16'(total);
+          signed_value = (w.state == MVD_SIGN && value) ? mvd_negative : 16'(total);
           e.elem_valid = 1'b1;
           e.elem_id = ID_MVD_HORIZONTAL + 8'(w.vertical);
           e.elem_value = signed_value;
@@ -892,7 +979,7 @@ module sed_engine_syntax_avc
             e.cause = CAUSE_RANGE;
             e.id = e.elem_id;
           end
-          clipped = (total > 24'd33) ? 6'd33 : 6'(total);
+          clipped = (w.state == MVD_SIGN) ? mvd_clipped : 6'd0;
           case (w.mb.shape)
             2'd0: begin
               for (int k = 0; k < 4; k++)
@@ -909,6 +996,7 @@ module sed_engine_syntax_avc
           endcase
           n.count = 6'd0;
           n.magnitude = 24'd0;
+          n.escape = 1'b0;
           n.state = MVD_PREFIX;
           n.vertical = !w.vertical;
           if (w.vertical) begin
@@ -950,17 +1038,17 @@ module sed_engine_syntax_avc
       QP_DELTA: begin
         n.count = w.count + 6'd1;
         if (!value || w.count == 6'd52) begin
-          total = 24'(w.count) + 24'(value);
+          total = 24'(count_plus[value]);
           e.elem_valid = 1'b1;
           e.elem_id = ID_MB_QP_DELTA;
-          e.elem_value = total[0] ? 16'((total + 24'd1) >> 1) : 16'(-(total >> 1));
-          if (total == 24'd51 || total >= 24'd53) begin
+          e.elem_value = qp_value[value];
+          if (qp_error[value]) begin
             e.error = 1'b1;
             e.cause = CAUSE_RANGE;
             e.id = ID_MB_QP_DELTA;
           end
           n.qp_nonzero = total != 24'd0;
-          n = residual_start(n);
+          n = at_block(n, first_block_q);
         end
       end
 
@@ -980,7 +1068,7 @@ module sed_engine_syntax_avc
         if (value)
           n.state = SIG_FLAG;
         else
-          n = block_after(n);
+          n = at_block(n, next_block_q);
       end
       SIG_FLAG, LAST_FLAG: begin
         if (w.state == SIG_FLAG && value) begin
@@ -1004,44 +1092,25 @@ module sed_engine_syntax_avc
           n.state = LEVEL_UNARY;
           n.exponent = 5'd0;
           n.ones = 5'd0;
-          n.magnitude = 24'd14;
+          n.magnitude = 24'd0;
+          n.escape = 1'b1;
         end else if (!value) begin
           n.magnitude = 24'(w.count);
+          n.escape = 1'b0;
           n.state = LEVEL_SIGN;
         end
-      end
-      LEVEL_UNARY: begin
-        ones_after = w.ones + 5'(ones_taken);
-        step_sum = (25'd1 << (w.exponent + 5'(ones_taken))) - (25'd1 << w.exponent);
-        n.magnitude = w.magnitude + step_sum[23:0];
-        n.exponent = w.exponent + 5'(ones_taken);
-        n.ones = ones_after;
-        if (ones_after > 5'd16) begin
-          e.error = 1'b1;
-          e.cause = CAUSE_DECODE;
-          e.id = ID_EXP_GOLOMB;
-        end else if (zero_seen) begin
-          n.bits_left = n.exponent;
-          n.state = (n.exponent == 5'd0) ? LEVEL_SIGN : LEVEL_BITS;
-        end
-      end
-      LEVEL_BITS: begin
-        n.magnitude = w.magnitude + (24'(bits_taken) << (w.bits_left - 5'(bits_count)));
-        n.bits_left = w.bits_left - 5'(bits_count);
-        if (w.bits_left <= 5'd4)
-          n.state = LEVEL_SIGN;
       end
       LEVEL_SIGN: begin
-        total = w.magnitude + 24'd1;
+        total = level_total;
         e.elem_valid = 1'b1;
         e.elem_id = ID_LEVEL;
-        e.elem_value = value ? 16'(-total) : 16'(total);
-        if (total > (value ? 24'd32768 : 24'd32767)) begin
+        e.elem_value = value ? level_negative : 16'(total);
+        if (level_large[value]) begin
           e.error = 1'b1;
           e.cause = CAUSE_RANGE;
           e.id = ID_LEVEL;
         end
-        if (w.magnitude == 24'd0)
+        if (magnitude_zero)
           n.equal1 = (w.equal1 == 3'd4) ? 3'd4 : w.equal1 + 3'd1;
         else
           n.greater1 = (w.greater1 == 3'd4) ? 3'd4 : w.greater1 + 3'd1;
@@ -1049,7 +1118,7 @@ module sed_engine_syntax_avc
         n.levels_left = w.levels_left - 5'd1;
         n.state = LEVEL_PREFIX;
         if (w.levels_left == 5'd1)
-          n = block_after(n);
+          n = at_block(n, next_block_q);
       end
 
       END_FLAG: begin
@@ -1059,7 +1128,7 @@ module sed_engine_syntax_avc
         e.unit_end = 1'b1;
         e.last = value;
         n.state = value ? SLICE_END : UNIT_START;
-        if (!value && addr_q == last_unit_q) begin
+        if (!value && at_last_unit_q) begin
           e.error = 1'b1;
           e.cause = CAUSE_RANGE;
           e.id = ID_END_OF_SLICE;
@@ -1068,56 +1137,393 @@ module sed_engine_syntax_avc
 
       default: ;
     endcase
-    if (e.error && stop_on_error)
+    if (e.error)
       n.state = ERROR;
     return n;
+  endfunction
+
+  // ONE-HOT COPY OF THE STATE
+  // The context selection and the state classes read a one-hot copy of the state, which saves
+  // the state decode on the paths into the context look-up.
+  localparam int STATES = int'(ERROR) + 1;
+
+  typedef logic [STATES-1:0] phase_t;
+
+  function automatic phase_t phase_of(input seq_state_t s);
+    return phase_t'(1) << s;
+  endfunction
+
+  function automatic phase_t class_mask(input int kind);
+    phase_t m;
+    for (int k = 0; k < STATES; k++) begin
+      case (kind)
+        0: m[k] = is_regular(seq_state_t'(k));
+        1: m[k] = is_bypass(seq_state_t'(k));
+        default: m[k] = seq_state_t'(k) == I_TERMINATE || seq_state_t'(k) == END_FLAG;
+      endcase
+    end
+    return m;
+  endfunction
+
+  localparam phase_t REGULAR_STATES = class_mask(0);
+  localparam phase_t BYPASS_STATES = class_mask(1);
+  localparam phase_t TERMINATE_STATES = class_mask(2);
+
+  phase_t phase_q;
+
+  function automatic context_t when(input logic hit, input context_t c);
+    return hit ? c : NO_CONTEXT;
   endfunction
 
   // OUTCOMES OF THIS CYCLE
   logic regular_state;
   logic bypass_state;
   logic terminate_state;
-  logic fixed_value;
+  logic run_state;                              // unary or suffix run of a bypass element
+  logic unit_step;                              // a macroblock starts
+  logic value;
   work_t next0;
   work_t next1;
   event_t event0;
   event_t event1;
 
-  assign regular_state = is_regular(state_q);
-  assign bypass_state = is_bypass(state_q);
-  assign terminate_state = (state_q == I_TERMINATE) || (state_q == END_FLAG);
+  assign regular_state = |(phase_q & REGULAR_STATES);
+  assign bypass_state = |(phase_q & BYPASS_STATES);
+  assign terminate_state = |(phase_q & TERMINATE_STATES);
+  assign run_state = phase_q[MVD_UNARY] || phase_q[MVD_BITS] || phase_q[LEVEL_UNARY] || phase_q[LEVEL_BITS];
 
-  // A bypass or terminate state has one outcome, which depends on the decoded bins.
   always_comb begin
-    fixed_value = 1'b0;
+    value = 1'b0;
+    if (regular_state)
+      value = bin;
     if (terminate_state)
-      fixed_value = terminate_bin;
+      value = terminate_bin;
     if (bypass_state)
-      fixed_value = bypass_bins[0];
+      value = bypass_bins[0];
   end
 
   always_comb begin
-    next0 = advance(work_q, regular_state ? 1'b0 : fixed_value, run_zero, run_ones, run_bits, 1'b1, event0);
-    next1 = advance(work_q, 1'b1, run_zero, run_ones, run_bits, 1'b1, event1);
+    next0 = advance(work_q, 1'b0, event0);
+    next1 = advance(work_q, 1'b1, event1);
   end
 
-  // SUCCESSORS FOR THE CONTEXT LOOK-UP
-  // Contexts are named with a bypass run taken as ended and errors ignored, to keep the bin
-  // decoder's output out of the look-up. A regular successor never depends on those bins.
-  work_t guess0;
-  work_t guess1;
-  event_t guess_event0;
-  event_t guess_event1;
+  // BYPASS RUN
+  // The run length only selects among sums taken from registers, and suffix bits are ORed into
+  // free positions, to keep the adders off the bin decoder's late outputs.
+  work_t run_next;
+  logic [4:0][4:0] ones_plus;
+  logic [4:0][4:0] exponent_plus;
+  logic [4:0] too_many_plus;
+  logic [4:0] no_exponent_plus;
+  logic [4:0] exponent_after;
+  logic [4:0] ones_after;
+  logic too_many;
+  logic no_exponent;
 
   always_comb begin
-    guess0 = advance(work_q, 1'b0, 1'b1, 3'd0, 4'd0, 1'b0, guess_event0);
-    guess1 = advance(work_q, 1'b1, 1'b1, 3'd0, 4'd0, 1'b0, guess_event1);
+    for (int j = 0; j < 5; j++) begin
+      ones_plus[j] = work_q.ones + 5'(j);
+      exponent_plus[j] = work_q.exponent + 5'(j);
+      too_many_plus[j] = ones_plus[j] > 5'd16;
+      no_exponent_plus[j] = exponent_plus[j] == 5'd0;
+    end
+    exponent_after = '0;
+    ones_after = '0;
+    for (int j = 0; j < 5; j++) begin
+      exponent_after = exponent_after | (run_ones[j] ? exponent_plus[j] : 5'd0);
+      ones_after = ones_after | (run_ones[j] ? ones_plus[j] : 5'd0);
+    end
+    too_many = |(run_ones & too_many_plus);
+    no_exponent = |(run_ones & no_exponent_plus);
   end
+
+  always_comb begin
+    run_next = work_q;
+    case (state_q)
+      MVD_UNARY, LEVEL_UNARY: begin
+        run_next.exponent = exponent_after;
+        run_next.ones = ones_after;
+        if (too_many) begin
+          run_next.state = ERROR;
+        end else if (run_zero) begin
+          run_next.bits_left = exponent_after;
+          if (state_q == MVD_UNARY)
+            run_next.state = MVD_BITS;
+          else
+            run_next.state = no_exponent ? LEVEL_SIGN : LEVEL_BITS;
+        end
+      end
+      default: begin
+        run_next.magnitude = work_q.magnitude | (24'(run_bits) << (work_q.bits_left - 5'(bits_count)));
+        run_next.bits_left = work_q.bits_left - 5'(bits_count);
+        if (work_q.bits_left <= 5'd4)
+          run_next.state = (state_q == MVD_BITS) ? MVD_SIGN : LEVEL_SIGN;
+      end
+    endcase
+  end
+
+  // CANDIDATE CONTEXTS
+  // Each is taken from registers: the neighbours, the macroblock so far and the residual blocks.
+  context_t skip_context;
+  context_t itype_context;
+  context_t chroma_first_context;
+  context_t cbp_luma_first_context;
+  context_t cbp_luma_here_context;
+  context_t [1:0] cbp_luma_next_context;
+  context_t cbp_chroma_first_context;
+  context_t cbp_chroma_second_context;
+  context_t qp_first_context;
+  context_t ref_first_context;
+  context_t ref_here_context;
+  context_t [1:0] ref_second_context;
+  context_t mvd_first_context;
+  context_t mvd_here_context;
+  context_t mvd_vertical_context;
+  context_t mvd_following_context;
+  context_t mvd_more_context;
+  context_t mvd_escape_context;
+  context_t sig_first_context;
+  context_t last_first_context;
+  context_t sig_here_context;
+  context_t last_here_context;
+  context_t sig_next_context;
+  context_t level_first_context;
+  context_t level_more_context;
+  context_t level_after_sign_context;
+  context_t block_end_context;
+  context_t next_block_context_q;               // CODED_FLAG of the block after the current one
+  context_t first_block_context_q;              // CODED_FLAG of the first block of the residual
+  context_t current_context_q;
+  logic [1:0] b8_next;
+  logic [3:0] cbp_with_zero;
+  logic [3:0] cbp_with_one;
+  logic [3:0] ref_updated;
+  logic [3:0] ref_updated_more;
+  logic [2:0] greater1_after;
+  logic [2:0] equal1_after;
+  logic last_reached;
+
+  assign skip_context = count_of(left_available && !left.skip, above_available && !above.skip, 9'd11);
+  assign itype_context = intra_slice ? count_of(left_available && !left.intra_nxn, above_available && !above.intra_nxn, 9'd3)
+                                     : named(9'd17);
+  assign chroma_first_context = count_of(left_available && left.chroma_nonzero, above_available && above.chroma_nonzero, 9'd64);
+  assign cbp_chroma_first_context = pick(left_available && (left.cbp_chroma != 2'd0),
+                                         above_available && (above.cbp_chroma != 2'd0), 9'd77);
+  assign cbp_chroma_second_context = pick(left_available && (left.cbp_chroma == 2'd2),
+                                          above_available && (above.cbp_chroma == 2'd2), 9'd81);
+  assign qp_first_context = at(9'd60, {1'b0, work_q.qp_nonzero});
+
+  // Coded block pattern
+  always_comb begin
+    b8_next = work_q.block[1:0] + 2'd1;
+    cbp_with_zero = work_q.mb.cbp_luma;
+    cbp_with_one = work_q.mb.cbp_luma;
+    cbp_with_zero[work_q.block[1:0]] = 1'b0;
+    cbp_with_one[work_q.block[1:0]] = 1'b1;
+  end
+
+  assign cbp_luma_first_context = cbp_luma_context(2'd0, work_q.mb.cbp_luma);
+  assign cbp_luma_here_context = cbp_luma_context(work_q.block[1:0], work_q.mb.cbp_luma);
+  assign cbp_luma_next_context[0] = cbp_luma_context(b8_next, cbp_with_zero);
+  assign cbp_luma_next_context[1] = cbp_luma_context(b8_next, cbp_with_one);
+
+  // Reference index, second partition after the first one ends
+  always_comb begin
+    ref_updated = work_q.mb.ref_nonzero;
+    ref_updated_more = work_q.mb.ref_nonzero;
+    if (work_q.mb.shape == 2'd1) begin
+      ref_updated[1:0] = {2{work_q.count != 6'd0}};
+      ref_updated_more[1:0] = 2'b11;
+    end else begin
+      ref_updated[0] = work_q.count != 6'd0;
+      ref_updated[2] = work_q.count != 6'd0;
+      ref_updated_more[0] = 1'b1;
+      ref_updated_more[2] = 1'b1;
+    end
+  end
+
+  assign ref_first_context = ref_context(work_q, 1'b0, work_q.mb.ref_nonzero);
+  assign ref_here_context = ref_context(work_q, work_q.partition, work_q.mb.ref_nonzero);
+  assign ref_second_context[0] = ref_context(work_q, 1'b1, ref_updated);
+  assign ref_second_context[1] = ref_context(work_q, 1'b1, ref_updated_more);
+
+  // Motion vector difference
+  // The neighbour sum of each partition and component is registered. It is found from the
+  // macroblock as it stands after this cycle: cleared while a new one starts, and with the
+  // difference of a component that can end now already written, which only a later component
+  // reads.
+  logic [1:0][1:0][1:0] mvd_class_q;            // [partition][vertical]
+  work_t mvd_source;
+  logic [1:0] b8_now;
+  logic [5:0] clipped_now;
+
+  assign b8_now = partition_block(work_q);
+  assign clipped_now = (state_q == MVD_SIGN) ? mvd_clipped : 6'd0;
+
+  always_comb begin
+    mvd_source = work_q;
+    if (state_q == MVD_SIGN || (state_q == MVD_PREFIX && work_q.count == 6'd0)) begin
+      case (work_q.mb.shape)
+        2'd0: begin
+          for (int k = 0; k < 4; k++)
+            mvd_source.mb.mvd_abs[k][work_q.vertical] = clipped_now;
+        end
+        2'd1: begin
+          mvd_source.mb.mvd_abs[b8_now][work_q.vertical] = clipped_now;
+          mvd_source.mb.mvd_abs[b8_now + 2'd1][work_q.vertical] = clipped_now;
+        end
+        default: begin
+          mvd_source.mb.mvd_abs[b8_now][work_q.vertical] = clipped_now;
+          mvd_source.mb.mvd_abs[b8_now + 2'd2][work_q.vertical] = clipped_now;
+        end
+      endcase
+    end
+    if (state_q == UNIT_START)
+      mvd_source.mb = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mvd_class_q <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        for (int v = 0; v < 2; v++)
+          mvd_class_q[p][v] <= mvd_class(mvd_source, 1'(p), 1'(v));
+      end
+    end
+  end
+
+  assign mvd_first_context = MVD_TABLE[0][mvd_class_q[0][0]];
+  assign mvd_here_context = MVD_TABLE[work_q.vertical][mvd_class_q[work_q.partition][work_q.vertical]];
+  assign mvd_vertical_context = MVD_TABLE[1][mvd_class_q[work_q.partition][1]];
+
+  always_comb begin
+    mvd_following_context = mvd_vertical_context;
+    if (work_q.vertical) begin
+      if (!work_q.partition && work_q.mb.shape != 2'd0)
+        mvd_following_context = MVD_TABLE[0][mvd_class_q[1][0]];
+      else
+        mvd_following_context = cbp_luma_first_context;
+    end
+  end
+
+  assign mvd_more_context = MVD_TABLE[work_q.vertical][(work_q.count >= 6'd3) ? 3'd6 : 3'(work_q.count) + 3'd3];
+  assign mvd_escape_context = MVD_TABLE[work_q.vertical][6];
+
+  // Residual flags and levels
+  assign last_reached = work_q.position + 4'd1 == last_position(work_q.category);
+  assign sig_first_context = flag_context(work_q, 1'b0, 4'd0);
+  assign last_first_context = flag_context(work_q, 1'b1, 4'd0);
+  assign sig_here_context = flag_context(work_q, 1'b0, work_q.position);
+  assign last_here_context = flag_context(work_q, 1'b1, work_q.position);
+  assign sig_next_context = flag_context(work_q, 1'b0, work_q.position + 4'd1);
+  assign level_first_context = level_context(work_q, 1'b1, work_q.greater1, work_q.equal1);
+  assign level_more_context = level_context(work_q, 1'b0, work_q.greater1, work_q.equal1);
+  assign block_end_context = last_reached ? level_first_context : sig_next_context;
+
+  assign greater1_after = (magnitude_zero || work_q.greater1 == 3'd4) ? work_q.greater1 : work_q.greater1 + 3'd1;
+  assign equal1_after = (!magnitude_zero || work_q.equal1 == 3'd4) ? work_q.equal1 : work_q.equal1 + 3'd1;
+  assign level_after_sign_context = level_context(work_q, 1'b1, greater1_after, equal1_after);
+
+  // SUCCESSOR CONTEXTS
+  // The context of the state that follows each bin value, with a bypass run taken as ended and
+  // errors ignored. A regular successor never depends on the bins of a run.
+  function automatic context_t successor(input work_t w, input logic b);
+    context_t prev_mode_next;
+    context_t rem_mode_next;
+    context_t chroma_mode_next;
+    context_t ref_next;
+    context_t mvd_next;
+    context_t cbp_chroma_next;
+    context_t qp_next;
+    prev_mode_next = !b ? named(9'd69) : ((w.block == 4'd15) ? chroma_first_context : named(9'd68));
+    rem_mode_next = (w.bin_index != 2'd2) ? named(9'd69) : ((w.block == 4'd15) ? chroma_first_context : named(9'd68));
+    chroma_mode_next = (b && w.bin_index != 2'd2) ? named(9'd67) : (w.mb.intra16x16 ? qp_first_context : cbp_luma_first_context);
+    if (b && w.count != 6'd31)
+      ref_next = named((w.count == 6'd0) ? 9'd58 : 9'd59);
+    else if (!w.partition && w.mb.shape != 2'd0)
+      ref_next = ref_second_context[b];
+    else
+      ref_next = mvd_first_context;
+    if (b)
+      mvd_next = (w.count == 6'd8) ? NO_CONTEXT : mvd_more_context;
+    else
+      mvd_next = (w.count == 6'd0) ? mvd_following_context : NO_CONTEXT;
+    if (b && w.bin_index == 2'd0)
+      cbp_chroma_next = cbp_chroma_second_context;
+    else
+      cbp_chroma_next = (w.bin_index != 2'd0 || w.mb.cbp_luma != 4'd0) ? qp_first_context : NO_CONTEXT;
+    qp_next = (b && w.count != 6'd52) ? named((w.count == 6'd0) ? 9'd62 : 9'd63) : first_block_context_q;
+    return when(phase_q[UNIT_START], intra_slice ? itype_context : skip_context)
+         | when(phase_q[SKIP_FLAG] && !b, named(9'd14))
+         | when(phase_q[P_TYPE0], named(b ? 9'd17 : 9'd15))
+         | when(phase_q[P_TYPE1], named(b ? 9'd17 : 9'd16))
+         | when(phase_q[P_TYPE2], has_refs ? ref_first_context : mvd_first_context)
+         | when(phase_q[I_TYPE0] && !b, named(9'd68))
+         | when(phase_q[I_TERMINATE], named(intra_slice ? 9'd6 : 9'd18))
+         | when(phase_q[I_LUMA], named(intra_slice ? 9'd7 : 9'd19))
+         | when(phase_q[I_CHROMA0] && b, named(intra_slice ? 9'd8 : 9'd19))
+         | when((phase_q[I_CHROMA0] && !b) || phase_q[I_CHROMA1], named(intra_slice ? 9'd9 : 9'd20))
+         | when(phase_q[I_PRED0], named(intra_slice ? 9'd10 : 9'd20))
+         | when(phase_q[I_PRED1], chroma_first_context)
+         | when(phase_q[PREV_MODE], prev_mode_next)
+         | when(phase_q[REM_MODE], rem_mode_next)
+         | when(phase_q[CHROMA_MODE], chroma_mode_next)
+         | when(phase_q[REF_IDX], ref_next)
+         | when(phase_q[MVD_PREFIX], mvd_next)
+         | when(phase_q[MVD_SIGN], mvd_following_context)
+         | when(phase_q[CBP_LUMA], (w.block[1:0] == 2'd3) ? cbp_chroma_first_context : cbp_luma_next_context[b])
+         | when(phase_q[CBP_CHROMA], cbp_chroma_next)
+         | when(phase_q[QP_DELTA], qp_next)
+         | when(phase_q[CODED_FLAG], b ? sig_first_context : next_block_context_q)
+         | when(phase_q[SIG_FLAG], b ? last_here_context : block_end_context)
+         | when(phase_q[LAST_FLAG], b ? level_first_context : block_end_context)
+         | when(phase_q[LEVEL_PREFIX] && b && w.count != 6'd13, level_more_context)
+         | when(phase_q[LEVEL_SIGN], (w.levels_left == 5'd1) ? next_block_context_q : level_after_sign_context);
+  endfunction
+
+  // LOOKAHEAD CONTEXT
+  // The element expected after the current one, whose word is loaded early into a free slot.
+  function automatic context_t lookahead(input work_t w, input logic second);
+    logic level_phase;
+    logic mvd_phase;
+    context_t level_next;
+    level_phase = phase_q[LEVEL_PREFIX] || phase_q[LEVEL_UNARY] || phase_q[LEVEL_BITS] || phase_q[LEVEL_SIGN];
+    mvd_phase = phase_q[MVD_PREFIX] || phase_q[MVD_UNARY] || phase_q[MVD_BITS] || phase_q[MVD_SIGN];
+    if (w.levels_left == 5'd1 || second)
+      level_next = next_block_context_q;
+    else
+      level_next = (phase_q[LEVEL_PREFIX] && w.count == 6'd0) ? level_more_context : level_first_context;
+    return when(level_phase, level_next)
+         | when(phase_q[CODED_FLAG], second ? last_first_context : sig_first_context)
+         | when(phase_q[SIG_FLAG], second ? sig_next_context : last_here_context)
+         | when(phase_q[LAST_FLAG], second ? level_first_context : sig_next_context)
+         | when(phase_q[REF_IDX], mvd_first_context)
+         | when(mvd_phase, w.vertical ? cbp_luma_here_context : mvd_vertical_context)
+         | when(phase_q[CBP_LUMA], cbp_chroma_second_context)
+         | when(phase_q[CBP_CHROMA], qp_first_context)
+         | when(phase_q[QP_DELTA], first_block_context_q)
+         | when(phase_q[SKIP_FLAG] || phase_q[P_TYPE0] || phase_q[P_TYPE1] || phase_q[P_TYPE2],
+                has_refs ? ref_here_context : mvd_here_context)
+         | when(phase_q[I_TYPE0] || phase_q[I_TERMINATE] || phase_q[I_LUMA] || phase_q[I_CHROMA0]
+                || phase_q[I_CHROMA1] || phase_q[I_PRED0] || phase_q[I_PRED1], chroma_first_context)
+         | when(phase_q[PREV_MODE] || phase_q[REM_MODE] || phase_q[CHROMA_MODE],
+                w.mb.intra16x16 ? qp_first_context : cbp_luma_here_context)
+         | when(phase_q[END_FLAG] || phase_q[UNIT_START], intra_slice ? itype_context : skip_context);
+  endfunction
+
+  // Word kept in the window when a missing word is loaded, because the element alternates with it.
+  function automatic context_t partner(input work_t w);
+    return when(phase_q[SIG_FLAG], last_here_context)
+         | when(phase_q[LAST_FLAG], sig_here_context)
+         | when(phase_q[LEVEL_PREFIX], (w.count == 6'd0) ? level_more_context : level_first_context)
+         | when(phase_q[MVD_PREFIX], (w.count == 6'd0) ? mvd_escape_context : mvd_here_context);
+  endfunction
 
   // WINDOW LOOK-UP
-  logic [8:0] context0;
-  logic [8:0] context1;
-  logic [8:0] context_now;
+  context_t successor0;
+  context_t successor1;
+  context_t partner_context;
   logic [6:0] word0;
   logic [6:0] word1;
   logic [6:0] word_now;
@@ -1137,21 +1543,15 @@ module sed_engine_syntax_avc
   logic [4:0] index1;
   logic [4:0] index_now;
 
-  function automatic logic [4:0] window_index(input logic [8:0] context_index, input logic [1:0] hit);
-    logic [3:0] position;
-    position = 4'(context_index % 9'd9);
-    return {hit[1], position};
-  endfunction
-
-  assign context0 = context_of(guess0);
-  assign context1 = context_of(guess1);
-  assign context_now = context_of(work_q);
-  assign word0 = 7'(context0 / 9'd9);
-  assign word1 = 7'(context1 / 9'd9);
-  assign word_now = 7'(context_now / 9'd9);
-  assign keep_word = partner_word(work_q);
-  assign need0 = is_regular(guess0.state);
-  assign need1 = is_regular(guess1.state) && regular_state;
+  assign successor0 = successor(work_q, 1'b0);
+  assign successor1 = successor(work_q, 1'b1);
+  assign partner_context = partner(work_q);
+  assign word0 = successor0.word;
+  assign word1 = successor1.word;
+  assign word_now = current_context_q.word;
+  assign keep_word = partner_context.regular ? partner_context.word : NO_WORD;
+  assign need0 = successor0.regular;
+  assign need1 = successor1.regular && regular_state;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -1167,9 +1567,9 @@ module sed_engine_syntax_avc
   assign flight0 = |(loading_q & {slot_word[1] == word0, slot_word[0] == word0});
   assign flight1 = |(loading_q & {slot_word[1] == word1, slot_word[0] == word1});
   assign flight_now = |(loading_q & {slot_word[1] == word_now, slot_word[0] == word_now});
-  assign index0 = window_index(context0, hit0);
-  assign index1 = window_index(context1, hit1);
-  assign index_now = window_index(context_now, hit_now);
+  assign index0 = {hit0[1], successor0.position};
+  assign index1 = {hit1[1], successor1.position};
+  assign index_now = {hit_now[1], current_context_q.position};
 
   // FREE SLOT FOR THE LOOKAHEAD WORD
   logic [6:0] hint_word;
@@ -1178,21 +1578,19 @@ module sed_engine_syntax_avc
   logic hint_free;
   logic hint_slot;
 
-  logic [9:0] first_hint;
-  logic [9:0] second_hint;
-  logic [6:0] first_word;
-  logic [6:0] second_word;
+  context_t first_hint;
+  context_t second_hint;
   logic first_held;
   logic second_held;
 
-  assign first_hint = lookahead_context(work_q, 1'b0);
-  assign second_hint = lookahead_context(work_q, 1'b1);
-  assign first_word = 7'(first_hint[8:0] / 9'd9);
-  assign second_word = 7'(second_hint[8:0] / 9'd9);
-  assign first_held = !first_hint[9] || |({slot_word[1] == first_word, slot_word[0] == first_word} & (slot_valid | loading_q));
-  assign second_held = !second_hint[9] || |({slot_word[1] == second_word, slot_word[0] == second_word} & (slot_valid | loading_q));
+  assign first_hint = lookahead(work_q, 1'b0);
+  assign second_hint = lookahead(work_q, 1'b1);
+  assign first_held = !first_hint.regular
+                      || |({slot_word[1] == first_hint.word, slot_word[0] == first_hint.word} & (slot_valid | loading_q));
+  assign second_held = !second_hint.regular
+                       || |({slot_word[1] == second_hint.word, slot_word[0] == second_hint.word} & (slot_valid | loading_q));
   assign hint_wanted = !first_held || !second_held;
-  assign hint_word = first_held ? second_word : first_word;
+  assign hint_word = first_held ? second_hint.word : first_hint.word;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -1207,6 +1605,7 @@ module sed_engine_syntax_avc
   // STEP AND COMMANDS
   logic unit_allowed;
   logic unit_ready;
+  logic bin_ready;                              // a bin is decoded once the bin decoder is ready
   logic bin_wanted;
   logic decode;                                 // a bin is decoded this cycle
   logic prime;                                  // the current context is latched this cycle
@@ -1221,8 +1620,9 @@ module sed_engine_syntax_avc
                       && (!above_in_slice || !job.line_owner || above_ready_q);
   // The line write of the previous macroblock must have left before this one's is queued.
   // Bin commands do not depend on go, because the engine derives go from them while it loads.
-  assign bin_wanted = arith_ready && ((regular_state && primed_q) || bypass_state || terminate_state)
-                      && !(state_q == END_FLAG && write_pending_q);
+  assign bin_ready = ((regular_state && primed_q) || bypass_state || terminate_state)
+                     && !(state_q == END_FLAG && write_pending_q);
+  assign bin_wanted = arith_ready && bin_ready;
   assign decode = go && bin_wanted;
   assign missing0 = need0 && !present0 && !flight0;
   assign missing1 = need1 && !present1 && !flight1;
@@ -1306,90 +1706,258 @@ module sed_engine_syntax_avc
     cmd_load_word = load_word;
   end
 
-  // COLUMN OF THE FIRST UNIT
+  // COLUMN OF THE FIRST UNIT AND PICTURE SIZE
   // A restoring division of the first address takes 16 cycles, which the context load hides.
+  // The picture size is built by shift and add over the same cycles, MSB of the height first.
+  // A 17th cycle takes the slice flags of the first macroblock from the final column.
   logic [4:0] quotient_bits_q;
-  logic [31:0] column_divisor;
+  logic [23:0] divisor_q;
+  logic [7:0] height_bits_q;
+  logic height_bit;
+  logic [16:0] column_difference;
+  logic divisor_fits;
+  logic dividing;
 
-  assign column_divisor = {16'd0, width} << (quotient_bits_q - 5'd1);
+  assign column_difference = {1'b0, column_q} - {1'b0, divisor_q[15:0]};
+  assign divisor_fits = divisor_q[23:16] == 8'd0 && !column_difference[16];
+  assign dividing = quotient_bits_q > 5'd1;
+
   assign column_ready = quotient_bits_q == 5'd0;
+  assign height_bit = (quotient_bits_q <= 5'd9) && height_bits_q[7];
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       quotient_bits_q <= '0;
-    else if (start)
-      quotient_bits_q <= 5'd16;
-    else if (!column_ready)
+      divisor_q <= '0;
+      picture_units_q <= '0;
+      height_bits_q <= '0;
+    end else if (start) begin
+      quotient_bits_q <= 5'd17;
+      divisor_q <= {1'b0, job.desc.pic_width, 15'd0};
+      picture_units_q <= '0;
+      height_bits_q <= job.desc.pic_height;
+    end else if (!column_ready) begin
       quotient_bits_q <= quotient_bits_q - 5'd1;
+      if (dividing) begin
+        divisor_q <= divisor_q >> 1;
+        picture_units_q <= (picture_units_q << 1) + (height_bit ? width : 16'd0);
+        if (quotient_bits_q <= 5'd9)
+          height_bits_q <= height_bits_q << 1;
+      end
+    end
   end
 
-  // SEQUENCER STATE
-  work_t chosen;
-  event_t chosen_event;
-  logic chosen_present;
-  logic chosen_slot;
+  // RESIDUAL BLOCKS AHEAD
+  // The next two blocks and the CODED_FLAG context of the next one are registered, because a
+  // block can take a single cycle. The context is refreshed while a block runs, which catches
+  // the coded flag of the current block.
+  logic enter_next;
+  logic enter_first;
+  work_t chroma_assumed;
+  work_t first_now;
+  work_t second_now;
+  block_t entered;
+  work_t after_entered;
+  block_t block_after_next_q;
+  block_t second_block_q;                       // the block after the first one
+  context_t second_block_context_q;
 
+  assign enter_next = (state_q == CODED_FLAG && !bin) || (state_q == LEVEL_SIGN && work_q.levels_left == 5'd1);
+  assign enter_first = state_q == QP_DELTA && (!bin || work_q.count == 6'd52);
+
+  // The chroma pattern is decoded in the cycle before QP_DELTA, and it only matters when no luma
+  // block is coded, in which case a coded chroma pattern is certain.
   always_comb begin
-    chosen = next0;
-    chosen_event = event0;
-    chosen_present = present0;
-    chosen_slot = hit0[1];
-    if (regular_state && bin) begin
-      chosen = next1;
-      chosen_event = event1;
-      chosen_present = present1;
-      chosen_slot = hit1[1];
-    end
+    chroma_assumed = work_q;
+    if (work_q.mb.cbp_chroma == 2'd0)
+      chroma_assumed.mb.cbp_chroma = 2'd1;
+    first_now = residual_start(chroma_assumed);
+    second_now = block_after(at_block(work_q, block_of(first_now)));
+    entered = (state_q == QP_DELTA) ? second_block_q : block_after_next_q;
+    after_entered = block_after(at_block(work_q, entered));
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      next_block_q <= '0;
+      block_after_next_q <= '0;
+      next_block_context_q <= '0;
+      first_block_q <= '0;
+      second_block_q <= '0;
+      second_block_context_q <= '0;
+      first_block_context_q <= '0;
+    end else begin
+      if (decode && (enter_next || enter_first)) begin
+        next_block_q <= entered;
+        block_after_next_q <= block_of(after_entered);
+      end
+      if (decode && enter_first)
+        next_block_context_q <= second_block_context_q;
+      else if (decode && enter_next)
+        next_block_context_q <= coded_context(at_block(work_q, block_after_next_q));
+      else
+        next_block_context_q <= coded_context(at_block(work_q, next_block_q));
+      second_block_context_q <= coded_context(second_now);
+      first_block_q <= block_of(first_now);
+      second_block_q <= block_of(second_now);
+      first_block_context_q <= coded_context(first_now);
+    end
+  end
+
+  // SEQUENCER STATE
+  // The bin values select among outcomes prepared from registers.
+  logic unit_done;
+  logic unit_failed;
+  logic [3:0] error_cause;
+  logic [7:0] error_id;
+
+  assign unit_done = decode && state_q == END_FLAG;
+  assign unit_step = state_q == UNIT_START && go && (unit_ready || (above_in_slice && !job.line_owner));
+  assign unit_failed = !terminate_bin && at_last_unit_q;
+
+  // Every error a state can raise has one cause and element, whatever the bin. They are taken
+  // in every cycle that can decode, because err_cause and err_id count only with err_valid, and
+  // an error ends the decoding.
+  always_comb begin
+    error_cause = event1.error ? event1.cause : event0.cause;
+    error_id = event1.error ? event1.id : event0.id;
+    if (run_state) begin
+      error_cause = CAUSE_DECODE;
+      error_id = ID_EXP_GOLOMB;
+    end
+  end
+  logic chosen_present;
+  logic chosen_slot;
+  context_t chosen_context;
+
+  always_comb begin
+    chosen_present = present0;
+    chosen_slot = hit0[1];
+    chosen_context = successor0;
+    if (regular_state && bin) begin
+      chosen_present = present1;
+      chosen_slot = hit1[1];
+      chosen_context = successor1;
+    end
+  end
+
+  // The decoded bins select last, after every other case of the next state.
+  work_t work_other;
+  work_t work_decoded;
+  logic decode_taken;
+
+  assign decode_taken = decode && column_ready && !start;
+
+  always_comb begin
+    work_other = work_q;
+    if (start) begin
+      work_other = '0;
+      work_other.state = supported ? UNIT_START : ERROR;
+    end else if (column_ready && unit_step) begin
+      work_other = next0;
+      if (above_in_slice && !job.line_owner)
+        work_other.state = NEEDS_LINE;
+    end
+    work_decoded = run_state ? run_next : (value ? next1 : next0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
       work_q <= '0;
+    else
+      work_q <= decode_taken ? work_decoded : work_other;
+  end
+
+  phase_t phase_run;
+  phase_t phase_decoded;
+
+  always_comb begin
+    phase_run = phase_of(run_next.state);
+    if (phase_q[MVD_UNARY] || phase_q[LEVEL_UNARY]) begin
+      phase_run = phase_q;
+      if (run_zero)
+        phase_run = phase_q[MVD_UNARY] ? phase_of(MVD_BITS) : (no_exponent ? phase_of(LEVEL_SIGN) : phase_of(LEVEL_BITS));
+      if (too_many)
+        phase_run = phase_of(ERROR);
+    end
+    phase_decoded = run_state ? phase_run : (value ? phase_of(next1.state) : phase_of(next0.state));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      phase_q <= phase_of(IDLE);
+    else
+      phase_q <= decode_taken ? phase_decoded : phase_of(work_other.state);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (phase_q == phase_of(state_q));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       primed_q <= 1'b0;
       primed_slot_q <= 1'b0;
+      current_context_q <= '0;
       addr_q <= '0;
       units_q <= '0;
+      units_plus_q <= 16'd1;
       column_q <= '0;
+      above_in_slice <= 1'b0;
+      next_above_in_slice <= 1'b0;
+      left_in_slice <= 1'b0;
+      row_last_q <= 1'b0;
       cause_q <= '0;
       id_q <= '0;
       left_q <= '0;
       above_q <= '0;
     end else if (start) begin
-      work_q <= '0;
-      work_q.state <= supported ? UNIT_START : ERROR;
       primed_q <= 1'b0;
       cause_q <= CAUSE_UNSUPPORTED;
       id_q <= '0;
       addr_q <= job.start_addr;
       units_q <= '0;
+      units_plus_q <= 16'd1;
       column_q <= job.start_addr;
+      above_in_slice <= 1'b0;
+      next_above_in_slice <= 1'b0;
+      left_in_slice <= (job.start_addr != 16'd0) && (job.start_addr != job.desc.first_addr);
     end else if (!column_ready) begin
-      if ({16'd0, column_q} >= column_divisor)
-        column_q <= column_q - column_divisor[15:0];
-    end else if (step) begin
+      if (dividing && divisor_fits)
+        column_q <= column_difference[15:0];
+      above_in_slice <= addr_q >= row_limit_q;
+      next_above_in_slice <= next_addr >= row_limit_q;
+      left_in_slice <= (column_q != 16'd0) && (addr_q != job.desc.first_addr);
+      row_last_q <= column_q + 16'd1 == width;
+    end else begin
       if (prime) begin
         primed_q <= 1'b1;
         primed_slot_q <= hit_now[1];
-      end else if (decode || state_q == UNIT_START) begin
-        work_q <= chosen;
+      end
+      if (go && bin_ready) begin
+        cause_q <= error_cause;
+        id_q <= error_id;
+      end
+      if (decode || unit_step) begin
         primed_q <= chosen_present;
         primed_slot_q <= chosen_slot;
-        if (chosen_event.error) begin
-          cause_q <= chosen_event.cause;
-          id_q <= chosen_event.id;
-        end
+        current_context_q <= chosen_context;
+
       end
-      if (state_q == UNIT_START) begin
+      if (unit_step)
         above_q <= above_next_q;
-        if (above_in_slice && !job.line_owner)
-          work_q.state <= NEEDS_LINE;
-      end
-      if (decode && chosen_event.unit_end) begin
+      if (unit_done) begin
         left_q <= right_edge(work_q.mb);
-        units_q <= units_q + 16'd1;
-        if (!chosen_event.error) begin
+        units_q <= units_plus_q;
+        units_plus_q <= units_q + 16'd2;
+        if (!unit_failed) begin
           addr_q <= next_addr;
           column_q <= next_column;
+          above_in_slice <= next_addr >= row_limit_q;
+          next_above_in_slice <= next_addr + 16'd1 >= row_limit_q;
+          left_in_slice <= !row_last_q && (column_q != 16'hffff) && (addr_q != before_first_q);
+          row_last_q <= row_last_q ? (width == 16'd1) : (column_q + 16'd2 == width);
         end
       end
     end
@@ -1477,7 +2045,7 @@ module sed_engine_syntax_avc
         above_ready_q <= 1'b1;
       end
 
-      if (step && state_q == UNIT_START && !(above_in_slice && !job.line_owner)) begin
+      if (unit_step && !(above_in_slice && !job.line_owner)) begin
         above_ready_q <= 1'b0;
         if (next_above_in_slice && job.line_owner && !single_column) begin
           read_pending_q <= 1'b1;
@@ -1486,7 +2054,7 @@ module sed_engine_syntax_avc
       end
 
       // In a picture one macroblock wide the word is read back after its own write.
-      if (step && decode && chosen_event.unit_end && job.line_owner) begin
+      if (unit_done && job.line_owner) begin
         write_pending_q <= 1'b1;
         write_addr_q <= 8'(column_q);
         write_data_q <= bottom_edge(work_q.mb);
@@ -1505,17 +2073,46 @@ module sed_engine_syntax_avc
   end
 
   // ELEMENTS
+  // Both outcomes are registered and the registered bin value picks one, because the element
+  // value is the widest use of the bin. The registers also load while the bin decoder is not
+  // ready, to keep its ready signal off their enables. The element counts only with elem_valid.
+  logic element_fired_q;
+  logic element_pick_q;
+  logic [1:0] element_valid_q;
+  logic [1:0][7:0] element_id_q;
+  logic [1:0][15:0] element_value_q;
+  logic [15:0] element_addr_q;
+  logic [1:0] element_valid;
+  logic [1:0][7:0] element_id;
+  logic [1:0][15:0] element_value;
+
+  assign elem_valid = element_fired_q && element_valid_q[element_pick_q];
+  assign elem.id = element_id_q[element_pick_q];
+  assign elem.value = element_value_q[element_pick_q];
+  assign elem.addr = element_addr_q;
+  assign element_valid = {event1.elem_valid, event0.elem_valid};
+  assign element_id = {event1.elem_id, event0.elem_id};
+  assign element_value = {event1.elem_value, event0.elem_value};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      elem_valid <= 1'b0;
-      elem <= '0;
+      element_fired_q <= 1'b0;
+      element_pick_q <= 1'b0;
+      element_valid_q <= '0;
+      element_id_q <= '0;
+      element_value_q <= '0;
+      element_addr_q <= '0;
     end else begin
-      elem_valid <= 1'b0;
-      if (decode && chosen_event.elem_valid) begin
-        elem_valid <= 1'b1;
-        elem.id <= chosen_event.elem_id;
-        elem.value <= chosen_event.elem_value;
-        elem.addr <= addr_q;
+      element_fired_q <= decode && !run_state;
+      if (go && bin_ready && !run_state) begin
+        element_pick_q <= value;
+        element_valid_q <= element_valid;
+        for (int b = 0; b < 2; b++) begin
+          element_id_q[b] <= element_valid[b] ? element_id[b] : elem.id;
+          element_value_q[b] <= element_valid[b] ? element_value[b] : elem.value;
+        end
+        if (element_valid[value])
+          element_addr_q <= addr_q;
       end
     end
   end
