@@ -228,6 +228,7 @@ module sed_engine_syntax_hevc
     logic [15:0] units;
     logic [15:0] locate;
     logic [2:0] locate_bit;
+    logic [15:0] divisor;                       // picture width in CTBs, shifted to locate_bit
     logic [7:0] x_ctb;
     logic [7:0] y_ctb;
     logic first_ctu;
@@ -247,6 +248,8 @@ module sed_engine_syntax_hevc
     // coding quadtree
     logic [6:0] cq_z;
     logic [1:0] cq_depth;
+    logic [2:0] cu_log2;                        // follows cq_depth
+    logic [3:0] cu_units;                       // CU width in 8x8 blocks
     logic qp_coded;
     // coding unit
     logic cu_bypass;
@@ -268,6 +271,7 @@ module sed_engine_syntax_hevc
     // transform tree
     logic [8:0] tt_z;
     logic [2:0] tt_depth;
+    logic [2:0] tu_log2;                        // follows tt_depth
     logic [4:0] cbf_cb;
     logic [4:0] cbf_cr;
     logic tt_split;
@@ -309,7 +313,11 @@ module sed_engine_syntax_hevc
     logic first_valid;
     logic greater2;
     logic hidden;
+    logic negative;                             // sign of the level in an exp-Golomb suffix
+    logic sign_hidden;
+    logic level_check;                          // eg_value holds a level to compare with the limit
     logic [4:0] signs_left;
+    logic [4:0] signs_done;
     logic [15:0] signs;
     logic [15:0] need;
     logic [2:0] rice;
@@ -327,26 +335,64 @@ module sed_engine_syntax_hevc
   // JOB FIELDS
   logic p_slice;
   logic [7:0] width;
-  logic [15:0] picture_units;
   logic [2:0] ctb_log2;
-  logic [1:0] ctb_depth;                        // quadtree depth of an 8x8 block
-  logic [3:0] ctb_units;                        // CTB width in 8x8 blocks
   logic [2:0] edge_width;
   logic [2:0] edge_height;
-  logic [2:0] min_qg_log2;
-  logic [5:0] qp_limit;
 
   assign p_slice = job.desc.slice_type == 2'd0;
   assign width = job.desc.pic_width;
-  assign picture_units = 16'(job.desc.pic_width) * 16'(job.desc.pic_height);
   assign ctb_log2 = job.desc.ctb_log2;
-  assign ctb_depth = 2'(ctb_log2 - 3'd3);
-  assign ctb_units = 4'd1 << ctb_depth;
   // Remainders of the picture size in the last CTB column and row, in 8 luma samples (0 for a whole CTB).
   assign edge_width = job.desc.edge_width;
   assign edge_height = job.desc.edge_height;
-  assign min_qg_log2 = ctb_log2 - 3'(job.desc.diff_cu_qp_delta_depth);
-  assign qp_limit = 6'd26 + 6'(3 * job.desc.bit_depth_luma);
+
+  // JOB CONSTANTS
+  // The descriptor stays in place while the job runs, so values derived from it are registered
+  // at the start and used from the next cycle on.
+  logic [1:0] ctb_depth;                        // quadtree depth of an 8x8 block
+  logic [3:0] ctb_units;                        // CTB width in 8x8 blocks
+  logic [2:0] column_mask;                      // CTB columns sharing one line word, less one
+  logic [7:0] last_column;
+  logic [7:0] last_row;
+  logic [2:0] min_qg_log2;
+  logic [5:0] qp_limit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctb_depth <= '0;
+      ctb_units <= '0;
+      column_mask <= '0;
+      last_column <= '0;
+      last_row <= '0;
+      min_qg_log2 <= '0;
+      qp_limit <= '0;
+    end else if (start) begin
+      ctb_depth <= 2'(job.desc.ctb_log2 - 3'd3);
+      ctb_units <= 4'd1 << 2'(job.desc.ctb_log2 - 3'd3);
+      column_mask <= 3'd7 >> 2'(job.desc.ctb_log2 - 3'd3);
+      last_column <= job.desc.pic_width - 8'd1;
+      last_row <= job.desc.pic_height - 8'd1;
+      min_qg_log2 <= job.desc.ctb_log2 - 3'(job.desc.diff_cu_qp_delta_depth);
+      qp_limit <= 6'd26 + 6'(3 * job.desc.bit_depth_luma);
+    end
+  end
+
+  // The product is formed in two steps, which is long before the first end_of_slice_segment_flag.
+  logic [11:0] rows_low_q;
+  logic [11:0] rows_high_q;
+  logic [15:0] picture_last_q;                  // address of the last unit of the picture
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows_low_q <= '0;
+      rows_high_q <= '0;
+      picture_last_q <= '0;
+    end else begin
+      rows_low_q <= 12'(job.desc.pic_width) * 12'(job.desc.pic_height[3:0]);
+      rows_high_q <= 12'(job.desc.pic_width) * 12'(job.desc.pic_height[7:4]);
+      picture_last_q <= 16'(rows_low_q) + {rows_high_q, 4'd0} - 16'd1;
+    end
+  end
 
   // WORD OF A CONTEXT
   function automatic logic [6:0] word_of(input logic [7:0] context_number);
@@ -392,21 +438,43 @@ module sed_engine_syntax_hevc
   endfunction
 
   function automatic logic [2:0] cu_log2_of(input seq_t s);
-    return ctb_log2 - 3'(s.cq_depth);
+    return s.cu_log2;
   endfunction
 
   function automatic logic [3:0] cu_units_of(input seq_t s);
-    return 4'd1 << (ctb_depth - s.cq_depth);
+    return s.cu_units;
+  endfunction
+
+  // CU and TU sizes are kept beside their depths, so no size is subtracted in a step.
+  function automatic seq_t set_cq_depth(input seq_t s, input logic [1:0] depth);
+    seq_t r;
+    r = s;
+    r.cq_depth = depth;
+    r.cu_log2 = ctb_log2 - 3'(depth);
+    r.cu_units = 4'd1 << (ctb_depth - depth);
+    return r;
+  endfunction
+
+  // Next coding node after a finished one at z.
+  function automatic seq_t set_cq_size(input seq_t s, input logic [8:0] z, input logic [2:0] max_depth);
+    seq_t r;
+    logic [2:0] log2;
+    r = s;
+    log2 = aligned_log2(z, s.cu_log2, 3'd3);
+    r.cq_depth = 2'(aligned_depth(z, 3'(s.cq_depth), max_depth));
+    r.cu_log2 = log2;
+    r.cu_units = 4'd1 << (log2 - 3'd3);
+    return r;
   endfunction
 
   function automatic logic [3:0] ctu_width_units(input seq_t s);
-    if (s.x_ctb == width - 8'd1 && edge_width != 3'd0)
+    if (s.x_ctb == last_column && edge_width != 3'd0)
       return 4'(edge_width);
     return ctb_units;
   endfunction
 
   function automatic logic [3:0] ctu_height_units(input seq_t s);
-    if (s.y_ctb == job.desc.pic_height - 8'd1 && edge_height != 3'd0)
+    if (s.y_ctb == last_row && edge_height != 3'd0)
       return 4'(edge_height);
     return ctb_units;
   endfunction
@@ -418,6 +486,17 @@ module sed_engine_syntax_hevc
     for (int level = 1; level <= 4; level++) begin
       if (3'(level) <= max_depth && (z & ((9'd1 << (2 * level)) - 9'd1)) == 9'd0 && max_depth - 3'(level) < result)
         result = max_depth - 3'(level);
+    end
+    return result;
+  endfunction
+
+  // Size of that node, as log2 of its width: base plus the pairs of zero bits at the end of z.
+  function automatic logic [2:0] aligned_log2(input logic [8:0] z, input logic [2:0] log2, input logic [2:0] base);
+    logic [2:0] result;
+    result = log2;
+    for (int level = 1; level <= 4; level++) begin
+      if ((z & ((9'd1 << (2 * level)) - 9'd1)) == 9'd0 && base + 3'(level) > result)
+        result = base + 3'(level);
     end
     return result;
   endfunction
@@ -448,31 +527,34 @@ module sed_engine_syntax_hevc
     return DIAGONAL8[i];
   endfunction
 
-  // Inverse diagonal scan
-  function automatic logic [5:0] diagonal_index(input logic [3:0] size, input logic [2:0] x, input logic [2:0] y);
-    logic [4:0] d;
-    logic [6:0] preceding;
-    logic [4:0] first_x;
-    d = 5'(x) + 5'(y);
-    if (d < 5'(size)) begin
-      preceding = 7'((d * (d + 5'd1)) >> 1);
-      first_x = 5'd0;
-    end else begin
-      preceding = 7'(size * size) - 7'(((5'(2 * size) - 5'd1 - d) * (5'(2 * size) - d)) >> 1);
-      first_x = d - 5'(size) + 5'd1;
-    end
-    return 6'(preceding + 7'(5'(x) - first_x));
+  // Inverse diagonal scan, as tables indexed by {y, x} in rows of eight
+  function automatic logic [63:0][5:0] inverse_table(input int size);
+    logic [63:0][5:0] forward;
+    logic [63:0][5:0] table_value;
+    forward = diagonal_table(size);
+    table_value = '0;
+    for (int i = 0; i < size * size; i++)
+      table_value[{forward[i][5:3], forward[i][2:0]}] = 6'(i);
+    return table_value;
   endfunction
+
+  localparam logic [63:0][5:0] INVERSE2 = inverse_table(2);
+  localparam logic [63:0][5:0] INVERSE4 = inverse_table(4);
+  localparam logic [63:0][5:0] INVERSE8 = inverse_table(8);
 
   function automatic logic [5:0] scan_index(input logic [1:0] scan, input logic [1:0] size_log2, input logic [2:0] x,
                                             input logic [2:0] y);
-    logic [3:0] size;
-    size = 4'd1 << size_log2;
     if (scan == 2'd1)
-      return 6'((y << size_log2) + x);
+      return 6'((y << size_log2) | x);
     if (scan == 2'd2)
-      return 6'((x << size_log2) + y);
-    return diagonal_index(size, x, y);
+      return 6'((x << size_log2) | y);
+    if (size_log2 == 2'd0)
+      return 6'd0;
+    if (size_log2 == 2'd1)
+      return INVERSE2[{y, x}];
+    if (size_log2 == 2'd2)
+      return INVERSE4[{y, x}];
+    return INVERSE8[{y, x}];
   endfunction
 
   // Significance context of coefficient n, as a context address
@@ -558,7 +640,7 @@ module sed_engine_syntax_hevc
       offset = 4'(3 * (s.log2 - 3'd2) + ((s.log2 - 3'd1) >> 2));
       shift = (s.log2 + 3'd1) >> 2;
     end
-    log2 = cu_log2_of(s) - s.tt_depth;
+    log2 = s.tu_log2;
     case (s.state)
       CQ_SPLIT: begin
         if ((bx != 3'd0 || s.left_ctu) && s.left_depth[by] > s.cq_depth)
@@ -608,18 +690,36 @@ module sed_engine_syntax_hevc
   endfunction
 
   // MOST PROBABLE MODES AND THE MODE OF A PREDICTION UNIT
-  function automatic logic [5:0] luma_mode(input seq_t s, input logic flag, input logic [4:0] code);
+  // Neighbouring modes of prediction unit pu: from outside the CU as captured, or from the modes
+  // already set inside it.
+  function automatic logic [11:0] neighbour_modes(input seq_t s, input logic [3:0][5:0] outside);
+    case (s.pu)
+      2'd0: return {outside[0], outside[1]};
+      2'd1: return {s.pu_mode[0], outside[2]};
+      2'd2: return {outside[3], s.pu_mode[0]};
+      default: return {s.pu_mode[2], s.pu_mode[1]};
+    endcase
+  endfunction
+
+  // The same, read from the mode arrays at the unit's own position
+  function automatic logic [11:0] neighbour_modes_at(input seq_t s);
     logic [3:0] px;
     logic [3:0] py;
     logic [5:0] a;
     logic [5:0] b;
-    logic [2:0][5:0] candidate;
-    logic [5:0] swap;
-    logic [5:0] mode;
     px = {even_bits({2'd0, s.cq_z}), 1'b0} + ((s.part == PART_NXN && s.pu[0]) ? cu_units_of(s) : 4'd0);
     py = {odd_bits({2'd0, s.cq_z}), 1'b0} + ((s.part == PART_NXN && s.pu[1]) ? cu_units_of(s) : 4'd0);
     a = (px != 4'd0 || s.left_ctu) ? s.left_mode[py] : 6'd1;
     b = (py != 4'd0) ? s.above_mode[px] : 6'd1;
+    return {a, b};
+  endfunction
+
+  function automatic logic [2:0][5:0] mpm_candidates(input logic [11:0] neighbours);
+    logic [5:0] a;
+    logic [5:0] b;
+    logic [2:0][5:0] candidate;
+    a = neighbours[11:6];
+    b = neighbours[5:0];
     if (a == b) begin
       if (a < 6'd2)
         candidate = {6'd26, 6'd1, 6'd0};
@@ -635,28 +735,33 @@ module sed_engine_syntax_hevc
       else
         candidate[2] = 6'd26;
     end
-    if (flag)
-      return candidate[code[1:0]];
-    if (candidate[0] > candidate[1]) begin
-      swap = candidate[0];
-      candidate[0] = candidate[1];
-      candidate[1] = swap;
-    end
-    if (candidate[0] > candidate[2]) begin
-      swap = candidate[0];
-      candidate[0] = candidate[2];
-      candidate[2] = swap;
-    end
-    if (candidate[1] > candidate[2]) begin
-      swap = candidate[1];
-      candidate[1] = candidate[2];
-      candidate[2] = swap;
-    end
-    // The candidates are sorted and distinct, so the three steps of clause 8.4.2 reduce to compares
-    // of the code against thresholds that do not depend on the bins.
+    return candidate;
+  endfunction
+
+  // The candidates are distinct, so each one's rank comes from three parallel compares, and the
+  // steps of clause 8.4.2 reduce to compares of the code against the candidates less their ranks.
+  function automatic logic [2:0][5:0] rem_thresholds(input logic [2:0][5:0] candidate);
+    logic less01;
+    logic less02;
+    logic less12;
+    logic [2:0][1:0] rank;
+    logic [2:0][5:0] threshold;
+    less01 = candidate[0] < candidate[1];
+    less02 = candidate[0] < candidate[2];
+    less12 = candidate[1] < candidate[2];
+    rank[0] = 2'(!less01) + 2'(!less02);
+    rank[1] = 2'(less01) + 2'(!less12);
+    rank[2] = 2'(less02) + 2'(less12);
+    for (int k = 0; k < 3; k++)
+      threshold[k] = candidate[k] - 6'(rank[k]);
+    return threshold;
+  endfunction
+
+  function automatic logic [5:0] rem_mode(input logic [2:0][5:0] threshold, input logic [4:0] code);
+    logic [5:0] mode;
     mode = {1'b0, code};
     for (int k = 0; k < 3; k++) begin
-      if ({1'b0, code} >= candidate[k] - 6'(k))
+      if ({1'b0, code} >= threshold[k])
         mode = mode + 6'd1;
     end
     return mode;
@@ -683,6 +788,60 @@ module sed_engine_syntax_hevc
     return r;
   endfunction
 
+  // INTRA MODE CHOICES
+  // Each mode that the bins of this step can name is derived from the registered state, so the
+  // run only selects among them. The step's advance reads these for its own state.
+  (* keep *) logic [2:0][5:0] mpm_choice;
+  (* keep *) logic [1:0][5:0] rem_choice;
+
+  // The modes around the CU are captured while its prev_intra_luma_pred_flag bins decode, before
+  // any mode inside it is set: left of units 0 and 2, above units 0 and 1.
+  logic [3:0][5:0] outside_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outside_q <= '0;
+    end else if (s_q.state == PREV_INTRA) begin
+      logic [3:0] px;
+      logic [3:0] py;
+      px = {even_bits({2'd0, s_q.cq_z}), 1'b0};
+      py = {odd_bits({2'd0, s_q.cq_z}), 1'b0};
+      outside_q[0] <= (px != 4'd0 || s_q.left_ctu) ? s_q.left_mode[py] : 6'd1;
+      outside_q[1] <= (py != 4'd0) ? s_q.above_mode[px] : 6'd1;
+      outside_q[2] <= (py != 4'd0) ? s_q.above_mode[px + s_q.cu_units] : 6'd1;
+      outside_q[3] <= (px != 4'd0 || s_q.left_ctu) ? s_q.left_mode[py + s_q.cu_units] : 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (s_q.state == MPM_INDEX || s_q.state == REM_MODE))
+      assert (neighbour_modes(s_q, outside_q) == neighbour_modes_at(s_q))
+        else $error("captured neighbour modes differ from the mode arrays");
+  end
+
+  // The thresholds are registered in the first step of rem_intra_luma_pred_mode, which leaves the
+  // prediction unit and its neighbours as they are, and are read in the second.
+  logic [2:0][5:0] rem_threshold_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      rem_threshold_q <= '0;
+    else
+      rem_threshold_q <= rem_thresholds(mpm_candidates(neighbour_modes(s_q, outside_q)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && s_q.state == REM_MODE && s_q.rem_started)
+      assert (rem_threshold_q == rem_thresholds(mpm_candidates(neighbour_modes(s_q, outside_q))))
+        else $error("mode thresholds taken from another prediction unit");
+  end
+
+  always_comb begin
+    mpm_choice = mpm_candidates(neighbour_modes(s_q, outside_q));
+    for (int k = 0; k < 2; k++)
+      rem_choice[k] = rem_mode(rem_threshold_q, {s_q.value[3:0], 1'(k)});
+  end
+
   // TRANSITIONS SHARED BY SEVERAL STATES
   function automatic logic [2:0] pu_count(input logic [2:0] part);
     if (part == PART_2NX2N)
@@ -707,6 +866,7 @@ module sed_engine_syntax_hevc
     r.state = TT_NODE;
     r.tt_z = '0;
     r.tt_depth = '0;
+    r.tu_log2 = s.cu_log2;
     r.cbf_cb = '0;
     r.cbf_cr = '0;
     return r;
@@ -800,7 +960,7 @@ module sed_engine_syntax_hevc
         r.eg_owner = EG_MVD;
         r.eg_k = 5'd1;
         r.eg_ones = '0;
-        r.eg_value = 24'd2;
+        r.eg_value = 24'd0;
       end else begin
         r.state = MVD_SIGN;
       end
@@ -819,7 +979,7 @@ module sed_engine_syntax_hevc
         r.eg_owner = EG_MVD;
         r.eg_k = 5'd1;
         r.eg_ones = '0;
-        r.eg_value = 24'd2;
+        r.eg_value = 24'd0;
       end else begin
         r.state = MVD_SIGN;
       end
@@ -834,7 +994,7 @@ module sed_engine_syntax_hevc
     seq_t r;
     logic [2:0] tu_log2;
     r = s;
-    tu_log2 = cu_log2_of(s) - s.tt_depth;
+    tu_log2 = s.tu_log2;
     if (s.todo[0]) begin
       r.todo[0] = 1'b0;
       r.log2 = tu_log2;
@@ -862,12 +1022,13 @@ module sed_engine_syntax_hevc
     logic [8:0] z;
     r = s;
     max_depth = cu_log2_of(s) - 3'd2;
-    z = s.tt_z + (9'd1 << (2 * (max_depth - s.tt_depth)));
+    z = s.tt_z + (9'd1 << (2 * (s.tu_log2 - 3'd2)));
     r.tt_z = z;
-    if (z == (9'd1 << (2 * max_depth))) begin
+    if (z[4'(2 * max_depth)]) begin
       r.state = CU_END;
     end else begin
       r.tt_depth = aligned_depth(z, s.tt_depth, max_depth);
+      r.tu_log2 = aligned_log2(z, s.tu_log2, 3'd2);
       r.state = TT_NODE;
     end
     return r;
@@ -879,7 +1040,7 @@ module sed_engine_syntax_hevc
     logic cr;
     logic [2:0] tu_log2;
     r = s;
-    tu_log2 = cu_log2_of(s) - s.tt_depth;
+    tu_log2 = s.tu_log2;
     cb = s.cbf_cb[s.tt_depth];
     cr = s.cbf_cr[s.tt_depth];
     r.todo = {cr, cb, s.cbf_luma};
@@ -898,6 +1059,7 @@ module sed_engine_syntax_hevc
     r = s;
     if (s.tt_split) begin
       r.tt_depth = s.tt_depth + 3'd1;
+      r.tu_log2 = s.tu_log2 - 3'd1;
       r.state = TT_NODE;
     end else if (s.cu_intra || s.tt_depth != 3'd0 || s.cbf_cb[s.tt_depth] || s.cbf_cr[s.tt_depth]) begin
       r.state = TT_CBF_LUMA;
@@ -914,7 +1076,7 @@ module sed_engine_syntax_hevc
     logic parent_cb;
     logic parent_cr;
     r = s;
-    tu_log2 = cu_log2_of(s) - s.tt_depth;
+    tu_log2 = s.tu_log2;
     parent_cb = (s.tt_depth == 3'd0) ? 1'b1 : s.cbf_cb[s.tt_depth - 3'd1];
     parent_cr = (s.tt_depth == 3'd0) ? 1'b1 : s.cbf_cr[s.tt_depth - 3'd1];
     if (tu_log2 > 3'd2) begin
@@ -1046,8 +1208,25 @@ module sed_engine_syntax_hevc
     highest = highest_below(s.sig, 5'd16);
     r.hidden = job.desc.sign_hiding && !s.cu_bypass && (highest - 5'(lowest) > 5'd3);
     r.signs_left = count_ones(s.sig) - 5'(r.hidden);
+    r.signs_done = '0;
     r.signs = '0;
     r.state = SIGNS;
+    return r;
+  endfunction
+
+  function automatic seq_t greater1_from(input seq_t s, input logic [3:0] first, input logic first_sub);
+    seq_t r;
+    r = s;
+    r.greater1 = '0;
+    r.decoded1 = '0;
+    r.first_valid = 1'b0;
+    r.greater2 = 1'b0;
+    r.ctx_set = (first_sub || s.chroma) ? 2'd0 : 2'd2;
+    if (s.previous_valid && s.previous_zero)
+      r.ctx_set = r.ctx_set + 2'd1;
+    r.greater1_ctx = 2'd1;
+    r.n = first;
+    r.state = GREATER1;
     return r;
   endfunction
 
@@ -1056,19 +1235,14 @@ module sed_engine_syntax_hevc
     logic [4:0] first;
     r = s;
     first = highest_below(s.sig, 5'd16);
-    r.greater1 = '0;
-    r.decoded1 = '0;
-    r.first_valid = 1'b0;
-    r.greater2 = 1'b0;
     if (first == 5'd16) begin
+      r.greater1 = '0;
+      r.decoded1 = '0;
+      r.first_valid = 1'b0;
+      r.greater2 = 1'b0;
       r = sub_next(r);
     end else begin
-      r.ctx_set = (s.sub == 6'd0 || s.chroma) ? 2'd0 : 2'd2;
-      if (s.previous_valid && s.previous_zero)
-        r.ctx_set = r.ctx_set + 2'd1;
-      r.greater1_ctx = 2'd1;
-      r.n = first[3:0];
-      r.state = GREATER1;
+      r = greater1_from(s, first[3:0], s.sub == 6'd0);
     end
     return r;
   endfunction
@@ -1093,9 +1267,7 @@ module sed_engine_syntax_hevc
     r = s;
     r.sig = '0;
     if (s.sub == s.last_sub) begin
-      r.sig[s.last_pos] = 1'b1;
-      r.infer_dc = 1'b0;
-      r = sig_after(r, s.last_pos);
+      r = start_last_sub(s, s.sub == 6'd0);
     end else begin
       r.n = 4'd15;
       r.state = SIG_FLAG;
@@ -1103,28 +1275,39 @@ module sed_engine_syntax_hevc
     return r;
   endfunction
 
-  // Ends of the exp-Golomb and level binarizations
-  function automatic seq_t level_done(input seq_t s, input logic [23:0] remaining);
+  // Only the last coefficient is known in the last sub-block, so its first greater1 flag is
+  // found without a search.
+  function automatic seq_t start_last_sub(input seq_t s, input logic first_sub);
     seq_t r;
-    logic [23:0] base;
-    logic [23:0] level;
-    logic [4:0] order;
-    logic negative;
+    r = s;
+    r.sig = '0;
+    r.sig[s.last_pos] = 1'b1;
+    r.infer_dc = 1'b0;
+    if (s.last_pos == 4'd0) begin
+      r = greater1_from(r, 4'd0, first_sub);
+    end else begin
+      r.n = s.last_pos - 4'd1;
+      r.state = SIG_FLAG;
+    end
+    return r;
+  endfunction
+
+  // Ends of the exp-Golomb and level binarizations
+  // A level arrives as its growth and parity flags, formed from registers and at most four run
+  // bits, so a late run only selects among outcomes prepared from the state.
+  function automatic logic [1:0] level_base(input seq_t s);
+    return 2'd1 + 2'(s.greater1[s.n]) + 2'(s.first_valid && s.first_greater1 == s.n && s.greater2);
+  endfunction
+
+  function automatic seq_t level_done(input seq_t s, input logic grow, input logic odd);
+    seq_t r;
     logic [4:0] next;
     r = s;
-    base = 24'd1 + 24'(s.greater1[s.n]) + 24'(s.first_valid && s.first_greater1 == s.n && s.greater2);
-    level = base + remaining;
-    if (level > (24'd3 << s.rice) && s.rice < 3'd4)
+    if (grow && s.rice < 3'd4)
       r.rice = s.rice + 3'd1;
-    r.parity = s.parity ^ level[0];
-    order = count_ones(s.sig & ~((16'd2 << s.n) - 16'd1));
-    negative = s.signs[order];
-    if (s.hidden && s.n == lowest_set(s.sig))
-      negative = s.parity ^ level[0];
+    r.parity = s.parity ^ odd;
     next = highest_below(s.need, 5'(s.n));
-    if (level > 24'd32768 || (level == 24'd32768 && !negative)) begin
-      r = fail(s, CAUSE_RANGE, ID_LEVEL_REMAINING);
-    end else if (next == 5'd16) begin
+    if (next == 5'd16) begin
       r = sub_next(r);
     end else begin
       r.n = next[3:0];
@@ -1134,12 +1317,57 @@ module sed_engine_syntax_hevc
     return r;
   endfunction
 
-  function automatic seq_t qp_done(input seq_t s, input logic [23:0] magnitude);
+  // The end of a level is formed from the registered state, and the run only corrects the fields
+  // that depend on its bins. What follows the level reads none of these fields.
+  seq_t level_end;
+  logic level_more;
+
+  assign level_end = level_done(s_q, 1'b0, 1'b0);
+  assign level_more = highest_below(s_q.need, 5'(s_q.n)) != 5'd16;
+
+  function automatic seq_t finish_level(input seq_t s, input logic grow, input logic odd);
+    seq_t r;
+    r = level_end;
+    if (grow && s_q.rice < 3'd4)
+      r.rice = s_q.rice + 3'd1;
+    r.parity = s_q.parity ^ odd;
+    r.level_ones = level_more ? 3'd0 : s.level_ones;
+    r.magnitude = s.magnitude;
+    r.eg_owner = s.eg_owner;
+    r.eg_k = s.eg_k;
+    r.eg_ones = s.eg_ones;
+    r.eg_left = s.eg_left;
+    r.eg_value = s.eg_value;
+    r.negative = s.negative;
+    r.sign_hidden = s.sign_hidden;
+    r.level_check = s.level_check;
+    return r;
+  endfunction
+
+  // A sub-block coded as empty moves on from the registered state alone. Its own flag is still
+  // clear there, as the step leaves it.
+  seq_t skipped_sub;
+
+  always_comb begin
+    seq_t empty;
+    empty = s_q;
+    empty.infer_dc = 1'b1;
+    empty.level_check = 1'b0;
+    skipped_sub = sub_next(empty);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && s_q.state == SUB_CODED)
+      assert (!s_q.csbf[{s_q.sub_y, s_q.sub_x}])
+        else $error("coded_sub_block_flag set before it is decoded");
+  end
+
+  function automatic seq_t qp_done(input seq_t s, input logic [23:0] magnitude, input logic nonzero);
     seq_t r;
     r = s;
     r.magnitude = magnitude;
     r.qp_coded = 1'b1;
-    if (magnitude != 24'd0) begin
+    if (nonzero) begin
       r.state = QP_SIGN;
     end else begin
       r = next_residual(r);
@@ -1147,7 +1375,30 @@ module sed_engine_syntax_hevc
     return r;
   endfunction
 
-  function automatic seq_t eg_done(input seq_t s, input logic [23:0] value);
+  // First n bins of a bypass run, first bin highest
+  function automatic logic [3:0] run_of(input logic [3:0] run, input logic [2:0] n);
+    logic [3:0] value;
+    value = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (3'(k) < n)
+        value = {value[2:0], run[k]};
+    end
+    return value;
+  endfunction
+
+  // Carry select on the last four bits, so the late run meets a short adder and a select.
+  function automatic logic [23:0] add_tail(input logic [23:0] prior, input logic [3:0] tail);
+    logic [4:0] low;
+    logic [19:0] high_next;
+    low = 5'(prior[3:0]) + 5'(tail);
+    high_next = prior[23:4] + 20'd1;
+    return {low[4] ? high_next : prior[23:4], low[3:0]};
+  endfunction
+
+  // The value is prior + tail, where prior comes from registers and tail is the last run. A level
+  // includes its base here, and is checked against the limit in the next cycle.
+  function automatic seq_t eg_done(input seq_t s, input logic [23:0] value, input logic [23:0] prior,
+                                   input logic [3:0] tail);
     seq_t r;
     r = s;
     case (s.eg_owner)
@@ -1155,8 +1406,14 @@ module sed_engine_syntax_hevc
         r.magnitude = value;
         r.state = MVD_SIGN;
       end
-      EG_QP: r = qp_done(s, value);
-      default: r = level_done(s, value);
+      // The exp-Golomb part of a QP delta starts at 5, so the value always has a sign bin.
+      EG_QP: r = qp_done(s, value, 1'b1);
+      default: begin
+        // An escaped level is at least 4 << rice, above the threshold of 3 << rice, so the Rice
+        // parameter always grows after it.
+        r = finish_level(s, 1'b1, prior[0] ^ tail[0]);
+        r.level_check = 1'b1;
+      end
     endcase
     return r;
   endfunction
@@ -1172,32 +1429,38 @@ module sed_engine_syntax_hevc
     logic [2:0] tu_log2;
     logic [4:0] ones;
     logic last_run_bin;
-    logic [23:0] run_value;
-    logic [2:0] count;
+    logic [2:0] eg_count;
+    logic [2:0] suffix_count;
+    logic [2:0] signs_count;
     logic [2:0] max_depth;
     logic [6:0] z;
     logic [3:0] offset;
     logic [5:0] code;
+    logic [5:0] mode;
     logic [4:0] c_max;
+    logic [4:0] small_level;
+    logic [8:0] suffix_level;
+    logic [1:0] base;
+    logic [3:0] tail;
+    logic [23:0] prior;
     r = s;
+    r.level_check = 1'b0;
     bx = even_bits({2'd0, s.cq_z});
     by = odd_bits({2'd0, s.cq_z});
     log2 = cu_log2_of(s);
     units = cu_units_of(s);
-    tu_log2 = log2 - s.tt_depth;
+    tu_log2 = s.tu_log2;
     last_run_bin = run_bins[2'(run_done - 3'd1)];
     ones = 5'(run_done) - 5'(!last_run_bin);
-    count = cmd_count_of(s);
-    run_value = 24'd0;
-    for (int k = 0; k < 4; k++) begin
-      if (3'(k) < count)
-        run_value = {run_value[22:0], run_bins[k]};
-    end
+    eg_count = (s.eg_left > 5'd4) ? 3'd4 : 3'(s.eg_left);
+    suffix_count = (s.suffix_left > 3'd4) ? 3'd4 : s.suffix_left;
+    signs_count = (s.signs_left > 5'd4) ? 3'd4 : 3'(s.signs_left);
     case (s.state)
       // Restoring division of the first address by the width, one quotient bit a step
       LOCATE: begin
-        if (s.locate >= (16'(width) << s.locate_bit)) begin
-          r.locate = s.locate - (16'(width) << s.locate_bit);
+        r.divisor = s.divisor >> 1;
+        if (s.locate >= s.divisor) begin
+          r.locate = s.locate - s.divisor;
           r.y_ctb = s.y_ctb | (8'd1 << s.locate_bit);
         end
         r.locate_bit = s.locate_bit - 3'd1;
@@ -1213,7 +1476,7 @@ module sed_engine_syntax_hevc
           r.result = 2'd2;
         end else if (s.first_ctu && left_restore && !s.left_loaded) begin
           r.state = LEFT_READ;
-        end else if (job.line_owner && (s.first_ctu || (s.x_ctb & 8'(8'd7 >> ctb_depth)) == 8'd0)) begin
+        end else if (job.line_owner && (s.first_ctu || (s.x_ctb & 8'(column_mask)) == 8'd0)) begin
           r.state = LINE_READ;
         end else begin
           r.state = CTU_SETUP;
@@ -1236,7 +1499,7 @@ module sed_engine_syntax_hevc
         r.state = CTU_SETUP;
         for (int k = 0; k < 8; k++)
           r.line_entries[k] = line_rdata[3 * k +: 3];
-        if (s.first_ctu || (s.x_ctb & 8'(8'd7 >> ctb_depth)) == 8'd0)
+        if (s.first_ctu || (s.x_ctb & 8'(column_mask)) == 8'd0)
           r.line_written = '0;
       end
 
@@ -1257,7 +1520,7 @@ module sed_engine_syntax_hevc
             r.left_mode[k] = 6'd1;
         end
         r.cq_z = '0;
-        r.cq_depth = '0;
+        r = set_cq_depth(r, 2'd0);
         r.state = CQ_NODE;
       end
 
@@ -1272,10 +1535,10 @@ module sed_engine_syntax_hevc
           if (z == 7'(9'd1 << (2 * max_depth)))
             r.state = END_FLAG;
           else
-            r.cq_depth = 2'(aligned_depth({2'd0, z}, 3'(s.cq_depth), max_depth));
+            r = set_cq_size(r, {2'd0, z}, max_depth);
         end else if (4'(bx) + units > ctu_width_units(s) || 4'(by) + units > ctu_height_units(s)) begin
           if (log2 > job.desc.min_cb_log2 && log2 > 3'd3)
-            r.cq_depth = s.cq_depth + 2'd1;
+            r = set_cq_depth(r, s.cq_depth + 2'd1);
           else
             r = start_cu(r);
         end else if (log2 > job.desc.min_cb_log2) begin
@@ -1288,6 +1551,8 @@ module sed_engine_syntax_hevc
       CQ_SPLIT: begin
         if (b) begin
           r.cq_depth = s.cq_depth + 2'd1;
+          r.cu_log2 = s.cu_log2 - 3'd1;
+          r.cu_units = s.cu_units >> 1;
           r.state = CQ_NODE;
           if (job.desc.cu_qp_delta && log2 - 3'd1 >= min_qg_log2)
             r.qp_coded = 1'b0;
@@ -1399,7 +1664,7 @@ module sed_engine_syntax_hevc
 
       MERGE_REST: begin
         r.value = s.value + ones;
-        if (last_run_bin && 5'(job.desc.max_merge_cand) - 5'd1 > s.value + ones)
+        if (last_run_bin && ones < 5'(job.desc.max_merge_cand) - 5'd1 - s.value)
           r.state = MERGE_REST;
         else
           r = after_merge(r);
@@ -1423,7 +1688,7 @@ module sed_engine_syntax_hevc
 
       REF_REST: begin
         r.value = s.value + ones;
-        if (last_run_bin && job.desc.num_ref_l0 > s.value + ones)
+        if (last_run_bin && ones < job.desc.num_ref_l0 - s.value)
           r.state = REF_REST;
         else
           r = start_mvd(r);
@@ -1476,14 +1741,18 @@ module sed_engine_syntax_hevc
         if (s.state == MPM_INDEX)
           code = 6'(ones);
         else if (!s.rem_started)
-          code = {2'd0, run_value[3:0]};
+          code = {2'd0, run_bins[0], run_bins[1], run_bins[2], run_bins[3]};
         else
           code = {s.value[3:0], run_bins[0]};
         if (s.state == REM_MODE && !s.rem_started) begin
           r.value = 5'(code);
           r.rem_started = 1'b1;
         end else begin
-          r = set_pu_mode(s, luma_mode(s, s.state == MPM_INDEX, code[4:0]));
+          if (s.state == MPM_INDEX)
+            mode = (ones == 5'd0) ? mpm_choice[0] : ((ones == 5'd1) ? mpm_choice[1] : mpm_choice[2]);
+          else
+            mode = run_bins[0] ? rem_choice[1] : rem_choice[0];
+          r = set_pu_mode(s, mode);
           r.rem_started = 1'b0;
           r.value = '0;
           if (s.part == PART_NXN && s.pu != 2'd3) begin
@@ -1505,7 +1774,7 @@ module sed_engine_syntax_hevc
       end
 
       CHROMA_BITS: begin
-        case (run_value[1:0])
+        case ({run_bins[0], run_bins[1]})
           2'd0: r.chroma_mode = 6'd0;
           2'd1: r.chroma_mode = 6'd26;
           2'd2: r.chroma_mode = 6'd10;
@@ -1566,13 +1835,13 @@ module sed_engine_syntax_hevc
 
       QP_PREFIX: begin
         if (!b) begin
-          r = qp_done(s, 24'(s.value));
+          r = qp_done(s, 24'(s.value), s.value != 5'd0);
         end else if (s.value == 5'd4) begin
           r.state = EG_PREFIX;
           r.eg_owner = EG_QP;
           r.eg_k = '0;
           r.eg_ones = '0;
-          r.eg_value = 24'd5;
+          r.eg_value = 24'd4;
         end else begin
           r.value = s.value + 5'd1;
         end
@@ -1585,26 +1854,38 @@ module sed_engine_syntax_hevc
           r = next_residual(s);
       end
 
+      // During the prefix the value is eg_value + 2^eg_k, so a run only moves eg_k.
       EG_PREFIX: begin
+        r.negative = s.signs[sign_rank_q];
+        r.sign_hidden = s.hidden && s.n == lowest_set(s.sig);
         r.eg_ones = s.eg_ones + ones;
-        r.eg_value = s.eg_value + ((24'(5'd1 << ones) - 24'd1) << s.eg_k);
         r.eg_k = s.eg_k + ones;
-        if (s.eg_ones + ones > 5'd16) begin
+        if (ones > 5'd16 - s.eg_ones) begin
           r = fail(s, CAUSE_DECODE, ID_EGK_PREFIX);
         end else if (!last_run_bin) begin
           r.eg_left = s.eg_k + ones;
-          if (s.eg_k + ones == 5'd0)
-            r = eg_done(r, r.eg_value);
+          r.magnitude = '0;
+          if (s.eg_k == 5'd0 && ones == 5'd0)
+            r = eg_done(r, s.eg_value + 24'd1, s.eg_value + 24'd1, 4'd0);
           else
             r.state = EG_SUFFIX;
         end
       end
 
+      // The suffix bits gather in magnitude, which no exp-Golomb owner reads before the end, and
+      // are added to the prefix value once, with only the last run after the register.
       EG_SUFFIX: begin
-        r.eg_left = s.eg_left - 5'(count);
-        r.eg_value = s.eg_value + (run_value << (s.eg_left - 5'(count)));
-        if (s.eg_left == 5'(count))
-          r = eg_done(r, r.eg_value);
+        r.magnitude = (s.magnitude << eg_count) | run_of(run_bins, eg_count);
+        r.eg_left = s.eg_left - 5'(eg_count);
+        if (s.eg_left == 5'(eg_count)) begin
+          // The suffix lies below bit eg_k, and eg_value holds only the owner's start value (at most
+          // 32), so one short sum remains.
+          prior = ((24'd1 << s.eg_k) | (s.magnitude << eg_count)) + 24'(s.eg_value[5:0]);
+          if (s.eg_owner == EG_LEVEL)
+            prior = ((24'd1 << s.eg_k) | (s.magnitude << eg_count)) + 24'(s.eg_value[5:0] + 6'(level_base(s)));
+          r.eg_value = add_tail(prior, run_of(run_bins, eg_count));
+          r = eg_done(r, r.eg_value, prior, run_of(run_bins, eg_count));
+        end
       end
 
       TRANSFORM_SKIP: r.state = LAST_X_PREFIX;
@@ -1630,9 +1911,9 @@ module sed_engine_syntax_hevc
       end
 
       LAST_SUFFIX: begin
-        r.suffix = 6'((s.suffix << count) | 6'(run_value));
-        r.suffix_left = s.suffix_left - count;
-        if (s.suffix_left == count)
+        r.suffix = 6'((s.suffix << suffix_count) | 6'(run_of(run_bins, suffix_count)));
+        r.suffix_left = s.suffix_left - suffix_count;
+        if (s.suffix_left == suffix_count)
           r.state = LAST_LOCATE;
       end
 
@@ -1647,9 +1928,9 @@ module sed_engine_syntax_hevc
         x_value = 5'(s.prefix_x);
         y_value = 5'(s.prefix_y);
         if (s.prefix_x > 4'd3)
-          x_value = 5'((5'd1 << x_bits) * (5'd2 + 5'(s.prefix_x[0]))) + 5'(s.suffix >> y_bits);
+          x_value = 5'({4'd1, s.prefix_x[0]} << x_bits) | 5'(s.suffix >> y_bits);
         if (s.prefix_y > 4'd3)
-          y_value = 5'((5'd1 << y_bits) * (5'd2 + 5'(s.prefix_y[0]))) + 5'(s.suffix & ((6'd1 << y_bits) - 6'd1));
+          y_value = 5'({4'd1, s.prefix_y[0]} << y_bits) | 5'(s.suffix & ((6'd1 << y_bits) - 6'd1));
         if (s.scan == 2'd2) begin
           swap_value = x_value;
           x_value = y_value;
@@ -1665,8 +1946,7 @@ module sed_engine_syntax_hevc
         r.sub_y = y_value[4:2];
         r.prev_csbf = 2'd0;
         r.csbf[{y_value[4:2], x_value[4:2]}] = 1'b1;
-        // The last sub-block starts after its last coefficient, so the generic start is replaced here.
-        r = start_sig(r);
+        r = start_last_sub(r, x_value[4:2] == 3'd0 && y_value[4:2] == 3'd0);
       end
 
       SUB_CODED: begin
@@ -1675,7 +1955,7 @@ module sed_engine_syntax_hevc
         if (b)
           r = start_sig(r);
         else
-          r = sub_next(r);
+          r = skipped_sub;
       end
 
       SIG_FLAG: begin
@@ -1717,12 +1997,13 @@ module sed_engine_syntax_hevc
       end
 
       SIGNS: begin
-        r.signs_left = s.signs_left - 5'(count);
+        r.signs_left = s.signs_left - 5'(signs_count);
+        r.signs_done = s.signs_done + 5'(signs_count);
         for (int k = 0; k < 4; k++) begin
-          if (3'(k) < count)
-            r.signs[5'(k) + count_ones(s.sig) - 5'(s.hidden) - s.signs_left] = run_bins[k];
+          if (3'(k) < signs_count)
+            r.signs[5'(k) + s.signs_done] = run_bins[k];
         end
-        if (s.signs_left == 5'(count))
+        if (s.signs_left == 5'(signs_count))
           r = start_levels(r);
       end
 
@@ -1730,22 +2011,30 @@ module sed_engine_syntax_hevc
         r.level_ones = s.level_ones + 3'(ones);
         if (!last_run_bin) begin
           if (s.rice == 3'd0) begin
-            r = level_done(r, 24'(s.level_ones + 3'(ones)));
+            base = level_base(s);
+            small_level = 5'd3 - 5'(base) - 5'(s.level_ones);
+            r = finish_level(r, small_level[4] || ones > small_level, base[0] ^ s.level_ones[0] ^ ones[0]);
           end else begin
             r.eg_left = 5'(s.rice);
             r.eg_value = 24'(s.level_ones + 3'(ones)) << s.rice;
             r.state = LEVEL_SUFFIX;
           end
-        end else if (s.level_ones + 3'(ones) == 3'd4) begin
+        end else if (3'(ones) == 3'd4 - s.level_ones) begin
           r.state = EG_PREFIX;
           r.eg_owner = EG_LEVEL;
           r.eg_k = 5'(s.rice) + 5'd1;
           r.eg_ones = '0;
-          r.eg_value = 24'd4 << s.rice;
+          r.eg_value = 24'd2 << s.rice;
         end
       end
 
-      LEVEL_SUFFIX: r = level_done(s, s.eg_value + run_value);
+      // The level is compared as the run against a threshold from registers.
+      LEVEL_SUFFIX: begin
+        base = level_base(s);
+        tail = run_of(run_bins, s.rice);
+        suffix_level = (9'd3 << s.rice) - 9'(base) - 9'(s.eg_value[7:0]);
+        r = finish_level(s, suffix_level[8] || 9'(tail) > suffix_level, base[0] ^ s.eg_value[0] ^ tail[0]);
+      end
 
       CU_END: begin
         for (int k = 0; k < 8; k++) begin
@@ -1772,23 +2061,16 @@ module sed_engine_syntax_hevc
         if (z == 7'(9'd1 << (2 * max_depth))) begin
           r.state = END_FLAG;
         end else begin
-          r.cq_depth = 2'(aligned_depth({2'd0, z}, 3'(s.cq_depth), max_depth));
+          r = set_cq_size(r, {2'd0, z}, max_depth);
           r.state = CQ_NODE;
         end
       end
 
       END_FLAG: begin
-        offset = 4'((s.x_ctb << ctb_depth) & 8'd7);
-        for (int k = 0; k < 8; k++) begin
-          if (4'(k) >= offset && 4'(k) < offset + ctb_units) begin
-            r.line_out[k] = {s.above_skip[3'(4'(k) - offset)], s.above_depth[3'(4'(k) - offset)]};
-            r.line_written[k] = 1'b1;
-          end
-        end
         if (terminate_bin) begin
           r.result = 2'd0;
           r.state = CTU_DONE;
-        end else if (s.addr == picture_units - 16'd1) begin
+        end else if (s.addr == picture_last_q) begin
           r = fail(s, CAUSE_RANGE, ID_END_OF_SEGMENT);
         end else begin
           r.result = 2'd3;
@@ -1796,18 +2078,26 @@ module sed_engine_syntax_hevc
         end
       end
 
+      // The CTU's bottom row goes to the line word here, off the terminate bin's path.
       CTU_DONE: begin
+        offset = 4'((s.x_ctb << ctb_depth) & 8'd7);
+        for (int k = 0; k < 8; k++) begin
+          if (4'(k) >= offset && 4'(k) < offset + ctb_units) begin
+            r.line_out[k] = {s.above_skip[3'(4'(k) - offset)], s.above_depth[3'(4'(k) - offset)]};
+            r.line_written[k] = 1'b1;
+          end
+        end
         if (job.desc.wpp && s.x_ctb == 8'd1 && s.result == 2'd3)
           r.state = SAVE;
-        else if (job.line_owner && (s.result != 2'd3 || s.x_ctb == width - 8'd1
-                 || ((s.x_ctb + 8'd1) & 8'(8'd7 >> ctb_depth)) == 8'd0))
+        else if (job.line_owner && (s.result != 2'd3 || s.x_ctb == last_column
+                 || ((s.x_ctb + 8'd1) & 8'(column_mask)) == 8'd0))
           r.state = LINE_WRITE;
         else
-          r = ctu_advance(s);
+          r = ctu_advance(r);
       end
 
       SAVE: begin
-        if (job.line_owner && (s.x_ctb == width - 8'd1 || ((s.x_ctb + 8'd1) & 8'(8'd7 >> ctb_depth)) == 8'd0))
+        if (job.line_owner && (s.x_ctb == last_column || ((s.x_ctb + 8'd1) & 8'(column_mask)) == 8'd0))
           r.state = LINE_WRITE;
         else
           r = ctu_advance(s);
@@ -1856,7 +2146,7 @@ module sed_engine_syntax_hevc
     r.addr = s.addr + 16'd1;
     r.units = s.units + 16'd1;
     r.first_ctu = 1'b0;
-    if (s.x_ctb == width - 8'd1) begin
+    if (s.x_ctb == last_column) begin
       r.x_ctb = '0;
       r.y_ctb = s.y_ctb + 8'd1;
     end else begin
@@ -1864,7 +2154,7 @@ module sed_engine_syntax_hevc
     end
     if (s.result == 2'd0) begin
       r.state = job.ckpt_save_segment ? LEFT_WRITE : FINISHED;
-    end else if (job.desc.wpp && s.x_ctb == width - 8'd1) begin
+    end else if (job.desc.wpp && s.x_ctb == last_column) begin
       // end_of_subset_one_bit belongs to the last CTU of the row
       r.addr = s.addr;
       r.state = SUBSET_END;
@@ -1934,8 +2224,8 @@ module sed_engine_syntax_hevc
         end
       end
       TT_CBF_LUMA, QP_PREFIX, QP_SIGN: begin
-        first = {1'b1, last_context(cu_log2_of(s) - s.tt_depth, 1'b0)};
-        if (job.desc.transform_skip && !s.cu_bypass && cu_log2_of(s) - s.tt_depth == 3'd2) begin
+        first = {1'b1, last_context(s.tu_log2, 1'b0)};
+        if (job.desc.transform_skip && !s.cu_bypass && s.tu_log2 == 3'd2) begin
           second = first;
           first = {1'b1, CTX_TRANSFORM_SKIP};
         end
@@ -1970,7 +2260,7 @@ module sed_engine_syntax_hevc
     bx = even_bits({2'd0, s.cq_z});
     by = odd_bits({2'd0, s.cq_z});
     log2 = cu_log2_of(s);
-    tu_log2 = log2 - s.tt_depth;
+    tu_log2 = s.tu_log2;
     if (s.chroma) begin
       offset = 4'd15;
       shift = s.log2 - 3'd2;
@@ -2169,6 +2459,40 @@ module sed_engine_syntax_hevc
     return result;
   endfunction
 
+  // SIGN OF THE LEVEL
+  // Rank of coefficient n among the significant ones, from the highest down. It is registered from
+  // the previous cycle, which holds the same n and sig in every cycle of a level's prefix.
+  logic [4:0] sign_rank_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sign_rank_q <= '0;
+    else
+      sign_rank_q <= count_ones(s_q.sig & ~((16'd2 << s_q.n) - 16'd1));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && s_q.state == EG_PREFIX && s_q.eg_owner == EG_LEVEL)
+      assert (sign_rank_q == count_ones(s_q.sig & ~((16'd2 << s_q.n) - 16'd1)))
+        else $error("sign rank taken from another coefficient");
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && s_q.state == EG_SUFFIX)
+      assert (s_q.eg_value < 24'd64 && (s_q.magnitude << 5'(s_q.eg_left)) < (24'd1 << s_q.eg_k))
+        else $error("exp-Golomb start value or suffix out of its field");
+  end
+
+  // LEVEL LIMIT
+  // An exp-Golomb level is compared with the limit in the cycle after it ends. A level out of
+  // range then takes that cycle for the failure, and no command of the next element is issued.
+  logic level_negative;
+  logic level_over;
+
+  assign level_negative = s_q.sign_hidden ? s_q.parity : s_q.negative;
+  assign level_over = s_q.level_check
+                      && (s_q.eg_value > 24'd32768 || (s_q.eg_value == 24'd32768 && !level_negative));
+
   // COMMANDS
   logic [11:0] current_context;
   logic [11:0] context0;
@@ -2177,7 +2501,6 @@ module sed_engine_syntax_hevc
   logic terminate_state;
   logic arm_step;
   logic load_step;
-  logic bin_step;
   logic victim;
 
   assign current_context = state_context(s_q);
@@ -2254,69 +2577,68 @@ module sed_engine_syntax_hevc
     end
   end
 
+  // STATE ADVANCE
+  // The state moves on from registered conditions alone. Arm and load steps leave the state as
+  // it is, so the window compares and the prefetch choice stay out of its enable.
+  logic regular_state;
+  logic advance_ready;
+  logic state_step;
+
+  assign regular_state = current_context[11];
+
   always_comb begin
-    cmd_regular = 1'b0;
-    cmd_bypass = 1'b0;
-    cmd_terminate = 1'b0;
+    if (regular_state) begin
+      advance_ready = armed_q && arith_ready;
+    end else if (bypass_state || terminate_state) begin
+      advance_ready = arith_ready;
+    end else begin
+      case (s_q.state)
+        IDLE, FINISHED, FAILED: advance_ready = 1'b0;
+        CTU_START: advance_ready = s_q.units < ctu_limit;
+        LINE_READ, LINE_WRITE, LEFT_READ, LEFT_WRITE: advance_ready = line_gnt;
+        LINE_WAIT, LEFT_WAIT: advance_ready = line_rvalid;
+        default: advance_ready = 1'b1;
+      endcase
+    end
+  end
+
+  assign state_step = go && advance_ready && !level_over;
+
+  always_comb begin
+    cmd_regular = regular_state && armed_q && !level_over;
+    cmd_bypass = bypass_state && !level_over;
+    cmd_terminate = terminate_state && !level_over;
     cmd_follow_bypass = 1'b0;
     cmd_follow_terminate = 1'b0;
     cmd_count = cmd_count_of(s_q);
-    cmd_unary = 1'b0;
+    cmd_unary = s_q.state == MERGE_REST || s_q.state == REF_REST || s_q.state == MPM_INDEX
+                || s_q.state == EG_PREFIX || s_q.state == LEVEL_PREFIX;
     cmd_load = 1'b0;
     cmd_load_slot = victim;
     cmd_load_word = current_context[10:4];
     arm_step = 1'b0;
     load_step = 1'b0;
-    bin_step = 1'b0;
-    step = 1'b0;
-    if (current_context[11]) begin
-      if (armed_q) begin
-        cmd_regular = 1'b1;
-        bin_step = 1'b1;
-        step = go && arith_ready;
-      end else if (address_in_window(current_context[10:0])) begin
+    if (regular_state && !armed_q) begin
+      if (address_in_window(current_context[10:0])) begin
         arm_step = 1'b1;
-        step = go;
       end else if (victim_ok && !(load_busy && (slot_word[0] == cmd_load_word || slot_word[1] == cmd_load_word))) begin
         cmd_load = 1'b1;
         load_step = 1'b1;
-        step = go;
       end else if (prefetch) begin
         cmd_load = 1'b1;
         cmd_load_slot = prefetch_slot;
         cmd_load_word = prefetch_word;
         load_step = 1'b1;
-        step = go;
       end
-    end else if (bypass_state) begin
-      cmd_bypass = 1'b1;
-      cmd_unary = s_q.state == MERGE_REST || s_q.state == REF_REST || s_q.state == MPM_INDEX
-                  || s_q.state == EG_PREFIX || s_q.state == LEVEL_PREFIX;
-      bin_step = 1'b1;
-      step = go && arith_ready;
-    end else if (terminate_state) begin
-      cmd_terminate = 1'b1;
-      bin_step = 1'b1;
-      step = go && arith_ready;
-    end else begin
-      case (s_q.state)
-        IDLE, FINISHED, FAILED: step = 1'b0;
-        CTU_START: step = go && (s_q.units < ctu_limit);
-        LINE_READ: step = go && line_gnt;
-        LINE_WAIT: step = go && line_rvalid;
-        LINE_WRITE: step = go && line_gnt;
-        LEFT_READ: step = go && line_gnt;
-        LEFT_WAIT: step = go && line_rvalid;
-        LEFT_WRITE: step = go && line_gnt;
-        default: step = go;
-      endcase
-      bin_step = 1'b1;
     end
     if (prefetch && !load_step) begin
       cmd_load = 1'b1;
       cmd_load_slot = prefetch_slot;
       cmd_load_word = prefetch_word;
     end
+    if (level_over)
+      cmd_load = 1'b0;
+    step = go && !level_over && (advance_ready || arm_step || load_step);
   end
 
   always_comb begin
@@ -2327,7 +2649,9 @@ module sed_engine_syntax_hevc
   end
 
   // STATE UPDATE
-  seq_t chosen;
+  // The next state is kept as one net, so that synthesis places the late step enable after it
+  // and does not fold the enable into the adders and the array writes behind it.
+  (* keep *) seq_t chosen;
   logic [11:0] chosen_context;
 
   logic ready0;
@@ -2349,17 +2673,22 @@ module sed_engine_syntax_hevc
       s_q.addr <= job.start_addr;
       s_q.locate <= job.start_addr;
       s_q.locate_bit <= 3'd7;
+      s_q.divisor <= {1'b0, job.desc.pic_width, 7'd0};
       s_q.first_ctu <= 1'b1;
       armed_q <= 1'b0;
-    end else if (step) begin
-      if (arm_step) begin
-        armed_q <= 1'b1;
-      end else if (!load_step) begin
-        s_q <= chosen;
-        armed_q <= (cmd_regular && bin) ? ready1 : ready0;
-        if (cmd_regular)
-          last_slot_q <= slot_index(current_context[10:0]) >= 5'd16;
+    end else if (level_over) begin
+      if (go) begin
+        s_q <= fail(s_q, CAUSE_RANGE, ID_LEVEL_REMAINING);
+        s_q.level_check <= 1'b0;
+        armed_q <= 1'b0;
       end
+    end else if (state_step) begin
+      s_q <= chosen;
+      armed_q <= (cmd_regular && bin) ? ready1 : ready0;
+      if (cmd_regular)
+        last_slot_q <= slot_index(current_context[10:0]) >= 5'd16;
+    end else if (go && arm_step) begin
+      armed_q <= 1'b1;
     end
   end
 
@@ -2370,10 +2699,10 @@ module sed_engine_syntax_hevc
   always_ff @(posedge clk) begin
     if (rst || start)
       armed_context_q <= '0;
-    else if (step && arm_step)
-      armed_context_q <= current_context;
-    else if (step && !load_step)
+    else if (state_step)
       armed_context_q <= chosen_context;
+    else if (go && arm_step && !level_over)
+      armed_context_q <= current_context;
   end
 
   always_ff @(posedge clk) begin
@@ -2444,117 +2773,160 @@ module sed_engine_syntax_hevc
   assign positive_value = (s_q.magnitude > 24'd32767) ? 16'h7fff : s_q.magnitude[15:0];
   assign negative_value = (s_q.magnitude > 24'd32768) ? 16'h8000 : 16'(-s_q.magnitude[15:0]);
 
+  // Each state ends at most one element, so the element of a step is a plain choice by state, and
+  // the bins only decide whether it ends and fill in its value.
+  logic elem_end;
+  logic [7:0] elem_id;
+  logic [15:0] elem_value;
+
+  always_comb begin
+    elem_end = 1'b0;
+    elem_id = ID_PART_MODE;
+    elem_value = 16'(bin);
+    case (s_q.state)
+      CQ_SPLIT: begin
+        elem_end = 1'b1;
+        elem_id = ID_SPLIT_CU;
+      end
+      CU_TRANSQUANT_BYPASS: begin
+        elem_end = 1'b1;
+        elem_id = ID_TRANSQUANT_BYPASS;
+      end
+      CU_SKIP: begin
+        elem_end = 1'b1;
+        elem_id = ID_CU_SKIP;
+      end
+      CU_PRED_MODE: begin
+        elem_end = 1'b1;
+        elem_id = ID_PRED_MODE;
+      end
+      MERGE_FLAG: begin
+        elem_end = 1'b1;
+        elem_id = ID_MERGE_FLAG;
+      end
+      MVP_FLAG: begin
+        elem_end = 1'b1;
+        elem_id = ID_MVP_FLAG;
+      end
+      ROOT_CBF: begin
+        elem_end = 1'b1;
+        elem_id = ID_ROOT_CBF;
+      end
+      END_FLAG: begin
+        elem_end = 1'b1;
+        elem_id = ID_END_OF_SEGMENT;
+        elem_value = 16'(terminate_bin);
+      end
+      SUBSET_END: begin
+        elem_end = 1'b1;
+        elem_id = ID_END_OF_SUBSET;
+        elem_value = 16'(terminate_bin);
+      end
+      MVD_SIGN: begin
+        elem_end = 1'b1;
+        elem_id = ID_MVD;
+        elem_value = bypass_bins[0] ? 16'(-s_q.magnitude) : 16'(s_q.magnitude);
+      end
+      QP_SIGN: begin
+        elem_end = 1'b1;
+        elem_id = ID_CU_QP_DELTA;
+        elem_value = bypass_bins[0] ? negative_value : positive_value;
+      end
+      MERGE_FIRST: begin
+        elem_end = !(bin && job.desc.max_merge_cand > 3'd2);
+        elem_id = ID_MERGE_IDX;
+      end
+      MERGE_REST: begin
+        elem_end = !(run_last && run_ones < 5'(job.desc.max_merge_cand) - 5'd1 - s_q.value);
+        elem_id = ID_MERGE_IDX;
+        elem_value = 16'(5'(s_q.value + run_ones));
+      end
+      REF_FIRST: begin
+        elem_end = !(bin && job.desc.num_ref_l0 > 5'd1);
+        elem_id = ID_REF_IDX;
+      end
+      REF_SECOND: begin
+        elem_end = !(bin && job.desc.num_ref_l0 > 5'd2);
+        elem_id = ID_REF_IDX;
+        elem_value = 16'd1 + 16'(bin);
+      end
+      REF_REST: begin
+        elem_end = !(run_last && run_ones < job.desc.num_ref_l0 - s_q.value);
+        elem_id = ID_REF_IDX;
+        elem_value = 16'(5'(s_q.value + run_ones));
+      end
+      QP_PREFIX: begin
+        elem_end = !bin && s_q.value == 5'd0 && cmd_regular;
+        elem_id = ID_CU_QP_DELTA;
+        elem_value = '0;
+      end
+      CHROMA_FIRST: begin
+        elem_end = cmd_regular && !bin;
+        elem_id = ID_INTRA_CHROMA;
+        elem_value = 16'd4;
+      end
+      CHROMA_BITS: begin
+        elem_end = 1'b1;
+        elem_id = ID_INTRA_CHROMA;
+        elem_value = {14'd0, bypass_bins[0], bypass_bins[1]};
+      end
+      PART_FIRST: begin
+        elem_end = bin || s_q.cu_intra;
+        elem_value = 16'(bin ? PART_2NX2N : PART_NXN);
+      end
+      PART_SECOND: begin
+        elem_end = !part_continues;
+        elem_value = 16'(bin ? PART_2NXN : PART_NX2N);
+      end
+      PART_THIRD: begin
+        elem_end = 1'b1;
+        elem_value = 16'(bin ? PART_NX2N : PART_NXN);
+      end
+      PART_AMP: begin
+        elem_end = bin;
+        elem_value = 16'(s_q.horizontal ? PART_2NXN : PART_NX2N);
+      end
+      PART_AMP_SIDE: begin
+        elem_end = 1'b1;
+        if (s_q.horizontal)
+          elem_value = 16'(bypass_bins[0] ? PART_2NXND : PART_2NXNU);
+        else
+          elem_value = 16'(bypass_bins[0] ? PART_NRX2N : PART_NLX2N);
+      end
+      LAST_Y_PREFIX: begin
+        elem_end = !bin || 5'(s_q.prefix_y) + 5'd1 == 5'({s_q.log2, 1'b0}) - 5'd1;
+        elem_id = ID_LAST_PREFIX;
+        elem_value = {8'(4'(s_q.prefix_y + 4'(bin))), 8'(s_q.prefix_x)};
+      end
+      LEVEL_PREFIX: begin
+        elem_end = !run_last && s_q.rice == 3'd0;
+        elem_id = ID_LEVEL_REMAINING;
+        elem_value = level_more ? 16'd0 : 16'(3'(s_q.level_ones + 3'(run_ones)));
+      end
+      LEVEL_SUFFIX: begin
+        elem_end = 1'b1;
+        elem_id = ID_LEVEL_REMAINING;
+        elem_value = level_more ? 16'd0 : 16'(s_q.level_ones);
+      end
+      EG_SUFFIX: begin
+        elem_end = s_q.eg_owner == EG_LEVEL && s_q.eg_left == 5'(cmd_count);
+        elem_id = ID_LEVEL_REMAINING;
+        elem_value = level_more ? 16'd0 : 16'(s_q.level_ones);
+      end
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       elem_valid <= 1'b0;
       elem <= '0;
     end else begin
-      elem_valid <= 1'b0;
+      elem_valid <= state_step && elem_end;
       elem.addr <= s_q.addr;
-      if (step && bin_step) begin
-        case (s_q.state)
-          CQ_SPLIT: begin
-            elem_valid <= 1'b1;
-            elem.id <= ID_SPLIT_CU;
-            elem.value <= 16'(bin);
-          end
-          CU_TRANSQUANT_BYPASS: begin
-            elem_valid <= 1'b1;
-            elem.id <= ID_TRANSQUANT_BYPASS;
-            elem.value <= 16'(bin);
-          end
-          CU_SKIP: begin
-            elem_valid <= 1'b1;
-            elem.id <= ID_CU_SKIP;
-            elem.value <= 16'(bin);
-          end
-          CU_PRED_MODE: begin
-            elem_valid <= 1'b1;
-            elem.id <= ID_PRED_MODE;
-            elem.value <= 16'(bin);
-          end
-          MERGE_FLAG: begin
-            elem_valid <= 1'b1;
-            elem.id <= ID_MERGE_FLAG;
-            elem.value <= 16'(bin);
-          end
-          MVP_FLAG: begin
-            elem_valid <= 1'b1;
-            elem.id <= ID_MVP_FLAG;
-            elem.value <= 16'(bin);
-          end
-          ROOT_CBF: begin
-            elem_valid <= 1'b1;
-            elem.id <= ID_ROOT_CBF;
-            elem.value <= 16'(bin);
-          end
-          END_FLAG: begin
-            elem_valid <= 1'b1;
-            elem.id <= ID_END_OF_SEGMENT;
-            elem.value <= 16'(terminate_bin);
-          end
-          SUBSET_END: begin
-            elem_valid <= 1'b1;
-            elem.id <= ID_END_OF_SUBSET;
-            elem.value <= 16'(terminate_bin);
-          end
-          MVD_SIGN: begin
-            elem_valid <= 1'b1;
-            elem.id <= ID_MVD;
-            elem.value <= bypass_bins[0] ? 16'(-s_q.magnitude) : 16'(s_q.magnitude);
-          end
-          QP_SIGN: begin
-            elem_valid <= 1'b1;
-            elem.id <= ID_CU_QP_DELTA;
-            elem.value <= bypass_bins[0] ? negative_value : positive_value;
-          end
-          default: ;
-        endcase
-        if ((s_q.state == MERGE_FIRST && !(bin && job.desc.max_merge_cand > 3'd2))
-            || (s_q.state == MERGE_REST && !(run_last && 5'(job.desc.max_merge_cand) - 5'd1 > s_q.value + run_ones))) begin
-          elem_valid <= 1'b1;
-          elem.id <= ID_MERGE_IDX;
-          elem.value <= 16'(chosen.value);
-        end
-        if ((s_q.state == REF_FIRST && !(bin && job.desc.num_ref_l0 > 5'd1))
-            || (s_q.state == REF_SECOND && !(bin && job.desc.num_ref_l0 > 5'd2))
-            || (s_q.state == REF_REST && !(run_last && job.desc.num_ref_l0 > s_q.value + run_ones))) begin
-          elem_valid <= 1'b1;
-          elem.id <= ID_REF_IDX;
-          elem.value <= 16'(chosen.value);
-        end
-        if (s_q.state == QP_PREFIX && !bin && s_q.value == 5'd0 && cmd_regular) begin
-          elem_valid <= 1'b1;
-          elem.id <= ID_CU_QP_DELTA;
-          elem.value <= '0;
-        end
-        if (s_q.state == CHROMA_BITS || (s_q.state == CHROMA_FIRST && cmd_regular && !bin)) begin
-          elem_valid <= 1'b1;
-          elem.id <= ID_INTRA_CHROMA;
-          elem.value <= (s_q.state == CHROMA_BITS) ? {14'd0, bypass_bins[0], bypass_bins[1]} : 16'd4;
-        end
-        if (s_q.state == PART_FIRST && (bin || s_q.cu_intra)) begin
-          elem_valid <= 1'b1;
-          elem.id <= ID_PART_MODE;
-          elem.value <= 16'(chosen.part);
-        end
-        if ((s_q.state == PART_SECOND && !part_continues) || s_q.state == PART_THIRD || (s_q.state == PART_AMP && bin)
-            || s_q.state == PART_AMP_SIDE) begin
-          elem_valid <= 1'b1;
-          elem.id <= ID_PART_MODE;
-          elem.value <= 16'(chosen.part);
-        end
-        if (s_q.state == LAST_Y_PREFIX && (!bin || 5'(s_q.prefix_y) + 5'd1 == 5'({s_q.log2, 1'b0}) - 5'd1)) begin
-          elem_valid <= 1'b1;
-          elem.id <= ID_LAST_PREFIX;
-          elem.value <= {8'(chosen.prefix_y), 8'(chosen.prefix_x)};
-        end
-        if ((s_q.state == LEVEL_PREFIX && !run_last && s_q.rice == 3'd0) || s_q.state == LEVEL_SUFFIX
-            || (s_q.state == EG_SUFFIX && s_q.eg_owner == EG_LEVEL && s_q.eg_left == 5'(cmd_count))) begin
-          elem_valid <= 1'b1;
-          elem.id <= ID_LEVEL_REMAINING;
-          elem.value <= 16'(chosen.level_ones);
-        end
+      if (state_step && elem_end) begin
+        elem.id <= elem_id;
+        elem.value <= elem_value;
       end
     end
   end

@@ -87,6 +87,18 @@ run truncated +status=1 +cause=2
 slice not_owner --seed 21 --width 96 --height 96
 run not_owner +owner=0 +status=2
 
+# LEVEL LIMIT EDGES
+# The sign is coded, not hidden, so each value is the decoded one.
+edge="--seed 17 --cbf 0.95 --skip 0.0 --sign-hiding 0"
+slice level_top $edge --inject level,2,32767
+run level_top
+slice level_bottom $edge --inject level,2,-32768
+run level_bottom
+slice level_over_top $edge --inject level,2,32768
+run level_over_top +status=1 +cause=1 +element=48
+slice level_under_bottom $edge --inject level,2,-32769
+run level_under_bottom +status=1 +cause=1 +element=48
+
 # THE BENCH CATCHES BAD INPUTS
 expect_fail truncated
 python3 - <<'PY'
