@@ -99,6 +99,7 @@
       "+test=clean",
       "+test=errors",
       "+test=review",
+      "+test=headers",
       "+test=backpressure",
       "+test=rate",
       "+test=ahb",

@@ -1,7 +1,7 @@
 import argparse
 import os
 
-from model import gen, h264, hevc, inittab, nal, predict
+from model import gen, h264, header_cases, hevc, inittab, nal, predict
 from model.cabac import BitWriter
 
 
@@ -384,7 +384,10 @@ def scanner_rules_hevc(init):
 CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          r9_ep_in_substreams, r9_ep_overflow, r11_wpp_pictures, r12_dense_skip_rows,
          review2_replay_wrap, review2_line_order, review2_dependent_line, review2_ctu32_uhd,
-         review2_map_pictures, scanner_rules, scanner_rules_hevc, workload, workload_h264]
+         review2_map_pictures, scanner_rules, scanner_rules_hevc, workload, workload_h264,
+         header_cases.h264_headers, header_cases.hevc_headers, header_cases.h264_slice_kinds,
+         header_cases.hevc_wavefront_extension,
+         header_cases.h264_headers_extended, header_cases.hevc_headers_extended]
 
 
 # OUTPUT

@@ -225,10 +225,10 @@ def h264_parameter_sets(cfg):
     return [h264_header(3, 7) + h264.write_sps(cfg), h264_header(3, 8) + h264.write_pps(cfg)]
 
 
-def h264_slice(cfg, sh, chooser, init_sets, last_address=None):
+def h264_slice(cfg, sh, chooser, init_sets, last_address=None, header_writer=None):
     """Encodes one slice NAL payload; returns it with its bin coder."""
     w = BitWriter()
-    h264.write_slice_header(w, sh, cfg)
+    (header_writer or h264.write_slice_header)(w, sh, cfg)
     field = sh["field_pic"]
     height = cfg["height_mbs"] // (2 if field else 1)
     full = dict(sh, width=cfg["width_mbs"], height=height)
@@ -307,7 +307,7 @@ def hevc_parsed(cfg):
     return sps, pps
 
 
-def hevc_segment(cfg, sh, chooser, picture, init_sets, last_address=None):
+def hevc_segment(cfg, sh, chooser, picture, init_sets, last_address=None, header_writer=None):
     """Encodes one slice segment NAL payload with corrected entry points."""
     sps, pps = hevc_parsed(cfg)
     full = dict(sh, sps=sps, pps=pps)
@@ -340,7 +340,7 @@ def hevc_segment(cfg, sh, chooser, picture, init_sets, last_address=None):
     for _ in range(8):
         bits = max([o - 1 for o in offsets] + [1]).bit_length()
         w = BitWriter()
-        hevc.write_slice_header(w, sh, cfg, offsets, bits)
+        (header_writer or hevc.write_slice_header)(w, sh, cfg, offsets, bits)
         head = header + w.tobytes()
         _, where = nal.escape(head + body)
         data_raw = where[len(head) - 1] + 1

@@ -1073,6 +1073,8 @@ module propus_sed_tb;
   string clean_cases[$];
   string error_cases[$];
   string review_cases[$];
+  string header_cases[$];
+  string extended_header_cases[$];
   string short_case;
 
   initial begin
@@ -1081,6 +1083,8 @@ module propus_sed_tb;
     error_cases = '{"h264_errors", "hevc_errors", "scanner_rules", "scanner_rules_hevc", "review2_map_pictures"};
     review_cases = '{"r8_short_then_long", "r9_ep_in_substreams", "r9_ep_overflow", "r11_wpp_pictures", "r12_dense_skip_rows",
                      "review2_replay_wrap", "review2_line_order", "review2_dependent_line", "review2_ctu32_uhd"};
+    header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
+    extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
   end
 
@@ -1102,6 +1106,21 @@ module propus_sed_tb;
   task automatic test_review();
     foreach (review_cases[i])
       run_case(review_cases[i], 10);
+  endtask
+
+  // HEADER SYNTAX
+  // The second pass sends the stream with long gaps, so the parser more often waits for a
+  // NAL unit's end.
+  task automatic test_headers();
+    foreach (header_cases[i]) begin
+      run_case(header_cases[i], 15);
+      run_case(header_cases[i], 85);
+    end
+  endtask
+
+  task automatic test_headers_extended();
+    foreach (extended_header_cases[i])
+      run_case(extended_header_cases[i], 15);
   endtask
 
   // SUSTAINED WORKLOAD
@@ -1131,6 +1150,10 @@ module propus_sed_tb;
     stall_cycles = 3000;
     foreach (error_cases[i])
       run_case(error_cases[i], 20);
+
+    // header records back up into the parser
+    foreach (header_cases[i])
+      run_case(header_cases[i], 20);
 
     // one long stall in mid-stream
     ready_percent = 80;
@@ -1620,6 +1643,8 @@ module propus_sed_tb;
       "clean": test_clean();
       "errors": test_errors();
       "review": test_review();
+      "headers": test_headers();
+      "headers_extended": test_headers_extended();
       "backpressure": test_backpressure();
       "rate": test_rate();
       "ahb": test_ahb();
