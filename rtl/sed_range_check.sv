@@ -33,7 +33,7 @@ module sed_range_check
   logic [7:0] pic_num_q;
   logic standard_q;
   logic [15:0] picture_units_q;
-  logic [15:0] last_unit_q;
+  logic [15:0] last_unit;
   logic [4:0] max_ref_q;                        // num_ref_idx_l0_active_minus1
   logic signed [15:0] qp_low_q;
   logic signed [15:0] qp_high_q;
@@ -50,7 +50,6 @@ module sed_range_check
       pic_num_q <= '0;
       standard_q <= 1'b0;
       picture_units_q <= '0;
-      last_unit_q <= '0;
       max_ref_q <= '0;
       qp_low_q <= '0;
       qp_high_q <= '0;
@@ -59,12 +58,15 @@ module sed_range_check
       pic_num_q <= launch.desc.pic_num;
       standard_q <= launch.desc.standard;
       picture_units_q <= launch.desc.pic_width * launch.desc.pic_height;
-      last_unit_q <= launch.desc.pic_width * launch.desc.pic_height - 16'd1;
       max_ref_q <= launch.desc.num_ref_l0;
       qp_low_q <= launch.desc.standard ? -16'sd26 - 16'(qp_extra) : -16'sd26;
       qp_high_q <= launch.desc.standard ? 16'sd25 + 16'(qp_extra) : 16'sd25;
     end
   end
+
+  // The last address comes from the registered product, so the multiply and the decrement
+  // are not in one cycle.
+  assign last_unit = picture_units_q - 16'd1;
 
   // LIMITS
   logic signed [15:0] value;
@@ -82,8 +84,8 @@ module sed_range_check
       ID_MVD_Y_AVC: value_out = (value < -16'sd4096) || (value > 16'sd4095);
       ID_QP_DELTA_AVC: value_out = (value < qp_low_q) || (value > qp_high_q);
       ID_QP_DELTA_HEVC: value_out = (value < qp_low_q) || (value > qp_high_q);
-      ID_SLICE_END_AVC: value_out = (elem.value == 16'd0) && (elem.addr == last_unit_q);
-      ID_SLICE_END_HEVC: value_out = (elem.value == 16'd0) && (elem.addr == last_unit_q);
+      ID_SLICE_END_AVC: value_out = (elem.value == 16'd0) && (elem.addr == last_unit);
+      ID_SLICE_END_HEVC: value_out = (elem.value == 16'd0) && (elem.addr == last_unit);
       default: value_out = 1'b0;
     endcase
   end
