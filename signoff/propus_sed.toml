@@ -1,5 +1,7 @@
 include = "signoff/propus_sed.limits.toml"
 design = "design.json"
+# About 170,000 cells: every tool of the sign-off gets four times its usual time.
+patience = 4
 # pll_lo is edge-aligned with pll_hi at half its rate, and the paths between them are timed.
 related_clocks = [["pll_hi", "pll_lo"]]
 
