@@ -397,8 +397,15 @@ module sed_engine
   logic line_read_open;
 
   assign line_read_open = running && (cl_pending_q != 2'd0);
+
+  // Hold the sequencer at its save point from the first cycle of a row checkpoint. The row
+  // below launches on this job's progress, so the CTU may be counted only after the last
+  // checkpoint line is written.
+  logic save_starting;
+
+  assign save_starting = seq_save_point && job_q.ckpt_save && !save_done_q;
   assign seq_go = (running || (loading && !seq_start_q && !bin_command)) && (!quiesce_req || line_read_open)
-                  && !overrun;
+                  && !overrun && !save_starting;
   assign arith_clear = launch_accept;
   assign arith_start = loading && !arith_started_q;
   assign seq_start = seq_start_q;
@@ -547,7 +554,7 @@ module sed_engine
             state_q <= FINISH;
             finish_status_q <= DONE_NEEDS_LINE;
             finish_addr_q <= seq_addr - 16'd1;
-          end else if (seq_save_point && job_q.ckpt_save && !save_done_q) begin
+          end else if (save_starting) begin
             state_q <= CHECKPOINT_SAVE;
             save_done_q <= 1'b1;
             save_word_q <= '0;
@@ -662,6 +669,13 @@ module sed_engine
         ckpt_we_q <= 1'b0;
       end
     end
+  end
+
+  // ROW CHECKPOINT ORDER
+  always_ff @(posedge clk) begin
+    if (!rst && state_q == CHECKPOINT_SAVE && !save_at_end_q)
+      assert (seq_save_point)
+        else $error("sequencer left its save point before the row checkpoint was stored");
   end
 
   // QUIESCE
