@@ -659,10 +659,35 @@ module sed_dispatch
   end
 
   // NAL ENDS
-  // The last two ends are kept, because a short NAL can end before its
-  // slice descriptor arrives.
-  nal_end_t [1:0] recent_end;
-  logic [1:0] recent_end_valid;
+  // The last end is kept, because a short NAL can end before its descriptor
+  // is offered, and no other NAL can end before that. While the descriptor
+  // waits for a slot, the parser moves on and any number of later NAL units
+  // can end, so the end of the offered NAL is caught in its own register.
+  nal_end_t recent_end;
+  logic recent_end_valid;
+  logic offered_end_known;
+  bpos_t offered_end_pos;
+  logic offered_known;
+  bpos_t offered_pos;
+
+  // The first end seen is kept, because the 8-bit index can come round again
+  // while a descriptor waits.
+  always_comb begin
+    offered_known = offered_end_known;
+    offered_pos = offered_end_pos;
+    if (!offered_end_known && nal_end_valid && nal_end.index == slice_desc.nal_index) begin
+      offered_known = 1'b1;
+      offered_pos = nal_end.end_pos;
+    end else if (!offered_end_known && recent_end_valid && recent_end.index == slice_desc.nal_index) begin
+      offered_known = 1'b1;
+      offered_pos = recent_end.end_pos;
+    end
+  end
+
+  // Ends arrive in stream order, so while a descriptor is offered the end of
+  // another NAL unit means that the offered NAL has already ended.
+  offered_end_kept: assert property (@(posedge clk) disable iff (rst)
+    slice_valid && nal_end_valid && nal_end.index != slice_desc.nal_index |-> offered_known);
 
   // RELEASE POSITION
   // Positions are compared by their distance behind the write position, so
@@ -875,7 +900,9 @@ module sed_dispatch
       retire_valid <= 1'b0;
       retire <= '0;
       recent_end <= '0;
-      recent_end_valid <= '0;
+      recent_end_valid <= 1'b0;
+      offered_end_known <= 1'b0;
+      offered_end_pos <= '0;
       head_moved <= 1'b0;
       head_keep_held <= '0;
       arrival_wpos <= '0;
@@ -904,29 +931,21 @@ module sed_dispatch
         slot_inherited[tail_slot] <= 1'b0;
         slot_addr[tail_slot] <= '0;
         slot_bins[tail_slot] <= '0;
-        slot_end_known[tail_slot] <= 1'b0;
-        for (int k = 0; k < 2; k++) begin
-          if (recent_end_valid[k] && recent_end[k].index == slice_desc.nal_index) begin
-            slot_end_known[tail_slot] <= 1'b1;
-            slot_end_pos[tail_slot] <= recent_end[k].end_pos;
-          end
-        end
-        // The NAL can end in the cycle its descriptor is taken, before the slot is valid.
-        if (nal_end_valid && nal_end.index == slice_desc.nal_index) begin
-          slot_end_known[tail_slot] <= 1'b1;
-          slot_end_pos[tail_slot] <= nal_end.end_pos;
-        end
+        slot_end_known[tail_slot] <= offered_known;
+        slot_end_pos[tail_slot] <= offered_pos;
         tail_seq <= tail_seq + 8'd1;
       end
       slice_ready <= table_count_next < (SLOT_BITS+1)'(SLOTS);
 
+      // offered descriptor's end
+      offered_end_known <= slice_valid & ~slice_ready & offered_known;
+      offered_end_pos <= offered_pos;
+
       if (nal_end_valid) begin
-        recent_end[1] <= recent_end[0];
-        recent_end_valid[1] <= recent_end_valid[0];
-        recent_end[0] <= nal_end;
-        recent_end_valid[0] <= 1'b1;
+        recent_end <= nal_end;
+        recent_end_valid <= 1'b1;
         for (int i = 0; i < SLOTS; i++) begin
-          if (slot_valid[i] && slot_desc[i].nal_index == nal_end.index) begin
+          if (slot_valid[i] && !slot_end_known[i] && slot_desc[i].nal_index == nal_end.index) begin
             slot_end_known[i] <= 1'b1;
             slot_end_pos[i] <= nal_end.end_pos;
           end

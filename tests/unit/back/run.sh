@@ -38,4 +38,5 @@ sram="$root/rtl/sed_sram_256x128.sv $root/rtl/models/fakeram_256x128.sv"
 run_test ckpt_line "$root/rtl/sed_ckpt_line.sv" $sram
 run_test tracker "$root/rtl/sed_tracker.sv" $sram
 run_test dispatch "$root/rtl/sed_dispatch.sv"
+run_test nal_end "$root/rtl/sed_dispatch.sv"
 exit $status
