@@ -5,7 +5,7 @@ BENCH_TOP := propus_sed_tb
 BENCH_FILES := tb/ahb_lite_checker.sv tb/clock_pulse_checker.sv tb/record_port_checker.sv \
 	tb/stream_port_checker.sv tb/propus_sed_tb.sv
 BENCH_TESTS := workload clean errors review headers headers_extended backpressure rate ahb resets reset_sweep
-BENCH_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
+BENCH_FLAGS := --binary --timing --assert -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
 	-j 3 --top-module $(BENCH_TOP)
 BENCH_PERIOD_NS := 1.2345
 BENCH_SEED ?= 1
