@@ -100,6 +100,7 @@
       "+test=errors",
       "+test=review",
       "+test=headers",
+      "+test=headers_extended",
       "+test=backpressure",
       "+test=rate",
       "+test=ahb",

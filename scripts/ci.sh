@@ -36,7 +36,6 @@ step() {
 # SOURCES, MODEL AND BENCH
 step model-check make model-check
 step signoff-function signoff run signoff/propus_sed.toml --only lock,design,bench --out build/ci/signoff-function
-step bench-extended make bench TEST=headers_extended
 
 # OWN CHECKS ON THE RTL
 step latency make check-latency
