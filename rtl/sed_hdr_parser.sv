@@ -288,7 +288,6 @@ module sed_hdr_parser
     V_EP_HEADER_WAIT,
     V_EP_SEEK,
     V_EP_READ,
-    V_EP_SUM,
     V_EP_WAIT
   } state_t;
 
@@ -478,7 +477,6 @@ module sed_hdr_parser
   logic [2:0] mark_op;
   logic [4:0] offset_length;
   logic [22:0] entry_section;
-  logic [19:0] entry_offset;
   logic slot_taken;
   logic first_slice;
   logic independent_seen;
@@ -993,7 +991,6 @@ module sed_hdr_parser
       mark_op <= '0;
       offset_length <= '0;
       entry_section <= '0;
-      entry_offset <= '0;
       slot_taken <= 1'b0;
       first_slice <= 1'b0;
       forbidden <= 1'b0;
@@ -1020,7 +1017,9 @@ module sed_hdr_parser
         slice_valid <= 1'b0;
       end
 
-      if (overrun && state != S_IDLE && state != S_START && state != S_FAIL && state != S_DONE
+      // The end test waits while an element is consumed, because the position has already
+      // moved past that element and the test belongs to the state that follows it.
+      if (overrun && !elem_valid && state != S_IDLE && state != S_START && state != S_FAIL && state != S_DONE
           && state != S_SLICE_OUT && state < V_EP_HEADER) begin
         fail(CAUSE_HEADER);
       end else if (elem_valid && elem_error && state != S_FAIL && state != S_DONE) begin
@@ -2301,14 +2300,9 @@ module sed_hdr_parser
           V_EP_SEEK: begin
             go(V_EP_READ);
           end
-          // The offset is added in a cycle of its own, away from the field decode.
           V_EP_READ: if (elem_valid) begin
-            entry_offset <= value[19:0];
-            go(V_EP_SUM);
-          end
-          V_EP_SUM: begin
-            entry_raw <= entry_raw + entry_offset + 20'd1;
-            entry_stored <= nal_pos + entry_raw + entry_offset + 20'd1;
+            entry_raw <= entry_raw + value[19:0] + 20'd1;
+            entry_stored <= nal_pos + entry_raw + value[19:0] + 20'd1;
             go(V_EP_WAIT);
           end
           V_EP_WAIT: begin

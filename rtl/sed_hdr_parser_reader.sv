@@ -185,18 +185,35 @@ module sed_hdr_parser_reader
     endcase
   end
 
+  // The decoded element is registered before the sequencer sees it, so the sequencer's
+  // next-state logic starts from flip-flops. No bits are taken in the cycle that the
+  // sequencer consumes an element, because the operation is still the old one.
   logic step;
-  assign step = window_valid && present && (op != OP_NONE) && !seek_valid;
-  assign elem_valid = step && finish;
-  assign elem_error = bad;
+  logic decoded_valid;
+  logic [31:0] decoded_value;
+  assign step = window_valid && present && (op != OP_NONE) && !seek_valid && !elem_valid;
+  assign decoded_valid = step && finish;
 
   always_comb begin
     if (op == OP_UE) begin
-      value = 32'(code - 33'd1);
+      decoded_value = 32'(code - 33'd1);
     end else if (op == OP_SE) begin
-      value = code[0] ? -32'(code >> 1) : 32'(code >> 1);
+      decoded_value = code[0] ? -32'(code >> 1) : 32'(code >> 1);
     end else begin
-      value = code[31:0];
+      decoded_value = code[31:0];
+    end
+  end
+
+  // ELEMENT REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      elem_valid <= 1'b0;
+      elem_error <= 1'b0;
+      value <= '0;
+    end else begin
+      elem_valid <= decoded_valid;
+      elem_error <= bad;
+      value <= decoded_value;
     end
   end
 

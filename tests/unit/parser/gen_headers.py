@@ -265,6 +265,11 @@ def h264_case(folder):
     b.ue(9)
     b.align_ones()
     s.add(b"\x65", b.to_bytes(), s.record_line(4, 5))                   # PPS 9 is not stored
+    b = Bits()
+    b.ue(3)
+    b.ue(7)
+    b.u(4, 1)
+    s.add(b"\x41", b.to_bytes(), s.record_line(4, 3))                   # pps_id 7 read past the NAL end
     s.add(b"\x68", h264_pps(pps_id=1, cabac=0))
     b = Bits()
     b.ue(6)
