@@ -74,6 +74,8 @@ slice p_residual --seed 15 --skip 0.05 --cbf 0.95 --split 0.7 --width 192 --heig
 run p_residual
 slice wpp_row0 --seed 16 --wpp 1 --width 160 --height 96
 run wpp_row0
+slice wpp_row0_ctb16 --seed 16 --wpp 1 --ctb 4 --width 64 --height 48
+run wpp_row0_ctb16
 
 # ERRORS
 slice level_range --seed 17 --inject level,2,40000 --cbf 0.95 --skip 0.0
