@@ -81,3 +81,57 @@ report, macros excluded. Cells count every instance but fillers, decaps and taps
      - n/a
      - n/a
      - n/a
+   * - 008
+     - placement
+     - -347.8
+     - -935
+     - -10.3
+     - n/a
+     - n/a
+     - 23,863
+     - 173,209
+   * - 009
+     - placement
+     - -350.7
+     - -777
+     - -12.0
+     - n/a
+     - n/a
+     - 23,930
+     - 175,807
+   * - 010
+     - placement
+     - -126.4
+     - -131
+     - -11.4
+     - n/a
+     - n/a
+     - 23,388
+     - 165,932
+   * - 011
+     - final, GDS
+     - -97.6
+     - -36.9
+     - +1.8
+     - 126
+     - 0
+     - 24,249
+     - 175,117
+   * - 012
+     - final, GDS
+     - +9.8
+     - 0
+     - +8.2
+     - 23
+     - 0
+     - 24,026
+     - 172,009
+   * - 013
+     - placement
+     - -46.4
+     - -1.6
+     - -10.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -14,37 +14,44 @@ and shift).
 
 ## Targets
 
-Figures come from the commit that carries this README, except where a run is named.
+The RTL is frozen at commit c86fd6e, and run 012 (runs/runs.rst) is its layout. Figures
+come from that RTL and run 012 unless another run is named.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cells | about 50,000 | 200,699 after layout, 35,975 um2 of cells | run 006 (runs/runs.rst) |
+| cells | about 50,000 | 150,513 at synthesis, 172,009 after layout, 24,026 um2 of cells | run 012 |
 | workload throughput | 800 regular bins per engine per 1,000 cycles | 243 | `make bench`, test=workload |
 | record latency | 7 core cycles | 7 | `make check-latency` |
 | shortest core clock pulse in a rate switch | 617 ps | 617.25 ps | `make check-rate-switch` |
-| placed setup slack, func_hi at SS | -62 ps (5% of the period) | -494.0 ps | run 006 |
-| setup at SS, sign-off | 0 ps | func_hi -488.8 ps, func_lo +170.2 ps, shift +170.2 ps | run 005, sign-off slack check |
-| hold at FF, sign-off | 0 ps | +3.3 ps in every mode | run 005, sign-off slack check |
-| core skew, func_hi and func_lo | 80 ps | 42.6 ps | run 006, `make check-clocks` |
-| insertion delay from the PLL pins | 420 ps | 381.8 ps (func_hi), 381.0 ps (func_lo) | run 006, `make check-clocks` |
-| SLVT share | 35% of cells | 0.3% | run 006, `make check-slvt` |
-| static IR drop | 3% per rail | not measured | whole sign-off not run yet |
-| DRC, LVS, power | clean | not run | whole sign-off not run yet |
+| placed setup slack, func_hi at SS | -62 ps (5% of the period) | -7.6 ps | run 012 |
+| routed setup slack, func_hi at SS | 0 ps | +9.8 ps (flow), sign-off: see Status | run 012 |
+| routed setup slack, func_lo and shift at SS | 0 ps | +148.0 ps (flow) | run 012 |
+| hold | 0 ps | +8.2 ps (flow) | run 012 |
+| core skew, func_hi and func_lo | 80 ps | 48.0 ps | run 012, `make check-clocks` |
+| insertion delay from the PLL pins | 420 ps | 387.4 ps (func_hi), 385.8 ps (func_lo) | run 012, `make check-clocks` |
+| SLVT share | 35% of cells | 0.4% | run 012, `make check-slvt` |
+| scan chains | 16 chains, none across a domain | 16 shift; 24,761 flip-flops on chains, 44 off (synchronizers) | run 012, `make check-scan` |
+| coverage | 90% of lines and branches | 97.2% of lines, 92.4% of branches | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 in control | 73.3%, 65% | sign-off mutants check on commit d24c3fe |
+| equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
 
 ## Status
 
-- The RTL decodes the supported syntax of both standards and all nine testbench runs
-  pass on it, but the engines reach about half the required throughput and the design
-  is four times its planned size. Setup at SS in func_hi misses by about 490 ps in the
-  engines' context selection. These are RTL problems, listed in `signoff/pending`.
-- The flow takes the design from synthesis through clock tree, routing, an ECO stage and
-  the GDS merge, with no router or antenna fault, and writes the hand-off views.
-- The placed netlist is not yet proved equal to the RTL: the equivalence check gave no
-  answer within its budget.
-- Coverage reaches the line bar but 84.0% of branches against 90%, mostly in the header
-  parser's error paths. Mutants are not yet part of the landing's checks: one sign-off
-  run of them takes well over an hour at this size.
-- The whole sign-off (`make signoff`) has not been run, and the RTL is not frozen.
+- The RTL is frozen at c86fd6e. After the freeze an RTL change needs a reason from a
+  report, a review or a failing test, named in its commit.
+- All eleven testbench runs pass, with the RTL's assertions compiled in. The engines
+  decode about half a regular bin a cycle and slices longer than a picture row wait for
+  the single H.264 line (review finding S7), so the workload figure is 243 against 800.
+- The block is three times its planned size. Synthesis gives 149,700 logic cells, just
+  inside the locked size bar, against the 75,000 goal; each engine carries both
+  standards' sequencers.
+- Run 012 misses setup by 7.6 ps after placement and meets it with +9.8 ps in func_hi
+  after routing and the ECO, by the flow's own timer. The whole sign-off ran on run 011
+  (commit a141277, one RTL step before the freeze); see runs/009-whole-signoff.rst for
+  its report.
+- The placed netlist is proved equal to the RTL in CI, register by register.
+- Mutants are not part of the landing's checks: one sign-off run of them takes about 80
+  minutes at this size, and it caught 73.3% and 65% against 85% and 70%.
 - `make test` (what CI runs) treats a failing step as a listed miss only when its key
   stands in `signoff/pending`, as sign-off does with its own rows.
 
