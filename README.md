@@ -50,7 +50,7 @@ come from that RTL and run 012 unless another run is named.
   (commit a141277, one RTL step before the freeze); see runs/009-whole-signoff.rst for
   its report.
 - The placed netlist is proved equal to the RTL in CI, register by register.
-- Mutants are not part of the landing's checks: one sign-off run of them takes about 80
+- Coverage is part of the landing's checks. Mutants are not: one sign-off run of them takes about 80
   minutes at this size, and it caught 73.3% and 65% against 85% and 70%.
 - `make test` (what CI runs) treats a failing step as a listed miss only when its key
   stands in `signoff/pending`, as sign-off does with its own rows.
