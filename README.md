@@ -31,7 +31,7 @@ come from that RTL and run 012 unless another run is named.
 | insertion delay from the PLL pins | 420 ps | 387.4 ps (func_hi), 385.8 ps (func_lo) | run 012, `make check-clocks` |
 | SLVT share | 35% of cells | 0.4% | run 012, `make check-slvt` |
 | scan chains | 16 chains, none across a domain | 16 shift; 24,761 flip-flops on chains, 44 off (synchronizers) | run 012, `make check-scan` |
-| coverage | 90% of lines and branches | 97.2% of lines, 92.4% of branches | sign-off coverage check |
+| coverage | 90% of lines and branches | 97.6% of lines, 96.6% of branches | sign-off coverage check (in CI) |
 | mutants | 85% of 30, 70% of 20 in control | 73.3%, 65% | sign-off mutants check on commit d24c3fe |
 | equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
 
