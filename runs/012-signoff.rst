@@ -1,0 +1,78 @@
+Sign-off of runs 011 and 012
+============================
+
+The whole sign-off (``signoff run signoff/propus_sed.toml``, every group, four cores)
+was started on run 011's layout at commit a141277, one RTL step before the freeze. After
+85 minutes the sign-off command's own process held 43 GB and the kernel's out-of-memory
+handler ended it, while it ran the gate-level simulations, DRC, power, the RTL
+comparison and timing together. Other jobs on the machine held about 5 GB at the time.
+The groups that had finished are below. We then ran the remaining groups on run 012, the
+layout of the frozen RTL (commit c86fd6e), a few at a time with an output folder each.
+
+Whole run on run 011
+--------------------
+
+=============  ========  ==============================================================
+check          result    note
+=============  ========  ==============================================================
+lock           pass
+design         pass      14 of 14 items
+bench          pass      17 of 17 items (the runs of that commit), 2,119 s under load
+coverage       pass      3 of 3 items, 3,435 s under load
+size           open      152,140 cells against 150,000 (pending row at that commit)
+structure      pass      7 of 7 items; three AHB inputs listed as unread
+grid           pass      7 of 7 items
+placement      pass      4 of 4 items
+lvs            pass      7 of 7 items; the kit has no LVS deck, so metal and vias were
+                         traced to the cells' pins; the fakerams are black boxes
+equiv          pass      6 of 6 items, compared with scan_en at 0
+crossings      pass      11 of 11 items
+antenna        n/a       the kit has no antenna rules
+frozen         n/a       nothing is frozen
+rebuilt        n/a       no view is listed
+=============  ========  ==============================================================
+
+Mutants, gatesim, rtl, macros, routing, power, ir, drc, the timing groups, goals,
+faults, levels and record did not finish. The mutants figures in ``signoff/pending``
+come from the separate mutants run on commit d24c3fe (82 minutes).
+
+Groups on run 012
+-----------------
+
+Each line below is one check of ``signoff run ... --only`` on run 012 at commit c86fd6e.
+The size, electrical and slack checks first failed only because their pending rows
+(written for earlier runs) no longer had anything under them, and those rows are gone.
+
+=============  ========  ==============================================================
+check          result    note
+=============  ========  ==============================================================
+slack          pass      every mode and corner; rows below
+electrical     pass      19 of 19 items once the port-buffer row was removed
+parasitics     pass      3 of 3 items
+corners        pass      14 of 14 items; one set of RC rules serves SS and FF
+size           pass      149,700 logic cells against 150,000 (goal of 75,000 missed)
+structure      pass      7 of 7 items; three AHB inputs listed as unread
+placement      pass      4 of 4 items
+grid           pass      7 of 7 items
+equiv          pass      6 of 6 items, final netlist against the synthesized one
+crossings      pass      11 of 11 items
+lvs            pass      7 of 7 items, traced to the cells' pins (no LVS deck)
+macros         pass      15 of 15 items
+routing        pass      6 of 6 items
+rtl            ended     out of memory at 33 GB while reading the design (tool row)
+=============  ========  ==============================================================
+
+Worst slack of the sign-off timer (ps):
+
+=======  ==============  ==============  ==============
+mode     SS setup/hold   TT setup/hold   FF setup/hold
+=======  ==============  ==============  ==============
+func_hi  +17.7 / +32.5   +271.5 / +17.4  +329.3 / +7.9
+func_lo  +150.9 / +32.5  +271.5 / +17.4  +329.3 / +7.9
+shift    +150.9 / +32.5  +271.5 / +17.4  +329.3 / +7.9
+=======  ==============  ==============  ==============
+
+Paths that touch the fakeram macros are estimates, because their timing views are
+typical only and derated by 10%.
+
+LATE_GROUPS

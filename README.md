@@ -24,9 +24,8 @@ come from that RTL and run 012 unless another run is named.
 | record latency | 7 core cycles | 7 | `make check-latency` |
 | shortest core clock pulse in a rate switch | 617 ps | 617.25 ps | `make check-rate-switch` |
 | placed setup slack, func_hi at SS | -62 ps (5% of the period) | -7.6 ps | run 012 |
-| routed setup slack, func_hi at SS | 0 ps | +9.8 ps (flow), sign-off: see Status | run 012 |
-| routed setup slack, func_lo and shift at SS | 0 ps | +148.0 ps (flow) | run 012 |
-| hold | 0 ps | +8.2 ps (flow) | run 012 |
+| setup slack at SS, sign-off | 0 ps | func_hi +17.7 ps, func_lo and shift +150.9 ps | run 012, sign-off slack check |
+| hold slack, sign-off | 0 ps | +7.9 ps at FF, +17.4 ps at TT, +32.5 ps at SS, every mode | run 012, sign-off slack check |
 | core skew, func_hi and func_lo | 80 ps | 48.0 ps | run 012, `make check-clocks` |
 | insertion delay from the PLL pins | 420 ps | 387.4 ps (func_hi), 385.8 ps (func_lo) | run 012, `make check-clocks` |
 | SLVT share | 35% of cells | 0.4% | run 012, `make check-slvt` |
@@ -45,13 +44,20 @@ come from that RTL and run 012 unless another run is named.
 - The block is three times its planned size. Synthesis gives 149,700 logic cells, just
   inside the locked size bar, against the 75,000 goal; each engine carries both
   standards' sequencers.
-- Run 012 misses setup by 7.6 ps after placement and meets it with +9.8 ps in func_hi
-  after routing and the ECO, by the flow's own timer. The whole sign-off ran on run 011
-  (commit a141277, one RTL step before the freeze); see runs/009-whole-signoff.rst for
-  its report.
-- The placed netlist is proved equal to the RTL in CI, register by register.
-- Coverage is part of the landing's checks. Mutants are not: one sign-off run of them takes about 80
-  minutes at this size, and it caught 73.3% and 65% against 85% and 70%.
+- Run 012 misses setup by 7.6 ps after placement; after routing and the ECO the
+  sign-off slack check passes in every mode and corner (func_hi +17.7 ps at SS).
+- No whole sign-off run has finished. On run 011 the command's own process was ended by
+  the kernel's out-of-memory handler at 43 GB after 85 minutes, and its RTL check alone
+  reached 33 GB on run 012 and was ended the same way; that row in `signoff/pending`
+  starts with 'tool:', and the equivalence proofs below stand in for it. The other
+  groups ran on run 012 a few at a time (runs/012-signoff.rst). `make signoff`
+  starts the whole run, which needs more memory than this 47 GB machine has.
+- The placed netlist is proved equal to the RTL in CI, register by register, and the
+  sign-off equiv check proves run 012's final netlist equal to its synthesized one.
+- Coverage is part of the landing's checks. Mutants are not: one sign-off run of them
+  takes about 80 minutes at this size, and it caught 73.3% and 65% against 85% and 70%.
+  Two survivors (in the parser's mark operation and IDR bookkeeping), applied by hand to
+  a copy of the RTL, now make test=headers fail; the mutants run has not been repeated.
 - `make test` (what CI runs) treats a failing step as a listed miss only when its key
   stands in `signoff/pending`, as sign-off does with its own rows.
 
