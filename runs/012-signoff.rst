@@ -59,6 +59,15 @@ crossings      pass      11 of 11 items
 lvs            pass      7 of 7 items, traced to the cells' pins (no LVS deck)
 macros         pass      15 of 15 items
 routing        pass      6 of 6 items
+clocks         pass      27 of 27 items
+sdc            pass      36 of 36 items
+constrained    pass      26 of 26 items
+exceptions     pass      3 of 3 items
+drc            pass      3 of 3 items, on 126 of the die's 630 windows (a drawn sample);
+                         85,648 markers in 17 rules that stock blocks break too are not
+                         judged by the command
+power          pass      7 of 7 items; activity from a zero-delay run, macro power as
+                         Liberty and the configuration state it
 rtl            ended     out of memory at 33 GB while reading the design (tool row)
 =============  ========  ==============================================================
 
@@ -75,4 +84,7 @@ shift    +150.9 / +32.5  +271.5 / +17.4  +329.3 / +7.9
 Paths that touch the fakeram macros are estimates, because their timing views are
 typical only and derated by 10%.
 
-LATE_GROUPS
+The IR drop check was still running when these figures were landed, and the
+gate-level simulations, mutants, goals, faults, levels and record were not run on
+run 012. The timing group took 100 minutes, most of it in the three SS audit sessions
+of the clocks check, and DRC 73 minutes.
