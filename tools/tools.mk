@@ -5,7 +5,9 @@ OPENROAD := openroad
 POPPY := poppy
 VERILATOR := verilator
 EQCHECK := eqcheck
-THREADS ?= 8
+# Layout results repeat only at a fixed thread count; the layout of record (run 012)
+# was made at 6.
+THREADS ?= 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # SYNTHESIS
