@@ -68,6 +68,8 @@ drc            pass      3 of 3 items, on 126 of the die's 630 windows (a drawn 
                          judged by the command
 power          pass      7 of 7 items; activity from a zero-delay run, macro power as
                          Liberty and the configuration state it
+ir             pass      2 of 2 items; 1.32% (9.25 mV) worst static drop, each rail fed
+                         at its 14 pin shapes on M9, at the workload's 44.2 mW
 rtl            ended     out of memory at 33 GB while reading the design (tool row)
 =============  ========  ==============================================================
 
@@ -84,7 +86,6 @@ shift    +150.9 / +32.5  +271.5 / +17.4  +329.3 / +7.9
 Paths that touch the fakeram macros are estimates, because their timing views are
 typical only and derated by 10%.
 
-The IR drop check was still running when these figures were landed, and the
-gate-level simulations, mutants, goals, faults, levels and record were not run on
-run 012. The timing group took 100 minutes, most of it in the three SS audit sessions
+The gate-level simulations, mutants, goals, faults, levels and record were not run on
+run 012 in these group runs. The timing group took 100 minutes, most of it in the three SS audit sessions
 of the clocks check, and DRC 73 minutes.

@@ -34,7 +34,7 @@ come from that RTL and run 012 unless another run is named.
 | mutants | 85% of 30, 70% of 20 in control | 73.3%, 65% | sign-off mutants check on commit d24c3fe |
 | equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
 | DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes | run 012, sign-off checks |
-| static IR drop | 3% per rail | not judged (check still running at the landing) | run 012 |
+| static IR drop | 3% per rail | 1.32% (9.3 mV), supplies fed at their M9 pins | run 012, sign-off ir check |
 
 ## Status
 
