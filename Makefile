@@ -36,8 +36,11 @@ ci:
 	bash scripts/ci.sh
 
 # WHOLE SIGN-OFF
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
+
 signoff: final own-checks
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 # SLVT SHARE
 check-slvt: $(BUILD)/final/$(TOP).def
