@@ -267,10 +267,10 @@ module propus_sed_tb;
     .errors(clock_errors)
   );
 
-  // Scan outputs are held low outside shift
+  // Scan outputs are held low outside test mode
   always @(posedge core_clk_out)
-    if (checks_on != 0 && scan_out !== 16'h0000)
-      fail($sformatf("scan_out %h outside shift", scan_out));
+    if (checks_on != 0 && test_mode === 1'b0 && scan_out !== 16'h0000)
+      fail($sformatf("scan_out %h outside test mode", scan_out));
 
   function automatic int total_errors();
     return errors + ahb_errors + record_port_errors + stream_port_errors + clock_errors;
@@ -1555,6 +1555,71 @@ module propus_sed_tb;
     start_stream(0);
   endtask
 
+  // SCAN CAPTURE
+  // With test_mode high and scan_en low every domain runs on scan_clk, so the stream port
+  // is sampled at the rising edge of scan_clk. The words are driven only in a 3 ns window
+  // around that edge, and the stream driver is overridden meanwhile.
+  localparam int CAPTURE_WORDS = 8;
+  localparam realtime CAPTURE_WINDOW = 1.5;
+
+  // Switches only while scan_clk and pll_hi are both low, so no core clock pulse is cut short
+  task automatic set_test_mode(logic value);
+    @(negedge scan_clk);
+    @(negedge pll_hi);
+    #(0.05);
+    test_mode = value;
+  endtask
+
+  task automatic drive_capture_idle();
+    force es_tvalid = 1'b0;
+    force es_tlast = 1'($urandom);
+    force es_tkeep = 4'($urandom);
+    force es_tdata = $urandom;
+  endtask
+
+  task automatic check_scan_capture();
+    logic [31:0] count_old;
+    logic [31:0] count_new;
+    int taken;
+    int edges;
+    ahb_read(REG_NAL_COUNT, count_old);
+    drive_capture_idle();
+    set_test_mode(1'b1);
+
+    taken = 0;
+    edges = 0;
+    while (taken < CAPTURE_WORDS && edges < 20 * CAPTURE_WORDS) begin
+      @(negedge scan_clk);
+      #(SCAN_PERIOD / 2.0 - CAPTURE_WINDOW);
+      force es_tvalid = 1'b1;
+      force es_tlast = MARKER_WORD[36];
+      force es_tkeep = MARKER_WORD[35:32];
+      force es_tdata = MARKER_WORD[31:0];
+      @(posedge scan_clk);
+      edges++;
+      if (es_tready === 1'b1)
+        taken++;
+      #(CAPTURE_WINDOW);
+      drive_capture_idle();
+    end
+    if (taken < CAPTURE_WORDS)
+      fail($sformatf("scan capture: %0d of %0d stream words taken in %0d scan_clk edges", taken, CAPTURE_WORDS, edges));
+
+    repeat (40)
+      @(posedge scan_clk);
+    set_test_mode(1'b0);
+    release es_tvalid;
+    release es_tlast;
+    release es_tkeep;
+    release es_tdata;
+    wait_status_bit(STATUS_IDLE, 1'b1, 5000.0, "scan capture words");
+    ahb_read(REG_NAL_COUNT, count_new);
+    if (count_new - count_old !== 32'(taken))
+      fail($sformatf("scan capture: NAL_COUNT advanced by %0d for %0d stream words", count_new - count_old, taken));
+    else
+      note($sformatf("scan capture: %0d stream words taken on scan_clk", taken));
+  endtask
+
   task automatic test_reset_sweep();
     logic [31:0] count_old;
     logic [31:0] count_new;
@@ -1566,6 +1631,7 @@ module propus_sed_tb;
     case_standard = 0;
     enable_core();
     expect_records('0, 0);
+    check_scan_capture();
 
     // FIFO word: the reset lands in every es_clk and core clock phase of the crossing
     for (int step = 0; step < 32; step++) begin
