@@ -381,13 +381,33 @@ def scanner_rules_hevc(init):
     return 1, out, {}, raw_stream(out)
 
 
+def limits_hevc_qp_delta(init):
+    rng = gen.rng_for(140)
+    cfg = gen.hevc_config(128, 64, 5, bit_depth=9)
+    profile = {"skip": 0.0, "merge": 0.0, "intra_p": 0.0, "cbf": 1.0}
+    out = gen.hevc_parameter_sets(cfg)
+
+    # At 9 bits CuQpDeltaVal may take -29 to 28, so an odd limit is tested at both ends.
+    for poc, low_first in ((0, True), (1, False)):
+        inject = {("qp_delta", address): -29 if (address % 2 == 0) == low_first else 28
+                  for address in range(cfg["pic_ctbs"])}
+        out += gen.hevc_picture(cfg, rng, gen.HevcChooser(rng, profile, inject), init, poc, [1],
+                                "I" if poc == 0 else "P", nal_type=19 if poc == 0 else 1)
+
+    # one beyond each end
+    inject = {("qp_delta", 1): 29, ("qp_delta", 6): -30}
+    out += gen.hevc_picture(cfg, rng, gen.HevcChooser(rng, profile, inject), init, 2, [4], "P")
+    return 1, out
+
+
 CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          r9_ep_in_substreams, r9_ep_overflow, r11_wpp_pictures, r12_dense_skip_rows,
          review2_replay_wrap, review2_line_order, review2_dependent_line, review2_ctu32_uhd,
          review2_map_pictures, scanner_rules, scanner_rules_hevc, workload, workload_h264,
          header_cases.h264_headers, header_cases.hevc_headers, header_cases.h264_slice_kinds,
          header_cases.hevc_wavefront_extension,
-         header_cases.h264_headers_extended, header_cases.hevc_headers_extended]
+         header_cases.h264_headers_extended, header_cases.hevc_headers_extended,
+         limits_hevc_qp_delta]
 
 
 # OUTPUT
