@@ -1082,7 +1082,8 @@ module propus_sed_tb;
     clean_cases = '{"h264_clean", "hevc_clean"};
     error_cases = '{"h264_errors", "hevc_errors", "scanner_rules", "scanner_rules_hevc", "limits_hevc_qp_delta",
                    "review2_map_pictures"};
-    review_cases = '{"r8_short_then_long", "r9_ep_in_substreams", "r9_ep_overflow", "r11_wpp_pictures", "r12_dense_skip_rows",
+    review_cases = '{"r8_short_then_long", "r9_ep_in_substreams", "r9_ep_overflow", "ep_log_full_last_entry",
+                     "r11_wpp_pictures", "r12_dense_skip_rows",
                      "review2_replay_wrap", "review2_line_order", "review2_dependent_line", "review2_ctu32_uhd"};
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
