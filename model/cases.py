@@ -237,6 +237,41 @@ def ep_log_full_last_entry(init):
     return 1, gen.hevc_parameter_sets(cfg) + segments, dict(notes, seed=seed)
 
 
+def wpp_with_entry_past_full_log(seed_base):
+    """Finds a seed whose wavefront slice has its 33rd removed byte before its last entry
+    point."""
+    cfg = gen.hevc_config(192, 160, 5, wpp=True)
+    for seed in range(seed_base, seed_base + 1000):
+        rng = gen.rng_for(seed)
+        init = inittab.hevc_sets()
+        chooser = gen.HevcChooser(rng, {"zero_run": 0.9, "skip": 0.0, "cbf": 0.0})
+        segments = gen.hevc_picture(cfg, rng, chooser, init, 0, [cfg["pic_ctbs"]], "I", nal_type=19)
+        payload = segments[0]
+        escaped, where = nal.escape(payload)
+        _, removed = nal.unescape(escaped)
+        sh, data_pos = hevc.parse_slice_header(payload, 19, {0: gen.hevc_parsed(cfg)[0]},
+                                               {0: gen.hevc_parsed(cfg)[1]}, None)
+        last_entry = where[data_pos // 8 - 1] + 1 + sum(sh["entry_points"])
+        if len(removed) > 32 and removed[32] < last_entry:
+            return cfg, seed, segments, {"last_entry": last_entry, "removed_33": removed[32],
+                                         "removed": len(removed)}
+    raise RuntimeError("no seed gives the removed-byte pattern")
+
+
+def ep_log_full_serial_row(init):
+    cfg, seed, segments, notes = wpp_with_entry_past_full_log(600)
+    return 1, gen.hevc_parameter_sets(cfg) + segments, dict(notes, seed=seed)
+
+
+def ep_far_entry_serial_row(init):
+    rng = gen.rng_for(121)
+    cfg = gen.hevc_config(2048, 64, 5, wpp=True)
+    chooser = gen.HevcChooser(rng, {"split": 0.7, "cbf": 1.0})
+    out = gen.hevc_parameter_sets(cfg)
+    out += gen.hevc_picture(cfg, rng, chooser, init, 0, [cfg["pic_ctbs"]], "I", nal_type=19)
+    return 1, out
+
+
 def r11_wpp_pictures(init):
     rng = gen.rng_for(106)
     cfg = gen.hevc_config(1920, 1080, 6, wpp=True)
@@ -433,7 +468,8 @@ CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          header_cases.h264_headers, header_cases.hevc_headers, header_cases.h264_slice_kinds,
          header_cases.hevc_wavefront_extension,
          header_cases.h264_headers_extended, header_cases.hevc_headers_extended,
-         limits_hevc_qp_delta, ep_log_full_last_entry]
+         limits_hevc_qp_delta, ep_log_full_last_entry, ep_log_full_serial_row,
+         ep_far_entry_serial_row]
 
 
 # OUTPUT

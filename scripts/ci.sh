@@ -36,6 +36,7 @@ step() {
 # SOURCES, MODEL AND BENCH
 step model-check make model-check
 step signoff-function signoff run signoff/propus_sed.toml --only lock,design,bench --out build/ci/signoff-function
+step serial-rows make bench TEST=serial_rows
 step coverage signoff run signoff/propus_sed.toml --only coverage --out build/ci/signoff-coverage
 
 # OWN CHECKS ON THE RTL

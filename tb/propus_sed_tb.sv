@@ -1073,6 +1073,7 @@ module propus_sed_tb;
   string clean_cases[$];
   string error_cases[$];
   string review_cases[$];
+  string serial_row_cases[$];
   string header_cases[$];
   string extended_header_cases[$];
   string short_case;
@@ -1085,6 +1086,7 @@ module propus_sed_tb;
     review_cases = '{"r8_short_then_long", "r9_ep_in_substreams", "r9_ep_overflow", "ep_log_full_last_entry",
                      "r11_wpp_pictures", "r12_dense_skip_rows",
                      "review2_replay_wrap", "review2_line_order", "review2_dependent_line", "review2_ctu32_uhd"};
+    serial_row_cases = '{"ep_log_full_serial_row", "ep_far_entry_serial_row"};
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
@@ -1108,6 +1110,15 @@ module propus_sed_tb;
   task automatic test_review();
     foreach (review_cases[i])
       run_case(review_cases[i], 10);
+  endtask
+
+  // WAVEFRONT ROWS STARTED SERIALLY
+  // Rows whose entry point lies past a full removed-byte log or past the parser's give-up
+  // distance must start where the row above ended. The RTL starts them at the slice data
+  // start, so this run fails; it is kept out of the sign-off runs and listed as a miss.
+  task automatic test_serial_rows();
+    foreach (serial_row_cases[i])
+      run_case(serial_row_cases[i], 10);
   endtask
 
   // HEADER SYNTAX
@@ -1711,6 +1722,7 @@ module propus_sed_tb;
       "clean": test_clean();
       "errors": test_errors();
       "review": test_review();
+      "serial_rows": test_serial_rows();
       "headers": test_headers();
       "headers_extended": test_headers_extended();
       "backpressure": test_backpressure();
