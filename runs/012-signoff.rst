@@ -9,6 +9,74 @@ comparison and timing together. Other jobs on the machine held about 5 GB at the
 The groups that had finished are below. We then ran the remaining groups on run 012, the
 layout of the frozen RTL (commit c86fd6e), a few at a time with an output folder each.
 
+Whole run from a clean checkout
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` on a fresh clone of commit 72b7273 (the
+frozen RTL with the later tests) rebuilt every stage from an empty build folder in 15
+minutes at the pinned six threads. The final DEF, netlist, SPEF and database were
+byte-identical to run 012's (only the GDS header's date differs), and the own checks
+gave run 012's figures: latency 7 cycles, skew 48.0 ps, insertion 387.4 ps (func_hi)
+and 385.8 ps (func_lo), SLVT 0.4%, 16 chains shifting, no unknown control output after
+reset, 617.25 ps in the rate switch.
+
+The whole sign-off then needs more memory than the machine's 47 GB: its own process
+holds the RTL check's netlist of 4.4 million generic gates. A first attempt at 9b87acd
+was ended by the kernel's out-of-memory handler after 98 minutes, with the process at
+41.5 GB, after these checks had passed: lock, design, size, placement, structure,
+bench, grid, coverage, equiv, crossings, lvs, macros, electrical, parasitics, slack,
+corners, drc and gatesim (22 of 22, failing only on its stale pending row). For the
+second attempt the machine was given 80 GB of swap space, the kernel was set to swap
+early (swappiness 200), and the command's child processes were put first in the
+out-of-memory handler's choice.
+
+The second attempt ran every check. All but the RTL check had finished after 2 hours
+25 minutes (times are seconds from the start, under the load of the whole run):
+
+=============  ========  ==============================================================
+check          result    note
+=============  ========  ==============================================================
+lock           pass      2 of 2 items
+design         pass      14 of 14 items
+size           pass      149,700 logic cells against 150,000 (goal of 75,000 missed)
+placement      pass      4 of 4 items
+structure      pass      7 of 7 items; three AHB inputs listed as unread
+grid           pass      7 of 7 items
+bench          pass      18 of 18 items, 184 s
+coverage       pass      3 of 3 items
+crossings      pass      11 of 11 items
+equiv          pass      6 of 6 items
+lvs            pass      7 of 7 items, traced to the cells' pins (no LVS deck)
+parasitics     pass      3 of 3 items
+electrical     pass      19 of 19 items
+slack          pass      72 of 72 items, every mode and corner
+corners        pass      14 of 14 items
+gatesim        pass      22 of 22 items, 6,113 s
+drc            pass      3 of 3 items, on 126 of the die's 630 windows (a drawn sample)
+sdc            pass      36 of 36 items
+exceptions     pass      3 of 3 items
+clocks         pass      27 of 27 items
+constrained    pass      26 of 26 items
+power          pass      7 of 7 items
+macros         pass      15 of 15 items
+ir             pass      2 of 2 items
+routing        pass      6 of 6 items, 8,269 s
+mutants        open      25 of 30 (83.3%, bar 85%) and 15 of 20 in control (bar 70%),
+                         8,487 s; the all-module item stands in signoff/pending
+rebuilt        n/a       no view is listed
+frozen         n/a       nothing is frozen
+antenna        n/a       the kit has no antenna rules
+rtl            stopped   see below
+=============  ========  ==============================================================
+
+The RTL check's proof left part of the design undecided after 20 minutes, and its
+comparison over random cycles then ran inside the command's own process, on one core,
+for more than two hours (61 GB of address space, 16 GB resident, 34 GB in swap, not
+waiting on the disk). It had not finished when the run was stopped for the landing, so
+goals, faults, levels and record were not reported and no verdict was printed, and
+runs/signoff.csv was not written. The pending row for the RTL check keeps its 'tool:'
+reason.
+
 Whole run on run 011
 --------------------
 

@@ -31,9 +31,10 @@ come from that RTL and run 012 unless another run is named.
 | SLVT share | 35% of cells | 0.4% | run 012, `make check-slvt` |
 | scan chains | 16 chains, none across a domain | 16 shift; 24,761 flip-flops on chains, 44 off (synchronizers) | run 012, `make check-scan` |
 | coverage | 90% of lines and branches | 97.6% of lines, 96.6% of branches | sign-off coverage check (in CI) |
-| mutants | 85% of 30, 70% of 20 in control | 73.3%, 65% | sign-off mutants check on commit d24c3fe |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 75% (15 of 20) | whole sign-off run at 72b7273 |
 | equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
-| DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes | run 012, sign-off checks |
+| DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes (44.2 mW) | run 012, sign-off checks |
+| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | whole sign-off run at 72b7273 |
 | static IR drop | 3% per rail | 1.32% (9.3 mV), supplies fed at their M9 pins | run 012, sign-off ir check |
 
 ## Status
@@ -48,18 +49,28 @@ come from that RTL and run 012 unless another run is named.
   standards' sequencers.
 - Run 012 misses setup by 7.6 ps after placement; after routing and the ECO the
   sign-off slack check passes in every mode and corner (func_hi +17.7 ps at SS).
-- No whole sign-off run has finished. On run 011 the command's own process was ended by
-  the kernel's out-of-memory handler at 43 GB after 85 minutes, and its RTL check alone
-  reached 33 GB on run 012 and was ended the same way; that row in `signoff/pending`
-  starts with 'tool:', and the equivalence proofs below stand in for it. The other
-  groups ran on run 012 a few at a time (runs/012-signoff.rst). `make signoff`
-  starts the whole run, which needs more memory than this 47 GB machine has.
+- `make signoff` on a fresh clone rebuilds every stage in 15 minutes (six threads),
+  byte-identical to run 012, and runs the own checks and the whole sign-off. No whole
+  sign-off run has printed a verdict. The last one (at 72b7273) passed every check but
+  the RTL check, which held the command's own process for over two hours and had not
+  finished when the run was stopped; mutants stayed open (runs/012-signoff.rst). The RTL
+  check alone needs more than the machine's 47 GB: that run had 80 GB of swap space, and
+  an earlier one without it was ended by the out-of-memory handler. Its row in
+  `signoff/pending` starts with 'tool:', and the equivalence proofs below stand in for it.
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
   sign-off equiv check proves run 012's final netlist equal to its synthesized one.
-- Coverage is part of the landing's checks. Mutants are not: one sign-off run of them
-  takes about 80 minutes at this size, and it caught 73.3% and 65% against 85% and 70%.
-  Two survivors (in the parser's mark operation and IDR bookkeeping), applied by hand to
-  a copy of the RTL, now make test=headers fail; the mutants run has not been repeated.
+- Coverage is part of the landing's checks. Mutants are not, since one sign-off run of
+  them takes about 50 minutes alone at this size. The whole run caught 25 of 30 (83.3%,
+  against 85%) and 15 of 20 in control logic. The five survivors change only timing or
+  cannot be reached at the ports (tb/README.rst lists them).
+- A legal HEVC wavefront slice whose later rows must start serially, because an entry
+  point lies after its 33rd removed byte or past the header parser's give-up distance,
+  gets a false damage record: the RTL starts such a row at the slice data start, not
+  where the row above ended. `test=serial_rows` shows it, and CI runs it as a listed
+  miss. A fix needs the engines to report each row's end position to the dispatcher,
+  and that change after the freeze was not made. If a slice's removed-byte log is
+  already full when its descriptor is sent, the parser sends no entry points, and the
+  dispatcher may then wait for them; no test reaches that case yet.
 - `make test` (what CI runs) treats a failing step as a listed miss only when its key
   stands in `signoff/pending`, as sign-off does with its own rows.
 
@@ -72,6 +83,7 @@ come from that RTL and run 012 unless another run is named.
     make final       every stage to the routed database and GDS
     make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints for integration
     make signoff     make final, the whole sign-off and the project's own checks
+                     (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 
 The machine's `signoff` command is the project's sign-off; only SIGNOFF PASS signs the
 block off. Items it reports and that are not yet met stand in `signoff/pending`.
