@@ -69,6 +69,19 @@ antenna        n/a       the kit has no antenna rules
 rtl            stopped   see below
 =============  ========  ==============================================================
 
+Lines from the run's output:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 2722 s
+   PASS  gatesim      22 of 22 items passed, 6113 s
+   PASS  drc          3 of 3 items passed, 6269 s
+   PASS  clocks       27 of 27 items passed, 6660 s
+   PASS  ir           2 of 2 items passed, 7640 s
+   OPEN  mutants      1 of 2 items passed, 8487 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
+           equivalent, 1 set aside)
+
 The RTL check's proof left part of the design undecided after 20 minutes, and its
 comparison over random cycles then ran inside the command's own process, on one core,
 for more than two hours (61 GB of address space, 16 GB resident, 34 GB in swap, not
