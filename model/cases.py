@@ -263,6 +263,48 @@ def ep_log_full_serial_row(init):
     return 1, gen.hevc_parameter_sets(cfg) + segments, dict(notes, seed=seed)
 
 
+def wpp_with_full_log_in_header(seed_base):
+    """Finds a seed whose wavefront slice has more than 32 removed bytes in its slice
+    segment header, before the slice data starts, and one more inside a later row."""
+    cfg = gen.hevc_config(192, 128, 5, wpp=True)
+    sps = dict(header_cases.HEVC_SPS, width=192, height=128, diff_cb=2, diff_tb=3)
+    pps = dict(header_cases.HEVC_PPS, wpp=1, extension=1, loop_across=1)
+    parameter_sets = [gen.hevc_header(32) + hevc.write_vps(), header_cases.hevc_sps(sps),
+                      header_cases.hevc_pps(pps)]
+    stored_sps = {0: hevc.parse_sps(parameter_sets[1])}
+    stored_pps = {0: hevc.parse_pps(parameter_sets[2])}
+
+    # A zero-filled header extension is escaped as 00 00 03 repeated, about one removed
+    # byte for every two extension bytes.
+    writer = header_cases.hevc_header_writer(sps, pps, {"extension": bytes(80)})
+    for seed in range(seed_base, seed_base + 1000):
+        rng = gen.rng_for(seed)
+        init = inittab.hevc_sets()
+        chooser = gen.HevcChooser(rng, {"zero_run": 0.9, "skip": 0.0, "cbf": 0.0})
+        sh = gen.hevc_segment_header(0, cfg["pic_ctbs"], "I", 0, qp=rng.randint(24, 38),
+                                     nal_type=19)
+        picture = hevc.PictureState(gen.hevc_parsed(cfg)[0])
+        payload, _ = gen.hevc_segment(cfg, sh, chooser, picture, init, header_writer=writer)
+        escaped, where = nal.escape(payload)
+        _, removed = nal.unescape(escaped)
+        parsed, data_pos = hevc.parse_slice_header(payload, 19, stored_sps, stored_pps, None)
+        data_start = where[data_pos // 8 - 1] + 1
+        in_header = sum(1 for r in removed if r < data_start)
+        entries = parsed["entry_points"]
+        second_row = data_start + entries[0] if entries else len(escaped)
+        if in_header > 32 and entries and any(r >= second_row for r in removed):
+            assert removed[32] < data_start
+            return parameter_sets + [payload], seed, {
+                "data_start": data_start, "removed_in_header": in_header,
+                "removed": len(removed), "entry_points": len(entries)}
+    raise RuntimeError("no seed gives the removed-byte pattern")
+
+
+def ep_log_full_header(init):
+    payloads, seed, notes = wpp_with_full_log_in_header(900)
+    return 1, payloads, dict(notes, seed=seed)
+
+
 def ep_far_entry_serial_row(init):
     rng = gen.rng_for(121)
     cfg = gen.hevc_config(2048, 64, 5, wpp=True)
@@ -469,7 +511,7 @@ CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          header_cases.hevc_wavefront_extension,
          header_cases.h264_headers_extended, header_cases.hevc_headers_extended,
          limits_hevc_qp_delta, ep_log_full_last_entry, ep_log_full_serial_row,
-         ep_far_entry_serial_row]
+         ep_far_entry_serial_row, ep_log_full_header]
 
 
 # OUTPUT

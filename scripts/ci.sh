@@ -37,6 +37,7 @@ step() {
 step model-check make model-check
 step signoff-function signoff run signoff/propus_sed.toml --only lock,design,bench --out build/ci/signoff-function
 step serial-rows make bench TEST=serial_rows
+step log-full-header make bench TEST=log_full_header
 step coverage signoff run signoff/propus_sed.toml --only coverage --out build/ci/signoff-coverage
 
 # OWN CHECKS ON THE RTL

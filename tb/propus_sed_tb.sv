@@ -1074,6 +1074,7 @@ module propus_sed_tb;
   string error_cases[$];
   string review_cases[$];
   string serial_row_cases[$];
+  string log_full_header_cases[$];
   string header_cases[$];
   string extended_header_cases[$];
   string short_case;
@@ -1087,6 +1088,7 @@ module propus_sed_tb;
                      "r11_wpp_pictures", "r12_dense_skip_rows",
                      "review2_replay_wrap", "review2_line_order", "review2_dependent_line", "review2_ctu32_uhd"};
     serial_row_cases = '{"ep_log_full_serial_row", "ep_far_entry_serial_row"};
+    log_full_header_cases = '{"ep_log_full_header"};
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
@@ -1119,6 +1121,15 @@ module propus_sed_tb;
   task automatic test_serial_rows();
     foreach (serial_row_cases[i])
       run_case(serial_row_cases[i], 10);
+  endtask
+
+  // REMOVED-BYTE LOG FULL IN THE HEADER
+  // The slice segment header alone holds more than 32 removed bytes, so every row must
+  // start where the row above ended. The RTL sends no entry point for such a slice and
+  // waits for one, so this run hangs; it is kept out of the sign-off runs and listed as a miss.
+  task automatic test_log_full_header();
+    foreach (log_full_header_cases[i])
+      run_case(log_full_header_cases[i], 10);
   endtask
 
   // HEADER SYNTAX
@@ -1723,6 +1734,7 @@ module propus_sed_tb;
       "errors": test_errors();
       "review": test_review();
       "serial_rows": test_serial_rows();
+      "log_full_header": test_log_full_header();
       "headers": test_headers();
       "headers_extended": test_headers_extended();
       "backpressure": test_backpressure();

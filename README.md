@@ -68,9 +68,13 @@ come from that RTL and run 012 unless another run is named.
   gets a false damage record: the RTL starts such a row at the slice data start, not
   where the row above ended. `test=serial_rows` shows it, and CI runs it as a listed
   miss. A fix needs the engines to report each row's end position to the dispatcher,
-  and that change after the freeze was not made. If a slice's removed-byte log is
-  already full when its descriptor is sent, the parser sends no entry points, and the
-  dispatcher may then wait for them; no test reaches that case yet.
+  and that change after the freeze was not made.
+- A legal HEVC wavefront slice whose slice segment header alone fills the removed-byte
+  log hangs the block. The parser then sends no entry points, and the dispatcher ignores
+  the descriptor's serial-rows bit and waits for the second row's entry, so
+  `STATUS.idle` never rises and later slices cannot start until a core reset.
+  `test=log_full_header` shows it, and CI runs it as a listed miss. The fix needs the
+  same row end positions as the serial-row case.
 - `make test` (what CI runs) treats a failing step as a listed miss only when its key
   stands in `signoff/pending`, as sign-off does with its own rows.
 
