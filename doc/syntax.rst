@@ -364,8 +364,8 @@ the standards forbid as follows, and the model follows the same rules:
 NAL_COUNT counts start codes, so an empty NAL unit counts as one.
 
 The scanner sends the end of a NAL unit only after the parser has taken that unit's
-start record, and offers the next start record no earlier than that end. The parser
-relies on this order and asserts it.
+start record, and offers the next start record only in a later cycle than that end.
+The parser relies on this order and asserts it.
 
 Header parser
 -------------

@@ -11,7 +11,9 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 FRONT = os.path.join(ROOT, "tests", "unit", "front")
 PARSER = os.path.join(ROOT, "tests", "unit", "parser")
 RTL = os.path.join(ROOT, "rtl")
-PARSER_WORDS = 4096
+PARSER_WORDS = 65536
+PARSER_NALS = 256
+PARSER_REMOVED = 1024
 
 
 # BUILD
@@ -40,10 +42,14 @@ def scanner_lines(scanner_binary, folder, stream):
     with open(os.path.join(folder, "stream.hex"), "w") as handle:
         for word in words:
             handle.write("%010x\n" % word)
-    subprocess.run([scanner_binary, "+folder=" + folder, "+words=%d" % len(words)],
-                   stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
-    kinds = {}
     path = os.path.join(folder, "result.txt")
+    if os.path.exists(path):
+        os.remove(path)
+    run = subprocess.run([scanner_binary, "+folder=" + folder, "+words=%d" % len(words)],
+                         stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    kinds = {}
+    if run.returncode:
+        kinds["X"] = [["scanner run exited with %d" % run.returncode]]
     if os.path.exists(path):
         for line in open(path):
             fields = line.split()
@@ -96,14 +102,24 @@ def parser_files(base, kinds, standard):
         handle.write("".join(line + "\n" for line in removed_lines) or "ff fffff fffff\n")
     with open(base + ".counts", "w") as handle:
         handle.write("%d %d %d %d\n" % (len(words), len(nal_lines), len(removed_lines), standard))
-    return len(words)
+    return len(words), len(nal_lines), len(removed_lines)
+
+
+def parser_fits(sizes):
+    """The parser testbench's arrays must hold the case, or the parser is not run."""
+    words, units, removed = sizes
+    if words > PARSER_WORDS or units > PARSER_NALS or removed > PARSER_REMOVED:
+        return "parser not run (%d words, %d NAL units, %d removed bytes)" % sizes
+    return None
 
 
 def parser_agrees(parser_binary, base, result):
     """Slices sent (sequence, picture, first address) and parser records (cause, first,
     sequence) of the parser RTL against the model's."""
-    log = subprocess.run([parser_binary, "+case=" + base], capture_output=True,
-                         text=True).stdout.splitlines()
+    run = subprocess.run([parser_binary, "+case=" + base], stdout=subprocess.PIPE,
+                         stderr=subprocess.STDOUT, text=True)
+    log = run.stdout.splitlines()
+    errors = [line for line in log if "%Error" in line or "Assertion failed" in line]
     seen_slices = [tuple(int(field) for field in (line.split()[1], line.split()[2],
                                                   line.split()[4]))
                    for line in log if line.startswith("SLICE")]
@@ -112,10 +128,13 @@ def parser_agrees(parser_binary, base, result):
     slices = [(r["seq"], r["picture"], r["first"]) for r in result.retired]
     records = [(value >> 60, (value >> 32) & 0xFFFF, value & 0xFF)
                for value in (item[1] for item in result.records) if (value >> 57) & 7 == 6]
-    finished = any(line.startswith("DONE") for line in log)
+    finished = any(line.startswith("DONE") for line in log) and not run.returncode
     detail = "slices %d/%d records %d/%d%s" % (len(seen_slices), len(slices), len(seen_records),
                                                len(records), "" if finished else " no DONE")
-    return finished and seen_slices == slices and seen_records == records, detail
+    if errors:
+        detail += " error: " + errors[0].strip()
+    agree = finished and not errors and seen_slices == slices and seen_records == records
+    return agree, detail
 
 
 # HEADER FUZZING
@@ -176,9 +195,9 @@ def main():
         folder = os.path.join(args.work, name)
         kinds = scanner_lines(scanner_binary, folder, stream)
         scan_ok = scanner_agrees(reference, kinds, stream)
-        words = parser_files(os.path.join(folder, "case"), kinds, standard)
-        if words > PARSER_WORDS:
-            parse_ok, detail = True, "parser not run (%d buffer words)" % words
+        unfit = parser_fits(parser_files(os.path.join(folder, "case"), kinds, standard))
+        if unfit:
+            parse_ok, detail = False, unfit
         else:
             parse_ok, detail = parser_agrees(parser_binary, os.path.join(folder, "case"), result)
         print("%-24s scanner %-6s parser %-6s %s" % (name, "agree" if scan_ok else "DIFFER",
@@ -192,10 +211,13 @@ def main():
         standard, stream, sets = fuzz_stream(seed)
         folder = os.path.join(args.work, "fuzz")
         kinds = scanner_lines(scanner_binary, folder, stream)
-        parser_files(os.path.join(folder, "case"), kinds, standard)
+        unfit = parser_fits(parser_files(os.path.join(folder, "case"), kinds, standard))
         result = predict.Prediction(standard, sets).run(stream)
         scan_ok = scanner_agrees(reference, kinds, stream)
-        parse_ok, detail = parser_agrees(parser_binary, os.path.join(folder, "case"), result)
+        if unfit:
+            parse_ok, detail = False, unfit
+        else:
+            parse_ok, detail = parser_agrees(parser_binary, os.path.join(folder, "case"), result)
         if not (scan_ok and parse_ok):
             fuzz_misses.append("%d (std %d, %s)" % (seed, standard, detail))
     print("corrupted headers: %d streams, %d differ%s" % (

@@ -11,9 +11,9 @@ module tb_hdr_parser;
   int nal_count;
   int ep_count;
   int standard;
-  logic [127:0] words [0:4095];
-  logic [31:0] nal_fields [0:1023];
-  logic [31:0] ep_fields [0:1023];
+  logic [127:0] words [0:65535];   // every buffer word position
+  logic [31:0] nal_fields [0:1023];  // 256 NAL units
+  logic [31:0] ep_fields [0:3071];   // 1024 removed bytes
 
   initial begin
     int file;
@@ -96,6 +96,9 @@ module tb_hdr_parser;
   // Words are written one every few cycles. A removed byte is reported before the word that
   // holds the byte after it is written. A NAL end is reported after its start was taken and
   // before the next NAL's first word, so the writer stalls at a NAL boundary until then.
+  // A start is offered only in a cycle after the previous NAL's end pulse, as the scanner
+  // does. An empty NAL unit has no word of its own to wait for, so without this its start
+  // could be taken ahead of the end before it.
   int next_nal;
   int next_end;
   int next_ep;
@@ -156,7 +159,10 @@ module tb_hdr_parser;
     end
   end
 
-  assign nal_valid = !rst && (next_nal < nal_count) && ((nal_start_word(next_nal) < int'(bs_wr_wpos)) || (nal_fields[4 * next_nal + 1] == nal_fields[4 * next_nal + 2] && nal_start_word(next_nal) <= int'(bs_wr_wpos)));
+  logic ends_sent;
+  assign ends_sent = (next_end >= next_nal) && !nal_end_valid;
+
+  assign nal_valid = !rst && (next_nal < nal_count) && ends_sent && ((nal_start_word(next_nal) < int'(bs_wr_wpos)) || (nal_fields[4 * next_nal + 1] == nal_fields[4 * next_nal + 2] && nal_start_word(next_nal) <= int'(bs_wr_wpos)));
   assign nal_start.index = 8'(next_nal);
   assign nal_start.start = 20'(nal_fields[4 * next_nal + 1]);
   assign nal_start.hdr = 16'(nal_fields[4 * next_nal + 3]);
@@ -206,7 +212,7 @@ module tb_hdr_parser;
   end
 
   assign rd_valid = read_pipe[3];
-  assign rd_data = words[read_address[3][11:0]];
+  assign rd_data = words[read_address[3]];
 
   // OUTPUT LOG
   always_ff @(posedge clk) begin

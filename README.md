@@ -75,6 +75,11 @@ come from that RTL and run 012 unless another run is named.
   `STATUS.idle` never rises and later slices cannot start until a core reset.
   `test=log_full_header` shows it, and CI runs it as a listed miss. The fix needs the
   same row end positions as the serial-row case.
+- `make model-rtl` runs the start-code scanner and the header parser, each in a
+  testbench of its own, on every test case and on 200 streams with corrupted headers. It
+  compares their NAL units, removed bytes, slices and header error records with the
+  reference model, in about a minute. It does not compare entry points or the other
+  fields of a slice descriptor.
 - `make test` (what CI runs) treats a failing step as a listed miss only when its key
   stands in `signoff/pending`, as sign-off does with its own rows.
 
@@ -82,6 +87,7 @@ come from that RTL and run 012 unless another run is named.
 
     make test        the landing's checks, as CI runs them
     make cases       regenerate tests/cases from the reference model
+    make model-rtl   the scanner and header parser RTL against the model (in CI)
     make bench       every testbench run on the RTL
     make ci-flow     synthesis through placement, equivalence and early sign-off
     make final       every stage to the routed database and GDS
