@@ -74,7 +74,9 @@ come from that RTL and run 012 unless another run is named.
   the descriptor's serial-rows bit and waits for the second row's entry, so
   `STATUS.idle` never rises and later slices cannot start until a core reset.
   `test=log_full_header` shows it, and CI runs it as a listed miss. The fix needs the
-  same row end positions as the serial-row case.
+  same row end positions as the serial-row case. A fix that sends entry points after
+  such an overflow must not reuse the entry unit's header scan, which counts only the
+  32 logged bytes and so puts the data start 7 bytes early in this case.
 - `make model-rtl` runs the start-code scanner and the header parser, each in a
   testbench of its own, on every test case and on 200 streams with corrupted headers. It
   compares their NAL units, removed bytes, slices and header error records with the
