@@ -12,26 +12,19 @@ layout of the frozen RTL (commit c86fd6e), a few at a time with an output folder
 Whole run from a clean checkout
 -------------------------------
 
-``make signoff SIGNOFF_FLAGS="--record -j 8"`` on a fresh clone of commit 72b7273 (the
-frozen RTL with the later tests) rebuilt every stage from an empty build folder in 15
-minutes at the pinned six threads. The final DEF, netlist, SPEF and database were
-byte-identical to run 012's (only the GDS header's date differs), and the own checks
-gave run 012's figures: latency 7 cycles, skew 48.0 ps, insertion 387.4 ps (func_hi)
-and 385.8 ps (func_lo), SLVT 0.4%, 16 chains shifting, no unknown control output after
-reset, 617.25 ps in the rate switch.
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` ran on a fresh clone of commit 56a6c25
+(the frozen RTL with the later tests; sign-off command 1.6d), from an empty build
+folder. It rebuilt every stage in 11 minutes at the pinned six threads, and the final
+DEF, netlist, SPEF and synthesized netlist are byte-identical to run 012's. The own
+checks gave run 012's figures: latency 7 cycles, skew 48.0 ps, insertion 387.4 ps
+(func_hi) and 385.8 ps (func_lo), SLVT 0.4%, 16 chains shifting (24,761 flip-flops on
+chains, 44 off), no unknown control output after reset, and 617.25 ps in the rate
+switch.
 
-The whole sign-off then needs more memory than the machine's 47 GB: its own process
-holds the RTL check's netlist of 4.4 million generic gates. A first attempt at 9b87acd
-was ended by the kernel's out-of-memory handler after 98 minutes, with the process at
-41.5 GB, after these checks had passed: lock, design, size, placement, structure,
-bench, grid, coverage, equiv, crossings, lvs, macros, electrical, parasitics, slack,
-corners, drc and gatesim (22 of 22, failing only on its stale pending row). For the
-second attempt the machine was given 80 GB of swap space, the kernel was set to swap
-early (swappiness 200), and the command's child processes were put first in the
-out-of-memory handler's choice.
-
-The second attempt ran every check. All but the RTL check had finished after 2 hours
-25 minutes (times are seconds from the start, under the load of the whole run):
+The machine had 80 GB of swap space besides its 47 GB, the kernel swapped early
+(swappiness 200), and the command's child processes were put first in the
+out-of-memory handler's choice. Every check but the RTL check had finished after 2
+hours 31 minutes (times are seconds from the start, under the load of the whole run):
 
 =============  ========  ==============================================================
 check          result    note
@@ -42,27 +35,27 @@ size           pass      149,700 logic cells against 150,000 (goal of 75,000 mis
 placement      pass      4 of 4 items
 structure      pass      7 of 7 items; three AHB inputs listed as unread
 grid           pass      7 of 7 items
-bench          pass      18 of 18 items, 184 s
+bench          pass      18 of 18 items, 151 s
 coverage       pass      3 of 3 items
-crossings      pass      11 of 11 items
 equiv          pass      6 of 6 items
 lvs            pass      7 of 7 items, traced to the cells' pins (no LVS deck)
+crossings      pass      11 of 11 items
 parasitics     pass      3 of 3 items
 electrical     pass      19 of 19 items
 slack          pass      72 of 72 items, every mode and corner
 corners        pass      14 of 14 items
-gatesim        pass      22 of 22 items, 6,113 s
+power          pass      7 of 7 items
+gatesim        pass      22 of 22 items, 5,212 s
 drc            pass      3 of 3 items, on 126 of the die's 630 windows (a drawn sample)
+macros         pass      15 of 15 items
+mutants        open      25 of 30 (83.3%, bar 85%) and 15 of 20 in control (bar 70%),
+                         7,295 s; the all-module item stands in signoff/pending
 sdc            pass      36 of 36 items
 exceptions     pass      3 of 3 items
 clocks         pass      27 of 27 items
 constrained    pass      26 of 26 items
-power          pass      7 of 7 items
-macros         pass      15 of 15 items
 ir             pass      2 of 2 items
-routing        pass      6 of 6 items, 8,269 s
-mutants        open      25 of 30 (83.3%, bar 85%) and 15 of 20 in control (bar 70%),
-                         8,487 s; the all-module item stands in signoff/pending
+routing        pass      6 of 6 items, 9,082 s
 rebuilt        n/a       no view is listed
 frozen         n/a       nothing is frozen
 antenna        n/a       the kit has no antenna rules
@@ -73,22 +66,35 @@ Lines from the run's output:
 
 .. code-block:: text
 
-   PASS  slack        72 of 72 items passed, 2722 s
-   PASS  gatesim      22 of 22 items passed, 6113 s
-   PASS  drc          3 of 3 items passed, 6269 s
-   PASS  clocks       27 of 27 items passed, 6660 s
-   PASS  ir           2 of 2 items passed, 7640 s
-   OPEN  mutants      1 of 2 items passed, 8487 s
+   PASS  slack        72 of 72 items passed, 3616 s
+   PASS  gatesim      22 of 22 items passed, 5212 s
+   PASS  drc          3 of 3 items passed, 5422 s
+           note: the deck ran on 126 of the die's 630 windows; --seed draws others
+   OPEN  mutants      1 of 2 items passed, 7295 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
            equivalent, 1 set aside)
+   PASS  clocks       27 of 27 items passed, 8310 s
+   PASS  ir           2 of 2 items passed, 8356 s
+   PASS  routing      6 of 6 items passed, 9082 s
 
-The RTL check's proof left part of the design undecided after 20 minutes, and its
-comparison over random cycles then ran inside the command's own process, on one core,
-for more than two hours (61 GB of address space, 16 GB resident, 34 GB in swap, not
-waiting on the disk). It had not finished when the run was stopped for the landing, so
-goals, faults, levels and record were not reported and no verdict was printed, and
-runs/signoff.csv was not written. The pending row for the RTL check keeps its 'tool:'
-reason.
+The RTL check's proof started about an hour into the run and ended 8 minutes later
+with part of the design undecided. Its comparison over random cycles then ran in the
+command's own process, from 71 minutes into the run on. Its memory rose
+from about 14 GB to 35 to 46 GB and fell back in a cycle of about 8 minutes, with up to
+88 GB of address space in use (the rest in swap). After 2 hours 40 minutes it had not
+finished, and the run was stopped for the landing, so goals, faults, levels and record
+were not reported, no verdict was printed, and runs/signoff.csv was not written. The
+whole run at 72b7273 before it had ended the same way after more than two hours of the
+comparison, and one at 9b87acd without swap space was ended by the out-of-memory
+handler at 41.5 GB.
+
+Of the 4.4 million generic gates that the check reads, 3.0 million are the four
+engines' HEVC sequencers (753,446 each, 490,232 of them muxes). Their next-state
+functions return the whole sequencer state, about 970 bits, from every branch, and the
+unoptimized read keeps a mux for each bit at each branch. Synthesis removes these, which
+is why the netlists are small. A rewrite that assigns only the fields each branch
+changes would shrink what the check compares; it is an RTL change after the freeze and
+was not made.
 
 Whole run on run 011
 --------------------

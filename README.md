@@ -31,10 +31,10 @@ come from that RTL and run 012 unless another run is named.
 | SLVT share | 35% of cells | 0.4% | run 012, `make check-slvt` |
 | scan chains | 16 chains, none across a domain | 16 shift; 24,761 flip-flops on chains, 44 off (synchronizers) | run 012, `make check-scan` |
 | coverage | 90% of lines and branches | 97.6% of lines, 96.6% of branches | sign-off coverage check (in CI) |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 75% (15 of 20) | whole sign-off run at 72b7273 |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 75% (15 of 20) | whole sign-off run at 56a6c25 |
 | equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
 | DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes (44.2 mW) | run 012, sign-off checks |
-| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | whole sign-off run at 72b7273 |
+| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | whole sign-off run at 56a6c25 |
 | static IR drop | 3% per rail | 1.32% (9.3 mV), supplies fed at their M9 pins | run 012, sign-off ir check |
 
 ## Status
@@ -49,14 +49,15 @@ come from that RTL and run 012 unless another run is named.
   standards' sequencers.
 - Run 012 misses setup by 7.6 ps after placement; after routing and the ECO the
   sign-off slack check passes in every mode and corner (func_hi +17.7 ps at SS).
-- `make signoff` on a fresh clone rebuilds every stage in 15 minutes (six threads),
+- `make signoff` on a fresh clone rebuilds every stage in 11 minutes (six threads),
   byte-identical to run 012, and runs the own checks and the whole sign-off. No whole
-  sign-off run has printed a verdict. The last one (at 72b7273) passed every check but
-  the RTL check, which held the command's own process for over two hours and had not
-  finished when the run was stopped; mutants stayed open (runs/012-signoff.rst). The RTL
-  check alone needs more than the machine's 47 GB: that run had 80 GB of swap space, and
-  an earlier one without it was ended by the out-of-memory handler. Its row in
-  `signoff/pending` starts with 'tool:', and the equivalence proofs below stand in for it.
+  sign-off run has printed a verdict. The last one (at 56a6c25) passed every check but
+  mutants, which stay open, and the RTL check, which had not finished after 2 hours 40 minutes
+  of its comparison over random cycles when the run was stopped (runs/012-signoff.rst).
+  That check reads the RTL into 4.4 million generic gates, three quarters of them the
+  HEVC sequencers' next-state muxes, and needs more than the machine's 47 GB: the run had
+  80 GB of swap space. Its row in `signoff/pending` starts with 'tool:', and the
+  equivalence proofs below stand in for it.
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
   sign-off equiv check proves run 012's final netlist equal to its synthesized one.
 - Coverage is part of the landing's checks. Mutants are not, since one sign-off run of
