@@ -80,8 +80,8 @@ Lines from the run's output:
 The RTL check's proof started about an hour into the run and ended 8 minutes later
 with part of the design undecided. Its comparison over random cycles then ran in the
 command's own process, from 71 minutes into the run on. Its memory rose
-from about 14 GB to 35 to 46 GB and fell back in a cycle of about 8 minutes, with up to
-88 GB of address space in use (the rest in swap). After 2 hours 40 minutes it had not
+from about 14 GB to 35 to 46 GB and fell back in a cycle of about 8 minutes, and at its
+peak 94 GB resident and in swap together. After 3 hours 54 minutes it had not
 finished, and the run was stopped for the landing, so goals, faults, levels and record
 were not reported, no verdict was printed, and runs/signoff.csv was not written. The
 whole run at 72b7273 before it had ended the same way after more than two hours of the

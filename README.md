@@ -41,9 +41,10 @@ come from that RTL and run 012 unless another run is named.
 
 - The RTL is frozen at c86fd6e. After the freeze an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
-- All eleven testbench runs pass, with the RTL's assertions compiled in. The engines
-  decode about half a regular bin a cycle and slices longer than a picture row wait for
-  the single H.264 line (review finding S7), so the workload figure is 243 against 800.
+- All eleven sign-off testbench runs pass, with the RTL's assertions compiled in, and
+  two further runs fail as listed misses (below). The engines decode about half a
+  regular bin a cycle and slices longer than a picture row wait for the single H.264
+  line (review finding S7), so the workload figure is 243 against 800.
 - The block is three times its planned size. Synthesis gives 149,700 logic cells, just
   inside the locked size bar, against the 75,000 goal; each engine carries both
   standards' sequencers.
@@ -52,8 +53,9 @@ come from that RTL and run 012 unless another run is named.
 - `make signoff` on a fresh clone rebuilds every stage in 11 minutes (six threads),
   byte-identical to run 012, and runs the own checks and the whole sign-off. No whole
   sign-off run has printed a verdict. The last one (at 56a6c25) passed every check but
-  mutants, which stay open, and the RTL check, which had not finished after 2 hours 40 minutes
-  of its comparison over random cycles when the run was stopped (runs/012-signoff.rst).
+  mutants, which stay open, and the RTL check, which had not finished after 3 hours 54
+  minutes of its comparison over random cycles when the run was stopped
+  (runs/012-signoff.rst).
   That check reads the RTL into 4.4 million generic gates, three quarters of them the
   HEVC sequencers' next-state muxes, and needs more than the machine's 47 GB: the run had
   80 GB of swap space. Its row in `signoff/pending` starts with 'tool:', and the
