@@ -305,6 +305,103 @@ def ep_log_full_header(init):
     return 1, payloads, dict(notes, seed=seed)
 
 
+class FlatStartChooser(gen.HevcChooser):
+    """Dense CTUs, except flat ones (one 32x32 intra CU, no residual, zero remaining mode)
+    in the first columns of every row and in one whole row."""
+
+    def __init__(self, rng, profile, flat_columns, flat_row):
+        super().__init__(rng, profile)
+        self.flat_columns = flat_columns
+        self.flat_row = flat_row
+
+    def _flat(self):
+        return self.address % self.width_ctbs < self.flat_columns or self._row() == self.flat_row
+
+    def split(self, x, y, log2):
+        return 0 if self._flat() else super().split(x, y, log2)
+
+    def transquant_bypass(self, x, y):
+        return 0 if self._flat() else super().transquant_bypass(x, y)
+
+    def intra_mode(self, x, y):
+        return (0, 0) if self._flat() else super().intra_mode(x, y)
+
+    def chroma_mode(self):
+        return 4 if self._flat() else super().chroma_mode()
+
+    def split_transform(self, log2, depth):
+        return 0 if self._flat() else super().split_transform(log2, depth)
+
+    def cbf(self, component):
+        return 0 if self._flat() else super().cbf(component)
+
+
+def wpp_with_full_log_far(seed, minimum_offset, distance):
+    """A wavefront slice NAL whose 33rd removed byte lies at most distance bytes after its
+    last entry point, at a raw offset of at least minimum_offset, and its first 32 before
+    that entry."""
+    cfg = gen.hevc_config(2048, 512, 5, wpp=True)
+    sps = dict(header_cases.HEVC_SPS, width=2048, height=512, diff_cb=2, diff_tb=3)
+    pps = dict(header_cases.HEVC_PPS, wpp=1, extension=1, loop_across=1)
+    parameter_sets = [gen.hevc_header(32) + hevc.write_vps(), header_cases.hevc_sps(sps),
+                      header_cases.hevc_pps(pps)]
+    stored_sps = {0: hevc.parse_sps(parameter_sets[1])}
+    stored_pps = {0: hevc.parse_pps(parameter_sets[2])}
+
+    # Flat CTUs code only most probable bins and zero bypass bins once their contexts have
+    # settled along the rows' first columns, so five of them give 00 00 03 at the start of
+    # a row. The last row is flat throughout, so its removed byte is the 33rd when the
+    # zero-filled header extension brings the count before it to 32.
+    extension_length = 0
+    for _ in range(4):
+        rng = gen.rng_for(seed)
+        init = inittab.hevc_sets()
+        chooser = FlatStartChooser(rng, {"split": 0.7, "cbf": 1.0}, 5, cfg["height_ctbs"] - 1)
+        sh = gen.hevc_segment_header(0, cfg["pic_ctbs"], "I", 0, qp=rng.randint(24, 38),
+                                     nal_type=19)
+        picture = hevc.PictureState(gen.hevc_parsed(cfg)[0])
+        writer = header_cases.hevc_header_writer(sps, pps, {"extension": bytes(extension_length)})
+        payload, _ = gen.hevc_segment(cfg, sh, chooser, picture, init, header_writer=writer)
+        escaped, where = nal.escape(payload)
+        _, removed = nal.unescape(escaped)
+        parsed, data_pos = hevc.parse_slice_header(payload, 19, stored_sps, stored_pps, None)
+        data_start = where[data_pos // 8 - 1] + 1
+        last_entry = data_start + sum(parsed["entry_points"])
+        before = sum(1 for r in removed if r < last_entry)
+        if before == 32:
+            break
+        # two more zero bytes in the extension remove one more byte
+        extension_length += 2 * (32 - before)
+        if extension_length < 0:
+            break
+    assert len(removed) > 32 and removed[31] < last_entry <= removed[32] <= last_entry + distance
+    assert removed[32] >= minimum_offset
+    assert sum(1 for r in removed if r < data_start) <= 32
+    return parameter_sets + [payload], {
+        "last_entry": last_entry, "removed_32": removed[31], "removed_33": removed[32],
+        "removed_in_header": sum(1 for r in removed if r < data_start),
+        "extension_bytes": extension_length, "bytes": len(escaped)}
+
+
+def ep_log_full_far(init):
+    payloads, notes = wpp_with_full_log_far(150, 131072, 12)
+    return 1, payloads, dict(notes, seed=150)
+
+
+def ep_log_index_wrap(init):
+    """A wavefront slice with removed bytes, 255 repeated PPS NAL units, then a wavefront
+    slice without removed bytes whose NAL index equals the first slice's modulo 256."""
+    cfg, seed, segments, per_row = wpp_with_removed_bytes(200, (0, 2), 1, 0)
+    out = gen.hevc_parameter_sets(cfg) + segments
+    out += [out[2]] * 255
+    rng = gen.rng_for(300)
+    chooser = gen.HevcChooser(rng)
+    later = gen.hevc_picture(cfg, rng, chooser, inittab.hevc_sets(), 1, [cfg["pic_ctbs"]], "P")
+    assert not nal.unescape(nal.escape(later[0])[0])[1]
+    assert (len(out) - 3) % 256 == 0
+    return 1, out + later, {"seed": seed, "removed_per_row": per_row}
+
+
 def ep_far_entry_serial_row(init):
     rng = gen.rng_for(121)
     cfg = gen.hevc_config(2048, 64, 5, wpp=True)
@@ -511,7 +608,8 @@ CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          header_cases.hevc_wavefront_extension,
          header_cases.h264_headers_extended, header_cases.hevc_headers_extended,
          limits_hevc_qp_delta, ep_log_full_last_entry, ep_log_full_serial_row,
-         ep_far_entry_serial_row, ep_log_full_header]
+         ep_far_entry_serial_row, ep_log_full_header, ep_log_full_far,
+         ep_log_index_wrap]
 
 
 # OUTPUT

@@ -1075,6 +1075,8 @@ module propus_sed_tb;
   string review_cases[$];
   string serial_row_cases[$];
   string log_full_header_cases[$];
+  string entry_far_cases[$];
+  string index_wrap_cases[$];
   string header_cases[$];
   string extended_header_cases[$];
   string short_case;
@@ -1089,6 +1091,8 @@ module propus_sed_tb;
                      "review2_replay_wrap", "review2_line_order", "review2_dependent_line", "review2_ctu32_uhd"};
     serial_row_cases = '{"ep_log_full_serial_row", "ep_far_entry_serial_row"};
     log_full_header_cases = '{"ep_log_full_header"};
+    entry_far_cases = '{"ep_log_full_far"};
+    index_wrap_cases = '{"ep_log_index_wrap"};
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
@@ -1130,6 +1134,30 @@ module propus_sed_tb;
   task automatic test_log_full_header();
     foreach (log_full_header_cases[i])
       run_case(log_full_header_cases[i], 10);
+  endtask
+
+  // REMOVED-BYTE LOG OVERFLOW FAR INTO A NAL
+  // The 33rd removed byte of a 136 KB wavefront slice lies two bytes after its last entry
+  // point, past 128 KiB into the NAL. The parser gives up on the entry points at the second
+  // row, so every later row must start where the row above ended. The RTL starts them at
+  // the slice data start, so this run fails like test=serial_rows and is kept out of the
+  // sign-off runs. A slice that decodes takes about 2 ms, so the run has its own case limit.
+  task automatic test_entry_far();
+    realtime usual_limit;
+    usual_limit = case_limit;
+    case_limit = 4.0e6;
+    foreach (entry_far_cases[i])
+      run_case(entry_far_cases[i], 10);
+    case_limit = usual_limit;
+  endtask
+
+  // REMOVED-BYTE LOG OF A NAL INDEX 256 EARLIER
+  // The second slice has no removed byte and the same 8-bit NAL index as the first, and no
+  // NAL unit of that index parity between them removes a byte. Its entry points must not be
+  // corrected by the first slice's log.
+  task automatic test_log_index_wrap();
+    foreach (index_wrap_cases[i])
+      run_case(index_wrap_cases[i], 10);
   endtask
 
   // HEADER SYNTAX
@@ -1735,6 +1763,8 @@ module propus_sed_tb;
       "review": test_review();
       "serial_rows": test_serial_rows();
       "log_full_header": test_log_full_header();
+      "entry_far": test_entry_far();
+      "log_index_wrap": test_log_index_wrap();
       "headers": test_headers();
       "headers_extended": test_headers_extended();
       "backpressure": test_backpressure();
@@ -1764,6 +1794,7 @@ module propus_sed_tb;
     case (test_name)
       "workload": time_limit = 1.5e6;
       "review": time_limit = 1.5e6;
+      "entry_far": time_limit = 5.0e6;
       default: time_limit = 8.0e5;
     endcase
     void'($value$plusargs("limit_ns=%f", time_limit));
