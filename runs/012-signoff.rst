@@ -88,6 +88,14 @@ whole run at 72b7273 before it had ended the same way after more than two hours 
 comparison, and one at 9b87acd without swap space was ended by the out-of-memory
 handler at 41.5 GB.
 
+We ran the check again, alone, on run 012 and the frozen RTL with sign-off 1.6d (the
+current version). Without the other checks beside it, the read and the proof's model
+took 21 minutes and the proof 5. The proof's leftover AIG (abc.rest.aig in the check's
+folder) keeps 357 of the 24,806 compared points, in a group of about 45 in each engine
+and one of about 170 elsewhere, as in the whole run. The comparison over random cycles,
+64 runs of 20,000 cycles by the command's help, then cycled between 14 and 45 GB every
+8 minutes as before, and we stopped it after 32 minutes to make room for layout runs.
+
 Of the 4.4 million generic gates that the check reads, 3.0 million are the four
 engines' HEVC sequencers (753,446 each, 490,232 of them muxes). Their next-state
 functions return the whole sequencer state, about 970 bits, from every branch, and the

@@ -59,7 +59,8 @@ come from that RTL and run 012 unless another run is named.
   That check reads the RTL into 4.4 million generic gates, three quarters of them the
   HEVC sequencers' next-state muxes, and needs more than the machine's 47 GB: the run had
   80 GB of swap space. Its row in `signoff/pending` starts with 'tool:', and the
-  equivalence proofs below stand in for it.
+  equivalence proofs below stand in for it. A second run of
+  the check alone was stopped in the same comparison (runs/012-signoff.rst).
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
   sign-off equiv check proves run 012's final netlist equal to its synthesized one.
 - Coverage is part of the landing's checks. Mutants are not, since one sign-off run of
