@@ -12,7 +12,7 @@ FRONT = os.path.join(ROOT, "tests", "unit", "front")
 PARSER = os.path.join(ROOT, "tests", "unit", "parser")
 RTL = os.path.join(ROOT, "rtl")
 PARSER_WORDS = 65536
-PARSER_NALS = 256
+PARSER_NALS = 1024
 PARSER_REMOVED = 1024
 
 
@@ -77,23 +77,28 @@ def scanner_agrees(reference, kinds, stream):
 
 # HEADER PARSER
 
-def parser_files(base, kinds, standard):
-    """Writes the parser testbench's inputs from the scanner's events."""
-    starts = {}
-    ends = {}
-    order = []
-    for index, header, start in kinds.get("S", []):
-        starts[int(index, 16)] = (int(start, 16), header)
-        order.append(int(index, 16))
-    for index, end in kinds.get("E", []):
-        ends[int(index, 16)] = int(end, 16)
+def parser_files(base, kinds, standard, stream):
+    """Writes the parser testbench's inputs from the scanner's events. NAL units are counted
+    in stream order, because their 8-bit indices repeat. The removed bytes of an index go to
+    its units in stream order, as many to each as the model finds in it."""
+    starts = [(int(index, 16), int(start, 16), header) for index, header, start in kinds.get("S", [])]
+    ends = [int(end, 16) for _, end in kinds.get("E", [])]
+    pending = {}
+    for index, offset in kinds.get("P", []):
+        pending.setdefault(int(index, 16), []).append(int(offset, 16))
+    units = nal.scan(stream)
     words = [fields[0] for fields in kinds.get("W", [])]
-    nal_lines = ["%02x %05x %05x %s" % (i, starts[i][0], ends[i], starts[i][1]) for i in order]
+    count = min(len(starts), len(ends))
+    nal_lines = ["%02x %05x %05x %s" % (starts[k][0], starts[k][1], ends[k], starts[k][2])
+                 for k in range(count)]
     removed_lines = []
-    for i in order:
-        offsets = sorted(int(o, 16) for index, o in kinds.get("P", []) if int(index, 16) == i)
-        for k, offset in enumerate(offsets):
-            removed_lines.append("%02x %05x %05x" % (i, offset, starts[i][0] + offset - k))
+    for k in range(count):
+        index, start, _ = starts[k]
+        taken = len(units[k]["removed"]) if k < len(units) else 0
+        offsets = sorted(pending.get(index, [])[:taken])
+        pending[index] = pending.get(index, [])[taken:]
+        for j, offset in enumerate(offsets):
+            removed_lines.append("%02x %05x %05x" % (index, offset, start + offset - j))
     with open(base + ".words.hex", "w") as handle:
         handle.write("".join(word + "\n" for word in words))
     with open(base + ".nals.hex", "w") as handle:
@@ -195,7 +200,7 @@ def main():
         folder = os.path.join(args.work, name)
         kinds = scanner_lines(scanner_binary, folder, stream)
         scan_ok = scanner_agrees(reference, kinds, stream)
-        unfit = parser_fits(parser_files(os.path.join(folder, "case"), kinds, standard))
+        unfit = parser_fits(parser_files(os.path.join(folder, "case"), kinds, standard, stream))
         if unfit:
             parse_ok, detail = False, unfit
         else:
@@ -211,7 +216,7 @@ def main():
         standard, stream, sets = fuzz_stream(seed)
         folder = os.path.join(args.work, "fuzz")
         kinds = scanner_lines(scanner_binary, folder, stream)
-        unfit = parser_fits(parser_files(os.path.join(folder, "case"), kinds, standard))
+        unfit = parser_fits(parser_files(os.path.join(folder, "case"), kinds, standard, stream))
         result = predict.Prediction(standard, sets).run(stream)
         scan_ok = scanner_agrees(reference, kinds, stream)
         if unfit:

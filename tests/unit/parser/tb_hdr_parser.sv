@@ -12,7 +12,7 @@ module tb_hdr_parser;
   int ep_count;
   int standard;
   logic [127:0] words [0:65535];   // every buffer word position
-  logic [31:0] nal_fields [0:1023];  // 256 NAL units
+  logic [31:0] nal_fields [0:4095];  // 1024 NAL units
   logic [31:0] ep_fields [0:3071];   // 1024 removed bytes
 
   initial begin
