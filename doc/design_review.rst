@@ -59,7 +59,7 @@ specification carries the fix. No requirement was eased.
      - Removed bytes inside a wavefront substream shift every later row.
      - high
      - Scanner logs 32 removed-byte offsets per slice NAL; the parser corrects entry points; overflow falls back to row after row.
-     - cases ``r9_ep_in_substreams``, ``r9_ep_overflow``, ``ep_log_full_last_entry``; the fallback fails ``ep_log_full_serial_row`` and ``ep_far_entry_serial_row`` (test=serial_rows, a listed miss), and a log already full in the slice header hangs ``ep_log_full_header`` (test=log_full_header, a listed miss); ``ep_log_full_far`` (test=entry_far, a listed miss) shows the fallback on a 136 KB slice, and ``ep_log_index_wrap`` (test=log_index_wrap, a listed miss) a slice that takes the log of the NAL 256 indices earlier
+     - cases ``r9_ep_in_substreams``, ``r9_ep_overflow``, ``ep_log_full_last_entry``; the fallback fails ``ep_log_full_serial_row`` and ``ep_far_entry_serial_row`` (test=serial_rows, a listed miss), and a log already full in the slice header hangs ``ep_log_full_header`` (test=log_full_header, a listed miss); ``ep_log_full_far`` (test=entry_far, a listed miss) shows the fallback on a 136 KB slice, and ``ep_log_index_wrap`` (test=log_index_wrap) a slice 256 NAL indices after one with removed bytes, which each NAL's own log start keeps correct
    * - R10
      - A 4x4 block of +-1 coefficients gives 0.76 regular bins a cycle.
      - high

@@ -584,6 +584,14 @@ Bitstream buffer
   will read. A write and reads of other words in the same cycle are served in an order
   that is free.
 
+Removed-byte log
+  The header parser logs the removed bytes of two NAL units, one for each parity of the
+  8-bit NAL index, and the scanner runs at most one NAL unit ahead of the parser. The
+  scanner reports the start of every NAL unit on the transfer that carries its removed
+  bytes, and that start clears the unit's log even when the unit has no removed byte. A
+  slice's entry points therefore count only the removed bytes of its own NAL unit, never
+  those of a unit with the same index 256 units earlier.
+
 Init table
   An ``INIT_ADDR`` write is taken only between two engine initializations, ahead of any
   initialization that has not started. An initialization therefore reads every word

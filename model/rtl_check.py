@@ -12,7 +12,7 @@ FRONT = os.path.join(ROOT, "tests", "unit", "front")
 PARSER = os.path.join(ROOT, "tests", "unit", "parser")
 RTL = os.path.join(ROOT, "rtl")
 PARSER_WORDS = 65536
-PARSER_NALS = 256
+PARSER_NALS = 1024
 PARSER_REMOVED = 1024
 
 
@@ -62,7 +62,8 @@ def scanner_agrees(reference, kinds, stream):
     """The scanner RTL's events must equal its reference's, and the model's NAL units must
     equal the reference's."""
     want, scanner = reference.expected(stream_triples(stream))
-    seen = ["%s %s" % (kind, " ".join(fields)) for kind in kinds for fields in kinds[kind]]
+    seen = ["%s %s" % (kind, " ".join(fields)) for kind in kinds if kind != "B"
+            for fields in kinds[kind]]
     if sorted(want) != sorted(seen):
         return False
     units = nal.scan(stream)
@@ -78,28 +79,28 @@ def scanner_agrees(reference, kinds, stream):
 # HEADER PARSER
 
 def parser_files(base, kinds, standard):
-    """Writes the parser testbench's inputs from the scanner's events."""
-    starts = {}
-    ends = {}
-    order = []
-    for index, header, start in kinds.get("S", []):
-        starts[int(index, 16)] = (int(start, 16), header)
-        order.append(int(index, 16))
-    for index, end in kinds.get("E", []):
-        ends[int(index, 16)] = int(end, 16)
+    """Writes the parser testbench's inputs from the scanner's events. NAL units are counted
+    in stream order, because their 8-bit indices repeat, and each begin line gives the number
+    of removed bytes logged before it."""
+    starts = [(int(start, 16), header) for _, header, start in kinds.get("S", [])]
+    ends = [int(end, 16) for _, end in kinds.get("E", [])]
+    removed = [int(offset, 16) for _, offset in kinds.get("P", [])]
+    bounds = [int(count) for _, count in kinds.get("B", [])][:len(starts)]
+    bounds += [len(removed)] * (len(starts) + 1 - len(bounds))
     words = [fields[0] for fields in kinds.get("W", [])]
-    nal_lines = ["%02x %05x %05x %s" % (i, starts[i][0], ends[i], starts[i][1]) for i in order]
+    nal_lines = ["%02x %05x %05x %s" % (k & 0xFF, starts[k][0], ends[k], starts[k][1])
+                 for k in range(min(len(starts), len(ends)))]
     removed_lines = []
-    for i in order:
-        offsets = sorted(int(o, 16) for index, o in kinds.get("P", []) if int(index, 16) == i)
-        for k, offset in enumerate(offsets):
-            removed_lines.append("%02x %05x %05x" % (i, offset, starts[i][0] + offset - k))
+    for k in range(len(nal_lines)):
+        offsets = sorted(removed[bounds[k]:bounds[k + 1]])
+        for j, offset in enumerate(offsets):
+            removed_lines.append("%02x %05x %05x %03x" % (k & 0xFF, offset, starts[k][0] + offset - j, k))
     with open(base + ".words.hex", "w") as handle:
         handle.write("".join(word + "\n" for word in words))
     with open(base + ".nals.hex", "w") as handle:
         handle.write("".join(line + "\n" for line in nal_lines))
     with open(base + ".eps.hex", "w") as handle:
-        handle.write("".join(line + "\n" for line in removed_lines) or "ff fffff fffff\n")
+        handle.write("".join(line + "\n" for line in removed_lines) or "ff fffff fffff fff\n")
     with open(base + ".counts", "w") as handle:
         handle.write("%d %d %d %d\n" % (len(words), len(nal_lines), len(removed_lines), standard))
     return len(words), len(nal_lines), len(removed_lines)

@@ -54,6 +54,8 @@ package sed_pkg;
   typedef struct packed {
     logic [7:0] index;
     logic [19:0] raw_offset;
+    logic nal_begin;              // NAL index opened, its log restarts
+    logic removed;                // byte removed at raw_offset
   } ep_t;
 
   // SLICE DESCRIPTOR

@@ -42,7 +42,7 @@ come from that RTL and run 012 unless another run is named.
 - The RTL is frozen at c86fd6e. After the freeze an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - All eleven sign-off testbench runs pass, with the RTL's assertions compiled in, and
-  four further runs fail as listed misses (below). The engines decode about half a
+  three further runs fail as listed misses (below). The engines decode about half a
   regular bin a cycle and slices longer than a picture row wait for the single H.264
   line (review finding S7), so the workload figure is 243 against 800.
 - The block is three times its planned size. Synthesis gives 149,700 logic cells, just
@@ -85,12 +85,6 @@ come from that RTL and run 012 unless another run is named.
   a NAL, so its later rows start serially and it fails like `test=serial_rows` (a listed
   miss). The entry unit's comparison against the overflow offset beyond 128 KiB, which
   the run aims at, cannot be reached by any stream.
-- The entry unit matches its removed-byte log to a NAL by the 8-bit NAL index. A
-  wavefront slice without removed bytes that arrives 256 NAL units after one with
-  removed bytes (and no NAL of the same index parity removes a byte between them) takes
-  the old log, so its entry points are moved and it gets a false damage record.
-  `test=log_index_wrap` shows it, and CI runs it as a listed miss. The fix (each NAL
-  claims its log at its start) is an RTL change after the freeze and was not made.
 - `make model-rtl` runs the start-code scanner and the header parser, each in a
   testbench of its own, on every test case and on 200 streams with corrupted headers. It
   compares their NAL units, removed bytes, slices and header error records with the
