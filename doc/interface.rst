@@ -581,7 +581,9 @@ Bitstream buffer
   the write position, so a read never meets the write of its own word. The scanner
   writes only while the write position is less than 512 words ahead of the oldest word
   still needed, so a write never overwrites a word that a slice in flight or its replay
-  will read. A write and reads of other words in the same cycle are served in an order
+  will read. A wavefront row that must start where the row above ended (see the
+  specification, section Slices, rows and lines) keeps every word from the decode
+  position of the row above until it starts. A write and reads of other words in the same cycle are served in an order
   that is free.
 
 Removed-byte log

@@ -178,6 +178,7 @@ module sed_hdr_parser_entry
               entry_valid <= 1'b1;
               entry.seq <= entry_seq;
               entry.row <= entry_row;
+              entry.serial <= 1'b1;
               entry.start <= serial_start;
             end
           end
@@ -194,6 +195,7 @@ module sed_hdr_parser_entry
             entry_valid <= 1'b1;
             entry.seq <= entry_seq;
             entry.row <= entry_row;
+            entry.serial <= 1'b1;
             entry.start <= serial_start;
             state <= ENTRY_OUT;
           end else if (below) begin
@@ -203,6 +205,7 @@ module sed_hdr_parser_entry
             entry_valid <= 1'b1;
             entry.seq <= entry_seq;
             entry.row <= entry_row;
+            entry.serial <= entry_to_serial;
             entry.start <= entry_final ? bpos_t'(entry_position) : serial_start;
             serial_latched <= entry_to_serial;
             state <= ENTRY_OUT;

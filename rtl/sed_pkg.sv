@@ -114,6 +114,7 @@ package sed_pkg;
   typedef struct packed {
     logic [7:0] seq;
     logic [7:0] row;
+    logic serial;                   // start where the row above ends, start unused
     bpos_t start;
   } entry_t;
 
