@@ -583,8 +583,9 @@ Bitstream buffer
   still needed, so a write never overwrites a word that a slice in flight or its replay
   will read. A wavefront row that must start where the row above ended (see the
   specification, section Slices, rows and lines) keeps every word from the decode
-  position of the row above until it starts. A write and reads of other words in the same cycle are served in an order
-  that is free.
+  position of the row above until it starts. The header parser holds a wavefront slice's
+  entry-point words only until it gives up on the entry points. A write and reads of
+  other words in the same cycle are served in an order that is free.
 
 Removed-byte log
   The header parser logs the removed bytes of two NAL units, one for each parity of the

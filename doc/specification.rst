@@ -146,7 +146,10 @@ happens in three cases.
 - The entry lies so far into the slice data that the scanner writes 508 words past the
   entry-point words, which the parser still holds, before it reaches the entry. The
   parser gives up to avoid filling the buffer and sends the remaining entries of the
-  slice as serial.
+  slice as serial. From then on it reads no further offsets and lets go of the
+  entry-point words. A slice can have more serial rows than the dispatcher's entry queue
+  (four entries) holds, and the row that frees a queue place may need the buffer space
+  that those words occupy, so holding them would stop the stream.
 - The slice segment header alone holds more than 32 removed bytes, so the log is full
   before the slice data starts. The parser sends no entry points and sets bit 0 of the
   descriptor's ``spare`` field, and every row of the slice runs serially.
