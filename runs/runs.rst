@@ -135,3 +135,30 @@ report, macros excluded. Cells count every instance but fillers, decaps and taps
      - n/a
      - n/a
      - n/a
+   * - 014
+     - final, GDS
+     - -14.4 (-5.7 sign-off)
+     - -0.29
+     - +5.9
+     - n/a
+     - 0
+     - n/a
+     - 155,603 (synthesis)
+   * - 015
+     - final, GDS
+     - -24.1
+     - -1.36
+     - +2.5
+     - n/a
+     - 0
+     - n/a
+     - 155,395 (synthesis)
+   * - 016
+     - final, GDS
+     - -99.8
+     - -23.9
+     - +4.4
+     - n/a
+     - 0
+     - n/a
+     - 152,077 (synthesis)

@@ -59,8 +59,8 @@ come from that RTL and run 012 unless another run is named.
   That check reads the RTL into 4.4 million generic gates, three quarters of them the
   HEVC sequencers' next-state muxes, and needs more than the machine's 47 GB: the run had
   80 GB of swap space. Its row in `signoff/pending` starts with 'tool:', and the
-  equivalence proofs below stand in for it. A second run of
-  the check alone was stopped in the same comparison (runs/012-signoff.rst).
+  equivalence proofs below stand in for it. A second run of the check alone was
+  stopped in the same comparison (runs/012-signoff.rst).
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
   sign-off equiv check proves run 012's final netlist equal to its synthesized one.
 - Coverage is part of the landing's checks. Mutants are not, since one sign-off run of
@@ -71,16 +71,15 @@ come from that RTL and run 012 unless another run is named.
   point lies after its 33rd removed byte or past the header parser's give-up distance,
   gets a false damage record: the RTL starts such a row at the slice data start, not
   where the row above ended. `test=serial_rows` shows it, and CI runs it as a listed
-  miss. A fix needs the engines to report each row's end position to the dispatcher,
-  and that change after the freeze was not made.
+  miss.
 - A legal HEVC wavefront slice whose slice segment header alone fills the removed-byte
   log hangs the block. The parser then sends no entry points, and the dispatcher ignores
   the descriptor's serial-rows bit and waits for the second row's entry, so
   `STATUS.idle` never rises and later slices cannot start until a core reset.
-  `test=log_full_header` shows it, and CI runs it as a listed miss. The fix needs the
-  same row end positions as the serial-row case. A fix that sends entry points after
-  such an overflow must not reuse the entry unit's header scan, which counts only the
-  32 logged bytes and so puts the data start 7 bytes early in this case.
+  `test=log_full_header` shows it, and CI runs it as a listed miss. A fix that sends
+  entry points after such an overflow must not reuse the entry unit's header scan,
+  which counts only the 32 logged bytes and so puts the data start 7 bytes early in
+  this case.
 - `test=entry_far` sends a 136 KB wavefront slice whose removed-byte log overflows two
   bytes after its last entry point. The parser gives up on entry points about 13 KB into
   a NAL, so its later rows start serially and it fails like `test=serial_rows` (a listed
@@ -90,13 +89,19 @@ come from that RTL and run 012 unless another run is named.
   wavefront slice without removed bytes that arrives 256 NAL units after one with
   removed bytes (and no NAL of the same index parity removes a byte between them) takes
   the old log, so its entry points are moved and it gets a false damage record.
-  `test=log_index_wrap` shows it, and CI runs it as a listed miss. The fix (each NAL
-  claims its log at its start) is an RTL change after the freeze and was not made.
+  `test=log_index_wrap` shows it, and CI runs it as a listed miss.
+- RTL fixes for these four runs (each NAL unit restarts its log, the engines report
+  where a row ended and such rows start there, and the parser frees the entry-point
+  words once it gives up) pass all four and every other testbench run. They were merged
+  and reverted (a22f666, 9f4a404), because every layout of them missed setup on the
+  engines' context path, by 14 to 100 ps in the flow, and synthesis gave 151,060 logic
+  cells (runs/014-wavefront-entry-fixes.rst). They wait for that path to gain margin.
 - `make model-rtl` runs the start-code scanner and the header parser, each in a
   testbench of its own, on every test case and on 200 streams with corrupted headers. It
   compares their NAL units, removed bytes, slices and header error records with the
   reference model, in about a minute. It does not compare entry points or the other
-  fields of a slice descriptor.
+  fields of a slice descriptor, so the removed bytes that it hands the parser are not
+  checked there: a harness that sent none also passed.
 - `make test` (what CI runs) treats a failing step as a listed miss only when its key
   stands in `signoff/pending`, as sign-off does with its own rows.
 
