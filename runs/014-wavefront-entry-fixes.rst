@@ -33,16 +33,21 @@ run    synthesis      logic        placement      final setup    sign-off setup
 012    150,513        149,714      -7.6 / -0.03   +9.8 / 0       +17.7
 014    155,603        154,806      -49.8 / -5.3   -14.4 / -0.29  -5.7
 015    155,395        154,558      -48.8 / -3.9   -24.1 / -1.36  not run
-016    152,077        151,060      -151.3 / -40.4 -99.8 / -23.9  not run
+016    152,077        151,060      -151.3 / -40.4 -99.8 / -23.9  -94.3
 =====  =============  ===========  =============  =============  ==============
 
-The sign-off slack check of run 014 failed at func_hi SS only:
+The sign-off slack checks of runs 014 and 016 failed at func_hi SS only:
 
 .. code-block:: text
 
+   run 014
    FAIL  slack        71 of 72 items passed, 1280 s
            fail setup/func_hi/SS: -0.005695 ns (at least 0), u_engine[2].u_syntax.u_hevc.s_q[250]$_SDFFE_PP0P_/QN
            to u_engine[2].u_contexts.cur_lps_shift_q[10]$_SDFFE_PP0P_/D; 9 of 50648 endpoints miss, by 0.02415 ns in all
+   run 016
+   FAIL  slack        71 of 72 items passed, 1369 s
+           fail setup/func_hi/SS: -0.094281 ns (at least 0), u_engine[1].u_syntax.u_hevc.s_q[249]$_SDFFE_PP0P_/QN
+           to u_engine[1].u_contexts.cur_lps_shift_q[3]$_SDFFE_PP0P_/D; 484 of 51002 endpoints miss, by 16.63 ns in all
 
 The size check of run 016 failed as well:
 
@@ -72,5 +77,6 @@ fixes come back once the context path has margin that a new draw can't take away
 keeping the context word and position in registers, or decoding part of the sequencer
 state into registered flags, as run 007 proposed.
 
-Not run: the sign-off slack check on runs 015 and 016, and the other sign-off checks on
-all three. The hold figures were 3.0 ps (sign-off, run 014) and 2.5 to 7.9 ps (flow).
+Not run: the sign-off slack check on run 015, and the other sign-off checks on all three
+but run 016's size check. Hold stayed positive: 3.0 ps (run 014) and 4.4 ps (run 016) by
+sign-off, 2.5 to 7.9 ps by the flow.

@@ -155,7 +155,7 @@ report, macros excluded. Cells count every instance but fillers, decaps and taps
      - 155,395 (synthesis)
    * - 016
      - final, GDS
-     - -99.8
+     - -99.8 (-94.3 sign-off)
      - -23.9
      - +4.4
      - n/a
