@@ -104,6 +104,28 @@ is why the netlists are small. A rewrite that assigns only the fields each branc
 changes would shrink what the check compares; it is an RTL change after the freeze and
 was not made.
 
+Function checks at 0c1275a
+--------------------------
+
+Later commits added testbench runs outside ``design.json`` and changed the testbench
+file that holds them, so we ran the function checks again on run 012 at 0c1275a
+(``signoff run ... --only lock,design,bench,coverage,mutants,gatesim``, eight jobs,
+sign-off 1.6d). Each gave the whole run's result:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  bench        18 of 18 items passed, 110 s
+   PASS  coverage     3 of 3 items passed, 142 s
+   PASS  gatesim      22 of 22 items passed, 3535 s
+   OPEN  mutants      1 of 2 items passed, 5037 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
+           equivalent, 1 set aside)
+
+The survivors are the same five mutants, and the same five in control logic (15 of 20
+caught).
+
 Whole run on run 011
 --------------------
 

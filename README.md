@@ -31,10 +31,10 @@ come from that RTL and run 012 unless another run is named.
 | SLVT share | 35% of cells | 0.4% | run 012, `make check-slvt` |
 | scan chains | 16 chains, none across a domain | 16 shift; 24,761 flip-flops on chains, 44 off (synchronizers) | run 012, `make check-scan` |
 | coverage | 90% of lines and branches | 97.6% of lines, 96.6% of branches | sign-off coverage check (in CI) |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 75% (15 of 20) | whole sign-off run at 56a6c25 |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 75% (15 of 20) | whole sign-off run at 56a6c25, function checks at 0c1275a |
 | equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
 | DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes (44.2 mW) | run 012, sign-off checks |
-| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | whole sign-off run at 56a6c25 |
+| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | whole sign-off run at 56a6c25, function checks at 0c1275a |
 | static IR drop | 3% per rail | 1.32% (9.3 mV), supplies fed at their M9 pins | run 012, sign-off ir check |
 
 ## Status
