@@ -58,8 +58,8 @@ specification carries the fix. No requirement was eased.
    * - R9
      - Removed bytes inside a wavefront substream shift every later row.
      - high
-     - Scanner logs 32 removed-byte offsets per slice NAL; the parser corrects entry points; overflow falls back to row after row.
-     - cases ``r9_ep_in_substreams``, ``r9_ep_overflow``, ``ep_log_full_last_entry``; the fallback fails ``ep_log_full_serial_row`` and ``ep_far_entry_serial_row`` (test=serial_rows, a listed miss), and a log already full in the slice header hangs ``ep_log_full_header`` (test=log_full_header, a listed miss); ``ep_log_full_far`` (test=entry_far, a listed miss) shows the fallback on a 136 KB slice, and ``ep_log_index_wrap`` (test=log_index_wrap, a listed miss) a slice that takes the log of the NAL 256 indices earlier
+     - Scanner logs 32 removed-byte offsets per slice NAL; the parser corrects entry points; past the 33rd removed byte or the parser's give-up distance, and for a header that fills the log, a row starts where the row above ended, at the end position its engine reports.
+     - cases ``r9_ep_in_substreams``, ``r9_ep_overflow``, ``ep_log_full_last_entry`` (test=review); ``ep_log_full_serial_row``, ``ep_far_entry_serial_row`` (test=serial_rows); ``ep_log_full_header`` (test=log_full_header); ``ep_log_full_far`` (test=entry_far, a 136 KB slice); ``ep_log_index_wrap`` (test=log_index_wrap, a slice 256 NAL indices after one with removed bytes); dispatcher unit bench, serial rows
    * - R10
      - A 4x4 block of +-1 coefficients gives 0.76 regular bins a cycle.
      - high

@@ -581,8 +581,19 @@ Bitstream buffer
   the write position, so a read never meets the write of its own word. The scanner
   writes only while the write position is less than 512 words ahead of the oldest word
   still needed, so a write never overwrites a word that a slice in flight or its replay
-  will read. A write and reads of other words in the same cycle are served in an order
-  that is free.
+  will read. A wavefront row that must start where the row above ended (see the
+  specification, section Slices, rows and lines) keeps every word from the decode
+  position of the row above until it starts. The header parser holds a wavefront slice's
+  entry-point words only until it gives up on the entry points. A write and reads of
+  other words in the same cycle are served in an order that is free.
+
+Removed-byte log
+  The header parser logs the removed bytes of two NAL units, one for each parity of the
+  8-bit NAL index, and the scanner runs at most one NAL unit ahead of the parser. The
+  scanner reports the start of every NAL unit on the transfer that carries its removed
+  bytes, and that start clears the unit's log even when the unit has no removed byte. A
+  slice's entry points therefore count only the removed bytes of its own NAL unit, never
+  those of a unit with the same index 256 units earlier.
 
 Init table
   An ``INIT_ADDR`` write is taken only between two engine initializations, ahead of any

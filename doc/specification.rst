@@ -135,8 +135,57 @@ HEVC wavefront rows of one slice run on consecutive engines. Row r+1 starts afte
 has finished its second CTU and saved its checkpoint. It starts CTU c only after row r
 has finished CTU c+1, through a CTU counter per row in the dispatcher. Entry points count
 emulation-prevention bytes, so the parser subtracts the removed bytes that the scanner
-logged, up to 32 offsets per slice NAL. A slice NAL with more removed bytes starts each
-row at the end of the row above, without wavefront overlap.
+logged, up to 32 offsets per slice NAL.
+
+Some rows cannot start from their entry point, and run serially instead: a row starts
+where the row above ended, once that row has ended, without wavefront overlap. This
+happens in three cases.
+
+- The entry point lies after the 33rd removed byte of the NAL, which the log does not
+  hold. The parser sends that entry and every later one of the slice as serial.
+- The entry lies so far into the slice data that the scanner writes 508 words past the
+  entry-point words, which the parser still holds, before it reaches the entry. The
+  parser gives up to avoid filling the buffer and sends the remaining entries of the
+  slice as serial. From then on it reads no further offsets and lets go of the
+  entry-point words. A slice can have more serial rows than the dispatcher's entry queue
+  (four entries) holds, and the row that frees a queue place may need the buffer space
+  that those words occupy, so holding them would stop the stream.
+- The slice segment header alone holds more than 32 removed bytes, so the log is full
+  before the slice data starts. The parser sends no entry points and sets bit 0 of the
+  descriptor's ``spare`` field, and every row of the slice runs serially.
+
+Each engine reports how far it has decoded, in bytes from the job's start up to the end
+of the byte that holds the last bit taken. When a row's done arrives this is where its
+substream ended, after end_of_subset_one_bit and its byte alignment (or after
+end_of_slice_segment_flag and the trailing bits). The dispatcher adds the start of the
+last row launched to the count it sees with that row's done, and starts a serial row
+there, with a free CTU limit and the row checkpoint saved by the row above.
+
+While a serial row waits, the buffer keeps every word from the decode position of the
+row above on, which only moves forward. A row longer than the buffer therefore never
+pins its own start. A serial row is not launched below a row that failed, as for any
+other row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - field
+     - meaning
+   * - parser to dispatcher, ``entry_t``
+     - ``serial``
+     - the row starts where the row above ends, and ``start`` is unused
+   * - parser to dispatcher, ``slice_desc_t``
+     - ``spare[0]``
+     - the header filled the removed-byte log, every row runs serially and no entry is sent
+   * - engine to dispatcher, ``decode_bytes[19:0]``
+     - (port)
+     - bytes from the job's start to the end of the byte that holds the last bit taken, one
+       cycle late, 0 from the cycle after the launch is taken, held after the done
+
+The reference model runs every row of a NAL with more than 32 removed bytes serially,
+where the RTL uses the entries before the 33rd removed byte. Both give the same records
+and counters on legal streams, and only the cycle count differs.
 
 Context selection within a slice needs the above row's state (HEVC: CtDepth and
 cu_skip_flag; H.264: about 120 bits per macroblock, mostly mvd magnitudes). This state

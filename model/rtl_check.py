@@ -62,7 +62,8 @@ def scanner_agrees(reference, kinds, stream):
     """The scanner RTL's events must equal its reference's, and the model's NAL units must
     equal the reference's."""
     want, scanner = reference.expected(stream_triples(stream))
-    seen = ["%s %s" % (kind, " ".join(fields)) for kind in kinds for fields in kinds[kind]]
+    seen = ["%s %s" % (kind, " ".join(fields)) for kind in kinds if kind != "B"
+            for fields in kinds[kind]]
     if sorted(want) != sorted(seen):
         return False
     units = nal.scan(stream)
@@ -77,34 +78,29 @@ def scanner_agrees(reference, kinds, stream):
 
 # HEADER PARSER
 
-def parser_files(base, kinds, standard, stream):
+def parser_files(base, kinds, standard):
     """Writes the parser testbench's inputs from the scanner's events. NAL units are counted
-    in stream order, because their 8-bit indices repeat. The removed bytes of an index go to
-    its units in stream order, as many to each as the model finds in it."""
-    starts = [(int(index, 16), int(start, 16), header) for index, header, start in kinds.get("S", [])]
+    in stream order, because their 8-bit indices repeat, and each begin line gives the number
+    of removed bytes logged before it."""
+    starts = [(int(start, 16), header) for _, header, start in kinds.get("S", [])]
     ends = [int(end, 16) for _, end in kinds.get("E", [])]
-    pending = {}
-    for index, offset in kinds.get("P", []):
-        pending.setdefault(int(index, 16), []).append(int(offset, 16))
-    units = nal.scan(stream)
+    removed = [int(offset, 16) for _, offset in kinds.get("P", [])]
+    bounds = [int(count) for _, count in kinds.get("B", [])][:len(starts)]
+    bounds += [len(removed)] * (len(starts) + 1 - len(bounds))
     words = [fields[0] for fields in kinds.get("W", [])]
-    count = min(len(starts), len(ends))
-    nal_lines = ["%02x %05x %05x %s" % (starts[k][0], starts[k][1], ends[k], starts[k][2])
-                 for k in range(count)]
+    nal_lines = ["%02x %05x %05x %s" % (k & 0xFF, starts[k][0], ends[k], starts[k][1])
+                 for k in range(min(len(starts), len(ends)))]
     removed_lines = []
-    for k in range(count):
-        index, start, _ = starts[k]
-        taken = len(units[k]["removed"]) if k < len(units) else 0
-        offsets = sorted(pending.get(index, [])[:taken])
-        pending[index] = pending.get(index, [])[taken:]
+    for k in range(len(nal_lines)):
+        offsets = sorted(removed[bounds[k]:bounds[k + 1]])
         for j, offset in enumerate(offsets):
-            removed_lines.append("%02x %05x %05x" % (index, offset, start + offset - j))
+            removed_lines.append("%02x %05x %05x %03x" % (k & 0xFF, offset, starts[k][0] + offset - j, k))
     with open(base + ".words.hex", "w") as handle:
         handle.write("".join(word + "\n" for word in words))
     with open(base + ".nals.hex", "w") as handle:
         handle.write("".join(line + "\n" for line in nal_lines))
     with open(base + ".eps.hex", "w") as handle:
-        handle.write("".join(line + "\n" for line in removed_lines) or "ff fffff fffff\n")
+        handle.write("".join(line + "\n" for line in removed_lines) or "ff fffff fffff fff\n")
     with open(base + ".counts", "w") as handle:
         handle.write("%d %d %d %d\n" % (len(words), len(nal_lines), len(removed_lines), standard))
     return len(words), len(nal_lines), len(removed_lines)
@@ -200,7 +196,7 @@ def main():
         folder = os.path.join(args.work, name)
         kinds = scanner_lines(scanner_binary, folder, stream)
         scan_ok = scanner_agrees(reference, kinds, stream)
-        unfit = parser_fits(parser_files(os.path.join(folder, "case"), kinds, standard, stream))
+        unfit = parser_fits(parser_files(os.path.join(folder, "case"), kinds, standard))
         if unfit:
             parse_ok, detail = False, unfit
         else:
@@ -216,7 +212,7 @@ def main():
         standard, stream, sets = fuzz_stream(seed)
         folder = os.path.join(args.work, "fuzz")
         kinds = scanner_lines(scanner_binary, folder, stream)
-        unfit = parser_fits(parser_files(os.path.join(folder, "case"), kinds, standard, stream))
+        unfit = parser_fits(parser_files(os.path.join(folder, "case"), kinds, standard))
         result = predict.Prediction(standard, sets).run(stream)
         scan_ok = scanner_agrees(reference, kinds, stream)
         if unfit:

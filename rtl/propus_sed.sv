@@ -276,6 +276,7 @@ module propus_sed
   logic [NUM_ENGINES-1:0] squash;
   logic [NUM_ENGINES-1:0][15:0] ctu_limit;
   logic [NUM_ENGINES-1:0][15:0] progress;
+  logic [NUM_ENGINES-1:0][19:0] decode_bytes;
   logic [NUM_ENGINES-1:0] done_valid;
   done_t [NUM_ENGINES-1:0] done;
   logic [NUM_ENGINES-1:0] engine_busy;
@@ -305,6 +306,7 @@ module propus_sed
     .squash(squash),
     .ctu_limit(ctu_limit),
     .progress(progress),
+    .decode_bytes(decode_bytes),
     .done_valid(done_valid),
     .done(done),
     .engine_busy(engine_busy),
@@ -394,6 +396,7 @@ module propus_sed
     .squash(squash),
     .ctu_limit(ctu_limit),
     .progress(progress),
+    .decode_bytes(decode_bytes),
     .done_valid(done_valid),
     .done(done),
     .busy(engine_busy),

@@ -25,6 +25,7 @@ module sed_dispatch
   output logic [NUM_ENGINES-1:0] squash,
   output logic [NUM_ENGINES-1:0][15:0] ctu_limit,
   input  logic [NUM_ENGINES-1:0][15:0] progress,
+  input  logic [NUM_ENGINES-1:0][19:0] decode_bytes,
   input  logic [NUM_ENGINES-1:0] done_valid,
   input  done_t [NUM_ENGINES-1:0] done,
   input  logic [NUM_ENGINES-1:0] engine_busy,
@@ -140,6 +141,7 @@ module sed_dispatch
   // its sequence number are enough.
   typedef struct packed {
     logic [3:0] seq;
+    logic serial;
     bpos_t start;
   } entry_store_t;
 
@@ -281,7 +283,7 @@ module sed_dispatch
   logic [ENGINE_BITS-1:0] head_prev_engine;
   logic head_above_running;
   logic [7:0] head_above_x0;
-  logic [15:0] rows_keep_wpos;     // start of the last row launched
+  bpos_t rows_start_pos;           // start of the last row launched
 
   // HEAD COPY
   // The head's fields are copied into registers every cycle, to keep the
@@ -293,6 +295,7 @@ module sed_dispatch
     logic divide;
     logic chain;
     logic wpp;                     // HEVC wavefront slice
+    logic serial_rows;             // every row starts where the row above ends
     logic standard;
     logic dependent_enabled;
     logic [1:0] word_shift;        // log2 of units in a line word
@@ -311,6 +314,7 @@ module sed_dispatch
     head_info_next.standard = head_desc.standard;
     head_info_next.wpp = head_desc.standard & head_desc.wpp;
     head_info_next.multi_row = head_desc.standard & head_desc.wpp & (head_desc.num_entry_points != 8'd0);
+    head_info_next.serial_rows = head_info_next.multi_row & head_desc.spare[0];
     head_info_next.independent = ~(head_desc.standard & head_desc.dependent);
     head_info_next.divide = head_desc.standard & head_desc.wpp & (head_info_next.multi_row | head_desc.dependent_enabled);
     head_info_next.chain = head_desc.standard & (head_info_next.multi_row | head_desc.dependent_enabled);
@@ -410,6 +414,23 @@ module sed_dispatch
     row_engine = next_engine(head_prev_engine);
   end
 
+  // START OF THE NEXT ROW
+  // A serial row starts at the end of the row above, so it waits for that row's done. Rows of
+  // a slice whose header filled the removed-byte log come without entries.
+  logic row_entry_here;
+  logic row_serial;
+  logic row_start_known;
+  logic above_done;                // the row above ended cleanly in the last cycle
+  logic [19:0] above_bytes;        // decode count of the row above, a cycle late
+  logic above_end_valid;
+  bpos_t above_end_pos;
+  bpos_t row_start_next;           // start of the next row, a cycle late
+
+  // an entry of the head's own slice is never stale
+  assign row_entry_here = entry_count != '0 && entry_first.seq == head_seq[3:0];
+  assign row_serial = head_info.serial_rows | (row_entry_here & entry_first.serial);
+  assign row_start_known = (head_info.serial_rows | row_entry_here) & (~row_serial | above_end_valid);
+
   // a failing row stops the launch of further rows before its done is applied
   logic head_error_held;
 
@@ -447,7 +468,7 @@ module sed_dispatch
     end else if (head_known && rows_phase) begin
       if (slot_failed[head_slot] || head_error_held) begin
         plan = ACTION_END_ROWS;
-      end else if (eng_free[row_engine] && above_ready && !entry_stale && entry_count != '0 && entry_first.seq == head_seq[3:0]) begin
+      end else if (eng_free[row_engine] && above_ready && row_start_known) begin
         plan = ACTION_ROW;
         plan_owner = 1'b1;
         plan_engine = '0;
@@ -557,7 +578,7 @@ module sed_dispatch
     job.ctx_from_ckpt = job_loads_row | job_loads_segment;
     job.ckpt_load_slot = {chain_pair, job_loads_segment};
     if (proposal == ACTION_ROW) begin
-      job.start = entry_first.start;
+      job.start = row_start_next;
       job.start_addr = head_row_addr;
       job.row = head_next_row;
     end
@@ -707,6 +728,7 @@ module sed_dispatch
   logic [PAIRS-1:0][DISTANCE_BITS-1:0] pair_distance;
   logic [15:0] distance_reference;
   logic [15:0] parse_seen;
+  logic [15:0] serial_keep_wpos;      // oldest word a serial row below can start in
 
   // The head keep comes from the head copy, which lags the head by a cycle.
   // In that cycle a head that has just moved on keeps the position held for
@@ -739,10 +761,12 @@ module sed_dispatch
     else
       keep_wpos[HEAD_KEEP] = arrival_wpos;
     if (rows_phase) begin
-      if (entry_count != '0 && entry_first.seq == head_seq[3:0])
+      if (row_serial)
+        keep_wpos[HEAD_KEEP] = serial_keep_wpos;
+      else if (row_entry_here)
         keep_wpos[HEAD_KEEP] = entry_first.start[19:4];
       else
-        keep_wpos[HEAD_KEEP] = rows_keep_wpos;
+        keep_wpos[HEAD_KEEP] = rows_start_pos[19:4];
     end
     keep_valid[PARSE_KEEP] = 1'b1;
     keep_wpos[PARSE_KEEP] = parse_wpos;
@@ -816,7 +840,7 @@ module sed_dispatch
       default: head_advance = 1'b0;
     endcase
   end
-  assign entry_pop = entry_stale | (action == ACTION_ROW);
+  assign entry_pop = entry_stale | ((action == ACTION_ROW) & ~head_info.serial_rows);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -875,7 +899,13 @@ module sed_dispatch
       head_prev_engine <= '0;
       head_above_running <= 1'b0;
       head_above_x0 <= '0;
-      rows_keep_wpos <= '0;
+      rows_start_pos <= '0;
+      above_done <= 1'b0;
+      above_bytes <= '0;
+      above_end_valid <= 1'b0;
+      above_end_pos <= '0;
+      row_start_next <= '0;
+      serial_keep_wpos <= '0;
       slice_ready <= 1'b0;
       head_info <= '0;
       head_known <= 1'b0;
@@ -955,6 +985,7 @@ module sed_dispatch
       // ENTRY QUEUE
       if (entry_valid && entry_ready) begin
         entries[entry_tail].seq <= entry.seq[3:0];
+        entries[entry_tail].serial <= entry.serial;
         entries[entry_tail].start <= entry.start;
         entry_tail <= entry_tail + 1'b1;
       end
@@ -1080,7 +1111,7 @@ module sed_dispatch
             head_above_running <= 1'b1;
             head_above_x0 <= divide_remainder;
             head_row_addr <= slice_row_next;
-            rows_keep_wpos <= head_info.data_word;
+            rows_start_pos <= job.start;
           end else begin
             slot_launched[head_slot] <= 1'b1;
             head_seq <= head_seq + 8'd1;
@@ -1094,7 +1125,7 @@ module sed_dispatch
           head_above_running <= 1'b1;
           head_above_x0 <= '0;
           head_row_addr <= head_row_addr + 16'(head_info.pic_width);
-          rows_keep_wpos <= entry_first.start[19:4];
+          rows_start_pos <= job.start;
           if (head_next_row >= head_info.num_entry_points) begin
             rows_phase <= 1'b0;
             slot_launched[head_slot] <= 1'b1;
@@ -1153,6 +1184,31 @@ module sed_dispatch
         if (done_replay[e] || squash_full[e])
           slot_replay[eng_slot[e]] <= 1'b1;
       end
+      // END OF THE ROW ABOVE
+      // The end is added up a cycle after the done, to keep the engine select and the sum
+      // apart. A row is planned a cycle before it is launched, when its start is registered.
+      above_bytes <= decode_bytes[head_prev_engine];
+      above_done <= rows_phase && done_accept[head_prev_engine] && done[head_prev_engine].status == DONE_OK;
+      if (action == ACTION_SLICE || action == ACTION_ROW || action == ACTION_END_ROWS) begin
+        above_done <= 1'b0;
+        above_end_valid <= 1'b0;
+      end else if (above_done) begin
+        above_end_valid <= 1'b1;
+        above_end_pos <= rows_start_pos + above_bytes;
+      end
+      row_start_next <= row_serial ? above_end_pos : entry_first.start;
+
+      // A serial row below may start at any word from the decode position of the row above
+      // on, which only moves forward. An engine shows its last job's position until it takes
+      // its launch, so the new row's start is held until then. The word sum drops the carry
+      // of the byte offsets, so it can lag by a word.
+      if (action == ACTION_SLICE || action == ACTION_ROW)
+        serial_keep_wpos <= job.start[19:4];
+      else if (above_end_valid)
+        serial_keep_wpos <= above_end_pos[19:4];
+      else if (head_above_running && !launch_valid[head_prev_engine])
+        serial_keep_wpos <= rows_start_pos[19:4] + decode_bytes[head_prev_engine][19:4];
+
       if (pick_valid)
         done_hold[pick_engine] <= 1'b0;
       apply_valid <= pick_valid;

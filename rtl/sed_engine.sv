@@ -13,6 +13,7 @@ module sed_engine
   input  logic squash,
   input  logic [15:0] ctu_limit,
   output logic [15:0] progress,
+  output logic [19:0] decode_bytes,
   output logic done_valid,
   output done_t done,
   output logic busy,
@@ -252,6 +253,18 @@ module sed_engine
   assign aligned_bits = bits_read + {21'd0, pad_bits};
   assign stop_bits_ok = last_bit && ((next_bits & pad_mask) == 8'd0);
   assign end_position_ok = aligned_bits == data_bits;
+
+  // DECODE POSITION
+  // Bytes from the job's start to the end of the byte that holds the last bit taken, one
+  // cycle late. At a substream's end this is where the next row of a serial slice starts.
+  // The count starts again from zero as a launch is taken, because the bin decoder clears
+  // only then.
+  always_ff @(posedge clk) begin
+    if (rst || launch_accept)
+      decode_bytes <= '0;
+    else
+      decode_bytes <= aligned_bits[22:3];
+  end
 
   // CONTEXT COUNT
   logic [6:0] context_words;

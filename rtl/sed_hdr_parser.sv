@@ -2310,6 +2310,8 @@ module sed_hdr_parser
               entry_row <= entry_row + 8'd1;
               if (entry_row == work.num_entry_points) begin
                 go(S_DONE);
+              end else if (give_up) begin
+                go(V_EP_WAIT);
               end else begin
                 go(V_EP_READ);
               end
@@ -2387,14 +2389,20 @@ module sed_hdr_parser
   assign entry_serial = give_up;
 
   // BUFFER HOLD
-  // When idle the next NAL can only start at or after the write position.
+  // When idle the next NAL can only start at or after the write position. After the give-up
+  // the remaining offsets are not read, and the entry section is let go once the last read
+  // is over. Holding it would stop a long slice for good, because its serial entries fill
+  // the dispatcher's entry queue and the row whose end frees a place needs that space.
+  logic hold_free;
+  assign hold_free = (state == S_IDLE) || (give_up && (state == V_EP_WAIT || state == S_DONE));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       parse_wpos <= '0;
+    end else if (hold_free) begin
+      parse_wpos <= nal_valid ? nal_start.start[19:4] : write_wpos;
     end else if (state >= V_EP_HEADER) begin
       parse_wpos <= entry_section[22:7];
-    end else if (state == S_IDLE) begin
-      parse_wpos <= nal_valid ? nal_start.start[19:4] : write_wpos;
     end else begin
       parse_wpos <= bit_pos[22:7];
     end

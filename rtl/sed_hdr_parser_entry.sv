@@ -55,6 +55,8 @@ module sed_hdr_parser_entry
   // LOG
   // The scanner runs at most one NAL ahead of the parser, because it holds each start record
   // until it is taken, so two logs chosen by the index parity keep the current and the next NAL.
+  // Every NAL unit restarts its log when it begins, even without a removed byte, so a log
+  // whose index matches never belongs to the NAL unit 256 indices earlier.
   logic [1:0][LOG_DEPTH-1:0][19:0] log_offset;
   logic [1:0][PW-1:0] log_count;
   logic [1:0][7:0] log_index;
@@ -62,9 +64,7 @@ module sed_hdr_parser_entry
   logic [1:0][19:0] overflow_offset;
 
   logic event_side;
-  logic event_own;
   assign event_side = ep_held.index[0];
-  assign event_own = (log_index[event_side] == ep_held.index);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,10 +74,10 @@ module sed_hdr_parser_entry
       log_overflow <= '0;
       overflow_offset <= '0;
     end else if (ep_seen) begin
-      if (!event_own) begin
+      if (ep_held.nal_begin) begin
         log_index[event_side] <= ep_held.index;
         log_offset[event_side][0] <= ep_held.raw_offset;
-        log_count[event_side] <= PW'(1);
+        log_count[event_side] <= PW'(ep_held.removed);
         log_overflow[event_side] <= 1'b0;
       end else if (log_count[event_side] != PW'(LOG_DEPTH)) begin
         log_offset[event_side][log_count[event_side][PW-2:0]] <= ep_held.raw_offset;
@@ -178,6 +178,7 @@ module sed_hdr_parser_entry
               entry_valid <= 1'b1;
               entry.seq <= entry_seq;
               entry.row <= entry_row;
+              entry.serial <= 1'b1;
               entry.start <= serial_start;
             end
           end
@@ -194,6 +195,7 @@ module sed_hdr_parser_entry
             entry_valid <= 1'b1;
             entry.seq <= entry_seq;
             entry.row <= entry_row;
+            entry.serial <= 1'b1;
             entry.start <= serial_start;
             state <= ENTRY_OUT;
           end else if (below) begin
@@ -203,6 +205,7 @@ module sed_hdr_parser_entry
             entry_valid <= 1'b1;
             entry.seq <= entry_seq;
             entry.row <= entry_row;
+            entry.serial <= entry_to_serial;
             entry.start <= entry_final ? bpos_t'(entry_position) : serial_start;
             serial_latched <= entry_to_serial;
             state <= ENTRY_OUT;

@@ -54,6 +54,8 @@ package sed_pkg;
   typedef struct packed {
     logic [7:0] index;
     logic [19:0] raw_offset;
+    logic nal_begin;              // NAL index opened, its log restarts
+    logic removed;                // byte removed at raw_offset
   } ep_t;
 
   // SLICE DESCRIPTOR
@@ -112,6 +114,7 @@ package sed_pkg;
   typedef struct packed {
     logic [7:0] seq;
     logic [7:0] row;
+    logic serial;                   // start where the row above ends, start unused
     bpos_t start;
   } entry_t;
 

@@ -112,6 +112,7 @@ module sed_scanner
   item_t item;
   logic item_take;
   logic first_step;
+  logic begin_step;
 
   logic next_in_nal;
   logic [1:0] next_zero_run;
@@ -280,10 +281,18 @@ module sed_scanner
       ep <= '0;
       nal_seen <= 1'b0;
     end else begin
-      ep_valid <= 1'b0;
       nal_seen <= 1'b0;
       if (item_take)
         item_valid <= 1'b0;
+
+      // The begin of a NAL unit and its first removed byte can share one transfer.
+      ep_valid <= (classify & removed) | begin_step;
+      if (classify | begin_step) begin
+        ep.index <= nal_index - 8'd1;
+        ep.nal_begin <= begin_step;
+        ep.removed <= classify & removed;
+      end
+
       if (classify) begin
         in_nal <= next_in_nal;
         zero_run <= next_zero_run;
@@ -291,8 +300,7 @@ module sed_scanner
         held_three_offset <= next_held_three_offset;
         raw_offset <= next_raw_offset;
         nal_index <= next_nal_index;
-        ep_valid <= removed;
-        ep <= '{index: nal_index - 8'd1, raw_offset: removed_offset};
+        ep.raw_offset <= removed_offset;
         nal_seen <= found_start;
         if (next_item.count != 3'd0 || next_item.nal_end || next_item.nal_begin) begin
           item_valid <= 1'b1;
@@ -331,7 +339,6 @@ module sed_scanner
   bpos_t pos_after;
   bpos_t pos_aligned;
   logic needs_pack;
-  logic begin_step;
   logic pack_free;
 
   always_comb begin
@@ -387,6 +394,10 @@ module sed_scanner
   assign first_step = item_valid & (item.count != 3'd0 | item.nal_end) & (~needs_pack | pack_free) & ~(item.nal_end & end_pending);
   assign begin_step = item_valid & item.nal_begin & (item.count == 3'd0) & ~item.nal_end & (record_state == RECORD_NONE) & ~end_pending;
   assign item_take = begin_step | (first_step & ~item.nal_begin);
+
+  // The classifier waits on an item that opens a NAL unit, so its index is still the newest.
+  begin_is_newest: assert property (@(posedge clk) disable iff (rst)
+    begin_step |-> item.begin_index == nal_index - 8'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin

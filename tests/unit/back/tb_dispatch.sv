@@ -26,6 +26,7 @@ module tb_dispatch;
   logic [NUM_ENGINES-1:0] squash;
   logic [NUM_ENGINES-1:0][15:0] ctu_limit;
   logic [NUM_ENGINES-1:0][15:0] progress = '0;
+  logic [NUM_ENGINES-1:0][19:0] decode_bytes = '0;
   logic [NUM_ENGINES-1:0] done_valid = '0;
   done_t [NUM_ENGINES-1:0] done = '0;
   logic [NUM_ENGINES-1:0] engine_busy = '0;
@@ -69,6 +70,7 @@ module tb_dispatch;
   int sc_slice_first [MAX_SLICES];    // first unit of the slice a segment belongs to
   int sc_start_word [MAX_SLICES];
   int sc_rows [MAX_SLICES];
+  int sc_serial_from [MAX_SLICES];    // 0 entries for every row, 1 header filled the log, r serial entries from row r
   int stream_end_word;
 
   task automatic clear_scenario();
@@ -96,6 +98,7 @@ module tb_dispatch;
     sc_slice_first[k] = dependent ? sc_slice_first[k-1] : first;
     sc_start_word[k] = (k == 0) ? 2 : sc_start_word[k-1] + sc_units[k-1] * sc_words_per_unit[k-1] + 1;
     sc_rows[k] = wpp ? ((first + units - 1) / width - first / width + 1) : 1;
+    sc_serial_from[k] = 0;
     stream_end_word = sc_start_word[k] + units * words_per_unit + 1;
     count++;
   endtask
@@ -122,6 +125,7 @@ module tb_dispatch;
   int error_at [MAX_SLICES];         // cycle in which a row's error done is seen
   int error_row [MAX_SLICES];
   int max_running;
+  bit row_finished [MAX_SLICES][64];
 
   // units finished in each picture, for the wavefront and line checks
   bit unit_done [MAX_SLICES][UNITS];
@@ -198,6 +202,18 @@ module tb_dispatch;
           entry_log.save_slot = launch.ckpt_save_slot;
           entry_log.at = cycle;
           launches.push_back(entry_log);
+          // a row starts at its own first word, and a serial row only after the row above
+          // has ended and while that word is still kept
+          if (sc_wpp[k] && launch.row != 0) begin
+            automatic int row_first = (sc_first[k] / sc_width[k] + launch.row) * sc_width[k];
+            automatic int row_word = sc_start_word[k] + (row_first - sc_first[k]) * sc_words_per_unit[k];
+            if (launch.start != 20'(row_word << 4))
+              fail($sformatf("slice %0d row %0d starts at byte %0d, expected %0d", k, launch.row, launch.start, row_word << 4));
+            if (16'(16'(row_word) - bs_release_wpos) > 16'd32768)
+              fail($sformatf("slice %0d row %0d starts at word %0d behind the release %0d", k, launch.row, row_word, bs_release_wpos));
+            if (sc_serial_from[k] != 0 && launch.row >= sc_serial_from[k] && !row_finished[k][launch.row - 1])
+              fail($sformatf("serial row %0d of slice %0d launched before the row above ended", launch.row, k));
+          end
           // checkpoint contents loaded by this job
           // A wavefront row start needs the state after the unit above and to
           // the right, a dependent segment inside a row the state at the end
@@ -284,6 +300,7 @@ module tb_dispatch;
                 done[e].status <= DONE_OK;
                 done[e].last_addr <= 16'(a);
                 done[e].bin_count <= 24'(job_done_units[e]);
+                row_finished[k][job[e].row] = 1'b1;
                 running[e] = 1'b0;
                 start_needed[k] = 1'b0;
               end
@@ -292,6 +309,8 @@ module tb_dispatch;
         end
         // an engine shows the count of its last job until it takes the next one
         progress[e] <= 16'(job_done_units[e]);
+        // bytes decoded since the start of the job now running or last run
+        decode_bytes[e] <= 20'((job_word[e] << 4) - int'(job[e].start));
         launch_ready[e] <= ~running[e];
         engine_busy[e] <= running[e];
         if (running[e])
@@ -393,6 +412,7 @@ module tb_dispatch;
       slice_desc.dependent_enabled <= sc_dependent_enabled[k];
       slice_desc.num_entry_points <= 8'(sc_rows[k] - 1);
       slice_desc.ctb_log2 <= 3'(sc_ctb[k]);
+      slice_desc.spare[0] <= sc_serial_from[k] == 1;
       @(posedge clk);
       while (!slice_ready)
         @(posedge clk);
@@ -400,12 +420,14 @@ module tb_dispatch;
       slice_valid <= 1'b0;
       pushed = k + 1;
       start_needed[k] = !sc_dependent[k];
-      for (int r = 1; r < sc_rows[k]; r++) begin
+      for (int r = 1; r < sc_rows[k] && sc_serial_from[k] != 1; r++) begin
         automatic int row_first = (sc_first[k] / sc_width[k] + r) * sc_width[k];
+        automatic bit serial = sc_serial_from[k] != 0 && r >= sc_serial_from[k];
         entry_valid <= 1'b1;
         entry.seq <= 8'(k);
         entry.row <= 8'(r);
-        entry.start <= 20'((sc_start_word[k] + (row_first - sc_first[k]) * sc_words_per_unit[k]) << 4);
+        entry.serial <= serial;
+        entry.start <= serial ? 20'(sc_start_word[k] << 4) : 20'((sc_start_word[k] + (row_first - sc_first[k]) * sc_words_per_unit[k]) << 4);
         @(posedge clk);
         while (!entry_ready)
           @(posedge clk);
@@ -428,6 +450,8 @@ module tb_dispatch;
       error_row[k] = 0;
       for (int u = 0; u < UNITS; u++)
         unit_done[k][u] = 1'b0;
+      for (int r = 0; r < 64; r++)
+        row_finished[k][r] = 1'b0;
     end
     for (int l = 0; l < 2; l++)
       for (int x = 0; x < 256; x++) begin
@@ -662,6 +686,33 @@ module tb_dispatch;
       fail("wavefront error: rows below the failing row not squashed");
     if (first_launch(0, 5) >= 0)
       fail("wavefront error: rows launched after the failure");
+
+    // SERIAL ROWS
+    // A slice whose header filled the removed-byte log runs every row after the row above,
+    // and one whose log fills inside the slice data from row 2 on. Rows of 640 words are
+    // longer than the buffer, so a serial row can only wait if the row above frees the words
+    // it has decoded.
+    clear_scenario();
+    add(1, 0, 1, 0, 24, 8, -1, 80, 1, 0, 1, 0, 0, 5);
+    sc_serial_from[0] = 1;
+    add(1, 0, 0, 24, 32, 8, -1, 2, 3, 0, 1, 0, 0, 5);
+    sc_serial_from[1] = 2;
+    add(1, 0, 0, 56, 8, 8, -1, 1, 2, 0, 0, 0, 0, 5);
+    run("serial rows", 60000);
+    check_retires("serial rows");
+    for (int k = 0; k < 2; k++)
+      for (int r = 1; r < sc_rows[k]; r++)
+        if (first_launch(k, r) < 0)
+          fail($sformatf("serial rows: slice %0d row %0d not launched", k, r));
+    // a serial row that fails stops the rows below it
+    clear_scenario();
+    add(1, 0, 1, 0, 32, 8, 12, 2, 2, 0, 1, 0, 0, 5);
+    sc_serial_from[0] = 1;
+    add(1, 0, 0, 32, 8, 8, -1, 1, 2, 0, 0, 0, 0, 5);
+    run("serial row error", 40000);
+    check_retires("serial row error");
+    if (first_launch(0, 2) >= 0)
+      fail("serial row error: a row launched below the failing row");
 
     // WAVEFRONT SEGMENTS
     // Dependent segments of a wavefront slice that start inside a row load the

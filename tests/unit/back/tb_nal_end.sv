@@ -26,6 +26,7 @@ module tb_nal_end;
   logic [NUM_ENGINES-1:0] squash;
   logic [NUM_ENGINES-1:0][15:0] ctu_limit;
   logic [NUM_ENGINES-1:0][15:0] progress = '0;
+  logic [NUM_ENGINES-1:0][19:0] decode_bytes = '0;
   logic [NUM_ENGINES-1:0] done_valid = '0;
   done_t [NUM_ENGINES-1:0] done = '0;
   logic [NUM_ENGINES-1:0] engine_busy = '0;

@@ -27,6 +27,7 @@ module engine_tb;
   logic [39:0] expected [0:4095];
   string prefix;
   int hevc, start_byte, end_byte, first, width, height, merge, element_count, bin_total;
+  int end_shift;                                  // +end_shift moves the expected data end, to see the check fail
   int expect_status, expect_cause, expect_id, grant_rate, limit, limit_release;
   int quiesce_mode, squash_at, reset_at, late_end, owner, other_init, checkpoint_mode, end_index_other;
   int job_number = 0;
@@ -50,6 +51,7 @@ module engine_tb;
   logic [127:0] cl_rdata;
   logic [15:0] ctu_limit;
   logic [15:0] progress;
+  logic [19:0] decode_bytes;
   logic done_valid;
   done_t done;
   logic busy;
@@ -85,7 +87,7 @@ module engine_tb;
   sed_engine u_dut (
     .clk(dut_clk), .rst(rst), .engine_id(3'd1),
     .launch_valid(launch_valid), .launch_ready(launch_ready), .launch(launch),
-    .squash(squash), .ctu_limit(ctu_limit), .progress(progress),
+    .squash(squash), .ctu_limit(ctu_limit), .progress(progress), .decode_bytes(decode_bytes),
     .done_valid(done_valid), .done(done), .busy(busy),
     .nal_end_valid(nal_end_valid), .nal_end(nal_end), .bs_wr_wpos(write_wpos),
     .rd_req(rd_req), .rd_wpos(rd_wpos), .rd_gnt(rd_gnt), .rd_valid(rd_valid), .rd_data(rd_data),
@@ -275,6 +277,11 @@ module engine_tb;
       $display("FAIL %0d elements of %0d, %0d bins of %0d", seen, element_count, done_last.bin_count, bin_total);
       errors++;
     end
+    // a clean job ends at the aligned end of its data, where a serial row below would start
+    if (status == 0 && decode_bytes != 20'(end_byte - start_byte + end_shift)) begin
+      $display("FAIL data ends %0d bytes from the start, expected %0d", decode_bytes, end_byte - start_byte + end_shift);
+      errors++;
+    end
     if (expect_cause != 0 && records != 1) begin
       $display("FAIL %0d records", records);
       errors++;
@@ -386,6 +393,8 @@ module engine_tb;
       other_init = 0;
     if (!$value$plusargs("checkpoint=%d", checkpoint_mode))
       checkpoint_mode = 0;
+    if (!$value$plusargs("end_shift=%d", end_shift))
+      end_shift = 0;
     $readmemh({prefix, ".buf.hex"}, buffer);
     $readmemh({prefix, ".ctx.hex"}, context_words);
     $readmemh({prefix, ".elem.hex"}, expected);

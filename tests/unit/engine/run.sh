@@ -124,6 +124,7 @@ slice hevc_row --hevc 1 --wpp 1 --units 40 --first 16 --width 8 --height 6 --mer
 run hevc_row ./obj_engine/Vengine_tb +vectors=hevc_row +wpp=1
 slice hevc_row_bad --hevc 1 --wpp 1 --units 40 --first 16 --width 8 --height 6 --merge 3 --seed 9 --bad-alignment 1
 run hevc_row_bad ./obj_engine/Vengine_tb +vectors=hevc_row_bad +wpp=1 +status=1 +cause=2 +id=49 +last=22
+expect_fail hevc_row_wrong_end ./obj_engine/Vengine_tb +vectors=hevc_row +wpp=1 +end_shift=1
 
 # JOB CONTROL
 run avc_late_end ./obj_engine/Vengine_tb +vectors=avc_skip +late_end=100

@@ -204,6 +204,8 @@ def compare(folder):
 
     want = kinds(folder + "/expect.txt")
     got = kinds(folder + "/result.txt")
+    # NAL begin lines have no reference; the testbench checks their order itself
+    got.pop("B", None)
     misses = 0
     names = {"S": "NAL start", "E": "NAL end", "P": "removed byte", "W": "buffer word", "N": "start codes", "X": "testbench"}
     for kind in sorted(set(want) | set(got)):

@@ -44,6 +44,9 @@ module tb_scanner;
   int unsigned nal_percent;
   int unsigned quiesce_percent;
   int unsigned start_codes = 0;
+  int unsigned starts_taken = 0;
+  int unsigned begins = 0;
+  int unsigned removed_count = 0;
   int unsigned cycle = 0;
   int unsigned last_activity = 0;
   int log_file;
@@ -60,18 +63,35 @@ module tb_scanner;
         $fdisplay(log_file, "X word taken while quiesced, cycle %0d", cycle);
       if (taken && !cfg_enable)
         $fdisplay(log_file, "X word taken while disabled, cycle %0d", cycle);
-      if (nal_valid && nal_ready) begin
-        $fdisplay(log_file, "S %02x %04x %05x", nal_start.index, nal_start.hdr, nal_start.start);
-        started[nal_start.index] = 1'b1;
-      end
       if (nal_end_valid) begin
         $fdisplay(log_file, "E %02x %05x", nal_end.index, nal_end.end_pos);
         if (!started[nal_end.index])
           $fdisplay(log_file, "X end of NAL %0d before its start, cycle %0d", nal_end.index, cycle);
         started[nal_end.index] = 1'b0;
       end
-      if (ep_valid)
+      // A begin line carries the count of removed bytes before it, so the harness can give
+      // each removed byte its NAL unit when indices repeat.
+      if (ep_valid && ep.nal_begin) begin
+        $fdisplay(log_file, "B %02x %0d", ep.index, removed_count);
+        if (ep.index != 8'(begins))
+          $fdisplay(log_file, "X NAL %0d begins with index %02x, cycle %0d", begins, ep.index, cycle);
+        if (starts_taken < begins)
+          $fdisplay(log_file, "X NAL %0d begins before the start of NAL %0d was taken, cycle %0d", begins, begins - 1, cycle);
+        begins++;
+      end
+      if (ep_valid && ep.removed) begin
         $fdisplay(log_file, "P %02x %05x", ep.index, ep.raw_offset);
+        if (begins == 0 || ep.index != 8'(begins - 1))
+          $fdisplay(log_file, "X removed byte of NAL %02x after %0d begins, cycle %0d", ep.index, begins, cycle);
+        removed_count++;
+      end
+      if (ep_valid && !ep.nal_begin && !ep.removed)
+        $fdisplay(log_file, "X empty removed-byte transfer, cycle %0d", cycle);
+      if (nal_valid && nal_ready) begin
+        $fdisplay(log_file, "S %02x %04x %05x", nal_start.index, nal_start.hdr, nal_start.start);
+        started[nal_start.index] = 1'b1;
+        starts_taken++;
+      end
       if (bs_wr_valid && bs_wr_ready)
         $fdisplay(log_file, "W %032x", bs_wr_data);
       if (nal_seen)
@@ -128,6 +148,8 @@ module tb_scanner;
       $fdisplay(log_file, "X stream stalled at word %0d of %0d", next_word, word_count);
     if (!idle)
       $fdisplay(log_file, "X scanner not idle after the stream");
+    if (begins != start_codes)
+      $fdisplay(log_file, "X %0d NAL units begun, %0d start codes", begins, start_codes);
     $fdisplay(log_file, "N %0d", start_codes);
     $fclose(log_file);
     $display("last activity in cycle %0d", last_activity);

@@ -86,7 +86,7 @@ class Stream:
             _, inserted = escape(payload[len(header):], previous=(header[-1], header[-1]))
             start = position
             for ep in inserted:
-                ep_lines.append(f"{index:02x} {ep + len(header):05x} {start + ep + len(header) - inserted.index(ep):05x}")
+                ep_lines.append(f"{index:02x} {ep + len(header):05x} {start + ep + len(header) - inserted.index(ep):05x} {index:03x}")
             end = start + len(payload)
             hdr = payload[0] << 8 | payload[1]
             nal_lines.append(f"{index:02x} {start:05x} {end:05x} {hdr:04x}")
@@ -110,7 +110,7 @@ class Stream:
         folder.mkdir(parents=True, exist_ok=True)
         (folder / f"{name}.words.hex").write_text("".join(w[::-1].hex() + "\n" for w in words))
         (folder / f"{name}.nals.hex").write_text("".join(l + "\n" for l in nal_lines))
-        (folder / f"{name}.eps.hex").write_text("".join(l + "\n" for l in ep_lines) or "ff fffff fffff\n")
+        (folder / f"{name}.eps.hex").write_text("".join(l + "\n" for l in ep_lines) or "ff fffff fffff fff\n")
         (folder / f"{name}.counts").write_text(f"{len(words)} {len(nal_lines)} {len(ep_lines)} {self.standard}\n")
         (folder / f"{name}.expect").write_text("".join(l + "\n" for l in resolved))
 

@@ -13,7 +13,7 @@ module tb_hdr_parser;
   int standard;
   logic [127:0] words [0:65535];   // every buffer word position
   logic [31:0] nal_fields [0:4095];  // 1024 NAL units
-  logic [31:0] ep_fields [0:3071];   // 1024 removed bytes
+  logic [31:0] ep_fields [0:4095];   // 1024 removed bytes, each with its NAL unit's number
 
   initial begin
     int file;
@@ -99,9 +99,13 @@ module tb_hdr_parser;
   // A start is offered only in a cycle after the previous NAL's end pulse, as the scanner
   // does. An empty NAL unit has no word of its own to wait for, so without this its start
   // could be taken ahead of the end before it.
+  // A NAL unit begins after the previous start was taken and its removed bytes were sent,
+  // and before its own removed bytes and start. A begin and the first removed byte of the
+  // same NAL unit share a transfer when both are due.
   int next_nal;
   int next_end;
   int next_ep;
+  int next_begin;
   int gap;
   int cycle;
   int quiet;
@@ -119,8 +123,14 @@ module tb_hdr_parser;
   logic early_end;
   initial early_end = $test$plusargs("early_end");
 
-  logic ep_blocks;
-  assign ep_blocks = (next_ep < ep_count) && (int'(ep_fields[3 * next_ep + 2] >> 4) <= int'(bs_wr_wpos));
+  logic ep_due;
+  logic begin_due;
+  logic ep_sent;
+  assign ep_due = (next_ep < ep_count) && (int'(ep_fields[4 * next_ep + 2] >> 4) <= int'(bs_wr_wpos));
+  assign begin_due = (next_begin < nal_count) && (next_begin <= next_nal)
+                     && (next_ep >= ep_count || int'(ep_fields[4 * next_ep + 3]) >= next_begin);
+  assign ep_sent = ep_due && (int'(ep_fields[4 * next_ep + 3]) < next_begin
+                              || (begin_due && int'(ep_fields[4 * next_ep + 3]) == next_begin));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -128,24 +138,32 @@ module tb_hdr_parser;
       next_nal <= 0;
       next_end <= 0;
       next_ep <= 0;
+      next_begin <= 0;
       gap <= 0;
       nal_end_valid <= 1'b0;
       ep_valid <= 1'b0;
     end else begin
       nal_end_valid <= 1'b0;
       ep_valid <= 1'b0;
-      if (gap == 0 && int'(bs_wr_wpos) < word_count && !ep_blocks
+      if (gap == 0 && int'(bs_wr_wpos) < word_count && !ep_due
           && !(next_end < nal_count && int'(bs_wr_wpos) > nal_last_word(next_end))) begin
         bs_wr_wpos <= bs_wr_wpos + 16'd1;
         gap <= $urandom_range(3, 0);
       end else if (gap != 0) begin
         gap <= gap - 1;
       end
-      if (ep_blocks) begin
+      if (ep_sent || begin_due) begin
         ep_valid <= 1'b1;
-        ep.index <= 8'(ep_fields[3 * next_ep]);
-        ep.raw_offset <= 20'(ep_fields[3 * next_ep + 1]);
+        ep.index <= begin_due ? 8'(next_begin) : 8'(ep_fields[4 * next_ep]);
+        ep.raw_offset <= ep_sent ? 20'(ep_fields[4 * next_ep + 1]) : 20'd0;
+        ep.nal_begin <= begin_due;
+        ep.removed <= ep_sent;
+      end
+      if (ep_sent) begin
         next_ep <= next_ep + 1;
+      end
+      if (begin_due) begin
+        next_begin <= next_begin + 1;
       end
       if (next_end < nal_count && (next_end < next_nal || early_end) && int'(bs_wr_wpos) > nal_last_word(next_end)) begin
         nal_end_valid <= 1'b1;
@@ -162,7 +180,7 @@ module tb_hdr_parser;
   logic ends_sent;
   assign ends_sent = (next_end >= next_nal) && !nal_end_valid;
 
-  assign nal_valid = !rst && (next_nal < nal_count) && ends_sent && ((nal_start_word(next_nal) < int'(bs_wr_wpos)) || (nal_fields[4 * next_nal + 1] == nal_fields[4 * next_nal + 2] && nal_start_word(next_nal) <= int'(bs_wr_wpos)));
+  assign nal_valid = !rst && (next_nal < nal_count) && ends_sent && (next_begin > next_nal) && ((nal_start_word(next_nal) < int'(bs_wr_wpos)) || (nal_fields[4 * next_nal + 1] == nal_fields[4 * next_nal + 2] && nal_start_word(next_nal) <= int'(bs_wr_wpos)));
   assign nal_start.index = 8'(next_nal);
   assign nal_start.start = 20'(nal_fields[4 * next_nal + 1]);
   assign nal_start.hdr = 16'(nal_fields[4 * next_nal + 3]);

@@ -39,10 +39,12 @@ come from that RTL and run 012 unless another run is named.
 
 ## Status
 
-- The RTL is frozen at c86fd6e. After the freeze an RTL change needs a reason from a
-  report, a review or a failing test, named in its commit.
+- The RTL was frozen at c86fd6e. After the freeze an RTL change needs a reason from a
+  report, a review or a failing test, named in its commit. Three such changes fix the
+  wavefront entry cases below. The layout figures still come from run 012, on the frozen
+  RTL.
 - All eleven sign-off testbench runs pass, with the RTL's assertions compiled in, and
-  four further runs fail as listed misses (below). The engines decode about half a
+  so do the four runs of the wavefront entry cases. The engines decode about half a
   regular bin a cycle and slices longer than a picture row wait for the single H.264
   line (review finding S7), so the workload figure is 243 against 800.
 - The block is three times its planned size. Synthesis gives 149,700 logic cells, just
@@ -67,35 +69,13 @@ come from that RTL and run 012 unless another run is named.
   them takes about 50 minutes alone at this size. The whole run caught 25 of 30 (83.3%,
   against 85%) and 15 of 20 in control logic. The five survivors change only timing or
   cannot be reached at the ports (tb/README.rst lists them).
-- A legal HEVC wavefront slice whose later rows must start serially, because an entry
-  point lies after its 33rd removed byte or past the header parser's give-up distance,
-  gets a false damage record: the RTL starts such a row at the slice data start, not
-  where the row above ended. `test=serial_rows` shows it, and CI runs it as a listed
-  miss.
-- A legal HEVC wavefront slice whose slice segment header alone fills the removed-byte
-  log hangs the block. The parser then sends no entry points, and the dispatcher ignores
-  the descriptor's serial-rows bit and waits for the second row's entry, so
-  `STATUS.idle` never rises and later slices cannot start until a core reset.
-  `test=log_full_header` shows it, and CI runs it as a listed miss. A fix that sends
-  entry points after such an overflow must not reuse the entry unit's header scan,
-  which counts only the 32 logged bytes and so puts the data start 7 bytes early in
-  this case.
-- `test=entry_far` sends a 136 KB wavefront slice whose removed-byte log overflows two
-  bytes after its last entry point. The parser gives up on entry points about 13 KB into
-  a NAL, so its later rows start serially and it fails like `test=serial_rows` (a listed
-  miss). The entry unit's comparison against the overflow offset beyond 128 KiB, which
-  the run aims at, cannot be reached by any stream.
-- The entry unit matches its removed-byte log to a NAL by the 8-bit NAL index. A
-  wavefront slice without removed bytes that arrives 256 NAL units after one with
-  removed bytes (and no NAL of the same index parity removes a byte between them) takes
-  the old log, so its entry points are moved and it gets a false damage record.
-  `test=log_index_wrap` shows it, and CI runs it as a listed miss.
-- RTL fixes for these four runs (each NAL unit restarts its log, the engines report
-  where a row ended and such rows start there, and the parser frees the entry-point
-  words once it gives up) pass all four and every other testbench run. They were merged
-  and reverted (a22f666, 9f4a404), because every layout of them missed setup on the
-  engines' context path, by 14 to 100 ps in the flow, and synthesis gave 151,060 logic
-  cells (runs/014-wavefront-entry-fixes.rst). They wait for that path to gain margin.
+- A wavefront row that cannot use its entry point (past the 33rd removed byte, past the
+  header parser's give-up distance, or in a slice whose header fills the removed-byte
+  log) starts where the row above ended, once that row has ended. `test=serial_rows`,
+  `test=log_full_header` and `test=entry_far` (a 136 KB slice) show it. Every NAL unit
+  restarts its removed-byte log when it begins, which `test=log_index_wrap` shows.
+- No stream reaches the entry unit's comparison against the overflow offset beyond 128
+  KiB, since the parser gives up on entry points about 13 KB into a NAL.
 - `make model-rtl` runs the start-code scanner and the header parser, each in a
   testbench of its own, on every test case and on 200 streams with corrupted headers. It
   compares their NAL units, removed bytes, slices and header error records with the
