@@ -48,7 +48,14 @@ if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
 # SYNTHESIS
-synthesize -effort high -words $build/propus_sed.words.v
+# Operators are built as the frozen RTL's synthesis built them (tools/synth_choices.txt), so that a small
+# RTL change leaves the rest of the netlist as it was. The area goal keeps the cells under the size bar.
+if {[info exists ::env(SYNTH_CHOICES_OUT)]} {
+  synthesize -effort high -words $build/propus_sed.words.v
+  report_choices > $::env(SYNTH_CHOICES_OUT)
+} else {
+  synthesize -effort high -goal area -like tools/synth_choices.txt -words $build/propus_sed.words.v
+}
 report_results
 report_cell_usage > $build/cell_usage.rpt
 report_cell_usage -flat > $build/cell_usage_flat.rpt
