@@ -78,6 +78,19 @@ proc clear_changed_wires {before} {
   return $cleared
 }
 
+# THRESHOLD SWAP
+# A setup miss first gets SLVT cells of the same footprint on its paths, which keeps every wire and placement.
+# The specification allows up to 35% SLVT; flops, latches and clock gates keep their threshold.
+if {$setup_before < 0} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use [get_lib_cells [concat [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL] {DFF*_SL ASYNC*_SL}]]
+  repair_timing -setup -sequence vt_swap -setup_margin $eco_swap_margin
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  puts [format "ECO threshold swap: worst setup %.1f ps, %d SLVT cells" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]]]
+  lassign [violation_counts] setup_before hold_before limits_before
+}
+
 # REPAIR
 # Only a database with violations is changed; a clean one is written out unchanged.
 if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {

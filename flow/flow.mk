@@ -38,7 +38,7 @@ define content_stamp
 endef
 
 $(FLOW_BUILD)/synth/inputs.sha256: FORCE
-	$(call content_stamp,$(FLOW_RTL) tools/synth.tcl tools/tools.mk $(SDC_FILES),$(SYNTH_RUN))
+	$(call content_stamp,$(FLOW_RTL) tools/synth.tcl tools/synth_choices.txt tools/tools.mk $(SDC_FILES),$(SYNTH_RUN))
 
 $(FLOW_BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$< $(FLOW_SCRIPTS) flow/floorplan.tcl flow/power_grid.tcl flow/pins.tcl $(SDC_FILES),$(LAYOUT_RUN))
@@ -96,7 +96,7 @@ $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
 	  FLOW_DB=$$in FLOW_SDC=constraints/$$mode.sdc FLOW_PARASITICS=$(ECO_PARASITICS) FLOW_OUT_DB=$(@D)/eco_$$mode.odb \
 	    FLOW_OUT_DEF=$(@:.odb=.def) FLOW_OUT_NETLIST=$(@:.odb=.v) $(LAYOUT_RUN) flow/eco.tcl > $(@D)/eco_$$mode.log 2>&1 \
 	    || { tail -20 $(@D)/eco_$$mode.log; exit 1; }; \
-	  grep -E '^ECO (parasitics|before|after|nothing|final)' $(@D)/eco_$$mode.log; \
+	  grep -E '^ECO (parasitics|threshold|before|after|nothing|final)' $(@D)/eco_$$mode.log; \
 	  in=$(@D)/eco_$$mode.odb; \
 	done; mv $$in $@; mv $${in%.odb}.spef $(@:.odb=.spef); rm -f $(@D)/eco_*.spef
 

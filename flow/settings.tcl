@@ -56,3 +56,5 @@ set route_time_limit 5400
 set eco_hold_margin 0
 # ps, 5% of the pll_hi period
 set eco_setup_reach 62
+# ps, kept in hand for sign-off's own extraction
+set eco_swap_margin 10
