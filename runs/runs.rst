@@ -162,3 +162,12 @@ report, macros excluded. Cells count every instance but fillers, decaps and taps
      - 0
      - n/a
      - 152,077 (synthesis)
+   * - 017
+     - final, GDS
+     - +10.1 (+18.6 sign-off)
+     - 0
+     - +5.8 (+5.2 sign-off, FF)
+     - 252
+     - 0
+     - 24,288
+     - 174,042
