@@ -86,8 +86,11 @@ if {$setup_before < 0} {
   set_dont_use [get_lib_cells [concat [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL] {DFF*_SL ASYNC*_SL}]]
   repair_timing -setup -sequence vt_swap -setup_margin $eco_swap_margin
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  puts [format "ECO threshold swap: worst setup %.1f ps, %d SLVT cells" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-    [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]]]
+  set slvt_cells 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"] {
+    if {![regexp {^(FILLER|DECAP|TAPCELL)} [get_property $cell ref_name]]} { incr slvt_cells }
+  }
+  puts [format "ECO threshold swap: worst setup %.1f ps, %d SLVT cells besides fillers" [sta::time_sta_ui [sta::worst_slack_cmd max]] $slvt_cells]
   lassign [violation_counts] setup_before hold_before limits_before
 }
 
