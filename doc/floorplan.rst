@@ -211,7 +211,10 @@ The ECO runs on the routed database in one round for each sign-off mode (func_hi
 func_lo, shift), each with that mode's constraints, so the case analysis of every mode is
 seen. The flow's own constraints time both rates apart and cannot see, for one, the
 crossings of the rate mux synchronizers. A round reads sign-off's SPEF when that is newer
-than its input database, and otherwise extracts the layout itself. Setup is repaired only where it
+than its input database, and otherwise extracts the layout itself. A setup miss is first
+met by swapping the failing paths' cells to SLVT cells of the same footprint, aiming
+10 ps past zero, which moves no cell and no wire. Flops, latches and clock gates keep
+their threshold. What the swap leaves is repaired by sizing and buffering only where it
 misses by under 5% of the pll_hi period, because longer misses belong to the RTL. Hold,
 slew and capacitance are repaired wherever they fail. A database without violations passes
 through unchanged.

@@ -37,13 +37,13 @@ The routed database still missed setup on the context path, by 49.6 ps at func_h
 the flow's timer. The ECO now meets a setup miss first by swapping cells on the failing
 paths to SLVT cells of the same footprint, aiming 10 ps past zero. A swap moves no cell
 and no wire. Flops, latches and clock gates keep their threshold. The specification
-allows 35% SLVT, and run 017 has 1,721 SLVT cells, clock tree included, where run 012
-had 673 (``make check-slvt``: 0.6% against 0.4%).
+allows 35% SLVT. Run 017 has 1,059 SLVT cells besides fillers, clock tree included
+(``make check-slvt``: 0.6% of 174,033 cells, against 0.4% in run 012).
 
 .. code-block:: text
 
    ECO before: worst setup -49.6 ps, worst hold 5.8 ps, 0 limit violations
-   ECO threshold swap: worst setup 10.1 ps, 1721 SLVT cells
+   ECO threshold swap: worst setup 10.1 ps, 1059 SLVT cells besides fillers
    ECO nothing to repair
    ECO final: worst setup 10.1 ps, TNS 0.0 ps, worst hold 5.8 ps
 
@@ -89,3 +89,64 @@ The global route had more overflow than run 012's (252 edges against 23). The co
 report puts 199 of its 216 entries within x = 220 to 240 um and y = 100 to 160 um, an
 area crossed by engine 3's sequencer nets, and the detailed router cleared it with no
 fault. We did not look further into why this draw packs that area more tightly.
+
+Whole sign-off at a78fc4a
+-------------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` ran on a fresh clone of a78fc4a from an
+empty build folder. It rebuilt every stage in 13 minutes at six threads, with the same
+database, DEF, netlists and SPEF as run 017 (the GDS differs in its header only), and the
+own checks gave: latency 7 cycles, skew 41.3 ps, insertion 369.2 ps (func_hi) and 366.8 ps
+(func_lo), 16 chains shifting (24,942 flip-flops on chains, 44 off), no unknown control
+output after reset, 617.25 ps in the rate switch, and SLVT 0.6%. Every check but the RTL
+check had finished after 3 hours 11 minutes (seconds from the start of the command, under
+the load of the whole run):
+
+=============  ========  ==============================================================
+check          result    note
+=============  ========  ==============================================================
+lock           pass      2 of 2 items
+size           pass      149,720 logic cells against 150,000 (goal of 75,000 missed)
+placement      pass      4 of 4 items
+design         pass      14 of 14 items
+structure      pass      7 of 7 items; three AHB inputs listed as unread
+grid           pass      7 of 7 items
+bench          pass      18 of 18 items, 171 s
+coverage       pass      3 of 3 items (97.5% of lines, 96.6% of branches in CI at a78fc4a)
+crossings      pass      11 of 11 items
+equiv          pass      6 of 6 items
+lvs            pass      7 of 7 items, traced to the cells' pins (no LVS deck)
+macros         pass      15 of 15 items
+parasitics     pass      3 of 3 items
+electrical     pass      19 of 19 items
+slack          pass      72 of 72 items, every mode and corner
+corners        pass      14 of 14 items
+gatesim        pass      22 of 22 items, 5,275 s
+drc            pass      3 of 3 items, on 126 of the die's 630 windows (a drawn sample)
+power          pass      7 of 7 items
+mutants        open      25 of 30 (83.3%, bar 85%) and 14 of 20 in control (70%, bar 70%),
+                         7,452 s; the all-module item stands in signoff/pending
+sdc            pass      36 of 36 items
+exceptions     pass      3 of 3 items
+clocks         pass      27 of 27 items
+constrained    pass      26 of 26 items
+ir             pass      2 of 2 items; 1.32% on VDD (9.2 mV), 1.18% on VSS
+routing        pass      6 of 6 items, 11,471 s
+rebuilt        n/a       no view is listed
+frozen         n/a       nothing is frozen
+antenna        n/a       the kit has no antenna rules
+=============  ========  ==============================================================
+
+The mutants that survive in the whole-module draw are the same five as on the frozen
+RTL. In control logic one more survives, the entry unit's log-full test inverted, which
+makes every NAL unit overflow its log at its second removed byte: the wavefront rows
+behind it then start serially and give the same records, later.
+
+The RTL check's proof ended 70 minutes after the start, with 373 of its 24,989 points
+undecided (357 of 24,806 on run 012). Its comparison over random cycles then ran in the
+command's own process, whose resident memory we saw at 14 GB and at 44 GB, and it had not
+finished when we stopped the run at 08:29, 3 hours 11 minutes into the comparison and
+4 hours 22 minutes after the start. The run therefore printed no verdict and wrote no
+record, and goals, levels and faults were not reached. A run of the check alone on run
+012 and the frozen RTL, earlier the same day, left the same 357 points and was stopped 17
+minutes into its comparison, to make room for this run.

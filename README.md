@@ -14,61 +14,67 @@ and shift).
 
 ## Targets
 
-The RTL is frozen at commit c86fd6e, and run 012 (runs/runs.rst) is its layout. Figures
-come from that RTL and run 012 unless another run is named.
+The RTL was frozen at commit c86fd6e. Its one change since then, the wavefront entry
+fixes (b26a31b), is named with its failing tests, and run 017 (runs/runs.rst) is its
+layout. Figures come from that RTL and run 017 unless another run is named.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cells | about 50,000 | 150,513 at synthesis, 172,009 after layout, 24,026 um2 of cells | run 012 |
+| cells | about 50,000 | 150,549 at synthesis (149,720 logic), 174,042 after layout, 24,288 um2 of cells | run 017 |
 | workload throughput | 800 regular bins per engine per 1,000 cycles | 243 | `make bench`, test=workload |
 | record latency | 7 core cycles | 7 | `make check-latency` |
 | shortest core clock pulse in a rate switch | 617 ps | 617.25 ps | `make check-rate-switch` |
-| placed setup slack, func_hi at SS | -62 ps (5% of the period) | -7.6 ps | run 012 |
-| setup slack at SS, sign-off | 0 ps | func_hi +17.7 ps, func_lo and shift +150.9 ps | run 012, sign-off slack check |
-| hold slack, sign-off | 0 ps | +7.9 ps at FF, +17.4 ps at TT, +32.5 ps at SS, every mode | run 012, sign-off slack check |
-| core skew, func_hi and func_lo | 80 ps | 48.0 ps | run 012, `make check-clocks` |
-| insertion delay from the PLL pins | 420 ps | 387.4 ps (func_hi), 385.8 ps (func_lo) | run 012, `make check-clocks` |
-| SLVT share | 35% of cells | 0.4% | run 012, `make check-slvt` |
-| scan chains | 16 chains, none across a domain | 16 shift; 24,761 flip-flops on chains, 44 off (synchronizers) | run 012, `make check-scan` |
-| coverage | 90% of lines and branches | 97.6% of lines, 96.6% of branches | sign-off coverage check (in CI) |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 75% (15 of 20) | whole sign-off run at 56a6c25, function checks at 0c1275a |
+| placed setup slack, func_hi at SS | -62 ps (5% of the period) | -65.9 ps, missed (in `signoff/pending`) | run 017 |
+| setup slack at SS, sign-off | 0 ps | func_hi +18.6 ps, func_lo and shift +171.6 ps | run 017, sign-off slack check |
+| hold slack, sign-off | 0 ps | +5.2 ps at FF, +14.1 ps at TT, +28.9 ps at SS, every mode | run 017, sign-off slack check |
+| core skew, func_hi and func_lo | 80 ps | 41.3 ps | run 017, `make check-clocks` |
+| insertion delay from the PLL pins | 420 ps | 369.2 ps (func_hi), 366.8 ps (func_lo) | run 017, `make check-clocks` |
+| SLVT share | 35% of cells | 0.6% | run 017, `make check-slvt` |
+| scan chains | 16 chains, none across a domain | 16 shift; 24,942 flip-flops on chains, 44 off (synchronizers) | run 017, `make check-scan` |
+| coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | CI at a78fc4a; the whole run's coverage check passed |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | whole sign-off run at a78fc4a |
 | equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
-| DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes (44.2 mW) | run 012, sign-off checks |
-| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | whole sign-off run at 56a6c25, function checks at 0c1275a |
-| static IR drop | 3% per rail | 1.32% (9.3 mV), supplies fed at their M9 pins | run 012, sign-off ir check |
+| DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes | run 017, whole sign-off run at a78fc4a |
+| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | whole sign-off run at a78fc4a |
+| static IR drop | 3% per rail | 1.32% (9.2 mV) on VDD, 1.18% on VSS, supplies fed at their M9 pins | run 017, sign-off ir check |
 
 ## Status
 
 - The RTL was frozen at c86fd6e. After the freeze an RTL change needs a reason from a
-  report, a review or a failing test, named in its commit. Three such changes fix the
-  wavefront entry cases below. The layout figures still come from run 012, on the frozen
-  RTL.
+  report, a review or a failing test, named in its commit. The wavefront entry fixes
+  (b26a31b) are the one such change: four testbench runs on legal wavefront slices
+  failed without them.
 - All eleven sign-off testbench runs pass, with the RTL's assertions compiled in, and
   so do the four runs of the wavefront entry cases. The engines decode about half a
   regular bin a cycle and slices longer than a picture row wait for the single H.264
   line (review finding S7), so the workload figure is 243 against 800.
-- The block is three times its planned size. Synthesis gives 149,700 logic cells, just
+- The block is three times its planned size. Synthesis gives 149,720 logic cells, just
   inside the locked size bar, against the 75,000 goal; each engine carries both
-  standards' sequencers.
-- Run 012 misses setup by 7.6 ps after placement; after routing and the ECO the
-  sign-off slack check passes in every mode and corner (func_hi +17.7 ps at SS).
-- `make signoff` on a fresh clone rebuilds every stage in 11 minutes (six threads),
-  byte-identical to run 012, and runs the own checks and the whole sign-off. No whole
-  sign-off run has printed a verdict. The last one (at 56a6c25) passed every check but
-  mutants, which stay open, and the RTL check, which had not finished after 3 hours 54
-  minutes of its comparison over random cycles when the run was stopped
-  (runs/012-signoff.rst).
-  That check reads the RTL into 4.4 million generic gates, three quarters of them the
-  HEVC sequencers' next-state muxes, and needs more than the machine's 47 GB: the run had
-  80 GB of swap space. Its row in `signoff/pending` starts with 'tool:', and the
-  equivalence proofs below stand in for it. A second run of the check alone was
-  stopped in the same comparison (runs/012-signoff.rst).
+  standards' sequencers. Synthesis builds for area and follows an operator record of
+  the frozen RTL's synthesis, so that an RTL change no longer draws every cell anew
+  (runs/017-fixes-landed.rst).
+- Run 017 misses setup by 65.9 ps after placement, 3.9 ps past the 62 ps that the flow
+  aims at there. The ECO swaps the failing paths' cells to SLVT of the same footprint,
+  and the sign-off slack check then passes in every mode and corner (func_hi +18.6 ps
+  at SS, hold +5.2 ps at FF).
+- `make signoff` on a fresh clone of a78fc4a rebuilt every stage in 13 minutes (six
+  threads), byte-identical to run 017 in its database, DEF and netlists, and ran the
+  own checks and the whole sign-off. Every check passed but mutants, which stay open, and
+  the RTL check, which had not finished when the run was stopped; so no whole run has
+  printed a verdict yet (runs/017-fixes-landed.rst).
+- The RTL check has never finished. It reads the RTL into about 4.4 million generic
+  gates (counted on the frozen RTL), three quarters of them the HEVC sequencers'
+  next-state muxes. Its proof leaves a few hundred of about 25,000 points undecided (373
+  on run 017), and its comparison over random cycles then runs for hours in the
+  command's own process, with its memory cycling between 14 and 45 GB. Its row in
+  `signoff/pending` starts with 'tool:', and the equivalence proofs below stand in for
+  it (runs/012-signoff.rst, runs/017-fixes-landed.rst).
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
-  sign-off equiv check proves run 012's final netlist equal to its synthesized one.
+  sign-off equiv check proves run 017's final netlist equal to its synthesized one.
 - Coverage is part of the landing's checks. Mutants are not, since one sign-off run of
-  them takes about 50 minutes alone at this size. The whole run caught 25 of 30 (83.3%,
-  against 85%) and 15 of 20 in control logic. The five survivors change only timing or
-  cannot be reached at the ports (tb/README.rst lists them).
+  them takes about two hours within the whole run. The whole run caught 25 of 30 (83.3%,
+  against 85%) and 14 of 20 in control logic (70%, the bar). The survivors change only
+  timing or cannot be reached at the ports (tb/README.rst lists them).
 - A wavefront row that cannot use its entry point (past the 33rd removed byte, past the
   header parser's give-up distance, or in a slice whose header fills the removed-byte
   log) starts where the row above ended, once that row has ended. `test=serial_rows`,
@@ -96,6 +102,7 @@ come from that RTL and run 012 unless another run is named.
     make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints for integration
     make signoff     make final, the whole sign-off and the project's own checks
                      (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+    make synth-choices  regenerate tools/synth_choices.txt from the frozen RTL
 
 The machine's `signoff` command is the project's sign-off; only SIGNOFF PASS signs the
 block off. Items it reports and that are not yet met stand in `signoff/pending`.
