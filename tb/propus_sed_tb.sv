@@ -251,6 +251,7 @@ module propus_sed_tb;
   stream_port_checker u_stream_checker (
     .es_clk(es_clk),
     .es_rst_n(es_rst_n),
+    .core_clk(core_clk_out),
     .core_rst_n(core_rst_n),
     .es_tvalid(es_tvalid),
     .es_tready(es_tready),
@@ -464,6 +465,27 @@ module propus_sed_tb;
   always @(posedge core_clk_out) begin
     if (checks_on != 0 && core_rst_n === 1'b1 && dmg_valid === 1'b1 && dmg_ready === 1'b1)
       take_record(dmg_data);
+  end
+
+  // RECORDS DURING A CLOCK MOVE
+  // A core period that matches neither PLL clock is part of a move between them, during
+  // which dmg_valid must stay low.
+  realtime last_core_rise;
+
+  initial
+    last_core_rise = 0.0;
+
+  function automatic logic near_period(realtime measured, realtime expected);
+    return measured > expected * 0.99 && measured < expected * 1.01;
+  endfunction
+
+  always @(posedge core_clk_out) begin
+    realtime measured;
+    measured = $realtime - last_core_rise;
+    last_core_rise = $realtime;
+    if (checks_on != 0 && core_rst_n === 1'b1 && test_mode === 1'b0 && dmg_valid !== 1'b0
+        && !near_period(measured, period_ns) && !near_period(measured, 2.0 * period_ns))
+      fail($sformatf("dmg_valid %b in a core period of %0.3f ns, during a clock move", dmg_valid, measured));
   end
 
   function automatic void take_record(logic [63:0] record);

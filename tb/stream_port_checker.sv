@@ -2,6 +2,7 @@
 module stream_port_checker (
   input  logic es_clk,
   input  logic es_rst_n,
+  input  logic core_clk,
   input  logic core_rst_n,
   input  logic es_tvalid,
   input  logic es_tready,
@@ -14,10 +15,18 @@ module stream_port_checker (
 
   int es_reset_edges;
   int core_reset_edges;
+  int core_edges_since_rise;
+  logic core_reset_pending;
+  int edges_since_release;                      // -1 when no release is being timed
+  logic stream_reset_seen;
 
   initial begin
     es_reset_edges = 0;
     core_reset_edges = 0;
+    core_edges_since_rise = 0;
+    core_reset_pending = 1'b0;
+    edges_since_release = -1;
+    stream_reset_seen = 1'b0;
     errors = 0;
   end
 
@@ -25,6 +34,22 @@ module stream_port_checker (
     errors++;
     $display("BENCH ERROR %0t stream: %s", $realtime, text);
   endfunction
+
+  // CORE RELEASE
+  // The core leaves reset at the second core clock edge after core_rst_n rises.
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      core_edges_since_rise = 0;
+      core_reset_pending = 1'b1;
+    end else if (core_reset_pending) begin
+      core_edges_since_rise++;
+      if (core_edges_since_rise == 2) begin
+        core_reset_pending = 1'b0;
+        edges_since_release = 0;
+        stream_reset_seen = 1'b0;
+      end
+    end
+  end
 
   always @(posedge es_clk) begin
     if (es_rst_n !== 1'b1)
@@ -50,6 +75,19 @@ module stream_port_checker (
 
       if (es_reset_edges > 0 && es_tvalid !== 1'b0)
         report("bench drove es_tvalid during the stream reset");
+    end
+
+    // es_tready rises within three es_clk edges of the core's release, so the fourth edge
+    // samples it high unless the stream reset came in between
+    if (edges_since_release >= 0) begin
+      if (es_rst_n !== 1'b1 || core_rst_n !== 1'b1)
+        stream_reset_seen = 1'b1;
+      edges_since_release++;
+      if (edges_since_release == 4) begin
+        if (enable && !stream_reset_seen && es_tready !== 1'b1)
+          report("es_tready still low three es_clk edges after the core's release");
+        edges_since_release = -1;
+      end
     end
   end
 
