@@ -18,6 +18,7 @@ module stream_port_checker (
   int core_edges_since_rise;
   logic core_reset_pending;
   int edges_since_release;                      // -1 when no release is being timed
+  realtime release_time;
   logic stream_reset_seen;
 
   initial begin
@@ -26,6 +27,7 @@ module stream_port_checker (
     core_edges_since_rise = 0;
     core_reset_pending = 1'b0;
     edges_since_release = -1;
+    release_time = 0.0;
     stream_reset_seen = 1'b0;
     errors = 0;
   end
@@ -46,6 +48,7 @@ module stream_port_checker (
       if (core_edges_since_rise == 2) begin
         core_reset_pending = 1'b0;
         edges_since_release = 0;
+        release_time = $realtime;
         stream_reset_seen = 1'b0;
       end
     end
@@ -78,8 +81,9 @@ module stream_port_checker (
     end
 
     // es_tready rises within three es_clk edges of the core's release, so the fourth edge
-    // samples it high unless the stream reset came in between
-    if (edges_since_release >= 0) begin
+    // samples it high unless the stream reset came in between. An es_clk edge at the
+    // instant of the release is not counted.
+    if (edges_since_release >= 0 && $realtime > release_time) begin
       if (es_rst_n !== 1'b1 || core_rst_n !== 1'b1)
         stream_reset_seen = 1'b1;
       edges_since_release++;
