@@ -6,6 +6,10 @@ flow's own timer unless marked as sign-off figures. Overflow is the count of glo
 edges over capacity after the first routes. Area is standard-cell area from the stage's
 report, macros excluded. Cells count every instance but fillers, decaps and taps.
 
+``signoff.csv`` beside this table is generated: the sign-off command writes it when run
+with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``), and its record check holds
+later runs to it. The current file comes from run 018.
+
 .. list-table::
    :header-rows: 1
 
@@ -167,6 +171,15 @@ report, macros excluded. Cells count every instance but fillers, decaps and taps
      - +10.1 (+18.6 sign-off)
      - 0
      - +5.8 (+5.2 sign-off, FF)
+     - 252
+     - 0
+     - 24,288
+     - 174,042
+   * - 018
+     - run 017's layout rebuilt; sign-off without the RTL check
+     - +18.6 (sign-off)
+     - 0 (sign-off)
+     - +5.2 (sign-off, FF)
      - 252
      - 0
      - 24,288

@@ -31,11 +31,11 @@ layout. Figures come from that RTL and run 017 unless another run is named.
 | insertion delay from the PLL pins | 420 ps | 369.2 ps (func_hi), 366.8 ps (func_lo) | run 017, `make check-clocks` |
 | SLVT share | 35% of cells | 0.6% | run 017, `make check-slvt` |
 | scan chains | 16 chains, none across a domain | 16 shift; 24,942 flip-flops on chains, 44 off (synchronizers) | run 017, `make check-scan` |
-| coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | CI at a78fc4a; the whole run's coverage check passed |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | whole sign-off run at a78fc4a |
+| coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | run 018, sign-off coverage check (also in CI) |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | sign-off runs at a78fc4a and 0fa328d (run 018) |
 | equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
-| DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes | run 017, whole sign-off run at a78fc4a |
-| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | whole sign-off run at a78fc4a |
+| DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes | run 017, sign-off run 018 |
+| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | sign-off run 018 |
 | static IR drop | 3% per rail | 1.32% (9.2 mV) on VDD, 1.18% on VSS, supplies fed at their M9 pins | run 017, sign-off ir check |
 
 ## Status
@@ -62,13 +62,19 @@ layout. Figures come from that RTL and run 017 unless another run is named.
   own checks and the whole sign-off. Every check passed but mutants, which stay open, and
   the RTL check, which had not finished when the run was stopped; so no whole run has
   printed a verdict yet (runs/017-fixes-landed.rst).
+- Run 018 rebuilt run 017 from a fresh clone in 10 minutes, byte for byte, and ran every
+  check but the RTL check with `--record`, which wrote `runs/signoff.csv`. It ended
+  SIGNOFF PARTIAL with 25 checks passed and two open, mutants and goals, both listed in
+  `signoff/pending` (runs/018-signoff-record.rst).
 - The RTL check has never finished. It reads the RTL into about 4.4 million generic
   gates (counted on the frozen RTL), three quarters of them the HEVC sequencers'
   next-state muxes. Its proof leaves a few hundred of about 25,000 points undecided (373
   on run 017), and its comparison over random cycles then runs for hours in the
   command's own process, with its memory cycling between 14 and 45 GB. Its row in
   `signoff/pending` starts with 'tool:', and the equivalence proofs below stand in for
-  it (runs/012-signoff.rst, runs/017-fixes-landed.rst).
+  it (runs/012-signoff.rst, runs/017-fixes-landed.rst). Tried again alone on run 017's
+  layout, it left the same 373 points and was stopped 1 hour 30 minutes into its
+  comparison (runs/018-signoff-record.rst).
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
   sign-off equiv check proves run 017's final netlist equal to its synthesized one.
 - Coverage is part of the landing's checks. Mutants are not, since one sign-off run of
