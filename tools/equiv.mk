@@ -1,9 +1,10 @@
-# EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
+# EQUIVALENCE OF A STAGE'S NETLIST WITH THE RTL
 # The checker refuses inputs in its own folder and paths through links, so it runs in the real folder with its inputs one below.
 include tools/tools.mk
 export PLATFORM_DIR
-EQUIV_DIR := $(realpath $(FLOW_BUILD))/equiv
-EQUIV_FAULT_DIR := $(realpath $(FLOW_BUILD))/equiv-fault
+EQUIV_STAGE ?= place
+EQUIV_DIR := $(realpath $(FLOW_BUILD))/equiv$(if $(filter-out place,$(EQUIV_STAGE)),-$(EQUIV_STAGE))
+EQUIV_FAULT_DIR := $(EQUIV_DIR)-fault
 EQUIV_WORDS := $(FLOW_BUILD)/synth/$(TOP).words.v
 EQUIV_BUDGET_S := 900
 EQUIV_FAULT_PORT := dmg_valid
@@ -23,7 +24,7 @@ define equiv_job
 	grep -q '^module $(TOP)' $(EQUIV_WORDS) || { echo "EQUIV: no reference in $(EQUIV_WORDS)"; exit 1; }
 	test $(EQUIV_WORDS) -nt $(FLOW_BUILD)/synth/inputs.sha256 || { echo "EQUIV: $(EQUIV_WORDS) is older than the synthesis inputs"; exit 1; }
 	sed -e '/^ *output \[15:0\] scan_out;$$/d' -e 's/, scan_out);$$/);/' $(EQUIV_WORDS) > $(1)/in/reference.v
-	$(if $(2),FLOW_FAULT_PORT=$(2)) FLOW_DB=$(FLOW_BUILD)/place/$(TOP).odb FLOW_OUT_NETLIST=$(1)/in/net.v \
+	$(if $(2),FLOW_FAULT_PORT=$(2)) FLOW_DB=$(FLOW_BUILD)/$(EQUIV_STAGE)/$(TOP).odb FLOW_OUT_NETLIST=$(1)/in/net.v \
 	  $(LAYOUT_RUN) flow/equiv_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v']"; \
