@@ -20,7 +20,7 @@ include tests/xreset/xreset.mk
 
 .PHONY: help test ci signoff own-checks check-slvt
 
-own-checks: check-latency check-clocks check-scan check-xreset check-rate-switch check-slvt
+own-checks: check-latency check-clocks check-scan check-xreset check-rate-switch check-slvt final-equiv
 
 help:
 	@echo "make test      the landing's checks (what CI runs)"

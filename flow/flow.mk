@@ -19,7 +19,7 @@ ECO_PARASITICS ?= $(FLOW_BUILD)/signoff-timing/parasitics
 GDS_MERGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export PLATFORM_DIR THREADS
 
-.PHONY: synth floorplan place cts route eco final handoff signoff-timing ci-flow flow-checks check-floorplan flow-equiv flow-early layout-picture FORCE
+.PHONY: synth floorplan place cts route eco final handoff signoff-timing ci-flow flow-checks check-floorplan flow-equiv final-equiv flow-early layout-picture FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -168,6 +168,13 @@ check-floorplan: $(PLACE_DB)
 
 flow-equiv: $(PLACE_DB)
 	$(MAKE) -f tools/equiv.mk FLOW_BUILD=$(FLOW_BUILD) FLOW_RTL="$(FLOW_RTL)" TOP=$(TOP) THREADS=$(THREADS)
+
+# EQUIVALENCE OF THE FINAL NETLIST WITH THE RTL
+# The same proof on the routed database after the ECO, then the run with one gate changed, which must fail.
+final-equiv: $(FINAL_DB)
+	$(MAKE) -f tools/equiv.mk equiv EQUIV_STAGE=final FLOW_BUILD=$(FLOW_BUILD) FLOW_RTL="$(FLOW_RTL)" TOP=$(TOP) THREADS=$(THREADS)
+	$(MAKE) -f tools/equiv.mk equiv-fault EQUIV_STAGE=final FLOW_BUILD=$(FLOW_BUILD) FLOW_RTL="$(FLOW_RTL)" TOP=$(TOP) THREADS=$(THREADS)
+	@echo "PASS final-equiv: the final netlist equals the RTL, and a changed gate is found"
 
 flow-early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/place/$(TOP).def

@@ -67,3 +67,20 @@ minutes while the sign-off run shared the machine. After 1 hour 30 minutes of co
 the machine was swapping 41 GB and the sign-off run's crossings check had taken 54
 minutes (5 minutes in the stopped run at 9a65797), so we stopped the RTL check at 10:53 to
 let the sign-off run finish. It printed no verdict.
+
+Final netlist against the RTL
+-----------------------------
+
+In its place we ran the flow's own equivalence job on the final database of run 017
+(``make final-equiv``, added to the own checks of ``make signoff`` after this run). The
+checker paired all 24,999 registers, compared the 101 outputs and the 1,407 SRAM pins,
+and proved the routed netlist equal to the RTL as synthesis reads it in 57 s. With the
+buffer in front of ``dmg_valid`` turned into an inverter it reported that output in 12 s.
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
+     register by register, assuming inputs held at constants: scan_en=0
+   Found difference for PO: dmg_valid (index 0)
+   Verdict: NOT-EQUIVALENT (exit 1)
+   PASS final-equiv: the final netlist equals the RTL, and a changed gate is found

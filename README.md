@@ -34,6 +34,7 @@ layout. Figures come from that RTL and run 017 unless another run is named.
 | coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | run 018, sign-off coverage check (also in CI) |
 | mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | sign-off runs at a78fc4a and 0fa328d (run 018) |
 | equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
+| equivalence of the final netlist with the RTL | proved | proved, all 24,999 registers paired | run 017, `make final-equiv` |
 | DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes | run 017, sign-off run 018 |
 | gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | sign-off run 018 |
 | static IR drop | 3% per rail | 1.32% (9.2 mV) on VDD, 1.18% on VSS, supplies fed at their M9 pins | run 017, sign-off ir check |
@@ -77,6 +78,10 @@ layout. Figures come from that RTL and run 017 unless another run is named.
   comparison (runs/018-signoff-record.rst).
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
   sign-off equiv check proves run 017's final netlist equal to its synthesized one.
+  `make final-equiv`, one of the own checks of `make signoff`, runs the same proof on the
+  final netlist after the ECO, in about a minute, and then on a copy with one gate
+  changed, which it must find. Its reference is the RTL as synthesis reads it, so unlike
+  the sign-off RTL check it does not read the RTL with a second front end.
 - Coverage is part of the landing's checks. Mutants are not, since one sign-off run of
   them takes about two hours within the whole run. The whole run caught 25 of 30 (83.3%,
   against 85%) and 14 of 20 in control logic (70%, the bar). The survivors change only
@@ -104,6 +109,7 @@ layout. Figures come from that RTL and run 017 unless another run is named.
     make model-rtl   the scanner and header parser RTL against the model (in CI)
     make bench       every testbench run on the RTL
     make ci-flow     synthesis through placement, equivalence and early sign-off
+    make final-equiv the final netlist proved equal to the RTL
     make final       every stage to the routed database and GDS
     make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints for integration
     make signoff     make final, the whole sign-off and the project's own checks
