@@ -68,6 +68,12 @@ the machine was swapping 41 GB and the sign-off run's crossings check had taken 
 minutes (5 minutes in the stopped run at 9a65797), so we stopped the RTL check at 10:53 to
 let the sign-off run finish. It printed no verdict.
 
+Once the sign-off run had ended we ran the check alone again, from 12:06, on an otherwise
+idle machine. The proof ended at 12:33 with the same 373 points. The comparison went
+through the same cycle, a quiet stretch at 13 GB every 14 to 20 minutes with peaks of 40
+to 44 GB between, and we stopped it at 14:08 for the landing, 1 hour 35 minutes in, with
+no verdict.
+
 Final netlist against the RTL
 -----------------------------
 

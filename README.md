@@ -46,7 +46,8 @@ layout. Figures come from that RTL and run 017 unless another run is named.
   (b26a31b) are the one such change: four testbench runs on legal wavefront slices
   failed without them.
 - All eleven sign-off testbench runs pass, with the RTL's assertions compiled in, and
-  so do the four runs of the wavefront entry cases. The engines decode about half a
+  so do the four runs of the wavefront entry cases. Each of the eleven passes with seeds
+  1 to 60 (tb/README.rst). The engines decode about half a
   regular bin a cycle and slices longer than a picture row wait for the single H.264
   line (review finding S7), so the workload figure is 243 against 800.
 - The block is three times its planned size. Synthesis gives 149,720 logic cells, just
@@ -73,9 +74,9 @@ layout. Figures come from that RTL and run 017 unless another run is named.
   on run 017), and its comparison over random cycles then runs for hours in the
   command's own process, with its memory cycling between 14 and 45 GB. Its row in
   `signoff/pending` starts with 'tool:', and the equivalence proofs below stand in for
-  it (runs/012-signoff.rst, runs/017-fixes-landed.rst). Tried again alone on run 017's
-  layout, it left the same 373 points and was stopped 1 hour 30 minutes into its
-  comparison (runs/018-signoff-record.rst).
+  it (runs/012-signoff.rst, runs/017-fixes-landed.rst). Tried twice more alone on run
+  017's layout, it left the same 373 points each time and was stopped 1 hour 30 and
+  1 hour 35 minutes into its comparison (runs/018-signoff-record.rst).
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
   sign-off equiv check proves run 017's final netlist equal to its synthesized one.
   `make final-equiv`, one of the own checks of `make signoff`, runs the same proof on the
