@@ -17,6 +17,7 @@ include tests/latency/latency.mk
 include tests/clocks/clocks.mk
 include tests/scan/scan.mk
 include tests/xreset/xreset.mk
+include tests/unit/unit.mk
 
 .PHONY: help test ci signoff own-checks check-slvt
 
@@ -26,6 +27,7 @@ help:
 	@echo "make test      the landing's checks (what CI runs)"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make bench     every run of the testbench on the RTL"
+	@echo "make unit      every unit testbench, with the runs that must fail"
 	@echo "make ci-flow   synthesis to global placement, equivalence and early sign-off"
 	@echo "make signoff   every stage to GDS, then the whole sign-off and the own checks"
 

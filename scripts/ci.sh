@@ -36,6 +36,7 @@ step() {
 # SOURCES, MODEL AND BENCH
 step model-check make model-check
 step model-rtl make model-rtl
+step unit make -j4 unit
 step signoff-function signoff run signoff/propus_sed.toml --only lock,design,bench --out build/ci/signoff-function
 step serial-rows make bench TEST=serial_rows
 step log-full-header make bench TEST=log_full_header

@@ -5,6 +5,9 @@ SEEDS ?= 20
 VERILATOR ?= verilator
 VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps
 PKG := $(ROOT)/rtl/sed_pkg.sv
+# The units under test; a broken copy can be given in their place to see a bench fail.
+INGRESS_RTL ?= $(ROOT)/rtl/sed_es_ingress.sv
+INIT_RTL ?= $(ROOT)/rtl/sed_ctx_init_table.sv
 
 .PHONY: all lint ingress bsbuf init scanner
 
@@ -19,7 +22,7 @@ lint:
 # The ingress runs with a synchronizer model that takes a changed bit one cycle late at random.
 ingress:
 	mkdir -p $(BUILD)
-	$(VERILATOR) $(VFLAGS) --top-module tb_es_ingress -Mdir $(BUILD)/obj_ingress $(PKG) $(HERE)/models/sed_sync.sv $(ROOT)/rtl/sed_es_ingress.sv $(HERE)/tb_es_ingress.sv > $(BUILD)/build_ingress.log 2>&1
+	$(VERILATOR) $(VFLAGS) --top-module tb_es_ingress -Mdir $(BUILD)/obj_ingress $(PKG) $(HERE)/models/sed_sync.sv $(INGRESS_RTL) $(HERE)/tb_es_ingress.sv > $(BUILD)/build_ingress.log 2>&1
 	@fail=0; for seed in $$(seq 1 $(SEEDS)); do \
 	  $(BUILD)/obj_ingress/Vtb_es_ingress +verilator+seed+$$seed > $(BUILD)/ingress_$$seed.log 2>&1; \
 	  grep -q "^PASS" $(BUILD)/ingress_$$seed.log || { fail=$$((fail + 1)); echo "seed $$seed:"; grep -E "ERROR|FAIL" $(BUILD)/ingress_$$seed.log | head -5; }; \
@@ -39,7 +42,7 @@ bsbuf:
 
 init:
 	mkdir -p $(BUILD)
-	$(VERILATOR) $(VFLAGS) --top-module tb_ctx_init_table -Mdir $(BUILD)/obj_init $(PKG) $(ROOT)/rtl/sed_sram_256x256.sv $(ROOT)/rtl/models/fakeram7_256x256.sv $(ROOT)/rtl/sed_ctx_init_table.sv $(HERE)/tb_ctx_init_table.sv > $(BUILD)/build_init.log 2>&1
+	$(VERILATOR) $(VFLAGS) --top-module tb_ctx_init_table -Mdir $(BUILD)/obj_init $(PKG) $(ROOT)/rtl/sed_sram_256x256.sv $(ROOT)/rtl/models/fakeram7_256x256.sv $(INIT_RTL) $(HERE)/tb_ctx_init_table.sv > $(BUILD)/build_init.log 2>&1
 	@fail=0; for seed in $$(seq 1 $(SEEDS)); do \
 	  $(BUILD)/obj_init/Vtb_ctx_init_table +verilator+seed+$$seed > $(BUILD)/init_$$seed.log 2>&1; \
 	  grep -q "^PASS" $(BUILD)/init_$$seed.log || { fail=$$((fail + 1)); echo "seed $$seed:"; grep -E "ERROR|FAIL" $(BUILD)/init_$$seed.log | head -5; }; \

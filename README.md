@@ -100,6 +100,10 @@ layout. Figures come from that RTL and run 017 unless another run is named.
   reference model, in about a minute. It does not compare entry points or the other
   fields of a slice descriptor, so the removed bytes that it hands the parser are not
   checked there: a harness that sent none also passed.
+- `make unit` runs each unit's own testbench (front end, header parser, back end and
+  engine) and the runs that each must fail, in about two minutes at -j4; CI runs it.
+  The parser's unit bench compares data starts and entry points corrected for removed
+  bytes, on hand-built headers (tests/unit/README.rst).
 - `make test` (what CI runs) treats a failing step as a listed miss only when its key
   stands in `signoff/pending`, as sign-off does with its own rows.
 
@@ -109,6 +113,7 @@ layout. Figures come from that RTL and run 017 unless another run is named.
     make cases       regenerate tests/cases from the reference model
     make model-rtl   the scanner and header parser RTL against the model (in CI)
     make bench       every testbench run on the RTL
+    make unit        every unit testbench, with its runs that must fail (in CI)
     make ci-flow     synthesis through placement, equivalence and early sign-off
     make final-equiv the final netlist proved equal to the RTL
     make final       every stage to the routed database and GDS
