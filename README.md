@@ -47,7 +47,7 @@ layout. Figures come from that RTL and run 017 unless another run is named.
   failed without them.
 - All eleven sign-off testbench runs pass, with the RTL's assertions compiled in, and
   so do the four runs of the wavefront entry cases. Each of the eleven passes with seeds
-  1 to 60 (tb/README.rst). The engines decode about half a
+  1 to 120 (tb/README.rst). The engines decode about half a
   regular bin a cycle and slices longer than a picture row wait for the single H.264
   line (review finding S7), so the workload figure is 243 against 800.
 - The block is three times its planned size. Synthesis gives 149,720 logic cells, just
