@@ -1,3 +1,5 @@
+# Timing of a placed database at SS, for reading by hand; no target runs it.
+# Environment as for the stages: PLATFORM_DIR, FLOW_DB (the database) and FLOW_SDC.
 source flow/setup.tcl
 
 # TIMING AT SS
