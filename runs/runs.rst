@@ -184,3 +184,12 @@ later runs to it. The current file comes from run 018.
      - 0
      - 24,288
      - 174,042
+   * - 019
+     - final, GDS; synthesis without hard-to-prove rewrites, not kept
+     - +9.9
+     - 0
+     - +6.5
+     - 144
+     - 0
+     - 24,151
+     - 173,306
