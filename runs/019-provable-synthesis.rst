@@ -60,6 +60,15 @@ groups, with the init table's 160 points, about 100 in the engines' context tabl
 the picture-size products still open. The comparison over random cycles would therefore
 still run, and the check was stopped there.
 
+Two small probes outside the flow, each a combinational miter of a module as Yosys reads
+it against the same module synthesized alone, under the proof's limit of 3,000 conflicts
+a point: an 8 x 8 product as synthesis builds it left 6 of its 16 bits undecided, and
+the same product written as a carry-save array of gates with one adder at the end left
+none (20% more cells, about 90 ps slower). The engines' context-table read, with its
+window selection and the forwarded update, was proved whole on its own, so the engines'
+undecided points come from logic in front of it, most likely the HEVC sequencer's context
+index selection; that was not traced.
+
 Outcome
 -------
 
