@@ -150,9 +150,12 @@ happens in three cases.
   entry-point words. A slice can have more serial rows than the dispatcher's entry queue
   (four entries) holds, and the row that frees a queue place may need the buffer space
   that those words occupy, so holding them would stop the stream.
-- The slice segment header alone holds more than 32 removed bytes, so the log is full
-  before the slice data starts. The parser sends no entry points and sets bit 0 of the
-  descriptor's ``spare`` field, and every row of the slice runs serially.
+- The log is full when the parser has read the slice segment header: the header alone
+  holds more than 32 removed bytes, or the scanner, running ahead, has already logged the
+  33rd removed byte of the slice data. The parser sends no entry points and sets bit 0 of
+  the descriptor's ``spare`` field, and every row of the slice runs serially. Which of
+  this case and the first one a slice meets, when its NAL holds more than 32 removed bytes
+  after its header, depends on how far the scanner runs ahead; both give the same records.
 
 Each engine reports how far it has decoded, in bytes from the job's start up to the end
 of the byte that holds the last bit taken. When a row's done arrives this is where its
@@ -177,15 +180,17 @@ other row.
      - the row starts where the row above ends, and ``start`` is unused
    * - parser to dispatcher, ``slice_desc_t``
      - ``spare[0]``
-     - the header filled the removed-byte log, every row runs serially and no entry is sent
+     - the removed-byte log was full when the header had been read, every row runs
+       serially and no entry is sent
    * - engine to dispatcher, ``decode_bytes[19:0]``
      - (port)
      - bytes from the job's start to the end of the byte that holds the last bit taken, one
        cycle late, 0 from the cycle after the launch is taken, held after the done
 
 The reference model runs every row of a NAL with more than 32 removed bytes serially,
-where the RTL uses the entries before the 33rd removed byte. Both give the same records
-and counters on legal streams, and only the cycle count differs.
+where the RTL may use the entries before the 33rd removed byte. Both give the same records
+and counters on legal streams, and only the cycle count differs. ``make model-rtl``
+compares the parser's entries with these rules on every test case.
 
 Context selection within a slice needs the above row's state (HEVC: CtDepth and
 cu_skip_flag; H.264: about 120 bits per macroblock, mostly mvd magnitudes). This state

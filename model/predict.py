@@ -64,7 +64,8 @@ class Prediction:
     def run(self, stream):
         nals = nal.scan(stream)
         self.nal_count = len(nals)
-        for unit in nals:
+        for index, unit in enumerate(nals):
+            self.unit = index
             header = unit["rbsp"] + b"\x00\x00"
             if self.standard == 0:
                 self.h264_nal(unit["rbsp"], header, unit["end"], unit["start"])
@@ -121,7 +122,8 @@ class Prediction:
         coder = BinCoder(None, states, False)
         size = sh["width"] * sh["height"]
         retire = {"seq": seq, "picture": self.picture, "new_picture": new_picture,
-                  "first": sh["first_mb"], "size": size, "geometry": ("h264", sh)}
+                  "first": sh["first_mb"], "size": size, "geometry": ("h264", sh),
+                  "unit": self.unit, "data_byte": data_pos // 8, "entry_points": []}
         try:
             engine = Decoder(rbsp, data_pos, len(rbsp) * 8)
             engine.address = sh["first_mb"]
@@ -216,7 +218,9 @@ class Prediction:
         sps = sh["sps"]
         size = sps["width_ctbs"] * sps["height_ctbs"]
         retire = {"seq": seq, "picture": self.picture, "new_picture": new_picture,
-                  "first": sh["address"], "size": size, "geometry": ("hevc", sps)}
+                  "first": sh["address"], "size": size, "geometry": ("hevc", sps),
+                  "unit": self.unit, "data_byte": data_pos // 8,
+                  "entry_points": list(sh["entry_points"]) if sh["pps"]["wpp"] else []}
         if sh["dependent"] and self.chain_broken:
             retire.update(status="inherited", last=sh["address"] - 1, bins=0)
             self.retired.append(retire)

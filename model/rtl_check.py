@@ -106,6 +106,11 @@ def parser_files(base, kinds, standard):
     return len(words), len(nal_lines), len(removed_lines)
 
 
+def nal_starts(kinds):
+    """First buffer byte of each NAL unit, in stream order, from the scanner's events."""
+    return [int(start, 16) for _, _, start in kinds.get("S", [])]
+
+
 def parser_fits(sizes):
     """The parser testbench's arrays must hold the case, or the parser is not run."""
     words, units, removed = sizes
@@ -114,27 +119,146 @@ def parser_fits(sizes):
     return None
 
 
-def parser_agrees(parser_binary, base, result):
-    """Slices sent (sequence, picture, first address) and parser records (cause, first,
-    sequence) of the parser RTL against the model's."""
+# Entry points (doc/specification.rst, wavefront rows). A row runs serially when its entry
+# lies after the (LOG_SIZE + 1)th removed byte of the NAL, or when the scanner would write
+# GIVE_UP_WORDS words past the entry-point words before reaching it; the rows after a
+# serial one are serial too. When the log is full as the header is parsed, the parser
+# sends no entries, marks the slice (spare[0], which the testbench prints as SPARE) and
+# every row runs serially: always where the header alone holds more than LOG_SIZE removed
+# bytes, and also where the scanner has already logged the (LOG_SIZE + 1)th removed byte
+# of the slice data, which depends on how far the scanner runs ahead. A slice whose NAL
+# holds more than LOG_SIZE removed bytes may therefore take either path. The entry-point
+# words lie between the NAL's first word and the data start, so an entry within that
+# span of the give-up distance may be either serial or exact.
+LOG_SIZE = 32
+GIVE_UP_WORDS = 508
+
+
+def expected_entries(retire, unit, nal_start):
+    """(rows, spare): rows holds (row, start, serial, either) for each entry of a slice,
+    with start None where serial; spare is 'no' (sent entries), 'yes' (the marked path,
+    every row serial) or 'either'."""
+    offsets = retire["entry_points"]
+    if not offsets:
+        return [], "no"
+    removed = sorted(unit["removed"])
+    raw = 0
+    raw_of = []
+    removed_set = set(removed)
+    for _ in range(len(unit["rbsp"])):
+        while raw in removed_set:
+            raw += 1
+        raw_of.append(raw)
+        raw += 1
+    data_raw = raw_of[retire["data_byte"] - 1] + 1
+    data_start = (nal_start + retire["data_byte"]) & 0xFFFFF
+    if sum(1 for r in removed if r < data_raw) > LOG_SIZE:
+        return [(row, None, 1, False) for row in range(1, len(offsets) + 1)], "yes"
+    rows = []
+    total = data_raw
+    serial = False
+    first_word = nal_start // 16
+    data_word = data_start // 16
+    for row, offset in enumerate(offsets, 1):
+        total += offset
+        position = total - sum(1 for r in removed if r < total)
+        word = (nal_start + position) // 16
+        either = False
+        if not serial and len(removed) > LOG_SIZE and total > removed[LOG_SIZE]:
+            serial = True
+        if not serial and word - data_word >= GIVE_UP_WORDS:
+            serial = True
+        elif not serial and word - first_word >= GIVE_UP_WORDS:
+            either = True
+        rows.append((row, None if serial else (nal_start + position) & 0xFFFFF, int(serial), either))
+    return rows, ("either" if len(removed) > LOG_SIZE else "no")
+
+
+def entries_agree(expected, spare, seen, seen_spare):
+    """Seen (row, start, serial) and the SPARE mark against the expectation. On the marked
+    path every row is serial; otherwise an 'either' row may be serial or exact, and every
+    row after a serial one is then serial."""
+    if len(expected) != len(seen) or (spare == "yes" and not seen_spare) \
+            or (spare == "no" and seen_spare):
+        return False
+    if seen_spare:
+        return all(seen_serial for _, _, seen_serial in seen)
+    went_serial = False
+    for (row, start, serial, either), (seen_row, seen_start, seen_serial) in zip(expected, seen):
+        if row != seen_row:
+            return False
+        if went_serial or serial:
+            if not seen_serial:
+                return False
+        elif either and seen_serial:
+            went_serial = True
+        elif seen_serial or seen_start != start:
+            return False
+    return True
+
+
+def parser_agrees(parser_binary, base, result, stream, starts):
+    """Slices sent (sequence, picture, NAL index, first address, data start), entry points
+    (row, start, serial) and parser records (cause, first, sequence) of the parser RTL
+    against the model's. starts holds each NAL unit's first buffer byte, from the scanner."""
     run = subprocess.run([parser_binary, "+case=" + base], stdout=subprocess.PIPE,
                          stderr=subprocess.STDOUT, text=True)
     log = run.stdout.splitlines()
     errors = [line for line in log if "%Error" in line or "Assertion failed" in line]
-    seen_slices = [tuple(int(field) for field in (line.split()[1], line.split()[2],
-                                                  line.split()[4]))
-                   for line in log if line.startswith("SLICE")]
+    seen_slices = []
+    seen_entries = {}
+    seen_spares = set()
+    for line in log:
+        fields = line.split()
+        if line.startswith("SLICE"):
+            seen_slices.append(tuple(int(field) for field in fields[1:6]))
+        elif line.startswith("SPARE"):
+            seen_spares.add(int(fields[1]))
+        elif line.startswith("ENTRY"):
+            seen_entries.setdefault(int(fields[1]), []).append(
+                (int(fields[2]), int(fields[3]), int(fields[4])))
     seen_records = [tuple(int(field) for field in line.split()[1:4])
                     for line in log if line.startswith("RECORD")]
-    slices = [(r["seq"], r["picture"], r["first"]) for r in result.retired]
+    units = nal.scan(stream)
+    slices = []
+    entry_misses = 0
+    entry_rows = 0
+    either_rows = 0
+    spare_slices = 0
+    rule_serial_rows = 0
+    for r in result.retired:
+        nal_start = starts[r["unit"]] if r["unit"] < len(starts) else -1
+        slices.append((r["seq"], r["picture"], r["unit"] & 0xFF, r["first"],
+                       (nal_start + r["data_byte"]) & 0xFFFFF))
+        expected, spare = expected_entries(r, units[r["unit"]], nal_start)
+        seen = seen_entries.pop(r["seq"], [])
+        seen_spare = r["seq"] in seen_spares
+        seen_spares.discard(r["seq"])
+        entry_rows += len(expected)
+        either_rows += sum(1 for line in expected if line[3])
+        spare_slices += int(seen_spare)
+        if not seen_spare:
+            rule_serial_rows += sum(1 for line in seen if line[2])
+        if not entries_agree(expected, spare, seen, seen_spare):
+            entry_misses += 1
+    entry_misses += len(seen_entries) + len(seen_spares)
     records = [(value >> 60, (value >> 32) & 0xFFFF, value & 0xFF)
                for value in (item[1] for item in result.records) if (value >> 57) & 7 == 6]
     finished = any(line.startswith("DONE") for line in log) and not run.returncode
-    detail = "slices %d/%d records %d/%d%s" % (len(seen_slices), len(slices), len(seen_records),
-                                               len(records), "" if finished else " no DONE")
+    detail = "slices %d/%d entries %d%s%s%s records %d/%d%s" % (
+        len(seen_slices), len(slices), entry_rows,
+        (" (%d near the give-up distance)" % either_rows) if either_rows else "",
+        (" (%d serial by rule)" % rule_serial_rows) if rule_serial_rows else "",
+        (" (%d marked slices)" % spare_slices) if spare_slices else "",
+        len(seen_records), len(records), "" if finished else " no DONE")
+    if seen_slices != slices:
+        detail += " slice fields differ"
+    if entry_misses:
+        detail += " entries differ in %d slices" % entry_misses
     if errors:
         detail += " error: " + errors[0].strip()
-    agree = finished and not errors and seen_slices == slices and seen_records == records
+    agree = (finished and not errors and seen_slices == slices and not entry_misses
+             and seen_records == records)
     return agree, detail
 
 
@@ -200,7 +324,8 @@ def main():
         if unfit:
             parse_ok, detail = False, unfit
         else:
-            parse_ok, detail = parser_agrees(parser_binary, os.path.join(folder, "case"), result)
+            parse_ok, detail = parser_agrees(parser_binary, os.path.join(folder, "case"), result,
+                                             stream, nal_starts(kinds))
         print("%-24s scanner %-6s parser %-6s %s" % (name, "agree" if scan_ok else "DIFFER",
                                                      "agree" if parse_ok else "DIFFER", detail))
         if not (scan_ok and parse_ok):
@@ -218,7 +343,8 @@ def main():
         if unfit:
             parse_ok, detail = False, unfit
         else:
-            parse_ok, detail = parser_agrees(parser_binary, os.path.join(folder, "case"), result)
+            parse_ok, detail = parser_agrees(parser_binary, os.path.join(folder, "case"), result,
+                                             stream, nal_starts(kinds))
         if not (scan_ok and parse_ok):
             fuzz_misses.append("%d (std %d, %s)" % (seed, standard, detail))
     print("corrupted headers: %d streams, %d differ%s" % (

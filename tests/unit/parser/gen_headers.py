@@ -69,7 +69,8 @@ class Stream:
         nal = len(self.nals)
         lines = [("SLICE", self.seq, self.pic, nal, first, data_offset, fields)]
         for row, offset in entries:
-            lines.append(("ENTRY", self.seq, row, nal, data_offset if offset == "serial" else offset))
+            lines.append(("ENTRY", self.seq, row, nal, data_offset if offset == "serial" else offset,
+                          1 if offset == "serial" else 0))
         self.seq += 1
         return lines
 
@@ -101,9 +102,9 @@ class Stream:
                 start = int(nal_lines[nal].split()[1], 16)
                 resolved.append(f"SLICE {seq} {pic} {nal} {first} {start + data_offset} {fields}")
             elif item[0] == "ENTRY":
-                _, seq, row, nal, offset = item
+                _, seq, row, nal, offset, serial = item
                 start = int(nal_lines[nal].split()[1], 16)
-                resolved.append(f"ENTRY {seq} {row} {(start + offset) & 0xFFFFF}")
+                resolved.append(f"ENTRY {seq} {row} {(start + offset) & 0xFFFFF} {serial}")
             else:
                 _, cause, first, seq, pic = item
                 resolved.append(f"RECORD {cause} {first} {seq}")

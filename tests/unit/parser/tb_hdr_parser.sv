@@ -242,9 +242,11 @@ module tb_hdr_parser;
             slice_desc.slice_type, slice_desc.qp, slice_desc.init_set, slice_desc.num_ref_l0, slice_desc.pic_width,
             slice_desc.pic_height, slice_desc.wpp, slice_desc.num_entry_points);
           // A slice marked serial gets no entries; log the rows as serial entries would be.
+          // ENTRY lines end with the serial flag.
           if (slice_desc.spare[0]) begin
+            $display("SPARE %0d", slice_desc.seq);
             for (int row = 1; row <= int'(slice_desc.num_entry_points); row++) begin
-              $display("ENTRY %0d %0d %0d", slice_desc.seq, row, slice_desc.data_start);
+              $display("ENTRY %0d %0d %0d 1", slice_desc.seq, row, slice_desc.data_start);
             end
           end
         end else begin
@@ -255,7 +257,7 @@ module tb_hdr_parser;
         end
       end
       if (entry_valid && entry_ready) begin
-        $display("ENTRY %0d %0d %0d", entry.seq, entry.row, entry.start);
+        $display("ENTRY %0d %0d %0d %0d", entry.seq, entry.row, entry.start, entry.serial);
       end
       if (hdr_rec_valid) begin
         $display("RECORD %0d %0d %0d", hdr_rec.cause, hdr_rec.first_addr, hdr_rec.seq);

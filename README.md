@@ -88,18 +88,23 @@ layout. Figures come from that RTL and run 017 unless another run is named.
   against 85%) and 14 of 20 in control logic (70%, the bar). The survivors change only
   timing or cannot be reached at the ports (tb/README.rst lists them).
 - A wavefront row that cannot use its entry point (past the 33rd removed byte, past the
-  header parser's give-up distance, or in a slice whose header fills the removed-byte
-  log) starts where the row above ended, once that row has ended. `test=serial_rows`,
+  header parser's give-up distance, or in a slice whose removed-byte log is full when its
+  header has been read) starts where the row above ended, once that row has ended. `test=serial_rows`,
   `test=log_full_header` and `test=entry_far` (a 136 KB slice) show it. Every NAL unit
   restarts its removed-byte log when it begins, which `test=log_index_wrap` shows.
 - No stream reaches the entry unit's comparison against the overflow offset beyond 128
   KiB, since the parser gives up on entry points about 13 KB into a NAL.
 - `make model-rtl` runs the start-code scanner and the header parser, each in a
   testbench of its own, on every test case and on 200 streams with corrupted headers. It
-  compares their NAL units, removed bytes, slices and header error records with the
-  reference model, in about a minute. It does not compare entry points or the other
-  fields of a slice descriptor, so the removed bytes that it hands the parser are not
-  checked there: a harness that sent none also passed.
+  compares their NAL units, removed bytes, header error records and slices (sequence,
+  picture, NAL index, first address and data start) with the reference model, and each
+  wavefront entry point, with its serial flag, with the rules of the specification, in
+  about a minute. A harness that sent the parser no removed bytes failed it on six
+  cases. Its other descriptor fields are not compared there. No case shows an entry made
+  serial by the 33rd-removed-byte rule alone: in the parser's harness the removed bytes
+  arrive ahead of the header, so the three cases meant for it (`r9_ep_overflow`,
+  `ep_log_full_serial_row`, `ep_log_full_last_entry`) take the path of a log that is
+  full when the header has been read, which the specification allows.
 - `make unit` runs each unit's own testbench (front end, header parser, back end and
   engine) and the runs that each must fail, in about two minutes at -j4; CI runs it.
   The parser's unit bench compares data starts and entry points corrected for removed
