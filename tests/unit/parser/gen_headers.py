@@ -541,6 +541,14 @@ def hevc_case(folder):
     rbsp, offset, starts = hevc_slice(1, 1, slice_type=1, poc=9, substreams=many)
     s.add(b"\x02\x01", rbsp, s.slice_line(True, 0, 2 + offset, "type=0 qp=28 set=2 ref=1 w=30 h=17 wpp=1 entries=2",
                                          [(1, "serial"), (2, "serial")]))
+    # 32 removed bytes early in the slice data and the 33rd about 4.5 KB in, which the
+    # harness logs after the header has been read: the first entry lies before the 33rd
+    # and is used, and the two after it are serial (specification, first case).
+    late = [substream(rng, 3000, tuple(range(0, 160, 5))), substream(rng, 2000, (1500,)),
+            substream(rng, 500), substream(rng, 300)]
+    rbsp, offset, starts = hevc_slice(1, 1, slice_type=1, poc=11, substreams=late)
+    s.add(b"\x02\x01", rbsp, s.slice_line(True, 0, 2 + offset, "type=0 qp=28 set=2 ref=1 w=30 h=17 wpp=1 entries=3",
+                                         [(1, 2 + starts[0]), (2, "serial"), (3, "serial")]))
     s.write(folder, "hevc")
 
 

@@ -69,6 +69,38 @@ broken() {
     status=1
   fi
 }
+# A copy of the parser whose output changes must differ from the expectation.
+broken_output() {
+  label=$1
+  file=$2
+  change=$3
+  case_name=$4
+  copy="$build/broken_$label"
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp "$rtl/sed_pkg.sv" "$rtl/sed_hdr_parser_reader.sv" "$rtl/sed_hdr_parser_entry.sv" "$rtl/sed_hdr_parser.sv" "$copy/"
+  sed -i "$change" "$copy/$file"
+  if cmp -s "$rtl/$file" "$copy/$file"; then
+    echo "FAIL $label: the change did not apply"
+    status=1
+    return
+  fi
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert --top-module tb_hdr_parser \
+    -Mdir "$copy/obj" -o tb_hdr_parser \
+    "$copy/sed_pkg.sv" "$copy/sed_hdr_parser_reader.sv" "$copy/sed_hdr_parser_entry.sv" "$copy/sed_hdr_parser.sv" \
+    "$here/tb_hdr_parser.sv" > "$copy/build.log" 2>&1 || { echo "FAIL $label: build failed"; status=1; return; }
+  "$copy/obj/tb_hdr_parser" +case="$build/cases/$case_name" > "$copy/run.log" 2>&1 || true
+  grep -E '^(SLICE|ENTRY|RECORD)' "$copy/run.log" > "$copy/run.out" || true
+  if grep -q '^DONE' "$copy/run.log" && ! diff -q "$build/cases/$case_name.expect" "$copy/run.out" > /dev/null; then
+    echo "PASS $label caught"
+  else
+    echo "FAIL $label was not caught"
+    status=1
+  fi
+}
+# An entry after the 33rd removed byte taken as usable, though the log misses that byte.
+broken_output late_overflow sed_hdr_parser_entry.sv 's/entry_final = (overflow_offset\[side\] >= entry_raw);/entry_final = 1'"'"'b1;/; s/entry_to_serial = (overflow_offset\[side\] < entry_raw);/entry_to_serial = 1'"'"'b0;/' hevc
+
 broken single_word sed_hdr_parser_reader.sv 's/assign queue_room = !word_held \&\& !outstanding;/assign queue_room = !(word_held \&\& outstanding);/' hevc
 broken slice_data_aligned sed_hdr_parser.sv 's/H_SL_ALIGN: return OP_ALIGN_ONES;/H_SL_ALIGN: return OP_PEEK;/' h264
 broken set_tests_settled sed_hdr_parser.sv 's/      set_tests <= set_tests_live;/      set_tests <= (state == S_IDLE) ? set_tests_live : set_tests;/' hevc

@@ -100,11 +100,13 @@ layout. Figures come from that RTL and run 017 unless another run is named.
   picture, NAL index, first address and data start) with the reference model, and each
   wavefront entry point, with its serial flag, with the rules of the specification, in
   about a minute. A harness that sent the parser no removed bytes failed it on six
-  cases. Its other descriptor fields are not compared there. No case shows an entry made
-  serial by the 33rd-removed-byte rule alone: in the parser's harness the removed bytes
-  arrive ahead of the header, so the three cases meant for it (`r9_ep_overflow`,
-  `ep_log_full_serial_row`, `ep_log_full_last_entry`) take the path of a log that is
-  full when the header has been read, which the specification allows.
+  cases. Its other descriptor fields are not compared there. No model case shows an
+  entry made serial by the 33rd-removed-byte rule alone: in the parser's harness the
+  removed bytes arrive ahead of the header, so the three cases meant for it
+  (`r9_ep_overflow`, `ep_log_full_serial_row`, `ep_log_full_last_entry`) take the path
+  of a log that is full when the header has been read, which the specification allows.
+  The parser's unit bench has one slice that shows the rule (`make unit`), and the
+  sign-off coverage run left the entry unit's serial-start branch unreached.
 - `make unit` runs each unit's own testbench (front end, header parser, back end and
   engine) and the runs that each must fail, in about two minutes at -j4; CI runs it.
   The parser's unit bench compares data starts and entry points corrected for removed
