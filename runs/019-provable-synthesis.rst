@@ -69,6 +69,15 @@ window selection and the forwarded update, was proved whole on its own, so the e
 undecided points come from logic in front of it, most likely the HEVC sequencer's context
 index selection; that was not traced.
 
+The RTL check on run 017, alone once more
+-----------------------------------------
+
+Beside the trial, ``signoff run signoff/propus_sed.toml --only rtl`` ran on a fresh
+build of run 017 at a853fa3 (byte for byte the same database). Its proof ended after 28
+minutes with the same 373 points, and its comparison had run 1 hour 32 minutes without
+a verdict when it was stopped to time the mutants check alone: 1,846 s at 12 threads at
+df967f6, with 25 of 30 and 14 of 20 caught and the same survivors as run 018.
+
 Outcome
 -------
 

@@ -55,6 +55,9 @@ step floorplan make check-floorplan
 step equivalence make flow-equiv
 step early make flow-early
 
+# MUTANTS (about half an hour at 12 threads)
+step mutants bash scripts/ci_mutants.sh
+
 echo "listed misses: $listed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -32,7 +32,7 @@ layout. Figures come from that RTL and run 017 unless another run is named.
 | SLVT share | 35% of cells | 0.6% | run 017, `make check-slvt` |
 | scan chains | 16 chains, none across a domain | 16 shift; 24,942 flip-flops on chains, 44 off (synchronizers) | run 017, `make check-scan` |
 | coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | run 018, sign-off coverage check (also in CI) |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | sign-off runs at a78fc4a and 0fa328d (run 018) |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | sign-off runs at a78fc4a and 0fa328d (run 018), the check alone at df967f6 (also in CI) |
 | equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
 | equivalence of the final netlist with the RTL | proved | proved, all 24,999 registers paired | run 017, `make final-equiv` |
 | DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes | run 017, sign-off run 018 |
@@ -74,23 +74,29 @@ layout. Figures come from that RTL and run 017 unless another run is named.
   on run 017), and its comparison over random cycles then runs for hours in the
   command's own process, with its memory cycling between 14 and 45 GB. Its row in
   `signoff/pending` starts with 'tool:', and the equivalence proofs below stand in for
-  it (runs/012-signoff.rst, runs/017-fixes-landed.rst). Tried twice more alone on run
-  017's layout, it left the same 373 points each time and was stopped 1 hour 30 and
-  1 hour 35 minutes into its comparison (runs/018-signoff-record.rst).
+  it (runs/012-signoff.rst, runs/017-fixes-landed.rst). Tried three more times alone on
+  run 017's layout, it left the same 373 points each time and was stopped 1 hour 30,
+  1 hour 35 and 1 hour 32 minutes into its comparison (runs/018-signoff-record.rst,
+  runs/019-provable-synthesis.rst). The undecided points are mostly products and the
+  engines' context-table reads; a netlist synthesized without hard-to-prove rewrites
+  (run 019) still left 346, so it was not kept.
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
   sign-off equiv check proves run 017's final netlist equal to its synthesized one.
   `make final-equiv`, one of the own checks of `make signoff`, runs the same proof on the
   final netlist after the ECO, in about a minute, and then on a copy with one gate
   changed, which it must find. Its reference is the RTL as synthesis reads it, so unlike
   the sign-off RTL check it does not read the RTL with a second front end.
-- Coverage is part of the landing's checks. Mutants are not, since one sign-off run of
-  them takes about two hours within the whole run. The whole run caught 25 of 30 (83.3%,
-  against 85%) and 14 of 20 in control logic (70%, the bar). The survivors change only
-  timing or cannot be reached at the ports (tb/README.rst lists them).
+- Coverage and mutants are part of the landing's checks. The mutants check alone took
+  31 minutes at 12 threads (df967f6), so CI takes about 55 minutes, against the aim of
+  20. It caught 25 of 30 (83.3%, against 85%) and 14 of 20 in control logic (70%, the
+  bar), as in the whole runs. The survivors change only timing or cannot be reached at
+  the ports (tb/README.rst lists them). The CI step counts the open check as the listed
+  miss `ci_mutants`.
 - A wavefront row that cannot use its entry point (past the 33rd removed byte, past the
   header parser's give-up distance, or in a slice whose removed-byte log is full when its
-  header has been read) starts where the row above ended, once that row has ended. `test=serial_rows`,
-  `test=log_full_header` and `test=entry_far` (a 136 KB slice) show it. Every NAL unit
+  header has been read) starts where the row above ended, once that row has ended.
+  `test=serial_rows`, `test=log_full_header` and `test=entry_far` (a 136 KB slice) show
+  it. Every NAL unit
   restarts its removed-byte log when it begins, which `test=log_index_wrap` shows.
 - No stream reaches the entry unit's comparison against the overflow offset beyond 128
   KiB, since the parser gives up on entry points about 13 KB into a NAL.
