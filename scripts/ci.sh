@@ -55,7 +55,7 @@ step floorplan make check-floorplan
 step equivalence make flow-equiv
 step early make flow-early
 
-# MUTANTS (about half an hour at 12 threads)
+# MUTANTS (about half an hour)
 step mutants bash scripts/ci_mutants.sh
 
 echo "listed misses: $listed"

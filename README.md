@@ -87,8 +87,8 @@ layout. Figures come from that RTL and run 017 unless another run is named.
   changed, which it must find. Its reference is the RTL as synthesis reads it, so unlike
   the sign-off RTL check it does not read the RTL with a second front end.
 - Coverage and mutants are part of the landing's checks. The mutants check alone took
-  31 minutes at 12 threads (df967f6), so CI takes about 55 minutes, against the aim of
-  20. It caught 25 of 30 (83.3%, against 85%) and 14 of 20 in control logic (70%, the
+  31 minutes at 12 threads (df967f6), and a dry run of CI on a fresh clone of 9c93e81
+  with an empty HOME took 47 minutes, 27 of them in mutants, against the aim of 20. It caught 25 of 30 (83.3%, against 85%) and 14 of 20 in control logic (70%, the
   bar), as in the whole runs. The survivors change only timing or cannot be reached at
   the ports (tb/README.rst lists them). The CI step counts the open check as the listed
   miss `ci_mutants`.
