@@ -13,25 +13,43 @@ listed_key() {
   grep -qE "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
 
-step() {
+report() {
   local name="$1"
-  shift
+  local status="$2"
+  local seconds="$3"
   local log="build/ci/$name.log"
-  mkdir -p build/ci
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($seconds s)"
   elif listed_key "ci_$name"; then
     listed=$((listed + 1))
-    echo "MISS $name ($((SECONDS - start)) s), listed in signoff/pending as ci_$name; last lines of $log:"
+    echo "MISS $name ($seconds s), listed in signoff/pending as ci_$name; last lines of $log:"
     tail -n 15 "$log"
   else
     failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    echo "FAIL $name ($seconds s), last lines of $log:"
     tail -n 25 "$log"
   fi
 }
+
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  "$@" >"build/ci/$name.log" 2>&1
+  report "$name" $? $((SECONDS - start))
+}
+
+mkdir -p build/ci
+
+# MUTANTS, IN THE BACKGROUND
+# The check takes about half an hour, longer than all other steps together, so it starts
+# first and leaves four cores to them.
+mutant_jobs=$(($(nproc) - 4))
+[ "$mutant_jobs" -ge 2 ] || mutant_jobs=2
+mutants_start=$SECONDS
+MUTANT_JOBS=$mutant_jobs bash scripts/ci_mutants.sh >build/ci/mutants.log 2>&1 &
+mutants_pid=$!
 
 # SOURCES, MODEL AND BENCH
 step model-check make model-check
@@ -55,8 +73,9 @@ step floorplan make check-floorplan
 step equivalence make flow-equiv
 step early make flow-early
 
-# MUTANTS (about half an hour)
-step mutants bash scripts/ci_mutants.sh
+# MUTANTS
+wait "$mutants_pid"
+report mutants $? $((SECONDS - mutants_start))
 
 echo "listed misses: $listed"
 echo "$passed passed, $failed failed"
