@@ -87,9 +87,11 @@ layout. Figures come from that RTL and run 017 unless another run is named.
   changed, which it must find. Its reference is the RTL as synthesis reads it, so unlike
   the sign-off RTL check it does not read the RTL with a second front end.
 - Coverage and mutants are part of the landing's checks. The mutants check alone took
-  31 minutes at 12 threads (df967f6), and a dry run of CI on a fresh clone of 9c93e81
-  with an empty HOME took 47 minutes, 27 of them in mutants, against the aim of 20. It caught 25 of 30 (83.3%, against 85%) and 14 of 20 in control logic (70%, the
-  bar), as in the whole runs. The survivors change only timing or cannot be reached at
+  31 minutes at 12 threads (df967f6). CI starts it first, in the background, beside the
+  other steps, and a dry run on a fresh clone of 7732512 with an empty HOME took 28
+  minutes, all but a few seconds of them waiting on mutants (47 minutes at 9c93e81, when
+  the steps ran one after another), against the aim of 20. It caught 25 of 30 (83.3%,
+  against 85%) and 14 of 20 in control logic (70%, the bar), as in the whole runs. The survivors change only timing or cannot be reached at
   the ports (tb/README.rst lists them). The CI step counts the open check as the listed
   miss `ci_mutants`.
 - A wavefront row that cannot use its entry point (past the 33rd removed byte, past the
