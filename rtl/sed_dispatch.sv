@@ -813,12 +813,14 @@ module sed_dispatch
 
   // MAIN STATE
   logic [NUM_ENGINES-1:0] launch_engine_now;
+  logic [NUM_ENGINES-1:0] row_launch_now;
   logic [NUM_ENGINES-1:0] ctu_limit_clear;
 
-  // a row launched in the cycle its row above ends badly starts frozen at zero
+  // A row launched in the cycle its row above ends badly starts frozen at zero. Any other
+  // launch on the next engine in that cycle has no running row above and stays free.
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++)
-      ctu_limit_clear[next_engine(ENGINE_BITS'(e))] = launch_engine_now[next_engine(ENGINE_BITS'(e))] & ((done_accept[e] & (done[e].status != DONE_OK)) | squash_rows[e] | squash_full[e]);
+      ctu_limit_clear[next_engine(ENGINE_BITS'(e))] = row_launch_now[next_engine(ENGINE_BITS'(e))] & ((done_accept[e] & (done[e].status != DONE_OK)) | squash_rows[e] | squash_full[e]);
   end
 
   // The oldest slice leaves once all its jobs have ended. A finished slice
@@ -830,6 +832,7 @@ module sed_dispatch
   assign table_count_next = table_count + (SLOT_BITS+1)'(slice_valid & slice_ready) - (SLOT_BITS+1)'(retire_now);
 
   assign launch_engine_now = (action == ACTION_SLICE || action == ACTION_REPLAY || action == ACTION_ROW) ? action_engine : '0;
+  assign row_launch_now = (action == ACTION_ROW && head_above_running) ? action_engine : '0;
 
   always_comb begin
     case (action)
@@ -1164,10 +1167,12 @@ module sed_dispatch
         if (done_accept[e] || squash_rows[e] || squash_full[e]) begin
           eng_state[e] <= (squash_rows[e] || squash_full[e]) ? ENGINE_SQUASHING : ENGINE_FREE;
           // The row below keeps its limit when this row fails or is squashed,
-          // because it must stall at the failure until it is squashed too.
+          // because it must stall at the failure until it is squashed too. The flag of an
+          // engine that takes a new launch in this cycle belongs to its old job.
           if (done_accept[e] && done[e].status == DONE_OK) begin
             eng_above[next_engine(ENGINE_BITS'(e))] <= 1'b0;
-          end else if (eng_above[next_engine(ENGINE_BITS'(e))] || launch_engine_now[next_engine(ENGINE_BITS'(e))]) begin
+          end else if ((eng_above[next_engine(ENGINE_BITS'(e))] && !launch_engine_now[next_engine(ENGINE_BITS'(e))])
+                       || row_launch_now[next_engine(ENGINE_BITS'(e))]) begin
             eng_hold[next_engine(ENGINE_BITS'(e))] <= 1'b1;
           end
           if (rows_phase && head_prev_engine == ENGINE_BITS'(e) && action != ACTION_ROW)
