@@ -11,7 +11,7 @@ BENCH_PERIOD_NS := 1.2345
 BENCH_SEED ?= 1
 TEST ?=
 
-.PHONY: bench bench-one bench-build
+.PHONY: bench bench-one bench-build bench-hang-seeds
 
 bench-build: $(BENCH_DIR)/$(BENCH_TOP)
 
@@ -19,6 +19,7 @@ $(BENCH_DIR)/$(BENCH_TOP): $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) tb/bench.m
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj -o ../$(BENCH_TOP) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) \
 		> $(BENCH_DIR)/build.log 2>&1 || { grep -A3 '%Error' $(BENCH_DIR)/build.log | head -40; exit 1; }
+	@touch $@
 
 # A run passes when its last line, apart from the simulator's own closing lines, is BENCH PASS
 # and nothing failed on the way.
@@ -44,6 +45,17 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# HANG SEEDS
+# Seeds at which test=clean or test=headers hung on the RTL of b26a31b: a new slice launched
+# on the engine after one whose job ended with "needs line" was held as the row below.
+BENCH_HANG_SEEDS := clean:181 clean:214 clean:323 clean:365 clean:396 headers:289 headers:306 headers:356
+
+bench-hang-seeds: $(BENCH_DIR)/$(BENCH_TOP)
+	@for pair in $(BENCH_HANG_SEEDS); do \
+		echo "seed $${pair##*:}"; \
+		$(MAKE) --no-print-directory bench TEST=$${pair%%:*} BENCH_SEED=$${pair##*:} || exit 1; \
+	done
 
 bench-one:
 	@test -n "$(TEST)" || { echo "bench-one needs TEST=name"; exit 1; }
