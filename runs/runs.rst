@@ -8,7 +8,7 @@ report, macros excluded. Cells count every instance but fillers, decaps and taps
 
 ``signoff.csv`` beside this table is generated: the sign-off command writes it when run
 with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``), and its record check holds
-later runs to it. The current file comes from run 018.
+later runs to it. The current file comes from run 020.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +193,12 @@ later runs to it. The current file comes from run 018.
      - 0
      - 24,151
      - 173,306
+   * - 020
+     - final, GDS; the dispatcher fix (900f745); sign-off without the RTL check
+     - +9.9 (+20.2 sign-off)
+     - 0
+     - +6.1 (+7.8 sign-off, FF)
+     - 22
+     - 0
+     - 24,569
+     - 177,346

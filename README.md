@@ -14,74 +14,74 @@ and shift).
 
 ## Targets
 
-The RTL was frozen at commit c86fd6e. Its one change since then, the wavefront entry
-fixes (b26a31b), is named with its failing tests, and run 017 (runs/runs.rst) is its
-layout. Figures come from that RTL and run 017 unless another run is named.
+The RTL was frozen at commit c86fd6e. Its two changes since then, the wavefront entry
+fixes (b26a31b) and the dispatcher fix for a hang (900f745), are named with their
+failing tests, and run 020 (runs/runs.rst) is the layout of the fixed RTL. Figures come
+from that RTL and run 020 unless another run is named.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cells | about 50,000 | 150,549 at synthesis (149,720 logic), 174,042 after layout, 24,288 um2 of cells | run 017 |
+| cells | about 50,000 | 155,196 at synthesis (154,280 logic), 177,346 after layout, 24,569 um2 of cells | run 020 |
 | workload throughput | 800 regular bins per engine per 1,000 cycles | 243 | `make bench`, test=workload |
 | record latency | 7 core cycles | 7 | `make check-latency` |
 | shortest core clock pulse in a rate switch | 617 ps | 617.25 ps | `make check-rate-switch` |
-| placed setup slack, func_hi at SS | -62 ps (5% of the period) | -65.9 ps, missed (in `signoff/pending`) | run 017 |
-| setup slack at SS, sign-off | 0 ps | func_hi +18.6 ps, func_lo and shift +171.6 ps | run 017, sign-off slack check |
-| hold slack, sign-off | 0 ps | +5.2 ps at FF, +14.1 ps at TT, +28.9 ps at SS, every mode | run 017, sign-off slack check |
-| core skew, func_hi and func_lo | 80 ps | 41.3 ps | run 017, `make check-clocks` |
-| insertion delay from the PLL pins | 420 ps | 369.2 ps (func_hi), 366.8 ps (func_lo) | run 017, `make check-clocks` |
-| SLVT share | 35% of cells | 0.6% | run 017, `make check-slvt` |
-| scan chains | 16 chains, none across a domain | 16 shift; 24,942 flip-flops on chains, 44 off (synchronizers) | run 017, `make check-scan` |
-| coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | run 018, sign-off coverage check (also in CI) |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | sign-off runs at a78fc4a and 0fa328d (run 018), the check alone at df967f6 (also in CI) |
+| placed setup slack, func_hi at SS | -62 ps (5% of the period) | -53.0 ps | run 020 |
+| setup slack at SS, sign-off | 0 ps | func_hi +20.2 ps, func_lo and shift +151.5 ps | run 020, sign-off slack check |
+| hold slack, sign-off | 0 ps | +7.8 ps at FF, +17.1 ps at TT, +32.5 ps at SS, every mode | run 020, sign-off slack check |
+| core skew, func_hi and func_lo | 80 ps | 43.4 ps | run 020, `make check-clocks` |
+| insertion delay from the PLL pins | 420 ps | 364.4 ps (func_hi), 363.0 ps (func_lo) | run 020, `make check-clocks` |
+| SLVT share | 35% of cells | 0.5% | run 020, `make check-slvt` |
+| scan chains | 16 chains, none across a domain | 16 shift; 24,942 flip-flops on chains, 44 off (synchronizers) | run 020, `make check-scan` |
+| coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | run 020, sign-off coverage check (also in CI) |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | sign-off runs 018 and 020, the check alone at df967f6 (also in CI) |
 | equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
-| equivalence of the final netlist with the RTL | proved | proved, all 24,999 registers paired | run 017, `make final-equiv` |
-| DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes | run 017, sign-off run 018 |
-| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | sign-off run 018 |
-| static IR drop | 3% per rail | 1.32% (9.2 mV) on VDD, 1.18% on VSS, supplies fed at their M9 pins | run 017, sign-off ir check |
+| equivalence of the final netlist with the RTL | proved | proved, all 24,999 registers paired | run 020, `make final-equiv` |
+| DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes | run 020, sign-off |
+| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | run 020, sign-off |
+| static IR drop | 3% per rail | 1.32% (9.2 mV) on VDD, 1.18% on VSS, supplies fed at their M9 pins | run 020, sign-off ir check |
+| sign-off size bar | 150,000 logic cells | 154,280, missed (in `signoff/pending`) | run 020, sign-off size check |
 
 ## Status
 
 - The RTL was frozen at c86fd6e. After the freeze an RTL change needs a reason from a
-  report, a review or a failing test, named in its commit. The wavefront entry fixes
-  (b26a31b) are the one such change: four testbench runs on legal wavefront slices
-  failed without them.
-- All eleven sign-off testbench runs pass, with the RTL's assertions compiled in, and
-  so do the four runs of the wavefront entry cases. Each of the eleven passes with seeds
-  1 to 120 (tb/README.rst). The engines decode about half a
-  regular bin a cycle and slices longer than a picture row wait for the single H.264
-  line (review finding S7), so the workload figure is 243 against 800.
-- The block is three times its planned size. Synthesis gives 149,720 logic cells, just
-  inside the locked size bar, against the 75,000 goal; each engine carries both
-  standards' sequencers. Synthesis builds for area and follows an operator record of
-  the frozen RTL's synthesis, so that an RTL change no longer draws every cell anew
-  (runs/017-fixes-landed.rst).
-- Run 017 misses setup by 65.9 ps after placement, 3.9 ps past the 62 ps that the flow
-  aims at there. The ECO swaps the failing paths' cells to SLVT of the same footprint,
-  and the sign-off slack check then passes in every mode and corner (func_hi +18.6 ps
-  at SS, hold +5.2 ps at FF).
-- `make signoff` on a fresh clone of a78fc4a rebuilt every stage in 13 minutes (six
-  threads), byte-identical to run 017 in its database, DEF and netlists, and ran the
-  own checks and the whole sign-off. Every check passed but mutants, which stay open, and
-  the RTL check, which had not finished when the run was stopped; so no whole run has
-  printed a verdict yet (runs/017-fixes-landed.rst).
-- Run 018 rebuilt run 017 from a fresh clone in 10 minutes, byte for byte, and ran every
-  check but the RTL check with `--record`, which wrote `runs/signoff.csv`. It ended
-  SIGNOFF PARTIAL with 25 checks passed and two open, mutants and goals, both listed in
-  `signoff/pending` (runs/018-signoff-record.rst).
-- The RTL check has never finished. It reads the RTL into about 4.4 million generic
-  gates (counted on the frozen RTL), three quarters of them the HEVC sequencers'
-  next-state muxes. Its proof leaves a few hundred of about 25,000 points undecided (373
-  on run 017), and its comparison over random cycles then runs for hours in the
-  command's own process, with its memory cycling between 14 and 45 GB. Its row in
-  `signoff/pending` starts with 'tool:', and the equivalence proofs below stand in for
-  it (runs/012-signoff.rst, runs/017-fixes-landed.rst). Tried three more times alone on
-  run 017's layout, it left the same 373 points each time and was stopped 1 hour 30,
-  1 hour 35 and 1 hour 32 minutes into its comparison (runs/018-signoff-record.rst,
-  runs/019-provable-synthesis.rst). The undecided points are mostly products and the
-  engines' context-table reads; a netlist synthesized without hard-to-prove rewrites
-  (run 019) still left 346, so it was not kept.
+  report, a review or a failing test, named in its commit. There have been two: the
+  wavefront entry fixes (b26a31b), after four testbench runs on legal wavefront slices
+  failed, and the dispatcher fix (900f745), after seeds 121 to 400 of the sign-off runs
+  hung eight times on legal H.264 streams. The dispatcher froze the CTU limit of a new
+  slice launched in the cycle in which the engine before it ended a job with "needs
+  line", as if the slice were the row below (runs/020-dispatcher-fix.rst).
+  `make bench-hang-seeds` runs the eight seeds in CI.
+- All eleven sign-off testbench runs pass, with the RTL's assertions compiled in, and so
+  do the four runs of the wavefront entry cases. Each of the eleven passes with seeds 1
+  to 400 on the fixed RTL (tb/README.rst). The engines decode about half a regular bin a
+  cycle and slices longer than a picture row wait for the single H.264 line (review
+  finding S7), so the workload figure is 243 against 800.
+- The block is three times its planned size, and since the dispatcher fix just over the
+  locked size bar: synthesis gives 154,280 logic cells against 150,000 (149,720 before
+  the fix) and the 75,000 goal. Each engine carries both standards' sequencers.
+  Synthesis builds for area and follows an operator record of the frozen RTL, so that an
+  RTL change does not draw every cell anew; the fix changed the operators around the
+  dispatcher's hold registers, 25 fewer operators followed the record, and the netlist
+  grew by 3.1% (runs/020-dispatcher-fix.rst).
+- Run 020 places with -53.0 ps, within the flow's aim of -62 ps, and reaches +9.9 ps
+  after the ECO, which swaps the failing paths' cells to SLVT of the same footprint.
+- `make signoff` on a fresh clone of 900f745 rebuilt every stage and ran the own checks
+  and every sign-off check but the RTL check, in 1 hour 38 minutes with `--record`,
+  which wrote `runs/signoff.csv`. It ended SIGNOFF FAIL on the size bar alone, with 23
+  checks passed and two open, mutants and goals, both listed in `signoff/pending`. The
+  size miss is listed there now too, so the same run would end PARTIAL.
+- The RTL check has never finished, and no whole run has printed a verdict. It reads
+  the RTL into about 4.4 million generic gates (counted on the frozen RTL), three
+  quarters of them the HEVC sequencers' next-state muxes. Its proof leaves a few hundred
+  of about 25,000 points undecided (373 on run 017), mostly products and the engines'
+  context-table reads, and its comparison over random cycles then runs for hours in the
+  command's own process, its memory cycling between 13 and 46 GB. Four runs alone on run
+  017 were stopped 1 hour 30 minutes to 2 hours 23 minutes into the comparison, the last
+  when the hang made run 017 obsolete; it was not run on run 020. Its row in
+  `signoff/pending` starts with 'tool:', and the equivalence proofs below stand in for it
+  (runs/018-signoff-record.rst, runs/019-provable-synthesis.rst).
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
-  sign-off equiv check proves run 017's final netlist equal to its synthesized one.
+  sign-off equiv check proves run 020's final netlist equal to its synthesized one.
   `make final-equiv`, one of the own checks of `make signoff`, runs the same proof on the
   final netlist after the ECO, in about a minute, and then on a copy with one gate
   changed, which it must find. Its reference is the RTL as synthesis reads it, so unlike
@@ -91,9 +91,9 @@ layout. Figures come from that RTL and run 017 unless another run is named.
   other steps, and a dry run on a fresh clone of 7732512 with an empty HOME took 28
   minutes, all but a few seconds of them waiting on mutants (47 minutes at 9c93e81, when
   the steps ran one after another), against the aim of 20. It caught 25 of 30 (83.3%,
-  against 85%) and 14 of 20 in control logic (70%, the bar), as in the whole runs. The survivors change only timing or cannot be reached at
-  the ports (tb/README.rst lists them). The CI step counts the open check as the listed
-  miss `ci_mutants`.
+  against 85%) and 14 of 20 in control logic (70%, the bar), as in the whole runs. The
+  survivors change only timing or cannot be reached at the ports (tb/README.rst lists
+  them). The CI step counts the open check as the listed miss `ci_mutants`.
 - A wavefront row that cannot use its entry point (past the 33rd removed byte, past the
   header parser's give-up distance, or in a slice whose removed-byte log is full when its
   header has been read) starts where the row above ended, once that row has ended.
@@ -129,6 +129,7 @@ layout. Figures come from that RTL and run 017 unless another run is named.
     make model-rtl   the scanner and header parser RTL against the model (in CI)
     make bench       every testbench run on the RTL
     make unit        every unit testbench, with its runs that must fail (in CI)
+    make bench-hang-seeds  the eight seeds that hung before the dispatcher fix (in CI)
     make ci-flow     synthesis through placement, equivalence and early sign-off
     make final-equiv the final netlist proved equal to the RTL
     make final       every stage to the routed database and GDS
