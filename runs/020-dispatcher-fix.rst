@@ -53,9 +53,12 @@ Synthesis follows the operator record of the frozen RTL (tools/README.rst). The 
 changes the operators that lead to the dispatcher's hold and limit registers, and 25
 fewer operators were built as recorded. The netlist came out 4,647 cells (3.1%) larger,
 with the same 24,986 registers. Two other ways of writing the same fix, synthesized
-alone, gave 154,087 and 151,885 cells, and the RTL of run 017 gave its 150,549 again, so
-the growth follows from the record no longer fitting, not from the fix's own logic,
-which is a few gates. The sign-off size check fails on it (below).
+alone, gave 154,087 cells (656 operators as recorded) and 151,885 (677), and the RTL of
+run 017 gave its 150,549 again. The fix's own logic is a few gates, so the growth comes
+from how synthesis redraws the netlist around the changed operators, and the count of
+operators that follow the record does not predict it. The sign-off size check fails on
+it (below). A record drawn from the fixed RTL was not tried: it redraws every cell, which
+cost up to 110 ps on the engines' context path in runs 014 to 016.
 
 Placement, the tree and global routing all came out better than in run 017, and the
 placement setup slack is within the flow's aim of -62 ps.
