@@ -88,9 +88,10 @@ from that RTL and run 020 unless another run is named.
   the sign-off RTL check it does not read the RTL with a second front end.
 - Coverage and mutants are part of the landing's checks. The mutants check alone took
   31 minutes at 12 threads (df967f6). CI starts it first, in the background, beside the
-  other steps, and a dry run on a fresh clone of 7732512 with an empty HOME took 28
-  minutes, all but a few seconds of them waiting on mutants (47 minutes at 9c93e81, when
-  the steps ran one after another), against the aim of 20. It caught 25 of 30 (83.3%,
+  other steps. Dry runs on fresh clones with an empty HOME took 28 minutes at 7732512
+  and 35 minutes at 7be886e (17 steps passed, mutants the listed miss), the mutants
+  step being the last to end in both, against 47 minutes at 9c93e81, when the steps ran
+  one after another, and the aim of 20. It caught 25 of 30 (83.3%,
   against 85%) and 14 of 20 in control logic (70%, the bar), as in the whole runs. The
   survivors change only timing or cannot be reached at the ports (tb/README.rst lists
   them). The CI step counts the open check as the listed miss `ci_mutants`.
