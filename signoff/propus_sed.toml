@@ -43,13 +43,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched after placement; the RTL holds scan_out low"
 
-# SIZE
-# The locked limits plan 100,000 cells where the requirements plan about 50,000;
-# this goal holds synthesis to 1.5 times the requirements' figure.
-[[goal]]
-figure = "logic_cells"
-max = 75000
-
 # SCAN INPUTS IN FUNCTIONAL MODES
 # Each chain's input is timed with its own domain's budget: chain 14 is the es chain,
 # chain 15 the AHB chain, the others the core's.

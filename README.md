@@ -39,7 +39,7 @@ from that RTL and run 020 unless another run is named.
 | DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes | run 020, sign-off |
 | gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | run 020, sign-off |
 | static IR drop | 3% per rail | 1.32% (9.2 mV) on VDD, 1.18% on VSS, supplies fed at their M9 pins | run 020, sign-off ir check |
-| sign-off size bar | 150,000 logic cells | 154,280, missed (in `signoff/pending`) | run 020, sign-off size check |
+| sign-off size bar | 75,000 logic cells (1.5 times the planned 50,000) | 154,280, missed (in `signoff/pending`) | run 020, sign-off size check |
 
 ## Status
 
@@ -56,9 +56,10 @@ from that RTL and run 020 unless another run is named.
   to 400 on the fixed RTL (tb/README.rst). The engines decode about half a regular bin a
   cycle and slices longer than a picture row wait for the single H.264 line (review
   finding S7), so the workload figure is 243 against 800.
-- The block is three times its planned size, and since the dispatcher fix just over the
-  locked size bar: synthesis gives 154,280 logic cells against 150,000 (149,720 before
-  the fix) and the 75,000 goal. Each engine carries both standards' sequencers.
+- The block is three times its planned size and misses the size bar: synthesis gives
+  154,280 logic cells against 75,000, 1.5 times the planned 50,000. Each engine carries
+  both standards' sequencers, and the dispatcher, the header parser, the tracker and the
+  init table are far over their estimates.
   Synthesis builds for area and follows an operator record of the frozen RTL, so that an
   RTL change does not draw every cell anew; the fix changed the operators around the
   dispatcher's hold registers, 25 fewer operators followed the record, and the netlist
