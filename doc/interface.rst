@@ -188,7 +188,8 @@ Normal operation
 ----------------
 
 After reset the core runs on ``pll_hi`` with ``CTRL.enable`` low, so the block takes at
-most 16 stream words, which fill its input FIFO, and then holds ``es_tready`` low.
+most 17 stream words, which fill its input FIFO and the FIFO's output register, and then
+holds ``es_tready`` low.
 Software loads the init table, writes ``CTRL`` with the standard and ``enable`` set, and
 streams the elementary stream. Slices are decoded, every failure leaves as a damage
 record, and the damage map collects the damaged blocks. ``STATUS.idle`` rises when the
@@ -223,9 +224,9 @@ The port is an AXI4-Stream slave. A word is taken at a rising edge of ``es_clk``
 
 ``es_tready`` is low while ``es_rst_n`` is low, while the core reset is seen in the
 stream domain, and while the FIFO is full. With ``CTRL.enable`` low the scanner takes no
-words, so ``es_tready`` falls once the FIFO holds 16 words. The stream is never
-throttled for any other reason, but a full bitstream buffer or a quiesced scanner (during
-a rate switch) also fills the FIFO.
+words, so ``es_tready`` falls once the FIFO holds 17 words (16 entries and its output
+register). The stream is never throttled for any other reason, but a full bitstream
+buffer or a quiesced scanner (during a rate switch) also fills the FIFO.
 
 AHB-Lite registers
 ------------------
@@ -338,7 +339,7 @@ the core serves the read.
      - meaning
    * - 0
      - idle
-     - no word in the FIFO or the scanner, no slice in flight, no record waiting and no map update pending
+     - no word in the FIFO or the scanner, no slice in flight, no record waiting and no map update pending (free while a NAL unit is open)
    * - 1
      - rate_lo
      - the core runs on ``pll_lo``
@@ -355,16 +356,18 @@ the core serves the read.
 Transfer timing
 ~~~~~~~~~~~~~~~
 
-``ID``, ``INIT_DATA``, undefined addresses and writes to read-only registers complete
-with no wait state. A "core" access is carried to the core clock by a request and answer
-handshake and holds ``ahb_hreadyout`` low until the core answers. A ``CTRL``, ``STATUS``,
-``RATE`` or counter access takes 4 wait states at either rate. A ``MAP`` read and an
+``ID``, ``INIT_DATA``, undefined addresses, writes to read-only registers and reads of
+``INIT_ADDR`` complete with no wait state. A "core" access is carried to the core clock
+by a request and answer handshake and holds ``ahb_hreadyout`` low until the core answers.
+A ``CTRL``, ``STATUS``, ``RATE`` or ``NAL_COUNT`` access takes 4 wait states on ``pll_hi``
+and 5 on ``pll_lo``, and a read of the other counters takes 5 and 7. A synchronized
+answer can take one more where it meets an ``hclk`` edge. A ``MAP`` read and an
 ``INIT_ADDR`` write take about as many again as the tracker or the init table needs to
-answer, in ``hclk`` cycles. Only one core access is outstanding, so every
-access completes in bus order, and a write has taken effect in the core when its
-transfer completes. Any transfer, the first included, may be a core access, and a core
-access started within a few cycles of another waits a few cycles more for the previous
-handshake to settle.
+answer, in ``hclk`` cycles. Only one core access is outstanding, so every access
+completes in bus order, and a write has taken effect in the core when its transfer
+completes. Any transfer, the first included, may be a core access, and a core access
+started within a few cycles of another waits a few cycles more for the previous handshake
+to settle.
 
 While the core is in reset (``STATUS.core_in_reset`` = 1), every core access except a
 ``STATUS`` read ends with the two-cycle ERROR response: one cycle with ``ahb_hresp`` high
@@ -407,10 +410,11 @@ Damage map
 
 Bit b of the map stands for 16x16 block b in raster order of a 3840-wide frame: 240
 blocks a row, 135 rows, 32,400 bits. Map word w bit i is block 128w + i, so words 0 to
-253 are used and bits above 32,399 read as 0. A bit is set when a lane or tracker record
-that covers its block is sent, and it stays set until a map clear, so the map is the union
-over every picture since the last clear. The records carry the picture numbers. Header
-parser records (source 6) set no bit, because a dropped slice has no picture geometry.
+253 are used and bits above 32,399 read as 0. A record's bits are set when its source
+forms it, before the port takes it, and a record dropped by a core reset keeps them. A bit
+stays set until a map clear, so the map is the union over every picture since the last
+clear. The records carry the picture numbers. Header parser records (source 6) set no
+bit, because a dropped slice has no picture geometry.
 
 Record addresses are converted to blocks with the picture's geometry:
 
@@ -418,7 +422,8 @@ Record addresses are converted to blocks with the picture's geometry:
   (a / W) * 240 + a % W.
 - H.264 field picture: field row r is frame row 2r for the top field and 2r + 1 for the
   bottom field.
-- HEVC CTU address: every 16x16 block inside the CTU that lies inside the picture.
+- HEVC CTU address: every 16x16 block inside the CTU that lies at least partly inside
+  the picture.
 
 The map is cleared only by ``CTRL.map_clear``. The clear runs in the background for
 about 256 core cycles with ``STATUS.map_clear_busy`` high. No reset clears the map, and it
@@ -449,7 +454,7 @@ stays unchanged. ``dmg_valid`` falls only after a transfer or at a core reset.
      - 0 H.264, 1 HEVC
    * - 55:48
      - picture
-     - picture number, 0 after reset and 1 more at each new picture in stream order
+     - picture number, 0 for the first picture after reset and 1 more at each new picture in stream order
    * - 47:32
      - first
      - first damaged address (macroblock or CTU address in the picture)
@@ -464,7 +469,9 @@ stays unchanged. ``dmg_valid`` falls only after a transfer or at a core reset.
      - slice sequence number in stream order, 0 after reset
 
 A decode error (cause 2) is a bin or binarization that no legal syntax gives, slice data
-that ends before end_of_slice_flag, or end_of_slice_flag before the data ends.
+that ends before end_of_slice_flag, or end_of_slice_flag before the data ends. Slice data
+that gives an initial offset of 510 or 511 is decoded on with the nine-bit registers, and
+the records it gives are free.
 
 Record rules
 ~~~~~~~~~~~~
@@ -472,8 +479,9 @@ Record rules
 - A slice or slice segment that is decoded and fails sends exactly one lane record
   (cause 1 or 2) from the lane of the engine that decoded the failing element, with first
   and last both the address of the macroblock or CTU that holds it. The slice is retired
-  with last = that address - 1. In a wavefront slice only the first failure in raster
-  order is reported.
+  with last = that address - 1. In a wavefront slice the first failure in raster order
+  is reported, and a failing row stops the rows below it. A row below that failed before
+  it was stopped also sends its record.
 - A header error (cause 3) drops the slice without using a sequence number. The record
   has source 6, first = last = 0xFFFF and the next sequence number. An unsupported slice
   (cause 4) is the same, with first = last = the slice's first address if it was parsed,
@@ -492,8 +500,8 @@ Record rules
   record from first to expected - 1. The expected address then becomes last + 1 after a
   clean slice and last + 2 after a failed one, whose failing unit has its lane record.
 - A new picture closes the previous one. If that picture's expected address is below its
-  size, a gap record covers the rest, with the old picture's number. Idle never closes a
-  picture.
+  size, a gap record covers the rest, with the old picture's number and standard. Idle
+  never closes a picture.
 - Tracker records have source 7, element 0 and the sequence number of the slice that
   caused them.
 - A new picture starts, in H.264, when first_mb_in_slice is 0 or any of frame_num,
@@ -560,6 +568,8 @@ and ``ahb_hresp`` low. The first transfer after the release is accepted, in the 
 - A core access started in the first cycles after the release waits, with
   ``ahb_hreadyout`` low, until the core side leaves its reset three core edges later.
 - ``INIT_DATA`` is not reset, so a word being written to the table stays intact.
+- The picture and sequence numbers and the stored parameter sets are kept.
+- A map clear that has started runs to its end.
 
 Stream reset
 ~~~~~~~~~~~~
@@ -600,7 +610,7 @@ Init table
   initialization that has not started. An initialization therefore reads every word
   either entirely before or entirely after the write. Which slices see a new table is
   not defined while slices are being launched, so software loads the table while
-  ``STATUS.idle`` is 1 or ``CTRL.enable`` is 0.
+  ``STATUS.idle`` is 1.
 
 Checkpoint and line store
   One request is granted a cycle, and the order among engines is free. Reads and writes

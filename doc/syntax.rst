@@ -184,7 +184,9 @@ Element table. ``L`` and ``A`` are the left (x0 - 1, y0) and above (x0, y0 - 1)
 neighbours, available by the z-scan rule of clause 6.4.1: inside the picture, already
 decoded, and in the same slice. The engine compares SliceAddrRs with ``slice_addr`` of
 the slice descriptor, which is the address of the independent segment, so a dependent
-segment sees the CTUs of the segments before it in its slice. The picture edges come from
+segment sees the CTUs of the segments before it in its slice. A dependent segment after a
+gap in its slice is decoded from the last segment checkpoint, with the CTUs of the gap
+counted as available, so the lane record it gives is free. The picture edges come from
 ``pic_width_min_cb`` and ``pic_height_min_cb`` (luma samples / 8), because the picture
 need not end on a CTB edge. Indices are into the enumeration above.
 
@@ -324,6 +326,9 @@ id    element                             check (failing value)                 
                                           bits after the stop bit are not zero
 ====  ==================================  ==========================================================  =====
 
+A bit read by the renormalization after a terminate bin counts for id 61 only when a
+later bin needs it. After a regular or bypass bin it counts at once.
+
 The record's address is that of the macroblock or CTU whose element failed. A slice
 with a cause 1, 2 or 4 lane record retires with last_addr one below that address. The
 bounds on unary and exp-Golomb strings are never reached by a legal stream, because every
@@ -378,6 +383,8 @@ fails, so that field alone decides the cause. An unsupported field before a head
 gives cause 4, and a header error before an unsupported field gives cause 3. Exp-Golomb
 codes with 32 or more leading zeros and a field that reads past the NAL end are header
 errors. Fields after the last one the parser needs (VUI and extensions) are not read.
+After a change of CTRL.standard the stream must send its SPS and PPS before its first
+slice.
 
 The NAL header is checked before any field:
 
@@ -414,7 +421,7 @@ H.264 fields and checks:
 * PPS: pic_parameter_set_id (0..255), seq_parameter_set_id (0..31),
   entropy_coding_mode_flag (1 only), bottom_field_pic_order_in_frame_present_flag,
   num_slice_groups_minus1 (0..7, 0 only), num_ref_idx_l0_default_active_minus1 and the l1
-  value (0..31), weighted_bipred_idc (0..2), weighted_pred_flag (0 only),
+  value (0..31), weighted_pred_flag (0 only), weighted_bipred_idc (0..2),
   pic_init_qp_minus26 (-26..25), pic_init_qs_minus26, chroma_qp_index_offset, the
   deblocking and constrained intra flags, redundant_pic_cnt_present_flag (0 only), and
   when more RBSP data follows, transform_8x8_mode_flag and pic_scaling_matrix_present_flag
@@ -632,7 +639,8 @@ Counters and records
 --------------------
 
 * BIN_COUNT counts the regular bins of retired slices, including the bins of a failing
-  element and none after it. Bins of squashed attempts are not counted.
+  element and none after it, and in a wavefront slice each row's bins up to where it
+  stopped. Bins of squashed attempts are not counted.
 * A parameter set never sends a record. The header parser section above says how a
   failing set is kept and what the slices that refer to it get.
 * A dropped slice (cause 3 or 4) takes no sequence number and starts no picture. Its
