@@ -39,8 +39,9 @@ module sed_clk_rst (
   logic lo_gated;
   logic rate_clk;
 
-  // A core reset withdraws the pll_lo request at once, so the core clock runs on pll_hi during reset.
-  assign lo_request = select_lo & ~core_rst;
+  // The pin withdraws the pll_lo request at once, so a core reset also restarts a core clock
+  // that a switch has stopped, and the core runs on pll_hi during reset.
+  assign lo_request = select_lo & core_rst_n;
 
   // A branch may start only once the other branch's enable is seen low.
   assign hi_start = ~lo_request & ~lo_enable;
@@ -110,12 +111,14 @@ module sed_clk_rst (
   );
 
   // DOMAIN RESETS
+  // Both edges of the core reset are synchronized, so the core's synchronous-reset registers
+  // see it begin and end at a core clock edge. Only the rate mux takes the pin directly.
   logic core_rst_synced;
 
   sed_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_core_rst_sync (
     .clk(core_clk),
-    .rst_n(core_rst_n),
-    .d(1'b0),
+    .rst_n(1'b1),
+    .d(~core_rst_n),
     .q(core_rst_synced)
   );
 

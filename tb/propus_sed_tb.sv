@@ -118,11 +118,16 @@ module propus_sed_tb;
   realtime core_reset_since;
   realtime core_running_since;
 
-  // The core reset is asserted by an edge, as a chip reset is, so that the reset
-  // synchronizer clears before the first core clock edge.
+  // The core reset is asserted by an edge, as a chip reset is, so that the pll_lo enable
+  // clears and the core clock starts on pll_hi. The core takes the reset only at its second
+  // clock edge, so the RTL's assertions, which would judge the random state before it, start
+  // once the core is in reset.
   initial begin
+    $assertoff(0, dut);
     #0.001;
     core_rst_n = 1'b0;
+    #(RESET_LENGTH);
+    $asserton(0, dut);
   end
 
   initial begin
@@ -210,8 +215,28 @@ module propus_sed_tb;
   always @(posedge core_clk_out)
     core_cycles++;
 
-  always @(negedge core_rst_n)
-    core_reset_since = $realtime;
+  // The core enters reset at the second core clock edge after core_rst_n falls
+  realtime core_reset_fall;
+  int core_reset_edges;
+
+  initial begin
+    core_reset_fall = 0.0;
+    core_reset_edges = 0;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_reset_fall = $realtime;
+    core_reset_edges = 0;
+    core_reset_since = 1.0e12;
+  end
+
+  always @(posedge core_clk_out) begin
+    if (core_rst_n === 1'b0 && $realtime > core_reset_fall && core_reset_edges < 2) begin
+      core_reset_edges++;
+      if (core_reset_edges == 2)
+        core_reset_since = $realtime;
+    end
+  end
 
   always @(posedge core_rst_n)
     core_running_since = $realtime;

@@ -36,9 +36,9 @@ module record_port_checker (
 
     if (!enable) begin
       held = 1'b0;
-    end else if (reset_edges > 0) begin
-      // The core reset clears dmg_valid at its first core clock edge
-      if (reset_edges > 1 && dmg_valid !== 1'b0)
+    end else if (reset_edges > 3) begin
+      // The core reset clears dmg_valid at the third core clock edge after core_rst_n falls
+      if (dmg_valid !== 1'b0)
         report("dmg_valid high while the core is in reset");
       held = 1'b0;
     end else begin

@@ -14,7 +14,10 @@ module stream_port_checker (
   timeprecision 1ps;
 
   int es_reset_edges;
-  int core_reset_edges;
+  int core_reset_edges;                         // es_clk edges since the core entered reset
+  int core_edges_since_fall;
+  realtime core_entry_time;
+  logic core_in_reset;
   int core_edges_since_rise;
   logic core_reset_pending;
   int edges_since_release;                      // -1 when no release is being timed
@@ -24,6 +27,9 @@ module stream_port_checker (
   initial begin
     es_reset_edges = 0;
     core_reset_edges = 0;
+    core_edges_since_fall = 0;
+    core_entry_time = 0.0;
+    core_in_reset = 1'b0;
     core_edges_since_rise = 0;
     core_reset_pending = 1'b0;
     edges_since_release = -1;
@@ -37,13 +43,24 @@ module stream_port_checker (
     $display("BENCH ERROR %0t stream: %s", $realtime, text);
   endfunction
 
-  // CORE RELEASE
-  // The core leaves reset at the second core clock edge after core_rst_n rises.
+  // CORE ENTRY AND RELEASE
+  // The core enters reset at the second core clock edge after core_rst_n falls and leaves it
+  // at the second edge after core_rst_n rises.
   always @(posedge core_clk) begin
     if (core_rst_n !== 1'b1) begin
       core_edges_since_rise = 0;
       core_reset_pending = 1'b1;
-    end else if (core_reset_pending) begin
+      core_edges_since_fall++;
+      if (core_edges_since_fall == 2) begin
+        core_in_reset = 1'b1;
+        core_entry_time = $realtime;
+      end
+    end else begin
+      core_edges_since_fall = 0;
+      core_in_reset = 1'b0;
+    end
+
+    if (core_rst_n === 1'b1 && core_reset_pending) begin
       core_edges_since_rise++;
       if (core_edges_since_rise == 2) begin
         core_reset_pending = 1'b0;
@@ -59,10 +76,10 @@ module stream_port_checker (
       es_reset_edges++;
     else
       es_reset_edges = 0;
-    if (core_rst_n !== 1'b1)
-      core_reset_edges++;
-    else
+    if (!core_in_reset)
       core_reset_edges = 0;
+    else if ($realtime > core_entry_time)
+      core_reset_edges++;
 
     if (enable) begin
       if (es_reset_edges == 0 && $isunknown(es_tready))
@@ -72,9 +89,9 @@ module stream_port_checker (
       if (es_reset_edges > 1 && es_tready !== 1'b0)
         report("es_tready high during the stream reset");
 
-      // The core reset reaches the stream clock within three edges
+      // The core reset reaches the stream clock within three edges of the core's entry
       if (core_reset_edges > 3 && es_tready !== 1'b0)
-        report($sformatf("es_tready high %0d es_clk edges into the core reset", core_reset_edges));
+        report($sformatf("es_tready high %0d es_clk edges after the core entered reset", core_reset_edges));
 
       if (es_reset_edges > 0 && es_tvalid !== 1'b0)
         report("bench drove es_tvalid during the stream reset");

@@ -112,7 +112,7 @@ module rate_switch_tb;
         end else begin
           last_low = width;
           if (width < shortest_low) shortest_low = width;
-          if (width > longest_low && last_edge > restart_time && !core_rst) longest_low = width;
+          if (width > longest_low && last_edge > restart_time && core_rst_n && !core_rst) longest_low = width;
         end
         if (width < MIN_PULSE) begin
           failures++;
@@ -124,6 +124,23 @@ module rate_switch_tb;
       end
       seen_edge = 1'b1;
       last_edge = $realtime;
+    end
+  end
+
+  // CORE RESET EDGES
+  // The core's registers take core_rst synchronously, so it may change only at a core clock edge.
+  realtime last_core_rise = -1.0;
+
+  always @(posedge core_clk)
+    last_core_rise = $realtime;
+
+  always @(core_rst) begin
+    if (measuring && $realtime != last_core_rise) begin
+      failures++;
+      if (failures <= 10) begin
+        $display("FAIL core_rst %s %0.2f ps after a core clock edge (case %s)",
+                 core_rst ? "rose" : "fell", $realtime - last_core_rise, case_name);
+      end
     end
   end
 

@@ -75,8 +75,13 @@ module propus_sed_xreset_tb;
     core_rst_n = 1'b0;
     unknown_cycles = 0;
 
+    // The core takes its reset only at the second core clock edge, so the RTL's assertions
+    // would judge the unknown state before it. They start once the core is in reset.
+    $assertoff(0, dut);
+
     // Every reset at its specified minimum length of 100 ns.
     #100000;
+    $asserton(0, dut);
     @(negedge es_clk);
     es_rst_n = 1'b1;
     @(negedge hclk);
