@@ -86,8 +86,8 @@ Each domain has its own reset, and any one may be asserted alone.
 - ``es_rst_n`` and ``ahb_hresetn`` must be asserted asynchronously and released
   synchronously to their own clocks, as AXI4-Stream and AHB require. The first transfer
   after release is accepted.
-- ``core_rst_n`` may be asserted and released at any time. The block synchronizes the
-  release.
+- ``core_rst_n`` may be asserted and released at any time. The block synchronizes both
+  edges.
 - Each reset must be held for at least 100 ns.
 - While the core is in reset, ``es_tready`` and ``dmg_valid`` are low and AHB accesses to
   the core's registers end with an ERROR response.

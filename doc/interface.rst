@@ -514,31 +514,37 @@ Resets
 Each domain has its own reset, and any one can be asserted alone. Each must be held low
 for at least 100 ns.
 
-The 100 ns cover the slowest chain of events that a reset starts. A reset reaches a
-partner domain through a two-stage synchronizer, in at most three edges of the partner
-clock, which is 15 ns for ``hclk``. The partner then clears its side of the crossing, and
-in the AHB domain a waiting request falls, which reaches the core in at most three core
-edges (7.4 ns at 405 MHz). A rate switch can stop the core clock for up to 6.2 ns on the
-way. The whole chain is under 30 ns, so 100 ns leaves more than three times that.
+The 100 ns cover the slowest chain of events that a reset starts. The core reset first
+reaches the core through its own synchronizer, in at most three core edges (7.4 ns at
+405 MHz). A reset reaches a partner domain through a two-stage synchronizer, in at most
+three edges of the partner clock, which is 15 ns for ``hclk``. The partner then clears its
+side of the crossing, and in the AHB domain a waiting request falls, which reaches the
+core in at most three core edges. A rate switch can stop the core clock for up to 6.2 ns
+on the way. The whole chain is under 40 ns, so 100 ns leaves more than twice that.
 
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` clears the core at once (asynchronous assertion) and is released two core
-clock edges after it rises. In scan test (``test_mode`` high) the reset follows the pin.
+``core_rst_n`` reaches the core through a two-stage synchronizer on both edges. The core
+enters reset at the second core clock edge after ``core_rst_n`` falls, its registers are
+cleared at the next edge, and it leaves reset at the second core clock edge after
+``core_rst_n`` rises. Where the pin changes within the setup window of an edge, the
+synchronizer may take it one edge later. Only the rate mux's pll_lo request and enable
+follow the pin at once. In scan test (``test_mode`` high) the reset follows the pin.
 
 - The core clock returns to ``pll_hi`` within about 6 ns if it ran on ``pll_lo``, with no
   pulse shorter than 617 ps, and ``core_clk_out`` follows. ``RATE`` and ``STATUS.rate_lo``
   read 0 afterwards.
-- ``dmg_valid`` is low from the first core clock edge after ``core_rst_n`` falls. A
-  record shown before that edge can still be taken at it.
-- ``es_tready`` falls within three ``es_clk`` edges and rises again within three
-  ``es_clk`` edges of the core's release. Words taken in the edges before it falls are
-  dropped with the FIFO.
-- AHB core accesses end with ERROR from three ``hclk`` edges after the reset falls until
-  three ``hclk`` edges after the core's release. An access waiting for the core when the
-  reset arrives ends with OKAY if the core answered first, and its effect took place. If
-  it ends with ERROR, a write may or may not have taken effect.
+- ``dmg_valid`` is low from the third core clock edge after ``core_rst_n`` falls. Until
+  then the record port works as outside reset, so a record shown before that edge stays
+  unchanged and can still be taken at it.
+- ``es_tready`` falls within three ``es_clk`` edges of the core's entry into reset and
+  rises again within three ``es_clk`` edges of the core's release. Words taken in the
+  edges before it falls are dropped with the FIFO.
+- AHB core accesses end with ERROR from three ``hclk`` edges after the core's entry into
+  reset until three ``hclk`` edges after the core's release. An access waiting for the
+  core when the reset arrives ends with OKAY if the core answered first, and its effect
+  took place. If it ends with ERROR, a write may or may not have taken effect.
 - ``CTRL``, ``RATE`` and the counters return to their reset values, and the picture and
   sequence numbers restart at 0. The init table and the damage map keep their contents,
   and ``INIT_DATA`` is not changed.
@@ -657,7 +663,7 @@ or run on a clock ahead of the scan muxes.
      - reason
    * - ``u_clk_rst.u_core_rst_sync``
      - 2
-     - core reset synchronizer, set asynchronously by ``core_rst_n``
+     - core reset synchronizer, sampling ``core_rst_n``
    * - ``u_clk_rst.u_hi_enable_sync``, ``u_lo_enable_sync``
      - 4
      - rate mux enables, on the falling edges of ``pll_hi`` and ``pll_lo`` ahead of the scan mux; ``u_lo_enable_sync`` clears asynchronously

@@ -341,8 +341,11 @@ Each domain has its own reset input.
 - ``es_rst_n`` and ``ahb_hresetn`` are asserted asynchronously and released
   synchronously by their sources, as AXI4-Stream and AHB require. Their domains use them
   directly as synchronous resets, so the first transfer after release is accepted.
-- ``core_rst_n`` is asynchronous and released through a two-stage synchronizer on the
-  core clock. ``test_mode`` bypasses the synchronizer.
+- ``core_rst_n`` is asynchronous and reaches the core through a two-stage synchronizer on
+  the core clock, on both edges, so every core register sees the reset begin and end at a
+  core clock edge. Only the pll_lo request and enable of the rate mux take the pin
+  directly, so that a reset also restarts a core clock stopped by a switch. ``test_mode``
+  bypasses the synchronizer.
 - A reset reaching a partner domain goes through a two-stage synchronizer in the partner
   clock, on both edges. The partner's side of the FIFO or handshake is then cleared on one
   of its own clock edges, never asynchronously, so running logic in the partner domain
@@ -379,7 +382,7 @@ non-scan flip-flops are:
    * - flip-flops
      - reason
    * - core reset synchronizer
-     - asynchronous assertion of ``core_rst_n``
+     - its first stage samples the asynchronous ``core_rst_n``
    * - crossing synchronizers (``sed_sync``)
      - a scan path through a synchronizer's first stage would make it a chain end on a metastable flop
    * - rate mux enable synchronizers
