@@ -19,7 +19,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $core_cloc
 set_false_path -hold -from [get_clocks $core_clocks] -to [get_clocks hclk]
 
 # CORE RESET
-# core_rst_n is asynchronous and enters through a two-stage synchronizer, so only its latency is bounded.
+# With test_mode low, core_rst_n reaches only the core reset synchronizer and the rate mux's pll_lo request and enable synchronizers, so only its latency is bounded.
+# The core reset itself starts at the synchronizer's output register and is timed to the core's registers as any core path.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
 # Asynchronous input, so hold is not checked from it.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -83,7 +83,7 @@ reason = "sequential and non-sequential transfers are served alike; only htrans[
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "u_clk_rst.u_core_rst_sync.q", "u_clk_rst.es_rst_launch", "u_clk_rst.ahb_rst_launch", "u_ingress.write_alive"]
-reason = "each domain's reset enters a partner clock only through a two-stage synchronizer that asserts asynchronously (specification, section Resets)"
+reason = "every reset enters another clock only through a two-stage synchronizer that takes both edges, and core_rst_n enters the core the same way. Only the rate mux's pll_lo request and enable synchronizers take core_rst_n directly, so that a reset can restart a core clock stopped by a switch (specification, section Resets)"
 
 [[crossing]]
 scheme = "synchroniser"
