@@ -2,7 +2,7 @@ import argparse
 import os
 
 from model import gen, h264, header_cases, hevc, inittab, nal, predict
-from model.cabac import BitWriter
+from model.cabac import BitWriter, ELEM_EGK_PREFIX
 
 
 # INJECTION HELPERS
@@ -600,6 +600,71 @@ def limits_hevc_qp_delta(init):
     return 1, out
 
 
+# EXP-GOLOMB PREFIXES AT THE DATA END
+# The injected values need more than 20 prefix ones, so the bins after the failing one are
+# ones up to the cut.
+
+PREFIX_END_BITS = (-1, 0, 1, 2, 3)
+PREFIX_MAGNITUDE = 1 << 28
+
+
+def cut_after_prefix(standard, parameter_sets, init, make_payload, seed, bits_after):
+    """The first seed from seed whose slice fails on its prefix, cut bits_after bits past
+    the bit that gives the failing one, with a nonzero last byte."""
+    for attempt in range(seed, seed + 2000):
+        payload = make_payload(gen.rng_for(attempt))
+        result = predict.Prediction(standard, init).run(gen.pack(parameter_sets + [payload]))
+        if len(result.pending_lane) != 1:
+            continue
+        index, stop = result.pending_lane[0]
+        end = result.retired[index]["stop_bit"] + bits_after
+        if stop.element != ELEM_EGK_PREFIX or end % 8 or payload[end // 8 - 1] == 0:
+            continue
+        return payload[:end // 8], attempt
+    raise RuntimeError("no seed from %d ends %d bits after a failing prefix" % (seed, bits_after))
+
+
+def egk_prefix_end_h264(init):
+    cfg = gen.h264_config(4, 2)
+    parameter_sets = gen.h264_parameter_sets(cfg)
+    out = list(parameter_sets)
+    seeds = []
+    kinds = (("level", "I", {"coeff": 1.0}), ("mvd", "P", {"skip": 0.0, "intra_p": 0.0}))
+    frame = 0
+    for element, kind, profile in kinds:
+        for bits_after in PREFIX_END_BITS:
+            def make_payload(rng, frame=frame, element=element, kind=kind, profile=profile):
+                chooser = gen.H264Chooser(rng, profile, {(element, 3): PREFIX_MAGNITUDE})
+                return gen.h264_picture(cfg, rng, chooser, init, frame, [8], kind,
+                                        idr=frame == 0)[0]
+            payload, seed = cut_after_prefix(0, parameter_sets, init, make_payload, 160, bits_after)
+            out.append(payload)
+            seeds.append(seed)
+            frame += 1
+    return 0, out, {"seeds": seeds}
+
+
+def egk_prefix_end_hevc(init):
+    cfg = gen.hevc_config(64, 32, 4)
+    parameter_sets = gen.hevc_parameter_sets(cfg)
+    out = list(parameter_sets)
+    seeds = []
+    profile = {"skip": 0.0, "merge": 0.0, "intra_p": 0.0, "cbf": 1.0}
+    kinds = (("mvd", "P"), ("qp_delta", "I"), ("level", "I"))
+    poc = 0
+    for element, kind in kinds:
+        for bits_after in PREFIX_END_BITS:
+            def make_payload(rng, poc=poc, element=element, kind=kind):
+                chooser = gen.HevcChooser(rng, profile, {(element, 3): PREFIX_MAGNITUDE})
+                return gen.hevc_picture(cfg, rng, chooser, init, poc, [8], kind,
+                                        nal_type=19 if poc == 0 else 1)[0]
+            payload, seed = cut_after_prefix(1, parameter_sets, init, make_payload, 170, bits_after)
+            out.append(payload)
+            seeds.append(seed)
+            poc += 1
+    return 1, out, {"seeds": seeds}
+
+
 CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          r9_ep_in_substreams, r9_ep_overflow, r11_wpp_pictures, r12_dense_skip_rows,
          review2_replay_wrap, review2_line_order, review2_dependent_line, review2_ctu32_uhd,
@@ -609,7 +674,7 @@ CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          header_cases.h264_headers_extended, header_cases.hevc_headers_extended,
          limits_hevc_qp_delta, ep_log_full_last_entry, ep_log_full_serial_row,
          ep_far_entry_serial_row, ep_log_full_header, ep_log_full_far,
-         ep_log_index_wrap]
+         ep_log_index_wrap, egk_prefix_end_h264, egk_prefix_end_hevc]
 
 
 # OUTPUT

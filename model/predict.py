@@ -133,7 +133,7 @@ class Prediction:
             self.check_end(engine, len(rbsp) * 8, last)
             retire.update(status="ok", last=last)
         except DecodeStop as stop:
-            retire.update(status="error", last=stop.address - 1)
+            retire.update(status="error", last=stop.address - 1, stop_bit=coder.engine.pos)
             self.pending_lane.append((len(self.retired), stop))
         retire["bins"] = coder.regular_bins
         self.retired.append(retire)
@@ -258,7 +258,7 @@ class Prediction:
             self.check_end(coder.engine, end_bit, last)
             retire.update(status="ok", last=last)
         except DecodeStop as stop:
-            retire.update(status="error", last=stop.address - 1)
+            retire.update(status="error", last=stop.address - 1, stop_bit=coder.engine.pos)
             self.pending_lane.append((len(self.retired), stop))
             self.chain_broken = True
         retire["bins"] = coder.regular_bins

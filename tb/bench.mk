@@ -11,7 +11,7 @@ BENCH_PERIOD_NS := 1.2345
 BENCH_SEED ?= 1
 TEST ?=
 
-.PHONY: bench bench-one bench-build bench-hang-seeds
+.PHONY: bench bench-one bench-build bench-hang-seeds bench-egk-prefix-end
 
 bench-build: $(BENCH_DIR)/$(BENCH_TOP)
 
@@ -56,6 +56,10 @@ bench-hang-seeds: $(BENCH_DIR)/$(BENCH_TOP)
 		echo "seed $${pair##*:}"; \
 		$(MAKE) --no-print-directory bench TEST=$${pair%%:*} BENCH_SEED=$${pair##*:} || exit 1; \
 	done
+
+# EXP-GOLOMB PREFIX AT THE DATA END
+bench-egk-prefix-end: $(BENCH_DIR)/$(BENCH_TOP)
+	@$(MAKE) --no-print-directory bench TEST=egk_prefix_end
 
 bench-one:
 	@test -n "$(TEST)" || { echo "bench-one needs TEST=name"; exit 1; }

@@ -1099,6 +1099,7 @@ module propus_sed_tb;
   string log_full_header_cases[$];
   string entry_far_cases[$];
   string index_wrap_cases[$];
+  string prefix_end_cases[$];
   string header_cases[$];
   string extended_header_cases[$];
   string short_case;
@@ -1115,6 +1116,7 @@ module propus_sed_tb;
     log_full_header_cases = '{"ep_log_full_header"};
     entry_far_cases = '{"ep_log_full_far"};
     index_wrap_cases = '{"ep_log_index_wrap"};
+    prefix_end_cases = '{"egk_prefix_end_h264", "egk_prefix_end_hevc"};
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
@@ -1180,6 +1182,14 @@ module propus_sed_tb;
   task automatic test_log_index_wrap();
     foreach (index_wrap_cases[i])
       run_case(index_wrap_cases[i], 10);
+  endtask
+
+  // EXP-GOLOMB PREFIXES AT THE DATA END
+  // A slice that ends 0 to 3 bits after the bit giving its failing prefix one must fail on the
+  // prefix (element 60), and one that ends a bit before that bit must fail on the data end (61).
+  task automatic test_egk_prefix_end();
+    foreach (prefix_end_cases[i])
+      run_case(prefix_end_cases[i], 20);
   endtask
 
   // HEADER SYNTAX
@@ -1787,6 +1797,7 @@ module propus_sed_tb;
       "log_full_header": test_log_full_header();
       "entry_far": test_entry_far();
       "log_index_wrap": test_log_index_wrap();
+      "egk_prefix_end": test_egk_prefix_end();
       "headers": test_headers();
       "headers_extended": test_headers_extended();
       "backpressure": test_backpressure();

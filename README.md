@@ -131,6 +131,7 @@ from that RTL and run 020 unless another run is named.
     make bench       every testbench run on the RTL
     make unit        every unit testbench, with its runs that must fail (in CI)
     make bench-hang-seeds  the eight seeds that hung before the dispatcher fix (in CI)
+    make bench-egk-prefix-end  exp-Golomb prefixes that fail at the NAL end (in CI)
     make ci-flow     synthesis through placement, equivalence and early sign-off
     make final-equiv the final netlist proved equal to the RTL
     make final       every stage to the routed database and GDS
