@@ -693,6 +693,12 @@ module sed_engine_syntax_avc
 
   assign bits_count = (work_q.bits_left > 5'd4) ? 3'd4 : 3'(work_q.bits_left);
 
+  // A unary run ends at the 17th one of the prefix, so that no bin after the failing one is read.
+  // Near the data end such a bin would turn the prefix failure into a data overrun.
+  logic [2:0] unary_count;
+
+  assign unary_count = (work_q.ones > 5'd13) ? 3'(5'd17 - work_q.ones) : 3'd4;
+
   // VALUE OF AN ESCAPED ELEMENT
   // The escape prefix leaves a power of two above the suffix bits, so the two are joined by OR.
   logic [23:0] escaped;
@@ -1695,7 +1701,7 @@ module sed_engine_syntax_avc
     cmd_unary = 1'b0;
     case (state_q)
       MVD_UNARY, LEVEL_UNARY: begin
-        cmd_count = 3'd4;
+        cmd_count = unary_count;
         cmd_unary = 1'b1;
       end
       MVD_BITS, LEVEL_BITS: cmd_count = bits_count;
