@@ -2173,7 +2173,8 @@ module sed_engine_syntax_hevc
       MPM_INDEX: left = 5'd2;
       REM_MODE: left = s.rem_started ? 5'd1 : 5'd4;
       CHROMA_BITS: left = 5'd2;
-      EG_PREFIX: left = 5'd4;
+      // The run ends at the 17th one, so that no bin after a failing prefix is read.
+      EG_PREFIX: left = 5'd17 - s.eg_ones;
       EG_SUFFIX: left = s.eg_left;
       LAST_SUFFIX: left = 5'(s.suffix_left);
       SIGNS: left = s.signs_left;
