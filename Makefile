@@ -18,6 +18,7 @@ include tests/clocks/clocks.mk
 include tests/scan/scan.mk
 include tests/xreset/xreset.mk
 include tests/unit/unit.mk
+include tests/handoff/handoff.mk
 
 .PHONY: help test ci signoff own-checks check-slvt
 

@@ -135,6 +135,7 @@ from that RTL and run 020 unless another run is named.
     make final-equiv the final netlist proved equal to the RTL
     make final       every stage to the routed database and GDS
     make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints for integration
+    make check-handoff  the hand-off abstract's keep-out against the routed layout
     make signoff     make final, the whole sign-off and the project's own checks
                      (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
     make synth-choices  regenerate tools/synth_choices.txt from the frozen RTL
