@@ -27,11 +27,16 @@ database:
      - ``build/handoff/propus_sed.v``
    * - parasitics
      - ``build/handoff/propus_sed_<corner>.spef``
-   * - constraints
-     - ``constraints/func_hi.sdc``, ``func_lo.sdc``, ``shift.sdc``
+   * - constraints, func_hi, func_lo and shift, each at SS, TT and FF
+     - ``build/handoff/propus_sed_<mode>_<corner>.sdc``
 
 Each timing view is written in a session that holds one corner and one mode, and from
 constraints without the input driving cells, so that the chip's own drivers are timed.
+Each constraint file stands alone and has no input driving cells either. Its port budgets
+count from the register arrival of their clock at that corner, which ``make handoff``
+measures on the final layout and writes into the file as numbers. Outputs count from the
+mean arrival, and inputs from the late and early arrival of the register nearest the
+mean, as sign-off times them.
 
 Placement and power
 -------------------
@@ -75,10 +80,12 @@ glitch-free mux, and the rate is changed only through the ``RATE`` register. ``e
 
 ``core_clk_out`` is a buffered copy of the block's core clock after its scan mux, and it
 clocks the concealment block. The concealment block's tree must be balanced to the mean
-register arrival of our core tree in each mode. At SS on extracted parasitics of run 005
-(runs table) it is 339.1 ps in func_hi and 338.1 ps in func_lo from the PLL pin. The damage record port is timed against that clock: the
-outputs leave within 45% and ``dmg_ready`` must arrive within 40% of the core period,
-counted from the mean register arrival.
+register arrival of our core tree in each mode. At SS on extracted parasitics of run 020,
+the layout handed off, it is 289.4 ps in func_hi and 288.9 ps in func_lo from an ideal
+edge at the PLL pin. The constraints of each corner hold that corner's figure. A real
+edge adds its own delay (about 23 ps behind a BUFx4). The damage record port is timed
+against that clock: the outputs leave within 45% and ``dmg_ready`` must arrive within 40%
+of the core period, counted from the mean register arrival.
 
 Resets
 ------

@@ -111,7 +111,7 @@ $(FINAL_GDS): $(FLOW_BUILD)/final/gds.sha256
 # Each timing view comes from a session with one mode and one corner, and from constraints without the input drivers.
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
-HANDOFF_SDCS := $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES) shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 
 handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
@@ -127,16 +127,14 @@ $(HANDOFF_DIR)/$(TOP).lef: $(FINAL_DB)
 	@mkdir -p $(@D)
 	FLOW_DB=$(FINAL_DB) FLOW_OUT_LEF=$@ $(LAYOUT_RUN) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
+# The views are made from working copies kept out of the hand-off folder, because they source sign-off's helper.
+VIEW_CONSTRAINTS_DIR := $(FLOW_BUILD)/views/constraints
+$(VIEW_CONSTRAINTS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-HANDOFF_CONSTRAINTS := $(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(SDC_FILES)))
-TIMING_VIEW_RUN = FLOW_DB=$(FINAL_DB) FLOW_CONSTRAINTS=$(HANDOFF_DIR)/constraints FLOW_MODE=$(1) FLOW_CORNER=$* FLOW_OUT_LIB=$@ \
+HANDOFF_CONSTRAINTS := $(addprefix $(VIEW_CONSTRAINTS_DIR)/,$(notdir $(SDC_FILES)))
+TIMING_VIEW_RUN = FLOW_DB=$(FINAL_DB) FLOW_CONSTRAINTS=$(VIEW_CONSTRAINTS_DIR) FLOW_MODE=$(1) FLOW_CORNER=$* FLOW_OUT_LIB=$@ \
 	  FLOW_OUT_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef $(LAYOUT_RUN) flow/timing_view.tcl > $(@:.lib=.log) 2>&1 || { tail -20 $(@:.lib=.log); exit 1; }
 
 # The func_hi session of each corner extracts it and writes its parasitics, which the func_lo session reads.
@@ -148,6 +146,21 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/$(TOP)_func_hi_%.lib
 
 $(HANDOFF_DIR)/$(TOP)_func_lo_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_CONSTRAINTS)
 	$(call TIMING_VIEW_RUN,func_lo)
+
+# Each mode and corner gets constraints of its own that stand alone, with the port budgets counted from that
+# corner's register arrivals, measured on the final layout.
+HANDOFF_SDC_RUN = FLOW_DB=$(FINAL_DB) FLOW_CONSTRAINTS=$(VIEW_CONSTRAINTS_DIR) FLOW_MODE=$(1) FLOW_CORNER=$* FLOW_SPEF=$< \
+	  FLOW_OUT_SDC=$@ $(LAYOUT_RUN) flow/handoff_constraints.tcl > $(@:.sdc=_sdc.log) 2>&1 || { tail -20 $(@:.sdc=_sdc.log); exit 1; }; \
+	  grep -E '^HANDOFF' $(@:.sdc=_sdc.log)
+
+$(HANDOFF_DIR)/$(TOP)_func_hi_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_CONSTRAINTS) flow/handoff_constraints.tcl
+	$(call HANDOFF_SDC_RUN,func_hi)
+
+$(HANDOFF_DIR)/$(TOP)_func_lo_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_CONSTRAINTS) flow/handoff_constraints.tcl
+	$(call HANDOFF_SDC_RUN,func_lo)
+
+$(HANDOFF_DIR)/$(TOP)_shift_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_CONSTRAINTS) flow/handoff_constraints.tcl
+	$(call HANDOFF_SDC_RUN,shift)
 
 # QUICK SIGN-OFF TIMING
 signoff-timing: $(FINAL_GDS)

@@ -135,7 +135,7 @@ from that RTL and run 020 unless another run is named.
     make final-equiv the final netlist proved equal to the RTL
     make final       every stage to the routed database and GDS
     make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints for integration
-    make check-handoff  the hand-off abstract's keep-out against the routed layout
+    make check-handoff  the abstract's keep-out, and each hand-off constraint file read alone
     make signoff     make final, the whole sign-off and the project's own checks
                      (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
     make synth-choices  regenerate tools/synth_choices.txt from the frozen RTL
@@ -145,8 +145,9 @@ block off. Items it reports and that are not yet met stand in `signoff/pending`.
 
 Required tools: `signoff`, the synthesis, place-and-route, simulation and equivalence
 tools listed with their versions in [tools/README.rst](tools/README.rst), Verilator,
-OpenROAD (pictures), KLayout with its Python module (GDS merge), Python 3.11 and GNU
-make. The ASAP7 kit is taken from the installed flow's platform folder.
+OpenROAD (pictures), OpenSTA (the hand-off constraints check), KLayout with its Python
+module (GDS merge), Python 3.11 and GNU make. The ASAP7 kit is taken from the installed
+flow's platform folder.
 
 ## Documents
 
