@@ -152,6 +152,7 @@ module propus_sed
   sed_es_ingress u_ingress (
     .es_clk(es_clk_root),
     .es_rst(es_rst | core_rst_es),
+    .es_rst_n(es_rst_n),
     .es_tdata(es_tdata),
     .es_tkeep(es_tkeep),
     .es_tlast(es_tlast),
@@ -494,6 +495,7 @@ module propus_sed
   sed_ahb_regs u_ahb (
     .hclk(hclk_root),
     .ahb_rst(ahb_rst),
+    .ahb_hresetn(ahb_hresetn),
     .core_rst_ahb(core_rst_ahb),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),

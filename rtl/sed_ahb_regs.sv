@@ -2,6 +2,7 @@
 module sed_ahb_regs (
   input  logic hclk,
   input  logic ahb_rst,
+  input  logic ahb_hresetn,                   // pin, ahead of its synchronizer
   input  logic core_rst_ahb,
   input  logic ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -254,8 +255,11 @@ module sed_ahb_regs (
     end
   end
 
-  assign ahb_hreadyout = ready_out;
-  assign ahb_hresp = error_out;
+  // The pin gives the reset response from the moment it falls, before its synchronizer
+  // reaches the slave. It rises while ready_out and error_out already hold that response, so
+  // the pin never changes the ports itself and its path to them is not timed.
+  assign ahb_hreadyout = ready_out | ~ahb_hresetn;
+  assign ahb_hresp = error_out & ahb_hresetn;
 
   // CORE SIDE
   typedef enum logic [2:0] {

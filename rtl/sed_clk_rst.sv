@@ -131,9 +131,29 @@ module sed_clk_rst (
     .rst(core_rst)
   );
 
-  // Released synchronously by their sources, so used as they are.
-  assign es_rst = ~es_rst_n;
-  assign ahb_rst = ~ahb_hresetn;
+  // The stream and AHB resets are asserted asynchronously, so their assertion is synchronized
+  // and reaches the domain's registers at a clock edge. Their sources release them synchronously,
+  // so the pin ends the reset at once and the first transfer after the release is accepted.
+  logic es_rst_synced;
+  logic ahb_rst_synced;
+
+  sed_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_es_rst_sync (
+    .clk(es_clk_root),
+    .rst_n(1'b1),
+    .d(~es_rst_n),
+    .q(es_rst_synced)
+  );
+
+  sed_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_ahb_rst_sync (
+    .clk(hclk_root),
+    .rst_n(1'b1),
+    .d(~ahb_hresetn),
+    .q(ahb_rst_synced)
+  );
+
+  // In scan test the resets follow their pins, as the core reset does.
+  assign es_rst = ~es_rst_n & (es_rst_synced | test_mode);
+  assign ahb_rst = ~ahb_hresetn & (ahb_rst_synced | test_mode);
 
   // RESET LAUNCH REGISTERS
   // The es and AHB resets leave their domains from a register, so that the crossing's

@@ -4,6 +4,7 @@ module sed_es_ingress
 (
   input  logic es_clk,
   input  logic es_rst,
+  input  logic es_rst_n,                      // pin, ahead of its synchronizer
   input  logic [31:0] es_tdata,
   input  logic [3:0] es_tkeep,
   input  logic es_tlast,
@@ -29,6 +30,7 @@ module sed_es_ingress
   logic write_alive;
   logic [4:0] read_gray_es;
   logic full;
+  logic write_ready;
   logic push;
   logic [4:0] read_bin;
   logic [4:0] read_gray;
@@ -47,11 +49,16 @@ module sed_es_ingress
   end
 
   assign full = write_gray == {~read_gray_es[4:3], read_gray_es[2:0]};
-  // es_tready comes from registers only, because the pin-to-pin path from es_rst_n would
-  // leave almost nothing of the period after both port budgets. A source in reset drives
-  // es_tvalid low, and a word taken in that first cycle is cleared with the pointers.
-  assign es_tready = write_alive & ~full;
-  assign push = es_tvalid & es_tready;
+  assign write_ready = write_alive & ~full;
+
+  // The pin holds es_tready low from the moment it falls, before its synchronizer reaches
+  // write_alive. It rises while write_alive is still low, so the pin never raises es_tready
+  // and its path to the port is not timed.
+  assign es_tready = es_rst_n & write_ready;
+
+  // A push takes the registered ready alone, so the pin's asynchronous fall reaches no
+  // register. A source in reset drives es_tvalid low, so no word is pushed meanwhile.
+  assign push = es_tvalid & write_ready;
   assign write_bin_next = write_bin + 5'd1;
 
   always_ff @(posedge es_clk) begin

@@ -29,6 +29,9 @@ proc allowed_reason {name} {
   if {[regexp {^u_clk_rst\.u_core_rst_sync\.(stage1|q)} $name]} {
     return "core reset synchronizer"
   }
+  if {[regexp {^u_clk_rst\.u_(es|ahb)_rst_sync\.(stage1|q)} $name]} {
+    return "stream or AHB reset synchronizer"
+  }
   if {[regexp {^u_clk_rst\.u_(hi|lo)_enable_sync\.(stage1|q)} $name]} {
     return "rate mux enable synchronizer"
   }

@@ -14,6 +14,8 @@ module tb_es_ingress;
   logic core_rst_source = 1'b1;
   logic [1:0] es_rst_in_core = 2'b11;
   logic [1:0] core_rst_in_es = 2'b11;
+  logic [1:0] es_rst_synced = 2'b11;
+  logic es_rst_n;
   logic es_rst;
   logic rst;
 
@@ -30,10 +32,19 @@ module tb_es_ingress;
   always #(es_period / 2) es_clk = ~es_clk;
   always #(core_period / 2) clk = ~clk;
 
-  // Partner resets through two flops, as the clock and reset unit carries them.
-  always_ff @(posedge clk) es_rst_in_core <= {es_rst_in_core[0], es_rst_source};
+  // The stream reset pin's assertion through two flops of its own, and its release at once.
+  // The partner resets leave from a launch register and cross through two flops, as the
+  // clock and reset unit carries them.
+  logic stream_reset;
+  logic stream_reset_launch = 1'b1;
+
+  always_ff @(posedge es_clk) es_rst_synced <= {es_rst_synced[0], es_rst_source};
+  assign es_rst_n = ~es_rst_source;
+  assign stream_reset = es_rst_source & es_rst_synced[1];
+  always_ff @(posedge es_clk) stream_reset_launch <= stream_reset;
+  always_ff @(posedge clk) es_rst_in_core <= {es_rst_in_core[0], stream_reset_launch};
   always_ff @(posedge es_clk) core_rst_in_es <= {core_rst_in_es[0], core_rst_source};
-  assign es_rst = es_rst_source | core_rst_in_es[1];
+  assign es_rst = stream_reset | core_rst_in_es[1];
   assign rst = core_rst_source | es_rst_in_core[1];
 
   sed_es_ingress dut (.*);
@@ -56,7 +67,8 @@ module tb_es_ingress;
     marker_allowed = 1'b1;
   end
 
-  // es_tready is registered, so it must be low from the first es_clk edge inside the reset.
+  // es_tready is low while the pin is low, and from the first es_clk edge inside a
+  // write-side reset that the core reset starts.
   logic es_rst_seen;
 
   always_ff @(posedge es_clk) begin
@@ -64,7 +76,7 @@ module tb_es_ingress;
   end
 
   always_ff @(posedge es_clk) begin
-    if (es_rst && es_rst_seen && es_tready) begin
+    if ((!es_rst_n || es_rst && es_rst_seen) && es_tready) begin
       $display("ERROR es_tready high during the write-side reset");
       errors++;
     end
@@ -144,7 +156,9 @@ module tb_es_ingress;
     if (kind == 0 || kind == 2) begin
       @(posedge es_clk);
       #($urandom % es_period);
+      // A source in reset drives es_tvalid low, as AXI4-Stream requires
       es_rst_source = 1'b1;
+      es_tvalid = 1'b0;
     end
     if (kind == 1 || kind == 2) begin
       @(posedge clk);
