@@ -83,18 +83,22 @@ Resets
 
 Each domain has its own reset, and any one may be asserted alone.
 
-- ``es_rst_n`` and ``ahb_hresetn`` must be asserted asynchronously and released
-  synchronously to their own clocks, as AXI4-Stream and AHB require. The first transfer
-  after release is accepted.
+- ``es_rst_n`` and ``ahb_hresetn`` may be asserted at any time and must be released
+  synchronously to their own clocks, as AXI4-Stream and AHB require. The block
+  synchronizes the assertion and takes the release from the pin, within the port's input
+  delay, so the first transfer after release is accepted. The stream source must drive
+  ``es_tvalid`` low while ``es_rst_n`` is low.
 - ``core_rst_n`` may be asserted and released at any time. The block synchronizes both
   edges.
-- Each reset must be held for at least 100 ns.
+- Each reset must be held for at least 100 ns. Once released, ``es_rst_n`` and
+  ``ahb_hresetn`` must stay high for at least three edges of their clock before they are
+  asserted again, so that their synchronizers have cleared.
 - While the core is in reset, ``es_tready`` and ``dmg_valid`` are low and AHB accesses to
   the core's registers end with an ERROR response.
 
 Test
 ----
 
-``test_mode`` high selects ``scan_clk`` for every domain and bypasses the core reset
-synchronizer. ``scan_en`` shifts the 16 chains (14 in the core, one in the es domain and
+``test_mode`` high selects ``scan_clk`` for every domain and bypasses the three reset
+synchronizers. ``scan_en`` shifts the 16 chains (14 in the core, one in the es domain and
 one in the AHB domain). ``scan_out`` is held low while ``test_mode`` is low.

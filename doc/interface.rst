@@ -520,15 +520,18 @@ Resets
 ------
 
 Each domain has its own reset, and any one can be asserted alone. Each must be held low
-for at least 100 ns.
+for at least 100 ns. Once released, ``es_rst_n`` and ``ahb_hresetn`` must stay high for at
+least three edges of their clock before they are asserted again.
 
 The 100 ns cover the slowest chain of events that a reset starts. The core reset first
 reaches the core through its own synchronizer, in at most three core edges (7.4 ns at
-405 MHz). A reset reaches a partner domain through a two-stage synchronizer, in at most
-three edges of the partner clock, which is 15 ns for ``hclk``. The partner then clears its
-side of the crossing, and in the AHB domain a waiting request falls, which reaches the
-core in at most three core edges. A rate switch can stop the core clock for up to 6.2 ns
-on the way. The whole chain is under 40 ns, so 100 ns leaves more than twice that.
+405 MHz), and the stream and AHB resets reach their own domains the same way, in at most
+three edges of their own clock. A reset reaches a partner domain through a two-stage
+synchronizer, in at most three edges of the partner clock, which is 15 ns for ``hclk``.
+The partner then clears its side of the crossing, and in the AHB domain a waiting request
+falls, which reaches the core in at most three core edges. A rate switch can stop the core
+clock for up to 6.2 ns on the way. The whole chain is under 40 ns, so 100 ns leaves more
+than twice that.
 
 Core reset
 ~~~~~~~~~~
@@ -560,14 +563,19 @@ follow the pin at once. In scan test (``test_mode`` high) the reset follows the 
 AHB reset
 ~~~~~~~~~
 
-``ahb_hresetn`` resets the slave at the next ``hclk`` edge, with ``ahb_hreadyout`` high
-and ``ahb_hresp`` low. The first transfer after the release is accepted, in the first
-``hclk`` cycle.
+``ahb_hreadyout`` is high and ``ahb_hresp`` low while ``ahb_hresetn`` is low. The pin
+reaches the slave through a two-stage synchronizer, so the slave enters reset at the second
+``hclk`` edge after the pin falls and its registers are cleared at the next edge. Where the
+pin falls within the setup window of an edge, the synchronizer may take it one edge later.
+Until then the slave goes on as outside reset, so ``ahb_hrdata`` can still show a read's
+data, and a transfer in its data phase completes inside the slave (an ``INIT_DATA`` write
+takes the word on ``ahb_hwdata``). The slave leaves reset with the pin, and the first
+transfer after the release is accepted, in the first ``hclk`` cycle.
 
 - The register file is one unit, so ``CTRL``, ``RATE`` and the counters also return to
-  their reset values, within three core edges. ``CTRL.enable`` falls, so the scanner stops
-  taking words, and a core on ``pll_lo`` switches back to ``pll_hi`` under the quiesce
-  handshake.
+  their reset values, within three core edges of the slave's reset. ``CTRL.enable``
+  falls, so the scanner stops taking words, and a core on ``pll_lo`` switches back to
+  ``pll_hi`` under the quiesce handshake.
 - A core access in flight is abandoned. A write may or may not have taken effect, but the
   core never performs an access that the bus did not request, and an ``INIT_ADDR`` write
   that does take effect writes the staged word to the requested address.
@@ -580,11 +588,16 @@ and ``ahb_hresp`` low. The first transfer after the release is accepted, in the 
 Stream reset
 ~~~~~~~~~~~~
 
-``es_rst_n`` clears the FIFO's write side and ``es_tready`` at the next ``es_clk`` edge,
-and the first word after the release is accepted. Within three core edges the read side
-clears, so the words in the FIFO are lost. The NAL unit in progress ends at the last word
-that the scanner took, and the scanner resumes at the next start code. The other units
-are not affected.
+``es_tready`` is low while ``es_rst_n`` is low. The pin reaches the FIFO's write side
+through a two-stage synchronizer, so the write side enters reset at the second ``es_clk``
+edge after the pin falls and starts to clear at the next edge, or one edge later where
+the pin falls within the setup window of an edge. It leaves reset with the pin, and the
+first word after the release is accepted. The source must drive ``es_tvalid`` low while
+``es_rst_n`` is low, as AXI4-Stream requires. A word that it still offers at the first
+three ``es_clk`` edges after the pin falls can be taken although ``es_tready`` is low.
+Within three core edges of the write side's reset the read side clears, so the words in
+the FIFO are lost. The NAL unit in progress ends at the last word that the scanner took,
+and the scanner resumes at the next start code. The other units are not affected.
 
 Requests that meet
 ------------------
@@ -659,10 +672,10 @@ AHB accesses
 Scan test
 ---------
 
-``test_mode`` high selects ``scan_clk`` for all three domains and makes the core reset
-follow ``core_rst_n``. ``scan_en`` shifts the 16 chains, which are stitched after
-placement. The flip-flops below stay off the chains, because they clear asynchronously
-or run on a clock ahead of the scan muxes.
+``test_mode`` high selects ``scan_clk`` for all three domains and makes each domain's
+reset follow its pin. ``scan_en`` shifts the 16 chains, which are stitched after
+placement. The flip-flops below stay off the chains, because they sample a reset pin,
+clear asynchronously or run on a clock ahead of the scan muxes.
 
 .. list-table::
    :header-rows: 1
@@ -674,6 +687,9 @@ or run on a clock ahead of the scan muxes.
    * - ``u_clk_rst.u_core_rst_sync``
      - 2
      - core reset synchronizer, sampling ``core_rst_n``
+   * - ``u_clk_rst.u_es_rst_sync``, ``u_ahb_rst_sync``
+     - 4
+     - stream and AHB reset synchronizers, sampling ``es_rst_n`` and ``ahb_hresetn``
    * - ``u_clk_rst.u_hi_enable_sync``, ``u_lo_enable_sync``
      - 4
      - rate mux enables, on the falling edges of ``pll_hi`` and ``pll_lo`` ahead of the scan mux; ``u_lo_enable_sync`` clears asynchronously

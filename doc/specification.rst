@@ -339,8 +339,12 @@ Resets
 Each domain has its own reset input.
 
 - ``es_rst_n`` and ``ahb_hresetn`` are asserted asynchronously and released
-  synchronously by their sources, as AXI4-Stream and AHB require. Their domains use them
-  directly as synchronous resets, so the first transfer after release is accepted.
+  synchronously by their sources, as AXI4-Stream and AHB require. Each reaches its domain
+  through a two-stage synchronizer of its assertion, ANDed with the pin, so every register
+  of the domain sees the reset begin at a clock edge and end with the pin, and the first
+  transfer after release is accepted. While the pin is low it also holds ``es_tready`` low,
+  or ``ahb_hreadyout`` high and ``ahb_hresp`` low, ahead of its synchronizer. ``test_mode``
+  bypasses both synchronizers.
 - ``core_rst_n`` is asynchronous and reaches the core through a two-stage synchronizer on
   the core clock, on both edges, so every core register sees the reset begin and end at a
   core clock edge. Only the pll_lo request and enable of the rate mux take the pin
@@ -354,10 +358,11 @@ Each domain has its own reset input.
 What each reset alone does:
 
 - ``es_rst_n``: ``es_tready`` is low while ``es_rst_n`` is low, and the FIFO's write
-  side clears at the next es_clk edge. The read side stops reading when it sees the write
-  side go down and clears two core clock edges later. Words in the FIFO are dropped. The
-  FIFO then presents an end marker, so the NAL in progress ends at the last word the
-  scanner took, and the scanner resumes at the next start code. Other units are untouched.
+  side starts to clear at the third es_clk edge after the pin falls. The read side stops
+  reading when it sees the write side go down and clears two core clock edges later.
+  Words in the FIFO are dropped. The FIFO then presents an end marker, so the NAL in
+  progress ends at the last word the scanner took, and the scanner resumes at the next
+  start code. Other units are untouched.
 - ``ahb_hresetn``: the AHB slave returns to idle. A request waiting for the core is
   aborted and its request falls on both sides, so the core performs no phantom write.
   The core side of the register block is reset with it, so ``CTRL``, ``RATE`` and the
@@ -369,9 +374,9 @@ What each reset alone does:
   with an ERROR response until the core is out of reset. ``STATUS`` stays readable and
   shows ``core_in_reset``.
 
-Each reset must be held for at least 100 ns. This covers two edges of the slowest partner
-clock (hclk, 5 ns) through a two-stage synchronizer, the clearing pipelines behind it, and
-the core clock at either rate, with a wide margin.
+Each reset must be held for at least 100 ns. This covers the reset's own synchronizer,
+two edges of the slowest partner clock (hclk, 5 ns) through a two-stage synchronizer, the
+clearing pipelines behind it, and the core clock at either rate, with a wide margin.
 
 Registers take synchronous resets, because no ASAP7 scan flip-flop has a reset pin. The
 non-scan flip-flops are:
@@ -381,8 +386,8 @@ non-scan flip-flops are:
 
    * - flip-flops
      - reason
-   * - core reset synchronizer
-     - its first stage samples the asynchronous ``core_rst_n``
+   * - core, stream and AHB reset synchronizers
+     - the first stage samples an asynchronously asserted reset pin
    * - crossing synchronizers (``sed_sync``)
      - a scan path through a synchronizer's first stage would make it a chain end on a metastable flop
    * - rate mux enable synchronizers
@@ -427,11 +432,11 @@ For IR analysis each 256x256 macro counts 2.0 mW, each 256x128 1.2 mW and each 1
 Verification
 ------------
 
-The reference model generates random but legal syntax of both standards, encodes it
-with CABAC, packs NAL units with emulation prevention, injects errors, and predicts every
+The reference model generates random but legal syntax of both standards, encodes it with
+CABAC, packs NAL units with emulation prevention, injects errors, and predicts every
 record, counter and map word. The self-checking testbench reads the cases it writes,
 loads the init table over AHB, drives the stream with random gaps and checks every
 record. Our own scripts cover what the sign-off command does not measure: skew and
 insertion delay in both functional modes, the SLVT share, a scan shift through every
-chain, a four-state reset simulation, the record latency, the rate switch's shortest
-pulse, and the floorplan and scan targets.
+chain, a four-state reset simulation with a sweep of the stream and AHB reset phases, the
+record latency, the rate switch's shortest pulse, and the floorplan and scan targets.
