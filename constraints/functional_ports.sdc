@@ -8,6 +8,9 @@ set_input_delay {*}$stream_clock -max 2000 $stream_inputs
 set_input_delay {*}$stream_clock -min 0 $stream_inputs
 set_output_delay {*}$stream_clock -max 1800 [get_ports es_tready]
 set_output_delay {*}$stream_clock -min 0 [get_ports es_tready]
+# es_rst_n falls asynchronously into its two-stage synchronizer, and the input budget above times its release to the stream registers.
+# The pin also holds es_tready low. Its fall there is asynchronous, and it rises while write_alive is still low, so it never changes the port within a cycle.
+set_false_path -from [get_ports es_rst_n] -to [get_ports es_tready]
 
 # AHB-LITE
 set ahb_clock [at_mean_arrival hclk]
@@ -17,6 +20,9 @@ set_input_delay {*}$ahb_clock -max 2750 $ahb_inputs
 set_input_delay {*}$ahb_clock -min 0 $ahb_inputs
 set_output_delay {*}$ahb_clock -max 2500 $ahb_outputs
 set_output_delay {*}$ahb_clock -min 0 $ahb_outputs
+# ahb_hresetn falls asynchronously into its two-stage synchronizer, and the input budget above times its release to the slave's registers.
+# The pin also forces the reset response. Its fall there is asynchronous, and it rises while the slave's registers already give that response, so it never changes the ports within a cycle.
+set_false_path -from [get_ports ahb_hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]
 
 # DAMAGE RECORDS
 set core_period [get_property [get_clocks $core_clock] period]
