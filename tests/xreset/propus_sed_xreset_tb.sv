@@ -140,6 +140,20 @@ module propus_sed_xreset_tb;
                            ahb_hreadyout, ahb_hresp, phase_offset_ahb));
   end
 
+  // The pins' paths to the ports are false paths, because a pin rises only while the
+  // registers behind the ports already hold the reset response. The port must not move with it.
+  always @(posedge es_rst_n) begin
+    #1;
+    if (measuring && es_tready !== 1'b0)
+      phase_fail($sformatf("es_tready %b as es_rst_n rises", es_tready));
+  end
+
+  always @(posedge ahb_hresetn) begin
+    #1;
+    if (measuring && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      phase_fail($sformatf("ahb_hreadyout %b and ahb_hresp %b as ahb_hresetn rises", ahb_hreadyout, ahb_hresp));
+  end
+
   // Asserted offset ps after an es_clk edge, and the first transfer after the release must be accepted
   task automatic pulse_es_reset(int offset);
     @(posedge es_clk);
