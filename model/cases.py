@@ -600,6 +600,67 @@ def limits_hevc_qp_delta(init):
     return 1, out
 
 
+class FullBlockChooser(gen.H264Chooser):
+    """Every coefficient of a coded block is nonzero up to the given macroblock address, so
+    one slice can fill tens of KB."""
+
+    def __init__(self, rng, profile, last_address):
+        super().__init__(rng, profile)
+        self.last_address = last_address
+
+    def coeffs(self, address, category, count):
+        if address > self.last_address:
+            return super().coeffs(address, category, count)
+        return [self.rng.choice((1, -1)) * self.rng.randint(1, self.p["level"])
+                for _ in range(count)]
+
+
+def filler_unit(standard, size):
+    """A filler data NAL unit of the given payload size, header included."""
+    if standard:
+        return gen.hevc_header(38) + b"\xff" * (size - 3) + b"\x80"
+    return gen.h264_header(0, 12) + b"\xff" * (size - 2) + b"\x80"
+
+
+def long_units(init):
+    rng = gen.rng_for(160)
+    cfg = gen.h264_config(20, 16)
+    light = gen.H264Chooser(rng, {"skip": 0.8})
+    out = gen.h264_parameter_sets(cfg)
+
+    # an I slice of 140 macroblocks, about 11 KB, before a slice of 40
+    dense = FullBlockChooser(rng, {"i16": 0.0, "level": 8}, 139)
+    out += gen.h264_picture(cfg, rng, dense, init, 0, [140, 40], "I", idr=True)
+
+    # filler data of 24 KB before a small picture
+    out.append(filler_unit(0, 24576))
+    out += gen.h264_picture(cfg, rng, light, init, 1, [40], "P")
+
+    # an I slice of 280 macroblocks, about 31 KB, before a slice of 40
+    dense = FullBlockChooser(rng, {"i16": 0.0, "level": 20}, 279)
+    out += gen.h264_picture(cfg, rng, dense, init, 2, [280, 40], "I")
+    out += gen.h264_picture(cfg, rng, light, init, 3, [40], "P")
+    return 0, out
+
+
+def long_units_hevc(init):
+    rng = gen.rng_for(161)
+    cfg = gen.hevc_config(1024, 192, 6)
+    dense = gen.HevcChooser(rng, {"split": 0.7, "cbf": 1.0})
+    light = gen.HevcChooser(rng, {"skip": 0.8})
+    out = gen.hevc_parameter_sets(cfg)
+
+    # I slices of 40 and of 20 CTUs, each before slices of 2
+    out += gen.hevc_picture(cfg, rng, dense, init, 0, [40, 2], "I", nal_type=19)
+    out += gen.hevc_picture(cfg, rng, light, init, 1, [8], "P")
+    out += gen.hevc_picture(cfg, rng, dense, init, 2, [20, 2], "I", nal_type=19)
+
+    # filler data of 24 KB before a small picture
+    out.append(filler_unit(1, 24576))
+    out += gen.hevc_picture(cfg, rng, light, init, 3, [8], "P")
+    return 1, out
+
+
 CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          r9_ep_in_substreams, r9_ep_overflow, r11_wpp_pictures, r12_dense_skip_rows,
          review2_replay_wrap, review2_line_order, review2_dependent_line, review2_ctu32_uhd,
@@ -609,7 +670,7 @@ CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          header_cases.h264_headers_extended, header_cases.hevc_headers_extended,
          limits_hevc_qp_delta, ep_log_full_last_entry, ep_log_full_serial_row,
          ep_far_entry_serial_row, ep_log_full_header, ep_log_full_far,
-         ep_log_index_wrap]
+         ep_log_index_wrap, long_units, long_units_hevc]
 
 
 # OUTPUT

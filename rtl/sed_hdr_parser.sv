@@ -2401,6 +2401,10 @@ module sed_hdr_parser
       parse_wpos <= '0;
     end else if (hold_free) begin
       parse_wpos <= nal_valid ? nal_start.start[19:4] : write_wpos;
+    end else if (state == S_START) begin
+      // The reader takes its seek to the new NAL only at the end of this state, so its
+      // position still lies in the previous NAL, which can be longer than the buffer.
+      parse_wpos <= nal_pos[19:4];
     end else if (state >= V_EP_HEADER) begin
       parse_wpos <= entry_section[22:7];
     end else begin

@@ -1099,6 +1099,7 @@ module propus_sed_tb;
   string log_full_header_cases[$];
   string entry_far_cases[$];
   string index_wrap_cases[$];
+  string header_parser_cases[$];
   string header_cases[$];
   string extended_header_cases[$];
   string short_case;
@@ -1115,6 +1116,7 @@ module propus_sed_tb;
     log_full_header_cases = '{"ep_log_full_header"};
     entry_far_cases = '{"ep_log_full_far"};
     index_wrap_cases = '{"ep_log_index_wrap"};
+    header_parser_cases = '{"long_units", "long_units_hevc"};
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
@@ -1180,6 +1182,19 @@ module propus_sed_tb;
   task automatic test_log_index_wrap();
     foreach (index_wrap_cases[i])
       run_case(index_wrap_cases[i], 10);
+  endtask
+
+  // HEADER PARSER
+  // NAL units longer than the bitstream buffer, each followed by a short one, so the
+  // parser's kept position must move to the new unit as its start is taken. The case
+  // long_units takes about 1.4 ms, so the run has its own case limit.
+  task automatic test_header_parser();
+    realtime usual_limit;
+    usual_limit = case_limit;
+    case_limit = 2.5e6;
+    foreach (header_parser_cases[i])
+      run_case(header_parser_cases[i], 10);
+    case_limit = usual_limit;
   endtask
 
   // HEADER SYNTAX
@@ -1787,6 +1802,7 @@ module propus_sed_tb;
       "log_full_header": test_log_full_header();
       "entry_far": test_entry_far();
       "log_index_wrap": test_log_index_wrap();
+      "header_parser": test_header_parser();
       "headers": test_headers();
       "headers_extended": test_headers_extended();
       "backpressure": test_backpressure();
@@ -1817,6 +1833,7 @@ module propus_sed_tb;
       "workload": time_limit = 1.5e6;
       "review": time_limit = 1.5e6;
       "entry_far": time_limit = 5.0e6;
+      "header_parser": time_limit = 5.0e6;
       default: time_limit = 8.0e5;
     endcase
     void'($value$plusargs("limit_ns=%f", time_limit));
