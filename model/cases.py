@@ -670,7 +670,7 @@ CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          header_cases.h264_headers_extended, header_cases.hevc_headers_extended,
          limits_hevc_qp_delta, ep_log_full_last_entry, ep_log_full_serial_row,
          ep_far_entry_serial_row, ep_log_full_header, ep_log_full_far,
-         ep_log_index_wrap, long_units, long_units_hevc]
+         ep_log_index_wrap, long_units, long_units_hevc, header_cases.h264_pps_weighted]
 
 
 # OUTPUT

@@ -233,11 +233,10 @@ def parse_pps_body(r, pps_id):
         raise HeaderError("num_ref_idx_l0_default")
     if r.ue() > 31:
         raise HeaderError("num_ref_idx_l1_default")
-    weighted = r.u(1)
+    if r.u(1):
+        raise Unsupported("weighted prediction")
     if r.u(2) == 3:
         raise HeaderError("weighted_bipred_idc")
-    if weighted:
-        raise Unsupported("weighted prediction")
     pps["init_qp"] = r.se() + 26
     if not 0 <= pps["init_qp"] <= 51:
         raise HeaderError("pic_init_qp")

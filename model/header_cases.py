@@ -767,3 +767,19 @@ def hevc_wavefront_extension(init):
         payload, _ = gen.hevc_segment(cfg, sh, chooser, picture, init, header_writer=writer)
         out.append(payload)
     return 1, out
+
+
+def h264_pps_weighted(init):
+    """A PPS whose weighted_pred_flag is 1 and weighted_bipred_idc 3, so it is stored as
+    unsupported, then an I slice that refers to it."""
+    rng = gen.rng_for(162)
+    cfg = gen.h264_config(4, 2)
+    coded = h264_coder(rng, init, cfg)
+    sps = dict(H264_SPS)
+    pps = dict(H264_PPS)
+    weighted = dict(H264_PPS, pps_id=1, weighted=1, bipred=3)
+    out = [h264_sps(sps), h264_pps(pps), h264_pps(weighted)]
+    out.append(coded(0, 8, "I", 0, 0, sps, pps, {"marking": 0}, idr=True))
+    out.append(coded(1, 2, "I", 1, 2, sps, weighted, {"pps_id": 1}))
+    out.append(coded(0, 8, "P", 2, 4, sps, pps))
+    return 0, out

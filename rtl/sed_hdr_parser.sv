@@ -1267,10 +1267,10 @@ module sed_hdr_parser
             end
           end
           H_PPS_WEIGHTED: if (elem_valid) begin
-            if (value[1:0] == 2'd3) begin
-              fail(CAUSE_HEADER);
-            end else if (value[2]) begin
+            if (value[2]) begin
               fail(CAUSE_UNSUPPORTED);
+            end else if (value[1:0] == 2'd3) begin
+              fail(CAUSE_HEADER);
             end else begin
               go(H_PPS_QP);
             end

@@ -1116,7 +1116,7 @@ module propus_sed_tb;
     log_full_header_cases = '{"ep_log_full_header"};
     entry_far_cases = '{"ep_log_full_far"};
     index_wrap_cases = '{"ep_log_index_wrap"};
-    header_parser_cases = '{"long_units", "long_units_hevc"};
+    header_parser_cases = '{"long_units", "long_units_hevc", "h264_pps_weighted"};
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
@@ -1186,8 +1186,9 @@ module propus_sed_tb;
 
   // HEADER PARSER
   // NAL units longer than the bitstream buffer, each followed by a short one, so the
-  // parser's kept position must move to the new unit as its start is taken. The case
-  // long_units takes about 1.4 ms, so the run has its own case limit.
+  // parser's kept position must move to the new unit as its start is taken. Then an H.264
+  // PPS whose weighted_pred_flag is unsupported ahead of a weighted_bipred_idc of 3. The
+  // case long_units takes about 1.4 ms, so the run has its own case limit.
   task automatic test_header_parser();
     realtime usual_limit;
     usual_limit = case_limit;
