@@ -1125,6 +1125,7 @@ module propus_sed_tb;
   string entry_far_cases[$];
   string index_wrap_cases[$];
   string prefix_end_cases[$];
+  string header_parser_cases[$];
   string header_cases[$];
   string extended_header_cases[$];
   string short_case;
@@ -1142,6 +1143,7 @@ module propus_sed_tb;
     entry_far_cases = '{"ep_log_full_far"};
     index_wrap_cases = '{"ep_log_index_wrap"};
     prefix_end_cases = '{"egk_prefix_end_h264", "egk_prefix_end_hevc"};
+    header_parser_cases = '{"long_units", "long_units_hevc", "h264_pps_weighted"};
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
@@ -1215,6 +1217,20 @@ module propus_sed_tb;
   task automatic test_egk_prefix_end();
     foreach (prefix_end_cases[i])
       run_case(prefix_end_cases[i], 20);
+  endtask
+
+  // HEADER PARSER
+  // NAL units longer than the bitstream buffer, each followed by a short one, so the
+  // parser's kept position must move to the new unit as its start is taken. Then an H.264
+  // PPS whose weighted_pred_flag is unsupported ahead of a weighted_bipred_idc of 3. The
+  // case long_units takes about 1.4 ms, so the run has its own case limit.
+  task automatic test_header_parser();
+    realtime usual_limit;
+    usual_limit = case_limit;
+    case_limit = 2.5e6;
+    foreach (header_parser_cases[i])
+      run_case(header_parser_cases[i], 10);
+    case_limit = usual_limit;
   endtask
 
   // HEADER SYNTAX
@@ -1823,6 +1839,7 @@ module propus_sed_tb;
       "entry_far": test_entry_far();
       "log_index_wrap": test_log_index_wrap();
       "egk_prefix_end": test_egk_prefix_end();
+      "header_parser": test_header_parser();
       "headers": test_headers();
       "headers_extended": test_headers_extended();
       "backpressure": test_backpressure();
@@ -1853,6 +1870,7 @@ module propus_sed_tb;
       "workload": time_limit = 1.5e6;
       "review": time_limit = 1.5e6;
       "entry_far": time_limit = 5.0e6;
+      "header_parser": time_limit = 5.0e6;
       default: time_limit = 8.0e5;
     endcase
     void'($value$plusargs("limit_ns=%f", time_limit));
