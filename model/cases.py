@@ -600,6 +600,33 @@ def limits_hevc_qp_delta(init):
     return 1, out
 
 
+# WAVEFRONT ROWS
+
+def wpp_segment_pictures(seed, sizes, pattern):
+    """Three 64x48 wavefront pictures of 16x16 CTBs, cut into the given segments."""
+    rng = gen.rng_for(seed)
+    cfg = gen.hevc_config(64, 48, 4, wpp=True, dependent=True)
+    chooser = gen.HevcChooser(rng, {"split": 0.6, "cbf": 0.9})
+    out = gen.hevc_parameter_sets(cfg)
+    for poc in range(3):
+        out += gen.hevc_picture(cfg, rng, chooser, inittab.hevc_sets(), poc, sizes,
+                                "I" if poc == 0 else "P", dependent_pattern=pattern,
+                                nal_type=19 if poc == 0 else 1)
+    return out
+
+
+def wpp_segment_end_ctu1(init):
+    return 1, wpp_segment_pictures(160, [2, 2, 8], [0, 1, 1])
+
+
+def wpp_segment_end_row1(init):
+    return 1, wpp_segment_pictures(161, [6, 2, 4], [0, 1, 1])
+
+
+def wpp_single_ctu_segments(init):
+    return 1, wpp_segment_pictures(162, [1, 1, 3, 1, 6], [0, 1, 1, 1, 1])
+
+
 CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          r9_ep_in_substreams, r9_ep_overflow, r11_wpp_pictures, r12_dense_skip_rows,
          review2_replay_wrap, review2_line_order, review2_dependent_line, review2_ctu32_uhd,
@@ -609,7 +636,8 @@ CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          header_cases.h264_headers_extended, header_cases.hevc_headers_extended,
          limits_hevc_qp_delta, ep_log_full_last_entry, ep_log_full_serial_row,
          ep_far_entry_serial_row, ep_log_full_header, ep_log_full_far,
-         ep_log_index_wrap]
+         ep_log_index_wrap, wpp_segment_end_ctu1, wpp_segment_end_row1,
+         wpp_single_ctu_segments]
 
 
 # OUTPUT

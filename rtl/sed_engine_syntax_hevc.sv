@@ -2087,7 +2087,8 @@ module sed_engine_syntax_hevc
             r.line_written[k] = 1'b1;
           end
         end
-        if (job.desc.wpp && s.x_ctb == 8'd1 && s.result == 2'd3)
+        // The row state is stored after the second CTU even where the segment ends there.
+        if (job.desc.wpp && s.x_ctb == 8'd1)
           r.state = SAVE;
         else if (job.line_owner && (s.result != 2'd3 || s.x_ctb == last_column
                  || ((s.x_ctb + 8'd1) & 8'(column_mask)) == 8'd0))
@@ -2097,7 +2098,8 @@ module sed_engine_syntax_hevc
       end
 
       SAVE: begin
-        if (job.line_owner && (s.x_ctb == last_column || ((s.x_ctb + 8'd1) & 8'(column_mask)) == 8'd0))
+        if (job.line_owner && (s.result != 2'd3 || s.x_ctb == last_column
+            || ((s.x_ctb + 8'd1) & 8'(column_mask)) == 8'd0))
           r.state = LINE_WRITE;
         else
           r = ctu_advance(s);

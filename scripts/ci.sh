@@ -60,6 +60,7 @@ step serial-rows make bench TEST=serial_rows
 step log-full-header make bench TEST=log_full_header
 step entry-far make bench TEST=entry_far
 step log-index-wrap make bench TEST=log_index_wrap
+step wavefront-rows make bench TEST=wavefront_rows
 step hang-seeds make bench-hang-seeds
 step coverage signoff run signoff/propus_sed.toml --only coverage --out build/ci/signoff-coverage
 

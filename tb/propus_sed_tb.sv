@@ -1099,6 +1099,7 @@ module propus_sed_tb;
   string log_full_header_cases[$];
   string entry_far_cases[$];
   string index_wrap_cases[$];
+  string wavefront_row_cases[$];
   string header_cases[$];
   string extended_header_cases[$];
   string short_case;
@@ -1115,6 +1116,7 @@ module propus_sed_tb;
     log_full_header_cases = '{"ep_log_full_header"};
     entry_far_cases = '{"ep_log_full_far"};
     index_wrap_cases = '{"ep_log_index_wrap"};
+    wavefront_row_cases = '{"wpp_segment_end_ctu1", "wpp_segment_end_row1", "wpp_single_ctu_segments"};
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
@@ -1180,6 +1182,13 @@ module propus_sed_tb;
   task automatic test_log_index_wrap();
     foreach (index_wrap_cases[i])
       run_case(index_wrap_cases[i], 10);
+  endtask
+
+  // WAVEFRONT ROW STATE
+  // A segment that ends at the second CTU of a row must still store the row checkpoint.
+  task automatic test_wavefront_rows();
+    foreach (wavefront_row_cases[i])
+      run_case(wavefront_row_cases[i], 10);
   endtask
 
   // HEADER SYNTAX
@@ -1787,6 +1796,7 @@ module propus_sed_tb;
       "log_full_header": test_log_full_header();
       "entry_far": test_entry_far();
       "log_index_wrap": test_log_index_wrap();
+      "wavefront_rows": test_wavefront_rows();
       "headers": test_headers();
       "headers_extended": test_headers_extended();
       "backpressure": test_backpressure();
