@@ -137,6 +137,15 @@ has finished CTU c+1, through a CTU counter per row in the dispatcher. Entry poi
 emulation-prevention bytes, so the parser subtracts the removed bytes that the scanner
 logged, up to 32 offsets per slice NAL.
 
+The entry point of row r+1 ends the data of row r, unless the NAL ends first. The entry
+often arrives after row r has started, so the dispatcher sends it to row r's engine once
+the parser has corrected it, and row r waits for it at its substream end before it checks
+its end position. Row r+1 is launched only after that. If the entry arrives only after
+row r has read past it, row r reports the overrun at the CTU it has reached, or id 49 at
+its end. A row whose entry point lies at or past the NAL end fails at its first bit, so it
+is launched only once the row above has ended cleanly, and a truncated slice sends one lane
+record.
+
 Some rows cannot start from their entry point, and run serially instead: a row starts
 where the row above ended, once that row has ended, without wavefront overlap. This
 happens in three cases.
@@ -186,6 +195,10 @@ other row.
      - (port)
      - bytes from the job's start to the end of the byte that holds the last bit taken, one
        cycle late, 0 from the cycle after the launch is taken, held after the done
+   * - dispatcher to engine, ``row_end_t`` with ``row_end_valid``
+     - ``bounded``
+     - the row below has an entry point, and ``end_pos`` (that entry, or the NAL end before
+       it) ends this row's data. It is 0 when the row below runs serially.
 
 The reference model runs every row of a NAL with more than 32 removed bytes serially,
 where the RTL may use the entries before the 33rd removed byte. Both give the same records

@@ -329,12 +329,14 @@ with a cause 1, 2 or 4 lane record retires with last_addr one below that address
 bounds on unary and exp-Golomb strings are never reached by a legal stream, because every
 legal value needs fewer bins. HEVC merge_idx, ref_idx_l0, mpm_idx and the last position
 are bounded by their binarizations and need no check. The data end of a job is the NAL
-end, or the next row's entry point for a wavefront row.
+end. The data end of a wavefront row is the next row's entry point or the NAL end,
+whichever comes first, and a row whose start lies at or past the NAL end fails at its first
+bit (61).
 
 After end_of_slice_flag or end_of_slice_segment_flag equal to 1 the decoder has read the
 rbsp_stop_one_bit as the last bit of its offset. The rest of that byte must be zero and the
 next byte position must equal the NAL end (cause 2, id 62, otherwise). A wavefront row
-behaves the same against the next entry point (id 49), unless the slice NAL had more than
+behaves the same against its data end (id 49), unless the slice NAL had more than
 32 removed bytes, in which case the next row starts at the byte after this row's end and
 no position is compared.
 

@@ -215,11 +215,11 @@ class Encoder:
 class Decoder:
     """Decodes from an RBSP byte string between two bit positions."""
 
-    def __init__(self, data, pos, end):
+    def __init__(self, data, pos, end, address=None):
         self.data = data
         self.pos = pos
         self.end = end
-        self.address = None
+        self.address = address
         self.range = 510
         self.offset = 0
         for _ in range(9):

@@ -627,6 +627,63 @@ def wpp_single_ctu_segments(init):
     return 1, wpp_segment_pictures(162, [1, 1, 3, 1, 6], [0, 1, 1, 1, 1])
 
 
+def shifted_entry_writer(shift):
+    """Slice segment header writer that moves the first entry point by shift bytes."""
+
+    def write(w, sh, cfg, offsets, bits):
+        written = [offsets[0] + shift] + offsets[1:]
+        bits = max(bits, max(o - 1 for o in written).bit_length())
+        hevc.write_slice_header(w, sh, cfg, written, bits)
+
+    return write
+
+
+def wpp_shifted_entry_pictures(seed_base, pictures):
+    """64x32 wavefront pictures of 16x16 CTBs in one segment each, then a clean picture that
+    closes the last one. Each picture is given as (shift, cut): its first entry point is
+    moved by shift bytes, and with a cut its NAL ends that many bytes before the end of the
+    first row's substream (0 at that end). The first seed from seed_base whose NAL units
+    hold no emulation-prevention byte is used."""
+    cfg = gen.hevc_config(64, 32, 4, wpp=True)
+    sps, pps = gen.hevc_parsed(cfg)
+    for seed in range(seed_base, seed_base + 200):
+        rng = gen.rng_for(seed)
+        init = inittab.hevc_sets()
+        chooser = gen.HevcChooser(rng, {"split": 0.7, "cbf": 1.0, "skip": 0.0})
+        slices = []
+        for poc, (shift, cut) in enumerate(pictures + [(0, None)]):
+            kind = "I" if poc == 0 else "P"
+            nal_type = 19 if poc == 0 else 1
+            sh = gen.hevc_segment_header(0, cfg["pic_ctbs"], kind, poc, qp=rng.randint(24, 38),
+                                         nal_type=nal_type, cabac_init_flag=rng.randrange(2))
+            picture = hevc.PictureState(sps)
+            payload, _ = gen.hevc_segment(cfg, sh, chooser, picture, init,
+                                          header_writer=shifted_entry_writer(shift))
+            if cut is not None:
+                parsed, data_pos = hevc.parse_slice_header(payload, nal_type, {0: sps}, {0: pps},
+                                                           None)
+                payload = payload[:data_pos // 8 + parsed["entry_points"][0] - shift - cut]
+            slices.append(payload)
+        if all(nal.escape(payload)[0] == payload for payload in slices):
+            return gen.hevc_parameter_sets(cfg) + slices, seed
+    raise RuntimeError("no seed gives NAL units without emulation-prevention bytes")
+
+
+def wpp_entry_short(init):
+    payloads, seed = wpp_shifted_entry_pictures(163, [(-3, None), (-8, None)])
+    return 1, payloads, {"seed": seed}
+
+
+def wpp_entry_long(init):
+    payloads, seed = wpp_shifted_entry_pictures(164, [(3, None), (8, None)])
+    return 1, payloads, {"seed": seed}
+
+
+def wpp_entry_past_end(init):
+    payloads, seed = wpp_shifted_entry_pictures(165, [(3, 0), (8, 0), (0, 2), (0, 6)])
+    return 1, payloads, {"seed": seed}
+
+
 CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          r9_ep_in_substreams, r9_ep_overflow, r11_wpp_pictures, r12_dense_skip_rows,
          review2_replay_wrap, review2_line_order, review2_dependent_line, review2_ctu32_uhd,
@@ -637,7 +694,7 @@ CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          limits_hevc_qp_delta, ep_log_full_last_entry, ep_log_full_serial_row,
          ep_far_entry_serial_row, ep_log_full_header, ep_log_full_far,
          ep_log_index_wrap, wpp_segment_end_ctu1, wpp_segment_end_row1,
-         wpp_single_ctu_segments]
+         wpp_single_ctu_segments, wpp_entry_short, wpp_entry_long, wpp_entry_past_end]
 
 
 # OUTPUT

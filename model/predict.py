@@ -233,6 +233,13 @@ class Prediction:
         ctu_marks = []
         row_jobs = []
 
+        # A row's data ends at the next row's entry point or at the NAL end, whichever
+        # comes first.
+        def row_end(row):
+            if not entries or row >= len(entries):
+                return end_bit
+            return min(entries[row] * 8, end_bit)
+
         def next_substream(index, last_ctb):
             engine = coder.engine
             if entries is None:
@@ -240,16 +247,13 @@ class Prediction:
             else:
                 if index >= len(entries) + 1:
                     raise DecodeStop(CAUSE_DECODE, 49, last_ctb)
-                self.check_end(engine, entries[index - 1] * 8, last_ctb, 49)
+                self.check_end(engine, row_end(index - 1), last_ctb, 49)
                 position = entries[index - 1] * 8
             row_jobs.append(position // 8)
-            new_engine = Decoder(rbsp, position, end_bit)
-            new_engine.address = last_ctb + 1
-            return new_engine
+            return Decoder(rbsp, position, row_end(index), last_ctb + 1)
 
         try:
-            engine = Decoder(rbsp, data_pos, end_bit)
-            engine.address = sh["address"]
+            engine = Decoder(rbsp, data_pos, row_end(0), sh["address"])
             coder.engine = engine
             walker = hevc.SegmentData(coder, sh, self.hevc_picture, hevc.ZeroChooser(),
                                       next_substream, init_states)

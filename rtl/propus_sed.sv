@@ -275,6 +275,8 @@ module propus_sed
   launch_t launch;
   logic [NUM_ENGINES-1:0] squash;
   logic [NUM_ENGINES-1:0][15:0] ctu_limit;
+  logic [NUM_ENGINES-1:0] row_end_valid;
+  row_end_t row_end;
   logic [NUM_ENGINES-1:0][15:0] progress;
   logic [NUM_ENGINES-1:0][19:0] decode_bytes;
   logic [NUM_ENGINES-1:0] done_valid;
@@ -305,6 +307,8 @@ module propus_sed
     .launch(launch),
     .squash(squash),
     .ctu_limit(ctu_limit),
+    .row_end_valid(row_end_valid),
+    .row_end(row_end),
     .progress(progress),
     .decode_bytes(decode_bytes),
     .done_valid(done_valid),
@@ -395,6 +399,8 @@ module propus_sed
     .launch(launch),
     .squash(squash),
     .ctu_limit(ctu_limit),
+    .row_end_valid(row_end_valid),
+    .row_end(row_end),
     .progress(progress),
     .decode_bytes(decode_bytes),
     .done_valid(done_valid),

@@ -24,6 +24,8 @@ module sed_dispatch
   output launch_t launch,
   output logic [NUM_ENGINES-1:0] squash,
   output logic [NUM_ENGINES-1:0][15:0] ctu_limit,
+  output logic [NUM_ENGINES-1:0] row_end_valid,
+  output row_end_t row_end,
   input  logic [NUM_ENGINES-1:0][15:0] progress,
   input  logic [NUM_ENGINES-1:0][19:0] decode_bytes,
   input  logic [NUM_ENGINES-1:0] done_valid,
@@ -302,7 +304,7 @@ module sed_dispatch
     logic [7:0] num_entry_points;
     logic [15:0] first_addr;
     logic [7:0] pic_width;
-    logic [15:0] data_word;
+    bpos_t data_start;
   } head_info_t;
 
   head_info_t head_info;
@@ -323,7 +325,7 @@ module sed_dispatch
     head_info_next.num_entry_points = head_desc.num_entry_points;
     head_info_next.first_addr = head_desc.first_addr;
     head_info_next.pic_width = head_desc.pic_width;
-    head_info_next.data_word = head_desc.data_start[19:4];
+    head_info_next.data_start = head_desc.data_start;
   end
 
   assign head_multi_row = head_info.multi_row;
@@ -416,9 +418,14 @@ module sed_dispatch
 
   // START OF THE NEXT ROW
   // A serial row starts at the end of the row above, so it waits for that row's done. Rows of
-  // a slice whose header filled the removed-byte log come without entries.
+  // a slice whose header filled the removed-byte log come without entries. A row whose entry
+  // lies at or past the NAL end fails at its first bit, so it too waits for the row above to
+  // end cleanly, and sends no record below a row that fails later.
   logic row_entry_here;
   logic row_serial;
+  logic row_past_end;
+  logic row_past_end_q;            // the entry at the head of the queue lies at or past the NAL end
+  logic past_end_checked_q;        // row_past_end_q belongs to that entry
   logic row_start_known;
   logic above_done;                // the row above ended cleanly in the last cycle
   logic [19:0] above_bytes;        // decode count of the row above, a cycle late
@@ -426,10 +433,32 @@ module sed_dispatch
   bpos_t above_end_pos;
   bpos_t row_start_next;           // start of the next row, a cycle late
 
+  // Positions are compared by their distance from the slice data start, which lies before
+  // both. A NAL end before an entry is seen before that entry arrives. The comparison is
+  // registered to keep it off the plan, and an entry not yet compared counts as past the end.
+  bpos_t head_nal_end;
+  logic [19:0] nal_distance;
+  logic [19:0] entry_distance;
+
+  assign head_nal_end = slot_end_pos[head_slot];
+  assign nal_distance = head_nal_end - head_info.data_start;
+  assign entry_distance = entry_first.start - head_info.data_start;
+
   // an entry of the head's own slice is never stale
   assign row_entry_here = entry_count != '0 && entry_first.seq == head_seq[3:0];
   assign row_serial = head_info.serial_rows | (row_entry_here & entry_first.serial);
-  assign row_start_known = (head_info.serial_rows | row_entry_here) & (~row_serial | above_end_valid);
+  assign row_past_end = row_entry_here & ~entry_first.serial & (row_past_end_q | ~past_end_checked_q);
+  assign row_start_known = (head_info.serial_rows | row_entry_here) & ((~row_serial & ~row_past_end) | above_end_valid);
+
+  // END OF THE ROW ABOVE
+  // A row's data ends at the entry point of the row below, or at the NAL end where that comes
+  // first. The entry often arrives after the row has started, so it is sent to the engine of
+  // the last row launched, which waits for it at its substream end.
+  logic [NUM_ENGINES-1:0] eng_row_end_pending;
+  logic row_end_send;
+
+  assign row_end_send = rows_phase & row_entry_here & eng_running[head_prev_engine]
+                        & eng_row_end_pending[head_prev_engine] & ~launch_valid[head_prev_engine];
 
   // a failing row stops the launch of further rows before its done is applied
   logic head_error_held;
@@ -468,7 +497,7 @@ module sed_dispatch
     end else if (head_known && rows_phase) begin
       if (slot_failed[head_slot] || head_error_held) begin
         plan = ACTION_END_ROWS;
-      end else if (eng_free[row_engine] && above_ready && row_start_known) begin
+      end else if (eng_free[row_engine] && above_ready && row_start_known && !eng_row_end_pending[head_prev_engine]) begin
         plan = ACTION_ROW;
         plan_owner = 1'b1;
         plan_engine = '0;
@@ -572,6 +601,8 @@ module sed_dispatch
     job.line_id = slot_line[job_slot];
     job.end_known = slot_end_known[job_slot];
     job.end_pos = slot_end_pos[job_slot];
+    job.row_end_pending = head_multi_row & ~row_serial
+                          & ((proposal == ACTION_SLICE) | ((proposal == ACTION_ROW) & (head_next_row < head_info.num_entry_points)));
     job.ckpt_save = job_saves_row;
     job.ckpt_save_segment = job_saves_segment;
     job.ckpt_save_slot = {job_pair, 1'b0};
@@ -755,7 +786,7 @@ module sed_dispatch
     keep_wpos[NUM_ENGINES] = replay_keep_wpos;
     keep_valid[HEAD_KEEP] = head_present;
     if (head_known)
-      keep_wpos[HEAD_KEEP] = head_info.data_word;
+      keep_wpos[HEAD_KEEP] = head_info.data_start[19:4];
     else if (head_moved)
       keep_wpos[HEAD_KEEP] = head_keep_held;
     else
@@ -908,6 +939,11 @@ module sed_dispatch
       above_end_valid <= 1'b0;
       above_end_pos <= '0;
       row_start_next <= '0;
+      eng_row_end_pending <= '0;
+      row_end_valid <= '0;
+      row_end <= '0;
+      row_past_end_q <= 1'b0;
+      past_end_checked_q <= 1'b0;
       serial_keep_wpos <= '0;
       slice_ready <= 1'b0;
       head_info <= '0;
@@ -1202,6 +1238,21 @@ module sed_dispatch
         above_end_pos <= rows_start_pos + above_bytes;
       end
       row_start_next <= row_serial ? above_end_pos : entry_first.start;
+      row_past_end_q <= slot_end_known[head_slot] && entry_distance >= nal_distance;
+      past_end_checked_q <= head_known && !entry_pop && !(entry_valid && entry_ready);
+
+      // ROW END TO THE ENGINE
+      row_end_valid <= '0;
+      if (row_end_send)
+        row_end_valid[head_prev_engine] <= 1'b1;
+      row_end.bounded <= ~entry_first.serial;
+      row_end.end_pos <= (slot_end_known[head_slot] && nal_distance < entry_distance) ? head_nal_end : entry_first.start;
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (launch_engine_now[e])
+          eng_row_end_pending[e] <= job.row_end_pending;
+        else if (done_accept[e] || squash_rows[e] || squash_full[e] || (row_end_send && head_prev_engine == ENGINE_BITS'(e)))
+          eng_row_end_pending[e] <= 1'b0;
+      end
 
       // A serial row below may start at any word from the decode position of the row above
       // on, which only moves forward. An engine shows its last job's position until it takes

@@ -12,6 +12,8 @@ module sed_engine
   input  launch_t launch,
   input  logic squash,
   input  logic [15:0] ctu_limit,
+  input  logic row_end_valid,
+  input  row_end_t row_end,
   output logic [15:0] progress,
   output logic [19:0] decode_bytes,
   output logic done_valid,
@@ -182,11 +184,29 @@ module sed_engine
 
   assign end_seen = nal_end_valid && (nal_end.index == (launch_accept ? launch.desc.nal_index : job_q.desc.nal_index));
 
+  // END FROM THE ROW BELOW
+  // The dispatcher sends the entry point of the row below once it is known, as the end of
+  // this row's data, or tells that the row below starts serially and no end is compared.
+  logic row_end_pending_q;
+  logic entry_bound_q;                          // the data end is the row below's entry point
+  logic row_end_take;
+  logic row_end_bound;
+
+  assign row_end_take = row_end_valid && busy && row_end_pending_q;
+  assign row_end_bound = row_end_take && row_end.bounded;
+
   logic end_update;
   bpos_t end_update_pos;
 
-  assign end_update = launch_accept || (end_seen && busy && !end_known_q);
-  assign end_update_pos = (launch_accept && launch.end_known) ? launch.end_pos : nal_end.end_pos;
+  assign end_update = launch_accept || row_end_bound || (end_seen && busy && !end_known_q);
+
+  always_comb begin
+    end_update_pos = nal_end.end_pos;
+    if (launch_accept && launch.end_known)
+      end_update_pos = launch.end_pos;
+    else if (row_end_bound)
+      end_update_pos = row_end.end_pos;
+  end
 
   // BIN COUNT
   // The count takes a bin one cycle late, so the bin decoder's result reaches only one flop.
@@ -222,7 +242,20 @@ module sed_engine
   logic [15:0] previous_addr_q;
   logic overrun;
 
-  assign data_bytes = end_pos_q - job_q.start;
+  // A row whose entry point lies at or past its data end has no data, and its first bit
+  // overruns. Both positions are taken from the slice data start, so that the comparison
+  // sees no wrap of the buffer position.
+  logic [19:0] end_offset;
+  logic [19:0] start_offset;
+  logic [19:0] end_distance;
+  logic no_data;
+  logic no_data_q;
+
+  assign end_offset = end_pos_q - job_q.desc.data_start;
+  assign start_offset = job_q.start - job_q.desc.data_start;
+  assign end_distance = end_pos_q - job_q.start;
+  assign no_data = end_offset <= start_offset;
+  assign data_bytes = no_data ? '0 : end_distance;
   assign data_bits = {1'b0, data_bytes, 3'd0};
 
   // The bin that read past the end stops the sequencer in the next cycle, so the record names
@@ -233,10 +266,12 @@ module sed_engine
     if (rst) begin
       data_bits_q <= '0;
       end_ready_q <= 1'b0;
+      no_data_q <= 1'b0;
       previous_addr_q <= '0;
     end else begin
       data_bits_q <= data_bits;
       end_ready_q <= end_known_q && !launch_accept;
+      no_data_q <= end_known_q && !launch_accept && no_data;
       previous_addr_q <= seq_addr;
     end
   end
@@ -447,6 +482,8 @@ module sed_engine
       job_q <= '0;
       end_known_q <= 1'b0;
       end_pos_q <= '0;
+      row_end_pending_q <= 1'b0;
+      entry_bound_q <= 1'b0;
       bin_count_q <= '0;
       save_done_q <= 1'b0;
       save_at_end_q <= 1'b0;
@@ -475,10 +512,14 @@ module sed_engine
     end else begin
       done_valid <= 1'b0;
       err_valid <= 1'b0;
-      if (end_seen && busy && !end_known_q)
+      if ((end_seen && busy && !end_known_q) || row_end_bound)
         end_known_q <= 1'b1;
       if (end_update)
         end_pos_q <= end_update_pos;
+      if (row_end_take) begin
+        row_end_pending_q <= 1'b0;
+        entry_bound_q <= row_end.bounded;
+      end
       bin_count_q <= bins_now;
       save_return_q <= {save_return_q[0], other_read};
       save_odd_q <= {save_odd_q[0], other_raddr[0]};
@@ -488,6 +529,8 @@ module sed_engine
           if (launch_accept) begin
             job_q <= launch;
             end_known_q <= launch.end_known || end_seen;
+            row_end_pending_q <= launch.row_end_pending;
+            entry_bound_q <= 1'b0;
             bin_count_q <= '0;
             save_done_q <= 1'b0;
             save_at_end_q <= 1'b0;
@@ -624,8 +667,8 @@ module sed_engine
         end
 
         END_CHECK: begin
-          if (arith_ready && (end_known_q || !save_at_end_q)) begin
-            if (!stop_bits_ok || (save_at_end_q && !end_position_ok)) begin
+          if (arith_ready && (save_at_end_q ? end_known_q : !row_end_pending_q)) begin
+            if (!stop_bits_ok || ((save_at_end_q || entry_bound_q) && !end_position_ok)) begin
               state_q <= FINISH;
               finish_status_q <= DONE_ERROR;
               finish_addr_q <= seq_addr - 16'd2;
@@ -713,6 +756,7 @@ module sed_engine
     .stop(state_q == IDLE),
     .hold(quiesce_req),
     .end_known(end_known_q),
+    .no_data(no_data_q),
     .end_update(end_update),
     .end_update_pos(end_update_pos),
     .bs_wr_wpos(bs_wr_wpos),

@@ -9,6 +9,7 @@ module sed_engine_fetch
   input  logic stop,
   input  logic hold,
   input  logic end_known,
+  input  logic no_data,                         // the data end lies at or before the start
   input  logic end_update,                      // the job's end position is loaded at this edge
   input  bpos_t end_update_pos,
   input  logic [15:0] bs_wr_wpos,
@@ -54,7 +55,7 @@ module sed_engine_fetch
 
   assign update_last_wpos = end_update_pos[19:4] - 16'(end_update_pos[3:0] == 4'd0);
   assign update_start_wpos = start ? start_pos[19:4] : start_wpos_q;
-  assign head_past_end = end_known && (head_offset_q > last_offset_q);
+  assign head_past_end = no_data || (end_known && (head_offset_q > last_offset_q));
 
   // READ REQUESTS
   // Both outcomes of this cycle's grant are decided from registers, and rd_gnt only selects.
@@ -79,7 +80,7 @@ module sed_engine_fetch
                            && !(end_known && request_offset_q > last_offset_q);
   assign request_if_granted = (credit_now < 3'd1) && (ahead_granted != 16'd0) && !ahead_granted[15]
                               && !(end_known && request_offset_q >= last_offset_q);
-  assign request_next = active_q && !stop && !hold && (granted ? request_if_granted : request_if_idle);
+  assign request_next = active_q && !stop && !hold && !no_data && (granted ? request_if_granted : request_if_idle);
   assign in_flight = (pending_q != 3'd0) || request_q;
 
   // A job can start while reads of the previous one are still on their way, and those are dropped.

@@ -133,7 +133,13 @@ package sed_pkg;
     logic line_id;
     logic end_known;
     bpos_t end_pos;                 // NAL end, when known at launch
+    logic row_end_pending;          // the entry point of the row below will bound this row
   } launch_t;
+
+  typedef struct packed {
+    logic bounded;                  // the row below has an entry point, which ends this row
+    bpos_t end_pos;                 // that entry point, or the NAL end before it
+  } row_end_t;
 
   localparam logic [1:0] DONE_OK = 2'd0;
   localparam logic [1:0] DONE_ERROR = 2'd1;

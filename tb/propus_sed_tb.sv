@@ -1116,7 +1116,8 @@ module propus_sed_tb;
     log_full_header_cases = '{"ep_log_full_header"};
     entry_far_cases = '{"ep_log_full_far"};
     index_wrap_cases = '{"ep_log_index_wrap"};
-    wavefront_row_cases = '{"wpp_segment_end_ctu1", "wpp_segment_end_row1", "wpp_single_ctu_segments"};
+    wavefront_row_cases = '{"wpp_segment_end_ctu1", "wpp_segment_end_row1", "wpp_single_ctu_segments",
+                            "wpp_entry_short", "wpp_entry_long", "wpp_entry_past_end"};
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
@@ -1184,8 +1185,9 @@ module propus_sed_tb;
       run_case(index_wrap_cases[i], 10);
   endtask
 
-  // WAVEFRONT ROW STATE
-  // A segment that ends at the second CTU of a row must still store the row checkpoint.
+  // WAVEFRONT ROW STATE AND ROW ENDS
+  // Segments that end at the second CTU of a row must still store the row checkpoint, and a
+  // row's data ends at the next row's entry point or at the NAL end, whichever comes first.
   task automatic test_wavefront_rows();
     foreach (wavefront_row_cases[i])
       run_case(wavefront_row_cases[i], 10);

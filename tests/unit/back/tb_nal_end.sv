@@ -25,6 +25,8 @@ module tb_nal_end;
   launch_t launch;
   logic [NUM_ENGINES-1:0] squash;
   logic [NUM_ENGINES-1:0][15:0] ctu_limit;
+  logic [NUM_ENGINES-1:0] row_end_valid;
+  row_end_t row_end;
   logic [NUM_ENGINES-1:0][15:0] progress = '0;
   logic [NUM_ENGINES-1:0][19:0] decode_bytes = '0;
   logic [NUM_ENGINES-1:0] done_valid = '0;
