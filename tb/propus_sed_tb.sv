@@ -1126,6 +1126,7 @@ module propus_sed_tb;
   string index_wrap_cases[$];
   string prefix_end_cases[$];
   string header_parser_cases[$];
+  string wavefront_row_cases[$];
   string header_cases[$];
   string extended_header_cases[$];
   string short_case;
@@ -1144,6 +1145,8 @@ module propus_sed_tb;
     index_wrap_cases = '{"ep_log_index_wrap"};
     prefix_end_cases = '{"egk_prefix_end_h264", "egk_prefix_end_hevc"};
     header_parser_cases = '{"long_units", "long_units_hevc", "h264_pps_weighted"};
+    wavefront_row_cases = '{"wpp_segment_end_ctu1", "wpp_segment_end_row1", "wpp_single_ctu_segments",
+                            "wpp_entry_short", "wpp_entry_long", "wpp_entry_past_end"};
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
@@ -1231,6 +1234,14 @@ module propus_sed_tb;
     foreach (header_parser_cases[i])
       run_case(header_parser_cases[i], 10);
     case_limit = usual_limit;
+  endtask
+
+  // WAVEFRONT ROW STATE AND ROW ENDS
+  // Segments that end at the second CTU of a row must still store the row checkpoint, and a
+  // row's data ends at the next row's entry point or at the NAL end, whichever comes first.
+  task automatic test_wavefront_rows();
+    foreach (wavefront_row_cases[i])
+      run_case(wavefront_row_cases[i], 10);
   endtask
 
   // HEADER SYNTAX
@@ -1840,6 +1851,7 @@ module propus_sed_tb;
       "log_index_wrap": test_log_index_wrap();
       "egk_prefix_end": test_egk_prefix_end();
       "header_parser": test_header_parser();
+      "wavefront_rows": test_wavefront_rows();
       "headers": test_headers();
       "headers_extended": test_headers_extended();
       "backpressure": test_backpressure();
