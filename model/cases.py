@@ -525,6 +525,21 @@ class RawBytes(bytes):
     pass
 
 
+class ChunkedStream(bytes):
+    """A stream sent in pieces, each ending with tlast on its own last word."""
+
+    def __new__(cls, chunks):
+        stream = super().__new__(cls, b"".join(chunks))
+        stream.chunks = list(chunks)
+        return stream
+
+
+def case_words(stream):
+    if isinstance(stream, ChunkedStream):
+        return [word for chunk in stream.chunks for word in nal.stream_words(chunk)]
+    return nal.stream_words(stream)
+
+
 def insert_raw(payload, fraction, raw):
     """The escaped payload behind a start code, with raw bytes placed after the byte at the
     given fraction of its length, where no emulation-prevention byte is."""
@@ -600,6 +615,41 @@ def limits_hevc_qp_delta(init):
     return 1, out
 
 
+def map_idle_levels(init):
+    """Sixteen pictures of one I slice each, each with a coefficient level out of range in
+    its last CTU. Every picture ends with tlast, so a testbench can wait for idle after each
+    one and read the map before anything else happens."""
+    rng = gen.rng_for(160)
+    cfg = gen.hevc_config(128, 64, 5)
+    last = cfg["pic_ctbs"] - 1
+    chooser = gen.HevcChooser(rng, {"cbf": 1.0}, {("level", last): 40000})
+    chunks = []
+    out = gen.hevc_parameter_sets(cfg)
+    for poc in range(16):
+        out += gen.hevc_picture(cfg, rng, chooser, init, poc, [cfg["pic_ctbs"]], "I",
+                                nal_type=19 if poc == 0 else 1)
+        chunks.append(gen.pack(out))
+        out = []
+    return 1, [], {}, ChunkedStream(chunks)
+
+
+def map_clear_gap(init):
+    """A 3840x2160 picture with 64x64 CTBs of which only CTU 0 is sent, then the first slice
+    of the next picture, so the gap record that closes the first picture covers CTUs 1 to
+    2,039."""
+    rng = gen.rng_for(161)
+    cfg = gen.hevc_config(3840, 2160, 6)
+    chooser = gen.HevcChooser(rng)
+    sps, _ = gen.hevc_parsed(cfg)
+    out = gen.hevc_parameter_sets(cfg)
+    for poc in range(2):
+        sh = gen.hevc_segment_header(0, 1, "I", poc, qp=rng.randint(24, 38),
+                                     nal_type=19 if poc == 0 else 1)
+        payload, _ = gen.hevc_segment(cfg, sh, chooser, hevc.PictureState(sps), init)
+        out.append(payload)
+    return 1, out
+
+
 CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          r9_ep_in_substreams, r9_ep_overflow, r11_wpp_pictures, r12_dense_skip_rows,
          review2_replay_wrap, review2_line_order, review2_dependent_line, review2_ctu32_uhd,
@@ -609,7 +659,7 @@ CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          header_cases.h264_headers_extended, header_cases.hevc_headers_extended,
          limits_hevc_qp_delta, ep_log_full_last_entry, ep_log_full_serial_row,
          ep_far_entry_serial_row, ep_log_full_header, ep_log_full_far,
-         ep_log_index_wrap]
+         ep_log_index_wrap, map_idle_levels, map_clear_gap]
 
 
 # OUTPUT
@@ -628,7 +678,7 @@ def build(case):
 
 
 def write_case(directory, name, standard, stream, result, init_sets):
-    words = nal.stream_words(stream)
+    words = case_words(stream)
     with open(os.path.join(directory, name + ".stream.hex"), "w") as f:
         for word in words:
             f.write("%010x\n" % word)
