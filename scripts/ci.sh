@@ -61,6 +61,7 @@ step log-full-header make bench TEST=log_full_header
 step entry-far make bench TEST=entry_far
 step log-index-wrap make bench TEST=log_index_wrap
 step hang-seeds make bench-hang-seeds
+step idle-runs make bench-idle
 step coverage signoff run signoff/propus_sed.toml --only coverage --out build/ci/signoff-coverage
 
 # OWN CHECKS ON THE RTL

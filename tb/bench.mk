@@ -11,7 +11,7 @@ BENCH_PERIOD_NS := 1.2345
 BENCH_SEED ?= 1
 TEST ?=
 
-.PHONY: bench bench-one bench-build bench-hang-seeds
+.PHONY: bench bench-one bench-build bench-hang-seeds bench-idle
 
 bench-build: $(BENCH_DIR)/$(BENCH_TOP)
 
@@ -56,6 +56,14 @@ bench-hang-seeds: $(BENCH_DIR)/$(BENCH_TOP)
 		echo "seed $${pair##*:}"; \
 		$(MAKE) --no-print-directory bench TEST=$${pair%%:*} BENCH_SEED=$${pair##*:} || exit 1; \
 	done
+
+# IDLE RUNS
+# Map reads and clears at idle and during a long map update, and a stream offered after
+# CTRL.enable has fallen.
+BENCH_IDLE_TESTS := map_idle map_clear scanner_disable
+
+bench-idle: $(BENCH_DIR)/$(BENCH_TOP)
+	@$(MAKE) --no-print-directory bench TEST="$(BENCH_IDLE_TESTS)"
 
 bench-one:
 	@test -n "$(TEST)" || { echo "bench-one needs TEST=name"; exit 1; }

@@ -866,6 +866,7 @@ module propus_sed_tb;
   // STREAM DRIVER
   int stream_gap_percent;
   int stream_position;
+  int stream_limit;
   logic stream_running;
   logic stream_accept;
   longint words_accepted;
@@ -875,6 +876,7 @@ module propus_sed_tb;
   initial begin
     stream_gap_percent = 0;
     stream_position = 0;
+    stream_limit = 0;
     stream_running = 1'b0;
     stream_accept = 1'b0;
     words_accepted = 0;
@@ -901,7 +903,8 @@ module propus_sed_tb;
         es_tvalid = 1'b0;
       end else if (es_tvalid === 1'b1 && !stream_accept) begin
         es_tvalid = 1'b1;
-      end else if (stream_running && stream_position < stream_words.size() && $urandom_range(99) >= stream_gap_percent) begin
+      end else if (stream_running && stream_position < stream_words.size() && stream_position < stream_limit
+                   && $urandom_range(99) >= stream_gap_percent) begin
         es_tvalid = 1'b1;
         es_tlast = stream_words[stream_position][36];
         es_tkeep = stream_words[stream_position][35:32];
@@ -918,6 +921,7 @@ module propus_sed_tb;
   task automatic start_stream(int gap_percent);
     stream_gap_percent = gap_percent;
     stream_position = 0;
+    stream_limit = stream_words.size();
     words_accepted = 0;
     stream_running = 1'b1;
   endtask
@@ -1102,6 +1106,8 @@ module propus_sed_tb;
   string header_cases[$];
   string extended_header_cases[$];
   string short_case;
+  string map_idle_case;
+  string map_clear_case;
 
   initial begin
     workload_cases = '{"workload", "workload_h264"};
@@ -1118,6 +1124,8 @@ module propus_sed_tb;
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
+    map_idle_case = "map_idle_levels";
+    map_clear_case = "map_clear_gap";
   end
 
   // CLEAN STREAMS
@@ -1777,6 +1785,223 @@ module propus_sed_tb;
     run_case(short_case, 20);
   endtask
 
+  // MAP AT IDLE
+  // Every picture of the case ends with tlast and damages the same CTU, so after each
+  // picture the map must equal the case's whole map. The map is cleared at idle after
+  // every picture: once after reading it, then without reading it.
+  task automatic read_map_words(int words[$], output logic [127:0] values[$]);
+    logic [127:0] value;
+    clear_transfers();
+    foreach (words[i])
+      for (int k = 0; k < 4; k++)
+        queue_transfer(REG_MAP + 16'(16 * words[i] + 4 * k), 1'b0, 32'h0);
+    ahb_run();
+    values = {};
+    foreach (words[i]) begin
+      for (int k = 0; k < 4; k++)
+        value[32 * k +: 32] = xfer_rdata[4 * i + k];
+      values.push_back(value);
+    end
+  endtask
+
+  task automatic clear_map_enabled();
+    ahb_write(REG_CTRL, {29'b0, 1'b1, 1'b1, 1'(case_standard)});
+    wait_status_bit(STATUS_MAP_CLEAR_BUSY, 1'b0, 20000.0, "map clear");
+    wait_status_bit(STATUS_IDLE, 1'b1, case_limit, "idle after the clear");
+  endtask
+
+  task automatic send_to_next_tlast(output int pictures_left);
+    int next;
+    next = stream_limit;
+    while (next < stream_words.size() && stream_words[next][36] !== 1'b1)
+      next++;
+    stream_limit = next + 1;
+    wait (stream_position == stream_limit);
+    #(40.0);
+    pictures_left = stream_words.size() - stream_limit;
+  endtask
+
+  task automatic test_map_idle();
+    int words[$];
+    logic [127:0] values[$];
+    logic [31:0] lane_value;
+    int left;
+    int picture;
+    int missed;
+    int short_words;
+    int lane_word;
+    int lane;
+
+    // a MAP read as soon as STATUS.idle reads 1, first of a lane that holds a bit
+    start_case(map_idle_case);
+    lane_word = -1;
+    foreach (expected_map[w]) begin
+      words.push_back(w);
+      for (int k = 3; k >= 0; k--)
+        if (lane_word < 0 && expected_map[w][32 * k +: 32] != 32'h0) begin
+          lane_word = w;
+          lane = k;
+        end
+    end
+    if (lane_word < 0) begin
+      fail({map_idle_case, ": the case expects no map bit"});
+      finish_run();
+    end
+    mark_counters();
+    expect_records('0, 0);
+    start_stream(10);
+    stream_limit = 0;
+    picture = 0;
+    missed = 0;
+    do begin
+      send_to_next_tlast(left);
+      wait_status_bit(STATUS_IDLE, 1'b1, case_limit, $sformatf("picture %0d idle", picture));
+      ahb_read(REG_MAP + 16'(16 * lane_word + 4 * lane), lane_value);
+      read_map_words(words, values);
+      short_words = 0;
+      foreach (words[i])
+        if (values[i] !== expected_map[words[i]])
+          short_words++;
+      if (lane_value !== expected_map[lane_word][32 * lane +: 32] || short_words > 0) begin
+        missed++;
+        note($sformatf("picture %0d: map word %0d bits %0d to %0d read %h at idle, expected %h, then %0d words differ",
+                       picture, lane_word, 32 * lane + 31, 32 * lane, lane_value, expected_map[lane_word][32 * lane +: 32],
+                       short_words));
+      end
+      clear_map_enabled();
+      picture++;
+    end while (left > 0);
+    stream_running = 1'b0;
+    if (missed > 0)
+      fail($sformatf("%s: the map read at idle lacks bits after %0d of %0d pictures", case_name, missed, picture));
+    check_records_complete();
+    check_counters();
+
+    // a clear written at idle leaves no bit
+    start_case(map_idle_case);
+    mark_counters();
+    expect_records('0, 0);
+    start_stream(10);
+    stream_limit = 0;
+    picture = 0;
+    missed = 0;
+    do begin
+      send_to_next_tlast(left);
+      wait_status_bit(STATUS_IDLE, 1'b1, case_limit, $sformatf("picture %0d idle", picture));
+      clear_map_enabled();
+      read_map_words(words, values);
+      short_words = 0;
+      foreach (words[i])
+        if (values[i] !== 128'h0)
+          short_words++;
+      if (short_words > 0) begin
+        missed++;
+        note($sformatf("picture %0d: %0d map words hold bits after a clear at idle", picture, short_words));
+      end
+      picture++;
+    end while (left > 0);
+    stream_running = 1'b0;
+    if (missed > 0)
+      fail($sformatf("%s: bits remain after a clear at idle after %0d of %0d pictures", case_name, missed, picture));
+    check_records_complete();
+    check_counters();
+
+    // MAP reads at idle change neither STATUS.idle nor CYCLE_COUNT
+    for (int i = 0; i < 8; i++) begin
+      clear_transfers();
+      queue_transfer(REG_CYCLE_COUNT, 1'b0, 32'h0);
+      queue_transfer(REG_MAP + 16'(16 * $urandom_range(MAP_WORDS - 1) + 4 * $urandom_range(3)), 1'b0, 32'h0);
+      queue_transfer(REG_STATUS, 1'b0, 32'h0);
+      queue_transfer(REG_MAP + 16'(16 * $urandom_range(MAP_WORDS - 1)), 1'b0, 32'h0);
+      queue_transfer(REG_CYCLE_COUNT, 1'b0, 32'h0);
+      ahb_run();
+      if (xfer_rdata[4] !== xfer_rdata[0])
+        fail($sformatf("CYCLE_COUNT %0d, then %0d after two MAP reads at idle", xfer_rdata[0], xfer_rdata[4]));
+      if (xfer_rdata[2][STATUS_IDLE] !== 1'b1)
+        fail($sformatf("STATUS %h right after a MAP read at idle", xfer_rdata[2]));
+    end
+  endtask
+
+  // MAP CLEAR DURING A LONG UPDATE
+  // The gap record that closes the first picture covers every CTU but the first of a
+  // 3840x2160 picture, an update of more than 2,000 core cycles. A clear written during it
+  // must leave the whole update applied afterwards.
+  task automatic test_map_clear();
+    int delays[4];
+    logic [31:0] ctrl;
+    delays = '{300, 700, 1100, 1500};
+    foreach (delays[d]) begin
+      start_case(map_clear_case);
+      ctrl = {29'b0, 1'b1, 1'b1, 1'(case_standard)};
+      mark_counters();
+      expect_records('0, 0);
+      start_stream(10);
+      do
+        @(posedge core_clk_out);
+      while (!(dmg_valid === 1'b1 && dmg_ready === 1'b1 && dmg_data[63:60] == 4'd5 && dmg_data[59:57] == 3'd7));
+      repeat (delays[d])
+        @(posedge core_clk_out);
+      clear_transfers();
+      queue_transfer(REG_STATUS, 1'b0, 32'h0);
+      queue_transfer(REG_CTRL, 1'b1, ctrl);
+      ahb_run();
+      if (xfer_rdata[0][STATUS_IDLE] !== 1'b0)
+        fail($sformatf("%s: STATUS %h just before the clear, %0d cycles after the gap record", case_name, xfer_rdata[0],
+                       delays[d]));
+      wait_status_bit(STATUS_MAP_CLEAR_BUSY, 1'b0, 20000.0, "map clear");
+      wait_stream_sent(case_limit);
+      #(40.0);
+      wait_status_bit(STATUS_IDLE, 1'b1, case_limit, {case_name, " idle"});
+      note($sformatf("%s: clear written %0d core cycles after the gap record", case_name, delays[d]));
+      check_case(1);
+    end
+  endtask
+
+  // SCANNER DISABLED WHILE IDLE
+  // After the scanner has run, CTRL.enable is written 1 and then 0 with no word offered.
+  // A stream offered afterwards fills only the FIFO and its output register.
+  localparam int HELD_WORDS = 17;
+
+  task automatic test_scanner_disable();
+    logic [31:0] count_old;
+    logic [31:0] count_new;
+    longint taken;
+    case_standard = 0;
+    enable_core();
+    expect_records('0, 0);
+    send_marker();
+    wait_stream_sent(2000.0);
+    #(40.0);
+    wait_status_bit(STATUS_IDLE, 1'b1, 5000.0, "marker word");
+
+    ahb_write(REG_CTRL, 32'h2);
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_read(REG_NAL_COUNT, count_old);
+    stream_words = {};
+    for (int i = 0; i < 2 * HELD_WORDS; i++)
+      stream_words.push_back(MARKER_WORD);
+    start_stream(0);
+    do begin
+      taken = words_accepted;
+      #(2000.0);
+    end while (words_accepted != taken);
+    ahb_read(REG_NAL_COUNT, count_new);
+    if (es_tready !== 1'b0 || words_accepted != HELD_WORDS)
+      fail($sformatf("CTRL.enable 0: the port took %0d words, es_tready %b, expected %0d words and low", words_accepted,
+                     es_tready, HELD_WORDS));
+    if (count_new != count_old)
+      fail($sformatf("CTRL.enable 0: NAL_COUNT advanced from %0d to %0d", count_old, count_new));
+
+    // the held words are decoded once enabled
+    enable_core();
+    wait_stream_sent(5000.0);
+    #(40.0);
+    wait_status_bit(STATUS_IDLE, 1'b1, 5000.0, "held words");
+    ahb_read(REG_NAL_COUNT, count_new);
+    if (count_new - count_old != 32'(2 * HELD_WORDS))
+      fail($sformatf("NAL_COUNT advanced by %0d for %0d words", count_new - count_old, 2 * HELD_WORDS));
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1794,6 +2019,9 @@ module propus_sed_tb;
       "ahb": test_ahb();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
+      "map_idle": test_map_idle();
+      "map_clear": test_map_clear();
+      "scanner_disable": test_scanner_disable();
       default: fail({"unknown test ", name});
     endcase
   endtask
