@@ -831,8 +831,17 @@ module sed_tracker
     end
   end
 
-  assign idle = records_quiet & ~record_sent & (map_count == '0) & (map_state == MAP_IDLE) & ~read_pending & ~clear_pending & ~map_rd_valid & ~ram_enable;
+  // A map item still in map_push counts as pending, or the clock would stop with it
+  // outside the queue. A host read is not a map update, so it keeps the clock running
+  // but leaves idle high.
+  logic map_quiet;
+  logic host_quiet;
 
-  assign clk_req = ~idle | (|lane_rec_valid) | hdr_rec_valid | retire_valid | map_rd_req | map_clear_req | (quiesce_req != quiesce_ack) | (quiesce_req & (quiet_cycles != 2'd3));
+  assign map_quiet = ~map_push & (map_count == '0) & ~item_active & ~clear_pending & (map_state != MAP_CLEAR);
+  assign host_quiet = (map_state == MAP_IDLE) & ~read_pending & ~map_rd_valid & ~ram_enable;
+
+  assign idle = records_quiet & ~record_sent & map_quiet;
+
+  assign clk_req = ~idle | ~host_quiet | (|lane_rec_valid) | hdr_rec_valid | retire_valid | map_rd_req | map_clear_req | (quiesce_req != quiesce_ack) | (quiesce_req & (quiet_cycles != 2'd3));
 
 endmodule
