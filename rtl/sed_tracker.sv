@@ -718,6 +718,12 @@ module sed_tracker
             clear_pending <= map_clear_req;
             clear_addr <= '0;
             word_data <= '0;
+            // The clear wipes the words that an item in progress has written, so the
+            // item is walked again from its first address afterwards.
+            address <= item.first_addr;
+            remainder <= '0;
+            quotient <= item.first_addr;
+            divide_step <= '0;
             map_state <= MAP_CLEAR;
           end else if (read_pending) begin
             read_pending <= map_rd_req;
@@ -780,7 +786,7 @@ module sed_tracker
           ram_addr <= clear_addr;
           clear_addr <= clear_addr + 8'd1;
           if (clear_addr == 8'd255)
-            map_state <= MAP_ISSUE;
+            map_state <= item_active ? MAP_DIVIDE : MAP_ISSUE;
         end
 
         MAP_HOST_WAIT: begin
