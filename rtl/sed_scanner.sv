@@ -566,6 +566,8 @@ module sed_scanner
   end
 
   assign idle = ~head_valid & ~item_valid & ~pack_valid & ~out_valid & (record_state != RECORD_READY) & ~end_pending & ~nal_end_valid & ~ep_valid & ~nal_seen;
-  assign clk_req = ~idle | (fifo_valid & (fifo_ready | cfg_enable)) | (quiesce_req ^ quiesce_ack);
+  // The clock also runs until fifo_ready falls after enable falls, or the next word
+  // offered would still be taken.
+  assign clk_req = ~idle | (fifo_valid & (fifo_ready | cfg_enable)) | (fifo_ready & ~cfg_enable) | (quiesce_req ^ quiesce_ack);
 
 endmodule
