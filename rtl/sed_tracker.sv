@@ -718,6 +718,12 @@ module sed_tracker
             clear_pending <= map_clear_req;
             clear_addr <= '0;
             word_data <= '0;
+            // The clear wipes the words that an item in progress has written, so the
+            // item is walked again from its first address afterwards.
+            address <= item.first_addr;
+            remainder <= '0;
+            quotient <= item.first_addr;
+            divide_step <= '0;
             map_state <= MAP_CLEAR;
           end else if (read_pending) begin
             read_pending <= map_rd_req;
@@ -780,7 +786,7 @@ module sed_tracker
           ram_addr <= clear_addr;
           clear_addr <= clear_addr + 8'd1;
           if (clear_addr == 8'd255)
-            map_state <= MAP_ISSUE;
+            map_state <= item_active ? MAP_DIVIDE : MAP_ISSUE;
         end
 
         MAP_HOST_WAIT: begin
@@ -831,8 +837,17 @@ module sed_tracker
     end
   end
 
-  assign idle = records_quiet & ~record_sent & (map_count == '0) & (map_state == MAP_IDLE) & ~read_pending & ~clear_pending & ~map_rd_valid & ~ram_enable;
+  // A map item still in map_push counts as pending, or the clock would stop with it
+  // outside the queue. A host read is not a map update, so it keeps the clock running
+  // but leaves idle high.
+  logic map_quiet;
+  logic host_quiet;
 
-  assign clk_req = ~idle | (|lane_rec_valid) | hdr_rec_valid | retire_valid | map_rd_req | map_clear_req | (quiesce_req != quiesce_ack) | (quiesce_req & (quiet_cycles != 2'd3));
+  assign map_quiet = ~map_push & (map_count == '0) & ~item_active & ~clear_pending & (map_state != MAP_CLEAR);
+  assign host_quiet = (map_state == MAP_IDLE) & ~read_pending & ~map_rd_valid & ~ram_enable;
+
+  assign idle = records_quiet & ~record_sent & map_quiet;
+
+  assign clk_req = ~idle | ~host_quiet | (|lane_rec_valid) | hdr_rec_valid | retire_valid | map_rd_req | map_clear_req | (quiesce_req != quiesce_ack) | (quiesce_req & (quiet_cycles != 2'd3));
 
 endmodule

@@ -64,6 +64,7 @@ step header-parser make bench TEST=header_parser
 step wavefront-rows make bench TEST=wavefront_rows
 step hang-seeds make bench-hang-seeds
 step egk-prefix-end make bench-egk-prefix-end
+step idle-runs make bench-idle
 step coverage signoff run signoff/propus_sed.toml --only coverage --out build/ci/signoff-coverage
 
 # OWN CHECKS ON THE RTL

@@ -11,7 +11,7 @@ BENCH_PERIOD_NS := 1.2345
 BENCH_SEED ?= 1
 TEST ?=
 
-.PHONY: bench bench-one bench-build bench-hang-seeds bench-egk-prefix-end
+.PHONY: bench bench-one bench-build bench-hang-seeds bench-egk-prefix-end bench-idle
 
 bench-build: $(BENCH_DIR)/$(BENCH_TOP)
 
@@ -60,6 +60,14 @@ bench-hang-seeds: $(BENCH_DIR)/$(BENCH_TOP)
 # EXP-GOLOMB PREFIX AT THE DATA END
 bench-egk-prefix-end: $(BENCH_DIR)/$(BENCH_TOP)
 	@$(MAKE) --no-print-directory bench TEST=egk_prefix_end
+
+# IDLE RUNS
+# Map reads and clears at idle and during a long map update, and a stream offered after
+# CTRL.enable has fallen.
+BENCH_IDLE_TESTS := map_idle map_clear scanner_disable
+
+bench-idle: $(BENCH_DIR)/$(BENCH_TOP)
+	@$(MAKE) --no-print-directory bench TEST="$(BENCH_IDLE_TESTS)"
 
 bench-one:
 	@test -n "$(TEST)" || { echo "bench-one needs TEST=name"; exit 1; }
