@@ -45,7 +45,10 @@ The outline is a rectangle 1.4 times as wide as it is tall. The 30 x 30 um keep-
 inside it holds the chip's process and voltage monitor. The block has no cells and no
 wiring below M4 there. Its read buses and power grid cross the keep-out on M4 to M9, so
 the abstract blocks those layers over the whole outline and leaves the keep-out open
-for placement and for routing on M1, M2 and M3 only.
+for placement and for routing on M1, M2 and M3 only. The block's cells and wiring
+surround the keep-out on those layers, so the open area is enclosed, and this layout
+leaves the monitor's wiring no way out of it. A channel to the outline is a floorplan
+change that has not been made.
 
 Signals use M1 to M7. M8 and M9 carry power only, and the block's supply pins are its M9
 straps, which the chip grid joins along their whole length. The block's own static drop
