@@ -22,7 +22,7 @@ include tests/handoff/handoff.mk
 
 .PHONY: help test ci signoff own-checks check-slvt
 
-own-checks: check-latency check-clocks check-scan check-xreset check-rate-switch check-slvt final-equiv
+own-checks: check-latency check-clocks check-scan check-xreset check-rate-switch check-slvt final-equiv check-handoff
 
 help:
 	@echo "make test      the landing's checks (what CI runs)"

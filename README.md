@@ -133,12 +133,19 @@ from that RTL and run 020 unless another run is named.
     make unit        every unit testbench, with its runs that must fail (in CI)
     make bench-hang-seeds  the eight seeds that hung before the dispatcher fix (in CI)
     make bench-egk-prefix-end  exp-Golomb prefixes that fail at the NAL end (in CI)
+    make bench-idle  map reads and clears at idle, a clear in a long map update, and a
+                     stream offered after CTRL.enable falls (in CI)
+    make bench TEST=wavefront_rows  segment ends at a row's second CTU and rows bounded
+                     by the next entry point (in CI)
+    make bench TEST=header_parser  NAL units longer than the buffer, and the H.264 PPS
+                     weighted fields (in CI)
     make ci-flow     synthesis through placement, equivalence and early sign-off
     make final-equiv the final netlist proved equal to the RTL
     make final       every stage to the routed database and GDS
     make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints for integration
     make check-handoff  the abstract's keep-out, and each hand-off constraint file read alone
-    make signoff     make final, the whole sign-off and the project's own checks
+    make signoff     make final, the whole sign-off and the project's own checks, the
+                     hand-off views and their check among them
                      (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
     make synth-choices  regenerate tools/synth_choices.txt from the frozen RTL
 
