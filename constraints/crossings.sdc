@@ -24,3 +24,6 @@ set_false_path -hold -from [get_clocks $core_clocks] -to [get_clocks hclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
 # Asynchronous input, so hold is not checked from it.
 set_false_path -hold -from [get_ports core_rst_n]
+# The synchronizer's first stage takes nothing but the pin, so the pin gets a clock of
+# reference, or that stage would be left without a check. The bound above sets its delay.
+set_input_delay 0 -clock [get_clocks $core_clock] [get_ports core_rst_n]

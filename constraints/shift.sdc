@@ -32,3 +32,6 @@ set_false_path -hold -from [get_clocks {pll_hi pll_lo}] -to [get_clocks scan_clk
 set_max_delay 1234.5 -ignore_clock_latency -from [get_ports core_rst_n]
 # Asynchronous input, so hold is not checked from it.
 set_false_path -hold -from [get_ports core_rst_n]
+# The core reset synchronizer's first stage takes nothing but the pin, so the pin gets a
+# clock of reference, or that stage would be left without a check. The bound above sets its delay.
+set_input_delay 0 -clock [get_clocks scan_clk] [get_ports core_rst_n]
