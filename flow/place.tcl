@@ -36,6 +36,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "PLACE inputs buffered apart from port buffering: $port_buffers"
 
+# Repair takes a port buffer out again where the pin's own budget is loose, as on
+# core_rst_n, so every data input's buffer is kept.
+set kept_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  $buffer setDoNotTouch 1
+  incr kept_buffers
+}
+puts "PLACE input buffers kept from repair: $kept_buffers"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -53,7 +53,8 @@ foreach vt {L R SL} {
 set route_time_limit 5400
 
 # ECO
-set eco_hold_margin 0
+# ps; the flow's extraction reads hold at FF a few ps better than sign-off's
+set eco_hold_margin 5
 # ps, 5% of the pll_hi period
 set eco_setup_reach 62
 # ps, kept in hand for sign-off's own extraction
