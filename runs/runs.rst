@@ -8,7 +8,7 @@ report, macros excluded. Cells count every instance but fillers, decaps and taps
 
 ``signoff.csv`` beside this table is generated: the sign-off command writes it when run
 with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``), and its record check holds
-later runs to it. The current file comes from run 020.
+later runs to it. The current file comes from run 022.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,30 @@ later runs to it. The current file comes from run 020.
      - 0
      - 24,569
      - 177,346
+   * - 021
+     - final, GDS; eleven design mends (f4078d8); sign-off stopped, an unconstrained endpoint
+     - +10.0 (slack check passed)
+     - 0
+     - +1.5
+     - 158
+     - 0
+     - 24,886
+     - 180,475
+   * - 022
+     - final, GDS; 021 with the core reset pin's input delay (6d0b9ef); sign-off without the RTL check
+     - +9.9 (+15.3 sign-off)
+     - 0
+     - +2.1 (-1.2 sign-off, shift FF)
+     - 95
+     - 0
+     - 24,641
+     - 178,786
+   * - 023
+     - final, GDS; 022 with input port buffers kept and hold repaired to 5 ps (29cf03e); layout checks of the sign-off
+     - +10.0 (+10.1 sign-off)
+     - 0
+     - +10.5 (+10.4 sign-off, FF)
+     - 107
+     - 0
+     - 24,650
+     - 179,097
