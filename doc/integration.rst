@@ -83,8 +83,8 @@ glitch-free mux, and the rate is changed only through the ``RATE`` register. ``e
 
 ``core_clk_out`` is a buffered copy of the block's core clock after its scan mux, and it
 clocks the concealment block. The concealment block's tree must be balanced to the mean
-register arrival of our core tree in each mode. At SS on extracted parasitics of run 021,
-the layout handed off, it is 299.6 ps in func_hi and 297.4 ps in func_lo from an ideal
+register arrival of our core tree in each mode. At SS on extracted parasitics of run 023,
+the layout handed off, it is 306.1 ps in func_hi and 304.9 ps in func_lo from an ideal
 edge at the PLL pin. The constraints of each corner hold that corner's figure. A real
 edge adds the delay of the PLL pin's driver. The damage record port is timed
 against that clock: the outputs leave within 45% and ``dmg_ready`` must arrive within 40%
