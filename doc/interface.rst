@@ -359,8 +359,8 @@ Transfer timing
 ``ID``, ``INIT_DATA``, undefined addresses, writes to read-only registers and reads of
 ``INIT_ADDR`` complete with no wait state. A "core" access is carried to the core clock
 by a request and answer handshake and holds ``ahb_hreadyout`` low until the core answers.
-A ``CTRL``, ``STATUS``, ``RATE`` or ``NAL_COUNT`` access takes 4 wait states on ``pll_hi``
-and 5 on ``pll_lo``, and a read of the other counters takes 5 and 7. A synchronized
+A ``CTRL``, ``STATUS``, ``RATE`` or counter access takes 4 wait states on ``pll_hi``
+and 5 on ``pll_lo``. A synchronized
 answer can take one more where it meets an ``hclk`` edge. A ``MAP`` read and an
 ``INIT_ADDR`` write take about as many again as the tracker or the init table needs to
 answer, in ``hclk`` cycles. Only one core access is outstanding, so every access
