@@ -140,9 +140,10 @@ logged, up to 32 offsets per slice NAL.
 The entry point of row r+1 ends the data of row r, unless the NAL ends first. The entry
 often arrives after row r has started, so the dispatcher sends it to row r's engine once
 the parser has corrected it, and row r waits for it at its substream end before it checks
-its end position. Row r+1 is launched only after that. If the entry arrives only after
-row r has read past it, row r reports the overrun at the CTU it has reached, or id 49 at
-its end. A row whose entry point lies at or past the NAL end fails at its first bit, so it
+its end position. Row r+1 is launched only after that. Until the entry arrives, row r
+reads the buffer at most to four words behind the scanner. The parser releases an entry
+once the scanner has written two words past it, so the entry reaches row r before row r
+reads the word that holds it. A row whose entry point lies at or past the NAL end fails at its first bit, so it
 is launched only once the row above has ended cleanly, and a truncated slice sends one lane
 record.
 

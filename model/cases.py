@@ -825,6 +825,41 @@ def wpp_entry_past_end(init):
     return 1, payloads, {"seed": seed}
 
 
+def wpp_entry_crossed(init):
+    """Six wavefront pictures of two rows of 16x16 CTBs, two each at 10, 11 and 12 CTUs
+    wide, each one slice whose first entry point lies 10 to 40 bytes short of the end of row
+    0's substream, so that row 0 reads past it inside the row. A clean picture closes the
+    last one. The first seed whose NAL units hold no emulation-prevention byte is used."""
+    shifts = [-10, -25, -40, -17, -33, -12]
+    for seed in range(166, 366):
+        rng = gen.rng_for(seed)
+        init = inittab.hevc_sets()
+        chooser = gen.HevcChooser(rng, {"split": 0.5, "cbf": 0.5, "skip": 0.0})
+        out = []
+        slices = []
+        poc = 0
+        for width in (10, 11, 12):
+            cfg = gen.hevc_config(16 * width, 32, 4, wpp=True)
+            sps, _ = gen.hevc_parsed(cfg)
+            out += gen.hevc_parameter_sets(cfg)
+            pictures = [shifts[len(slices)], shifts[len(slices) + 1]]
+            if width == 12:
+                pictures.append(0)
+            for number, shift in enumerate(pictures):
+                kind = "I" if number == 0 else "P"
+                nal_type = 19 if number == 0 else 1
+                sh = gen.hevc_segment_header(0, cfg["pic_ctbs"], kind, poc, qp=rng.randint(24, 38),
+                                             nal_type=nal_type, cabac_init_flag=rng.randrange(2))
+                payload, _ = gen.hevc_segment(cfg, sh, chooser, hevc.PictureState(sps), init,
+                                              header_writer=shifted_entry_writer(shift))
+                slices.append(payload)
+                out.append(payload)
+                poc += 1
+        if all(nal.escape(payload)[0] == payload for payload in slices):
+            return 1, out, {"seed": seed}
+    raise RuntimeError("no seed gives NAL units without emulation-prevention bytes")
+
+
 def map_idle_levels(init):
     """Sixteen pictures of one I slice each, each with a coefficient level out of range in
     its last CTU. Every picture ends with tlast, so a testbench can wait for idle after each
@@ -872,7 +907,7 @@ CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          ep_log_index_wrap, egk_prefix_end_h264, egk_prefix_end_hevc, long_units, long_units_hevc,
          header_cases.h264_pps_weighted, wpp_segment_end_ctu1, wpp_segment_end_row1,
          wpp_single_ctu_segments, wpp_entry_short, wpp_entry_long, wpp_entry_past_end,
-         map_idle_levels, map_clear_gap]
+         wpp_entry_crossed, map_idle_levels, map_clear_gap]
 
 
 # OUTPUT

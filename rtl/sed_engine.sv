@@ -756,6 +756,7 @@ module sed_engine
     .stop(state_q == IDLE),
     .hold(quiesce_req),
     .end_known(end_known_q),
+    .end_pending(row_end_pending_q),
     .no_data(no_data_q),
     .end_update(end_update),
     .end_update_pos(end_update_pos),

@@ -9,6 +9,7 @@ module sed_engine_fetch
   input  logic stop,
   input  logic hold,
   input  logic end_known,
+  input  logic end_pending,                     // a wavefront row whose data end is still to come
   input  logic no_data,                         // the data end lies at or before the start
   input  logic end_update,                      // the job's end position is loaded at this edge
   input  bpos_t end_update_pos,
@@ -69,10 +70,18 @@ module sed_engine_fetch
   logic request_if_granted;
   logic request_next;
 
+  // A row whose data end is pending reads four words behind the scanner. Its end is the
+  // next entry point, which the parser releases once the scanner is two words past it, and
+  // the margin lets that end reach the engine before the row takes a word that holds it.
+  localparam logic [15:0] END_PENDING_WORDS = 16'd4;
+
+  logic [15:0] readable_wpos;
+
+  assign readable_wpos = bs_wr_wpos - (end_pending ? END_PENDING_WORDS : 16'd0);
   assign rd_req = request_q;
   assign rd_wpos = request_wpos_q;
   assign granted = request_q & rd_gnt;
-  assign ahead_now = bs_wr_wpos - request_wpos_q;
+  assign ahead_now = readable_wpos - request_wpos_q;
   assign ahead_granted = ahead_now - 16'd1;
   assign buffered = 2'(buffer_valid_q[0]) + 2'(buffer_valid_q[1]);
   assign credit_now = pending_q + 3'(buffered) - 3'(pop);
@@ -176,6 +185,18 @@ module sed_engine_fetch
         write_slot_q <= 1'b0;
       end
     end
+  end
+
+  // PENDING END
+  // When a pending end arrives, the word that holds it must not have been read yet.
+  logic [15:0] end_room;
+
+  assign end_room = end_update_pos[19:4] - request_wpos_q - 16'(granted);
+
+  always_ff @(posedge clk) begin
+    if (!rst && end_update && end_pending && active_q && !start)
+      assert (!end_room[15])
+        else $error("a wavefront row read past its data end before the end arrived");
   end
 
   // BUFFER WORDS

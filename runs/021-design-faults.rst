@@ -197,11 +197,10 @@ stopped.
 Not run or not done
 -------------------
 
-- The weaknesses that the mends left are listed where they apply: a late entry point
-  gives its record at the CTU a row has reached (specification, Slices, rows and lines),
-  a stream or AHB source that drops its valid or select asynchronously at its own reset
-  can still reach the block's registers in the edges before the synchronized reset
-  (interface specification, Stream reset), and the dispatcher's kept position moves back
+- The weaknesses that the mends left are listed where they apply: a stream or AHB
+  source that drops its valid or select asynchronously at its own reset can still reach
+  the block's registers in the edges before the synchronized reset (interface
+  specification, Stream reset), and the dispatcher's kept position moves back
   by a few words for a cycle when a slice's data start lies behind the parser's
   position, within the buffer (seen in ``long_units_hevc``, 9 words, with the records
   right).

@@ -1131,6 +1131,7 @@ module propus_sed_tb;
   string prefix_end_cases[$];
   string header_parser_cases[$];
   string wavefront_row_cases[$];
+  string slow_entry_case;
   string header_cases[$];
   string extended_header_cases[$];
   string short_case;
@@ -1152,7 +1153,8 @@ module propus_sed_tb;
     prefix_end_cases = '{"egk_prefix_end_h264", "egk_prefix_end_hevc"};
     header_parser_cases = '{"long_units", "long_units_hevc", "h264_pps_weighted"};
     wavefront_row_cases = '{"wpp_segment_end_ctu1", "wpp_segment_end_row1", "wpp_single_ctu_segments",
-                            "wpp_entry_short", "wpp_entry_long", "wpp_entry_past_end"};
+                            "wpp_entry_short", "wpp_entry_long", "wpp_entry_past_end", "wpp_entry_crossed"};
+    slow_entry_case = "wpp_entry_crossed";
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
@@ -1247,9 +1249,16 @@ module propus_sed_tb;
   // WAVEFRONT ROW STATE AND ROW ENDS
   // Segments that end at the second CTU of a row must still store the row checkpoint, and a
   // row's data ends at the next row's entry point or at the NAL end, whichever comes first.
+  // The slow pass offers about one word every 50 es_clk edges, so row 0 decodes close
+  // behind the scanner and reaches its data end before the next row's entry point is known.
   task automatic test_wavefront_rows();
+    realtime usual_limit;
     foreach (wavefront_row_cases[i])
       run_case(wavefront_row_cases[i], 10);
+    usual_limit = case_limit;
+    case_limit = 4.0e6;
+    run_case(slow_entry_case, 98);
+    case_limit = usual_limit;
   endtask
 
   // HEADER SYNTAX
