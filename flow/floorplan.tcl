@@ -69,6 +69,21 @@ foreach layer {M1 M2 M3} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] [to_dbu $kx0] [to_dbu $ky0] [to_dbu $kx1] [to_dbu $ky1]
 }
 
+# MONITOR CHANNEL
+# The monitor's wiring leaves the keep-out northward on M1 to M3, to the nearest edge without a row of pins.
+set m3_pitch [[[$db getTech] findLayer M3] getPitch]
+set site_dbu [$site getWidth]
+set monitor_step [expr {$site_dbu * $m3_pitch / [gcd $site_dbu $m3_pitch] / double($dbu)}]
+set monitor_width [snap $monitor_channel_width $monitor_step]
+set mcx0 [expr {round(($kx0 + $kx1 - $monitor_width) / 2 / $site_width) * $site_width}]
+set monitor_channel [list $mcx0 $ky1 [expr {$mcx0 + $monitor_width}] $die_height]
+lassign $monitor_channel mcx0 mcy0 mcx1 mcy1
+odb::dbBlockage_create $block [to_dbu $mcx0] [to_dbu $mcy0] [to_dbu $mcx1] [to_dbu $mcy1]
+foreach layer {M1 M2 M3} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] [to_dbu $mcx0] [to_dbu $mcy0] [to_dbu $mcx1] [to_dbu $mcy1]
+}
+puts [format "FLOORPLAN monitor channel x %.3f to %.3f um, y %.3f to %.3f um" $mcx0 $mcx1 $mcy0 $mcy1]
+
 # MACROS
 proc find_macro {pattern} {
   set found {}
@@ -152,9 +167,9 @@ place_macro_at [dict get $regfiles 3] $regfile3_x 0 R0
 place_macro_at [dict get $regfiles 2] [pin_edge_on_track $east_zone_x MY 1] 0 MY
 
 # ROWS
-# Rows are cut around the macros' halos and the keep-out; pieces too narrow for a tap are removed and blocked.
+# Rows are cut around the macros' halos, the keep-out and the monitor channel; pieces too narrow for a tap are removed and blocked.
 # The rows that touch the keep-out's top and bottom edges go too, since the M1 blockage would cut the rail they share with it.
-set obstacles [list [list $kx0 [expr {$ky0 - $row_height}] $kx1 [expr {$ky1 + $row_height}]]]
+set obstacles [list [list $kx0 [expr {$ky0 - $row_height}] $kx1 [expr {$ky1 + $row_height}]] $monitor_channel]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]

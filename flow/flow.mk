@@ -175,7 +175,9 @@ flow-checks: $(PLACE_DB)
 	  grep -E '^(CHECK|FAIL)' $(FLOW_BUILD)/place/checks.log; \
 	  $(UNMATCHED_CONSTRAINTS) $(FLOW_BUILD)/place/checks.log $(FLOW_BUILD)/place/place.log && exit $$status
 
-check-floorplan: $(PLACE_DB)
+# A placed DEF can stand in for the database, such as a copy with a fault put in.
+FLOORPLAN_CHECK_LAYOUT ?= $(PLACE_DB)
+check-floorplan: $(FLOORPLAN_CHECK_LAYOUT)
 	CHECK_LAYOUT=$< $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/place/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|floorplan)' $(FLOW_BUILD)/place/check_floorplan.log; exit $$status
 

@@ -43,12 +43,12 @@ place_pins_along [lreverse $east_pins] east [expr {$map_height + $pin_margin}] [
 set stream_pins [concat es_clk es_rst_n es_tvalid es_tready es_tlast [bus_descending es_tkeep 4] [bus_descending es_tdata 32]]
 place_pins_along $stream_pins west $pin_margin [expr {$die_height - $bank_height - $pin_margin}]
 
-# North edge: AHB-Lite west of the keep-out, the PLL clocks, core reset and test controls above it.
+# North edge: AHB-Lite west of the keep-out, the PLL clocks, core reset and test controls above it, west of the monitor channel.
 set ahb_pins [concat hclk ahb_hresetn ahb_hsel ahb_hwrite ahb_hready ahb_hreadyout ahb_hresp \
   [bus_descending ahb_htrans 2] [bus_descending ahb_hsize 3] [bus_descending ahb_haddr 16] \
   [bus_descending ahb_hwdata 32] [bus_descending ahb_hrdata 32]]
 place_pins_along $ahb_pins north [expr {$bank_width + $pin_margin}] [expr {$kx0 - $pin_margin}]
-place_pins_along {pll_hi pll_lo core_rst_n scan_clk test_mode} north [expr {$kx0 + $pin_margin}] [expr {$kx1 - $pin_margin}]
+place_pins_along {pll_hi pll_lo core_rst_n scan_clk test_mode} north [expr {$kx0 + $pin_margin}] [expr {$mcx0 - $pin_margin}]
 
 # South edge: scan enable and the chains, between bank1 and the damage map.
 set scan_pins [concat scan_en [bus_descending scan_in 16] [bus_descending scan_out 16]]

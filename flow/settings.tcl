@@ -3,6 +3,8 @@ set target_utilization 0.53
 set aspect_ratio 1.4
 set keepout_size 30.0
 set keepout_x_share 0.35
+# Channel from the keep-out to the north edge for the monitor's supply and signals, rounded up to whole sites and M3 pitches.
+set monitor_channel_width 5.0
 # Row pieces narrower than this get no tap, so they are blocked.
 set row_min_width 14.0
 # Space kept free of rows around each macro.

@@ -20,6 +20,10 @@ proc report_item {ok text} {
   }
 }
 
+proc box_um {box} {
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($::dbu)} }
+}
+
 proc overlap_area {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -53,7 +57,7 @@ set keepout {}
 foreach blockage [$block getBlockages] {
   set box [[$blockage getBBox] getBox]
   if {abs([$box dx] / double($dbu) - $keepout_size) < 1e-3 && abs([$box dy] / double($dbu) - $keepout_size) < 1e-3} {
-    set keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+    set keepout [box_um $box]
   }
 }
 if {$keepout eq ""} {
@@ -61,55 +65,82 @@ if {$keepout eq ""} {
   exit 1
 }
 set keepout_area [expr {$keepout_size * $keepout_size}]
-set die [lmap value [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]] { expr {$value / double($dbu)} }]
+set die [box_um [$block getDieArea]]
 
-# LAYERS USED OVER THE KEEP-OUT
+# MONITOR CHANNEL
+# The placement blockage that runs north from the keep-out's edge, within its width.
+lassign $keepout kx0 ky0 kx1 ky1
+set channel {}
+foreach blockage [$block getBlockages] {
+  set box [box_um [$blockage getBBox]]
+  lassign $box x0 y0 x1 y1
+  if {abs($y0 - $ky1) < 1e-3 && $y1 - $y0 > 1.0 && $x0 >= $kx0 - 1e-3 && $x1 <= $kx1 + 1e-3} { set channel $box }
+}
+if {$channel eq ""} {
+  puts "FAIL the layout has no placement blockage running north from the keep-out for the monitor channel"
+  exit 1
+}
+lassign $channel chx0 chy0 chx1 chy1
+report_item [expr {abs($chy1 - [lindex $die 3]) < 1e-3}] \
+  [format "the monitor channel runs from the keep-out to the outline's north edge (x %.3f to %.3f, y %.3f to %.3f, edge at %.3f um)" $chx0 $chx1 $chy0 $chy1 [lindex $die 3]]
+set channel_area [expr {($chx1 - $chx0) * ($chy1 - $chy0)}]
+# Open means free of obstructions up to the outline's north edge and past it.
+set channel_column [list $chx0 $chy0 $chx1 Inf]
+
+# LAYERS USED OVER THE KEEP-OUT AND THE CHANNEL
 # The layout's own exact shapes, from an abstract without bloat, tell which layers the block occupies there.
-# The keep-out's routing blockages are taken off first, because the abstract would count them as shapes.
+# The routing blockages are taken off first, because the abstract would count them as shapes.
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 set exact_lef $::env(CHECK_WORK)/exact.lef
 write_abstract_lef -bloat_factor 0 $exact_lef
 set used {}
+set used_low {}
 dict for {layer rects} [obstructions $exact_lef [$block getName]] {
   foreach rect $rects {
-    if {[overlap_area $rect $keepout] > 0} {
+    if {[overlap_area $rect $keepout] > 0 || [overlap_area $rect $channel] > 0} {
       dict set used $layer 1
+      if {$layer in {M1 M2 M3}} { lappend used_low $layer }
       break
     }
   }
 }
+report_item [expr {![llength $used_low]}] "the layout has no shape on M1, M2 or M3 in the keep-out or the monitor channel ([expr {[llength $used_low] ? "found on $used_low" : "none found"}])"
 
 # ABSTRACT
 set abstract [obstructions $::env(CHECK_LEF) [$block getName]]
 report_item [expr {[dict size $abstract] > 0}] "the abstract has obstructions for [$block getName] ([dict size $abstract] layers)"
 set opened {}
+set die_area [expr {([lindex $die 2] - [lindex $die 0]) * ([lindex $die 3] - [lindex $die 1])}]
+set open_area [expr {$keepout_area + $channel_area}]
 dict for {layer rects} $abstract {
   set covered 0.0
   set over_keepout 0.0
+  set over_channel 0.0
   foreach rect $rects {
     set covered [expr {$covered + [overlap_area $rect $die]}]
     set over_keepout [expr {$over_keepout + [overlap_area $rect $keepout]}]
+    set over_channel [expr {$over_channel + [overlap_area $rect $channel_column]}]
   }
-  set die_area [expr {([lindex $die 2] - [lindex $die 0]) * ([lindex $die 3] - [lindex $die 1])}]
   if {[dict exists $used $layer]} {
     report_item [expr {abs($over_keepout - $keepout_area) < 1e-3 && abs($covered - $die_area) < 1e-3}] \
-      [format "%s carries the block over the keep-out and is blocked over the whole die (%.3f of %.3f um2)" $layer $covered $die_area]
+      [format "%s carries the block over the keep-out or channel and is blocked over the whole die (%.3f of %.3f um2)" $layer $covered $die_area]
   } else {
-    if {$over_keepout == 0} { lappend opened $layer }
-    report_item [expr {$over_keepout == 0 && abs($covered - ($die_area - $keepout_area)) < 1e-3}] \
-      [format "%s is free over the keep-out, open there (%.3f um2 blocked) and blocked elsewhere (%.3f of %.3f um2)" $layer $over_keepout $covered [expr {$die_area - $keepout_area}]]
+    if {$over_keepout == 0 && $over_channel == 0} { lappend opened $layer }
+    report_item [expr {$over_keepout == 0 && $over_channel == 0 && abs($covered - ($die_area - $open_area)) < 1e-3}] \
+      [format "%s is free over the keep-out and channel, open there (%.3f and %.3f um2 blocked) and blocked elsewhere (%.3f of %.3f um2)" \
+        $layer $over_keepout $over_channel $covered [expr {$die_area - $open_area}]]
   }
 }
 foreach layer [dict keys $used] {
   if {[[[[ord::get_db] getTech] findLayer $layer] getType] ne "ROUTING"} continue
-  report_item [dict exists $abstract $layer] "$layer carries the block over the keep-out and has obstructions in the abstract"
+  report_item [dict exists $abstract $layer] "$layer carries the block over the keep-out or channel and has obstructions in the abstract"
 }
 foreach layer {M1 M2 M3} {
-  report_item [expr {$layer in $opened}] "$layer is open over the keep-out, where the block has no routing"
+  report_item [expr {$layer in $opened}] "$layer is open over the keep-out and over the channel to the north edge"
 }
-puts "abstract open over the keep-out: $opened"
+puts "abstract open over the keep-out and channel: $opened"
 if {$failures} {
   puts "FAIL check-abstract: $failures items"
   exit 1

@@ -40,6 +40,54 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 - 1e-3 && $bx0 < $ax1 - 1e-3 && $ay0 < $by1 - 1e-3 && $by0 < $ay1 - 1e-3}]
 }
 
+# Whether one routing blockage on the layer covers the whole box.
+proc blocked_on {layer box} {
+  lassign $box bx0 by0 bx1 by1
+  foreach obstruction [$::block getObstructions] {
+    set obstruction_box [$obstruction getBBox]
+    if {[[$obstruction_box getTechLayer] getName] ne $layer} continue
+    lassign [box_um $obstruction_box] x0 y0 x1 y1
+    if {$x0 <= $bx0 + 1e-3 && $y0 <= $by0 + 1e-3 && $x1 >= $bx1 - 1e-3 && $y1 >= $by1 - 1e-3} { return 1 }
+  }
+  return 0
+}
+
+proc cells_inside {box} {
+  set inside {}
+  foreach inst [$::block getInsts] {
+    if {[overlaps [box_um [$inst getBBox]] $box]} { lappend inside [$inst getName] }
+  }
+  return $inside
+}
+
+proc rows_inside {box} {
+  set count 0
+  foreach row [$::block getRows] {
+    if {[overlaps [box_um [$row getBBox]] $box]} { incr count }
+  }
+  return $count
+}
+
+# Supply wires on M1 to M3, and vias with their lower layer there, that reach into the box.
+proc low_supply_shapes {box} {
+  set count 0
+  foreach net [$::block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$wire getTechLayer]
+        }
+        if {$layer eq "NULL" || [$layer getRoutingLevel] > 3 || [$layer getRoutingLevel] == 0} continue
+        if {[overlaps [box_um $wire] $box]} { incr count }
+      }
+    }
+  }
+  return $count
+}
+
 # DIE
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_width die_height
 set ratio [expr {$die_width / $die_height}]
@@ -62,36 +110,56 @@ set off_x [expr {($kx0 + $kx1) / 2 - $centre_x}]
 set off_y [expr {($ky0 + $ky1) / 2 - $centre_y}]
 report_item [expr {abs($off_x) <= 0.3 && abs($off_y) <= 0.3}] [format "keep-out centred at 35%% of the width and mid height (off by %.3f, %.3f um)" $off_x $off_y]
 foreach layer {M1 M2 M3} {
-  set covered 0
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne $layer} continue
-    lassign [box_um $box] x0 y0 x1 y1
-    if {$x0 <= $kx0 + 1e-3 && $y0 <= $ky0 + 1e-3 && $x1 >= $kx1 - 1e-3 && $y1 >= $ky1 - 1e-3} { set covered 1 }
-  }
-  report_item $covered "keep-out has a routing blockage on $layer"
+  report_item [blocked_on $layer $keepout] "keep-out has a routing blockage on $layer"
 }
-set inside {}
-foreach inst [$block getInsts] {
-  if {[overlaps [box_um [$inst getBBox]] $keepout]} { lappend inside [$inst getName] }
-}
+set inside [cells_inside $keepout]
 report_item [expr {[llength $inside] == 0}] "no cell inside the keep-out ([llength $inside] found[expr {[llength $inside] ? ", such as [lindex $inside 0]" : ""}])"
-set rows_inside 0
-foreach row [$block getRows] {
-  if {[overlaps [box_um [$row getBBox]] $keepout]} { incr rows_inside }
-}
+set rows_inside [rows_inside $keepout]
 report_item [expr {$rows_inside == 0}] "no row inside the keep-out, so rails stop at its edges ($rows_inside found)"
-set low_wires 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      set layer [$wire getTechLayer]
-      if {$layer eq "NULL" || [$layer getRoutingLevel] > 3 || [$layer getRoutingLevel] == 0} continue
-      if {[overlaps [box_um $wire] $keepout]} { incr low_wires }
-    }
+set low_wires [low_supply_shapes $keepout]
+report_item [expr {$low_wires == 0}] "no supply wire or via below M4 inside the keep-out ($low_wires found)"
+
+# MONITOR CHANNEL
+# The monitor's way out: a hard placement blockage, no wider than the keep-out, from its north edge to the die's.
+set settings_text [read [open flow/settings.tcl]]
+if {![regexp {set monitor_channel_width ([0-9.]+)} $settings_text -> channel_width]} {
+  puts "FAIL flow/settings.tcl sets no monitor_channel_width"
+  exit 1
+}
+set channel ""
+set channel_soft 0
+foreach blockage [$block getBlockages] {
+  set box [box_um [[$blockage getBBox] getBox]]
+  lassign $box x0 y0 x1 y1
+  if {$y1 - $y0 <= 1.0 || $y0 < $ky1 - 1e-3 || $x0 < $kx0 - 1e-3 || $x1 > $kx1 + 1e-3} continue
+  if {$channel eq "" || $y1 - $y0 > [lindex $channel 3] - [lindex $channel 1]} {
+    set channel $box
+    set channel_soft [$blockage isSoft]
   }
 }
-report_item [expr {$low_wires == 0}] "no supply wire below M4 inside the keep-out ($low_wires found)"
+if {$channel eq ""} {
+  report_item 0 "monitor channel has a hard placement blockage north of the keep-out (none found)"
+  set channel_x0 [expr {($kx0 + $kx1 - $channel_width) / 2}]
+  set channel [list $channel_x0 $ky1 [expr {$channel_x0 + $channel_width}] $die_height]
+} else {
+  report_item [expr {!$channel_soft}] [format "monitor channel has a hard placement blockage north of the keep-out (x %.3f to %.3f, y %.3f to %.3f um)" \
+    [lindex $channel 0] [lindex $channel 2] [lindex $channel 1] [lindex $channel 3]]
+}
+lassign $channel chx0 chy0 chx1 chy1
+report_item [expr {abs($chy0 - $ky1) < 1e-3 && abs($chy1 - $die_height) < 1e-3}] \
+  [format "monitor channel reaches from the keep-out's north edge to the die's (y %.3f to %.3f, edges at %.3f and %.3f um)" $chy0 $chy1 $ky1 $die_height]
+set channel_off [expr {($chx0 + $chx1 - $kx0 - $kx1) / 2}]
+report_item [expr {$chx1 - $chx0 >= $channel_width - 1e-3 && abs($channel_off) <= 0.054 + 1e-3}] \
+  [format "monitor channel %.3f um wide (%.3f in the settings) and centred on the keep-out within a site (off by %.3f um)" [expr {$chx1 - $chx0}] $channel_width $channel_off]
+foreach layer {M1 M2 M3} {
+  report_item [blocked_on $layer $channel] "monitor channel has a routing blockage on $layer"
+}
+set inside [cells_inside $channel]
+report_item [expr {[llength $inside] == 0}] "no cell inside the monitor channel ([llength $inside] found[expr {[llength $inside] ? ", such as [lindex $inside 0]" : ""}])"
+set rows_inside [rows_inside $channel]
+report_item [expr {$rows_inside == 0}] "no row inside the monitor channel, so rails stop at its edges ($rows_inside found)"
+set low_wires [low_supply_shapes $channel]
+report_item [expr {$low_wires == 0}] "no supply wire or via below M4 inside the monitor channel ($low_wires found)"
 
 # UTILIZATION
 # Cells and macros over the core less the keep-out; taps and fill are left out.
@@ -310,6 +378,16 @@ foreach name {pll_hi pll_lo} {
   if {$x eq "" || $x < $kx0 || $x > $kx1} { lappend pll_outside $name }
 }
 report_item [expr {![llength $pll_outside]}] "PLL pins lie above the keep-out"
+set over_channel {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lassign [box_um $box] x0 y0 x1 y1
+      if {$x0 < $chx1 - 1e-3 && $x1 > $chx0 + 1e-3 && $y1 > $die_height - 0.5} { lappend over_channel [$bterm getName] }
+    }
+  }
+}
+report_item [expr {![llength $over_channel]}] "no pin over the monitor channel at the north edge ([llength $over_channel] found[expr {[llength $over_channel] ? ": [lrange $over_channel 0 4]" : ""}])"
 set bank0_bottom $b0y0
 set stream_high {}
 foreach {name side} $expected_side {
