@@ -58,7 +58,8 @@ proc shift_delay {edges} {
   return [expr {int(floor($time))}]
 }
 
-# Repair may put buffers or inverter pairs into a chain, so the walk passes through them.
+# Repair may put buffers or inverter pairs into a chain, so the walk passes through them. Where a flop's output
+# also feeds logic, the next scan input can sit a dozen repeaters deep in the repair's tree.
 proc is_repeater {inst} {
   regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
@@ -79,7 +80,7 @@ proc scan_inputs_on {net {depth 0}} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {$depth < 8 && [is_repeater $inst]} {
+    } elseif {$depth < 32 && [is_repeater $inst]} {
       set output [repeater_output $inst]
       if {$output ne "NULL"} {
         lappend found {*}[scan_inputs_on $output [expr {$depth + 1}]]
