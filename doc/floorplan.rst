@@ -53,15 +53,37 @@ corner snapped to the site and row grid (57.78, 59.40 um at the size above). It 
   M1 blockage would cut the rail that they share with the edge. The M1 and M2 rails
   therefore stop at its edges, and the M5 to M9 grid passes over it.
 
+Monitor channel
+---------------
+
+The monitor takes its supply and signals from the chip through a channel that runs from
+the middle of the keep-out's north edge straight to the die's north edge. That edge is
+the nearest, and above the keep-out it carries only five pins, which sit west of the
+channel. A channel to the west would cross the bitstream buffer band, and the south edge
+carries the scan pins. Like the keep-out, the channel has:
+
+* a hard placement blockage,
+* routing blockages on M1, M2 and M3,
+* no rows, so the M1 and M2 rails and their vias up to M5 stop at its edges. The M5 to
+  M9 grid and the block's signals on M4 and higher cross it.
+
+Its width is set to 5 um in ``flow/settings.tcl`` and rounded up to a whole number of
+sites and M3 pitches (0.108 um), which gives 5.076 um or 141 M3 pitches. It is centred on
+the keep-out to the nearest site. On the die of run 023's netlist (293.328 x 209.520 um)
+the channel runs from x 100.170 to 105.246 um, and from the keep-out's north edge at
+y 119.910 um to the die's at 209.520 um, 89.6 um in all. East of the channel, the 12.5 um
+up to the init table's halo is too narrow for a row, so that strip is blocked for
+placement beside the table, as every short piece is.
+
 Channels and rows
 -----------------
 
 Rows shorter than 14 um get no tap, so every channel in which cells are placed must hold a
 14 um row piece. Each macro keeps a halo of 1.08 um (20 sites) free of rows, so a channel
 between two macros is 14 + 2 x 1.08 = 16.2 um wide. The script cuts every row around the
-macros' halos and the keep-out, removes each piece under 14 um and puts a placement
-blockage over it. The taps follow at 25 um, which keeps every point of a row within the
-kit's 30 um of a tap.
+macros' halos, the keep-out and the monitor channel, removes each piece under 14 um and
+puts a placement blockage over it. The taps follow at 25 um, which keeps every point of a
+row within the kit's 30 um of a tap.
 
 Macros
 ------
@@ -110,8 +132,9 @@ evenly over the span that each group is given:
 * east, above the damage map, north to south in the concealment block's order:
   ``core_clk_out``, ``dmg_valid``, ``dmg_ready``, ``dmg_data[63]`` down to ``dmg_data[0]``,
 * north, between bank0 and the keep-out: the AHB-Lite port and ``hclk``,
-* north, above the keep-out: ``pll_hi``, ``pll_lo``, ``core_rst_n``, ``scan_clk`` and
-  ``test_mode``, so that the rate mux and the core scan mux sit just below them,
+* north, above the keep-out and west of the monitor channel: ``pll_hi``, ``pll_lo``,
+  ``core_rst_n``, ``scan_clk`` and ``test_mode``, so that the rate mux and the core scan
+  mux sit just below them,
 * south, between bank1 and the damage map: ``scan_en``, ``scan_in[15:0]`` and
   ``scan_out[15:0]``.
 
@@ -223,8 +246,17 @@ Checks
 ------
 
 ``scripts/check_floorplan.tcl`` holds the placed design to these rules and prints one line
-a rule: the die ratio, the keep-out's blockages and centre, no cell, row or low supply
-wire inside it, utilization, macro orientation against the cells on each macro's nets,
-macro edges and channels, row pieces and taps, pin sides and the east order, routing
-layers, and the 16 chains. A copy of a placed DEF with bank0 turned from MY to R0 fails
-the orientation rule.
+a rule:
+
+* the die ratio and the utilization,
+* the keep-out's blockages and centre, and no cell, row or low supply wire inside it,
+* the monitor channel's blockages, width and reach from the keep-out to the north edge,
+  no cell, row or low supply wire inside it and no pin over it,
+* macro orientation against the cells on each macro's nets, macro edges and channels,
+* row pieces and taps, pin sides and the east order, and routing layers,
+* the 16 chains.
+
+``make check-floorplan FLOORPLAN_CHECK_LAYOUT=<DEF>`` reads a placed DEF in place of the
+database. A copy with bank0 turned from MY to R0 fails the orientation rule, and a copy
+with a cell, a row, a supply wire or a pin put into the channel, or with one of its
+blockages missing, fails the channel rule concerned.

@@ -42,13 +42,30 @@ Placement and power
 -------------------
 
 The outline is a rectangle 1.4 times as wide as it is tall. The 30 x 30 um keep-out
-inside it holds the chip's process and voltage monitor. The block has no cells and no
-wiring below M4 there. Its read buses and power grid cross the keep-out on M4 to M9, so
-the abstract blocks those layers over the whole outline and leaves the keep-out open
-for placement and for routing on M1, M2 and M3 only. The block's cells and wiring
-surround the keep-out on those layers, so the open area is enclosed, and this layout
-leaves the monitor's wiring no way out of it. A channel to the outline is a floorplan
-change that has not been made.
+inside it holds the chip's process and voltage monitor. A channel runs from the middle of
+the keep-out's north edge straight to the outline's north edge, so that the chip can bring
+the monitor's supply and signals in on M1, M2 and M3. The block has no cells and no
+wiring below M4 in the keep-out or the channel, and no pin over the channel. Its read
+buses and power grid cross both on M4 to M9, so the abstract blocks those layers over the
+whole outline and leaves the keep-out and the channel open for placement and for routing
+on M1, M2 and M3 only. On the outline of run 023's netlist (293.328 x 209.520 um), from
+the block's origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - x (um)
+     - y (um)
+   * - keep-out
+     - 87.696 to 117.696
+     - 89.910 to 119.910
+   * - channel
+     - 100.170 to 105.246
+     - 119.910 to 209.520
+
+The channel is 5.076 um wide (141 M3 pitches), enough for a supply pair and a few
+signals.
 
 Signals use M1 to M7. M8 and M9 carry power only, and the block's supply pins are its M9
 straps, which the chip grid joins along their whole length. The block's own static drop
@@ -66,7 +83,7 @@ Pins
    * - west
      - stream input: ``es_*``, below the first bitstream bank
    * - north
-     - ``ahb_*``, ``hclk``, ``ahb_hresetn``; ``pll_hi``, ``pll_lo``, ``core_rst_n``, ``scan_clk``, ``test_mode`` above the keep-out
+     - ``ahb_*``, ``hclk``, ``ahb_hresetn``; ``pll_hi``, ``pll_lo``, ``core_rst_n``, ``scan_clk``, ``test_mode`` above the keep-out, west of the channel
    * - east
      - north to south: ``core_clk_out``, ``dmg_valid``, ``dmg_ready``, ``dmg_data[63]`` down to ``dmg_data[0]``, in the concealment block's order
    * - south

@@ -44,7 +44,7 @@ Each figure names its run.
 | gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | run 022, sign-off |
 | static IR drop | 3% per rail | 1.33% (9.3 mV) on VDD, 1.19% on VSS, supplies fed at their M9 pins | run 022, sign-off ir check |
 | sign-off size bar | 75,000 logic cells (1.5 times the planned 50,000) | 155,096, missed (in `signoff/pending`) | run 022, sign-off size check |
-| hand-off views | abstract open over the keep-out, constraints that stand alone | open on M1 to M3 (enclosed, see below), nine constraint files read alone | run 023, `make check-handoff` |
+| hand-off views | abstract open over the keep-out and a channel from it to the edge, constraints that stand alone | keep-out and channel to the north edge open on M1 to M3, nine constraint files read alone | layout of 6b3236a, `make check-handoff` |
 
 ## Status
 
@@ -62,11 +62,10 @@ Each figure names its run.
   the data end (`test=egk_prefix_end`); and the core, stream and AHB resets reach their
   registers only at a clock edge (`make check-rate-switch`, `make check-xreset`).
 - The hand-off abstract leaves the keep-out open on M1 to M3, the layers the block
-  leaves free there, and the hand-off constraints stand alone, one file a mode and
-  corner with the register arrivals of the layout written in as numbers. The block's
-  own cells and wiring surround the keep-out on M1 to M3 and its buses cross it on M4 to
-  M9, so the monitor's wiring has no way out of the keep-out in this layout
-  (doc/integration.rst).
+  leaves free there, and with it a channel 5.076 um wide that runs from the keep-out to
+  the north edge, so the chip can reach the monitor on those layers
+  (doc/integration.rst). The hand-off constraints stand alone, one file a mode and
+  corner with the register arrivals of the layout written in as numbers.
 - The weaknesses that the mends leave, and what their tests do not reach, are listed
   at the end of runs/021-design-faults.rst.
 - All eleven sign-off testbench runs pass with the RTL's assertions compiled in, and so
@@ -172,7 +171,7 @@ Each figure names its run.
     make final-equiv the final netlist proved equal to the RTL
     make final       every stage to the routed database and GDS
     make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints for integration
-    make check-handoff  the abstract's keep-out, and each hand-off constraint file read alone
+    make check-handoff  the abstract's keep-out and monitor channel, and each hand-off constraint file read alone
     make signoff     make final, the whole sign-off and the project's own checks, the
                      hand-off views and their check among them
                      (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
