@@ -416,7 +416,8 @@ With about 6,000 um2 of cells and 9,535 um2 of macros the core area is
 (6,000 + 9,535) / 0.53 + 900 = 30,200 um2, which gives about 206 x 147 um. The 30 x 30 um
 keep-out is centred 35% of the width in from the west edge at mid height (about x 57 to
 87, y 58.5 to 88.5). It has a hard placement blockage and routing blockages on M1 to M3.
-The flow derives all of this from the synthesized area, and the floorplan notes give the
+A channel 5 um wide with the same blockages runs from the middle of its north edge to the
+die's north edge, so that the chip can reach the monitor on M1 to M3. The flow derives all of this from the synthesized area, and the floorplan notes give the
 final figures.
 
 Timing budget
