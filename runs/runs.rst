@@ -8,7 +8,7 @@ report, macros excluded. Cells count every instance but fillers, decaps and taps
 
 ``signoff.csv`` beside this table is generated: the sign-off command writes it when run
 with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``), and its record check holds
-later runs to it. The current file comes from run 022.
+later runs to it. The current file comes from run 024.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +229,12 @@ later runs to it. The current file comes from run 022.
      - 0
      - 24,650
      - 179,097
+   * - 024
+     - final, GDS; read margin of a row before its entry point (3f16010) and the monitor channel (b01e6a6); sign-off without the RTL check
+     - +10.0 (+11.8 sign-off)
+     - 0
+     - +11.0 (+0.9 sign-off, shift FF)
+     - 104
+     - 0
+     - 24,720
+     - 179,396
