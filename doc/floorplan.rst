@@ -69,7 +69,7 @@ carries the scan pins. Like the keep-out, the channel has:
 
 Its width is set to 5 um in ``flow/settings.tcl`` and rounded up to a whole number of
 sites and M3 pitches (0.108 um), which gives 5.076 um or 141 M3 pitches. It is centred on
-the keep-out to the nearest site. On the die of run 023's netlist (293.328 x 209.520 um)
+the keep-out to the nearest site. On the die of run 024 (293.328 x 209.520 um)
 the channel runs from x 100.170 to 105.246 um, and from the keep-out's north edge at
 y 119.910 um to the die's at 209.520 um, 89.6 um in all. East of the channel, the 12.5 um
 up to the init table's halo is too narrow for a row, so that strip is blocked for

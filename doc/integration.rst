@@ -48,7 +48,7 @@ the monitor's supply and signals in on M1, M2 and M3. The block has no cells and
 wiring below M4 in the keep-out or the channel, and no pin over the channel. Its read
 buses and power grid cross both on M4 to M9, so the abstract blocks those layers over the
 whole outline and leaves the keep-out and the channel open for placement and for routing
-on M1, M2 and M3 only. On the outline of run 023's netlist (293.328 x 209.520 um), from
+on M1, M2 and M3 only. On the outline of run 024 (293.328 x 209.520 um), from
 the block's origin:
 
 .. list-table::
@@ -100,8 +100,8 @@ glitch-free mux, and the rate is changed only through the ``RATE`` register. ``e
 
 ``core_clk_out`` is a buffered copy of the block's core clock after its scan mux, and it
 clocks the concealment block. The concealment block's tree must be balanced to the mean
-register arrival of our core tree in each mode. At SS on extracted parasitics of run 023,
-the layout handed off, it is 306.1 ps in func_hi and 304.9 ps in func_lo from an ideal
+register arrival of our core tree in each mode. At SS on extracted parasitics of run 024,
+the layout handed off, it is 300.2 ps in func_hi and 298.4 ps in func_lo from an ideal
 edge at the PLL pin. The constraints of each corner hold that corner's figure. A real
 edge adds the delay of the PLL pin's driver. The damage record port is timed
 against that clock: the outputs leave within 45% and ``dmg_ready`` must arrive within 40%

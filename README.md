@@ -15,36 +15,35 @@ and shift).
 ## Targets
 
 The RTL was frozen at commit c86fd6e. Its changes since then are named with their failing
-tests: the wavefront entry fixes (b26a31b), the dispatcher fix for a hang (900f745) and
-eleven mends of design faults, merged at f4078d8 (runs/021-design-faults.rst). Run 023
-(runs/runs.rst) is the layout of that RTL with the constraints of 6d0b9ef and the flow of
-29cf03e. The sign-off's slack, electrical, placement, structure, equiv, parasitics and
-corners checks passed on run 023. The others ran on run 022, the layout of the same RTL
-and synthesized netlist before the two flow fixes, and were not repeated on run 023.
-Each figure names its run.
+tests: the wavefront entry fixes (b26a31b), the dispatcher fix for a hang (900f745),
+eleven mends of design faults, merged at f4078d8 (runs/021-design-faults.rst), and the
+read margin of a wavefront row before its entry point (3f16010). Run 024
+(runs/runs.rst, runs/024-entry-hold-monitor-channel.rst) is the layout of b01e6a6, with
+the monitor channel in its floorplan, and every sign-off check but the RTL check ran on
+it. Each figure names its run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cells | about 50,000 | 155,928 at synthesis (155,096 logic), 179,097 after layout, 24,650 um2 of cells | run 023 |
+| cells | about 50,000 | 155,201 at synthesis (154,397 logic), 179,396 after layout, 24,720 um2 of cells | run 024 |
 | workload throughput | 800 regular bins per engine per 1,000 cycles | 243 | `make bench`, test=workload |
 | record latency | 7 core cycles | 7 | `make check-latency` |
 | shortest core clock pulse in a rate switch | 617 ps | 617.25 ps | `make check-rate-switch` |
-| placed setup slack, func_hi at SS | -62 ps (5% of the period) | -182.3 ps, missed (in `signoff/pending`) | run 023 |
-| setup slack at SS, sign-off | 0 ps | func_hi +10.1 ps, func_lo and shift +155.6 ps | run 023, sign-off slack check |
-| hold slack, sign-off | 0 ps | +10.4 ps at FF, +19.9 ps at TT, +33.2 ps at SS, every mode | run 023, sign-off slack check |
-| core skew, func_hi and func_lo | 80 ps | 56.7 ps | run 023, `make check-clocks` |
-| insertion delay from the PLL pins | 420 ps | 384.6 ps (func_hi), 383.2 ps (func_lo) | run 023, `make check-clocks` |
-| SLVT share | 35% of cells | 1.3% (2,340 of 179,088 cells) | run 023, `make check-slvt` |
-| scan chains | 16 chains, none across a domain | 16 shift; 25,090 flip-flops on chains, 48 off (synchronizers) | run 023, `make check-scan` |
-| coverage | 90% of lines and branches | 97.5% of lines, 96.5% of branches | run 022, sign-off coverage check (also in CI) |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | run 022, sign-off mutants check (also in CI) |
+| placed setup slack, func_hi at SS | -62 ps (5% of the period) | -124.3 ps, missed (in `signoff/pending`) | run 024 |
+| setup slack at SS, sign-off | 0 ps | func_hi +11.8 ps, func_lo +166.8 ps, shift +114.6 ps | run 024, sign-off slack check |
+| hold slack, sign-off | 0 ps | func_hi and func_lo +9.2 ps at FF, +19.6 ps at TT, +34.8 ps at SS; shift +0.9, +9.1 and +23.1 ps | run 024, sign-off slack check |
+| core skew, func_hi and func_lo | 80 ps | 46.0 ps | run 024, `make check-clocks` |
+| insertion delay from the PLL pins | 420 ps | 366.4 ps (func_hi), 364.1 ps (func_lo) | run 024, `make check-clocks` |
+| SLVT share | 35% of cells | 1.1% (1,889 of 179,396 cells) | run 024, `make check-slvt` |
+| scan chains | 16 chains, none across a domain | 16 shift; 25,090 flip-flops on chains, 48 off (synchronizers) | run 024, `make check-scan` |
+| coverage | 90% of lines and branches | 97.6% of lines, 96.7% of branches | run 024, sign-off coverage check (also in CI) |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | run 024, sign-off mutants check (also in CI) |
 | equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
-| equivalence of the final netlist with the RTL | proved | proved, all 25,151 registers paired | run 023, `make final-equiv` |
-| DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes (44.8 mW at TT) | run 022, sign-off |
-| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | run 022, sign-off |
-| static IR drop | 3% per rail | 1.33% (9.3 mV) on VDD, 1.19% on VSS, supplies fed at their M9 pins | run 022, sign-off ir check |
-| sign-off size bar | 75,000 logic cells (1.5 times the planned 50,000) | 155,096, missed (in `signoff/pending`) | run 022, sign-off size check |
-| hand-off views | abstract open over the keep-out and a channel from it to the edge, constraints that stand alone | keep-out and channel to the north edge open on M1 to M3, nine constraint files read alone | layout of 6b3236a, `make check-handoff` |
+| equivalence of the final netlist with the RTL | proved | proved, all 25,151 registers paired | run 024, `make final-equiv` |
+| DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes (44.8 mW at TT) | run 024, sign-off |
+| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | run 024, sign-off |
+| static IR drop | 3% per rail | 1.32% (9.2 mV) on VDD, 1.18% on VSS, supplies fed at their M9 pins | run 024, sign-off ir check |
+| sign-off size bar | 75,000 logic cells (1.5 times the planned 50,000) | 154,397, missed (in `signoff/pending`) | run 024, sign-off size check |
+| hand-off views | abstract open over the keep-out and a channel from it to the edge, constraints that stand alone | keep-out and channel to the north edge open on M1 to M3, nine constraint files read alone | run 024, `make check-handoff` |
 
 ## Status
 
@@ -52,53 +51,51 @@ Each figure names its run.
   test, named in its commit. The wavefront entry fixes (b26a31b) followed four failing
   testbench runs on legal wavefront slices, and the dispatcher fix (900f745) eight seeds
   that hung on legal H.264 streams (`make bench-hang-seeds`). The eleven mends of
-  f4078d8 each came with a test that failed before and passes after: a wavefront
-  segment that ends at a row's second CTU now stores the row checkpoint, and a wavefront
-  row ends at the next row's entry point (`test=wavefront_rows`); STATUS.idle waits for
-  a map push, MAP reads no longer count as busy, a map clear restarts an update it cuts,
+  f4078d8 each came with a test that failed before and passes after: a wavefront segment
+  that ends at a row's second CTU now stores the row checkpoint, and a wavefront row
+  ends at the next row's entry point (`test=wavefront_rows`); STATUS.idle waits for a
+  map push, MAP reads no longer count as busy, a map clear restarts an update it cuts,
   and the scanner takes no word after CTRL.enable falls (`make bench-idle`); the header
   parser keeps the new NAL unit's start and reads the H.264 PPS weighted fields in
   stream order (`test=header_parser`); a 17-one exp-Golomb prefix gives element 60 near
   the data end (`test=egk_prefix_end`); and the core, stream and AHB resets reach their
   registers only at a clock edge (`make check-rate-switch`, `make check-xreset`).
+  3f16010 keeps a wavefront row whose data end is still to come four buffer words behind
+  the scanner, so that it cannot read past an entry point that the parser has not yet
+  released. Sent slowly, such a row reported its overrun at a later CTU before the
+  change (`test=wavefront_rows`, its last case).
 - The hand-off abstract leaves the keep-out open on M1 to M3, the layers the block
   leaves free there, and with it a channel 5.076 um wide that runs from the keep-out to
   the north edge, so the chip can reach the monitor on those layers
   (doc/integration.rst). The hand-off constraints stand alone, one file a mode and
   corner with the register arrivals of the layout written in as numbers.
-- The weaknesses that the mends leave, and what their tests do not reach, are listed
-  at the end of runs/021-design-faults.rst.
+- The weaknesses that the mends leave, and what their tests do not reach, are listed at
+  the end of runs/021-design-faults.rst and runs/024-entry-hold-monitor-channel.rst.
 - All eleven sign-off testbench runs pass with the RTL's assertions compiled in, and so
   do the further runs that CI runs. On f4078d8 the eleven and five of the new runs pass
-  with seeds 1 to 101 (tb/README.rst). The engines decode about half a regular bin a
-  cycle and slices longer than a picture row wait for the single H.264 line (review
-  finding S7), so the workload figure is 243 against 800.
+  with seeds 1 to 101 (tb/README.rst). On 3f16010 `test=wavefront_rows` passes with
+  seeds 1 to 41, and clean, errors, review, backpressure, rate and workload with seeds 2
+  to 31. The engines decode about half a regular bin a cycle and slices longer than a
+  picture row wait for the single H.264 line (review finding S7), so the workload figure
+  is 243 against 800.
 - The block is three times its planned size and misses the size bar: synthesis gives
-  155,096 logic cells against 75,000, 1.5 times the planned 50,000. Each engine
-  carries both standards' sequencers, and the dispatcher, the header parser, the tracker
-  and the init table are far over their estimates. Synthesis builds for area and follows
-  an operator record of the frozen RTL, so that an RTL change does not draw every cell
-  anew; 597 of 753 operators followed it in run 022.
-- Run 023 places with -182.3 ps against the flow's aim of -62 ps, on the engines'
-  context selection as in every run. The same RTL placed at -83.3 ps with the
-  constraints of f4078d8 (run 021) and at -188.3 ps with those of 6d0b9ef (run 022),
-  and two trial syntheses without the exp-Golomb mends at -203.6 and -94.9 ps, so the
-  slack follows how synthesis redraws the engines more than the mends' own gates. The
-  ECO swaps the failing paths' cells to SLVT of the same footprint (2,340 cells) and
-  reaches +10.0 ps in the flow's timer, with hold repaired to a margin of 5 ps.
-- `signoff run` on a fresh clone of 6d0b9ef (run 022), after `make final` and the own
+  154,397 logic cells against 75,000, 1.5 times the planned 50,000. Each engine carries
+  both standards' sequencers, and the dispatcher, the header parser, the tracker and the
+  init table are far over their estimates. Synthesis builds for area and follows an
+  operator record of the frozen RTL, so that an RTL change does not draw every cell
+  anew; 584 of 757 operators followed it in run 024.
+- Run 024 places with -124.3 ps against the flow's aim of -62 ps, on the engines'
+  context selection as in every run. Runs 021 to 023 of nearly the same RTL placed at
+  -83.3, -188.3 and -182.3 ps, and run 023's netlist placed at -143.5 ps on run 024's
+  floorplan, so the slack follows how synthesis redraws the engines more than the RTL
+  changes' own gates. The ECO swaps the failing paths' cells to SLVT of the same
+  footprint (1,889 cells) and reaches +10.0 ps in the flow's timer, with hold repaired
+  to a margin of 5 ps.
+- `signoff run` on a fresh clone of b01e6a6 (run 024), after `make final` and the own
   checks, ran every sign-off check but the RTL check with `--record`, which wrote
-  `runs/signoff.csv`. It ended SIGNOFF FAIL with 21 checks passed, slack and electrical
-  failed, and mutants, size and goals open, each of these three listed in
-  `signoff/pending`. Two items failed on that layout: the core reset pin met logic with
-  no buffer, because the repair after placement had taken its port buffer out, and hold
-  in shift at FF missed by 1.2 ps on `es_tdata[31]`. Run 023 keeps every data input's
-  buffer and repairs hold to 5 ps in the ECO. On a fresh clone of 29cf03e (run 023) the
-  slack, electrical, placement, structure, equiv, parasitics and corners checks passed.
-  The routing, constrained, exceptions, sdc and clocks checks were started with them and
-  had not finished at the landing, so they count as not run on run 023 (they passed on
-  run 022, and the ECO's router reported no violation). The other checks were not
-  repeated on run 023.
+  `runs/signoff.csv`. It ended SIGNOFF PARTIAL with 23 checks passed, and mutants, size
+  and goals open, each listed in `signoff/pending`. Hold in shift at FF passes by 0.9 ps
+  on `es_tdata[1]`, the thinnest margin of the run. All own checks passed on run 024.
 - The RTL check has never finished, and no whole run has printed a verdict. It reads the
   RTL into about 4.4 million generic gates (counted on the frozen RTL), three quarters
   of them the HEVC sequencers' next-state muxes. Its proof leaves a few hundred of about
@@ -107,29 +104,32 @@ Each figure names its run.
   Four runs alone on run 017 were stopped 1 hour 30 minutes to 2 hours 23 minutes into
   the comparison. A run alone on run 020, rebuilt on a new machine, ended its proof
   after 30 minutes, and 9 minutes into the comparison its process held 47.5 GB and
-  swapped, starving every other job, so it was stopped. It was not run on runs 021 to
-  023. Its row in `signoff/pending` starts with 'tool:', and the equivalence proofs
-  below stand in for it (runs/018-signoff-record.rst, runs/019-provable-synthesis.rst).
+  swapped, starving every other job, so it was stopped. A run alone on run 023, later
+  the same day with 32 GB of swap, reached 46 GB in the comparison with the machine's
+  memory exhausted and was stopped. It was not run on runs 021 to 024. Its row in
+  `signoff/pending` starts with 'tool:', and the equivalence proofs below stand in for
+  it (runs/018-signoff-record.rst, runs/019-provable-synthesis.rst).
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
-  sign-off equiv check proves run 023's final netlist equal to its synthesized one.
-  `make final-equiv`, one of the own checks of `make signoff`, runs the same proof on the
-  final netlist after the ECO, in about a minute, and then on a copy with one gate
+  sign-off equiv check proves run 024's final netlist equal to its synthesized one.
+  `make final-equiv`, one of the own checks of `make signoff`, runs the same proof on
+  the final netlist after the ECO, in about a minute, and then on a copy with one gate
   changed, which it must find. Its reference is the RTL as synthesis reads it, so unlike
   the sign-off RTL check it does not read the RTL with a second front end.
 - Coverage and mutants are part of the landing's checks. CI starts the mutants check
-  first, in the background, beside the other steps. A dry run on a fresh clone of 6d0b9ef
-  with an empty HOME passed 21 steps with the mutants step the listed miss, in 56
-  minutes beside a sign-off run on the same machine, against the aim of 20 (35 minutes
-  at 7be886e on an idle machine). The mutants check caught 25 of 30 (83.3%, against 85%)
-  and 14 of 20 in control logic (70%, the bar), as in the whole runs. The survivors
-  change only timing or cannot be reached at the ports (tb/README.rst lists
-  them). The CI step counts the open check as the listed miss `ci_mutants`.
+  first, in the background, beside the other steps. A dry run on a fresh clone of
+  f1a230a with an empty HOME passed 21 steps with the mutants step the listed miss, in
+  41 minutes beside a sign-off run on the same machine, against the aim of 20. The
+  mutants step alone took 41 minutes, and the other steps, one after another, 35. The
+  mutants check caught 25 of 30 (83.3%, against 85%) and 14 of 20 in control logic (70%,
+  the bar), as in the whole runs. The survivors change only timing or cannot be reached
+  at the ports (tb/README.rst lists them). The CI step counts the open check as the
+  listed miss `ci_mutants`.
 - A wavefront row that cannot use its entry point (past the 33rd removed byte, past the
-  header parser's give-up distance, or in a slice whose removed-byte log is full when its
-  header has been read) starts where the row above ended, once that row has ended.
+  header parser's give-up distance, or in a slice whose removed-byte log is full when
+  its header has been read) starts where the row above ended, once that row has ended.
   `test=serial_rows`, `test=log_full_header` and `test=entry_far` (a 136 KB slice) show
-  it. Every NAL unit
-  restarts its removed-byte log when it begins, which `test=log_index_wrap` shows.
+  it. Every NAL unit restarts its removed-byte log when it begins, which
+  `test=log_index_wrap` shows.
 - No stream reaches the entry unit's comparison against the overflow offset beyond 128
   KiB, since the parser gives up on entry points about 13 KB into a NAL.
 - `make model-rtl` runs the start-code scanner and the header parser, each in a
@@ -146,9 +146,9 @@ Each figure names its run.
   The parser's unit bench has one slice that shows the rule (`make unit`), and the
   sign-off coverage run left the entry unit's serial-start branch unreached.
 - `make unit` runs each unit's own testbench (front end, header parser, back end and
-  engine) and the runs that each must fail, in about two minutes at -j4; CI runs it.
-  The parser's unit bench compares data starts and entry points corrected for removed
-  bytes, on hand-built headers (tests/unit/README.rst).
+  engine) and the runs that each must fail, in about two minutes at -j4; CI runs it. The
+  parser's unit bench compares data starts and entry points corrected for removed bytes,
+  on hand-built headers (tests/unit/README.rst).
 - `make test` (what CI runs) treats a failing step as a listed miss only when its key
   stands in `signoff/pending`, as sign-off does with its own rows.
 
@@ -164,7 +164,7 @@ Each figure names its run.
     make bench-idle  map reads and clears at idle, a clear in a long map update, and a
                      stream offered after CTRL.enable falls (in CI)
     make bench TEST=wavefront_rows  segment ends at a row's second CTU and rows bounded
-                     by the next entry point (in CI)
+                     by the next entry point, also sent slowly (in CI)
     make bench TEST=header_parser  NAL units longer than the buffer, and the H.264 PPS
                      weighted fields (in CI)
     make ci-flow     synthesis through placement, equivalence and early sign-off
