@@ -1,5 +1,5 @@
 Run 024: a row's read margin before its entry point, and the monitor channel
-==========================================================================
+============================================================================
 
 Run 024 is the layout of b01e6a6 and the layout of record. It takes two changes after
 run 023, each shown failing before and passing after, and went through the whole sign-off
@@ -31,8 +31,8 @@ where id 61 at CTU 10 was due, with the gap records one CTU late. In 3f16010 the
 a row whose end is pending stays four buffer words behind the scanner. Within a NAL
 unit's bytes the scanner writes at most one buffer word in four core cycles, since each
 stream word brings four bytes, so the released entry reaches the engine well before the
-row can read the word that holds it. An assertion in the fetch fails when
-a pending end arrives after that word was read. With the margin set to 0 it fails on the
+row can read the word that holds it. An assertion in the fetch fails when a pending end
+arrives after that word was read. With the margin set to 0 it fails on the
 new case::
 
     %Error: sed_engine_fetch.sv:199: Assertion failed in propus_sed_tb.dut.u_engine[0].u_fetch: a wavefront row read past its data end before the end arrived
