@@ -860,6 +860,82 @@ def wpp_entry_crossed(init):
     raise RuntimeError("no seed gives NAL units without emulation-prevention bytes")
 
 
+def late_entry_writer(sps, pps, extension, first_offset=None):
+    """Slice segment header writer with a zero-filled extension of the given length and,
+    when first_offset is given, that value in place of the first entry point offset."""
+    base = header_cases.hevc_header_writer(sps, pps, {"extension": bytes(extension)})
+
+    def write(w, sh, cfg, offsets, bits):
+        written = offsets if first_offset is None else [first_offset] + offsets[1:]
+        bits = max(bits, max(o - 1 for o in written).bit_length())
+        base(w, sh, cfg, written, bits)
+
+    return write
+
+
+def wavefront_sets(width, height, ctb_log2):
+    """Parameter sets of a wavefront picture whose slice headers carry an extension."""
+    cfg = gen.hevc_config(width, height, ctb_log2, wpp=True)
+    sps = dict(header_cases.HEVC_SPS, width=width, height=height, diff_cb=ctb_log2 - 3,
+               diff_tb=min(5, ctb_log2) - 2, rps=[(1, 0)])
+    pps = dict(header_cases.HEVC_PPS, wpp=1, extension=1, loop_across=1)
+    parameter_sets = [gen.hevc_header(32) + hevc.write_vps(), header_cases.hevc_sps(sps),
+                      header_cases.hevc_pps(pps)]
+    return cfg, sps, pps, parameter_sets
+
+
+def wpp_entry_late_request(init):
+    """Two rows of 16x16 CTBs, pictures 4 to 12 CTUs wide, one slice each: an I picture and
+    then mostly skipped P pictures for every width. Each slice header carries a zero-filled
+    extension of 56 to 64 bytes, so 27 to 31 emulation-prevention bytes are removed before
+    the slice data, and its first entry point is 1 to 6 bytes, far short of row 0's end.
+    Offered at full rate, the scanner is far past row 0's start when the row is launched,
+    and the parser requests the entry only after walking the header's removed bytes."""
+    rng = gen.rng_for(167)
+    dense = gen.HevcChooser(rng, {"split": 0.5, "cbf": 0.5, "skip": 0.0})
+    light = gen.HevcChooser(rng, {"skip": 0.9, "split": 0.2, "cbf": 0.3})
+    out = []
+    for width in (4, 6, 8, 10, 12):
+        cfg, sps, pps, parameter_sets = wavefront_sets(16 * width, 32, 4)
+        out += parameter_sets
+        for poc in range(3):
+            kind = "I" if poc == 0 else "P"
+            sh = gen.hevc_segment_header(0, cfg["pic_ctbs"], kind, poc, qp=rng.randint(24, 38),
+                                         nal_type=19 if poc == 0 else 1,
+                                         cabac_init_flag=rng.randrange(2))
+            writer = late_entry_writer(sps, pps, rng.randint(56, 64), rng.randint(1, 6))
+            picture = hevc.PictureState(gen.hevc_parsed(cfg)[0])
+            payload, _ = gen.hevc_segment(cfg, sh, dense if poc == 0 else light, picture, init,
+                                          header_writer=writer)
+            out.append(payload)
+    return 1, out, {"seed": 167}
+
+
+def wpp_entry_late_filler(init):
+    """Twelve pictures of 32x64 with 32x32 CTBs, one CTU a row and two rows, in wavefront
+    slices with right entry points whose header extension holds 0 to 19 zero bytes, each
+    behind a filler data unit of 1 to 4 KB. Offered at full rate, the scanner writes the
+    filler behind each slice while the parser reads its header, so it is several words past
+    row 0's start when the row is launched, and row 0 of a P picture is only a few bytes."""
+    rng = gen.rng_for(171)
+    cfg, sps, pps, parameter_sets = wavefront_sets(32, 64, 5)
+    dense = gen.HevcChooser(rng, {"split": 0.3, "cbf": 0.3, "skip": 0.0})
+    light = gen.HevcChooser(rng, {"skip": 0.9, "split": 0.0, "cbf": 0.2})
+    out = list(parameter_sets)
+    for poc in range(12):
+        out.append(filler_unit(1, rng.randint(1024, 4096)))
+        kind = "I" if poc == 0 else "P"
+        sh = gen.hevc_segment_header(0, cfg["pic_ctbs"], kind, poc, qp=rng.randint(24, 38),
+                                     nal_type=19 if poc == 0 else 1,
+                                     cabac_init_flag=rng.randrange(2))
+        writer = late_entry_writer(sps, pps, rng.randint(0, 19))
+        picture = hevc.PictureState(gen.hevc_parsed(cfg)[0])
+        payload, _ = gen.hevc_segment(cfg, sh, dense if poc == 0 else light, picture, init,
+                                      header_writer=writer)
+        out.append(payload)
+    return 1, out, {"seed": 171}
+
+
 def map_idle_levels(init):
     """Sixteen pictures of one I slice each, each with a coefficient level out of range in
     its last CTU. Every picture ends with tlast, so a testbench can wait for idle after each
@@ -907,7 +983,8 @@ CASES = [h264_clean, hevc_clean, h264_errors, hevc_errors, r8_short_then_long,
          ep_log_index_wrap, egk_prefix_end_h264, egk_prefix_end_hevc, long_units, long_units_hevc,
          header_cases.h264_pps_weighted, wpp_segment_end_ctu1, wpp_segment_end_row1,
          wpp_single_ctu_segments, wpp_entry_short, wpp_entry_long, wpp_entry_past_end,
-         wpp_entry_crossed, map_idle_levels, map_clear_gap]
+         wpp_entry_crossed, wpp_entry_late_request, wpp_entry_late_filler,
+         map_idle_levels, map_clear_gap]
 
 
 # OUTPUT

@@ -262,7 +262,9 @@ class Prediction:
             self.check_end(coder.engine, end_bit, last)
             retire.update(status="ok", last=last)
         except DecodeStop as stop:
-            retire.update(status="error", last=stop.address - 1, stop_bit=coder.engine.pos)
+            # a row shorter than the 9 bits of the engine's start fails there
+            stop_bit = coder.engine.pos if coder.engine is not None else row_end(0)
+            retire.update(status="error", last=stop.address - 1, stop_bit=stop_bit)
             self.pending_lane.append((len(self.retired), stop))
             self.chain_broken = True
         retire["bins"] = coder.regular_bins

@@ -70,14 +70,12 @@ module sed_engine_fetch
   logic request_if_granted;
   logic request_next;
 
-  // A row whose data end is pending reads four words behind the scanner. Its end is the
-  // next entry point, which the parser releases once the scanner is two words past it, and
-  // the margin lets that end reach the engine before the row takes a word that holds it.
-  localparam logic [15:0] END_PENDING_WORDS = 16'd4;
-
+  // A row whose data end is pending reads nothing until that end arrives. The end is the
+  // next row's entry point, which can lie in the row's first word, and the parser may find
+  // it only after the scanner has written far past it.
   logic [15:0] readable_wpos;
 
-  assign readable_wpos = bs_wr_wpos - (end_pending ? END_PENDING_WORDS : 16'd0);
+  assign readable_wpos = end_pending ? start_wpos_q : bs_wr_wpos;
   assign rd_req = request_q;
   assign rd_wpos = request_wpos_q;
   assign granted = request_q & rd_gnt;

@@ -1132,6 +1132,7 @@ module propus_sed_tb;
   string header_parser_cases[$];
   string wavefront_row_cases[$];
   string slow_entry_case;
+  string late_entry_cases[$];
   string header_cases[$];
   string extended_header_cases[$];
   string short_case;
@@ -1155,6 +1156,7 @@ module propus_sed_tb;
     wavefront_row_cases = '{"wpp_segment_end_ctu1", "wpp_segment_end_row1", "wpp_single_ctu_segments",
                             "wpp_entry_short", "wpp_entry_long", "wpp_entry_past_end", "wpp_entry_crossed"};
     slow_entry_case = "wpp_entry_crossed";
+    late_entry_cases = '{"wpp_entry_late_request", "wpp_entry_late_filler"};
     header_cases = '{"h264_headers", "hevc_headers", "h264_slice_kinds", "hevc_wavefront_extension"};
     extended_header_cases = '{"hevc_headers_extended", "h264_headers_extended"};
     short_case = "review2_map_pictures";
@@ -1255,6 +1257,8 @@ module propus_sed_tb;
     realtime usual_limit;
     foreach (wavefront_row_cases[i])
       run_case(wavefront_row_cases[i], 10);
+    foreach (late_entry_cases[i])
+      run_case(late_entry_cases[i], 0);
     usual_limit = case_limit;
     case_limit = 4.0e6;
     run_case(slow_entry_case, 98);
