@@ -326,8 +326,8 @@ id    element                             check (failing value)                 
                                           bits after the stop bit are not zero
 ====  ==================================  ==========================================================  =====
 
-A bit read by the renormalization after a terminate bin counts for id 61 only when a
-later bin needs it. After a regular or bypass bin it counts at once.
+A bit read at or beyond the data end counts for id 61 as soon as it is read, also by the
+renormalization after a terminate bin.
 
 The record's address is that of the macroblock or CTU whose element failed. A slice
 with a cause 1, 2 or 4 lane record retires with last_addr one below that address. The
