@@ -234,6 +234,7 @@ module propus_sed
   logic entry_valid;
   logic entry_ready;
   entry_t entry;
+  logic entry_wait;
   logic hdr_rec_valid;
   record_t hdr_rec;
   logic hdr_rec_ready;
@@ -262,6 +263,7 @@ module propus_sed
     .entry_valid(entry_valid),
     .entry_ready(entry_ready),
     .entry(entry),
+    .entry_wait(entry_wait),
     .hdr_rec_valid(hdr_rec_valid),
     .hdr_rec_ready(hdr_rec_ready),
     .hdr_rec(hdr_rec),
@@ -278,6 +280,7 @@ module propus_sed
   logic [NUM_ENGINES-1:0][15:0] ctu_limit;
   logic [NUM_ENGINES-1:0] row_end_valid;
   row_end_t row_end;
+  logic [NUM_ENGINES-1:0] row_end_near;
   logic [NUM_ENGINES-1:0][15:0] progress;
   logic [NUM_ENGINES-1:0][19:0] decode_bytes;
   logic [NUM_ENGINES-1:0] done_valid;
@@ -296,6 +299,7 @@ module propus_sed
     .entry_valid(entry_valid),
     .entry_ready(entry_ready),
     .entry(entry),
+    .entry_wait(entry_wait),
     .nal_end_valid(nal_end_valid),
     .nal_end(nal_end),
     .parse_wpos(parse_wpos),
@@ -310,6 +314,7 @@ module propus_sed
     .ctu_limit(ctu_limit),
     .row_end_valid(row_end_valid),
     .row_end(row_end),
+    .row_end_near(row_end_near),
     .progress(progress),
     .decode_bytes(decode_bytes),
     .done_valid(done_valid),
@@ -402,6 +407,7 @@ module propus_sed
     .ctu_limit(ctu_limit),
     .row_end_valid(row_end_valid),
     .row_end(row_end),
+    .row_end_near(row_end_near),
     .progress(progress),
     .decode_bytes(decode_bytes),
     .done_valid(done_valid),

@@ -11,6 +11,7 @@ module sed_dispatch
   input  logic entry_valid,
   output logic entry_ready,
   input  entry_t entry,
+  input  logic entry_wait,
   input  logic nal_end_valid,
   input  nal_end_t nal_end,
   input  logic [15:0] parse_wpos,
@@ -26,6 +27,7 @@ module sed_dispatch
   output logic [NUM_ENGINES-1:0][15:0] ctu_limit,
   output logic [NUM_ENGINES-1:0] row_end_valid,
   output row_end_t row_end,
+  output logic [NUM_ENGINES-1:0] row_end_near,
   input  logic [NUM_ENGINES-1:0][15:0] progress,
   input  logic [NUM_ENGINES-1:0][19:0] decode_bytes,
   input  logic [NUM_ENGINES-1:0] done_valid,
@@ -459,6 +461,14 @@ module sed_dispatch
 
   assign row_end_send = rows_phase & row_entry_here & eng_running[head_prev_engine]
                         & eng_row_end_pending[head_prev_engine] & ~launch_valid[head_prev_engine];
+
+  // With no entry queued, the parser's entry in hand is the one that ends the last row
+  // launched. While it waits for the scanner, that row may read close behind the scanner.
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++)
+      row_end_near[e] = entry_wait & rows_phase & (head_prev_engine == ENGINE_BITS'(e))
+                        & (entry_count == '0) & eng_row_end_pending[e];
+  end
 
   // a failing row stops the launch of further rows before its done is applied
   logic head_error_held;

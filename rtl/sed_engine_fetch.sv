@@ -10,6 +10,7 @@ module sed_engine_fetch
   input  logic hold,
   input  logic end_known,
   input  logic end_pending,                     // a wavefront row whose data end is still to come
+  input  logic end_near,                        // that end lies at most a word behind the scanner
   input  logic no_data,                         // the data end lies at or before the start
   input  logic end_update,                      // the job's end position is loaded at this edge
   input  bpos_t end_update_pos,
@@ -70,12 +71,21 @@ module sed_engine_fetch
   logic request_if_granted;
   logic request_next;
 
-  // A row whose data end is pending reads nothing until that end arrives. The end is the
-  // next row's entry point, which can lie in the row's first word, and the parser may find
-  // it only after the scanner has written far past it.
+  // A row whose data end is pending reads only while the parser holds that end until the
+  // scanner passes it, and then eight words behind the scanner. Otherwise it waits at its
+  // start word, since the end can lie in that word and the parser may find it only after
+  // the scanner has written far past it. The margin covers the release and the three
+  // register stages between the parser and the fetch at the scanner's rate of a word a cycle.
+  localparam logic [15:0] END_NEAR_WORDS = 16'd8;
+
+  logic end_near_q;
   logic [15:0] readable_wpos;
 
-  assign readable_wpos = end_pending ? start_wpos_q : bs_wr_wpos;
+  always_comb begin
+    readable_wpos = bs_wr_wpos;
+    if (end_pending)
+      readable_wpos = end_near_q ? bs_wr_wpos - END_NEAR_WORDS : start_wpos_q;
+  end
   assign rd_req = request_q;
   assign rd_wpos = request_wpos_q;
   assign granted = request_q & rd_gnt;
@@ -129,6 +139,7 @@ module sed_engine_fetch
   always_ff @(posedge clk) begin
     if (rst) begin
       active_q <= 1'b0;
+      end_near_q <= 1'b0;
       discard_q <= '0;
       request_q <= 1'b0;
       request_wpos_q <= '0;
@@ -143,6 +154,7 @@ module sed_engine_fetch
       read_slot_q <= 1'b0;
       write_slot_q <= 1'b0;
     end else begin
+      end_near_q <= end_near && end_pending && !start;
       request_q <= request_next;
       pending_q <= pending_q + 3'(granted) - 3'(rd_valid);
       if (granted) begin

@@ -27,6 +27,7 @@ module sed_hdr_parser
   output logic entry_valid,
   input  logic entry_ready,
   output entry_t entry,
+  output logic entry_wait,
   output logic hdr_rec_valid,
   input  logic hdr_rec_ready,
   output record_t hdr_rec,
@@ -411,6 +412,7 @@ module sed_hdr_parser
     .serial_start(descriptor.data_start),
     .entry_done(entry_done),
     .active(entry_active),
+    .waiting(entry_wait),
     .entry_valid(entry_valid),
     .entry_ready(entry_ready),
     .entry(entry)

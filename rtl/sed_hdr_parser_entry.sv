@@ -30,6 +30,7 @@ module sed_hdr_parser_entry
   input  bpos_t serial_start,
   output logic entry_done,
   output logic active,
+  output logic waiting,                         // the requested entry lies ahead of the scanner
 
   output logic entry_valid,
   input  logic entry_ready,
@@ -151,6 +152,19 @@ module sed_hdr_parser_entry
   end
 
   assign entry_done = (state == ENTRY_OUT) && (!entry_valid || entry_ready);
+
+  // WAITING FOR THE SCANNER
+  // An entry held until the scanner passes it lies at most a word behind the write position,
+  // so the row that it ends may read up to a margin behind the scanner.
+  logic waiting_now;
+  assign waiting_now = (state == ENTRY_SCAN) && !serial && !below && !entry_final && !entry_to_serial;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      waiting <= 1'b0;
+    else
+      waiting <= waiting_now;
+  end
   assign active = ep_seen || (state != IDLE) || entry_valid;
 
   always_ff @(posedge clk) begin

@@ -87,7 +87,7 @@ module engine_tb;
   sed_engine u_dut (
     .clk(dut_clk), .rst(rst), .engine_id(3'd1),
     .launch_valid(launch_valid), .launch_ready(launch_ready), .launch(launch),
-    .squash(squash), .ctu_limit(ctu_limit), .row_end_valid(1'b0), .row_end('0), .progress(progress), .decode_bytes(decode_bytes),
+    .squash(squash), .ctu_limit(ctu_limit), .row_end_valid(1'b0), .row_end('0), .row_end_near(1'b0), .progress(progress), .decode_bytes(decode_bytes),
     .done_valid(done_valid), .done(done), .busy(busy),
     .nal_end_valid(nal_end_valid), .nal_end(nal_end), .bs_wr_wpos(write_wpos),
     .rd_req(rd_req), .rd_wpos(rd_wpos), .rd_gnt(rd_gnt), .rd_valid(rd_valid), .rd_data(rd_data),

@@ -84,6 +84,7 @@ module tb_hdr_parser;
     .entry_valid(entry_valid),
     .entry_ready(entry_ready),
     .entry(entry),
+    .entry_wait(),
     .hdr_rec_valid(hdr_rec_valid),
     .hdr_rec_ready(1'b1),
     .hdr_rec(hdr_rec),

@@ -56,7 +56,7 @@ module avc_tb;
   sed_engine u_dut (
     .clk(clk), .rst(rst), .engine_id(3'd1),
     .launch_valid(launch_valid), .launch_ready(launch_ready), .launch(launch),
-    .squash(1'b0), .ctu_limit(16'hffff), .progress(progress),
+    .squash(1'b0), .ctu_limit(16'hffff), .row_end_near(1'b0), .progress(progress),
     .done_valid(done_valid), .done(done), .busy(busy),
     .nal_end_valid(1'b0), .nal_end('0), .bs_wr_wpos(16'd4000),
     .rd_req(rd_req), .rd_wpos(rd_wpos), .rd_gnt(rd_gnt), .rd_valid(rd_valid), .rd_data(rd_data),

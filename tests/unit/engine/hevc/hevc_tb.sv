@@ -61,7 +61,7 @@ module hevc_tb;
   sed_engine u_dut (
     .clk(clk), .rst(rst), .engine_id(3'd1),
     .launch_valid(launch_valid), .launch_ready(launch_ready), .launch(launch),
-    .squash(squash), .ctu_limit(ctu_limit), .progress(progress),
+    .squash(squash), .ctu_limit(ctu_limit), .row_end_near(1'b0), .progress(progress),
     .done_valid(done_valid), .done(done), .busy(busy),
     .nal_end_valid(1'b0), .nal_end('0), .bs_wr_wpos(16'd4000),
     .rd_req(rd_req), .rd_wpos(rd_wpos), .rd_gnt(rd_gnt), .rd_valid(rd_valid), .rd_data(rd_data),
