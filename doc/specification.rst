@@ -138,13 +138,26 @@ emulation-prevention bytes, so the parser subtracts the removed bytes that the s
 logged, up to 32 offsets per slice NAL.
 
 The entry point of row r+1 ends the data of row r, unless the NAL ends first. The entry
-often arrives after row r has started, so the dispatcher sends it to row r's engine once
-the parser has corrected it, and row r waits for it at its substream end before it checks
-its end position. Row r+1 is launched only after that. Until the entry arrives, row r
-reads the buffer at most to four words behind the scanner. The parser releases an entry
-once the scanner has written two words past it, so the entry reaches row r before row r
-reads the word that holds it. A row whose entry point lies at or past the NAL end fails at its first bit, so it
-is launched only once the row above has ended cleanly, and a truncated slice sends one lane
+often arrives after row r has been launched, so the dispatcher sends it to row r's engine
+once the parser has corrected it. Row r+1 is launched only after that. The parser
+requests the entries of a slice one at a time, the first once the dispatcher has taken
+the slice and the parser has counted the removed bytes of its header. It releases an
+entry once the scanner has written two words past it, or at once if the scanner has
+already done so when the entry is requested.
+
+Until its entry arrives, row r never reads the buffer word that holds its data end. It
+reads only while the parser holds that entry waiting for the scanner, and then at most
+to eight words behind the scanner's write position. The entry then lies at most a word
+behind that position, and the margin covers the release and the register stages between
+the parser and the engine at the scanner's highest rate of one word a cycle. Otherwise
+row r reads nothing, because its end can lie in its first word. A row launched with the
+scanner already past its entry point therefore starts to decode only when the entry
+arrives, once the parser has counted the header's removed bytes (one a cycle) and read
+the offset. A row held in this way never stops the stream, because the parser's own hold
+on the entry-point words is older and its give-up (below) releases the entry first.
+
+A row whose entry point lies at or past the NAL end fails at its first bit, so it is
+launched only once the row above has ended cleanly, and a truncated slice sends one lane
 record.
 
 Some rows cannot start from their entry point, and run serially instead: a row starts
