@@ -8,7 +8,7 @@ report, macros excluded. Cells count every instance but fillers, decaps and taps
 
 ``signoff.csv`` beside this table is generated: the sign-off command writes it when run
 with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``), and its record check holds
-later runs to it. The current file comes from run 024.
+later runs to it. The current file comes from run 025.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +238,12 @@ later runs to it. The current file comes from run 024.
      - 0
      - 24,720
      - 179,396
+   * - 025
+     - final, GDS; a row launched before its entry point is requested reads only near a scanner that waits for that entry (5a6f2ec); sign-off without the RTL check
+     - +9.9 (+17.4 sign-off)
+     - 0
+     - +9.6 (+8.1 sign-off, shift FF)
+     - 135
+     - 0
+     - 24,631
+     - 180,878
