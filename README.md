@@ -15,87 +15,88 @@ and shift).
 ## Targets
 
 The RTL was frozen at commit c86fd6e. Its changes since then are named with their failing
-tests: the wavefront entry fixes (b26a31b), the dispatcher fix for a hang (900f745),
-eleven mends of design faults, merged at f4078d8 (runs/021-design-faults.rst), and the
-read margin of a wavefront row before its entry point (3f16010). Run 024
-(runs/runs.rst, runs/024-entry-hold-monitor-channel.rst) is the layout of b01e6a6, with
-the monitor channel in its floorplan, and every sign-off check but the RTL check ran on
-it. Each figure names its run.
+tests in runs/runs.rst: the wavefront entry fixes (b26a31b), the dispatcher fix for a
+hang (900f745), eleven mends of design faults (f4078d8), and the reads of a wavefront row
+before its entry point arrives (3f16010, 1658324 and 5a6f2ec). Run 025 (runs/runs.rst,
+runs/025-late-entry-request.rst) is the layout of 5a6f2ec, and every sign-off check but
+the RTL check ran on it. Each figure names its run. No ECO script or patch of an earlier
+layout is left in the tree: the flow's own ECO stage (flow/eco.tcl) is part of every run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cells | about 50,000 | 155,201 at synthesis (154,397 logic), 179,396 after layout, 24,720 um2 of cells | run 024 |
+| cells | about 50,000 | 155,109 at synthesis (154,439 logic), 180,878 after layout, 24,631 um2 of cells | run 025 |
 | workload throughput | 800 regular bins per engine per 1,000 cycles | 243 | `make bench`, test=workload |
 | record latency | 7 core cycles | 7 | `make check-latency` |
 | shortest core clock pulse in a rate switch | 617 ps | 617.25 ps | `make check-rate-switch` |
-| placed setup slack, func_hi at SS | -62 ps (5% of the period) | -124.3 ps, missed (in `signoff/pending`) | run 024 |
-| setup slack at SS, sign-off | 0 ps | func_hi +11.8 ps, func_lo +166.8 ps, shift +114.6 ps | run 024, sign-off slack check |
-| hold slack, sign-off | 0 ps | func_hi and func_lo +9.2 ps at FF, +19.6 ps at TT, +34.8 ps at SS; shift +0.9, +9.1 and +23.1 ps | run 024, sign-off slack check |
-| core skew, func_hi and func_lo | 80 ps | 46.0 ps | run 024, `make check-clocks` |
-| insertion delay from the PLL pins | 420 ps | 366.4 ps (func_hi), 364.1 ps (func_lo) | run 024, `make check-clocks` |
-| SLVT share | 35% of cells | 1.1% (1,889 of 179,396 cells) | run 024, `make check-slvt` |
-| scan chains | 16 chains, none across a domain | 16 shift; 25,090 flip-flops on chains, 48 off (synchronizers) | run 024, `make check-scan` |
-| coverage | 90% of lines and branches | 97.6% of lines, 96.7% of branches | run 024, sign-off coverage check (also in CI) |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | run 024, sign-off mutants check (also in CI) |
+| placed setup slack, func_hi at SS | -62 ps (5% of the period) | -113.2 ps, missed (in `signoff/pending`) | run 025 |
+| setup slack at SS, sign-off | 0 ps | func_hi +17.4 ps, func_lo +155.1 ps, shift +155.1 ps | run 025, sign-off slack check |
+| hold slack, sign-off | 0 ps | func_hi and func_lo +10.5 ps at FF, +20.5 ps at TT, +34.3 ps at SS; shift +8.1, +20.5 and +34.3 ps | run 025, sign-off slack check |
+| core skew, func_hi and func_lo | 80 ps | 47.5 ps | run 025, `make check-clocks` |
+| insertion delay from the PLL pins | 420 ps | 370.9 ps (func_hi), 371.0 ps (func_lo) | run 025, `make check-clocks` |
+| SLVT share | 35% of cells | 0.8% (1,498 of 180,878 cells) | run 025, `make check-slvt` |
+| scan chains | 16 chains, none across a domain | 16 shift; 25,095 flip-flops on chains, 48 off (synchronizers) | run 025, `make check-scan` |
+| coverage | 90% of lines and branches | 97.6% of lines, 96.7% of branches | run 025, sign-off coverage check (also in CI) |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | run 025, sign-off mutants check (also in CI) |
 | equivalence of the placed netlist with the RTL | proved | proved | `make flow-equiv` (in CI) |
-| equivalence of the final netlist with the RTL | proved | proved, all 25,151 registers paired | run 024, `make final-equiv` |
-| DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes (44.8 mW at TT) | run 024, sign-off |
-| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | run 024, sign-off |
-| static IR drop | 3% per rail | 1.32% (9.2 mV) on VDD, 1.18% on VSS, supplies fed at their M9 pins | run 024, sign-off ir check |
-| sign-off size bar | 75,000 logic cells (1.5 times the planned 50,000) | 154,397, missed (in `signoff/pending`) | run 024, sign-off size check |
-| hand-off views | abstract open over the keep-out and a channel from it to the edge, constraints that stand alone | keep-out and channel to the north edge open on M1 to M3, nine constraint files read alone | run 024, `make check-handoff` |
+| equivalence of the final netlist with the RTL | proved | proved, all 25,156 registers paired | run 025, `make final-equiv` |
+| DRC, LVS, power | clean | DRC clean on 126 of 630 windows, LVS traced clean, power check passes (44.7 mW at TT) | run 025, sign-off |
+| gate-level simulation | every run passes | 22 of 22 (synthesized and final netlists, four starts each) | run 025, sign-off |
+| static IR drop | 3% per rail | 1.32% (9.3 mV) on VDD, 1.18% on VSS, supplies fed at their M9 pins | run 025, sign-off ir check |
+| sign-off size bar | 75,000 logic cells (1.5 times the planned 50,000) | 154,439, missed (in `signoff/pending`) | run 025, sign-off size check |
+| hand-off views | abstract open over the keep-out and a channel from it to the edge, constraints that stand alone | keep-out and channel to the north edge open on M1 to M3, nine constraint files read alone | run 025, `make check-handoff` |
 
 ## Status
 
-- After the freeze an RTL change needs a reason from a report, a review or a failing
-  test, named in its commit. The wavefront entry fixes (b26a31b) followed four failing
-  testbench runs on legal wavefront slices, and the dispatcher fix (900f745) eight seeds
-  that hung on legal H.264 streams (`make bench-hang-seeds`). The eleven mends of
-  f4078d8 each came with a test that failed before and passes after: a wavefront segment
-  that ends at a row's second CTU now stores the row checkpoint, and a wavefront row
-  ends at the next row's entry point (`test=wavefront_rows`); STATUS.idle waits for a
-  map push, MAP reads no longer count as busy, a map clear restarts an update it cuts,
-  and the scanner takes no word after CTRL.enable falls (`make bench-idle`); the header
-  parser keeps the new NAL unit's start and reads the H.264 PPS weighted fields in
-  stream order (`test=header_parser`); a 17-one exp-Golomb prefix gives element 60 near
-  the data end (`test=egk_prefix_end`); and the core, stream and AHB resets reach their
-  registers only at a clock edge (`make check-rate-switch`, `make check-xreset`).
-  3f16010 keeps a wavefront row whose data end is still to come four buffer words behind
-  the scanner, so that it cannot read past an entry point that the parser has not yet
-  released. Sent slowly, such a row reported its overrun at a later CTU before the
-  change (`test=wavefront_rows`, its last case).
+- A wavefront row's data ends at the next row's entry point. Until that entry arrives,
+  the row reads only while the parser holds the entry waiting for the scanner, and then
+  eight buffer words behind the scanner; otherwise it reads nothing (doc/specification.rst,
+  Slices, rows and lines). An assertion in the fetch fails if a row reads the word that
+  holds its end before the end arrives. `test=wavefront_rows` shows it at full rate on
+  rows launched before their entry is requested, with damaged and with right entry points
+  (wpp_entry_late_request, wpp_entry_late_filler), and on rows that decode close behind
+  a slowly sent stream (wpp_entry_crossed). The same run shows a segment that ends at a
+  row's second CTU storing the row checkpoint, and rows ending at the next entry point
+  or the NAL end.
+- STATUS.idle waits for a map push, MAP reads do not count as busy, a map clear restarts
+  an update that it cuts, and the scanner takes no word once CTRL.enable has fallen
+  (`make bench-idle`). The header parser keeps the new NAL unit's start and reads the
+  H.264 PPS weighted fields in stream order (`test=header_parser`), and a 17-one
+  exp-Golomb prefix gives element 60 near the data end (`test=egk_prefix_end`). The core,
+  stream and AHB resets reach their registers only at a clock edge
+  (`make check-rate-switch`, `make check-xreset`), and a new slice launched after a job
+  that ended needing the line is not held as a row below (`make bench-hang-seeds`).
 - The hand-off abstract leaves the keep-out open on M1 to M3, the layers the block
   leaves free there, and with it a channel 5.076 um wide that runs from the keep-out to
   the north edge, so the chip can reach the monitor on those layers
   (doc/integration.rst). The hand-off constraints stand alone, one file a mode and
   corner with the register arrivals of the layout written in as numbers.
 - The weaknesses that the mends leave, and what their tests do not reach, are listed at
-  the end of runs/021-design-faults.rst and runs/024-entry-hold-monitor-channel.rst.
+  the end of runs/021-design-faults.rst, runs/024-entry-hold-monitor-channel.rst and
+  runs/025-late-entry-request.rst.
 - All eleven sign-off testbench runs pass with the RTL's assertions compiled in, and so
   do the further runs that CI runs. On f4078d8 the eleven and five of the new runs pass
-  with seeds 1 to 101 (tb/README.rst). On 3f16010 `test=wavefront_rows` passes with
+  with seeds 1 to 101 (tb/README.rst). On 5a6f2ec `test=wavefront_rows` passes with
   seeds 1 to 41, and clean, errors, review, backpressure, rate and workload with seeds 2
-  to 31. The engines decode about half a regular bin a cycle and slices longer than a
+  to 16. The engines decode about half a regular bin a cycle and slices longer than a
   picture row wait for the single H.264 line (review finding S7), so the workload figure
   is 243 against 800.
 - The block is three times its planned size and misses the size bar: synthesis gives
-  154,397 logic cells against 75,000, 1.5 times the planned 50,000. Each engine carries
+  154,439 logic cells against 75,000, 1.5 times the planned 50,000. Each engine carries
   both standards' sequencers, and the dispatcher, the header parser, the tracker and the
   init table are far over their estimates. Synthesis builds for area and follows an
   operator record of the frozen RTL, so that an RTL change does not draw every cell
-  anew; 584 of 757 operators followed it in run 024.
-- Run 024 places with -124.3 ps against the flow's aim of -62 ps, on the engines'
-  context selection as in every run. Runs 021 to 023 of nearly the same RTL placed at
-  -83.3, -188.3 and -182.3 ps, and run 023's netlist placed at -143.5 ps on run 024's
-  floorplan, so the slack follows how synthesis redraws the engines more than the RTL
-  changes' own gates. The ECO swaps the failing paths' cells to SLVT of the same
-  footprint (1,889 cells) and reaches +10.0 ps in the flow's timer, with hold repaired
-  to a margin of 5 ps.
-- `signoff run` on a fresh clone of b01e6a6 (run 024), after `make final` and the own
+  anew; 592 of 754 operators followed it in run 025.
+- Run 025 places with -113.2 ps against the flow's aim of -62 ps, on the engines'
+  context selection as in every run. Runs 021 to 024 of nearly the same RTL placed at
+  -83.3, -188.3, -182.3 and -124.3 ps, so the slack follows how synthesis redraws the
+  engines more than the RTL changes' own gates. The ECO swaps the failing paths' cells
+  to SLVT of the same footprint (1,498 cells) and reaches +9.9 ps in the flow's timer,
+  with hold repaired to a margin of 5 ps.
+- `signoff run` on a fresh clone of 5a6f2ec (run 025), after `make final` and the own
   checks, ran every sign-off check but the RTL check with `--record`, which wrote
   `runs/signoff.csv`. It ended SIGNOFF PARTIAL with 23 checks passed, and mutants, size
-  and goals open, each listed in `signoff/pending`. Hold in shift at FF passes by 0.9 ps
-  on `es_tdata[1]`, the thinnest margin of the run. All own checks passed on run 024.
+  and goals open, each listed in `signoff/pending`. Hold in shift at FF passes by 8.1 ps
+  on `ahb_haddr[9]`, the thinnest margin of the run. All own checks passed on run 025.
 - The RTL check has never finished, and no whole run has printed a verdict. It reads the
   RTL into about 4.4 million generic gates (counted on the frozen RTL), three quarters
   of them the HEVC sequencers' next-state muxes. Its proof leaves a few hundred of about
@@ -110,16 +111,16 @@ it. Each figure names its run.
   `signoff/pending` starts with 'tool:', and the equivalence proofs below stand in for
   it (runs/018-signoff-record.rst, runs/019-provable-synthesis.rst).
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
-  sign-off equiv check proves run 024's final netlist equal to its synthesized one.
+  sign-off equiv check proves run 025's final netlist equal to its synthesized one.
   `make final-equiv`, one of the own checks of `make signoff`, runs the same proof on
   the final netlist after the ECO, in about a minute, and then on a copy with one gate
   changed, which it must find. Its reference is the RTL as synthesis reads it, so unlike
   the sign-off RTL check it does not read the RTL with a second front end.
 - Coverage and mutants are part of the landing's checks. CI starts the mutants check
   first, in the background, beside the other steps. A dry run on a fresh clone of
-  f1a230a with an empty HOME passed 21 steps with the mutants step the listed miss, in
-  41 minutes beside a sign-off run on the same machine, against the aim of 20. The
-  mutants step alone took 41 minutes, and the other steps, one after another, 35. The
+  ff8001b with an empty HOME passed 21 steps with the mutants step the listed miss, in
+  40 minutes beside a sign-off run on the same machine, against the aim of 20. The
+  mutants step alone took 40 minutes, and the other steps, one after another, 37. The
   mutants check caught 25 of 30 (83.3%, against 85%) and 14 of 20 in control logic (70%,
   the bar), as in the whole runs. The survivors change only timing or cannot be reached
   at the ports (tb/README.rst lists them). The CI step counts the open check as the
