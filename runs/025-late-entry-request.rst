@@ -42,8 +42,8 @@ register stages between the parser and the fetch when the scanner writes a word 
 With the margin at 0 the slow case ``wpp_entry_crossed`` stops at the same assertion, so
 that case reads near the scanner.
 
-``test=wavefront_rows`` passes at seeds 1 to 41, seeds 2 to 16 of clean, errors, review,
-backpressure, rate and workload pass (90 runs), and the eleven sign-off runs, the further
+``test=wavefront_rows`` passes at seeds 1 to 101, seeds 2 to 31 of clean, errors, review,
+backpressure, rate and workload pass (180 runs), and the eleven sign-off runs, the further
 CI runs, the hang seeds, ``make unit``, ``make model-check``, ``make model-rtl`` and the
 latency, rate-switch and reset checks pass. The workload figure stays at 243.
 

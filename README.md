@@ -76,8 +76,8 @@ layout is left in the tree: the flow's own ECO stage (flow/eco.tcl) is part of e
 - All eleven sign-off testbench runs pass with the RTL's assertions compiled in, and so
   do the further runs that CI runs. On f4078d8 the eleven and five of the new runs pass
   with seeds 1 to 101 (tb/README.rst). On 5a6f2ec `test=wavefront_rows` passes with
-  seeds 1 to 41, and clean, errors, review, backpressure, rate and workload with seeds 2
-  to 16. The engines decode about half a regular bin a cycle and slices longer than a
+  seeds 1 to 101, and clean, errors, review, backpressure, rate and workload with seeds 2
+  to 31. The engines decode about half a regular bin a cycle and slices longer than a
   picture row wait for the single H.264 line (review finding S7), so the workload figure
   is 243 against 800.
 - The block is three times its planned size and misses the size bar: synthesis gives
