@@ -165,7 +165,8 @@ layout is left in the tree: the flow's own ECO stage (flow/eco.tcl) is part of e
     make bench-idle  map reads and clears at idle, a clear in a long map update, and a
                      stream offered after CTRL.enable falls (in CI)
     make bench TEST=wavefront_rows  segment ends at a row's second CTU and rows bounded
-                     by the next entry point, also sent slowly (in CI)
+                     by the next entry point, launched before that entry is requested
+                     and sent slowly (in CI)
     make bench TEST=header_parser  NAL units longer than the buffer, and the H.264 PPS
                      weighted fields (in CI)
     make ci-flow     synthesis through placement, equivalence and early sign-off
