@@ -127,7 +127,10 @@ shift at FF is from ``ahb_haddr[9]`` into the AHB address register.
 
 The RTL check was left out of that run, since its comparison grows past the machine's 47
 GB of memory (``signoff/pending``). It was started alone on run 025 after the run above,
-with 64 GB of swap.
+with 64 GB of swap. Its proof ended after 31 minutes. Its comparison over random cycles
+then ran for 1 hour 53 minutes in the command's own process, which held between 14 and
+38 GB of memory with up to 31 GB more in swap, printed no verdict, and was stopped to
+land this run.
 
 Not run or not done
 -------------------

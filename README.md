@@ -107,7 +107,10 @@ layout is left in the tree: the flow's own ECO stage (flow/eco.tcl) is part of e
   after 30 minutes, and 9 minutes into the comparison its process held 47.5 GB and
   swapped, starving every other job, so it was stopped. A run alone on run 023, later
   the same day with 32 GB of swap, reached 46 GB in the comparison with the machine's
-  memory exhausted and was stopped. It was not run on runs 021 to 024. Its row in
+  memory exhausted and was stopped. A run alone on run 025 with 64 GB of swap ended its
+  proof after 31 minutes, and its comparison ran for 1 hour 53 minutes, holding 14 to 38
+  GB with up to 31 GB more in swap, without a verdict, and was stopped for the landing.
+  It was not run on runs 021 to 024. Its row in
   `signoff/pending` starts with 'tool:', and the equivalence proofs below stand in for
   it (runs/018-signoff-record.rst, runs/019-provable-synthesis.rst).
 - The placed netlist is proved equal to the RTL in CI, register by register, and the
